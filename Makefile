@@ -209,8 +209,8 @@ early: $(PLACED_DEF)
 # Sign-off
 # signoff rebuilds what is out of date, then runs the sign-off tool and the
 # project's own checks, each to its log, and prints one summary. The sign-off
-# configuration reads the layout from build/, so another BUILD needs a
-# configuration of its own.
+# configurations read the layout from the folder that their build variable
+# names, which follows BUILD here.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco handoff
 
@@ -224,18 +224,14 @@ signoff: gds
 	grep -hs "^SIGNOFF " $(SIGNOFF_OUT)/logs/signoff-run.log | tail -1 | sed 's/^/signoff-run:     /' >> $(SIGNOFF_OUT)/summary.new || true; \
 	mv $(SIGNOFF_OUT)/summary.new $(SIGNOFF_OUT)/summary.txt; cat $(SIGNOFF_OUT)/summary.txt; exit $$failed
 
+# SIGNOFF_FLAGS passes more options, such as --record.
+SIGNOFF_FLAGS ?=
+
 signoff-run: gds
-	@$(call signoff_guard)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)
 
 signoff-timing: gds
-	@$(call signoff_guard)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
-
-define signoff_guard
-	test "$(BUILD)" = build -o "$(SIGNOFF_CONFIG)" != signoff/$(DESIGN).toml \
-	    || { echo "$(SIGNOFF_CONFIG) reads the layout from build/: give SIGNOFF_CONFIG for BUILD=$(BUILD)"; exit 1; }
-endef
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(FINAL)

@@ -17,7 +17,7 @@ ci-model:
 
 # Bench on the RTL, coverage and mutants
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
 # Flow through placement, its floorplan and stage checks, and the proof of its
 # netlist against the synthesized one
@@ -25,4 +25,4 @@ ci-flow: place check-floorplan check-floorplan-bad check-stage-bad equiv-placed 
 
 # Constraints and taps on the placed design
 ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --early $(PLACED_DEF) --out $(EARLY_OUT)

@@ -3,10 +3,14 @@ include = "signoff/sldc_enc.limits.toml"
 design = "design.json"
 patience = 3
 
+# Another build folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/sldc_enc.v"
-def = "build/final/sldc_enc.def"
-gds = "build/final/sldc_enc.gds"
+synth = "$build/synth/sldc_enc.v"
+def = "$build/final/sldc_enc.def"
+gds = "$build/final/sldc_enc.gds"
 
 [[mode]]
 name = "func"
