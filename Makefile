@@ -233,6 +233,19 @@ signoff-run: gds
 signoff-timing: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
+# The kit's whole DRC deck, extra rules included, on the GDS of each revision.
+# It takes over an hour, the extra rules on one core, so it stays out of
+# make signoff and is run once on each final layout.
+DRC_FULL_CONFIG := signoff/$(DESIGN)_drc.toml
+
+.PHONY: drc-full drc-full-eco
+drc-full: gds
+	signoff run $(DRC_FULL_CONFIG) -j $(THREADS) -D build=$(BUILD) --only drc --out $(SIGNOFF_OUT)/drc_full_base
+
+drc-full-eco: eco
+	signoff run $(DRC_FULL_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=eco/$(DESIGN)_eco --only drc \
+	    --out $(SIGNOFF_OUT)/drc_full_eco
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(FINAL)
 
