@@ -148,7 +148,7 @@ $(FINAL)/reports/timing.rpt: $(TIMING_SUMMARIES)
 	@cat $@
 
 # Pictures of the placed and the routed layout
-# The routed one is small enough for the documents, where it is committed.
+# The routed one is labelled for the documents, where it is committed.
 image: $(BUILD)/place/placed.png
 layout-image: doc/images/layout.png
 
@@ -157,10 +157,10 @@ $(BUILD)/place/placed.png: $(PLACED_DEF) flow/image.tcl
 	    $(VIEWER_RUN) flow/image.tcl > $(BUILD)/place/logs/image.log 2>&1 \
 	    || { tail -20 $(BUILD)/place/logs/image.log; exit 1; }
 
-doc/images/layout.png: $(FINAL_DEF) flow/image.tcl
+doc/images/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	@mkdir -p $(@D) $(FINAL)/logs
-	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_RESOLUTION=4.0 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	    $(VIEWER_RUN) flow/image.tcl > $(FINAL)/logs/image.log 2>&1 \
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(VIEWER_RUN) -threads $(THREADS) -gui scripts/layout_picture.tcl > $(FINAL)/logs/image.log 2>&1 \
 	    || { tail -20 $(FINAL)/logs/image.log; exit 1; }
 
 # Floorplan and scan targets
