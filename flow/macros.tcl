@@ -66,12 +66,17 @@ foreach index {0 1 2} x $match_columns {
 lappend macro_places u_fifo $wide_master {*}[span $fifo_x $bottom] MX
 
 # Keep-outs and fences
+# Each gap between window copies gets a keep-out in its middle, and each core
+# edge half of one, so that the placer keeps the way past the rows for wires.
 set soft_blockages {}
 foreach west [lrange $columns 0 1] east [lrange $columns 1 2] {
     set middle [expr {($west + [$wide getWidth] + $east) / 2}]
     set half [expr {min([dbu $gap_keepout_width], $east - $west - [$wide getWidth]) / 2}]
     lappend soft_blockages {*}[span [expr {$middle - $half}] $lower_y [expr {$middle + $half}] $upper_top]
 }
+set half [expr {min([dbu $gap_keepout_width], $gap) / 2}]
+lappend soft_blockages {*}[span $left $lower_y [expr {$left + $half}] $upper_top]
+lappend soft_blockages {*}[span [expr {$right - $half}] $lower_y $right $upper_top]
 set fence [dbu $fence_length]
 lappend soft_blockages {*}[span [expr {$left + $fence}] $corridor_bottom [expr {$right - $fence}] $north_bottom]
 set stage_one_fence [span $left $corridor_bottom [expr {$left + $fence}] $north_bottom]

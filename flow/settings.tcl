@@ -40,7 +40,8 @@ set macro_halo 5.0
 
 # Keep-outs and fences
 # A soft keep-out of this width stands in the middle of each gap between
-# window copies, and the corridor is soft between its two fences.
+# window copies, and one of half the width against each core edge beside the
+# window rows. The corridor is soft between its two fences.
 set gap_keepout_width 85.0
 set fence_length 300.0
 
