@@ -126,15 +126,17 @@ signoff-eco-run: eco
 # corner, from a copy of the constraints without set_driving_cell, whose
 # driver would otherwise be counted into every arc of the model.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_REVISIONS := base eco
 HANDOFF_CONSTRAINTS := $(HANDOFF)/constraints_undriven
-HANDOFF_VIEWS = $(HANDOFF)/$(1)/$(DESIGN).gds $(HANDOFF)/$(1)/$(DESIGN).lef $(HANDOFF)/$(1)/$(DESIGN).v \
+HANDOFF_VIEWS = $(HANDOFF)/$(1)/$(DESIGN).gds $(HANDOFF)/$(1)/$(DESIGN).lef \
+    $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN)_pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(DESIGN)_$(mode).sdc)
 
-handoff: $(call HANDOFF_VIEWS,base) $(call HANDOFF_VIEWS,eco)
-	@for revision in base eco; do echo "$$revision:"; find $(HANDOFF)/$$revision -maxdepth 1 -type f -printf '  %f %s\n' | sort; done
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/manifest.txt)
+	@for revision in $(HANDOFF_REVISIONS); do echo "$$revision:"; sed 's/^/  /' $(HANDOFF)/$$revision/manifest.txt; done
 
 $(HANDOFF_CONSTRAINTS)/common.sdc: constraints/common.sdc
 	@mkdir -p $(@D)
@@ -143,23 +145,31 @@ $(HANDOFF_CONSTRAINTS)/common.sdc: constraints/common.sdc
 	@test "$$(grep -c '^set_driving_cell ' $<)" -ge 1 || { echo "$< has no set_driving_cell line to take out"; exit 1; }
 	@! grep -q set_driving_cell $(HANDOFF_CONSTRAINTS)/*.sdc || { echo "set_driving_cell left in $(@D)"; exit 1; }
 
+# The extractions write the nominal parasitics beside both corners.
+$(FINAL)/nominal.spef: $(FINAL)/slow.spef
+$(ECO_LAST)/nominal.spef: $(ECO_LAST)/eco.odb
+
 # $(call handoff_revision,revision,database,parasitics folder,GDS,func period)
 define handoff_revision
 $(HANDOFF)/$(1)/$(DESIGN).gds: $(4)
 	@mkdir -p $$(@D)
 	cp $(4) $$@
 
+$(HANDOFF)/$(1)/$(DESIGN)_typical.spef: $(3)/nominal.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(3)/%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(DESIGN).lef $(HANDOFF)/$(1)/$(DESIGN).v &: $(2) eco/views.tcl $(FLOW_COMMON)
+$(HANDOFF)/$(1)/$(DESIGN).lef $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN)_pg.v &: $(2) eco/views.tcl $(FLOW_COMMON)
 	@mkdir -p $$(@D)/logs
 	VIEW=abstract CORNER=slow LAYOUT_DB=$(2) VIEWS=$$(@D) \
 	    $(PNR_ENV) $(PNR_RUN) eco/views.tcl > $$(@D)/logs/abstract.log 2>&1 \
-	    || { tail -20 $$(@D)/logs/abstract.log; rm -f $$(@D)/$(DESIGN).lef $$(@D)/$(DESIGN).v; exit 1; }
+	    || { tail -20 $$(@D)/logs/abstract.log; rm -f $$(@D)/$(DESIGN).lef $$(@D)/$(DESIGN).v $$(@D)/$(DESIGN)_pg.v; exit 1; }
 	$(CHECK_STAGE) --log $$(@D)/logs/abstract.log --reports $$(@D) --stage timing \
-	    || { rm -f $$(@D)/$(DESIGN).lef $$(@D)/$(DESIGN).v; exit 1; }
+	    || { rm -f $$(@D)/$(DESIGN).lef $$(@D)/$(DESIGN).v $$(@D)/$(DESIGN)_pg.v; exit 1; }
 
 $(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(2) $(3)/slow.spef eco/views.tcl $(FLOW_COMMON)
 	@mkdir -p $$(@D)/logs
@@ -168,18 +178,102 @@ $(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(2) $(3)/slow.spef eco/views.tcl $(FLOW_COMMON
 	    || { tail -20 $$(@D)/logs/constraints_$$*.log; rm -f $$@; exit 1; }
 	$(CHECK_STAGE) --log $$(@D)/logs/constraints_$$*.log --reports $$(@D) --stage timing || { rm -f $$@; exit 1; }
 
-$(HANDOFF)/$(1)/$(DESIGN)_%.lib: $(2) $(3)/slow.spef $(HANDOFF_CONSTRAINTS)/common.sdc eco/views.tcl $(FLOW_COMMON)
+# Each model session also writes the block's own port slacks, which the
+# read-back check compares with the model's.
+$(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/reports/ports_%.rpt &: $(2) $(3)/slow.spef $(3)/nominal.spef \
+    $(HANDOFF_CONSTRAINTS)/common.sdc eco/views.tcl handoff/port_slacks.tcl $(FLOW_COMMON)
 	@mkdir -p $$(@D)/logs
-	VIEW=model MODE=func CORNER=$$* PERIOD=$(5) LAYOUT_DB=$(2) SPEF_DIR=$(3) VIEWS=$$(@D) \
+	VIEW=model MODE=func CORNER=$$* PERIOD=$(5) LAYOUT_DB=$(2) SPEF_DIR=$(3) VIEWS=$(HANDOFF)/$(1) \
 	    CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \
-	    $(PNR_ENV) $(PNR_RUN) eco/views.tcl > $$(@D)/logs/model_$$*.log 2>&1 \
-	    || { tail -20 $$(@D)/logs/model_$$*.log; rm -f $$@; exit 1; }
-	$(CHECK_STAGE) --log $$(@D)/logs/model_$$*.log --reports $$(@D) --stage timing || { rm -f $$@; exit 1; }
+	    $(PNR_ENV) $(PNR_RUN) eco/views.tcl > $(HANDOFF)/$(1)/logs/model_$$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$(1)/logs/model_$$*.log; rm -f $(HANDOFF)/$(1)/$(DESIGN)_$$*.lib; exit 1; }
+	$(CHECK_STAGE) --log $(HANDOFF)/$(1)/logs/model_$$*.log --reports $(HANDOFF)/$(1) --stage timing \
+	    || { rm -f $(HANDOFF)/$(1)/$(DESIGN)_$$*.lib; exit 1; }
+	@grep -q "^end ports" $(HANDOFF)/$(1)/reports/ports_$$*.rpt \
+	    || { echo "$(HANDOFF)/$(1)/reports/ports_$$*.rpt is cut short"; rm -f $(HANDOFF)/$(1)/$(DESIGN)_$$*.lib; exit 1; }
+
+# Manifest of the views: checksum, size in bytes and name of each file
+$(HANDOFF)/$(1)/manifest.txt: $(call HANDOFF_VIEWS,$(1))
+	@cd $$(@D) && for file in $$(notdir $$^); do \
+	    printf '%s %12d %s\n' "$$$$(sha256sum $$$$file | cut -d' ' -f1)" "$$$$(stat -c %s $$$$file)" $$$$file; \
+	done > manifest.new && mv manifest.new manifest.txt
 endef
 
 # An empty period leaves the base revision at the period of its SDC.
 $(eval $(call handoff_revision,base,$(ECO_BASE).odb,$(FINAL),$(FINAL_GDS),))
 $(eval $(call handoff_revision,eco,$(ECO_LAST)/eco.odb,$(ECO_LAST),$(ECO_GDS),$(ECO_PERIOD)))
+
+# Read-back of the views
+# Each timing model stands in a small top in a timing session of the open
+# tools, and its port slacks are held to the block's own at each corner.
+TIMER_RUN := sta -exit -no_splash
+CHECK_VIEWS := $(PYTHON) scripts/check_views.py --rtl rtl/sldc_enc.sv --settings flow/settings.tcl \
+    --corners $(HANDOFF_CORNERS)
+BASE_PERIOD := $(shell sed -n 's/.*{ set core_period \([0-9.]*\) }$$/\1/p' constraints/func.sdc)
+READ_BACK := handoff/read_back.tcl handoff/sldc_top.v handoff/sldc_top.sdc handoff/port_slacks.tcl
+
+.PHONY: check-views check-views-bad
+
+check-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF)/$(revision)/check_views.txt)
+
+.SECONDARY: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF)/$(revision)/reports/ports_$(corner).rpt))
+
+# $(call read_back,model,block ports,period,output)
+define read_back
+	@mkdir -p $(dir $(4))
+	LIBERTY=$(1) BLOCK_PORTS=$(2) PERIOD=$(3) TOP_PORTS=$(4).new $(TIMER_RUN) handoff/read_back.tcl > $(4).log 2>&1 \
+	    || { tail -20 $(4).log; rm -f $(4).new; exit 1; }
+	@! grep -E "^(Warning|Error)" $(4).log || { rm -f $(4).new; exit 1; }
+	@grep -q "^end ports" $(4).new || { echo "$(4).new is cut short"; exit 1; }
+	mv $(4).new $(4)
+endef
+
+# $(call view_check,revision,period)
+define view_check
+$(HANDOFF)/$(1)/readback/ports_%.rpt: $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/reports/ports_%.rpt $(READ_BACK)
+	$$(call read_back,$$<,$(HANDOFF)/$(1)/reports/ports_$$*.rpt,$(2),$$@)
+
+$(HANDOFF)/$(1)/check_views.txt: $(HANDOFF)/$(1)/manifest.txt \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/readback/ports_$(corner).rpt) scripts/check_views.py
+	$(CHECK_VIEWS) --views $(HANDOFF)/$(1) > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(eval $(call view_check,base,$(BASE_PERIOD)))
+$(eval $(call view_check,eco,$(ECO_PERIOD)))
+
+# The check must fail on views spoilt from the ECO revision's, with each
+# finding that the case lists: a pin renamed and one moved to another layer
+# in the LEF, a pin direction flipped in the slow model, and the slow model
+# handed off as the fast one.
+VIEWS_BAD := $(BUILD)/check_views_bad
+VIEWS_BAD_CASE := tests/cases/views_bad
+
+check-views-bad: $(HANDOFF)/eco/manifest.txt $(HANDOFF)/eco/check_views.txt $(READ_BACK)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/reports $(VIEWS_BAD)/readback
+	@cd $(HANDOFF)/eco && for file in manifest.txt *.gds *.v *.spef *.sdc $(DESIGN)_typical.lib; do \
+	    ln -s $$(realpath $$file) $(abspath $(VIEWS_BAD))/$$file; done
+	@cp $(HANDOFF)/eco/reports/ports_*.rpt $(VIEWS_BAD)/reports/
+	@sed -e 's/^  PIN pt_in_valid$$/  PIN pt_in_valx/' -e 's/^  END pt_in_valid$$/  END pt_in_valx/' \
+	    -e '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/s/^      LAYER Metal[24] ;$$/      LAYER Metal3 ;/' \
+	    $(HANDOFF)/eco/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
+	@sed '/pin("m_axis_tready")/{n;s/direction : input;/direction : output;/}' \
+	    $(HANDOFF)/eco/$(DESIGN)_slow.lib > $(VIEWS_BAD)/$(DESIGN)_slow.lib
+	@cp $(HANDOFF)/eco/$(DESIGN)_slow.lib $(VIEWS_BAD)/$(DESIGN)_fast.lib
+	@cmp -s $(VIEWS_BAD)/$(DESIGN).lef $(HANDOFF)/eco/$(DESIGN).lef && { echo "the LEF was not spoilt"; exit 1; } || true
+	@cmp -s $(VIEWS_BAD)/$(DESIGN)_slow.lib $(HANDOFF)/eco/$(DESIGN)_slow.lib && { echo "the model was not spoilt"; exit 1; } || true
+	@for corner in $(HANDOFF_CORNERS); do \
+	    LIBERTY=$(VIEWS_BAD)/$(DESIGN)_$$corner.lib BLOCK_PORTS=$(VIEWS_BAD)/reports/ports_$$corner.rpt PERIOD=$(ECO_PERIOD) \
+	    TOP_PORTS=$(VIEWS_BAD)/readback/ports_$$corner.rpt $(TIMER_RUN) handoff/read_back.tcl \
+	    > $(VIEWS_BAD)/readback_$$corner.log 2>&1 || true; done
+	@$(CHECK_VIEWS) --views $(VIEWS_BAD) > $(BUILD)/check_views_bad.txt \
+	    && { cat $(BUILD)/check_views_bad.txt; echo "check_views passed the bad views"; exit 1; } || true
+	@cat $(BUILD)/check_views_bad.txt
+	@while read -r line; do grep -qF "FAIL $$line" $(BUILD)/check_views_bad.txt \
+	    || { echo "missing finding: $$line"; exit 1; }; done < $(VIEWS_BAD_CASE)/expected.txt
+	@echo "check_views failed on the bad views with every expected finding"
 
 # The share check must fail on the bad case, with each finding that it lists.
 ECO_COUNT_CASE := eco/cases/too_many

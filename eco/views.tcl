@@ -1,9 +1,28 @@
 # Hand-off views of a routed revision, one kind of view a session
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. handoff port_slacks.tcl]
 set view $::env(VIEW)
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 file mkdir $views
+
+# The typical corner is handed off only, so the kit's typical views are
+# added here rather than to the flow's corners.
+dict set corner_views typical {typ_1p20V_25C typ_1p20V_25C}
+
+# Clock arrivals that the port budgets count from, and the slack through
+# each port. The arrivals are the mean over the registers, and the early and
+# late arrival at the register nearest it, which the constraints refer to.
+proc write_block_ports {path} {
+    set file [open $path w]
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set pin [lindex [at_mean_arrival $clock] end]
+        set arrivals [lmap side {min max} { format %.4f [get_property $pin arrival_${side}_rise] }]
+        puts $file "clock $clock [format %.4f [mean_clock_arrival $clock]] [join $arrivals { }] [get_full_name $pin]"
+    }
+    write_port_slacks $file
+    close $file
+}
 
 read_libraries $corner
 read_db $::env(LAYOUT_DB)
@@ -11,8 +30,10 @@ read_db $::env(LAYOUT_DB)
 if {$view eq "abstract"} {
     write_abstract_lef $views/$design.lef
     write_verilog $views/$design.v
+    write_verilog -include_pwr_gnd $views/${design}_pg.v
 } else {
-    read_spef $::env(SPEF_DIR)/$corner.spef
+    set extraction [expr {$corner eq "typical" ? "nominal" : $corner}]
+    read_spef $::env(SPEF_DIR)/$extraction.spef
     set ::clock_tree_built 1
 
     # Constraints
@@ -24,6 +45,8 @@ if {$view eq "abstract"} {
 
     if {$view eq "model"} {
         write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+        file mkdir $views/reports
+        write_block_ports $views/reports/ports_$corner.rpt
     } else {
         write_sdc -digits 4 $views/${design}_$mode.sdc
     }
