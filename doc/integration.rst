@@ -4,39 +4,103 @@ Integration notes
 ``sldc_enc`` is a hard block for the controller's top level. It is delivered
 in two revisions built from the same RTL, floorplan, pins, power grid and
 clock tree: the base revision closed at 140 MHz, and the ECO revision closed
-at 145 MHz by resizing and buffering on the routed base database.
+at 145 MHz by resizing cells on the routed base database. Both have the same
+outline, pins, clock trees and scan chains, so the top level can swap one for
+the other without a change of its floorplan or constraints, apart from the
+core period.
 
 Views
 -----
 
-``make handoff`` writes each revision's views under ``build/handoff/REV/``:
+``make handoff`` writes each revision's views to ``build/handoff/base/`` and
+``build/handoff/eco/``, together with a ``manifest.txt`` that gives the
+sha256 checksum, the size in bytes and the name of every file.
 
-=========================  ====================================================
-view                       contents
-=========================  ====================================================
-``sldc_enc.gds``           layout, cells and macros merged
-``sldc_enc.lef``           abstract: outline, pins, obstructions on Metal1 to
-                           Metal5 and TopMetal1
-``sldc_enc.v``             final netlist with scan stitched
-``sldc_enc_CORNER.lib``    timing model of the slow and the fast corner, each
-                           written in a session with that corner alone
-``sldc_enc_CORNER.spef``   parasitics of the slow and the fast corner
-``sldc_enc_func.sdc``      functional constraints as signed off
-``sldc_enc_shift.sdc``     scan shift constraints
-=========================  ====================================================
+============================  =================================  ==========================================
+view                          contents                           use at the top level
+============================  =================================  ==========================================
+``sldc_enc.gds``              layout with the cells' and SRAMs'  merged into the chip's GDS for DRC, LVS
+                              own layouts                        and tape-out
+``sldc_enc.lef``              abstract: outline, pins and        floorplan, placement and routing of the
+                              obstructions                       top
+``sldc_enc.v``                routed netlist, scan stitched      top-level netlist, gate-level simulation,
+                                                                 equivalence
+``sldc_enc_pg.v``             the same netlist with ``VDD``      LVS and power-aware checks of the top
+                              and ``VSS`` on every cell
+``sldc_enc_slow.lib``         timing model at the slow corner    top-level timing, setup and hold
+                              (1.08 V, 125 C)
+``sldc_enc_typical.lib``      timing model at the typical        top-level timing and power estimates
+                              corner (1.20 V, 25 C)
+``sldc_enc_fast.lib``         timing model at the fast corner    top-level timing, hold above all
+                              (1.32 V, -40 C)
+``sldc_enc_CORNER.spef``      parasitics of the block's nets     flat timing of the top through the block,
+                              at each corner                     with ``sldc_enc.v``
+``sldc_enc_func.sdc``         functional constraints as          flat timing, and the budgets below
+                              signed off
+``sldc_enc_shift.sdc``        scan shift constraints             flat timing of scan shift
+============================  =================================  ==========================================
 
-The timing models are written from constraints without the port driving cells,
-so the top level's own drivers are not counted twice.
+Each timing model is of the functional mode at the revision's own core
+period, and is written in a session that holds its corner's Liberty alone,
+because with several corners loaded the fast model gets the slow corner's
+clock-to-output delays, which would hide hold misses at the top. The models are
+also written from constraints without the ports' driving cell, so the top's
+own drivers are not counted twice. The typical SPEF is the nominal
+extraction, and the slow and fast ones scale its capacitance by 1.12 and
+0.88.
+
+``make check-views`` reads the views of both revisions back, as described
+under Read-back below.
+
+Abstract
+--------
+
+The outline is 2510.4 x 1569.0 um. Signal pins sit on the die edge:
+
+=============================================  ======  ==================
+pins                                           edge    layers
+=============================================  ======  ==================
+``s_axis_*``, clocks, resets, scan and test    north   Metal2, Metal4
+``m_axis_*``                                   south   Metal2, Metal4
+``pt_in_*``                                    west    Metal3, Metal5
+``pt_out_*``                                   east    Metal3, Metal5
+``VDD``, ``VSS``                               top     TopMetal1
+=============================================  ======  ==================
+
+The obstructions cover Metal1 to Metal5 and TopMetal1 over the whole core,
+so the top level must not route over the block on those layers. TopMetal2 is
+free over the block and carries the chip's own supply and signal wires. The
+supply pins are the block's TopMetal1 straps of each rail, 2.2 um wide at
+a pitch of 75.6 um and running north to south, and the top level joins the
+grid on these pins.
 
 Clocks and resets
 -----------------
 
-``clk_core`` and ``clk_buf`` are asynchronous and have their own pins on the
-north edge. ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and
-released inside the block through a two-flop synchronizer of each domain. The
-top level may drive them from any clock, but each must stay low for at least
-two cycles of its own clock. ``test_mode`` selects the raw reset pins for scan,
-and ``scan_en`` must be low in functional mode.
+``clk_core`` and ``clk_buf`` are asynchronous to each other and have their
+own pins on the north edge. Each drives a clock tree inside the block, whose
+mean arrival at the registers the timing models carry as their clock tree
+delay. The top's clocks must be propagated, because an ideal clock takes that
+delay out of every arc of the model. The arrivals are the same in both
+revisions, because the ECO round did not touch the clock trees:
+
+=========  ================  ===================  ================
+clock      slow              typical              fast
+=========  ================  ===================  ================
+clk_core   1.536 ns          0.961 ns             0.639 ns
+clk_buf    0.829 ns          0.526 ns             0.352 ns
+=========  ================  ===================  ================
+
+The figures are from the model sessions of the run record Hand-off views and
+their read-back, with the block's clock pins driven with no slew.
+
+``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
+inside the block through a two-flop synchronizer of each domain. The top level
+may drive them from any clock, but each must stay low for at least two cycles
+of its own clock. The reset pins carry no port budget: their wires inside the
+block are bounded (3.0 ns in functional mode), and the top level times its own
+reset tree to the block's pin. ``test_mode`` selects the raw reset pins for
+scan, and ``scan_en`` and ``test_mode`` must be low in functional mode.
 
 Port budgets
 ------------
@@ -50,19 +114,91 @@ ports                       clock        outside the block
 ``pt_out_*``                clk_buf      3.0 ns
 ==========================  ===========  ==============================
 
-Port budgets count from the mean arrival of the block's clock tree at its
-registers, so the top level should balance its own registers to that latency,
-which the timing models carry.
+The budgets count from the block's clock arrival at its registers, not from
+the clock pin. So with the block's model in the top's timing, an input delay
+at the block's pin is the budget plus the arrival, and an output delay is the
+budget minus it. For example, at the slow corner of the base revision in the
+same run, the input stream may arrive at the block's pins as late as
+0.45 x 7.142 + 1.612 = 4.826 ns after the ``clk_core`` edge at the block's
+clock pin, where 1.612 ns is the late arrival of the register that the
+constraints refer to (its early arrival is 1.459 ns). ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
+
+The top must time the model with its usual on-chip variation derates of
+cell delay (0.95 early and 1.05 late). The model's clock-to-output arcs are
+underated, while its setup and hold arcs already hold the block's derates,
+and a cell-delay derate leaves check arcs alone.
+
+The pass-through is two register stages on ``clk_buf``, one at each end of
+the block. Stage one takes ``pt_in_*`` from the west pins and stage two drives
+``pt_out_*`` to the east pins, so each end of the wire across the block has a
+whole ``clk_buf`` period and the neighbours see the same 3.0 ns budget at both
+ends. The data leaves exactly two ``clk_buf`` cycles after it is taken. The
+latency of the streams is given in the interface document, section Latency.
+
+Read-back
+---------
+
+``make check-views`` checks each revision's views as the top will read them.
+The LEF, both netlists and each timing model must have exactly the ports of
+the RTL with their directions, and the LEF's pins must lie on their edge and
+layers as above, with obstructions on Metal1 to Metal5 and TopMetal1 and
+nothing on TopMetal2. Each model is then placed in a small top
+(``handoff/sldc_top.v``) that ties every block pin to a top port, and timed
+in OpenSTA with ``handoff/sldc_top.sdc``. At every corner, the setup and hold
+slack through each budgeted port must agree with the block's own figure from
+the session that wrote the model.
+
+A model may be up to 2 ps more optimistic than the block, the rounding and
+load interpolation of the tables. It may be more pessimistic, by up to the
+early-to-late spread of the clock arrival at the constraints' reference
+register plus 2 ps, because the block credits the clock tree that a port's
+register shares with that register (clock reconvergence pessimism), and a
+model can hold no such credit. The figures of both revisions are in the run
+record Hand-off views and their read-back.
+
+Scan
+----
+
+The block has nine scan chains, stitched by location after placement. Each
+chain runs from ``scan_in[N]`` to ``scan_out[N]`` on the clock of its
+registers:
+
+=======  =========  =========
+chain    clock      registers
+=======  =========  =========
+0 to 6   clk_core   1,261 each
+7        clk_core   1,259
+8        clk_buf    292
+=======  =========  =========
+
+A scan load thus takes 1,261 shift cycles. In scan shift both clocks run at
+25 MHz with ``scan_en`` and ``test_mode`` high, and every port is bounded to
+40% of the 40 ns period on its wire inside the block.
 
 Power
 -----
 
 The block's supplies are ``VDD`` and ``VSS`` for the cells and the macros'
 periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
-Metal5 straps and TopMetal1 straps. The top level joins it on TopMetal1, and
-TopMetal2 is free over the block. The block's own static IR drop is held to
-3% of the supply per rail in its sign-off, and that share must be added to
-the drop in the levels above.
+Metal5 straps and the TopMetal1 straps that form the supply pins.
+
+The specification allows a static drop of 3% of the supply per rail. The
+block's own share was measured by the whole sign-off of each revision with
+ideal supplies on its TopMetal1 pins, so it holds the grid inside the block
+alone:
+
+==========  ================  ================  =======  =================================
+revision    VDD               VSS               power    run
+==========  ================  ================  =======  =================================
+base        0.104% (1.25 mV)  0.109% (1.31 mV)  80.2 mW  whole base sign-off, 64ca617
+ECO         0.108% (1.29 mV)  0.113% (1.36 mV)  82.9 mW  whole ECO sign-off on that layout
+==========  ================  ================  =======  =================================
+
+The worst drop of either revision is 0.113%, which leaves 2.89% of the
+supply (34.6 mV at 1.20 V) per rail to the levels above, from the block's
+TopMetal1 pins to the chip's bumps. The top level must add its own drop at
+those pins to the block's share when it checks the 3% limit. An earlier
+layout, run route_dc91dc3 of the run records, gave 0.15% on VSS.
 
 Floorplan
 ---------
@@ -70,7 +206,5 @@ Floorplan
 The block is a 1.6:1 rectangle with the long edge east to west. Input stream,
 clocks and scan sit in the middle of the north edge, the output stream on the
 south edge next to the output FIFO, and the pass-through bus enters on the
-west edge and leaves on the east edge at the same height, on Metal3 and
-Metal5. Its two register stages sit at the two ends, so the wire across the
-block takes a whole ``clk_buf`` period and the neighbours see the same 3.0 ns
-budget at both ends.
+west edge and leaves on the east edge at the same height. Neighbours of the
+pass-through should therefore sit west and east of the block.
