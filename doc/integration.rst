@@ -121,7 +121,8 @@ budget minus it. For example, at the slow corner of the base revision in the
 same run, the input stream may arrive at the block's pins as late as
 0.45 x 7.142 + 1.612 = 4.826 ns after the ``clk_core`` edge at the block's
 clock pin, where 1.612 ns is the late arrival of the register that the
-constraints refer to (its early arrival is 1.459 ns). ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
+constraints refer to (its early arrival is 1.459 ns).
+``handoff/sldc_top.sdc`` writes out all the budgets in this form.
 
 The top must time the model with its usual on-chip variation derates of
 cell delay (0.95 early and 1.05 late). The model's clock-to-output arcs are

@@ -1,10 +1,6 @@
 """Hold one revision's hand-off views to the block's ports, pins and timing.
 
-Reads the folder that the hand-off writes for a revision: the manifest, both
-netlists, the LEF abstract, the timing model of each corner, the block's own
-port slacks from the session that wrote each model, and the port slacks that
-the read-back top got from that model. Each finding is printed; any finding,
-or anything that cannot be read, fails the run.
+Any finding, or anything that cannot be read, fails the run.
 """
 import argparse
 import fnmatch
