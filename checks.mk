@@ -14,7 +14,7 @@ MODEL_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: equiv equiv-placed equiv-rtl equiv-bad scan-sim scan-sim-bad xsim xsim-bad
+.PHONY: equiv equiv-placed equiv-rtl equiv-bad scan-sim scan-sim-bad xsim xsim-bad latency-bad
 
 # Netlist of the placed layout
 $(PLACED_NETLIST): $(BUILD)/place/3_detail.odb flow/netlist.tcl
@@ -66,8 +66,8 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_OUT)
 	$(call equiv_job_run,$(CHECKS)/equiv/layout,equiv: placed against synthesized)
 	$(call equiv_verdict,$(CHECKS)/equiv/layout,0)
 
-# The proof against the RTL has ended without an answer within its budget
-# (signoff/pending), so CI runs equiv-placed alone and this stays in make signoff.
+# An unknown value of the RTL lets no netlist value pass, and the proof takes
+# seconds, so CI runs it.
 equiv-rtl: $(PLACED_NETLIST) $(SYNTH_OUT)
 	$(call equiv_prepare,$(CHECKS)/equiv/rtl,$(PLACED_NETLIST))
 	$(call equiv_job_run,$(CHECKS)/equiv/rtl,equiv: placed against RTL)
@@ -132,3 +132,14 @@ xsim-bad: $(SYNTH_OUT)
 	    || { echo "xsim-bad: the unchanged netlist did not run, or shows the finding too"; exit 1; }
 	$(RUN_BENCH) --top reset_xsim_tb --out $(CHECKS)/xsim_bad --expect-fail '$(XSIM_BAD_FINDING)' \
 	    $(MODEL_FILES) $(CHECKS)/xsim_bad/netlist.v $(XSIM_BENCH)
+
+# Latency
+# The bench with every latency figure one cycle above the interface document's
+# must fail on answers, empty records and reference records alike.
+BENCH_FILES := tb/sldc_decoder_pkg.sv tb/sldc_enc_tb.sv
+
+latency-bad:
+	$(RUN_BENCH) --top sldc_enc_tb --out $(CHECKS)/latency_bad --plusarg +test=latency --plusarg +latency_offset=1 \
+	    --expect-fail 'latency: answer after its command' --expect-fail 'latency: empty record packet' \
+	    --expect-fail 'latency: first beat of' --expect-fail 'latency: tlast of' \
+	    $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES)

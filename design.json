@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=short_records:short_rates:held_output",
+      "+test=short_records:short_rates:held_output:latency",
       "+test=commands:partial_keep:drain",
       "+test=incompressible:scheme_edges:overlap_and_near:window_edges:pool_pressure",
       "+test=position_wrap +stall=1 +seed=2",
@@ -65,7 +65,7 @@
       "+test=core_resets:drain +stall=1 +seed=4",
       "+test=buf_resets +seed=5",
       "+test=both_resets +stall=1 +seed=6",
-      "+test=short_records:partial_keep:commands:reset_resend +stall=2 +seed=7",
+      "+test=short_records:partial_keep:commands:reset_resend:latency +stall=2 +seed=7",
       "+test=incompressible:scheme_edges:overlap_and_near:window_edges:pool_pressure +stall=1 +seed=8",
       "+test=both_resets:core_resets +stall=2 +seed=9"
     ],
