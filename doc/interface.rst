@@ -152,6 +152,79 @@ Where two requests meet on one resource, the outcome is fixed as follows.
   carries the reset notice first, and the next record packet begins with
   Reset 1.
 
+Latency
+-------
+
+Latency is counted in ``clk_core`` cycles, from the cycle in which an input
+beat is taken to the cycle in which an output beat is taken. The figures below
+are for an unstalled stream: the source offers a beat in every cycle and
+``m_axis_tready`` stays high. They also assume an idle encoder, that is, every
+earlier packet is out, no command is held in a record, and no beat was taken in
+the 32 cycles before.
+
+A command or an empty record passes the units as a token, so its latency does
+not depend on the data. A write of CONTROL and a start send no answer.
+
+=========================================================  ======
+from                                                       cycles
+=========================================================  ======
+a command beat to its answer, or its error answer          27
+the ``tlast`` beat of an empty record to its packet        27
+=========================================================  ======
+
+A record takes longer, and how much longer depends on its data. The
+comparator holds a block's results until every match run that starts in it
+has ended, and the emitter takes one cycle per symbol. We therefore give exact
+figures for a reference record. It is the first record after a core reset, so
+the history is empty and Reset 1 is due. It is sent as full beats, holds no
+0xFF byte, and the hashes of all its positions differ, so that it finds no
+candidate at all. From 14 bytes on it is sent in Scheme 2 from its first
+block. For a reference record of *n* bytes, with *m* the length of its first
+block (the lesser of *n* and ``BLOCK_BYTES``) and *k* the bytes of its last
+beat:
+
+=========================================  ===================  ==========================================
+from                                       record               cycles
+=========================================  ===================  ==========================================
+first byte to the first output beat        *n* from 14          3\ *m* + 25 + the lesser of *n* - *m* and 2
+first byte to ``m_axis_tlast``             *n* from 14 to 48    4\ *n* + 24, one more where *n* mod 4 is 0
+                                                                or 1
+first byte to ``m_axis_tlast``             *n* from 50          4 x ceil(*n*/4) + 168, 168, 169 or 171 for
+                                                                *k* of 1, 2, 3 or 4
+last beat to ``m_axis_tlast``              *n* from 14 to 48    3\ *n* + 29, 29, 30 or 32 for *k* of 1, 2,
+                                                                3 or 4
+last beat to ``m_axis_tlast``              *n* from 50          175, 175, 176 or 178 for *k* of 1, 2, 3
+                                                                or 4
+=========================================  ===================  ==========================================
+
+The numbers are for ``BLOCK_BYTES`` of 48. For example, a 30-byte reference
+record gives its first output beat 115 cycles after its first byte and its
+``m_axis_tlast`` 119 cycles after its last beat. A reference record of 50
+bytes or more gives its first beat 171 cycles after its first byte, which is
+three cycles for each byte of the first block plus the two bytes after it
+that the framer waits for before it releases the block. A record of 49
+bytes, whose first block is released by the record's end, has no row for
+``m_axis_tlast``.
+
+At an idle encoder the skid buffer in front of the framer is empty, so the
+first two beats of a record are taken in consecutive cycles, and after that
+one beat is taken every four cycles. The figures counted from the last beat
+include that.
+
+For other records the figures are not fixed. Candidates and matches hold the
+comparator longer, the symbols differ in number and length, and work already
+in the encoder adds its own time. In run ``test=workload``, for example, the
+first output beat of the first record came 175 cycles after its first byte.
+The table is not a lower bound for such records, and the testbench does not
+check them against it.
+
+A stalled source or sink only adds to every figure that is counted from the
+first byte of a record or from a command, and the stalled runs of the
+testbench check that. Counted from the last beat, a source that pauses can
+see the packet sooner than the table says, because the skid buffer then
+holds no earlier beat when the last one is taken. In run ``test=latency
++stall=1 +seed=3`` it came up to three cycles sooner.
+
 Resets
 ------
 

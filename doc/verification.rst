@@ -43,7 +43,50 @@ buf_resets      a buffer reset mid-traffic; beats at the first three edges
                 after the release, valid falling after one beat
 both_resets     both resets at their minimum length from a random input state,
                 released at swept phases of the other clock
+latency         an empty record and commands into an idle encoder, two
+                records and a read back to back, then 14 reference records
+                of 14 to 150 bytes, each the first after a core reset
 ==============  ===============================================================
+
+Every answer, every empty record and every reference record is checked
+against the latency figures of the interface document (Latency). Where the
+packet met an idle encoder, the run has no stall setting and no output beat
+waited on ``m_axis_tready`` while the packet was in flight, the latency must
+equal the figure. Everywhere else it must be no less. A reference record is
+recognized from its packet and bytes: the first record after a core reset,
+no 0xFF, and no hash of its positions repeated. The bench computes the hash
+from the specification. The ``latency`` item fails if one of its 14 records
+is not recognized, so that the exact checks cannot drop out unseen. The
+figures of reference records are counted from the first byte, because
+counted from the last beat a paused source can make them shorter (interface
+document, Latency). The bench takes ``BLOCK_BYTES`` as ``+block_bytes``,
+48 unless given.
+
+Of the twelve runs, ``test=short_records:short_rates:held_output:latency``
+checks 31 packets exactly and 10 as bounds. Its exact checks are the empty
+record, the answers to two reads and an unknown opcode, and the first beat
+and ``m_axis_tlast`` of the reference records. The run
+``test=short_records:partial_keep:commands:reset_resend:latency`` with
+``+stall=2`` checks 68 packets as bounds, the latency item's among them. The
+workload run has no packet that meets an idle encoder, so it checks its
+three answers as bounds only. In all the
+runs together 35 packets are checked exactly and 264 as bounds. Records
+other than reference records are not checked for latency, since their
+latency depends on their data.
+
+The latency figures come from the RTL as the bench sees it, not from the
+cycle model. For reference records the cycle model gives ``m_axis_tlast`` 1
+to 9 cycles earlier than the RTL, counted from the first byte (71 against 80
+cycles at 14 bytes, 216 against 217 at 48, 266 against 268 at 97). Its
+framer takes input beats as fast as the byte buffer has room, where the RTL,
+as the interface document states, takes one beat in four cycles in a steady
+stream. For records with copies its emitter also takes one step per
+position, where the RTL takes one per symbol. The model is left as it is,
+since it is meant for throughput.
+
+``make latency-bad`` was run on commit 33ce512 and failed as expected, with
+findings on answers (3), the empty record (1), first beats (9) and
+``m_axis_tlast`` (7) before the bench stopped at 20 failures.
 
 Every pass-through beat is checked for a latency of exactly two ``clk_buf``
 cycles. The workload run prints ``FIGURE bytes_per_kcycle`` over a window of
@@ -56,9 +99,23 @@ Sign-off's function checks
 In the whole run of the base revision (``runs/signoff_base.rst``) the bench
 passed all twelve runs on the RTL, and on the synthesized and the final
 netlist from three random starts and from all ones. Coverage reached 100% of
-lines and 99.5% of branches. The mutant check caught 30 of 30 mutants over
-all modules and 17 of 20 in control logic. The three survivors were each
-applied by hand and run through all twelve entries:
+lines and 99.5% of branches, and the mutant check caught 30 of 30 mutants
+over all modules and 17 of 20 in control logic. That run predates the
+latency checks.
+
+With the latency checks in place, ``signoff run signoff/sldc_enc.toml -j 4
+--only design,bench,coverage`` and ``--only mutants`` were run on commit
+33ce512 (the RTL as frozen, with the bench of that commit). All twelve runs
+passed. Coverage reached 100% of lines (1,229 of 1,229) and 99.7% of
+branches (578 of 580), the two missed being ``rtl/emitter.sv:253`` (else
+arm) and ``rtl/reset_sync.sv:19`` (then arm). The mutant check caught 30 of
+30 mutants over all modules and 18 of 20 in control logic, with one more
+set aside by sign-off's own rule. Mutant 101 is now caught by run
+``test=short_records:short_rates:held_output:latency``. The gate-level runs
+were not repeated for this change.
+
+Both survivors were applied by hand to a copy of the RTL and run through all
+twelve entries, 98 before the latency checks and 100 with them:
 
 ===========================================  ==================================
 survivor                                     why no port test catches it
@@ -68,46 +125,83 @@ at 0                                         last byte, which is byte 47 at
                                              ``BLOCK_BYTES`` 48, so bit 6 is
                                              never set. The mutant is
                                              equivalent.
-100: ``run_ahead`` of engine 8 stuck at 1    It adds window reads of words that
-                                             a live run would read anyway, and
-                                             the window write they delay still
-                                             lands in time. Every output beat
-                                             was identical in all twelve runs.
-                                             The comparator's own assertion
-                                             ("window word still waits for its
-                                             write") does fire in the RTL, but
-                                             the mutant check runs without
-                                             assertions.
-101: the framer's block release one byte     Output data is identical and only
-early                                        comes earlier, by up to 56 cycles.
-                                             The specification states no
-                                             minimum latency to test against.
+100: engine 8 sets ``run_ahead`` to 1        The mutant is equivalent at the
+instead of 0 when its run ends               ports, by the cycle argument
+                                             below. Every output beat was
+                                             identical in all twelve runs.
 ===========================================  ==================================
+
+Mutant 100
+~~~~~~~~~~
+
+With the mutant, engine 8 keeps issuing window reads on its old diagonal
+after its run has ended, one for each word that a compared byte would start,
+until the block's last position is issued. The reads use port A of window
+copy 4, which also takes the window writes, so a write can wait for the port
+one cycle longer than it does without the mutant. We looked for a case in
+which such a read returns bytes that differ from the ones about to be
+written, and there is none, for three reasons.
+
+1. No write is lost. The write to copy 4 waits only in cycles in which
+   engine 8 reads.
+   On one diagonal the engine reads once in four issued positions. A new
+   allocation adds its start read, and since an engine stays busy for at
+   least ``LEAD`` + 1 = 5 positions, at most one start falls in four
+   positions. In the four issue cycles after a window load, engine 8 reads
+   in at most three: once on the old diagonal, once at the start and once on
+   the new one. A cycle without an issue has no read at all. The write
+   therefore lands at the latest in the cycle of the next load, and it uses
+   the address and data of its own word, which the load replaces only at the
+   end of that cycle. That cycle is where the comparator's assertion
+   ("window word still waits for its write") fires, since it tests the
+   pending flag at the load, before that cycle's write is counted.
+
+2. No engine reads a word while its write waits. The issue stage is two
+   positions ahead of the compare stage, so while the word ending at
+   position 4\ *w* + 3 waits, the issue stage is at position 4\ *w* + 9 or
+   before. A far engine reads bytes at a distance of 17 to 1,023 behind its
+   issue position, which is 4\ *w* - 8 or before, and the window only wraps
+   after 1,024 bytes, so no read reaches the waiting word. An engine at a
+   distance of 16 or less reads no window at all.
+
+3. The extra reads load engine 8's capture register only while it is not
+   running. A new run reads its first word at its issue start, and that word
+   replaces the register two cycles before the run's first compare.
+
+The output is therefore the same with and without the mutant, whatever the
+input. In a copy of the RTL with the mutant, with that assertion replaced by
+a message at every window load that found a write still waiting and the
+other assertions on, all twelve runs passed. 73 writes landed in the cycle of
+the next load, and none was still waiting after it. The assertion is stricter than the data path needs, which is why
+it fires there.
 
 Project checks
 --------------
 
-==================  =========================================================
-make target         check
-==================  =========================================================
-``equiv-placed``    the netlist of the placed design proved equal to the
-                    synthesized netlist, register by register, with scan held
-                    off (about a second); run in CI
-``equiv-rtl``       the same netlist against the RTL; run by ``make signoff``
-``equiv-bad``       both proofs find a copy with one gate changed in the
-                    fan-in of ``m_axis_tvalid`` not equivalent
-``scan-sim``        a 25 MHz shift through all nine chains of the stitched
-                    netlist; ``scan-sim-bad`` swaps the scan inputs of two
-                    registers and must fail on chains 2 and 5 alone
-``xsim``            the RTL and the synthesized netlist in four states from an
-                    all-unknown start, both resets at their minimum length,
-                    then 800 ``clk_core`` cycles of idle input with no control
-                    output unknown; ``xsim-bad`` ties off the reset of the flop
-                    behind ``m_axis_tvalid`` and must fail
-``check-floorplan`` utilization, keep-outs, pin sides and layers, macro
-                    orientation, scan chains and their clocks;
-                    ``check-floorplan-bad`` shows it failing on a bad DEF
-==================  =========================================================
+=====================  =========================================================
+make target            check
+=====================  =========================================================
+``equiv-placed``       the netlist of the placed design proved equal to the
+                       synthesized netlist, register by register, with scan held
+                       off (about a second); run in CI
+``equiv-rtl``          the same netlist against the RTL; run by ``make signoff``
+``equiv-bad``          both proofs find a copy with one gate changed in the
+                       fan-in of ``m_axis_tvalid`` not equivalent
+``scan-sim``           a 25 MHz shift through all nine chains of the stitched
+                       netlist; ``scan-sim-bad`` swaps the scan inputs of two
+                       registers and must fail on chains 2 and 5 alone
+``xsim``               the RTL and the synthesized netlist in four states from an
+                       all-unknown start, both resets at their minimum length,
+                       then 800 ``clk_core`` cycles of idle input with no control
+                       output unknown; ``xsim-bad`` ties off the reset of the flop
+                       behind ``m_axis_tvalid`` and must fail
+``check-floorplan``    utilization, keep-outs, pin sides and layers, macro
+                       orientation, scan chains and their clocks;
+                       ``check-floorplan-bad`` shows it failing on a bad DEF
+``latency-bad``        the bench's ``latency`` item with every latency figure one
+                       cycle high (``+latency_offset=1``), which must fail on
+                       answers, empty records and reference records; not in CI
+=====================  =========================================================
 
 The first run of ``xsim`` found ``m_axis_tlast``, ``m_axis_tuser`` and
 ``m_axis_tkeep`` unknown for 408 cycles after the reset, until the first
