@@ -350,7 +350,15 @@ module candidate_unit #(
     end
   end
 
-  assign out_head = out_entries[out_read];
+  // out_read wraps at OUT_DEPTH - 1, so the zero default is never read. The
+  // compares replace a plain index, whose read past the end is an x in the
+  // equivalence reference, and a shifter across every entry bit.
+  always_comb begin
+    out_head = '0;
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      if (out_read == 3'(i)) out_head = out_entries[i];
+    end
+  end
   assign cd_valid = out_count != '0;
   assign {cd_kind, cd_byte, cd_position, cd_dist0, cd_dist0_valid, cd_dist1, cd_dist1_valid,
           cd_block_last, cd_record_last} = out_head;

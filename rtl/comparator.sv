@@ -710,8 +710,18 @@ module comparator #(
     .gated_clk  (resolve_clk)
   );
 
+  // order_read wraps at ORDER_DEPTH - 1, so the zero default is never read.
+  item_t order_head;
+
+  always_comb begin
+    order_head = '0;
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      if (order_read == OW'(i)) order_head = order[i];
+    end
+  end
+
   always_ff @(posedge resolve_clk) begin
-    resolve_item <= order[order_read];
+    resolve_item <= order_head;
   end
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_resolve

@@ -177,7 +177,13 @@ module compare_engine #(
   logic [RW-1:0] result_read;
 
   assign result_valid = result_write != result_read;
-  assign result_end = results[result_read];
+  // result_read wraps at RESULT_DEPTH - 1, so the zero default is never read.
+  always_comb begin
+    result_end = '0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (result_read == RW'(i)) result_end = results[i];
+    end
+  end
 
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_result
     logic       entry_clk;

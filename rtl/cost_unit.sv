@@ -342,7 +342,18 @@ module cost_unit #(
   logic       look1;
   logic [6:0] look_read;
 
-  assign look_read = (walk_index >= 7'd9) ? length_entry[look_address] : 7'd0;
+  logic [6:0] look_entry;
+
+  // look_address stays inside the ring once armed, and walk_index keeps the
+  // read off until then, so the zero default is never used.
+  always_comb begin
+    look_entry = '0;
+    for (int e = 0; e < RING; e++) begin
+      if (look_address == address_t'(e)) look_entry = length_entry[e];
+    end
+  end
+
+  assign look_read = (walk_index >= 7'd9) ? look_entry : 7'd0;
 
   always_ff @(posedge clk) begin
     if (arm) begin
@@ -778,7 +789,19 @@ module cost_unit #(
   assign cs_slot = head[23:22];
   assign cs_s1_cost = head[35:24];
   assign cs_token = {head[47:32], 8'h00, head[31:0]};
-  assign cs_choice = choice_entry[ring_forward(choice_base, cs_choice_index)];
+
+  // The emitter's index stays inside a block, so the address stays inside the
+  // ring and the zero default is never read.
+  address_t choice_address;
+
+  assign choice_address = ring_forward(choice_base, cs_choice_index);
+
+  always_comb begin
+    cs_choice = '0;
+    for (int e = 0; e < RING; e++) begin
+      if (choice_address == address_t'(e)) cs_choice = choice_entry[e];
+    end
+  end
 
   // Ring and queue checks
   // They wait for the first reset and for known state, since the state before it is arbitrary.

@@ -414,10 +414,20 @@ module input_framer #(
     end
   end
 
+  // queue_read wraps at QUEUE_DEPTH - 1, so the zero default is never read.
+  logic [EW-1:0] queue_head;
+
+  always_comb begin
+    queue_head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_read == QW'(i)) queue_head = queue[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (look_pull && look_left == 2'(i)) begin
-        look[i] <= queue[queue_read];
+        look[i] <= queue_head;
       end else if (look_pop && i < 2) begin
         look[i] <= look[i+1];
       end
