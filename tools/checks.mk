@@ -10,7 +10,7 @@ EQUIV_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_JOB := tools/equiv_rtl.yaml
 EQUIV_LAYOUT_JOB := tools/equiv_layout.yaml
-EQUIV_BUDGET_S ?= 900
+EQUIV_BUDGET_S ?= 300
 EQUIV_LAYOUT_BUDGET_S ?= 300
 EQUIV_SCAN_PORT := scan_out
 
