@@ -101,7 +101,10 @@ corridor is a soft blockage, which global placement leaves empty and repair
 may fill with repeaters. Any other cell that ends up there is moved out before
 the final legalization, which then runs with the corridor blocked for all but
 its own cells. A soft blockage 85 wide also stands in the middle of each gap
-between window copies, so that the placer keeps these gaps for routing.
+between window copies, and one 42.5 wide against each core edge, over the
+height of the window field, so that the placer keeps the ways past the window
+rows for routing. Without the edge blockages the placer fills the east edge
+with comparator logic, and global routing overflows there.
 
 Macros keep a halo of 5 in which no row is left.
 
