@@ -56,7 +56,9 @@ equal the figure. Everywhere else it must be no less. A reference record is
 recognized from its packet and bytes: the first record after a core reset,
 no 0xFF, and no hash of its positions repeated. The bench computes the hash
 from the specification. The ``latency`` item fails if one of its 14 records
-is not recognized, so that the exact checks cannot drop out unseen. The
+is not recognized, so that the exact checks cannot drop out unseen. That
+guard was seen to fail once, in a copy of the bench whose reference bytes
+could be 0xFF (2 of the 14 records were not recognized). The
 figures of reference records are counted from the first byte, because
 counted from the last beat a paused source can make them shorter (interface
 document, Latency). The bench takes ``BLOCK_BYTES`` as ``+block_bytes``,
