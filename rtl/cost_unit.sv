@@ -791,17 +791,25 @@ module cost_unit #(
   assign cs_token = {head[47:32], 8'h00, head[31:0]};
 
   // The emitter's index stays inside a block, so the address stays inside the
-  // ring and the zero default is never read.
-  address_t choice_address;
+  // ring and the rows past it are never read. They repeat the last rows rather
+  // than read zero, so the choice needs no extra gate on its path into the
+  // match tables.
+  localparam int CHOICE_ROWS = 2 ** ADDRESS_BITS;
+
+  address_t   choice_address;
+  logic [6:0] choice_view [CHOICE_ROWS];
 
   assign choice_address = ring_forward(choice_base, cs_choice_index);
 
-  always_comb begin
-    cs_choice = '0;
-    for (int e = 0; e < RING; e++) begin
-      if (choice_address == address_t'(e)) cs_choice = choice_entry[e];
+  for (genvar e = 0; e < CHOICE_ROWS; e++) begin : g_choice_view
+    if (e < RING) begin : g_entry
+      assign choice_view[e] = choice_entry[e];
+    end else begin : g_repeat
+      assign choice_view[e] = choice_entry[e - (CHOICE_ROWS - RING)];
     end
   end
+
+  assign cs_choice = choice_view[choice_address];
 
   // Ring and queue checks
   // They wait for the first reset and for known state, since the state before it is arbitrary.
