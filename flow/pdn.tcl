@@ -20,7 +20,11 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer $top_supply_layer -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset
-add_pdn_connect -grid core_grid -layers [list Metal1 $top_supply_layer]
+# The via stacks from the rails to the straps keep only a few columns of
+# cuts. A stack as wide as the strap takes five vertical tracks on Metal2 and
+# Metal4 beside every strap, and the gcell edges by the window corners ran
+# short of them.
+add_pdn_connect -grid core_grid -layers [list Metal1 $top_supply_layer] -max_columns $rail_via_columns
 
 # Macro grid
 define_pdn_grid -name macro_grid -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary

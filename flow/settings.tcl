@@ -59,7 +59,11 @@ set corridor_pin_layers {Metal3 Metal5}
 set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.6
-set top_strap_offset 13.6
+# Strap columns come every 37.8, VDD and VSS taking turns. This offset puts
+# each of them at least 8 from the side edges of the window copies, so no via
+# stack stands in the mouth of a gap, where the channel's wires turn.
+set top_strap_offset 33.36
+set rail_via_columns 2
 set macro_strap_layer Metal5
 set macro_strap_spacing 2.0
 set macro_strap_width 2.0
@@ -93,7 +97,10 @@ set setup_margin 0.05
 set hold_margin 0.05
 
 # Routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep back 55% and 40%, less than the kit's notes ask
+# for larger blocks, because detailed routing here is short and clean and the
+# gcell edges beside the strap via stacks and the window corners ran short.
+set route_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
