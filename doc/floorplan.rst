@@ -137,11 +137,26 @@ stream, pass-through and reset ports and the test inputs, and the scan ports
 get theirs once the chains are stitched. The clock ports meet the root
 buffers of their trees.
 
+Each reset synchronizer stands under its own pin. Global placement pulls it
+towards the registers it releases, far from the port, and buffers the reset
+wire on the way. So right after global placement those buffers are taken off
+again, and the port buffer, both synchronizer flops and the test-mode bypass
+mux go into the second row under the core's top edge (``rst_core_n``) or the
+third (``rst_buf_n``), starting at the pin. The reset input's max-delay bound
+then covers the port buffer alone. Only the mux output crosses the die, and
+the release it carries is timed at the full period.
+
 Power grid
 ----------
 
 Cells are fed by Metal1 rails of 0.44 under TopMetal1 straps of 2.2 every
-75.6, and the TopMetal1 straps carry the block's supply pins. Each macro gets
+75.6, and the TopMetal1 straps carry the block's supply pins. VDD and VSS
+straps take turns every 37.8, the first at 45.36, which keeps every strap at
+least 8 from the east and west edges of the window copies. Each rail meets a
+strap of its net through a via stack of two cuts per level. A stack of the
+full strap width takes five vertical tracks on Metal2 and Metal4, and a stack
+in the mouth of a gap between window copies stands where the channel's wires
+turn, so both ran short of tracks in global routing. Each macro gets
 Metal5 straps of 2.0 every 20 across its upright Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``, the first two on VDD), joined to the TopMetal1
 straps above. No Metal5 strap lies outside the macros, so the corridor has its
@@ -194,8 +209,11 @@ Routing
 -------
 
 Signals route on Metal2 to Metal5 and supplies reach TopMetal1. Global
-routing keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
-for detailed routing. Antenna repair on the global routes adds diodes
+routing keeps back 55% of Metal2, 40% of Metal3 and 15% of Metal4 and Metal5
+for detailed routing. The kit's notes ask for 65% and 50% on the first two,
+to shorten detailed routing on larger blocks. Here detailed routing takes
+under half a minute and ends clean, and the gcell edges beside the strap
+via stacks and the window corners need the tracks. Antenna repair on the global routes adds diodes
 (``sg13g2_antennanp``) only where a jumper cannot cure the net, and the
 detailed router cures the rest with jumpers and diodes. Plain filler cells fill the rows before detailed routing, since the
 decap cells break the rule M1.b next to some cells. After detailed routing,
@@ -206,9 +224,12 @@ GDS is the final DEF with the cells' and SRAMs' own layouts
 (``scripts/merge_gds.py``), with pin shapes on datatype 2 and their labels on
 datatype 25 of each metal, as the kit's layer map gives them.
 
-In the run above, global routing left 3 tracks over the kept-back capacity,
-on 3 gcell edges in the comparator channel, each with free tracks of its own.
-Detailed routing ended with no violation, no open and no antenna violation.
+In the final run of the run record "Global-route overflow beside the window
+rows" (section "Strap via stacks, routing reserve and reset synchronizers"),
+the first global route left 2 tracks over the kept-back capacity on 2 gcell
+edges, each with free tracks of its own, and none was left after the repair
+on global routes. Detailed routing ended with no violation, no open and no
+antenna violation.
 
 Timing after routing
 --------------------
