@@ -19,9 +19,9 @@ ci-model:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
 
-# Flow through placement, its floorplan and stage checks, and the proof of its
-# netlist against the synthesized one
-ci-flow: place check-floorplan check-floorplan-bad check-stage-bad equiv-placed equiv-bad
+# Flow through placement, its floorplan and stage checks, and the proofs of its
+# netlist against the synthesized one and against the RTL
+ci-flow: place check-floorplan check-floorplan-bad check-stage-bad equiv-placed equiv-rtl equiv-bad
 
 # Constraints and taps on the placed design
 ci-early: $(PLACED_DEF)
