@@ -66,8 +66,8 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_OUT)
 	$(call equiv_job_run,$(CHECKS)/equiv/layout,equiv: placed against synthesized)
 	$(call equiv_verdict,$(CHECKS)/equiv/layout,0)
 
-# An unknown value of the RTL lets no netlist value pass, and the proof takes
-# seconds, so CI runs it.
+# The netlist has to agree with the RTL whatever value an unknown of the RTL
+# takes. The proof takes seconds, so CI runs it.
 equiv-rtl: $(PLACED_NETLIST) $(SYNTH_OUT)
 	$(call equiv_prepare,$(CHECKS)/equiv/rtl,$(PLACED_NETLIST))
 	$(call equiv_job_run,$(CHECKS)/equiv/rtl,equiv: placed against RTL)
