@@ -214,7 +214,7 @@ Cause
 
 On the new netlist the flow of 1ff017c ended its first global route 12 tracks
 over the adjusted capacity on 12 gcell edges, and 8 on 7 after the repair.
-The edges moved from the east gap to the west one, but every one of them
+The edges moved to the west half of the channel, but every one of them
 again lies beside a column of strap via stacks::
 
     violation type: Horizontal congestion
@@ -229,8 +229,8 @@ every fifth or sixth gcell along the channel, one stack on each rail of its
 net (every 7.56). Read from the database, a stack had five cuts per level, so
 its pads on Metal2 to Metal4 were 1.84 to 1.93 wide, and the two TopVia1 cuts
 left a Metal5 pad 0.62 high. The router takes 3 to 4 horizontal tracks off
-the edges beside a column (19 or 20 against 22 to 23) and about five vertical
-ones on each of Metal2 and Metal4. The VSS column at 780.5 stands 2.9 inside
+the edges beside a column (19 or 20 against 22 to 23), and by the pads'
+width a column blocks about five vertical tracks on each of Metal2 and Metal4. The VSS column at 780.5 stands 2.9 inside
 the west gap, right where the channel's wires turn south past copy 3, and in
 3f8eb5b's run the one at 1612.1 stood 6.0 inside the east gap.
 
@@ -242,9 +242,9 @@ the columns, not the place of any unit.
 The reset input lost its margin because its wire crossed the die. In run 1
 the placer put the first stage of the core's synchronizer at (1077.1, 1379.7),
 about 230 from its pin, and the second stage at (1137.6, 778.7), by the match
-band, and its timing repair left six buffers on the wire. The bound from the port is 3.0 ns, and it starts
-at the clock's mean arrival, so the wire must fit into what the clock tree
-leaves.
+band, and its timing repair left six buffers on the wire. The bound from the
+port is 3.0 ns, and it starts at the clock's mean arrival, so the wire must
+fit into what the clock tree leaves.
 
 Fix
 ~~~
@@ -256,13 +256,13 @@ Reset synchronizers
     second row under the core's top and ``rst_buf_n`` in the third. The mux
     has to go too, because the port also feeds it and the same bound applies
     to that path (0.219 ns of slack at global route at 6.896 ns in run 2,
-    with the mux left where the placer put it). Only the mux output crosses the die, as the release
-    of every register, timed at the full period.
+    with the mux left where the placer put it). Only the mux output crosses
+    the die, as the release of every register, timed at the full period.
 
 Narrow via stacks
     The connection from the Metal1 rails to TopMetal1 is limited to two cut
-    columns. The pads on Metal2 to Metal4 are now 0.61 wide and take two
-    vertical tracks instead of five. The Metal5 pad under TopVia1 keeps its
+    columns. The pads on Metal2 to Metal4 are now 0.61 to 0.70 wide and block
+    about two vertical tracks instead of five. The Metal5 pad under TopVia1 keeps its
     height, so the horizontal loss at a column stays.
 
 Strap offset
@@ -274,7 +274,7 @@ Strap offset
 
 Routing reserve
     Metal3 keeps back 40% instead of 50%, and Metal2 55% instead of 65%.
-    These figures come from the kit's notes, which chose them to halve the
+    The old figures come from the kit's notes, which chose them to halve the
     detailed routing time of blocks of 40,000 cells. In 3f8eb5b's run the
     detailed route stage took 26 s and ended clean, and in this block only
     the edges beside the columns and the window corners run short. Metal3
@@ -356,7 +356,7 @@ sign-off hold slack                      +0.040        +0.050                   
 detailed route wire length (um)          3,759,819     3,755,817                   3,888,712
 router violations, first / last round    408 / 0       385 / 0                     423 / 0
 detailed route stage, wall               24 s          26 s                        21 s
-placed utilization                                                   50.0%         50.1%
+placed utilization                                                                 50.1%
 =======================================  ============  ============  ============  ============
 
 The sign-off's worst setup slack is now a plain path,
