@@ -357,6 +357,7 @@ detailed route wire length (um)          3,759,819     3,755,817                
 router violations, first / last round    408 / 0       385 / 0                     423 / 0
 detailed route stage, wall               24 s          26 s                        21 s
 placed utilization                                                                 50.1%
+static IR drop, VDD / VSS                                                          0.27% / 0.18%
 =======================================  ============  ============  ============  ============
 
 The sign-off's worst setup slack is now a plain path,
@@ -408,8 +409,12 @@ What is left
   path above. No whole flow of the new netlist without these changes was run,
   so the share of the RTL change and of these changes in it is not known.
   The ECO revision was not rebuilt on this layout.
-* IR drop was not run. The stacks to the rails now have two cuts per level
-  instead of five.
-* The sign-off ran only its timing groups. DRC, LVS and the other checks
-  were not run on this layout.
+* The stacks to the rails now have two cuts per level instead of five. The
+  sign-off's IR check alone (``signoff run --only ir``, ideal supplies on
+  the TopMetal1 pins) passed with 0.27% on VDD and 0.18% on VSS against the
+  limit of 3%, where the whole sign-off of 64ca617 gave 0.15%. The build
+  folder's synthesized netlist had been written again from a later RTL edit
+  before this check ran, so its activity may not match the layout exactly.
+* The sign-off ran only its timing groups and its IR check. DRC, LVS and
+  the other checks were not run on this layout.
 
