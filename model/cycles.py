@@ -1,4 +1,5 @@
-"""Cycle model of the block hand-offs between the core units; writes doc/generated/throughput.rst."""
+"""Cycle model of the block hand-offs between the core units; writes doc/generated/throughput.rst
+and doc/generated/latency.rst."""
 
 import collections
 import os
@@ -11,19 +12,24 @@ from gen_cases import START, Source, workload
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 TABLE = os.path.join(ROOT, "doc", "generated", "throughput.rst")
+LATENCY_TABLE = os.path.join(ROOT, "doc", "generated", "latency.rst")
 
 # Sizes and latencies of the hand-offs
-CANDIDATE_DELAY = 3
-RESULT_DELAY = model.LEAD + 2
+CANDIDATE_DELAY = 5
+RESULT_DELAY = 8
 COST_DELAY = 0
 DESCRIPTORS = 8
 MATCH_TABLES = 3
 TABLE_WORDS = 256
+TABLE_SLOTS = 4
+ORDER_EXTRA = 2
+ORDER_OUTSIDE = 6
 FIFO_WORDS = 256
 FIFO_ROOM = 4
-FIFO_LATENCY = 2
+FIFO_LATENCY = 7
 MARKERS = 16
 PACKER_WORDS = 2
+CONTROL_BITS = 13
 STUCK_CYCLES = 2000
 
 
@@ -34,12 +40,6 @@ class Deadlock(RuntimeError):
         self.waits = waits
 
 
-class Record:
-    def __init__(self):
-        self.blocks = []
-        self.closed = False
-
-
 class Entry:
     """One stream item: a data block, a command token or an empty record."""
 
@@ -47,7 +47,6 @@ class Entry:
         self.kind = kind
         self.record = record
         self.arrived = 0
-        self.presented = 0
         self.info = None
         self.table = None
         self.times = {}
@@ -78,112 +77,224 @@ class Ring:
         self.blocks -= blocks
 
 
+class Item:
+    """One entry of the framer's queue: a byte of a block, a command token or an empty record."""
+
+    def __init__(self, entry, first, last, record_end):
+        self.entry = entry
+        self.first = first
+        self.last = last
+        self.record_end = record_end
+
+    @property
+    def is_byte(self):
+        return self.entry.kind == "block"
+
+
 class Framer:
-    def __init__(self, beats, block_bytes, capacity, descriptors, valid):
+    """The RTL's input framer, register for register: skid buffer, one byte a cycle into a
+    pending register, the queue, the release rule, three lookahead entries and the output
+    register. clock() is one core cycle."""
+
+    def __init__(self, beats, block_bytes, valid):
         self.beats = beats
         self.block_bytes = block_bytes
-        self.capacity = capacity
-        self.descriptors = descriptors
+        self.depth = 2 * block_bytes
         self.valid = valid
         self.next_beat = 0
-        self.tready = True
-        self.entries = collections.deque()
-        self.occupancy = 0
-        self.discard = True
-        self.record = None
-        self.held = []
-        self.due = collections.deque()
         self.accepted = []
 
-    def released(self, entry):
-        if entry.kind != "block":
-            return True
-        record = entry.record
-        if record.closed:
-            return True
-        if entry.arrived < self.block_bytes:
+        # Skid buffer
+        self.in_ready = True
+        self.main = None
+        self.skid = None
+
+        # Intake
+        self.discard = True
+        self.lanes_used = 0
+        self.pending_valid = False
+        self.pending_end = False
+        self.held_valid = False
+        self.dropped = False
+        self.block_count = 0
+        self.block = None
+
+        # Release rule, counted in queue entries
+        self.push_sequence = 0
+        self.release_sequence = 0
+        self.release_wait = False
+        self.release_after = False
+        self.release_mark = 0
+
+        # Queue, lookahead and output register
+        self.queue = collections.deque()
+        self.token_full = False
+        self.look = []
+        self.out_sequence = 0
+        self.output = None
+
+    def busy(self):
+        return bool(self.next_beat < len(self.beats) or self.main or self.skid or self.pending_valid
+                    or self.held_valid or self.dropped or self.queue or self.look or self.output)
+
+    def look_ok(self):
+        look = self.look
+        if not look or self.out_sequence >= self.release_sequence:
             return False
-        index = record.blocks.index(entry)
-        return index + 1 < len(record.blocks) and record.blocks[index + 1].arrived >= 2
+        head = look[0]
+        if not head.is_byte or head.record_end:
+            return True
+        return (len(look) >= 2 and look[1].record_end) or len(look) == 3
 
-    def push(self, entry):
-        if len(self.entries) >= self.descriptors:
-            raise RuntimeError("framer descriptor queue overflow")
-        self.entries.append(entry)
+    def clock(self, cycle, pipe):
+        beat = self.main
+        take = self.in_ready and self.next_beat < len(self.beats) and self.valid(cycle)
+        incoming = self.beats[self.next_beat] if take else None
 
-    def accept(self, cycle):
-        if not (self.tready and self.next_beat < len(self.beats) and self.valid(cycle)):
-            return False
-        user, last, keep, data = self.beats[self.next_beat]
-        self.next_beat += 1
-        self.accepted.append((cycle, user, bin(keep).count("1") if not user else 0))
-
-        if user:
-            token = Entry("token")
-            if self.record is not None and any(block.arrived for block in self.record.blocks):
-                self.held.append(token)
+        # Intake decisions, one queue push a cycle
+        record_open = self.pending_valid and not self.pending_end
+        flush = not record_open and (self.held_valid or self.dropped)
+        queue_room = len(self.queue) < self.depth
+        token_room = not self.token_full
+        new_byte = push_pending = push_held = push_error = False
+        hold = drop = take_command = close_empty = close_record = False
+        beat_ready = False
+        lane_final = True
+        lane = 0
+        if beat is not None:
+            user, last, keep, data = beat
+            lanes_left = keep & ~self.lanes_used & 0xF
+            lane = lanes_left & -lanes_left
+            lane_final = lanes_left & ~lane == 0
+        if self.pending_valid and self.pending_end:
+            push_pending = queue_room
+            if (not self.held_valid and not self.dropped and beat is not None and not user
+                    and not self.discard and keep):
+                new_byte = queue_room
+                beat_ready = new_byte and lane_final
+        elif flush:
+            push_held = self.held_valid and queue_room and token_room
+            push_error = not self.held_valid and queue_room and token_room
+        elif beat is not None and user:
+            if record_open:
+                hold = not self.held_valid
+                drop = self.held_valid
+                beat_ready = True
             else:
-                self.push(token)
-            if data >> 24 == model.OPCODE_START:
-                self.discard = False
-            return True
+                take_command = queue_room and token_room
+                beat_ready = take_command
+        elif beat is not None and self.discard:
+            beat_ready = True
+        elif beat is not None and keep:
+            new_byte = not self.pending_valid or queue_room
+            push_pending = self.pending_valid and new_byte
+            beat_ready = new_byte and lane_final
+        elif beat is not None:
+            if last and record_open:
+                close_record = True
+            elif last:
+                close_empty = queue_room
+            beat_ready = not last or record_open or close_empty
 
-        if self.discard:
-            return True
-        if self.record is None:
-            self.record = Record()
-        for lane in range(4):
-            if keep >> lane & 1:
-                blocks = self.record.blocks
-                if not blocks or blocks[-1].arrived == self.block_bytes:
-                    block = Entry("block", self.record)
-                    blocks.append(block)
-                    self.push(block)
-                blocks[-1].arrived += 1
-                self.occupancy += 1
-        if last:
-            if not self.record.blocks:
-                self.push(Entry("empty"))
-            self.record.closed = True
-            self.record = None
-            # Held command first, then one error token for any it dropped
-            self.due.extend(self.held[:2])
-            self.held = []
-        return True
+        item = None
+        block_last = self.pending_end or self.block_count == self.block_bytes - 1
+        if push_pending:
+            if self.block_count == 0:
+                self.block = Entry("block")
+            self.block.arrived += 1
+            item = Item(self.block, self.block_count == 0, block_last, self.pending_end)
+        elif push_held or push_error or take_command:
+            item = Item(Entry("token"), True, True, False)
+        elif close_empty:
+            item = Item(Entry("empty"), True, True, True)
 
-    def present(self, cycle, pipe):
-        if not self.entries or len(pipe) >= CANDIDATE_DELAY:
-            return False
-        entry = self.entries[0]
-        if entry.presented == 0 and not self.released(entry):
-            return False
-        entry.presented += 1
-        if entry.kind == "block":
-            self.occupancy -= 1
-        first = entry.presented == 1
-        last = entry.presented == entry.cycles
-        if last:
-            self.entries.popleft()
-        pipe.append((cycle + CANDIDATE_DELAY, entry, first, last))
-        return True
+        # Output register and lookahead
+        ready = len(pipe) < CANDIDATE_DELAY
+        handed = self.output is not None and ready
+        if handed:
+            out = self.output
+            pipe.append((cycle + CANDIDATE_DELAY, out.entry, out.first, out.last))
+        token_read = handed and self.output.entry.kind == "token"
+        look_ok = self.look_ok()
+        out_move = self.output is None or ready
+        look_pop = look_ok and out_move
+        if out_move:
+            self.output = self.look[0] if look_ok else None
+        if look_pop:
+            self.look.pop(0)
+            self.out_sequence += 1
+        if self.queue and len(self.look) < 3:
+            self.look.append(self.queue.popleft())
 
-    # Tokens due after a record end wait for descriptors with the input stopped
-    def update_ready(self):
-        while self.due and len(self.entries) < self.descriptors:
-            self.push(self.due.popleft())
-        self.tready = (self.occupancy + 4 <= self.capacity and len(self.entries) < self.descriptors
-                       and not self.due)
+        if item is not None:
+            self.queue.append(item)
+            self.push_sequence += 1
+            if not push_pending or self.pending_end:
+                self.release_sequence = self.push_sequence
+                self.release_wait = False
+            elif block_last:
+                self.release_wait = True
+                self.release_after = False
+                self.release_mark = self.push_sequence
+            elif self.release_wait and self.release_after:
+                self.release_sequence = self.release_mark
+                self.release_wait = False
+            elif self.release_wait:
+                self.release_after = True
+        if push_held or push_error or take_command:
+            self.token_full = True
+        elif token_read:
+            self.token_full = False
+
+        # Intake state
+        if beat_ready:
+            self.lanes_used = 0
+        elif new_byte:
+            self.lanes_used |= lane
+        if take_command and beat[3] >> 24 == model.OPCODE_START:
+            self.discard = False
+        if new_byte:
+            self.pending_valid = True
+            self.pending_end = bool(last and lane_final)
+        elif push_pending:
+            self.pending_valid = self.pending_end = False
+        elif close_record:
+            self.pending_end = True
+        if hold:
+            self.held_valid = True
+        elif push_held:
+            self.held_valid = False
+        if drop:
+            self.dropped = True
+        elif push_error:
+            self.dropped = False
+        if push_pending:
+            self.block_count = 0 if block_last else self.block_count + 1
+
+        # Skid buffer, with the framer's beat_ready as its output ready
+        main_free = self.main is None or beat_ready
+        if main_free:
+            self.main = self.skid if self.skid is not None else incoming
+            self.skid = None
+        elif take:
+            self.skid = incoming
+        self.in_ready = self.skid is None
+        if take:
+            self.next_beat += 1
+            user = incoming[0]
+            self.accepted.append((cycle, user, bin(incoming[2]).count("1") if not user else 0))
+        return bool(take or beat_ready or item is not None or handed or look_pop)
 
 
 class Core:
     """Candidate unit to output port; step() is one core cycle."""
 
-    def __init__(self, items, reads, block_bytes, ring_entries, descriptors, output_ready):
+    def __init__(self, items, plans, block_bytes, ring_entries, descriptors, output_ready):
         self.items = items
-        self.reads = reads
+        self.plans = plans
         self.block_bytes = block_bytes
         self.output_ready = output_ready
-        self.slots = TABLE_WORDS // block_bytes
+        self.slots = min(TABLE_SLOTS, TABLE_WORDS // block_bytes)
         self.pipe = collections.deque()
         self.results = collections.deque()
         self.held = 0
@@ -206,6 +317,7 @@ class Core:
         self.fifo = collections.deque()
         self.markers = 0
         self.outputs = []
+        self.words = []
         self.moved = False
 
     def busy(self):
@@ -229,6 +341,7 @@ class Core:
         fifo = self.fifo
         if fifo and fifo[0][0] + FIFO_LATENCY <= cycle and self.output_ready(cycle):
             _, mark, entry = fifo.popleft()
+            self.words.append((cycle, entry))
             if mark:
                 self.markers -= 1
                 self.outputs.append((cycle, entry))
@@ -248,29 +361,23 @@ class Core:
         if self.emitting is None and queue and queue[0].times["choice_ready"] <= cycle and self.room():
             entry = self.emitting = queue.popleft()
             entry.step = 0
-            info = entry.info
-            if info[0] == "block":
-                _, count, record_last, bits, leading = info
-                entry.prefix = max(0, leading + (1 if record_last and count == 1 else 0) - 1)
-                entry.steps = entry.prefix + count
-            elif info[0] == "empty":
-                entry.steps = max(1, info[2] + 1)
-            else:
-                entry.steps = 1
+            if entry.kind != "block":
+                entry.steps = [(False, entry.info[1] if entry.kind == "empty" else 0, 0)]
         entry = self.emitting
         self.reading = entry.table if entry is not None and entry.kind == "block" else None
 
     def may_read(self, entry):
         return entry.table != self.written
 
+    # One step a cycle: a cycle of control symbols where a block needs one, then one symbol each
     def emitter(self, cycle):
         entry = self.emitting
         self.skipped = None
         if entry is None or not self.room():
             return
         info = entry.info
-        position = entry.step - entry.prefix if entry.kind == "block" else -1
-        if position >= 0 and position in entry.reads:
+        reads, bits, covered = entry.steps[entry.step]
+        if reads:
             if not self.may_read(entry):
                 self.skipped = entry
                 return
@@ -279,18 +386,16 @@ class Core:
 
         self.moved = True
         entry.step += 1
-        done = entry.step == entry.steps
+        done = entry.step == len(entry.steps)
         pending = self.pending
         if info[0] == "block":
-            _, count, record_last, bits, _ = info
-            if position >= 0:
-                self.freed.append(lambda: self.choice.free(1))
-            before = self.packer_bits + bits * (entry.step - 1) // entry.steps
-            after = self.packer_bits + bits * entry.step // entry.steps
-            for _ in range(after // 32 - before // 32):
+            record_last = info[2]
+            if covered:
+                self.freed.append(lambda: self.choice.free(covered))
+            for _ in range((self.packer_bits + bits) // 32 - self.packer_bits // 32):
                 pending.append((False, entry))
+            self.packer_bits += bits
             if done:
-                self.packer_bits += bits
                 if record_last:
                     words = (self.packer_bits + 31) // 32 - self.packer_bits // 32
                     for index in range(words):
@@ -342,12 +447,12 @@ class Core:
             return last
         return None
 
-    # Comparator writes, in position order from RESULT_DELAY after the block's last allocation
+    # Comparator writes, in position order, each RESULT_DELAY after its allocation and after its runs
     def comparator_writes(self, cycle):
         self.written = None
-        if not self.results or self.results[0][0].times.get("results", cycle + 1) > cycle:
+        if not self.results or self.results[0][0] > cycle:
             return
-        entry, first, last = self.results[0]
+        _, entry, first, last = self.results[0]
         length = self.length
         block = entry.kind == "block"
         if block and not length.room():
@@ -372,24 +477,28 @@ class Core:
         self.results.popleft()
         self.moved = True
 
-    # Comparator allocation, holding results until every engine of the block is done
+    # Comparator allocation. The order buffer holds a position until the runs that start at it
+    # end, and six of the eight stages from allocation to write lie outside it.
     def comparator_allocation(self, cycle):
         pipe = self.pipe
-        if not pipe or pipe[0][0] > cycle or self.held >= self.block_bytes + RESULT_DELAY:
+        if not pipe or pipe[0][0] > cycle or self.held >= self.block_bytes + ORDER_EXTRA + ORDER_OUTSIDE:
             return
         _, entry, first, last = pipe.popleft()
-        if entry.kind == "block":
-            self.held += 1
-        if last:
+        if first:
             entry.info = self.items[self.matched]
             self.matched += 1
+            entry.position = 0
             if entry.kind == "block":
-                if entry.info[1] != entry.arrived:
-                    raise RuntimeError("framer blocks differ from the model's")
-                entry.reads = self.reads[self.blocks]
+                entry.steps, entry.runs = self.plans[self.blocks]
                 self.blocks += 1
-            entry.times["results"] = cycle + RESULT_DELAY
-        self.results.append((entry, first, last))
+        run = 0
+        if entry.kind == "block":
+            self.held += 1
+            run = entry.runs[entry.position]
+            entry.position += 1
+            if last and entry.info[1] != entry.arrived:
+                raise RuntimeError("framer blocks differ from the model's")
+        self.results.append((cycle + RESULT_DELAY + run, entry, first, last))
         self.moved = True
 
     def waits(self, framer):
@@ -398,7 +507,7 @@ class Core:
         if self.skipped is not None:
             waits.append(f"the emitter waits to read match table {self.skipped.table}")
         if self.results:
-            entry, first, _ = self.results[0]
+            _, entry, first, _ = self.results[0]
             if entry.kind == "block" and not self.length.room():
                 waits.append(f"the comparator waits for a length ring entry"
                              f" ({self.length.used} of {self.length.entries} in use)")
@@ -413,25 +522,46 @@ class Core:
                              f" ({self.choice.used} of {self.choice.entries} in use)")
             elif self.choice.blocks >= self.choice.descriptors:
                 waits.append("the cost unit waits for a choice ring descriptor")
-        if framer.next_beat < len(framer.beats) and not framer.tready:
+        if framer.next_beat < len(framer.beats) and not framer.in_ready:
             waits.append("the framer holds s_axis_tready low")
         return waits
 
 
-# Match table reads of each block: every symbol start in Scheme 1, every byte in Scheme 2
-def read_positions(trace):
-    reads = []
-    for _, _, choices, _, _, scheme in trace:
+# Emitter steps of each block as (reads the match table, bits, choice entries passed), and the
+# cycles that the runs starting at each position hold it in the comparator. A run ends one
+# compare after its last equal byte, or at the block end without that compare.
+def block_plans(trace, items):
+    infos = [item for item in items if item[0] == "block"]
+    plans = []
+    for (_, rows, choices, _, _, scheme), info in zip(trace, infos):
+        _, count, record_last, bits, leading = info
+        symbols = []
         if scheme == 2:
-            reads.append(set(range(len(choices))))
-            continue
-        starts = set()
-        index = 0
-        while index < len(choices):
-            starts.add(index)
-            index += max(1, choices[index])
-        reads.append(starts)
-    return reads
+            symbols = [[True, 8 + (row[1] == 0xFF), 1] for row in rows]
+        else:
+            index = 0
+            while index < len(choices):
+                length = choices[index]
+                if length:
+                    symbols.append([True, 1 + model.copy_field(length)[1] + 10, length])
+                else:
+                    symbols.append([True, 9, 1])
+                index += max(1, length)
+        if record_last:
+            symbols[-1][1] += CONTROL_BITS
+        steps = [tuple(symbol) for symbol in symbols]
+        if leading + (record_last and len(symbols) == 1) >= 2:
+            steps.insert(0, (False, CONTROL_BITS * leading, 0))
+        else:
+            steps[0] = (True, steps[0][1] + CONTROL_BITS * leading, steps[0][2])
+        if sum(step[1] for step in steps) != bits:
+            raise RuntimeError("emitter steps differ from the model's bits")
+        runs = []
+        for offset, row in enumerate(rows):
+            length = max(row[3], default=0)
+            runs.append(max(0, length - (2 if offset + length == count else 1)) if length else 0)
+        plans.append((steps, runs))
+    return plans
 
 
 def simulate(beats, block_bytes=model.BLOCK_BYTES, core=Core, input_valid=lambda cycle: True,
@@ -440,17 +570,15 @@ def simulate(beats, block_bytes=model.BLOCK_BYTES, core=Core, input_valid=lambda
     trace = []
     model.Encoder(block_bytes, trace=trace, items=items).feed(beats)
 
-    framer = Framer(beats, block_bytes, 2 * block_bytes, DESCRIPTORS, input_valid)
-    units = core(items, read_positions(trace), block_bytes, 2 * block_bytes, DESCRIPTORS, output_ready)
+    framer = Framer(beats, block_bytes, input_valid)
+    units = core(items, block_plans(trace, items), block_bytes, 2 * block_bytes, DESCRIPTORS, output_ready)
     still = 0
     last_moved = 0
     cycle = 0
     while cycle < limit:
         units.step(cycle)
         moved = units.moved
-        moved |= framer.present(cycle, units.pipe)
-        moved |= framer.accept(cycle)
-        framer.update_ready()
+        moved |= framer.clock(cycle, units.pipe)
 
         # Cycles with an idle port are waits of the source or sink and are not counted
         if moved:
@@ -459,7 +587,7 @@ def simulate(beats, block_bytes=model.BLOCK_BYTES, core=Core, input_valid=lambda
         elif input_valid(cycle) and output_ready(cycle):
             still += 1
         cycle += 1
-        if not (framer.next_beat < len(beats) or framer.entries or framer.due or units.busy()):
+        if not (framer.busy() or units.busy()):
             break
         if still == STUCK_CYCLES:
             raise Deadlock(last_moved + 1, units.waits(framer))
@@ -546,7 +674,6 @@ STREAMS = [
 
 def table_text():
     rows = [(label, rate(stream())) for label, stream in STREAMS]
-    loss = 65_000 / dict(rows)["records of 65 bytes"]["bytes_per_1000"] - 65
     rule = "   " + "  ".join("=" * width for width in (30, 16, 18, 14))
     lines = [
         ".. generated by model/cycles.py; do not edit",
@@ -565,30 +692,101 @@ def table_text():
         rule,
         "",
         f"The figures are from ``python3 model/cycles.py`` with ``BLOCK_BYTES`` of {model.BLOCK_BYTES}, a"
-        f" framer byte buffer, length ring and choice ring of {2 * model.BLOCK_BYTES} entries with"
-        f" {DESCRIPTORS} block descriptors each, {TABLE_WORDS // model.BLOCK_BYTES} slots in each of the"
-        f" {MATCH_TABLES} match tables, {CANDIDATE_DELAY} cycles from the framer to the engine"
-        f" allocation, result writes from {RESULT_DELAY} cycles after a block's last allocation, and the"
-        f" emitter starting {COST_DELAY + 1} cycle after the cost unit's last step. Bytes are counted as"
-        f" taken at the input, away from the first and last 2,048 bytes, and records as packets out,"
-        f" between the first and last quarter of the run. The records of 1 to 300 bytes have random"
-        f" lengths from a fixed seed.",
+        f" framer queue of {2 * model.BLOCK_BYTES} entries behind a two-beat skid buffer, length ring and"
+        f" choice ring of {2 * model.BLOCK_BYTES} entries with {DESCRIPTORS} block descriptors each,"
+        f" {min(TABLE_SLOTS, TABLE_WORDS // model.BLOCK_BYTES)} slots in each of the {MATCH_TABLES} match"
+        f" tables, {CANDIDATE_DELAY} cycles from the framer's hand-off to the comparator and"
+        f" {RESULT_DELAY} more to a position's write where no run holds it, and"
+        f" {FIFO_LATENCY + 1} cycles from an emitter step to the output beat. Bytes are counted as taken"
+        " at the input, away from the first and last 2,048 bytes, and records as packets out, between"
+        " the first and last quarter of the run. The records of 1 to 300 bytes have random lengths from"
+        " a fixed seed.",
         "",
-        "The byte buffer frees each byte when the candidate unit takes its position. The comparator"
-        " takes a length ring entry with each position it writes, and the cost unit frees the block's"
-        " entries when its walk ends. The cost unit takes a block's choice ring entries at its first"
-        " step, and the emitter frees each entry as it passes it. The comparator takes a match table"
-        " slot at a block's first write, in the first empty table in turn after the one it used last,"
-        " or else in the table it used last if that has a free slot and the emitter is not reading a"
-        f" block in it. It holds up to {model.BLOCK_BYTES + RESULT_DELAY} positions between allocation and"
-        " write. The emitter reads the match table at each symbol start in Scheme 1 and at each byte in"
-        " Scheme 2, and skips a read in a cycle where the comparator writes the same table.",
+        "The framer unpacks one byte a cycle and releases a block once it ends its record or the"
+        " record's next two bytes are queued. The comparator writes each position in order, held by"
+        " the runs that start at it, and the cost unit walks a block in as many cycles as it has"
+        " positions once its last position is written. The emitter takes one cycle for each symbol,"
+        " and one more where a block's first symbol would carry two control symbols. It reads the match"
+        " table at each symbol and skips a read in a cycle where the comparator writes the same table.",
         "",
-        "The only stops left come from those skipped reads. When no table is empty, a new block goes"
-        " into the table used last, behind a block that the emitter has not started. The emitter then"
-        " starts that block while the comparator writes the new one, skips a read, and with the rings"
-        " full the stop reaches the input. Records of 65 bytes lose"
-        f" {loss:.1f} cycles each on average this way.",
+        "No stream in the table loses an input cycle to the skipped reads. The emitter takes a copy in"
+        " one cycle, so on blocks with copies it runs ahead of the comparator and then waits for the"
+        " next block.",
+        "",
+    ]
+    return "\n".join(lines), rows
+
+
+# Latency at an idle encoder
+IDLE_CYCLES = 32
+REFERENCE_LENGTHS = (14, 15, 16, 17, 30, 47, 48, 49, 50, 51, 52, 63, 97, 150)
+
+
+def reference_record(length, seed=1):
+    """Bytes with no 0xFF whose positions all hash differently, so that no candidate is found."""
+    source = Source(seed)
+    data = [source.random.randrange(255), source.random.randrange(255)]
+    seen = set()
+    while len(data) < length:
+        choices = [value for value in range(255) if model.hash3(data[-2], data[-1], value) not in seen]
+        data.append(source.random.choice(choices))
+        seen.add(model.hash3(*data[-3:]))
+    return bytes(data[:length])
+
+
+def idle_latency(body):
+    """Start after a core reset, then body offered from an idle encoder with output always ready.
+    Gives the cycles of the body's first and last beats taken and of its first and last words out."""
+    class Recorder(Core):
+        def __init__(self, *args, **options):
+            super().__init__(*args, **options)
+            Recorder.last = self
+
+    offered = 2 * IDLE_CYCLES
+    framer, _, _ = simulate([START] + body, core=Recorder, input_valid=lambda cycle: cycle == 0 or cycle >= offered)
+    taken = [cycle for cycle, _, _ in framer.accepted[1:]]
+    words = [cycle for cycle, _ in Recorder.last.words]
+    return taken[0], taken[-1], words[0], words[-1]
+
+
+def latency_rows():
+    rows = []
+    for label, body in [("read command", [model.command_beat(model.OPCODE_READ, 1)]),
+                        ("unknown opcode", [model.command_beat(0x7F)]),
+                        ("empty record", [(0, 1, 0, 0)])]:
+        _, last_in, _, last_out = idle_latency(body)
+        rows.append((label, None, None, last_out - last_in))
+    for length in REFERENCE_LENGTHS:
+        first_in, last_in, first_out, last_out = idle_latency(model.record_beats(reference_record(length)))
+        rows.append((f"reference record of {length} bytes", first_out - first_in, last_out - first_in,
+                     last_out - last_in))
+    return rows
+
+
+def latency_text():
+    rows = latency_rows()
+    rule = "   " + "  ".join("=" * width for width in (34, 12, 12, 12))
+    lines = [
+        ".. generated by model/cycles.py; do not edit",
+        "",
+        ".. table:: Latency from the cycle model at an idle encoder, in clk_core cycles",
+        "",
+        rule,
+        "   input                               first byte    first byte    last beat",
+        "                                       to first      to tlast      to tlast",
+        "                                       beat",
+        rule,
+    ]
+    for label, first, last, tail in rows:
+        cells = [".." if value is None else str(value) for value in (first, last, tail)]
+        lines.append(f"   {label:34s}  {cells[0]:>12s}  {cells[1]:>12s}  {cells[2]:>12s}")
+    lines += [
+        rule,
+        "",
+        f"The figures are from ``python3 model/cycles.py`` with ``BLOCK_BYTES`` of {model.BLOCK_BYTES}. Each"
+        " input follows a start command after a core reset, the source offers its beats in every cycle"
+        f" from {2 * IDLE_CYCLES} cycles after the start, and ``m_axis_tready`` stays high. For a"
+        " command or an empty record, the last beat is the command beat or the ``tlast`` beat.",
         "",
     ]
     return "\n".join(lines), rows
@@ -599,6 +797,8 @@ def main():
     os.makedirs(os.path.dirname(TABLE), exist_ok=True)
     with open(TABLE, "w") as handle:
         handle.write(text)
+    with open(LATENCY_TABLE, "w") as handle:
+        handle.write(latency_text()[0])
     for label, result in rows:
         print(f"{label:32s} {result}")
 

@@ -238,6 +238,81 @@ def throughput_table_current():
     assert rates["records of 4,096 bytes"]["longest_gap"] == 4
     assert rates["workload, records of 2 to 6 KB"]["bytes_per_1000"] == 1000.0
     assert rates["records of 1 byte"]["records_per_1000"] == 1000.0
+    assert rates["records of 65 bytes"]["bytes_per_1000"] == 1000.0
+
+
+# Latency at an idle encoder against the interface document's figures (section Latency)
+ANSWER_CYCLES = 27
+TAIL_FROM_FIRST = {1: 168, 2: 168, 3: 169, 4: 171}
+TAIL_FROM_LAST_SHORT = {1: 29, 2: 29, 3: 30, 4: 32}
+TAIL_FROM_LAST_LONG = {1: 175, 2: 175, 3: 176, 4: 178}
+
+
+def interface_figures(length, block_bytes=model.BLOCK_BYTES):
+    first_block = min(length, block_bytes)
+    last_bytes = length % 4 or 4
+    first = 3 * first_block + 25 + min(length - first_block, 2)
+    if length <= block_bytes:
+        return first, 4 * length + 24 + (length % 4 <= 1), 3 * length + TAIL_FROM_LAST_SHORT[last_bytes]
+    if length >= block_bytes + 2:
+        return first, 4 * ((length + 3) // 4) + TAIL_FROM_FIRST[last_bytes], TAIL_FROM_LAST_LONG[last_bytes]
+    return first, None, None
+
+
+def latency_misses(rows):
+    misses = []
+    for label, first, last, tail in rows:
+        if first is None:
+            want = (None, None, ANSWER_CYCLES)
+        else:
+            want = interface_figures(int(label.split()[3]))
+        for name, got, expected in zip(("first beat", "tlast from first byte", "tlast from last beat"),
+                                       (first, last, tail), want):
+            if expected is not None and got != expected:
+                misses.append(f"{label}: {name} after {got} cycles, {expected} in the interface document")
+    return misses
+
+
+@test
+def latency_reference_records_find_nothing():
+    import cycles
+    for length in cycles.REFERENCE_LENGTHS:
+        data = cycles.reference_record(length)
+        trace = []
+        model.Encoder(trace=trace).feed([model.command_beat(3)] + model.record_beats(data))
+        assert 0xFF not in data and all(not row[2] for _, rows, *_ in trace for row in rows), length
+        assert length < 14 or trace[0][5] == 2, length
+
+
+@test
+def latency_matches_interface():
+    import cycles
+    rows = cycles.latency_rows()
+    assert len(rows) == 3 + len(cycles.REFERENCE_LENGTHS)
+    misses = latency_misses(rows)
+    assert not misses, "\n".join(misses)
+
+
+@test
+def latency_table_current():
+    import cycles
+    with open(cycles.LATENCY_TABLE) as handle:
+        assert handle.read() == cycles.latency_text()[0], "latency table differs from model/cycles.py"
+
+
+@test
+def latency_check_sees_late_output():
+    import cycles
+    saved = cycles.FIFO_LATENCY
+    cycles.FIFO_LATENCY = saved + 1
+    try:
+        misses = latency_misses(cycles.latency_rows())
+    finally:
+        cycles.FIFO_LATENCY = saved
+    assert any(miss.startswith("read command") for miss in misses), misses
+    assert any(miss.startswith("empty record") for miss in misses), misses
+    assert any("first beat" in miss for miss in misses), misses
+    assert any("tlast from first byte" in miss for miss in misses), misses
 
 
 # The cycle model's own checks, each seen to fail once
