@@ -206,6 +206,12 @@ that the framer waits for before it releases the block. A record of 49
 bytes, whose first block is released by the record's end, has no row for
 ``m_axis_tlast``.
 
+The figures of both tables come from the cycle model of the block hand-offs,
+and the testbench checks the same figures against the RTL in its ``latency``
+item. The model gives them for the record lengths that the testbench sends:
+
+.. include:: generated/latency.rst
+
 At an idle encoder the skid buffer in front of the framer is empty, so the
 first two beats of a record are taken in consecutive cycles, and after that
 one beat is taken every four cycles. The figures counted from the last beat

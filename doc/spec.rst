@@ -110,9 +110,14 @@ the candidate unit needs the two bytes after each position, so the framer
 releases a block that does not end its record only once the record's next two
 bytes have arrived and it is known whether the second of them ends the record
 (that is, once a third byte or the record's end has arrived). A record followed by idle input therefore drains to the
-output. In steady state every unit after the framer takes exactly *n* cycles
-for an *n*-byte block, and the first position of a block follows the last of
-the one before in the next cycle.
+output. The framer takes one byte a cycle. The candidate unit, the comparator
+and the cost unit each take *n* cycles for an *n*-byte block in steady state,
+and the first position of a block follows the last of the one before in the
+next cycle. The comparator writes a position only once the runs that start at
+it have ended, so a long match holds the positions behind it. The emitter
+takes one cycle per symbol, plus one cycle where a block's first symbol would
+carry two control symbols. It is therefore faster than *n* cycles on a block
+with copies, and then waits for the next block.
 
 Because the cost unit can only start a block once it is complete, a short
 block at a record end that follows a full one leaves the cost unit up to
@@ -359,17 +364,14 @@ With output always ready and input at full rate, records of a few kilobytes
 back to back run at one byte per cycle, and ``s_axis_tready`` takes a beat
 every four cycles without a stop. Back-to-back records of 1, 2 and 3 bytes
 also run at one byte per cycle, which is one record per cycle for records of
-1 byte. Records of random lengths from 1 to 300 bytes run at nearly one byte
-per cycle. Records of 65 bytes, and records of 64 and 1 bytes in turn, run at
-about 880 bytes per 1000 cycles, because each is a full block and a short tail
-and the emitter is then held by the comparator's writes. Their stops come from
-the emitter's skipped reads. The RTL does better than the model here: the
-bench measures 1000 bytes per 1000 cycles for 65-byte records (run
-``test=short_records:short_rates:held_output``), so the model's figure for
-them is a bound, not a prediction. When no match table is
-empty, a block goes into the table used last, and the emitter may then read
-that table while the comparator is still writing it. The table below is from
-a run of the cycle model of the block hand-offs (``model/cycles.py``).
+1 byte. Records of random lengths from 1 to 300 bytes, records of 65 bytes,
+and records of 64 and 1 bytes in turn also run at one byte per cycle. The bench
+measures 1000 bytes per 1000 cycles for the workload (run ``test=workload``)
+and for 65-byte records (run ``test=short_records:short_rates:held_output``).
+When no match table is empty, a block goes into the table used last, and the
+emitter then skips a read in any cycle where the comparator writes that table.
+No stream in the table loses an input cycle to those skipped reads. The
+table below is from a run of the cycle model of the block hand-offs (``model/cycles.py``).
 
 .. include:: generated/throughput.rst
 
