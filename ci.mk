@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/signoff/ci
 EARLY_OUT := $(BUILD)/signoff/early
 
-.PHONY: ci ci-tools ci-model ci-bench ci-flow ci-early
+.PHONY: ci ci-tools ci-model ci-bench ci-latency ci-flow ci-early
 
-ci: ci-tools ci-model ci-bench ci-flow ci-early
+ci: ci-tools ci-model ci-bench ci-latency ci-flow ci-early
 
 # Tools of the machine image that the flow and sign-off need
 ci-tools:
@@ -18,6 +18,9 @@ ci-model:
 # Bench on the RTL, coverage and mutants
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+
+# The bench's latency checks fail on figures one cycle high
+ci-latency: latency-bad
 
 # Flow through placement, its floorplan and stage checks, and the proofs of its
 # netlist against the synthesized one and against the RTL

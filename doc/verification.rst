@@ -186,7 +186,7 @@ make target            check
 ``equiv-placed``       the netlist of the placed design proved equal to the
                        synthesized netlist, register by register, with scan held
                        off (about a second); run in CI
-``equiv-rtl``          the same netlist against the RTL; run by ``make signoff``
+``equiv-rtl``          the same netlist against the RTL (about 12 s); run in CI
 ``equiv-bad``          both proofs find a copy with one gate changed in the
                        fan-in of ``m_axis_tvalid`` not equivalent
 ``scan-sim``           a 25 MHz shift through all nine chains of the stitched
@@ -202,7 +202,7 @@ make target            check
                        ``check-floorplan-bad`` shows it failing on a bad DEF
 ``latency-bad``        the bench's ``latency`` item with every latency figure one
                        cycle high (``+latency_offset=1``), which must fail on
-                       answers, empty records and reference records; not in CI
+                       answers, empty records and reference records; run in CI
 =====================  =========================================================
 
 The first run of ``xsim`` found ``m_axis_tlast``, ``m_axis_tuser`` and
@@ -210,9 +210,12 @@ The first run of ``xsim`` found ``m_axis_tlast``, ``m_axis_tuser`` and
 beat, because the output queue's sideband had no reset. That was fixed in the
 RTL (commit 07ffc88), and ``xsim`` then passed on the RTL and the netlist.
 
-``equiv-rtl`` ended with no answer: after 790 s the checker had found no
-relation for 1,192 of the RTL's registers. That is a failure, and it stands
-in ``signoff/pending``. The netlist is covered by the proof against the
-synthesized netlist and by sign-off's own ``equiv`` and ``rtl`` checks, whose
-16 compare points of ``u_comparator.output_address`` rest on 20,000 random
-cycles rather than on a proof.
+``equiv-rtl`` first ended with no answer: after 790 s the checker had found
+no relation for 1,192 of the RTL's registers. Proofs of each unit against its
+own RTL showed the cause in six reads past the end of arrays that are not a
+power of two deep, which the reference builds as shifters with an unknown
+value past the end. The reads were given defined values without a change of
+function (commits 5292cf2 and 40a112d), and the proof then took about 12 s,
+with the reference's unknown values held to every netlist value. It now runs
+in CI, and sign-off's ``rtl`` check proves all 10,373 registers with no
+compare point left to random cycles (runs/equiv_rtl.rst).

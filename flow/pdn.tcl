@@ -35,5 +35,54 @@ add_pdn_connect -grid macro_grid -layers [list $macro_strap_layer $top_supply_la
 
 pdngen
 
+# Channel clear of stacks at the gap mouths
+# The channel's wires turn south through the gaps between window copies, and
+# the gcell edges beside the rail-to-strap stacks there ran short of tracks.
+# The stacks are taken out of the channel from a little west of each gap to a
+# little east of it. The channel rails there are fed by the columns on either
+# side, about 300 apart for each net, which adds well under a millivolt. The
+# rows in the macros' halo keep theirs, since their rails stop at the gaps.
+set block [ord::get_db_block]
+set upper_x {}
+foreach {name master x y orientation} $macro_places {
+    if {![string match u_window* $name]} { continue }
+    set window_width [um [[[ord::get_db] findMaster $master] getWidth]]
+    set window_height [um [[[ord::get_db] findMaster $master] getHeight]]
+    if {$orientation eq "R0"} {
+        lappend upper_x $x
+        set channel_top $y
+    } else {
+        set channel_bottom [expr {$y + $window_height}]
+    }
+}
+set upper_x [lsort -real $upper_x]
+set clear_boxes {}
+set edge $macro_halo
+foreach west [lrange $upper_x 0 end-1] east [lrange $upper_x 1 end] {
+    lassign $channel_stack_clear before after
+    lappend clear_boxes [list [expr {$west + $window_width - $before}] [expr {$channel_bottom + $edge}] \
+        [expr {$east + $after}] [expr {$channel_top - $edge}]]
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] in [list Metal1 $top_supply_layer]} { continue }
+            set x [um [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+            set y [um [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+            foreach box $clear_boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed stack shapes taken out of the channel at the gap mouths"
+
 write_stage_checks 5_pdn floorplan
 save_stage $build/floorplan/5_pdn

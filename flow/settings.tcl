@@ -64,6 +64,8 @@ set top_strap_pitch 75.6
 # stack stands in the mouth of a gap, where the channel's wires turn.
 set top_strap_offset 33.36
 set rail_via_columns 2
+# Channel span, west and east of each gap between window copies, without stacks
+set channel_stack_clear {120.0 20.0}
 set macro_strap_layer Metal5
 set macro_strap_spacing 2.0
 set macro_strap_width 2.0
@@ -97,10 +99,10 @@ set setup_margin 0.05
 set hold_margin 0.05
 
 # Routing
-# Metal2 and Metal3 keep back 55% and 40%, less than the kit's notes ask
+# Metal2 and Metal3 keep back 55% and 35%, less than the kit's notes ask
 # for larger blocks, because detailed routing here is short and clean and the
 # gcell edges beside the strap via stacks and the window corners ran short.
-set route_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.55 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

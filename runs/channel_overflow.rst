@@ -418,3 +418,66 @@ What is left
 * The sign-off ran only its timing groups and its IR check. DRC, LVS and
   the other checks were not run on this layout.
 
+
+Stacks out of the channel at the gap mouths
+-------------------------------------------
+
+On the netlist of the RTL of commit 40a112d the flow above ended its first
+global route 30 tracks over the adjusted capacity on 29 gcell edges, and 29 on
+27 after the repair. All 24 edges of the congestion report lay in the channel
+beside the two strap columns west of the east gap (x 1548 to 1598, y 928 to
+1065), each 1 to 3 tracks over::
+
+    violation type: Horizontal congestion
+            comment: capacity:20 usage:23 congestion:3
+            bbox = (1591.2000, 943.2000) - (1598.4000, 950.4000) on Layer -
+
+So the new strap offset had only moved the columns, and every placement puts
+some of them where the channel's wires turn south. The stacks are therefore
+taken out of the channel itself, from 120 um west of each gap between window
+copies to 20 um east of it (``channel_stack_clear``, after ``pdngen`` in
+``flow/pdn.tcl``), 1,884 via and pad shapes in all. The rows in the macros'
+halo keep their stacks, because their rails end at the gaps and have no other
+feed. The channel rails keep a feed at the columns on either side, 300 to
+380 um apart for each net.
+
+Each step was judged at global route, from the floorplan on, 8 threads:
+
+=========================================  ===========  ============
+run                                        first route  after repair
+=========================================  ===========  ============
+flow of 7f2643d                            30 on 29     29 on 27
+stacks cleared 80 west, 20 east            13 on 13     6 on 6
+stacks cleared 120 west, 20 east           2 on 2       1 on 1
+as above, Metal3 reserve 35%               1 on 1       0
+=========================================  ===========  ============
+
+With 120 um the remaining edge lay at the west corner of the east gap's mouth
+with 24 tracks of adjusted capacity, no longer beside a column. Metal3 then
+keeps back 35% instead of 40%, for the reason given above (detailed routing
+short and clean), and the repair on global routes ends with no edge over the
+adjusted capacity.
+
+The whole flow of this layout (``make gds timing check-floorplan`` in the
+main build folder, RTL of 40a112d), against the flow of 7f2643d on the same
+netlist:
+
+=======================================  ============  ============
+figure                                   7f2643d       this change
+=======================================  ============  ============
+over adjusted capacity, first route      30 on 29      1 on 1
+over adjusted capacity, after repair     29 on 27      0
+overflow warnings in detailed routing    3             0
+global route wire length (um)                          4,809,315
+setup WNS slow, 6.896 / 7.142            +0.397 /      +0.163 /
+                                         +0.404        +0.401
+setup WNS fast                           +1.880        +1.879
+setup TNS                                0             0
+hold WNS slow / fast                     +0.201 /      +0.204 /
+                                         +0.050        +0.051
+router violations, last round            0             0
+placed utilization                       49.8%         49.8%
+=======================================  ============  ============
+
+The static drop of this grid is given by the whole sign-off of the layout
+(runs/signoff_base.rst).
