@@ -222,6 +222,7 @@ signoff: gds
 	    printf '%-16s %-5s %s\n' $$check $$result $(SIGNOFF_OUT)/logs/$$check.log >> $(SIGNOFF_OUT)/summary.new; \
 	done; \
 	grep -hs "^SIGNOFF " $(SIGNOFF_OUT)/logs/signoff-run.log | tail -1 | sed 's/^/signoff-run:     /' >> $(SIGNOFF_OUT)/summary.new || true; \
+	grep -hs "^signoff-eco-run: SIGNOFF " $(ECO_SIGNOFF_OUT)/summary.txt | tail -1 >> $(SIGNOFF_OUT)/summary.new || true; \
 	mv $(SIGNOFF_OUT)/summary.new $(SIGNOFF_OUT)/summary.txt; cat $(SIGNOFF_OUT)/summary.txt; exit $$failed
 
 # SIGNOFF_FLAGS passes more options, such as --record.

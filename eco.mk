@@ -109,7 +109,7 @@ $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 # names another folder, which follows BUILD here.
 signoff-eco: eco
 	@mkdir -p $(ECO_SIGNOFF_OUT)/logs
-	@failed=0; for check in signoff-eco-run eco-equiv eco-equiv-rtl; do \
+	@rm -f $(ECO_SIGNOFF_OUT)/summary.new; failed=0; for check in signoff-eco-run eco-equiv eco-equiv-rtl; do \
 	    if $(MAKE) --no-print-directory $$check > $(ECO_SIGNOFF_OUT)/logs/$$check.log 2>&1; then result=pass; \
 	    else result=FAIL; failed=1; fi; \
 	    printf '%-16s %-5s %s\n' $$check $$result $(ECO_SIGNOFF_OUT)/logs/$$check.log >> $(ECO_SIGNOFF_OUT)/summary.new; \
@@ -119,7 +119,7 @@ signoff-eco: eco
 	mv $(ECO_SIGNOFF_OUT)/summary.new $(ECO_SIGNOFF_OUT)/summary.txt; cat $(ECO_SIGNOFF_OUT)/summary.txt; exit $$failed
 
 signoff-eco-run: eco
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)/run
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)/run $(SIGNOFF_FLAGS)
 
 # Hand-off views of both revisions
 # Each timing model is of the functional mode, written in a session with one

@@ -61,7 +61,11 @@ def main():
         sys.exit(f"merge_gds: {len(unknown)} cells come from none of the GDS files, such as {unknown[0]}")
 
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(arguments.output))
+    # No time stamps in the library and structure headers, so that a rebuild
+    # from the same inputs gives the same bytes and its checksum can be compared
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(arguments.output), options)
     box = top.dbbox()
     print(f"merge_gds: {arguments.output}, top {top.name}, {len(list(top.each_child_cell()))} child cells, "
           f"box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}")
