@@ -188,18 +188,20 @@ block's own share was measured by the whole sign-off of each revision with
 ideal supplies on its TopMetal1 pins, so it holds the grid inside the block
 alone:
 
-==========  ================  ================  =======  =================================
+==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
-==========  ================  ================  =======  =================================
-base        0.104% (1.25 mV)  0.109% (1.31 mV)  80.2 mW  whole base sign-off, 64ca617
-ECO         0.108% (1.29 mV)  0.113% (1.36 mV)  82.9 mW  whole ECO sign-off on that layout
-==========  ================  ================  =======  =================================
+==========  ================  ================  =======  =======================================
+base        0.23% (2.82 mV)   0.27% (3.19 mV)   80.2 mW  whole base sign-off, commit 6be725d
+ECO         0.24% (2.92 mV)   0.28% (3.31 mV)   82.9 mW  whole ECO sign-off on that layout
+==========  ================  ================  =======  =======================================
 
-The worst drop of either revision is 0.113%, which leaves 2.89% of the
-supply (34.6 mV at 1.20 V) per rail to the levels above, from the block's
-TopMetal1 pins to the chip's bumps. The top level must add its own drop at
-those pins to the block's share when it checks the 3% limit. An earlier
-layout, run route_dc91dc3 of the run records, gave 0.15% on VSS.
+The worst drop of either revision is 0.28% (VSS of the ECO revision), which
+leaves 2.72% of the supply (32.7 mV at 1.20 V) per rail to the levels above,
+from the block's TopMetal1 pins to the chip's bumps. The top level must add
+its own drop at those pins to the block's share when it checks the 3% limit.
+The drop rose from 0.11% on the layout of 64ca617, because the strap stacks
+were taken out of the comparator channel at the gaps between window copies
+(runs/channel_overflow.rst).
 
 Floorplan
 ---------

@@ -157,3 +157,72 @@ setup +0.235 ns and hold +0.040 ns at 6.896 ns (func slow hold +0.129 ns),
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       21 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS sldc_enc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Round on the closed base
+------------------------
+
+The closure changes (defined values on reads past the end of arrays,
+RTL of 40a112d; strap stacks out of the comparator channel and the Metal3
+reserve, flow of 47e98e3) gave a new routed base. ``make eco THREADS=8`` ran
+the same round on it, with RTL, floorplan, macros, pins, grid and clock tree
+frozen, in 1 min 39 s. It resized 4 cells, none of them moved, and added,
+removed or swapped none::
+
+    cells 43644
+    resized 4, of which moved 0
+    added 0
+    removed 0
+    moved but not resized 0
+    touched 4 share 0.01% limit 2.00%
+
+Layout tool, one session for each mode and corner, on each layout's own
+extraction (``build/eco/round1/round_report.txt``)::
+
+    mode   corner  period layout setup_wns setup_tns  hold_wns  hold_tns
+    func   fast     6.896 before     1.879     0.000     0.051     0.000
+    func   fast     6.896 after      1.879     0.000     0.051     0.000
+    func   slow     6.896 before     0.163     0.000     0.204     0.000
+    func   slow     6.896 after      0.205     0.000     0.204     0.000
+    shift  fast      40.0 before    14.087     0.000     0.051     0.000
+    shift  fast      40.0 after     14.087     0.000     0.051     0.000
+    shift  slow      40.0 before    11.219     0.000     0.204     0.000
+    shift  slow      40.0 after     11.219     0.000     0.204     0.000
+
+The round's netlist is equal to its start, register by register (mode
+strict), and ``make eco-equiv-rtl`` proved the ECO revision's netlist equal
+to the RTL in 31 s::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset ...
+
+The whole ``signoff run signoff/sldc_enc_eco.toml -j 8 -D build=build --out
+build/signoff/sldc_enc_eco/run --record`` (``make signoff-eco-run
+SIGNOFF_FLAGS=--record``, commit 6be725d, 21 minutes beside the full-deck
+DRC runs) then gave::
+
+    PASS  frozen       6 of 6 items passed, 416 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... power_mw=82.925 period_ns=6.896 setup_slack_ns=0.19364 hold_slack_ns=0.052473 ... eco_touched_share=9.1674e-05
+    SIGNOFF PASS sldc_enc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every other check passed as in the base run (runs/signoff_closure.rst); the
+goals include the die-area goal and the touched share (4 of 43,644). The
+workload ran at one byte per cycle at 6.896 ns (``bench_bytes_per_kcycle``
+1000) and the pass-through took exactly two ``clk_buf`` cycles
+(``bench_passthrough_cycles`` 2).
+
+Worst paths of the ECO revision in the functional mode, from the run's
+``setup.rpt`` and ``hold.rpt``:
+
+=====  ======  ========  =======  =========================================================
+check  corner  group     slack    path
+=====  ======  ========  =======  =========================================================
+setup  slow    clk_core  +0.194   ``u_emitter.decided`` to ``u_match_store.u_match2.u_macro``
+setup  slow    path      +0.369   ``rst_core_n`` to ``u_core_reset.u_sync.stage1_q``
+setup  fast    clk_core  +1.928   ``scan_in[1]`` to ``u_output_fifo.queue_data[2][13]``
+hold   slow    clk_buf   +0.204   ``pt_in_data[87]`` to ``u_passthrough.stage1_data[87]``
+hold   fast    clk_buf   +0.052   ``pt_in_data[87]`` to ``u_passthrough.stage1_data[87]``
+hold   fast    clk_core  +0.066   ``u_comparator.issue_item[11]`` to ``g_engine[3].u_engine.hold[2]``
+=====  ======  ========  =======  =========================================================
+
+The static drop of the ECO revision was 0.24% on VDD (2.92 mV) and 0.28% on
+VSS (3.31 mV) at 82.9 mW.

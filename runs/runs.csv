@@ -29,3 +29,9 @@ signoff_base_40e8d76,2026-12-23,40e8d76,signoff,0.220,0,0.051,3,0,1034700,"whole
 signoff_base_64ca617,2026-12-23,64ca617,signoff,0.442,0,0.040,,0,1035200,"whole sign-off at 7.142 ns after the output queue reset fix: SIGNOFF PASS, 29 checks passed; 80.2 mW"
 eco_145_64ca617,2026-12-23,64ca617,eco,0.191,0,0.039,,0,1035200,"round 1: 5 cells resized (0.01%); flow setup 0.103 to 0.191 ns at 6.896 ns; equal to its start"
 signoff_eco_64ca617,2026-12-23,64ca617,signoff,0.235,0,0.040,,0,1035200,"whole ECO sign-off at 6.896 ns: 28 checks passed, power and ir failed on the workload's period (7.142 ns); fixed in the configuration (a6cf05f), both then passed"
+channel_stacks_80_20,2026-12-23,7f2643d,groute,,,,6,,,"strap stacks cleared 80 um west to 20 um east of each gap; 13 tracks on 13 edges at first route, 6 on 6 after repair; not kept"
+channel_stacks_120_20,2026-12-23,7f2643d,groute,,,,1,,,"strap stacks cleared 120 um west to 20 um east; 2 on 2 at first route, 1 on 1 after repair"
+channel_metal3_0.35,2026-12-23,47e98e3,route,0.163,0,0.051,0,0,,"stacks cleared 120/20 and Metal3 reserve 35%; 1 on 1 at first route, 0 after repair; GR wire length 4,809,315 um; 0 router violations; WNS at 6.896 ns slow, 0.401 at 7.142 ns"
+signoff_base_6be725d,2026-12-23,6be725d,signoff,0.369,0,0.052,0,0,1031600,"whole sign-off at 7.142 ns with --record: SIGNOFF PASS, 29 checks passed, die-area goal met; clk_core worst +0.401 ns; 80.2 mW; drop 0.23%/0.27%; every rtl compare point proved"
+eco_145_6be725d,2026-12-23,6be725d,eco,0.205,0,0.051,,0,1031600,"round 1 on the closed base: 4 cells resized (0.01% of 43,644), none added; flow setup 0.163 to 0.205 ns at 6.896 ns; equal to its start and to the RTL"
+signoff_eco_6be725d,2026-12-23,6be725d,signoff,0.194,0,0.052,0,0,1031600,"whole ECO sign-off at 6.896 ns with --record: SIGNOFF PASS, 30 checks passed, touched share 9.2e-05, die-area goal met; 82.9 mW; drop 0.24%/0.28%"
