@@ -1,4 +1,4 @@
-# Checks run on every landing, about 20 minutes on 15 cores
+# Checks run on every landing: 7 min 19 s with THREADS=8 from a clean clone (commit bdb5b51, 15-core machine shared with two DRC runs)
 
 CI_OUT := $(BUILD)/signoff/ci
 EARLY_OUT := $(BUILD)/signoff/early

@@ -151,12 +151,15 @@ Power grid
 
 Cells are fed by Metal1 rails of 0.44 under TopMetal1 straps of 2.2 every
 75.6, and the TopMetal1 straps carry the block's supply pins. VDD and VSS
-straps take turns every 37.8, the first at 45.36, which keeps every strap at
-least 8 from the east and west edges of the window copies. Each rail meets a
-strap of its net through a via stack of two cuts per level. A stack of the
-full strap width takes five vertical tracks on Metal2 and Metal4, and a stack
-in the mouth of a gap between window copies stands where the channel's wires
-turn, so both ran short of tracks in global routing. Each macro gets
+straps take turns every 37.8, the first at 33.36. Each rail meets a strap of
+its net through a via stack of two cuts per level, kept to two columns of
+cuts: a stack of the full strap width takes five vertical tracks on Metal2
+and Metal4. In the comparator channel, from 120 west to 20 east of each gap
+between window copies, the rails have no stack at all, since the channel's
+wires turn south there and the gcell edges beside the stacks ran short of
+tracks in global routing (``channel_stack_clear``). The channel's rails are
+fed from the columns on either side, 300 to 380 apart for each net, and the
+static drop rose from 0.11% to 0.27% with it (doc/integration.rst). Each macro gets
 Metal5 straps of 2.0 every 20 across its upright Metal4 supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``, the first two on VDD), joined to the TopMetal1
 straps above. No Metal5 strap lies outside the macros, so the corridor has its
@@ -209,7 +212,7 @@ Routing
 -------
 
 Signals route on Metal2 to Metal5 and supplies reach TopMetal1. Global
-routing keeps back 55% of Metal2, 40% of Metal3 and 15% of Metal4 and Metal5
+routing keeps back 55% of Metal2, 35% of Metal3 and 15% of Metal4 and Metal5
 for detailed routing. The kit's notes ask for 65% and 50% on the first two,
 to shorten detailed routing on larger blocks. Here detailed routing takes
 under half a minute and ends clean, and the gcell edges beside the strap
@@ -225,11 +228,10 @@ GDS is the final DEF with the cells' and SRAMs' own layouts
 datatype 25 of each metal, as the kit's layer map gives them.
 
 In the final run of the run record "Global-route overflow beside the window
-rows" (section "Strap via stacks, routing reserve and reset synchronizers"),
-the first global route left 2 tracks over the kept-back capacity on 2 gcell
-edges, each with free tracks of its own, and none was left after the repair
-on global routes. Detailed routing ended with no violation, no open and no
-antenna violation.
+rows" (section "Stacks out of the channel at the gap mouths"), the first
+global route left 1 track over the kept-back capacity on 1 gcell edge, and
+none was left after the repair on global routes. Detailed routing started with
+no overflow and ended with no violation, no open and no antenna violation.
 
 Timing after routing
 --------------------
@@ -242,10 +244,10 @@ above, in ns:
 =====  ======  ======  =========  =========  ========  ========
 mode   corner  period  setup WNS  setup TNS  hold WNS  hold TNS
 =====  ======  ======  =========  =========  ========  ========
-func   slow    6.896   0.084      0          0.201     0
-func   slow    7.142   0.316      0          0.201     0
-func   fast    6.896   1.851      0          0.056     0
-func   fast    7.142   1.851      0          0.056     0
-shift  slow    40.0    11.313     0          0.201     0
-shift  fast    40.0    14.121     0          0.056     0
+func   slow    6.896   0.163      0          0.204     0
+func   slow    7.142   0.401      0          0.204     0
+func   fast    6.896   1.879      0          0.051     0
+func   fast    7.142   1.879      0          0.051     0
+shift  slow    40.0    11.219     0          0.204     0
+shift  fast    40.0    14.087     0          0.051     0
 =====  ======  ======  =========  =========  ========  ========

@@ -40,8 +40,9 @@ pdngen
 # the gcell edges beside the rail-to-strap stacks there ran short of tracks.
 # The stacks are taken out of the channel from a little west of each gap to a
 # little east of it. The channel rails there are fed by the columns on either
-# side, about 300 apart for each net, which adds well under a millivolt. The
-# rows in the macros' halo keep theirs, since their rails stop at the gaps.
+# side, 300 to 380 apart for each net. Sign-off's static drop rose from 1.3
+# to 3.2 mV at worst with it (VSS), against a limit of 36 mV. The rows in the
+# macros' halo keep theirs, since their rails stop at the gaps.
 set block [ord::get_db_block]
 set upper_x {}
 foreach {name master x y orientation} $macro_places {
