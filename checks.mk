@@ -14,7 +14,7 @@ MODEL_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: equiv equiv-placed equiv-rtl equiv-bad scan-sim scan-sim-bad xsim xsim-bad latency-bad
+.PHONY: equiv equiv-placed equiv-rtl equiv-routed-rtl equiv-bad scan-sim scan-sim-bad xsim xsim-bad latency-bad
 
 # Netlist of the placed layout
 $(PLACED_NETLIST): $(BUILD)/place/3_detail.odb flow/netlist.tcl
@@ -59,7 +59,7 @@ endef
 equiv_verdict = @for folder in $(1); do read status seconds < $$folder/status.txt; \
     test "$$status" = "$(2)" || { echo "equiv: $$folder ended with exit $$status, not $(2)"; exit 1; }; done
 
-equiv: equiv-placed equiv-rtl
+equiv: equiv-placed equiv-rtl equiv-routed-rtl
 
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_OUT)
 	$(call equiv_layout_prepare,$(CHECKS)/equiv/layout,$(PLACED_NETLIST))
@@ -72,6 +72,13 @@ equiv-rtl: $(PLACED_NETLIST) $(SYNTH_OUT)
 	$(call equiv_prepare,$(CHECKS)/equiv/rtl,$(PLACED_NETLIST))
 	$(call equiv_job_run,$(CHECKS)/equiv/rtl,equiv: placed against RTL)
 	$(call equiv_verdict,$(CHECKS)/equiv/rtl,0)
+
+# The routed base netlist, the last of the base revision's flow and the ECO
+# round's start, against the RTL by the same job.
+equiv-routed-rtl: $(FINAL_NETLIST) $(SYNTH_OUT)
+	$(call equiv_prepare,$(CHECKS)/equiv/routed_rtl,$(FINAL_NETLIST))
+	$(call equiv_job_run,$(CHECKS)/equiv/routed_rtl,equiv: routed against RTL)
+	$(call equiv_verdict,$(CHECKS)/equiv/routed_rtl,0)
 
 # Both proofs on a copy with one gate changed in the fan-in of m_axis_tvalid,
 # which each must find not equivalent.
