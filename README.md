@@ -83,7 +83,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base database and its sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 | `make check-views` | reads the hand-off views of both revisions back in a small top and compares pins and port slacks |
-| `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two with the proof against the synthesized netlist) |
+| `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two and the proof of the placed netlist against the synthesized one) |
 | `make drc-full`, `make drc-full-eco` | the kit's whole DRC deck, extra rules included, on each revision's GDS (over an hour each; not part of `make signoff`) |
 | `make layout-image` | the labelled picture above, from the routed DEF |
 
