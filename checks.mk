@@ -14,7 +14,7 @@ MODEL_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-.PHONY: equiv equiv-placed equiv-rtl equiv-routed-rtl equiv-bad scan-sim scan-sim-bad xsim xsim-bad latency-bad
+.PHONY: equiv equiv-placed equiv-rtl equiv-routed-rtl equiv-frozen-rtl equiv-frozen-rtl-bad equiv-bad scan-sim scan-sim-bad xsim xsim-bad latency-bad
 
 # Netlist of the placed layout
 $(PLACED_NETLIST): $(BUILD)/place/3_detail.odb flow/netlist.tcl
@@ -79,6 +79,38 @@ equiv-routed-rtl: $(FINAL_NETLIST) $(SYNTH_OUT)
 	$(call equiv_prepare,$(CHECKS)/equiv/routed_rtl,$(FINAL_NETLIST))
 	$(call equiv_job_run,$(CHECKS)/equiv/routed_rtl,equiv: routed against RTL)
 	$(call equiv_verdict,$(CHECKS)/equiv/routed_rtl,0)
+
+# The RTL at netlist freeze (the RTL of the layout of 64ca617), before the
+# reads past an array's end were given defined values (runs/equiv_rtl.rst),
+# read from the repository's history; a clone without it fails here.
+# The placed netlist must do what that RTL allows, wherever it gives x.
+FROZEN_RTL_COMMIT := 282a595
+FROZEN_RTL := $(CHECKS)/frozen_rtl
+
+# $(call equiv_frozen,folder,netlist,name,wanted exit)
+define equiv_frozen
+	@rm -rf $(FROZEN_RTL) $(1) && mkdir -p $(FROZEN_RTL) $(1)/in
+	@git cat-file -e $(FROZEN_RTL_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "$(3): commit $(FROZEN_RTL_COMMIT) is not in this clone's history"; exit 1; }
+	git archive $(FROZEN_RTL_COMMIT) rtl | tar -x -C $(FROZEN_RTL)
+	@test -d "$(EQUIV_HINTS)" || { echo "$(3): $(BUILD)/synth/stages is missing"; exit 1; }
+	$(call equiv_reference,$(1)/in/reference.v,$(1)/in/reference.findings,$(addprefix $(FROZEN_RTL)/,$(RTL_SOURCES))) \
+	    > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	$(NETLIST_EDIT) remove-port --port $(EQUIV_SCAN_PORT) $(2) $(1)/in/netlist.v
+	$(call equiv_frozen_job,$(EQUIV_HINTS),$(1)/job.yaml)
+	$(call equiv_job_run,$(1),$(3))
+	$(call equiv_verdict,$(1),$(4))
+endef
+
+equiv-frozen-rtl: $(PLACED_NETLIST) $(SYNTH_OUT)
+	$(call equiv_frozen,$(CHECKS)/equiv/frozen_rtl,$(PLACED_NETLIST),equiv: placed against frozen RTL,0)
+
+# The same proof on the placed netlist with one gate changed, which it must
+# find not equivalent.
+equiv-frozen-rtl-bad: $(PLACED_NETLIST) $(SYNTH_OUT)
+	@mkdir -p $(CHECKS)/equiv_bad
+	$(NETLIST_EDIT) change-gate --register 'u_output_fifo.queue_valid[0]' $(PLACED_NETLIST) $(CHECKS)/equiv_bad/netlist_frozen.v
+	$(call equiv_frozen,$(CHECKS)/equiv_bad/frozen_rtl,$(CHECKS)/equiv_bad/netlist_frozen.v,equiv-frozen-rtl-bad: changed against frozen RTL,$(EQUIV_NOT_EQUIVALENT))
 
 # Both proofs on a copy with one gate changed in the fan-in of m_axis_tvalid,
 # which each must find not equivalent.

@@ -184,16 +184,56 @@ sign-off ``lock``, ``design``, ``bench``    pass (2, 14 and 16 items), 1000 byte
 ``make ci-flow``                            pass, 52 s with placement already built
 ==========================================  ========================================
 
-Coverage and mutants were not run here.
+Coverage and mutants were not run here; the whole sign-off of the closed
+layout ran them (runs/signoff_closure.rst: 100% lines, 99.7% branches,
+mutants 30 of 30 and 18 of 20 control).
 
-Open
-----
+After closure
+-------------
 
-That the function is unchanged rests on the argument above for each pointer.
-A proof of the new placed netlist against the frozen RTL, with the RTL's
-unknowns held to every value, gave no answer within 600 s.
+On the closed layout (RTL of 40a112d, layout of ab373b3), ``make equiv-rtl``
+proved the placed netlist in 24 s, ``make equiv-routed-rtl`` the routed base
+netlist in 32 s, and ``make eco-equiv-rtl`` the ECO revision's netlist in
+31 s, each equal to the RTL. The whole sign-off's ``rtl`` check proved every
+compare point (runs/signoff_closure.rst).
 
-The layout of the changed RTL has not been signed off as a whole, and the
-README's figures are still those of 64ca617. The ECO revision was built on the
-routed layout of the frozen RTL, so its round has to be made again on a layout
-of this RTL, and its proof against the RTL stays listed in ``signoff/pending``.
+Against the frozen RTL
+----------------------
+
+That the function is unchanged from the frozen RTL (the RTL of the layout of
+64ca617, commit 282a595) was first argued for each pointer above. Three
+proofs of the new placed netlist against the frozen RTL followed: the first
+on the placed netlist of the section above, the other two on the placed
+netlist of the closed layout (ab373b3), with the synthesis stages as hints
+and two threads:
+
+=======================================  ==========  ==============================
+reference's x                            budget      result
+=======================================  ==========  ==============================
+must agree at every value (``free``)     600 s       no answer
+must agree at every value (``free``)     3,600 s     no answer after 2,868 s: no
+                                                     relation found, 1,129
+                                                     registers of the reference
+                                                     unknown
+may take any value that serves           300 s       equivalent in 32 s
+(``dont_care``)
+=======================================  ==========  ==============================
+
+With ``free`` the proof asks more than the change claims: where the frozen
+RTL reads past an array's end it gives x, and the new RTL gives one defined
+value there, which cannot agree with every value of the x. ``dont_care``
+asks what the change claims: that the netlist does one of the things the
+frozen RTL allows. ``make equiv-frozen-rtl`` runs that proof (32 s, exit 0)::
+
+    equiv: placed against frozen RTL: exit 0 after 32 s
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ... golden_x: dont_care (an x in the golden may be any value) ...
+
+``make equiv-frozen-rtl-bad`` runs it on the placed netlist with the gate of
+``u_output_fifo.queue_valid[0]`` changed, and it found the difference::
+
+    equiv-frozen-rtl-bad: changed against frozen RTL: exit 1 after 148 s
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+Both read the frozen RTL from the repository's history, so they fail in a
+clone without commit 282a595; neither is part of CI or ``make signoff``.
+
