@@ -87,12 +87,13 @@ revisions, because the ECO round did not touch the clock trees:
 =========  ================  ===================  ================
 clock      slow              typical              fast
 =========  ================  ===================  ================
-clk_core   1.536 ns          0.961 ns             0.639 ns
-clk_buf    0.829 ns          0.526 ns             0.352 ns
+clk_core   1.843 ns          1.152 ns             0.766 ns
+clk_buf    1.004 ns          0.636 ns             0.431 ns
 =========  ================  ===================  ================
 
-The figures are from the model sessions of the run record Hand-off views and
-their read-back, with the block's clock pins driven with no slew.
+The figures are from the model sessions of the release 1.0 run
+(runs/release_1.0.rst, ``reports/ports_CORNER.rpt`` of each revision's
+views), with the block's clock pins driven with no slew.
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -119,9 +120,10 @@ the clock pin. So with the block's model in the top's timing, an input delay
 at the block's pin is the budget plus the arrival, and an output delay is the
 budget minus it. For example, at the slow corner of the base revision in the
 same run, the input stream may arrive at the block's pins as late as
-0.45 x 7.142 + 1.612 = 4.826 ns after the ``clk_core`` edge at the block's
-clock pin, where 1.612 ns is the late arrival of the register that the
-constraints refer to (its early arrival is 1.459 ns).
+0.45 x 7.142 + 1.935 = 5.149 ns after the ``clk_core`` edge at the block's
+clock pin, where 1.935 ns is the late arrival of the register that the
+constraints refer to (``u_comparator.compare_item[15]``; its early arrival
+is 1.751 ns).
 ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
 
 The top must time the model with its usual on-chip variation derates of

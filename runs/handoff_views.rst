@@ -149,4 +149,31 @@ Not checked
   was run.
 * The LEF's pin positions were checked for their edge, not for the ranges of
   the floorplan, and its antenna figures were not checked.
-* ``make signoff`` builds the views but does not run ``check-views``.
+
+Release 1.0
+-----------
+
+The release run (``make signoff`` from a clean clone of cf33083,
+runs/release_1.0.rst) built the views of both revisions of the closed layout
+and ran ``check-views`` on them, which ``make signoff`` now runs after
+``handoff``. Both revisions passed with no finding. The model's slack minus
+the block's, over the 370 budgeted ports, was the same for both revisions to
+0.1 ps:
+
+========  ======================================  ======================================
+corner    setup                                   hold
+========  ======================================  ======================================
+slow      -0.0852 to +0.0001 ns                   -0.0834 to +0.0001 ns
+          (``m_axis_tdata[24]``, ECO ``[0]``)     (``m_axis_tvalid``)
+typical   -0.0430 to +0.0000 ns                   -0.0416 to +0.0000 ns
+fast      -0.0151 to +0.0000 ns                   -0.0141 to +0.0001 ns
+========  ======================================  ======================================
+
+Every difference lies inside what the check allows: a model at most 2 ps more
+optimistic than the block, and more pessimistic by no more than the
+reference register's early-to-late clock spread plus 2 ps (at the slow corner
+1.751 to 1.935 ns for ``clk_core``, so 0.186 ns). The clock arrivals of the
+model sessions are in doc/integration.rst (Clocks and resets); they are the
+same in both revisions. The slacks of the 24 clock, reset, scan and test
+ports were not compared, as above.
+

@@ -12,61 +12,84 @@ moved to 145 MHz by a timing ECO on the routed database (ECO revision).
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status.** The base revision at 140 MHz and the ECO revision at 145 MHz are
-each signed off: the whole `signoff run signoff/sldc_enc.toml` and
-`signoff run signoff/sldc_enc_eco.toml` gave SIGNOFF PASS, with `--record`,
-on the layout built from commit ab373b3 and signed off at commit 6be725d
-(runs/signoff_closure.rst, runs/eco_145.rst). Both netlists are proved equal
-to the RTL (`make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl`). The release run of
-`make signoff` from a fresh clone is recorded in runs/release_1.0.rst.
+**Status: release 1.0.** The base revision at 140 MHz and the ECO revision
+at 145 MHz are each signed off. One clean rebuild, `make signoff` from a fresh
+clone of commit cf33083 into an empty build folder, built both layouts, ran
+the ECO round, gave SIGNOFF PASS for `signoff/sldc_enc.toml` and
+`signoff/sldc_enc_eco.toml`, passed the project's own checks and wrote the
+hand-off views of both revisions (runs/release_1.0.rst). Its layouts are
+byte for byte the ones that the recorded sign-offs (runs/signoff_closure.rst,
+runs/eco_145.rst) and the full DRC deck (runs/drc_full.rst) read.
 
 ## Targets and results
 
-Figures are from the base revision's whole sign-off at commit 6be725d
-(layout of ab373b3), unless a row names another run.
+Figures are from the release 1.0 run of `make signoff` on commit cf33083
+(runs/release_1.0.rst), whose sign-off figures equal those recorded at commit
+6be725d, unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.369 ns (clk_core +0.401 ns), hold +0.052 ns | whole sign-off, 6be725d |
-| core clock, ECO | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.194 ns, hold +0.052 ns | whole ECO sign-off, 6be725d |
-| ECO cells changed | at most 2% of instances | 4 of 43,644 resized (0.01%), none added | `make eco`, round 1 |
-| buffer clock | 166 MHz (6.024 ns) | setup +1.167 ns, hold +0.052 ns | whole sign-off, 6be725d |
-| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142 and at 6.896 ns | bench `+test=workload` in both sign-offs |
-| pass-through latency | exactly 2 `clk_buf` cycles | 2 | bench `+test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 30,843 after synthesis | whole sign-off, 6be725d |
-| utilization | 50% | 49.8% placed | `make check-floorplan` |
-| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | sign-off `goals` |
-| global-route overflow | none at detailed routing | 0 (1 track on 1 edge at first route) | `make gds`, runs/channel_overflow.rst |
-| static IR drop | 3% per rail | VDD 0.23%, VSS 0.27% (ECO 0.24%, 0.28%), ideal supplies on the TopMetal1 pins | whole sign-offs |
-| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | whole sign-offs |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.369 ns (clk_core +0.401 ns), hold +0.052 ns | release 1.0, base sign-off |
+| core clock, ECO | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.194 ns, hold +0.052 ns | release 1.0, ECO sign-off |
+| ECO cells changed | at most 2% of instances | 4 of 43,644 resized (0.01%), none added | release 1.0, ECO round 1 |
+| buffer clock | 166 MHz (6.024 ns) | setup +1.167 ns, hold +0.052 ns | release 1.0, base sign-off |
+| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142 and at 6.896 ns | release 1.0, bench `+test=workload` in both sign-offs |
+| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.0, bench `+test=workload` |
+| cells | about 31,000 (ceiling 62,000) | 30,843 after synthesis | release 1.0, base sign-off |
+| utilization | 50% | 49.8% placed | release 1.0, `make check-floorplan` |
+| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.0, `goals` of both sign-offs |
+| global-route overflow | none at detailed routing | 0 (1 track on 1 edge, with free tracks of its own, before the repair on global routes) | release 1.0, `make gds`; runs/channel_overflow.rst |
+| static IR drop | 3% per rail | VDD 0.23%, VSS 0.27% (ECO 0.24%, 0.28%), ideal supplies on the TopMetal1 pins | release 1.0, both sign-offs |
+| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.0, both sign-offs |
 | DRC, extra rules | clean | runs/drc_full.rst | `make drc-full`, `make drc-full-eco` |
-| power | reported | 80.2 mW at 140 MHz, 82.9 mW at 145 MHz on the workload | whole sign-offs |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | whole sign-off |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | whole sign-off |
-| equivalence to the RTL | last netlist of the flow | placed, routed and ECO netlists proved (24 s, 32 s, 31 s) | `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` |
-| scan shift, reset X check | own scripts pass | pass (`make scan-sim`, `make xsim`) | runs/release_1.0.rst |
+| power | reported | 80.2 mW at 140 MHz, 82.9 mW at 145 MHz on the workload | release 1.0, both sign-offs |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | release 1.0, base sign-off |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | release 1.0, base sign-off |
+| equivalence to the RTL | last netlist of the flow | placed, routed and ECO netlists proved (20 s, 28 s and 31 s) | release 1.0, `equiv` and `eco-equiv-rtl` (ECO time from runs/eco_145.rst) |
+| scan shift, reset X check | own scripts pass | pass: 9 chains shift at their length, no control output unknown | release 1.0, `scan-sim`, `xsim` |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
 worst setup path of the base revision is the reset input's `set_max_delay`
 bound; the core clock's own worst path is the one in brackets.
 
-## Open items
+## Release 1.0
 
-- The density rules of the kit were not run, and the block has no metal
-  fill: fill and density belong to the chip's GDS.
+Signed off, in the release run on commit cf33083:
+
+- the base revision at 140 MHz and the ECO revision at 145 MHz, each with
+  SIGNOFF PASS of its whole configuration, the die-area goal of the locked
+  limits met, and the ECO's touched share at 4 of 43,644 cells;
+- the project's own checks: scan shift of all nine chains, the four-state
+  reset simulation, the floorplan checks, the proofs of the placed, routed
+  and ECO netlists against the RTL and of the ECO netlist against the base;
+- the hand-off views of both revisions (GDS, LEF, netlists with and without
+  supply pins, Liberty and SPEF at three corners, SDC of both modes, with a
+  manifest), read back in a small top with no finding
+  (runs/handoff_views.rst, doc/integration.rst).
+
+Outside the release run: the kit's extra DRC rules on both GDS
+(runs/drc_full.rst), and the proof that the placed netlist does what the RTL
+of netlist freeze allows (`make equiv-frozen-rtl`, 32 s, runs/equiv_rtl.rst).
+
+Open:
+
+- `signoff/pending` holds no row.
+- The control-symbol codes and code lengths follow the standard's structure
+  as commonly implemented, since the text of ECMA-321 was not available here
+  (doc/spec.rst, Encoded format). They must be checked against the standard
+  before tape-out.
+- The kit's density rules were not run, and the block has no metal fill;
+  fill is left to the chip's GDS.
 - IR drop was computed with ideal supplies on the block's TopMetal1 pins,
   not at the chip's bumps; 2.72% of the 3% is left to the levels above
   (doc/integration.rst).
 - Two control mutants survive: 98 is equivalent, and 100 is equivalent at the
   ports; both are explained in doc/verification.rst.
-- The latency figures of doc/interface.rst are exact for the reference
-  records that the bench checks; for other data the cycle model gives them,
-  and the bench checks them only on the workload and the short records.
-- The control-symbol codes and code lengths follow the standard's structure
-  as commonly implemented, since the text of ECMA-321 was not available here
-  (doc/spec.rst, Encoded format). They must be checked against the standard
-  before tape-out.
-- `signoff/pending` holds no row.
+- The latency figures of doc/interface.rst (Latency) are exact only for
+  commands, empty records and the reference records, which the bench checks
+  in its `latency` item; for other records the latency depends on the data,
+  and no figure is given or checked.
+- No top-level run has used the views yet.
 
 ## Use
 
