@@ -35,3 +35,6 @@ channel_metal3_0.35,2026-12-23,47e98e3,route,0.163,0,0.051,0,0,,"stacks cleared 
 signoff_base_6be725d,2026-12-23,6be725d,signoff,0.369,0,0.052,0,0,1031600,"whole sign-off at 7.142 ns with --record: SIGNOFF PASS, 29 checks passed, die-area goal met; clk_core worst +0.401 ns; 80.2 mW; drop 0.23%/0.27%; every rtl compare point proved"
 eco_145_6be725d,2026-12-23,6be725d,eco,0.205,0,0.051,,0,1031600,"round 1 on the closed base: 4 cells resized (0.01% of 43,644), none added; flow setup 0.163 to 0.205 ns at 6.896 ns; equal to its start and to the RTL"
 signoff_eco_6be725d,2026-12-23,6be725d,signoff,0.194,0,0.052,0,0,1031600,"whole ECO sign-off at 6.896 ns with --record: SIGNOFF PASS, 30 checks passed, touched share 9.2e-05, die-area goal met; 82.9 mW; drop 0.24%/0.28%"
+drc_full_base_6be725d,2026-12-23,6be725d,signoff,,,,,0,,"kit's full DRC deck (extra rules, 862 rules) on the base GDS: PASS 3 of 3, 0 markers, 10,503 s; density not checked"
+drc_full_eco_6be725d,2026-12-23,6be725d,signoff,,,,,0,,"kit's full DRC deck on the ECO GDS: PASS 3 of 3, 0 markers, 10,508 s; density not checked"
+release_1.0_cf33083,2026-12-23,cf33083,signoff,0.369,0,0.052,0,0,1031600,"make signoff from a clean clone: exit 0 in 52 min 49 s at THREADS=8; base and ECO SIGNOFF PASS, record 22 of 22 and 23 of 23; ECO setup 0.194 ns at 6.896 ns"

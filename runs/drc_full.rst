@@ -1,0 +1,56 @@
+The kit's full DRC deck on both revisions
+=========================================
+
+What was run
+------------
+
+Sign-off's ``drc`` check with the kit's extra rules (configuration
+``signoff/sldc_enc_drc.toml``, ``decks.extra_rules = true``), once on the GDS
+of each revision. The GDS, DEF and synthesized netlist were first copied to a
+folder of their own, so that later builds could not change them under the
+run::
+
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_final/base --out /var/cache/drc_final/out_base
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_final/eco -D layout=eco/sldc_enc_eco --out /var/cache/drc_final/out_eco
+
+Both ran side by side from 05:52 UTC, at commit 6be725d, and took 175 min
+each (the maximal rule set alone 10,195 s, on one core); the machine also ran
+the whole sign-offs, CI and the release run in that time. The layouts
+(sha256)::
+
+    797296e6c0bd283de6668c6f7f99b513dfa9cdb488f6e834e4f6987089508bc7  base: final/sldc_enc.gds
+    806f98c5462b8fd73b5b0517b4f9a08cf97dea646a2d206af10b7ce0ec8bbc79  base: final/sldc_enc.def
+    3487bab528d25cc563a126233d46f7f13e7895221bc81b0e4074de00d454cc77  ECO: eco/sldc_enc_eco.gds
+    f6d65d5ddbae448a8c2de042eef3a0559941bcaf35e112815de6ff7e282e9dcf  ECO: eco/sldc_enc_eco.def
+
+These are the bytes that the recorded sign-offs read and that the release
+run rebuilt and handed off (runs/release_1.0.rst).
+
+Result
+------
+
+::
+
+    base:  PASS  drc          3 of 3 items passed, 10503 s
+    ECO:   PASS  drc          3 of 3 items passed, 10508 s
+
+Items of each run (from its ``report.json``)::
+
+    gds/wires  0 shapes of the database are missing from the GDS
+    gds/cells  0 cells differ between the GDS and the database
+    deck       ran 862 KLayout rules
+
+The main deck of the whole sign-offs ran 590 rules; the extra rules bring
+that to 862. The maximal rule set's own log ends, for both revisions::
+
+    Number of DRC errors for maximum rule set: 0
+
+and its marker database (``drc/extra.lyrdb``) holds no item. No marker was
+found, so none needed a fix, and nothing is waived.
+
+Not checked
+-----------
+
+* Density: the run printed ``density was not checked``. The block has no
+  metal fill; fill and its density are left to the chip's GDS.
+* The SRAM macros are the kit's black boxes, not checked inside.

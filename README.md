@@ -41,7 +41,7 @@ Figures are from the release 1.0 run of `make signoff` on commit cf33083
 | global-route overflow | none at detailed routing | 0 (1 track on 1 edge, with free tracks of its own, before the repair on global routes) | release 1.0, `make gds`; runs/channel_overflow.rst |
 | static IR drop | 3% per rail | VDD 0.23%, VSS 0.27% (ECO 0.24%, 0.28%), ideal supplies on the TopMetal1 pins | release 1.0, both sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.0, both sign-offs |
-| DRC, extra rules | clean | runs/drc_full.rst | `make drc-full`, `make drc-full-eco` |
+| DRC, extra rules | clean | 0 markers of 862 rules on each revision's GDS | full-deck runs of 6be725d on the release GDS bytes, runs/drc_full.rst |
 | power | reported | 80.2 mW at 140 MHz, 82.9 mW at 145 MHz on the workload | release 1.0, both sign-offs |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | release 1.0, base sign-off |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | release 1.0, base sign-off |
