@@ -1,4 +1,4 @@
-# Checks run on every landing: 7 min 19 s with THREADS=8 from a clean clone (commit bdb5b51, 15-core machine shared with two DRC runs)
+# Checks run on every landing: 7 min 19 s (bdb5b51) and 6 min 49 s (16637e0) with THREADS=8 from a clean clone, on a 15-core machine shared with two DRC runs
 
 CI_OUT := $(BUILD)/signoff/ci
 EARLY_OUT := $(BUILD)/signoff/early

@@ -112,7 +112,7 @@ hold WNS (func fast)                +0.040 ns            +0.052 ns
 hold WNS (func slow)                +0.129 ns            +0.204 ns
 overflow at detailed routing        3 tracks on 3 edges  0
 DRC markers, main deck              0                    0
-DRC markers, extra rules            not run              runs/drc_full.rst
+DRC markers, extra rules            not run              0 (runs/drc_full.rst)
 synthesized cells                   30,784               30,843
 cell area                           1,035,200 um2        1,031,600 um2
 wire length (sign-off)              3,759,800 um         3,719,500 um

@@ -100,7 +100,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (7 min 19 s with THREADS=8 from a clean clone of bdb5b51): model self-checks, sign-off's lock, design, bench, coverage and mutants, the flow through placement with its floorplan and stage checks, the proof of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | the test command (7 min 19 s and 6 min 49 s with THREADS=8 from clean clones of bdb5b51 and 16637e0): model self-checks, sign-off's lock, design, bench, coverage and mutants, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the layout up to each stage |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks and the hand-off views |
 | `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base database and its sign-off |
