@@ -19,7 +19,10 @@ the ECO round, gave SIGNOFF PASS for `signoff/sldc_enc.toml` and
 `signoff/sldc_enc_eco.toml`, passed the project's own checks and wrote the
 hand-off views of both revisions (runs/release_1.0.rst). Its layouts are
 byte for byte the ones that the recorded sign-offs (runs/signoff_closure.rst,
-runs/eco_145.rst) and the full DRC deck (runs/drc_full.rst) read.
+runs/eco_145.rst) and the full DRC deck (runs/drc_full.rst) read. The
+commits after cf33083 change records, documents and comments, and add the
+proof against the RTL of netlist freeze (`make equiv-frozen-rtl`); no flow
+input, constraint, RTL or sign-off configuration changed since.
 
 ## Targets and results
 
