@@ -14,9 +14,9 @@ EQUIV_BUDGET_S ?= 300
 EQUIV_LAYOUT_BUDGET_S ?= 300
 EQUIV_SCAN_PORT := scan_out
 
-# $(call equiv_reference,output,findings,sources)
+# $(call equiv_reference,output,findings,sources,more outputs left out)
 equiv_reference = $(SYNTH) ref --top $(DESIGN) -G BLOCK_BYTES=$(BLOCK_BYTES) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-    --remove-port $(EQUIV_SCAN_PORT) --threads $(CHECK_THREADS) -o $(1) --findings $(2) $(3)
+    $(addprefix --remove-port ,$(EQUIV_SCAN_PORT) $(4)) --threads $(CHECK_THREADS) -o $(1) --findings $(2) $(3)
 
 # $(call equiv_fill,template,hints folder,budget,output)
 equiv_fill = grep -v '^\#' $(1) | sed -e "s|@TOP@|$(DESIGN)|" -e "s|@HINTS@|$(2)|" \
