@@ -21,7 +21,7 @@ s_axis_tuser       in   1      clk_core  the beat is a command
 s_axis_tvalid      in   1      clk_core  beat valid
 s_axis_tready      out  1      clk_core  beat taken when high with tvalid
 m_axis_tdata       out  32     clk_core  output stream data
-m_axis_tkeep       out  4      clk_core  bytes used in the beat
+m_axis_tkeep       out  4      clk_core  ``1111`` on every beat (tied high)
 m_axis_tlast       out  1      clk_core  last beat of a packet
 m_axis_tuser       out  1      clk_core  the packet is an answer or notice
 m_axis_tvalid      out  1      clk_core  beat valid
@@ -36,7 +36,7 @@ scan_in            in   9      ..        scan chain inputs
 scan_out           out  9      ..        scan chain outputs
 =================  ===  =====  ========  ==========================================
 
-All stream outputs come from flops, and ``s_axis_tready`` comes from a flop
+All stream outputs but ``m_axis_tkeep`` come from flops, and ``s_axis_tready`` comes from a flop
 behind a skid buffer. In functional mode ``scan_en`` and ``test_mode`` are
 held low. Scan chains 0 to 7 are on ``clk_core`` and chain 8 on ``clk_buf``.
 
@@ -57,14 +57,24 @@ Every output packet is one of three kinds:
 ==============  ============  ============  ====================================
 packet          m_axis_tuser  beats         tkeep
 ==============  ============  ============  ====================================
-record          0             one or more   ``1111``, the last beat by bytes used
+record          0             one or more   ``1111``
 answer          1             one           ``1111``
 reset notice    1             one           ``1111``
 ==============  ============  ============  ====================================
 
 ``m_axis_tlast`` is high on the last beat of each packet. Packets come out in
 the order of the input that caused them. The encoding of a record packet is
-given in the specification.
+given in the specification. A record packet ends with End of Record and the
+pad, ``0`` bits up to the next 32-bit boundary, so it is a whole number of
+words and the next packet starts on a word. ``m_axis_tkeep`` is ``1111`` on
+every beat, and also while ``m_axis_tvalid`` is low and in reset. A formatter
+must pass every word of a record packet on, the pad included.
+
+In release 1.0, the last beat of a record packet had ``m_axis_tkeep`` of
+``0001``, ``0011`` or ``0111`` where the encoding ended short of a word, and
+``m_axis_tkeep`` was ``0000`` from reset until the first beat. Release 1.1
+changes only ``m_axis_tkeep``: every other output is the same in every
+cycle.
 
 Commands
 --------

@@ -63,12 +63,20 @@ End of Record  0100
 Reset 1        0101
 =============  ======
 
-The copy of ECMA-321 was not available on the machine where this design was
-built, so the code lengths and these four codes are written from the
-standard's structure as it is commonly implemented. They are the one place
-where the model, RTL and testbench could all agree and still differ from the
-standard, and they must be checked against its table of control symbols before
-the design goes to tape.
+The standard's own text was not available where this design was built. The
+format above was then checked against two public decoders of it: *ltoex*, a
+C++ decompressor of LTO-4 tape data written from ECMA-321 and ISO/IEC
+22091:2002 (its SLDC decoder), and the Go package *sldc* (its decompressor).
+Both agree with this section on the control prefix and the codes (Flush 0000,
+Scheme 1 0001, Scheme 2 0010, File Mark 0011, End of Record 0100, Reset 1
+0101, Reset 2 0110, End Marker 1111), on Literal 1, on the match count
+fields, and on the 10-bit history address of the first matched byte, with
+the history written from address 0 after a Reset. *ltoex*, the only one of
+the two that decodes Scheme 2, reads a ``0`` bit after a byte of 0xFF, as we
+write it. They differ from release 1.0 of this design at a record's end,
+which the Records section now follows. Clauses 4.19 and 8.6 of ECMA-321
+("Pad") and its table of control symbols are still unread, and must be read
+before the design goes to tape.
 
 History
 ~~~~~~~
@@ -84,11 +92,21 @@ Records
 ~~~~~~~
 
 A record is the data between two ``s_axis_tlast`` beats. Its encoded form is
-one output packet: the symbols of its blocks, then End of Record, then ``0``
-bits up to the next byte boundary. ``m_axis_tlast`` marks the packet's last
-beat, whose ``m_axis_tkeep`` gives the bytes used (``0001``, ``0011``, ``0111``
-or ``1111``). Every other beat has ``m_axis_tkeep`` of ``1111``. The first
-record packet after a core reset starts with Reset 1. A record with no bytes
+one output packet: the symbols of its blocks, then End of Record, then the
+pad, ``0`` bits up to the next 32-bit boundary. The pad belongs to the
+encoded record, so every record packet is a whole number of words and every
+beat of it has ``m_axis_tkeep`` of ``1111``. A decoder skips to the next
+32-bit boundary after End of Record (the Go package *sldc* does so after
+Flush too, and reports a truncated input when the data end before that
+boundary), so the next record starts on a word. The first record packet after
+a core reset starts with Reset 1.
+
+Release 1.0 padded to the next byte boundary alone in ``m_axis_tkeep``: the
+last beat marked only the bytes up to it (``0001``, ``0011`` or ``0111``),
+so a formatter that honours ``tkeep`` dropped the rest of the pad, and the
+next record started off the word boundary. A record packet of 6 bytes was
+then refused by the Go decompressor. Release 1.1 corrects this by a
+functional ECO on the layouts of release 1.0. A record with no bytes
 (a ``tlast`` beat with ``tkeep`` of zero and nothing before it) gives a packet
 of End of Record alone, with Reset 1 first where one is due.
 
@@ -288,7 +306,7 @@ and End of Record on a block of one symbol.
 
 Full 32-bit words go to the output FIFO. The FIFO macro holds the data, and a
 marker queue of 16 entries in flops, indexed by FIFO word, carries the last
-beat's ``tlast``, ``tuser`` and ``tkeep``. The emitter stops while the FIFO has
+beat's ``tlast`` and ``tuser``. ``m_axis_tkeep`` is tied high. The emitter stops while the FIFO has
 fewer than four free words or the marker queue is full, and that stop reaches
 back to ``s_axis_tready``.
 

@@ -1,8 +1,9 @@
 // Bit packer for the output stream.
 // Symbols of up to 36 bits are appended MSB first to a three-word
 // accumulator, and one full word per cycle leaves for the output FIFO while
-// it has room. A packet end pads to the next word boundary and marks that
-// word with its tuser and the bytes it uses.
+// it has room. A packet end pads with zero bits to the next word boundary,
+// so every packet is a whole number of words, and marks that word with its
+// tuser.
 module bit_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +19,6 @@ module bit_packer (
   output logic [31:0] of_data,
   output logic        of_mark,
   output logic        of_user,
-  output logic [3:0]  of_keep,
   input  logic        of_room
 );
 
@@ -29,15 +29,12 @@ module bit_packer (
   logic [6:0]  stream_count;
   logic [2:0]  word_mark;
   logic [2:0]  word_user;
-  logic [3:0]  word_keep [3];
 
   logic        word_out;
   logic [6:0]  kept_count;
   logic        take;
   logic [6:0]  filled_count;
   logic [1:0]  end_word;
-  logic [1:0]  end_bytes;
-  logic [3:0]  end_keep;
   logic [95:0] kept_stream;
   logic [95:0] placed_symbol;
 
@@ -47,16 +44,6 @@ module bit_packer (
   assign take = symbol_valid && symbol_ready;
   assign filled_count = kept_count + {1'b0, symbol_length};
   assign end_word = 2'((filled_count - 7'd1) >> 5);
-  assign end_bytes = 2'((filled_count - 7'd1) >> 3);
-
-  always_comb begin
-    case (end_bytes)
-      2'd0: end_keep = 4'b0001;
-      2'd1: end_keep = 4'b0011;
-      2'd2: end_keep = 4'b0111;
-      default: end_keep = 4'b1111;
-    endcase
-  end
 
   assign kept_stream = word_out ? {stream[63:0], 32'd0} : stream;
   assign placed_symbol = {symbol_bits, 60'd0} >> kept_count;
@@ -89,12 +76,9 @@ module bit_packer (
   always_ff @(posedge clk) begin
     if (word_out) begin
       word_user <= {1'b0, word_user[2:1]};
-      word_keep[0] <= word_keep[1];
-      word_keep[1] <= word_keep[2];
     end
     if (take && symbol_pad) begin
       word_user[end_word] <= symbol_user;
-      word_keep[end_word] <= end_keep;
     end
   end
 
@@ -104,6 +88,5 @@ module bit_packer (
   assign of_data = {stream[71:64], stream[79:72], stream[87:80], stream[95:88]};
   assign of_mark = word_mark[0];
   assign of_user = word_user[0];
-  assign of_keep = word_mark[0] ? word_keep[0] : 4'b1111;
 
 endmodule

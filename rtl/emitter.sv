@@ -45,7 +45,6 @@ module emitter #(
   output logic [31:0] of_data,
   output logic        of_mark,
   output logic        of_user,
-  output logic [3:0]  of_keep,
   input  logic        of_room
 );
 
@@ -537,7 +536,6 @@ module emitter #(
     .of_data(of_data),
     .of_mark(of_mark),
     .of_user(of_user),
-    .of_keep(of_keep),
     .of_room(of_room)
   );
 

@@ -1,9 +1,11 @@
 // Output FIFO with its marker queue.
 // Words are held in the 2P macro, written on port A and read on port B. A
-// packet-ending word also leaves its FIFO index, tuser and tkeep in a queue of
-// 16 markers in flops, which the read side matches against its read address.
+// packet-ending word also leaves its FIFO index and tuser in a queue of 16
+// markers in flops, which the read side matches against its read address.
 // Read data is captured at the macro pins, then passes a three-entry queue
 // whose head drives m_axis, so m_axis_tready reaches only read-side registers.
+// Every packet is a whole number of words, so m_axis_tkeep is 1111 on every
+// beat, and is tied high.
 module output_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,7 +15,6 @@ module output_fifo (
   input  logic [31:0] of_data,
   input  logic        of_mark,
   input  logic        of_user,
-  input  logic [3:0]  of_keep,
   output logic        of_room,
 
   output logic [31:0] m_axis_tdata,
@@ -42,7 +43,6 @@ module output_fifo (
   logic [3:0] marker_read;
   logic [7:0] marker_index [MARKERS];
   logic       marker_user [MARKERS];
-  logic [3:0] marker_keep [MARKERS];
 
   // Read side
 
@@ -91,7 +91,6 @@ module output_fifo (
     if (of_write && of_mark) begin
       marker_index[marker_write] <= write_address;
       marker_user[marker_write] <= of_user;
-      marker_keep[marker_write] <= of_keep;
     end
   end
 
@@ -119,7 +118,6 @@ module output_fifo (
   logic       read_pending;
   logic       read_last;
   logic       read_user;
-  logic [3:0] read_keep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +131,6 @@ module output_fifo (
     if (read_issue) begin
       read_last <= read_marked;
       read_user <= read_marked && marker_user[marker_read];
-      read_keep <= read_marked ? marker_keep[marker_read] : 4'b1111;
     end
   end
 
@@ -146,7 +143,6 @@ module output_fifo (
   logic [31:0] capture_data;
   logic        capture_last;
   logic        capture_user;
-  logic [3:0]  capture_keep;
 
   clock_gate u_capture_gate (
     .clk(clk),
@@ -159,7 +155,6 @@ module output_fifo (
     capture_data <= fifo_rdata;
     capture_last <= read_last;
     capture_user <= read_user;
-    capture_keep <= read_keep;
   end
 
   // Output queue, head on m_axis
@@ -170,7 +165,6 @@ module output_fifo (
   logic [31:0] queue_data [3];
   logic        queue_last [3];
   logic        queue_user [3];
-  logic [3:0]  queue_keep [3];
   logic [2:0]  shifted_valid;
   logic [2:0]  insert;
   logic        capture_move;
@@ -194,8 +188,8 @@ module output_fifo (
     end
   end
 
-  // The sideband of each entry is reset, so m_axis_tlast, tuser and tkeep
-  // are known from reset on, before the first beat.
+  // The sideband of each entry is reset, so m_axis_tlast and tuser are
+  // known from reset on, before the first beat.
   for (genvar e = 0; e < 3; e++) begin : g_queue
     always_ff @(posedge clk) begin
       if (insert[e]) begin
@@ -209,15 +203,12 @@ module output_fifo (
       if (!rst_n) begin
         queue_last[e] <= 1'b0;
         queue_user[e] <= 1'b0;
-        queue_keep[e] <= 4'b0000;
       end else if (insert[e]) begin
         queue_last[e] <= capture_last;
         queue_user[e] <= capture_user;
-        queue_keep[e] <= capture_keep;
       end else if (drain && e < 2) begin
         queue_last[e] <= queue_last[(e + 1) % 3];
         queue_user[e] <= queue_user[(e + 1) % 3];
-        queue_keep[e] <= queue_keep[(e + 1) % 3];
       end
     end
   end
@@ -226,6 +217,6 @@ module output_fifo (
   assign m_axis_tdata = queue_data[0];
   assign m_axis_tlast = queue_last[0];
   assign m_axis_tuser = queue_user[0];
-  assign m_axis_tkeep = queue_keep[0];
+  assign m_axis_tkeep = 4'b1111;
 
 endmodule

@@ -125,7 +125,6 @@ module sldc_enc #(
   logic [31:0] of_data;
   logic        of_mark;
   logic        of_user;
-  logic [3:0]  of_keep;
   logic        of_room;
 
   input_framer #(
@@ -303,7 +302,6 @@ module sldc_enc #(
     .of_data          (of_data),
     .of_mark          (of_mark),
     .of_user          (of_user),
-    .of_keep          (of_keep),
     .of_room          (of_room)
   );
 
@@ -315,7 +313,6 @@ module sldc_enc #(
     .of_data       (of_data),
     .of_mark       (of_mark),
     .of_user       (of_user),
-    .of_keep       (of_keep),
     .of_room       (of_room),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
