@@ -15,9 +15,11 @@ ci-tools:
 ci-model:
 	$(PYTHON) model/test_model.py
 
-# Bench on the RTL, coverage and mutants
+# Bench on the RTL, coverage, mutants, and the planted fault that restores the
+# release 1.0 keep logic, which the bench must catch
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants,faults \
+	    --out $(CI_OUT)
 
 # The bench's latency checks fail on figures one cycle high
 ci-latency: latency-bad

@@ -10,7 +10,8 @@ read_libraries $corner
 read_db $::env(LAYOUT_DB)
 read_spef $::env(SPEF_DIR)/$corner.spef
 set ::clock_tree_built 1
-set period [expr {$mode eq "func" ? $eco_period : 40.0}]
+set func_period [expr {[info exists ::env(PERIOD)] && $::env(PERIOD) ne "" ? $::env(PERIOD) : $eco_period}]
+set period [expr {$mode eq "func" ? $func_period : 40.0}]
 read_constraints $period $mode
 
 set file [open $report_path w]

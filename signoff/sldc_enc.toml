@@ -7,10 +7,12 @@ patience = 3
 [vars]
 build = "build"
 
+# The layout is the record pad ECO on the routed layout of release 1.0, and
+# the synthesized netlist that it is proved against is of the RTL of rtl/.
 [files]
-synth = "$build/synth/sldc_enc.v"
-def = "$build/final/sldc_enc.def"
-gds = "$build/final/sldc_enc.gds"
+synth = "$build/resynth/sldc_enc.v"
+def = "$build/eco/record_pad/sldc_enc.def"
+gds = "$build/eco/record_pad/sldc_enc.gds"
 
 [[mode]]
 name = "func"
@@ -37,6 +39,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en and test_mode are low in functional mode"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep"]
+reason = "every beat is a whole word, so tkeep is tied high; the port stays for the formatter's AXI4-Stream interface"
+
+# The record pad ECO changes wires alone.
+[frozen]
+start = "$build/final/sldc_enc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+# The release 1.0 keep logic, which marks only the bytes up to a record's
+# byte boundary, restored in the RTL.
+[[fault]]
+name = "byte_boundary_keep"
+build = "patch -p1 -s < eco/record_pad/rtl_1.0.patch"
+fails = "bench"
 
 # The kit's extra DRC rules run on one core and take over an hour at this
 # die size; a release of a block of over 10,000 cells leaves them out too.

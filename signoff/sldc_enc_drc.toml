@@ -7,10 +7,10 @@ patience = 3
 
 [vars]
 build = "build"
-layout = "final/sldc_enc"
+layout = "eco/record_pad/sldc_enc"
 
 [files]
-synth = "$build/synth/sldc_enc.v"
+synth = "$build/resynth/sldc_enc.v"
 def = "$build/$layout.def"
 gds = "$build/$layout.gds"
 

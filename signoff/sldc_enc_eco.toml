@@ -9,8 +9,10 @@ patience = 3
 [vars]
 build = "build"
 
+# The synthesized netlist that the layout is proved against is of the RTL
+# of rtl/, which the record pad ECO brought the base layout to.
 [files]
-synth = "$build/synth/sldc_enc.v"
+synth = "$build/resynth/sldc_enc.v"
 def = "$build/eco/sldc_enc_eco.def"
 gds = "$build/eco/sldc_enc_eco.gds"
 
@@ -41,14 +43,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en and test_mode are low in functional mode"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep"]
+reason = "every beat is a whole word, so tkeep is tied high; the port stays for the formatter's AXI4-Stream interface"
+
 # The workload runs the core clock at the ECO's period, as the power check
 # wants the period that the mode signs off.
 [power]
 workload = "test=workload +period_ns=6.896"
 
-# The ECO only sizes cells and adds buffers on the routed base layout.
+# The ECO only sizes cells and adds buffers on the routed base layout, the
+# result of the record pad ECO.
 [frozen]
-start = "$build/final/sldc_enc.def"
+start = "$build/eco/record_pad/sldc_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # Each round touches at most 2% of the placed cells.
