@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before the RTL was written, by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added cases 11 to 15. The table keeps each failing case, its severity,
+plan added cases 11 to 15. Case 16 was found after release 1.0, when the
+encoded format was checked against two public decoders of ECMA-321, and its
+fix is an RTL change after netlist freeze, carried into the released layouts
+by a functional ECO (release 1.1). The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -146,3 +149,18 @@ test or run that covers it. Test names are runs of the top-level testbench
        start at 1024, so the cleared entries are out of range.
      - case ``reset_resend`` sent twice with a core reset between, and the
        gate simulations from random and all-ones start states
+   * - 16
+     - A record's encoding ends short of a word, and the last beat's
+       ``m_axis_tkeep`` (``0001``, ``0011`` or ``0111`` in release 1.0) marks
+       only the bytes up to the byte boundary. A formatter that honours tkeep
+       drops the rest of the pad, the next record starts off the 32-bit
+       boundary, and a decoder that skips to that boundary after End of
+       Record (the Go package *sldc*) refuses a record packet of 6 bytes.
+     - high
+     - The pad after End of Record runs to the next 32-bit boundary and
+       belongs to the record, so every record packet is whole words, and
+       ``m_axis_tkeep`` is tied to ``1111``.
+     - tkeep and pad checks of the testbench on every beat of every run, the
+       model decoder's pad checks, and the planted fault
+       ``byte_boundary_keep`` (the release 1.0 keep logic), which the bench
+       must catch in CI

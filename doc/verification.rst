@@ -14,8 +14,12 @@ Reference model
 ``model/sldc_model.py`` encodes input beats into output beats by the rules of
 the specification, and ``model/decoder.py`` rebuilds the records from the
 output. The decoder rejects a copy pointer that reaches before Reset 1 or more
-than 1,023 bytes back, bad framing, non-zero padding and unknown control
-codes. ``model/gen_cases.py`` writes every case under ``tests/cases/`` and
+than 1,023 bytes back, bad framing, unknown control codes, and a record
+packet whose pad is missing (a last beat with ``tkeep`` other than ``1111``),
+that ends short of the 32-bit boundary after End of Record, that has a 1 bit
+in its pad, or that has a whole word after it. Each of these four is seen to
+fail in ``model/test_model.py``, the first on the byte-boundary end that
+release 1.0 gave. ``model/gen_cases.py`` writes every case under ``tests/cases/`` and
 round-trips it through the decoder first. ``python3 model/test_model.py``
 runs hand-coded bit streams, 60 random round trips at several block sizes,
 the staleness of the committed cases and throughput table, and checks that
@@ -47,6 +51,19 @@ latency         an empty record and commands into an idle encoder, two
                 records and a read back to back, then 14 reference records
                 of 14 to 150 bytes, each the first after a core reset
 ==============  ===============================================================
+
+Every accepted beat of every packet must have ``m_axis_tkeep`` of ``1111``.
+The bench also collects each record's bytes as a formatter that honours
+``tkeep`` would, fails a packet that is not whole words, and its decoder fails
+a pad that ends short of the 32-bit boundary, holds a 1 bit, or is followed by
+more bytes or words. On the release 1.0 RTL all twelve runs fail on these
+checks. The planted fault ``byte_boundary_keep`` of the sign-off
+configuration restores that RTL, and the bench must catch it, in CI too. Two
+of the checks have not been seen to fail in the bench itself: the pad-bit
+check failed only in a scratch copy of the RTL whose packer set the last bit
+of each record to 1, which is not kept, and no RTL at hand writes a word
+after the pad, so the words-after-the-pad check is seen to fail only in the
+model's decoder.
 
 Every answer, every empty record and every reference record is checked
 against the latency figures of the interface document (Latency). Where the
@@ -186,14 +203,18 @@ make target            check
 ``equiv-placed``       the netlist of the placed design proved equal to the
                        synthesized netlist, register by register, with scan held
                        off (about a second); run in CI
-``equiv-rtl``          the same netlist against the RTL (about 12 s); run in CI
+``equiv-rtl``          the same netlist against the release 1.0 RTL, which the
+                       base layout is built from (about 22 s); run in CI
+``equiv-pad``          the record pad ECO's netlist against the RTL (80 s), and
+                       against the release 1.0 RTL: equal with
+                       ``m_axis_tkeep`` left out (25 s), not equal with it
 ``equiv-bad``          both proofs find a copy with one gate changed in the
                        fan-in of ``m_axis_tvalid`` not equivalent
-``scan-sim``           a 25 MHz shift through all nine chains of the stitched
-                       netlist; ``scan-sim-bad`` swaps the scan inputs of two
+``scan-sim``           a 25 MHz shift through all nine chains of the record pad
+                       ECO's netlist; ``scan-sim-bad`` swaps the scan inputs of two
                        registers and must fail on chains 2 and 5 alone
-``xsim``               the RTL and the synthesized netlist in four states from an
-                       all-unknown start, both resets at their minimum length,
+``xsim``               the RTL, the synthesized netlist and the record pad ECO's
+                       netlist in four states from an all-unknown start, both resets at their minimum length,
                        then 800 ``clk_core`` cycles of idle input with no control
                        output unknown; ``xsim-bad`` ties off the reset of the flop
                        behind ``m_axis_tvalid`` and must fail

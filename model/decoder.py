@@ -66,13 +66,10 @@ class Decoder:
             else:
                 self.events.append(("answer", word))
             return
-        if keep not in (0x1, 0x3, 0x7, 0xF):
-            raise DecodeError(f"last beat tkeep {keep:X}")
-        payload = bytearray()
-        for beat_keep, word in packet:
-            used = {0x1: 1, 0x3: 2, 0x7: 3, 0xF: 4}[beat_keep]
-            payload += word.to_bytes(4, "little")[:used]
-        self.events.append(("record", self.record(bytes(payload))))
+        if keep != 0xF:
+            raise DecodeError(f"last beat tkeep {keep:X}, so the pad to the 32-bit boundary is missing")
+        payload = b"".join(word.to_bytes(4, "little") for _, word in packet)
+        self.events.append(("record", self.record(payload)))
 
     # Record packet
     def record(self, payload):
@@ -109,11 +106,19 @@ class Decoder:
             else:
                 self.copy(reader, out)
 
-        pad = reader.remaining()
-        if pad >= 8:
-            raise DecodeError(f"{pad // 8} bytes after End of Record")
-        if reader.take(pad) != 0:
-            raise DecodeError("padding bits not zero")
+        # Pad: zero bits up to the next 32-bit boundary, then nothing
+        boundary = (reader.offset + 31) // 32 * 32
+        while reader.remaining() and reader.offset < boundary:
+            if reader.take(1):
+                raise DecodeError(f"pad bit {reader.offset - 1} after End of Record is 1")
+        if reader.offset < boundary:
+            raise DecodeError(f"packet ends {boundary - reader.offset} bits short of the 32-bit boundary"
+                              " after End of Record")
+        if len(payload) % 4:
+            raise DecodeError(f"{reader.remaining() // 8} bytes follow the pad of End of Record, not whole words")
+        if reader.remaining():
+            words = reader.remaining() // 32
+            raise DecodeError(f"{words} word{'s' if words > 1 else ''} after the pad of End of Record")
         return bytes(out)
 
     def control_ahead(self, reader):

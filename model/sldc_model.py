@@ -105,6 +105,9 @@ class BitWriter:
         self.put(0x1FF, 9)
         self.put(code, 4)
 
+    def pad(self, boundary):
+        self.bits.extend([0] * (-len(self.bits) % boundary))
+
     def to_bytes(self):
         bits = self.bits + [0] * (-len(self.bits) % 8)
         out = bytearray()
@@ -117,12 +120,13 @@ class BitWriter:
 
 
 def packet_beats(payload, user):
+    """Beats of a packet of whole words, tkeep 0xF on each."""
+    if not payload or len(payload) % 4:
+        raise ValueError(f"packet of {len(payload)} bytes is not a whole number of words")
     beats = []
     for start in range(0, len(payload), 4):
-        chunk = payload[start:start + 4]
-        data = int.from_bytes(chunk.ljust(4, b"\0"), "little")
-        last = start + 4 >= len(payload)
-        beats.append((user, int(last), (1 << len(chunk)) - 1, data))
+        data = int.from_bytes(payload[start:start + 4], "little")
+        beats.append((user, int(start + 4 == len(payload)), 0xF, data))
     return beats
 
 
@@ -274,6 +278,9 @@ class Encoder:
         if not data:
             writer.control(CODE_END_OF_RECORD)
             self.log_item(("empty", len(writer.bits), leading))
+
+        # The pad after End of Record belongs to the packet
+        writer.pad(32)
         payload = writer.to_bytes()
         self.output.extend(packet_beats(payload, 0))
         self.records = (self.records + 1) & COUNTER_MASK

@@ -8,7 +8,7 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import sldc_model as model
-from decoder import DecodeError, decode
+from decoder import DecodeError, Decoder, decode
 from gen_cases import Source, written_records
 
 TESTS = []
@@ -38,9 +38,9 @@ def payload(output):
     return bytes(out)
 
 
-def bits_to_bytes(text):
+def bits_to_bytes(text, boundary=32):
     text = text.replace(" ", "")
-    text += "0" * (-len(text) % 8)
+    text += "0" * (-len(text) % boundary)
     return bytes(int(text[index:index + 8], 2) for index in range(0, len(text), 8))
 
 
@@ -57,7 +57,7 @@ def literal(value):
 def one_byte_record():
     _, output, _ = run([model.command_beat(3)] + model.record_beats(b"a"))
     assert output[0] == (1, 1, 0xF, 0xC0000000)
-    assert output[1:] == [(0, 0, 0xF, 0xFE87A9FF), (0, 1, 0x1, 0x00000080)], output
+    assert output[1:] == [(0, 0, 0xF, 0xFE87A9FF), (0, 1, 0xF, 0x00000080)], output
 
 
 @test
@@ -71,7 +71,7 @@ def copy_of_three():
 def empty_records():
     _, output, events = run([model.command_beat(3), (0, 1, 0, 0), (0, 1, 0, 0)])
     assert payload(output) == bits_to_bytes(RESET1 + END) + bits_to_bytes(END)
-    assert output[1][2] == 0xF and output[2] == (0, 1, 0x3, int.from_bytes(bits_to_bytes(END), "little"))
+    assert output[1][2] == 0xF and output[2] == (0, 1, 0xF, int.from_bytes(bits_to_bytes(END), "little"))
     assert records_of(events) == [b"", b""]
 
 
@@ -187,8 +187,9 @@ def round_trip_random():
             if rng.random() < 0.2:
                 beats.append(model.command_beat(1, 0, rng.randrange(2)))
         block_bytes = rng.choice([48, 64, 96, 1, 5])
-        _, _, events = run(beats, block_bytes)
+        _, output, events = run(beats, block_bytes)
         assert records_of(events) == written_records(beats), seed
+        assert all(keep == 0xF for _, _, keep, _ in output), seed
         checked += 1
     assert checked == 60
 
@@ -203,6 +204,7 @@ def round_trip_cases():
         expected = model.read_hex(os.path.join(case_dir, name + ".out.hex"))
         _, output, events = run(beats)
         assert output == expected, f"{name}: model output differs from the case file"
+        assert all(keep == 0xF for _, _, keep, _ in expected), f"{name}: expected beat without tkeep 0xF"
         assert records_of(events) == written_records(beats), name
 
 
@@ -389,8 +391,97 @@ def decoder_rejects_framing():
     bad = list(good)
     bad[1] = (0, bad[1][1], 0x7, bad[1][3])
     expect_failure(bad, "short beat inside a packet")
-    expect_failure(stream_of(RESET1 + literal(65) + END + "00000000"), "byte after End of Record")
+    # 35 bits, the pad to the word's end, then a word of zeros
+    message = expect_failure(stream_of(RESET1 + literal(65) + END + "0" * 29 + "0" * 32), "word after the pad")
+    assert "1 word after the pad" in message, message
     expect_failure(stream_of(RESET1 + literal(65) + "111111111 0111"), "unknown control code")
+
+
+# Record end: End of Record, then zero bits to the next 32-bit boundary
+def record_output(data):
+    return run([model.command_beat(3)] + model.record_beats(data))[1]
+
+
+def kept_bytes(beats):
+    """What a formatter that honours tkeep passes on."""
+    return b"".join(data.to_bytes(4, "little")[:bin(keep).count("1")] for _, _, keep, data in beats)
+
+
+def byte_boundary_packet(beats):
+    """A record packet as release 1.0 gave it, its last beat cut to End of Record's byte boundary.
+
+    End of Record's code 0100 is followed by zero bits only, so it ends three bits after the
+    packet's last 1 bit.
+    """
+    bits = "".join(format(byte, "08b") for byte in kept_bytes(beats))
+    used = (bits.rindex("1") + 3 + 7) // 8
+    cut = []
+    for index, (user, _, _, data) in enumerate(beats):
+        lanes = min(4, used - 4 * index)
+        if lanes <= 0:
+            break
+        cut.append((user, 0, (1 << lanes) - 1, data & ((1 << 8 * lanes) - 1)))
+    cut[-1] = (cut[-1][0], 1, cut[-1][2], cut[-1][3])
+    return cut
+
+
+def with_bit_set(beats, bit):
+    beats = list(beats)
+    user, last, keep, data = beats[bit // 32]
+    beats[bit // 32] = (user, last, keep, data | 1 << (bit % 32 // 8 * 8 + 7 - bit % 8))
+    return beats
+
+
+@test
+def decoder_takes_padded_record():
+    # Reset 1, a literal per byte and End of Record: 26 + 9n bits
+    for data in (b"", b"a", b"ab", b"abc", b"abcd", b"abcde"):
+        output = record_output(data)
+        assert all(keep == 0xF for _, _, keep, _ in output), data
+        assert len(output) - 1 == (26 + 9 * len(data) + 31) // 32, (data, output)
+        assert records_of(decode(output)) == [data]
+        assert Decoder().record(payload(output)) == data
+
+
+@test
+def decoder_rejects_byte_boundary_keep():
+    release_1_0 = [(0, 0, 0xF, 0xFE87A9FF), (0, 1, 0x1, 0x00000080)]
+    for data, keep in ((b"a", 0x1), (b"ab", 0x3), (b"abc", 0x7)):
+        output = record_output(data)
+        cut = output[:1] + byte_boundary_packet(output[1:])
+        assert cut[-1][2] == keep and len(cut) == len(output), (data, cut)
+        assert data != b"a" or cut[1:] == release_1_0, cut
+        message = expect_failure(cut, f"last beat tkeep {keep:X}")
+        assert "tkeep" in message and "pad" in message, message
+
+
+@test
+def decoder_rejects_short_packet():
+    for data, short in ((b"a", 24), (b"ab", 16), (b"abc", 8)):
+        packet = kept_bytes(byte_boundary_packet(record_output(data)[1:]))
+        try:
+            Decoder().record(packet)
+        except DecodeError as error:
+            assert f"{short} bits short of the 32-bit boundary" in str(error), error
+        else:
+            raise AssertionError(f"decoder accepted a packet of {len(packet)} bytes")
+
+
+@test
+def decoder_rejects_pad_one():
+    output = record_output(b"a")
+    for bit in (35, 40, 63):
+        message = expect_failure(output[:1] + with_bit_set(output[1:], bit), f"pad bit {bit} set")
+        assert f"pad bit {bit} after End of Record is 1" in message, message
+
+
+@test
+def decoder_rejects_word_after_pad():
+    output = record_output(b"a")
+    user, _, keep, data = output[-1]
+    longer = output[:-1] + [(user, 0, keep, data), (0, 1, 0xF, 0)]
+    message = expect_failure(longer, "zero word after the pad")
+    assert "1 word after the pad" in message, message
 
 
 @test
