@@ -259,7 +259,7 @@ $(eval $(call handoff_revision,eco,$(ECO_LAST)/eco.odb,$(ECO_LAST),$(ECO_GDS),$(
 # tools, and its port slacks are held to the block's own at each corner.
 TIMER_RUN := sta -exit -no_splash
 CHECK_VIEWS := $(PYTHON) scripts/check_views.py --rtl rtl/sldc_enc.sv --settings flow/settings.tcl \
-    --corners $(HANDOFF_CORNERS)
+    --corners $(HANDOFF_CORNERS) --constant m_axis_tkeep
 BASE_PERIOD := $(shell sed -n 's/.*{ set core_period \([0-9.]*\) }$$/\1/p' constraints/func.sdc)
 READ_BACK := handoff/read_back.tcl handoff/sldc_top.v handoff/sldc_top.sdc handoff/port_slacks.tcl
 
@@ -297,8 +297,9 @@ $(eval $(call view_check,eco,$(ECO_PERIOD)))
 
 # The check must fail on views spoilt from the ECO revision's, with each
 # finding that the case lists: a pin renamed and one moved to another layer
-# in the LEF, a pin direction flipped in the slow model, and the slow model
-# handed off as the fast one.
+# in the LEF, a pin direction flipped in the slow model, the slow model
+# handed off as the fast one, and m_axis_tlast, which has paths, taken for a
+# constant.
 VIEWS_BAD := $(BUILD)/check_views_bad
 VIEWS_BAD_CASE := tests/cases/views_bad
 
@@ -319,7 +320,7 @@ check-views-bad: $(HANDOFF)/eco/manifest.txt $(HANDOFF)/eco/check_views.txt $(RE
 	    LIBERTY=$(VIEWS_BAD)/$(DESIGN)_$$corner.lib BLOCK_PORTS=$(VIEWS_BAD)/reports/ports_$$corner.rpt PERIOD=$(ECO_PERIOD) \
 	    TOP_PORTS=$(VIEWS_BAD)/readback/ports_$$corner.rpt $(TIMER_RUN) handoff/read_back.tcl \
 	    > $(VIEWS_BAD)/readback_$$corner.log 2>&1 || true; done
-	@$(CHECK_VIEWS) --views $(VIEWS_BAD) > $(BUILD)/check_views_bad.txt \
+	@$(CHECK_VIEWS) --constant m_axis_tlast --views $(VIEWS_BAD) > $(BUILD)/check_views_bad.txt \
 	    && { cat $(BUILD)/check_views_bad.txt; echo "check_views passed the bad views"; exit 1; } || true
 	@cat $(BUILD)/check_views_bad.txt
 	@while read -r line; do grep -qF "FAIL $$line" $(BUILD)/check_views_bad.txt \

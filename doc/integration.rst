@@ -9,6 +9,31 @@ outline, pins, clock trees and scan chains, so the top level can swap one for
 the other without a change of its floorplan or constraints, apart from the
 core period.
 
+Change notice, release 1.1
+--------------------------
+
+Release 1.1 changes one output. ``m_axis_tkeep`` is now ``1111`` on every
+beat, in reset and while ``m_axis_tvalid`` is low too, because every record
+packet now ends with its pad of ``0`` bits up to a 32-bit boundary (the
+specification, Records). In release 1.0 the last beat of a record could carry
+``0001``, ``0011`` or ``0111``, and a formatter that honoured it dropped the
+pad, so the next record started off the word boundary and a decoder that
+skips to that boundary refused it. Every other output is the same in every
+cycle, which the equivalence proof against the release 1.0 RTL shows.
+
+The change was made on the released layouts, in metal alone: the four port
+buffers of ``m_axis_tkeep`` take their input from a tie-high cell already in
+the block. Outline, pins, macros, power grid, clock trees, scan chains and
+every cell's place are those of release 1.0. For the top level this means:
+
+- The formatter must pass on every word of a record packet, the pad
+  included. A formatter that already ignored ``tkeep`` sees no change.
+- ``m_axis_tkeep`` has no timing arc in the release 1.1 models, since it is
+  a constant. Its output budget in the top's constraints can stay; it no
+  longer has a path.
+- Floorplan, power and clock connections stay as they are. The new GDS, LEF,
+  netlists, SPEF and models replace those of release 1.0 in both revisions.
+
 Views
 -----
 

@@ -272,7 +272,7 @@ def budget_clock(name):
     return None
 
 
-def check_slacks(corner, block_path, top_path, ports, findings):
+def check_slacks(corner, block_path, top_path, ports, constants, findings):
     block_clocks, block = read_ports(block_path)
     top_clocks, top = read_ports(top_path)
     for clock in sorted(CLOCK_PORTS):
@@ -289,6 +289,17 @@ def check_slacks(corner, block_path, top_path, ports, findings):
         clock = budget_clock(name)
         if clock is None:
             continue
+
+        # A port tied to a constant has no path in the block, nor through
+        # the model.
+        if name.split("[")[0] in constants:
+            for where, slacks in (("block", block), ("top", top)):
+                if name not in slacks:
+                    findings.append(f"{corner}: {name} is missing from the {where}'s port report")
+                elif slacks[name] != (None, None):
+                    findings.append(f"{corner}: constant port {name} has a path in the {where}")
+            continue
+
         early, late = block_clocks[clock]
         pessimistic_limit = late - early + OPTIMISTIC_LIMIT
         for index, side in enumerate(("setup", "hold")):
@@ -315,6 +326,8 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, required=True)
     parser.add_argument("--settings", type=pathlib.Path, required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--constant", action="append", default=[],
+                        help="an output that the block ties to a constant, with no path to time")
     arguments = parser.parse_args()
 
     findings, lines, ports = [], [], {}
@@ -339,7 +352,8 @@ def main():
             try:
                 check_liberty(corner, read_liberty(folder / f"{DESIGN}_{corner}.lib"), ports, findings)
                 result = check_slacks(corner, folder / "reports" / f"ports_{corner}.rpt",
-                                      folder / "readback" / f"ports_{corner}.rpt", ports, findings)
+                                      folder / "readback" / f"ports_{corner}.rpt", ports,
+                                      set(arguments.constant), findings)
             except Unreadable as error:
                 findings.append(f"unreadable: {error}")
                 continue
@@ -361,6 +375,8 @@ def main():
         print(line)
     if skipped:
         print(f"slacks not compared, no budget at the top: {' '.join(skipped)}")
+    if arguments.constant:
+        print(f"constant outputs, without a path in the block or the model: {' '.join(arguments.constant)}")
     print(f"check_views {arguments.views}: {len(findings)} findings")
     return 1 if findings else 0
 
