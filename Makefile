@@ -34,6 +34,9 @@ FINAL := $(BUILD)/final
 FINAL_DEF := $(FINAL)/$(DESIGN).def
 FINAL_GDS := $(FINAL)/$(DESIGN).gds
 FINAL_NETLIST := $(FINAL)/$(DESIGN).v
+# The base revision: the record pad ECO on that layout (eco.mk)
+PAD := $(BUILD)/eco/record_pad
+PAD_DEF := $(PAD)/$(DESIGN).def
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -197,7 +200,8 @@ $(FINAL)/reports/timing.rpt: $(TIMING_SUMMARIES)
 	@cat $@
 
 # Pictures of the placed and the routed layout
-# The routed one is labelled for the documents, where it is committed.
+# The routed one, of the base revision after the record pad ECO, is labelled
+# for the documents, where it is committed.
 image: $(BUILD)/place/placed.png
 layout-image: doc/images/layout.png
 
@@ -206,9 +210,9 @@ $(BUILD)/place/placed.png: $(PLACED_DEF) flow/image.tcl
 	    $(VIEWER_RUN) flow/image.tcl > $(BUILD)/place/logs/image.log 2>&1 \
 	    || { tail -20 $(BUILD)/place/logs/image.log; exit 1; }
 
-doc/images/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+doc/images/layout.png: $(PAD_DEF) scripts/layout_picture.tcl
 	@mkdir -p $(@D) $(FINAL)/logs
-	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	IMAGE_DEF=$(PAD_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(VIEWER_RUN) -threads $(THREADS) -gui scripts/layout_picture.tcl > $(FINAL)/logs/image.log 2>&1 \
 	    || { tail -20 $(FINAL)/logs/image.log; exit 1; }
 

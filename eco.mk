@@ -12,9 +12,7 @@ ECO_SCRIPTS := eco/timing_145.tcl eco/settings.tcl $(FLOW_COMMON)
 # 1.0, in metal alone: the port buffers of m_axis_tkeep are reconnected to a
 # placed tie-high cell, and only the nets whose pins change are routed again.
 # Its result is the base revision, and the start of the timing ECO.
-PAD := $(ECO)/record_pad
 PAD_DB := $(PAD)/record_pad
-PAD_DEF := $(PAD)/$(DESIGN).def
 PAD_GDS := $(PAD)/$(DESIGN).gds
 PAD_NETLIST := $(PAD)/$(DESIGN).v
 PAD_SCRIPT := eco/record_pad/record_pad.tcl
