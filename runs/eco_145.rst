@@ -226,3 +226,49 @@ hold   fast    clk_core  +0.066   ``u_comparator.issue_item[11]`` to ``g_engine[
 
 The static drop of the ECO revision was 0.24% on VDD (2.92 mV) and 0.28% on
 VSS (3.31 mV) at 82.9 mW.
+
+Round on the record pad base (release 1.1)
+------------------------------------------
+
+The record pad ECO (runs/record_pad.rst) changed the wires of five nets of
+the closed base, so the round ran again from its result, with RTL,
+floorplan, macros, pins, grid and clock tree as they were (``make eco``,
+commit 404bac5, 84 s with the route and the proof). It resized the same four
+cells as the round on the release 1.0 base, and added, removed or moved none::
+
+    input build/eco/record_pad/record_pad.def
+    cells 43644
+    resized 4, of which moved 0
+    added 0
+    removed 0
+    touched 4 share 0.01% limit 2.00%
+
+    mode   corner  period layout setup_wns setup_tns  hold_wns  hold_tns
+    func   fast     6.896 before     1.879     0.000     0.051     0.000
+    func   fast     6.896 after      1.879     0.000     0.051     0.000
+    func   slow     6.896 before     0.163     0.000     0.204     0.000
+    func   slow     6.896 after      0.205     0.000     0.204     0.000
+    shift  fast      40.0 before    14.087     0.000     0.051     0.000
+    shift  fast      40.0 after     14.087     0.000     0.051     0.000
+    shift  slow      40.0 before    11.218     0.000     0.204     0.000
+    shift  slow      40.0 after     11.218     0.000     0.204     0.000
+
+The resized cells are ``remap17902``, ``remap18149`` and ``remap18155``
+(``sg13g2_nor2_1`` to ``_2``) and ``rebuffer18083`` (``sg13g2_inv_1`` to
+``_2``); the round routed 11 nets again. It is equal to its start, register by
+register (mode strict). Against the RTL of ``rtl/``, sign-off's ``rtl`` check
+proved all 185 outputs and 10,277 registers, and its ``equiv`` check proved the
+round's netlist against the synthesis of that RTL.
+
+``signoff run signoff/sldc_enc_eco.toml -j 5 -D build=build --out
+build/signoff/sldc_enc_eco/run --record`` (commit 54c69e6, 32 minutes beside
+the base revision's run and the full-deck DRC runs)::
+
+    PASS  frozen       6 of 6 items passed, 562 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... power_mw=82.91 period_ns=6.896 setup_slack_ns=0.19364 hold_slack_ns=0.052473 ... eco_touched_share=9.1674e-05
+    SIGNOFF PASS sldc_enc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``frozen`` read the record pad layout as the start. Setup and hold slack, the
+static drop (0.24% on VDD, 0.28% on VSS) and the touched share are those of
+the round on the release 1.0 base, and power fell from 82.93 to 82.91 mW.

@@ -38,3 +38,7 @@ signoff_eco_6be725d,2026-12-23,6be725d,signoff,0.194,0,0.052,0,0,1031600,"whole 
 drc_full_base_6be725d,2026-12-23,6be725d,signoff,,,,,0,,"kit's full DRC deck (extra rules, 862 rules) on the base GDS: PASS 3 of 3, 0 markers, 10,503 s; density not checked"
 drc_full_eco_6be725d,2026-12-23,6be725d,signoff,,,,,0,,"kit's full DRC deck on the ECO GDS: PASS 3 of 3, 0 markers, 10,508 s; density not checked"
 release_1.0_cf33083,2026-12-23,cf33083,signoff,0.369,0,0.052,0,0,1031600,"make signoff from a clean clone: exit 0 in 52 min 49 s at THREADS=8; base and ECO SIGNOFF PASS, record 22 of 22 and 23 of 23; ECO setup 0.194 ns at 6.896 ns"
+record_pad_404bac5,2026-12-23,404bac5,eco,0.401,0,0.050,0,0,1031600,"functional ECO of release 1.1 on the routed release 1.0 base: m_axis_tkeep buffers moved to a placed tie-high; 0 cells added/removed/resized/moved, 4 pins reconnected, 5 nets routed again, base layers unchanged; proved equal to the RTL (80 s)"
+signoff_base_54c69e6,2026-12-23,54c69e6,signoff,0.369,0,0.052,0,0,1031600,"whole base sign-off of the record pad layout with --record: SIGNOFF PASS, 31 checks passed (fault byte_boundary_keep caught); frozen against release 1.0: 0 changes; 80.2 mW; drop 0.23%/0.27%"
+eco_145_404bac5,2026-12-23,404bac5,eco,0.205,0,0.051,,0,1031600,"round 1 on the record pad base: the same 4 cells resized (0.01% of 43,644), none added; equal to its start"
+signoff_eco_54c69e6,2026-12-23,54c69e6,signoff,0.194,0,0.052,0,0,1031600,"whole ECO sign-off at 6.896 ns with --record: SIGNOFF PASS, 30 checks passed, touched share 9.2e-05; 82.9 mW; drop 0.24%/0.28%"

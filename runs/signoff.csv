@@ -9,16 +9,16 @@ sldc_enc,bench_short65_bytes_per_kcycle,1000
 sldc_enc,cell_area_um2,1.03162e+06
 sldc_enc,core_area_um2,3.82523e+06
 sldc_enc,die_area_um2,3.93882e+06
-sldc_enc,excepted_endpoints,2394
+sldc_enc,excepted_endpoints,2390
 sldc_enc,exceptions,12
 sldc_enc,hold_slack_ns,0.052473
 sldc_enc,max_delays_ns,44.2664
 sldc_enc,period_ns,7.142
-sldc_enc,power_mw,80.2457
+sldc_enc,power_mw,80.231
 sldc_enc,setup_slack_ns,0.36899
-sldc_enc,synth_cells,30843
-sldc_enc,timed_endpoints,45841
-sldc_enc,wire_length_um,3.71952e+06
+sldc_enc,synth_cells,30368
+sldc_enc,timed_endpoints,45833
+sldc_enc,wire_length_um,3.71842e+06
 sldc_enc_eco,bench_bytes_per_kcycle,1000
 sldc_enc_eco,bench_cycles,26619
 sldc_enc_eco,bench_passthrough_cycles,2
@@ -30,13 +30,13 @@ sldc_enc_eco,cell_area_um2,1.03163e+06
 sldc_enc_eco,core_area_um2,3.82523e+06
 sldc_enc_eco,die_area_um2,3.93882e+06
 sldc_enc_eco,eco_touched_share,9.16737e-05
-sldc_enc_eco,excepted_endpoints,2394
+sldc_enc_eco,excepted_endpoints,2390
 sldc_enc_eco,exceptions,12
 sldc_enc_eco,hold_slack_ns,0.052473
 sldc_enc_eco,max_delays_ns,44.168
 sldc_enc_eco,period_ns,6.896
-sldc_enc_eco,power_mw,82.9251
+sldc_enc_eco,power_mw,82.9098
 sldc_enc_eco,setup_slack_ns,0.193642
-sldc_enc_eco,synth_cells,30843
-sldc_enc_eco,timed_endpoints,45841
-sldc_enc_eco,wire_length_um,3.71953e+06
+sldc_enc_eco,synth_cells,30368
+sldc_enc_eco,timed_endpoints,45833
+sldc_enc_eco,wire_length_um,3.71842e+06
