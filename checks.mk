@@ -32,6 +32,7 @@ EQUIV_HINTS = $(realpath $(BUILD)/synth/stages)
 
 # $(call equiv_prepare,folder,netlist,RTL sources,more outputs left out): the job against an RTL
 define equiv_prepare
+	@test -n "$(strip $(3))" || { echo "equiv: no RTL sources given for $(1)"; exit 1; }
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@test -d "$(EQUIV_HINTS)" || { echo "equiv: $(BUILD)/synth/stages is missing"; exit 1; }
 	$(call equiv_reference,$(1)/in/reference.v,$(1)/in/reference.findings,$(3),$(4)) > $(1)/reference.log 2>&1 \

@@ -135,7 +135,7 @@ eco-equiv: $(foreach round,$(ECO_ROUNDS),$(ECO)/$(round)/equiv/pass)
 # The ECO revision's netlist against the RTL, by the job of the placed
 # netlist's proof, which takes the scan outputs off both sides.
 eco-equiv-rtl: $(ECO_NETLIST) $(SYNTH_OUT)
-	$(call equiv_prepare,$(ECO)/equiv_rtl,$(ECO_NETLIST))
+	$(call equiv_prepare,$(ECO)/equiv_rtl,$(ECO_NETLIST),$(RTL_SOURCES))
 	@cd "$$(realpath $(ECO)/equiv_rtl)" && status=0 && { $(EQUIV_RUN) > run.log 2>&1 || status=$$?; } \
 	    && echo "eco-equiv-rtl: exit $$status" | tee status.txt && tail -3 run.log && test $$status -eq 0
 
