@@ -54,3 +54,27 @@ Not checked
 * Density: the run printed ``density was not checked``. The block has no
   metal fill; fill and its density are left to the chip's GDS.
 * The SRAM macros are the kit's black boxes, not checked inside.
+
+Release 1.1
+-----------
+
+The deck ran again on the GDS of both revisions of release 1.1 (the record
+pad layout and the ECO round on it), copied with their DEF and the synthesis
+of the RTL to ``/var/cache/drc_11`` as soon as they were final (commit
+404bac5), two threads each, side by side::
+
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_11/base --out /var/cache/drc_11/out_base
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_11/eco -D layout=eco/sldc_enc_eco --out /var/cache/drc_11/out_eco
+
+The GDS read (sha256) were ``cbf9857c…475e`` (base) and ``1618d357…9660``
+(ECO), the same bytes that the release 1.1 run rebuilt (runs/release_1.1.rst)::
+
+    base:  PASS  drc          3 of 3 items passed, 12224 s
+    ECO:   PASS  drc          3 of 3 items passed, 12229 s
+
+Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
+and database, and its extra rules' log ends with ``Number of DRC errors for
+maximum rule set: 0``, with no item in ``drc/extra.lyrdb``. The runs took 20
+minutes longer than those of release 1.0 because the machine also ran the
+two whole sign-offs and both release rebuilds beside them. As before, density
+was not checked (the block has no fill) and the SRAM macros are black boxes.

@@ -42,3 +42,7 @@ record_pad_404bac5,2026-12-23,404bac5,eco,0.401,0,0.050,0,0,1031600,"functional 
 signoff_base_54c69e6,2026-12-23,54c69e6,signoff,0.369,0,0.052,0,0,1031600,"whole base sign-off of the record pad layout with --record: SIGNOFF PASS, 31 checks passed (fault byte_boundary_keep caught); frozen against release 1.0: 0 changes; 80.2 mW; drop 0.23%/0.27%"
 eco_145_404bac5,2026-12-23,404bac5,eco,0.205,0,0.051,,0,1031600,"round 1 on the record pad base: the same 4 cells resized (0.01% of 43,644), none added; equal to its start"
 signoff_eco_54c69e6,2026-12-23,54c69e6,signoff,0.194,0,0.052,0,0,1031600,"whole ECO sign-off at 6.896 ns with --record: SIGNOFF PASS, 30 checks passed, touched share 9.2e-05; 82.9 mW; drop 0.24%/0.28%"
+drc_full_base_404bac5,2026-12-23,404bac5,signoff,,,,,0,,"kit's full DRC deck (862 rules) on the release 1.1 base GDS (cbf9857c): PASS 3 of 3, 0 markers, 12,224 s; density not checked"
+drc_full_eco_404bac5,2026-12-23,404bac5,signoff,,,,,0,,"kit's full DRC deck on the release 1.1 ECO GDS (1618d357): PASS 3 of 3, 0 markers, 12,229 s; density not checked"
+release_1.1_b6b12ec,2026-12-23,b6b12ec,signoff,0.369,0,0.052,0,0,1031600,"make signoff from a shallow clone beside the lock: exit 1 in 57 min 33 s; both SIGNOFF PASS, eco-equiv-rtl failed (no RTL sources passed), fixed in d9ff979"
+release_1.1_d9ff979,2026-12-23,d9ff979,signoff,0.369,0,0.052,0,0,1031600,"make signoff from a shallow clone beside the lock: exit 0 in 60 min 22 s at THREADS=8; base SIGNOFF PASS 32, ECO 31; lock and record pass; all own checks pass"

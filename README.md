@@ -17,14 +17,17 @@ boundary, so `m_axis_tkeep` is `1111` on every beat (doc/spec.rst, Records).
 The change was made as a functional ECO on the routed base of release 1.0,
 in metal alone, and the 145 MHz round ran again on its result. Both revisions
 are signed off. One clean rebuild, `make signoff` from a fresh shallow clone
-of commit RELEASE_COMMIT beside the locked limits, into an empty build folder,
+of commit d9ff979 beside the locked limits, into an empty build folder,
 gave SIGNOFF PASS for `signoff/sldc_enc.toml` and `signoff/sldc_enc_eco.toml`
-and passed the project's own checks (runs/release_1.1.rst).
+and passed the project's own checks (runs/release_1.1.rst). A first clean
+run, on b6b12ec, failed at the ECO revision's proof against the RTL, whose
+call had lost its RTL sources; d9ff979 fixed that, and the run above is the
+rerun. The commits after d9ff979 change records and documents only.
 
 ## Targets and results
 
 Figures are from the release 1.1 run of `make signoff` on commit
-RELEASE_COMMIT (runs/release_1.1.rst), unless a row names another run.
+d9ff979 (runs/release_1.1.rst), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,7 +44,7 @@ RELEASE_COMMIT (runs/release_1.1.rst), unless a row names another run.
 | global-route overflow | none at detailed routing | 0 (1 track on 1 edge before the repair on global routes); none stored by the record pad ECO's incremental route | release 1.1, `make gds` and `make record-pad`; runs/channel_overflow.rst |
 | static IR drop | 3% per rail | VDD 0.23%, VSS 0.27% (ECO 0.24%, 0.28%), ideal supplies on the TopMetal1 pins | release 1.1, both sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.1, both sign-offs |
-| DRC, extra rules | clean | DRC_FULL_RESULT | full-deck runs on the release 1.1 GDS bytes, runs/drc_full.rst |
+| DRC, extra rules | clean | 0 markers of 862 rules on each revision's GDS | full-deck runs of 404bac5 on the release 1.1 GDS bytes, runs/drc_full.rst |
 | power | reported | 80.2 mW at 140 MHz, 82.9 mW at 145 MHz on the workload | release 1.1, both sign-offs |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | release 1.1, base sign-off |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; fault `byte_boundary_keep` caught | release 1.1, base sign-off |
@@ -69,7 +72,7 @@ The base layout is still built from the release 1.0 RTL, which make restores
 from `rtl/` with `eco/record_pad/rtl_1.0.patch` and checks against the
 release's checksums, so a clone without history rebuilds it.
 
-Signed off, in the release run on commit RELEASE_COMMIT:
+Signed off, in the release run on commit d9ff979:
 
 - the base revision (the record pad layout) at 140 MHz and the ECO revision
   at 145 MHz, each with SIGNOFF PASS of its whole configuration, judged
