@@ -57,13 +57,48 @@ The bench also collects each record's bytes as a formatter that honours
 ``tkeep`` would, fails a packet that is not whole words, and its decoder fails
 a pad that ends short of the 32-bit boundary, holds a 1 bit, or is followed by
 more bytes or words. On the release 1.0 RTL all twelve runs fail on these
-checks. The planted fault ``byte_boundary_keep`` of the sign-off
-configuration restores that RTL, and the bench must catch it, in CI too. Two
-of the checks have not been seen to fail in the bench itself: the pad-bit
-check failed only in a scratch copy of the RTL whose packer set the last bit
-of each record to 1, which is not kept, and no RTL at hand writes a word
-after the pad, so the words-after-the-pad check is seen to fail only in the
-model's decoder.
+checks. The sign-off configuration plants three faults of the pad, and the
+bench must catch each of them, in CI too:
+
+======================  ========================================================
+fault                   what the patch plants
+======================  ========================================================
+``byte_boundary_keep``  the release 1.0 RTL, whose keep logic marks only the
+                        bytes up to a record's byte boundary
+``pad_one_bit``         a 1 as the first pad bit of a record packet, wherever
+                        the pad has at least one bit (a stop bit)
+``word_after_pad``      the packer's end word taken from the bit count without
+                        the minus one, so a packet that ends on a word boundary
+                        gets a zero word after it, which then carries tlast
+======================  ========================================================
+
+The patches of the last two are in ``signoff/faults/`` and change the bit
+packer alone. We ran the twelve bench runs in the simulator on a copy of the
+RTL of a2864c9 with each patch applied. With ``pad_one_bit`` all twelve fail,
+and every one of them reports the decoder's pad-bit check::
+
+    BENCH FAIL 2181.9 ns [short_records] record 0 (1 bytes): packet of 8 bytes does not decode: pad bit 35 after End of Record is 1, last symbol End of Record at bit 22
+
+In the runs ``core_resets:drain``, ``buf_resets``, ``both_resets`` and
+``both_resets:core_resets`` it is the only check that fails, since their
+items have no expected beats from the model to compare with.
+
+With ``word_after_pad`` all twelve runs fail too, but first on the reset
+notice, since a notice or an answer is a whole word and always ends on a
+boundary (``record packet of 2 beats where the reset notice c0000000 was
+due``). A record packet that ends on a word boundary is less common. The
+decoder's words-after-the-pad check reports such a record in four runs:
+``short_records:short_rates:held_output:latency``, ``buf_resets``,
+``both_resets`` and ``short_records:partial_keep:commands:reset_resend:latency``::
+
+    BENCH FAIL 9623.8 ns [buf_resets] record 3 (299 bytes): packet of 80 bytes does not decode: 1 words follow the pad of End of Record, last symbol End of Record at bit 595
+
+The other eight runs stop at the bench's limit of 20 failures, or end, before
+such a record. Sign-off's ``faults`` check (``--only faults`` at a2864c9 with
+the three entries, 104 s) passed with 3 of 3 items. It quotes the first
+failing line of the workload run, which for ``pad_one_bit`` is the beat
+comparison and for ``word_after_pad`` the reset notice, and its own twelve
+runs report the two decoder checks in the same runs as above.
 
 Every answer, every empty record and every reference record is checked
 against the latency figures of the interface document (Latency). Where the

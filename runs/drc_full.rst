@@ -7,11 +7,12 @@ What was run
 Sign-off's ``drc`` check with the kit's extra rules (configuration
 ``signoff/sldc_enc_drc.toml``, ``decks.extra_rules = true``), once on the GDS
 of each revision. The GDS, DEF and synthesized netlist were first copied to a
-folder of their own, so that later builds could not change them under the
-run::
+folder of their own outside the repository, so that later builds could not
+change them under the run. In the commands, ``CACHE`` stands for that folder,
+and they are given from the root of the repository::
 
-    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_final/base --out /var/cache/drc_final/out_base
-    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_final/eco -D layout=eco/sldc_enc_eco --out /var/cache/drc_final/out_eco
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=CACHE/base --out CACHE/out_base
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=CACHE/eco -D layout=eco/sldc_enc_eco --out CACHE/out_eco
 
 Both ran side by side from 05:52 UTC, at commit 6be725d, and took 175 min
 each (the maximal rule set alone 10,195 s, on one core); the machine also ran
@@ -60,11 +61,11 @@ Release 1.1
 
 The deck ran again on the GDS of both revisions of release 1.1 (the record
 pad layout and the ECO round on it), copied with their DEF and the synthesis
-of the RTL to ``/var/cache/drc_11`` as soon as they were final (commit
-404bac5), two threads each, side by side::
+of the RTL to a new folder of copies (``CACHE`` below) as soon as they were
+final (commit 404bac5), two threads each, side by side::
 
-    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_11/base --out /var/cache/drc_11/out_base
-    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=/var/cache/drc_11/eco -D layout=eco/sldc_enc_eco --out /var/cache/drc_11/out_eco
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=CACHE/base --out CACHE/out_base
+    signoff run signoff/sldc_enc_drc.toml --only drc -j 2 -D build=CACHE/eco -D layout=eco/sldc_enc_eco --out CACHE/out_eco
 
 The GDS read (sha256) were ``cbf9857c…475e`` (base) and ``1618d357…9660``
 (ECO), the same bytes that the release 1.1 run rebuilt (runs/release_1.1.rst)::

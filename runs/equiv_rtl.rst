@@ -1,6 +1,10 @@
 Proof of the placed netlist against the RTL
 ===========================================
 
+Below, ``CACHE`` stands for the folder outside the repository that held this
+work's builds and sign-off outputs, and commands are given from the root of
+the repository.
+
 Cause
 -----
 
@@ -114,7 +118,7 @@ match tables, and the routed layout missed the flow's period of 6.896 ns by
 0.031 ns at ``u_match_store.u_match0.u_macro/A_MEN``. The view brings the path
 back to where it was. Synthesis, and the layout tool's timing after routing,
 each layout built from the tree of c3df98f with only the RTL changed
-(``/var/cache/sldc_equiv/cmp``):
+(``CACHE/cmp``):
 
 =================================  ==========  ===========  ==========
 figure                             frozen RTL  zero in the  final
@@ -150,7 +154,7 @@ end the RTL reads x there. We take that x to be the reason, because the same
 check proves these points once the read has a defined value.
 
 ``signoff run signoff/sldc_enc.toml --only rtl`` on the layout of the final
-RTL (``--out /var/cache/sldc_equiv/signoff_rtl``):
+RTL (``--out CACHE/signoff_rtl``):
 
 ==========================  ==============================  ================
 figure                      frozen RTL, 64ca617             final RTL
@@ -170,7 +174,7 @@ random item::
 Checks after the change
 -----------------------
 
-On the final RTL, in ``/var/cache/sldc_equiv``:
+On the final RTL, in ``CACHE``:
 
 ==========================================  ========================================
 check                                       result

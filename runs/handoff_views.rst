@@ -1,6 +1,10 @@
 Hand-off views and their read-back
 ==================================
 
+In the commands below, ``CACHE`` stands for the build folder outside the
+repository that the layouts were copied into, and make is run from the root
+of the repository.
+
 Cause
 -----
 
@@ -37,10 +41,10 @@ databases were kept as they were with make's ``-o``, because the copied
 stages' content stamps name the old folder and would have started the flow
 again::
 
-    make handoff check-views check-views-bad BUILD=/var/cache/sldc_views THREADS=4 \
-        -o /var/cache/sldc_views/route/3_detail_route.odb -o /var/cache/sldc_views/eco/round1/eco.odb \
-        -o /var/cache/sldc_views/final/slow.spef -o /var/cache/sldc_views/final/sldc_enc.gds \
-        -o /var/cache/sldc_views/eco/sldc_enc_eco.gds
+    make handoff check-views check-views-bad BUILD=CACHE THREADS=4 \
+        -o CACHE/route/3_detail_route.odb -o CACHE/eco/round1/eco.odb \
+        -o CACHE/final/slow.spef -o CACHE/final/sldc_enc.gds \
+        -o CACHE/eco/sldc_enc_eco.gds
 
 The views, with their sizes in bytes from the manifests:
 

@@ -5,10 +5,12 @@ What was run
 ------------
 
 A fresh clone of main at commit cf33083, with ``build/`` linked to a new,
-empty folder under ``/var/cache``, and an empty ``HOME``::
+empty folder outside the clone, and an empty ``HOME``. In the commands,
+``REPO`` stands for the repository that was cloned, ``CLONE`` for the folder
+of the clone and ``CACHE`` for the new build folder::
 
-    git clone /work/main /var/cache/release_clone && cd /var/cache/release_clone
-    mkdir /var/cache/sldc_release && ln -s /var/cache/sldc_release build
+    git clone REPO CLONE && cd CLONE
+    mkdir CACHE && ln -s CACHE build
     HOME=$(mktemp -d) make signoff THREADS=8
 
 It started at 06:43:49 UTC and ended with exit 0 after 52 min 49 s (user time

@@ -7,12 +7,14 @@ What was run
 A shallow clone of main at the release commit, which holds no history
 before it (commit cf33083 of release 1.0 is not in it), made beside the
 locked limits so that sign-off's ``lock`` check compares them, with
-``build/`` linked to a new, empty folder under ``/var/cache`` and an empty
-``HOME``::
+``build/`` linked to a new, empty folder outside the clone and an empty
+``HOME``. In the commands, ``REPO`` stands for the absolute path of the
+repository that was cloned, ``CLONE`` for the folder of the clone and
+``CACHE`` for the new build folder::
 
-    git clone --no-local --depth 1 --branch main file:///work/main /work/release_1.1
-    cd /work/release_1.1
-    mkdir /var/cache/sldc_release_1.1b && ln -s /var/cache/sldc_release_1.1b build
+    git clone --no-local --depth 1 --branch main file://REPO CLONE
+    cd CLONE
+    mkdir CACHE && ln -s CACHE build
     HOME=$(mktemp -d) make signoff THREADS=8
 
 The base layout was built from the release 1.0 RTL, restored from ``rtl/``

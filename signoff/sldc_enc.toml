@@ -57,6 +57,18 @@ name = "byte_boundary_keep"
 build = "patch -p1 -s < eco/record_pad/rtl_1.0.patch"
 fails = "bench"
 
+# The packer starts the pad of a record packet with a 1 bit.
+[[fault]]
+name = "pad_one_bit"
+build = "patch -p1 -s < signoff/faults/pad_one_bit.patch"
+fails = "bench"
+
+# A packet end on a word boundary gets a zero word after it, which carries tlast.
+[[fault]]
+name = "word_after_pad"
+build = "patch -p1 -s < signoff/faults/word_after_pad.patch"
+fails = "bench"
+
 # The kit's extra DRC rules run on one core and take over an hour at this
 # die size; a release of a block of over 10,000 cells leaves them out too.
 [decks]
