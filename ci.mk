@@ -15,8 +15,8 @@ ci-tools:
 ci-model:
 	$(PYTHON) model/test_model.py
 
-# Bench on the RTL, coverage, mutants, and the planted fault that restores the
-# release 1.0 keep logic, which the bench must catch
+# Bench on the RTL, coverage, mutants, and the planted faults, which the bench
+# must catch
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants,faults \
 	    --out $(CI_OUT)

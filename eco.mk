@@ -1,5 +1,4 @@
-# Record pad ECO on the release 1.0 layout, timing ECO at 145 MHz on its
-# result, and the hand-off views of both revisions
+# Timing ECO at 145 MHz on the routed base layout, and the hand-off views of both revisions
 
 ECO := $(BUILD)/eco
 TIMING_CASES := func_slow func_fast shift_slow shift_fast
@@ -7,52 +6,9 @@ ECO_PERIOD := $(shell sed -n 's/^set eco_period //p' eco/settings.tcl)
 ECO_SHARE := $(shell sed -n 's/^set eco_touched_share //p' eco/settings.tcl)
 ECO_SCRIPTS := eco/timing_145.tcl eco/settings.tcl $(FLOW_COMMON)
 
-# Record pad ECO
-# The functional change of release 1.1 on the routed base layout of release
-# 1.0, in metal alone: the port buffers of m_axis_tkeep are reconnected to a
-# placed tie-high cell, and only the nets whose pins change are routed again.
-# Its result is the base revision, and the start of the timing ECO.
-PAD_DB := $(PAD)/record_pad
-PAD_GDS := $(PAD)/$(DESIGN).gds
-PAD_NETLIST := $(PAD)/$(DESIGN).v
-PAD_SCRIPT := eco/record_pad/record_pad.tcl
-BASE_TIMING_PERIOD := $(lastword $(shell sed -n 's/^set report_periods {\(.*\)}/\1/p' flow/settings.tcl))
-
-.PHONY: record-pad
-record-pad: $(PAD)/record_pad.rpt $(PAD_DEF) $(PAD_GDS) $(PAD_NETLIST) \
-    $(foreach case,$(TIMING_CASES),$(PAD)/base_period/timing_$(case).summary)
-	@grep -v "^end " $(PAD)/record_pad.rpt
-	@cat $(foreach case,$(TIMING_CASES),$(PAD)/base_period/timing_$(case).summary) | grep -v "^end timing"
-
-$(PAD)/record_pad.sha: $(BUILD)/route/3_detail_route.odb $(FINAL)/slow.spef $(FINAL)/fast.spef $(PAD_SCRIPT) \
-    $(FLOW_COMMON) scripts/check_stage.py FORCE
-	$(call stamp,record_pad)
-
-$(PAD_DB).odb: $(PAD)/record_pad.sha
-	@mkdir -p $(PAD)/logs
-	@echo "eco: record_pad from the release 1.0 layout"
-	ECO_INPUT=$(BUILD)/route/3_detail_route.odb ECO_PARASITICS=$(FINAL) ECO_FOLDER=$(PAD) \
-	    $(PNR_ENV) $(PNR_RUN) $(PAD_SCRIPT) > $(PAD)/logs/record_pad.log 2>&1 \
-	    || { tail -20 $(PAD)/logs/record_pad.log; rm -f $@; exit 1; }
-	$(CHECK_STAGE) --log $(PAD)/logs/record_pad.log --reports $(PAD)/reports --stage 3_detail_route \
-	    || { rm -f $@; exit 1; }
-
-$(PAD_DB).def $(PAD_DB).v $(PAD)/record_pad.rpt $(PAD)/slow.spef $(PAD)/fast.spef $(PAD)/nominal.spef: $(PAD_DB).odb
-
-$(PAD_DEF): $(PAD_DB).odb
-	cp $(PAD_DB).def $@
-
-$(PAD_NETLIST): $(PAD_DB).odb
-	cp $(PAD_DB).v $@
-
-$(PAD_GDS): $(PAD_DEF) scripts/merge_gds.py
-	$(GDS_PYTHON) scripts/merge_gds.py --def $(PAD_DEF) --top $(DESIGN) --map $(PLATFORM_DIR)/sg13g2.map \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEF_FILES)) \
-	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(addprefix --gds $(SRAM_DIR)/gds/,$(addsuffix .gds,$(MACROS))) \
-	    --output $@ > $(PAD)/merge_gds.log 2>&1 || { cat $(PAD)/merge_gds.log; rm -f $@; exit 1; }
-	@cat $(PAD)/merge_gds.log
-
-ECO_BASE := $(PAD_DB)
+# The base's routed database stays in route/, and build/final holds its DEF,
+# netlist and parasitics.
+ECO_BASE := $(BUILD)/route/3_detail_route
 ECO_DEF := $(ECO)/$(DESIGN)_eco.def
 ECO_GDS := $(ECO)/$(DESIGN)_eco.gds
 ECO_NETLIST := $(ECO)/$(DESIGN)_eco.v
@@ -69,10 +25,11 @@ ECO_ROUNDS := round1
 ECO_START.round1 := base
 ECO_LAST := $(ECO)/$(lastword $(ECO_ROUNDS))
 
-# Database (without its suffix), netlist, parasitics and timing of a round's start
+# Database (without its suffix), DEF, netlist, parasitics and timing of a round's start
 eco_database = $(if $(filter base,$(1)),$(ECO_BASE),$(ECO)/$(1)/eco)
-eco_netlist = $(if $(filter base,$(1)),$(ECO_BASE).v,$(ECO)/$(1)/eco.v)
-eco_parasitics = $(if $(filter base,$(1)),$(PAD),$(ECO)/$(1))
+eco_def = $(if $(filter base,$(1)),$(FINAL_DEF),$(ECO)/$(1)/eco.def)
+eco_netlist = $(if $(filter base,$(1)),$(FINAL_NETLIST),$(ECO)/$(1)/eco.v)
+eco_parasitics = $(if $(filter base,$(1)),$(FINAL),$(ECO)/$(1))
 eco_summaries = $(foreach case,$(TIMING_CASES),$(ECO)/$(1)/timing_$(case).summary)
 
 .PHONY: eco eco-equiv eco-equiv-rtl signoff-eco signoff-eco-run handoff check-eco-count-bad
@@ -82,20 +39,18 @@ eco: $(foreach round,$(ECO_ROUNDS),$(ECO)/$(round)/round_report.txt $(ECO)/$(rou
 	@for round in $(ECO_ROUNDS); do cat $(ECO)/$$round/round_report.txt; \
 	    echo "equivalence with its start: $$(cat $(ECO)/$$round/equiv/pass)"; echo; done
 
-# Timing of a routed layout in each mode and corner, at the ECO's period
-# unless a period is given
-# $(call eco_timing,folder,database,parasitics folder,period)
+# Timing of a routed layout in each mode and corner at the ECO's period
+# $(call eco_timing,folder,database,parasitics folder)
 define eco_timing
 $(1)/timing_%.summary: $(2) $(3)/slow.spef eco/timing.tcl eco/settings.tcl $(FLOW_COMMON)
 	@mkdir -p $(1)/logs
-	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) LAYOUT_DB=$(2) SPEF_DIR=$(3) SUMMARY=$$@ PERIOD=$(4) \
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) LAYOUT_DB=$(2) SPEF_DIR=$(3) SUMMARY=$$@ \
 	    $(PNR_ENV) $(PNR_RUN) eco/timing.tcl > $(1)/logs/timing_$$*.log 2>&1 \
 	    || { tail -20 $(1)/logs/timing_$$*.log; rm -f $$@; exit 1; }
 	$(CHECK_STAGE) --log $(1)/logs/timing_$$*.log --reports $(1) --stage timing || { rm -f $$@; exit 1; }
 endef
 
-$(eval $(call eco_timing,$(ECO)/base,$(ECO_BASE).odb,$(PAD)))
-$(eval $(call eco_timing,$(PAD)/base_period,$(PAD_DB).odb,$(PAD),$(BASE_TIMING_PERIOD)))
+$(eval $(call eco_timing,$(ECO)/base,$(ECO_BASE).odb,$(FINAL)))
 
 # The base's extraction writes both corners at once
 $(FINAL)/fast.spef: $(FINAL)/slow.spef
@@ -116,8 +71,9 @@ $(ECO)/$(1)/eco.def $(ECO)/$(1)/eco.v $(ECO)/$(1)/touched.txt $(ECO)/$(1)/slow.s
 
 $(eval $(call eco_timing,$(ECO)/$(1),$(ECO)/$(1)/eco.odb,$(ECO)/$(1)))
 
-$(ECO)/$(1)/round_report.txt: $(ECO)/$(1)/eco.odb eco/count_touched.py $(call eco_summaries,$(2)) $(call eco_summaries,$(1))
-	$(COUNT_TOUCHED) --round $(1) --input-def $(call eco_database,$(2)).def --output-def $(ECO)/$(1)/eco.def \
+$(ECO)/$(1)/round_report.txt: $(ECO)/$(1)/eco.odb $(call eco_def,$(2)) eco/count_touched.py \
+    $(call eco_summaries,$(2)) $(call eco_summaries,$(1))
+	$(COUNT_TOUCHED) --round $(1) --input-def $(call eco_def,$(2)) --output-def $(ECO)/$(1)/eco.def \
 	    --touched $(ECO)/$(1)/touched.txt --before $(call eco_summaries,$(2)) --after $(call eco_summaries,$(1)) \
 	    --limit $(ECO_SHARE) --fill $(ECO_PHYSICAL) --report $$@.new > /dev/null \
 	    || { cat $$@.new 2>/dev/null; rm -f $$@.new; exit 1; }
@@ -167,7 +123,7 @@ signoff-eco: eco
 	    >> $(ECO_SIGNOFF_OUT)/summary.new || true; \
 	mv $(ECO_SIGNOFF_OUT)/summary.new $(ECO_SIGNOFF_OUT)/summary.txt; cat $(ECO_SIGNOFF_OUT)/summary.txt; exit $$failed
 
-signoff-eco-run: eco resynth
+signoff-eco-run: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)/run $(SIGNOFF_FLAGS)
 
 # Hand-off views of both revisions
@@ -249,7 +205,7 @@ $(HANDOFF)/$(1)/manifest.txt: $(call HANDOFF_VIEWS,$(1))
 endef
 
 # An empty period leaves the base revision at the period of its SDC.
-$(eval $(call handoff_revision,base,$(PAD_DB).odb,$(PAD),$(PAD_GDS),))
+$(eval $(call handoff_revision,base,$(ECO_BASE).odb,$(FINAL),$(FINAL_GDS),))
 $(eval $(call handoff_revision,eco,$(ECO_LAST)/eco.odb,$(ECO_LAST),$(ECO_GDS),$(ECO_PERIOD)))
 
 # Read-back of the views

@@ -162,5 +162,5 @@ test or run that covers it. Test names are runs of the top-level testbench
        ``m_axis_tkeep`` is tied to ``1111``.
      - tkeep and pad checks of the testbench on every beat of every run, the
        model decoder's pad checks, and the planted fault
-       ``byte_boundary_keep`` (the release 1.0 keep logic), which the bench
+       ``keep_not_whole`` (``0011`` on a packet's last beat), which the bench
        must catch in CI

@@ -57,14 +57,14 @@ The bench also collects each record's bytes as a formatter that honours
 ``tkeep`` would, fails a packet that is not whole words, and its decoder fails
 a pad that ends short of the 32-bit boundary, holds a 1 bit, or is followed by
 more bytes or words. On the release 1.0 RTL all twelve runs fail on these
-checks. The sign-off configuration plants three faults of the pad, and the
-bench must catch each of them, in CI too:
+checks. The sign-off configuration plants three faults of the keep and the
+pad, and the bench must catch each of them, in CI too:
 
 ======================  ========================================================
 fault                   what the patch plants
 ======================  ========================================================
-``byte_boundary_keep``  the release 1.0 RTL, whose keep logic marks only the
-                        bytes up to a record's byte boundary
+``keep_not_whole``      ``m_axis_tkeep`` of ``0011`` on the last beat of every
+                        packet, as the keep logic of release 1.0 could give it
 ``pad_one_bit``         a 1 as the first pad bit of a record packet, wherever
                         the pad has at least one bit (a stop bit)
 ``word_after_pad``      the packer's end word taken from the bit count without
@@ -72,9 +72,15 @@ fault                   what the patch plants
                         gets a zero word after it, which then carries tlast
 ======================  ========================================================
 
-The patches of the last two are in ``signoff/faults/`` and change the bit
-packer alone. We ran the twelve bench runs in the simulator on a copy of the
-RTL of a2864c9 with each patch applied. With ``pad_one_bit`` all twelve fail,
+The patches are in ``signoff/faults/``. ``keep_not_whole`` changes the top
+level alone, and the other two change the bit packer alone. On a copy of the
+RTL of db023c0 with ``keep_not_whole`` applied, the workload run failed at
+the first beat and stopped at 20 failures, while the unchanged copy passed::
+
+    BENCH FAIL 160.7 ns [workload] output beat 0: expected user 1 last 1 keep 1111 data c0000000, got user 1 last 1 keep 0011 data c0000000
+
+We ran the twelve bench runs in the simulator on a copy of the
+RTL of a2864c9 with each bit packer patch applied. With ``pad_one_bit`` all twelve fail,
 and every one of them reports the decoder's pad-bit check::
 
     BENCH FAIL 2181.9 ns [short_records] record 0 (1 bytes): packet of 8 bytes does not decode: pad bit 35 after End of Record is 1, last symbol End of Record at bit 22
@@ -98,7 +104,10 @@ such a record. Sign-off's ``faults`` check (``--only faults`` at a2864c9 with
 the three entries, 104 s) passed with 3 of 3 items. It quotes the first
 failing line of the workload run, which for ``pad_one_bit`` is the beat
 comparison and for ``word_after_pad`` the reset notice, and its own twelve
-runs report the two decoder checks in the same runs as above.
+runs report the two decoder checks in the same runs as above. With
+``keep_not_whole`` in place of the earlier entry, which restored the whole
+release 1.0 RTL, the check passed with 3 of 3 items again (110 s, RTL of
+db023c0), quoting the beat comparison above.
 
 Every answer, every empty record and every reference record is checked
 against the latency figures of the interface document (Latency). Where the
@@ -238,17 +247,14 @@ make target            check
 ``equiv-placed``       the netlist of the placed design proved equal to the
                        synthesized netlist, register by register, with scan held
                        off (about a second); run in CI
-``equiv-rtl``          the same netlist against the release 1.0 RTL, which the
-                       base layout is built from (about 22 s); run in CI
-``equiv-pad``          the record pad ECO's netlist against the RTL (80 s), and
-                       against the release 1.0 RTL: equal with
-                       ``m_axis_tkeep`` left out (25 s), not equal with it
+``equiv-rtl``          the same netlist against the RTL; run in CI
+``equiv-routed-rtl``   the routed base netlist against the RTL
 ``equiv-bad``          both proofs find a copy with one gate changed in the
                        fan-in of ``m_axis_tvalid`` not equivalent
-``scan-sim``           a 25 MHz shift through all nine chains of the record pad
-                       ECO's netlist; ``scan-sim-bad`` swaps the scan inputs of two
+``scan-sim``           a 25 MHz shift through all nine chains of the routed base
+                       netlist; ``scan-sim-bad`` swaps the scan inputs of two
                        registers and must fail on chains 2 and 5 alone
-``xsim``               the RTL, the synthesized netlist and the record pad ECO's
+``xsim``               the RTL, the synthesized netlist and the routed base
                        netlist in four states from an all-unknown start, both resets at their minimum length,
                        then 800 ``clk_core`` cycles of idle input with no control
                        output unknown; ``xsim-bad`` ties off the reset of the flop

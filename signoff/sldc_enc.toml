@@ -7,12 +7,10 @@ patience = 3
 [vars]
 build = "build"
 
-# The layout is the record pad ECO on the routed layout of release 1.0, and
-# the synthesized netlist that it is proved against is of the RTL of rtl/.
 [files]
-synth = "$build/resynth/sldc_enc.v"
-def = "$build/eco/record_pad/sldc_enc.def"
-gds = "$build/eco/record_pad/sldc_enc.gds"
+synth = "$build/synth/sldc_enc.v"
+def = "$build/final/sldc_enc.def"
+gds = "$build/final/sldc_enc.gds"
 
 [[mode]]
 name = "func"
@@ -45,16 +43,11 @@ what = "constant_output"
 names = ["m_axis_tkeep"]
 reason = "every beat is a whole word, so tkeep is tied high; the port stays for the formatter's AXI4-Stream interface"
 
-# The record pad ECO changes wires alone.
-[frozen]
-start = "$build/final/sldc_enc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-
-# The release 1.0 keep logic, which marks only the bytes up to a record's
-# byte boundary, restored in the RTL.
+# The last beat of a packet marks two bytes in m_axis_tkeep, as the keep
+# logic of release 1.0 could.
 [[fault]]
-name = "byte_boundary_keep"
-build = "patch -p1 -s < eco/record_pad/rtl_1.0.patch"
+name = "keep_not_whole"
+build = "patch -p1 -s < signoff/faults/keep_not_whole.patch"
 fails = "bench"
 
 # The packer starts the pad of a record packet with a 1 bit.

@@ -7,10 +7,10 @@ patience = 3
 
 [vars]
 build = "build"
-layout = "eco/record_pad/sldc_enc"
+layout = "final/sldc_enc"
 
 [files]
-synth = "$build/resynth/sldc_enc.v"
+synth = "$build/synth/sldc_enc.v"
 def = "$build/$layout.def"
 gds = "$build/$layout.gds"
 

@@ -9,10 +9,8 @@ patience = 3
 [vars]
 build = "build"
 
-# The synthesized netlist that the layout is proved against is of the RTL
-# of rtl/, which the record pad ECO brought the base layout to.
 [files]
-synth = "$build/resynth/sldc_enc.v"
+synth = "$build/synth/sldc_enc.v"
 def = "$build/eco/sldc_enc_eco.def"
 gds = "$build/eco/sldc_enc_eco.gds"
 
@@ -53,10 +51,9 @@ reason = "every beat is a whole word, so tkeep is tied high; the port stays for 
 [power]
 workload = "test=workload +period_ns=6.896"
 
-# The ECO only sizes cells and adds buffers on the routed base layout, the
-# result of the record pad ECO.
+# The ECO only sizes cells and adds buffers on the routed base layout.
 [frozen]
-start = "$build/eco/record_pad/sldc_enc.def"
+start = "$build/final/sldc_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # Each round touches at most 2% of the placed cells.

@@ -24,6 +24,14 @@ run, on b6b12ec, failed at the ECO revision's proof against the RTL, whose
 call had lost its RTL sources; d9ff979 fixed that, and the run above is the
 rerun. The commits after d9ff979 change records and documents only.
 
+After release 1.1 the flow lays the base revision out anew from the RTL of
+`rtl/`, with the same floorplan scripts, and the 145 MHz ECO starts from that
+layout. The record pad ECO and the restore of the release 1.0 RTL are no
+longer in the tree. Each release rebuilds from its own commit:
+`git checkout d9ff979; make signoff` for release 1.1 and
+`git checkout cf33083; make signoff` for release 1.0. The figures below are
+those of release 1.1, and the new base has not been signed off yet.
+
 ## Targets and results
 
 Figures are from the release 1.1 run of `make signoff` on commit
@@ -68,9 +76,9 @@ of `m_axis_tkeep` take their input from a placed tie-high cell, and the keep
 flip-flops, now unused, stay in place on the scan chains. The top level must
 pass every word of a record packet on (doc/integration.rst, change notice).
 
-The base layout is still built from the release 1.0 RTL, which make restores
-from `rtl/` with `eco/record_pad/rtl_1.0.patch` and checks against the
-release's checksums, so a clone without history rebuilds it.
+In release 1.1 the base layout was built from the release 1.0 RTL, which
+make restored from `rtl/` with `eco/record_pad/rtl_1.0.patch` and checked
+against the release's checksums, so a clone without history rebuilt it.
 
 Signed off, in the release run on commit d9ff979:
 
@@ -128,16 +136,13 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (12 min 43 s with THREADS=3 from a shallow clone of b6b12ec, beside a release run and two DRC runs; 6 min 49 s with THREADS=8 at 16637e0, before the fault run was added): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted fault `byte_boundary_keep`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the release 1.0 RTL with their bad-input runs, the latency checks' bad-input run, and the early sign-off of the placed design |
-| `make place`, `make route`, `make gds` | the layout up to each stage |
+| `make ci` | the test command (12 min 43 s with THREADS=3 from a shallow clone of b6b12ec, beside a release run and two DRC runs; 6 min 49 s with THREADS=8 at 16637e0, before the fault run was added): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, and the early sign-off of the placed design |
+| `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks and the hand-off views |
-| `make record-pad` | the release 1.1 functional ECO on the routed release 1.0 layout: the base revision |
-| `make eco`, `make signoff-eco` | the 145 MHz ECO round on the record pad layout and its sign-off |
+| `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base layout and its sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 | `make check-views` | reads the hand-off views of both revisions back in a small top and compares pins and port slacks |
-| `make equiv-rtl`, `make equiv-routed-rtl` | proofs of the placed and the routed netlist against the release 1.0 RTL |
-| `make equiv-pad`, `make eco-equiv-rtl` | proofs of the record pad netlist against the RTL and against the release 1.0 RTL without `m_axis_tkeep`, and of the ECO netlist against the RTL (`make equiv` runs all but the last, and the proof of the placed netlist against the synthesized one) |
-| `make base-rtl-patch` | rewrites the release 1.0 patch and checksums from the history |
+| `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two, and the proof of the placed netlist against the synthesized one) |
 | `make drc-full`, `make drc-full-eco` | the kit's whole DRC deck, extra rules included, on each revision's GDS (over an hour each; not part of `make signoff`) |
 | `make layout-image` | the labelled picture above, from the routed DEF |
 
@@ -153,7 +158,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `tests/cases/` | generated cases and bad inputs of the project's checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout stages in OpenROAD commands |
-| `eco/` | the record pad ECO (with the release 1.0 RTL patch) and the 145 MHz ECO round |
+| `eco/` | the 145 MHz ECO round |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations, limits and open items |
 | `scripts/` | floorplan, stage, utilization and simulation scripts |
