@@ -14,9 +14,9 @@ EQUIV_BUDGET_S ?= 300
 EQUIV_LAYOUT_BUDGET_S ?= 300
 EQUIV_SCAN_PORT := scan_out
 
-# $(call equiv_reference,output,findings,sources,more outputs left out)
+# $(call equiv_reference,output,findings,sources)
 equiv_reference = $(SYNTH) ref --top $(DESIGN) -G BLOCK_BYTES=$(BLOCK_BYTES) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
-    $(addprefix --remove-port ,$(EQUIV_SCAN_PORT) $(4)) --threads $(CHECK_THREADS) -o $(1) --findings $(2) $(3)
+    --remove-port $(EQUIV_SCAN_PORT) --threads $(CHECK_THREADS) -o $(1) --findings $(2) $(3)
 
 # $(call equiv_fill,template,hints folder,budget,output)
 equiv_fill = grep -v '^\#' $(1) | sed -e "s|@TOP@|$(DESIGN)|" -e "s|@HINTS@|$(2)|" \
@@ -25,14 +25,6 @@ equiv_fill = grep -v '^\#' $(1) | sed -e "s|@TOP@|$(DESIGN)|" -e "s|@HINTS@|$(2)
 
 # $(call equiv_job,hints folder,output): the proof against the RTL
 equiv_job = $(call equiv_fill,$(EQUIV_JOB),$(1),$(EQUIV_BUDGET_S),$(2))
-
-# $(call equiv_frozen_job,hints folder,output): the proof against the RTL of
-# netlist freeze, whose reads past an array's end give x. There an x of the
-# reference may take any value that serves (golden_x: dont_care), so the proof
-# shows that the netlist does what the frozen RTL does wherever that RTL is
-# defined.
-equiv_frozen_job = $(call equiv_job,$(1),$(2)) && sed -i -e 's/^golden_x: .*/golden_x: dont_care/' $(2) \
-    && grep -q '^golden_x: dont_care' $(2)
 
 # $(call equiv_layout_job,output): the proof against the synthesized netlist
 equiv_layout_job = $(call equiv_fill,$(EQUIV_LAYOUT_JOB),,$(EQUIV_LAYOUT_BUDGET_S),$(1))
