@@ -6,7 +6,9 @@ requirements and working concrete cases through it. A second reading of the
 plan added cases 11 to 15. Case 16 was found after release 1.0, when the
 encoded format was checked against two public decoders of ECMA-321, and its
 fix is an RTL change after netlist freeze, carried into the released layouts
-by a functional ECO (release 1.1). The table keeps each failing case, its severity,
+by a functional ECO (release 1.1). Cases 17 to 19 come from the power
+breakdown of release 1.1 (runs/power.rst); they are RTL changes after freeze
+as well, laid out in a new base for release 1.2. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -164,3 +166,18 @@ test or run that covers it. Test names are runs of the top-level testbench
        model decoder's pad checks, and the planted fault
        ``keep_not_whole`` (``0011`` on a packet's last beat), which the bench
        must catch in CI
+   * - 17
+     - Power of release 1.1 at 140 MHz: 2,514 of the 10,302 flip-flops took
+       the free-running clock, 18.1 mW of the 40.3 mW of sequential power.
+       1,349 of them load through an enable and hold most cycles (8.3 mW),
+       and the candidate unit's and emitter's stages load while no valid
+       item is in them. Twelve result FIFOs took the position count on
+       every entry's data pins at each byte (840 flip-flops, 1.3 mW).
+     - medium
+     - Clock gates (``clock_gate``) on the registers that load through an
+       enable: markers and output queue, tokens, CUTS, window word, skid
+       buffers, framer output and lookahead, pipeline stages of the
+       candidate unit and emitter, the packer's stream. The shared inputs
+       of the result FIFOs and descriptors stay at zero between writes.
+     - all bench runs; workload power 80.2 to 72.0 mW (runs/power.rst)
+

@@ -7,6 +7,7 @@
 module bit_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        symbol_valid,
   output logic        symbol_ready,
@@ -49,15 +50,30 @@ module bit_packer (
   assign placed_symbol = {symbol_bits, 60'd0} >> kept_count;
 
   // The stream is cleared in reset because symbols are ORed into it, and
-  // every bit past the count has to be zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every bit past the count has to be zero. It is clocked only when a word
+  // leaves or a symbol enters.
+  logic stream_clk;
+
+  clock_gate u_stream_gate (
+    .clk        (clk),
+    .enable     (take || word_out),
+    .test_enable(scan_en),
+    .gated_clk  (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream <= 96'd0;
+    end else begin
+      stream <= take ? (kept_stream | placed_symbol) : kept_stream;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stream_count <= 7'd0;
       word_mark <= 3'b000;
     end else begin
-      stream <= take ? (kept_stream | placed_symbol) : kept_stream;
-
       if (take && symbol_pad) begin
         stream_count <= {end_word + 2'd1, 5'd0};
       end else if (take) begin

@@ -177,7 +177,17 @@ module candidate_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage data is clocked only with a valid item
+  logic stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (s0_valid),
+    .test_enable(scan_en),
+    .gated_clk  (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     s1_kind <= s0_kind;
     s1_byte <= s0_byte;
     s1_hash <= s0_hash;
@@ -222,7 +232,16 @@ module candidate_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (s1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     s2_kind <= s1_kind;
     s2_byte <= s1_byte;
     s2_hash <= s1_hash;
@@ -289,7 +308,16 @@ module candidate_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage3_clk;
+
+  clock_gate u_stage3_gate (
+    .clk        (clk),
+    .enable     (s2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     s3_kind <= s2_kind;
     s3_byte <= s2_byte;
     s3_hashable <= s2_hashable;
@@ -368,10 +396,17 @@ module candidate_unit #(
   assign token_read = out_pop && cd_kind == 2'd1;
   assign cd_token = token;
 
-  always_ff @(posedge clk) begin
-    if (take && fr_kind == 2'd1) begin
-      token <= fr_token;
-    end
+  logic token_clk;
+
+  clock_gate u_token_gate (
+    .clk        (clk),
+    .enable     (take && fr_kind == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token <= fr_token;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

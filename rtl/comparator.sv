@@ -113,6 +113,7 @@ module comparator #(
   ) u_in (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (1'b1),
     .in_valid  (cd_valid && token_room),
     .in_ready  (in_ready),
@@ -146,7 +147,17 @@ module comparator #(
   logic        token_read;
   logic [23:0] cuts;
 
-  always_ff @(posedge clk) begin
+  // Tokens are clocked only when one enters or has CUTS filled in
+  logic token_clk;
+
+  clock_gate u_token_gate (
+    .clk        (clk),
+    .enable     ((in_take && cd_is_token) || token_fill),
+    .test_enable(scan_en),
+    .gated_clk  (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
     if (in_take && cd_is_token) begin
       tokens[token_write_index] <= cd_token;
     end
@@ -285,16 +296,30 @@ module comparator #(
     if (!rst_n) begin
       in_block <= 1'b0;
       alloc_next <= '0;
-      cuts <= '0;
     end else if (alloc_step) begin
       in_block <= !head_block_last;
       alloc_next <= alloc_next + 3'd1;
-      if (cuts != 24'hFFFFFF && (cut0 || cut1)) begin
-        if (cut0 && cut1 && cuts != 24'hFFFFFE) begin
-          cuts <= cuts + 24'd2;
-        end else begin
-          cuts <= cuts + 24'd1;
-        end
+    end
+  end
+
+  // CUTS counter, clocked only at a cut
+  logic cuts_clk;
+
+  clock_gate u_cuts_gate (
+    .clk        (clk),
+    .enable     (alloc_step && (cut0 || cut1)),
+    .test_enable(scan_en),
+    .gated_clk  (cuts_clk)
+  );
+
+  always_ff @(posedge cuts_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cuts <= '0;
+    end else if (cuts != 24'hFFFFFF) begin
+      if (cut0 && cut1 && cuts != 24'hFFFFFE) begin
+        cuts <= cuts + 24'd2;
+      end else begin
+        cuts <= cuts + 24'd1;
       end
     end
   end
@@ -464,11 +489,18 @@ module comparator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_load) begin
-      window_address <= compare_position[9:2];
-      window_data <= {compare_item.value, near_bytes[7:0], near_bytes[15:8], near_bytes[23:16]};
-    end
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_load),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_address <= compare_position[9:2];
+    window_data <= {compare_item.value, near_bytes[7:0], near_bytes[15:8], near_bytes[23:16]};
   end
 
   // Engines
@@ -970,6 +1002,7 @@ module comparator #(
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (1'b1),
     .in_valid  (output_move),
     .in_ready  (out_ready),

@@ -185,6 +185,11 @@ module compare_engine #(
     end
   end
 
+  // The entries' shared input stays at zero between pushes, so that the
+  // position count does not toggle every entry's data pin at each byte.
+  logic [6:0] result_value;
+  assign result_value = push ? (match ? block_end : mismatch_end) : 7'd0;
+
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_result
     logic       entry_clk;
     logic [6:0] entry;
@@ -197,7 +202,7 @@ module compare_engine #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= match ? block_end : mismatch_end;
+      entry <= result_value;
     end
 
     assign results[i] = entry;

@@ -262,6 +262,15 @@ module cost_unit #(
   logic [1:0]  length_kind [DESCRIPTORS];
   logic [47:0] length_payload [DESCRIPTORS];
 
+  // The descriptors' shared input stays at zero until a block's fill is
+  // done, so that the growing payload does not toggle every descriptor's
+  // data pins at each byte.
+  logic [1:0]  descriptor_kind;
+  logic [47:0] descriptor_payload;
+
+  assign descriptor_kind = fill_done ? cm_kind : 2'd0;
+  assign descriptor_payload = fill_done ? fill_payload : 48'd0;
+
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_length_descriptor
     logic        descriptor_clk;
     logic [1:0]  kind;
@@ -275,8 +284,8 @@ module cost_unit #(
     );
 
     always_ff @(posedge descriptor_clk) begin
-      kind <= cm_kind;
-      payload <= fill_payload;
+      kind <= descriptor_kind;
+      payload <= descriptor_payload;
     end
 
     assign length_kind[d] = kind;
@@ -318,9 +327,21 @@ module cost_unit #(
     end
   end
 
+  logic payload_clk;
+
+  clock_gate u_payload_gate (
+    .clk(clk),
+    .enable(arm),
+    .test_enable(scan_en),
+    .gated_clk(payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    item_payload <= arm_payload;
+  end
+
   always_ff @(posedge clk) begin
     if (arm) begin
-      item_payload <= arm_payload;
       walk_address <= ring_back(arm_base_next, 4'd1);
       look_address <= ring_back(arm_base_next, 4'd10);
     end else if (walking) begin
@@ -752,7 +773,9 @@ module cost_unit #(
   logic [47:0] choice_payload [DESCRIPTORS];
   logic [47:0] done_payload;
 
-  assign done_payload = (item_kind == KIND_BYTE) ? {12'd0, cost_new, item_payload[23:0]} : item_payload;
+  // Zero between finishes, for the same reason as the length descriptors
+  assign done_payload = !finish ? 48'd0
+                      : (item_kind == KIND_BYTE) ? {12'd0, cost_new, item_payload[23:0]} : item_payload;
 
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_choice_descriptor
     logic        descriptor_clk;

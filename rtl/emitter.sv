@@ -11,6 +11,7 @@ module emitter #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cs_valid,
   output logic        cs_ready,
@@ -383,31 +384,51 @@ module emitter #(
     end
   end
 
+  // Stage data is clocked only when a valid descriptor moves in
+  logic first_clk;
+  logic second_clk;
+
+  clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (advance && issue),
+    .test_enable(scan_en),
+    .gated_clk  (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (advance && first_valid),
+    .test_enable(scan_en),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_type <= issue_type;
+    first_length <= issue_length;
+    first_code <= issue_code;
+    first_before <= issue_before;
+    first_before_code <= issue_before_code;
+    first_after <= issue_after;
+    first_after_code <= issue_after_code;
+    first_pad <= issue_pad;
+    first_user <= issue_user;
+    first_word <= issue_word;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_type <= first_type;
+    second_length <= first_length;
+    second_code <= first_code;
+    second_before <= first_before;
+    second_before_code <= first_before_code;
+    second_after <= first_after;
+    second_after_code <= first_after_code;
+    second_pad <= first_pad;
+    second_user <= first_user;
+    second_word <= first_word;
+  end
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      first_type <= issue_type;
-      first_length <= issue_length;
-      first_code <= issue_code;
-      first_before <= issue_before;
-      first_before_code <= issue_before_code;
-      first_after <= issue_after;
-      first_after_code <= issue_after_code;
-      first_pad <= issue_pad;
-      first_user <= issue_user;
-      first_word <= issue_word;
-
-      second_type <= first_type;
-      second_length <= first_length;
-      second_code <= first_code;
-      second_before <= first_before;
-      second_before_code <= first_before_code;
-      second_after <= first_after;
-      second_after_code <= first_after_code;
-      second_pad <= first_pad;
-      second_user <= first_user;
-      second_word <= first_word;
-    end
-
     if (!match_held) begin
       match_hold <= mt_read_data[17:0];
     end
@@ -500,13 +521,20 @@ module emitter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      packer_bits <= symbol_bits;
-      packer_length <= symbol_length;
-      packer_pad <= second_pad;
-      packer_user <= second_user;
-    end
+  logic symbol_clk;
+
+  clock_gate u_symbol_gate (
+    .clk        (clk),
+    .enable     (advance && second_valid),
+    .test_enable(scan_en),
+    .gated_clk  (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    packer_bits <= symbol_bits;
+    packer_length <= symbol_length;
+    packer_pad <= second_pad;
+    packer_user <= second_user;
   end
 
   // Stream checks
@@ -526,6 +554,7 @@ module emitter #(
   bit_packer u_packer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .symbol_valid(packer_valid),
     .symbol_ready(packer_ready),
     .symbol_bits(packer_bits),

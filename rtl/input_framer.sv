@@ -61,6 +61,7 @@ module input_framer #(
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (ready_to_start),
     .in_valid  (s_axis_tvalid),
     .in_ready  (s_axis_tready),
@@ -303,13 +304,29 @@ module input_framer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (new_byte) begin
-      pending_byte <= lane_byte;
-    end
-    if (hold_command) begin
-      held_command <= host_command;
-    end
+  logic pending_clk;
+  logic command_clk;
+
+  clock_gate u_pending_gate (
+    .clk        (clk),
+    .enable     (new_byte),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (hold_command),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_byte <= lane_byte;
+  end
+
+  always_ff @(posedge command_clk) begin
+    held_command <= host_command;
   end
 
   // Release rule: a full block that does not end its record waits for two more bytes
@@ -379,10 +396,17 @@ module input_framer #(
   end
 
   // Token register, emptied when the token leaves on the output
-  always_ff @(posedge clk) begin
-    if (push_token) begin
-      token <= push_token_value;
-    end
+  logic token_clk;
+
+  clock_gate u_token_gate (
+    .clk        (clk),
+    .enable     (push_token),
+    .test_enable(scan_en),
+    .gated_clk  (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token <= push_token_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -424,7 +448,16 @@ module input_framer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic look_clk;
+
+  clock_gate u_look_gate (
+    .clk        (clk),
+    .enable     (look_pull || look_pop),
+    .test_enable(scan_en),
+    .gated_clk  (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
     for (int i = 0; i < 3; i++) begin
       if (look_pull && look_left == 2'(i)) begin
         look[i] <= queue_head;
@@ -471,16 +504,23 @@ module input_framer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_pop) begin
-      fr_kind <= head_byte ? KIND_BYTE : head_end ? KIND_EMPTY : KIND_TOKEN;
-      fr_byte <= look[0][9:2];
-      fr_next1 <= look[1][9:2];
-      fr_next2 <= look[2][9:2];
-      fr_hashable <= head_byte && !head_end && !next_end;
-      fr_block_last <= look[0][1];
-      fr_record_last <= look[0][0];
-    end
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (look_pop),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    fr_kind <= head_byte ? KIND_BYTE : head_end ? KIND_EMPTY : KIND_TOKEN;
+    fr_byte <= look[0][9:2];
+    fr_next1 <= look[1][9:2];
+    fr_next2 <= look[2][9:2];
+    fr_hashable <= head_byte && !head_end && !next_end;
+    fr_block_last <= look[0][1];
+    fr_record_last <= look[0][0];
   end
 
 endmodule

@@ -87,11 +87,19 @@ module output_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (of_write && of_mark) begin
-      marker_index[marker_write] <= write_address;
-      marker_user[marker_write] <= of_user;
-    end
+  // Markers, clocked only when a packet-ending word is written
+  logic marker_clk;
+
+  clock_gate u_marker_gate (
+    .clk(clk),
+    .enable(of_write && of_mark),
+    .test_enable(scan_en),
+    .gated_clk(marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    marker_index[marker_write] <= write_address;
+    marker_user[marker_write] <= of_user;
   end
 
   // Macro
@@ -191,10 +199,19 @@ module output_fifo (
   // The sideband of each entry is reset, so m_axis_tlast and tuser are
   // known from reset on, before the first beat.
   for (genvar e = 0; e < 3; e++) begin : g_queue
-    always_ff @(posedge clk) begin
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(insert[e] || (drain && e < 2)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (insert[e]) begin
         queue_data[e] <= capture_data;
-      end else if (drain && e < 2) begin
+      end else begin
         queue_data[e] <= queue_data[(e + 1) % 3];
       end
     end

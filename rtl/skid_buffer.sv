@@ -4,6 +4,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
   output logic             in_ready,
@@ -46,14 +47,35 @@ module skid_buffer #(
     end
   end
 
-  // Data
-  always_ff @(posedge clk) begin
-    if (take && !main_free && !skid_valid) begin
-      skid_data <= in_data;
-    end
-    if (main_free && (skid_valid || take)) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
+  // Data, each register clocked only when it loads
+  logic skid_load;
+  logic out_load;
+  logic skid_clk;
+  logic out_clk;
+
+  assign skid_load = take && !main_free && !skid_valid;
+  assign out_load = main_free && (skid_valid || take);
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
   end
 
 endmodule

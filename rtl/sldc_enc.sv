@@ -274,6 +274,7 @@ module sldc_enc #(
   ) u_emitter (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cs_valid         (cs_valid),
     .cs_ready         (cs_ready),
     .cs_kind          (cs_kind),
