@@ -180,4 +180,16 @@ test or run that covers it. Test names are runs of the top-level testbench
        candidate unit and emitter, the packer's stream. The shared inputs
        of the result FIFOs and descriptors stay at zero between writes.
      - all bench runs; workload power 80.2 to 72.0 mW (runs/power.rst)
+   * - 18
+     - After case 17, arrays written through a shared bus still took each
+       write on the data pins of every entry: the comparator's order buffer
+       (1,900 flip-flops, 3.8 mW), the framer's byte queue (1,056, 1.7 mW),
+       the cost unit's length and choice rings (1,344, 1.3 mW) and the
+       engines' distance registers (120, 0.5 mW).
+     - medium
+     - Write data by bank: the order buffer in banks of eight entries, the
+       byte queue and both rings in banks of sixteen, each bank's data at
+       zero unless its entry is written. Allocation inputs reach an engine's
+       registers only at its allocation.
+     - all bench runs; workload power 72.0 to 65.5 mW (runs/power.rst)
 

@@ -672,6 +672,16 @@ module comparator #(
     end
   end
 
+  // Write data by bank of eight entries. Only the bank of the written entry
+  // sees the item, so a write toggles the data pins of eight entries, not of
+  // the whole buffer.
+  localparam int ORDER_BANKS = (ORDER_DEPTH + 7) / 8;
+  item_t order_bank_item [ORDER_BANKS];
+
+  for (genvar b = 0; b < ORDER_BANKS; b++) begin : g_order_bank
+    assign order_bank_item[b] = (compare_valid && order_write[OW-1:3] == (OW-3)'(b)) ? order_item : '0;
+  end
+
   // One clock gate per entry, as an entry is written once per pass of the buffer
   for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
     logic  entry_clk;
@@ -685,7 +695,7 @@ module comparator #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= order_item;
+      entry <= order_bank_item[i / 8];
     end
 
     assign order[i] = entry;

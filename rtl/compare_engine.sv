@@ -65,9 +65,12 @@ module compare_engine #(
   // Issue: one read for each word that a compared byte starts
   logic        issue_active;
   logic [9:0]  history;
+  logic        finish;
 
   assign issue_active = issue && (issue_start || run_ahead);
   assign history = issue_position - distance;
+  // A read ahead of the compare is dropped in the cycle where the run ends,
+  // since no compare would use its word.
   assign read_enable = issue_active && !near && (issue_start || history[1:0] == 2'd0);
   assign read_address = history[9:2];
 
@@ -76,7 +79,6 @@ module compare_engine #(
   logic [1:0]  compare_offset;
   logic        far_match;
   logic        match;
-  logic        finish;
   logic        push;
 
   assign compare_active = compare && (running || compare_start);
@@ -152,9 +154,16 @@ module compare_engine #(
     .gated_clk  (distance_clk)
   );
 
+  // The shared allocation inputs reach the registers only at an allocation
+  logic [9:0] distance_in;
+  logic       near_in;
+
+  assign distance_in = alloc ? alloc_distance : 10'd0;
+  assign near_in = alloc && alloc_near;
+
   always_ff @(posedge distance_clk) begin
-    distance <= alloc_distance;
-    near <= alloc_near;
+    distance <= distance_in;
+    near <= near_in;
   end
 
   // Capture register at the read port

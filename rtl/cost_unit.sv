@@ -239,6 +239,15 @@ module cost_unit #(
 
   logic [6:0] length_entry [RING];
 
+  // Ring writes by bank of sixteen entries, so a write toggles the data pins
+  // of one bank only. The choice ring below does the same.
+  localparam int RING_BANKS = (RING + 15) / 16;
+  logic [6:0] length_bank [RING_BANKS];
+
+  for (genvar b = 0; b < RING_BANKS; b++) begin : g_length_bank
+    assign length_bank[b] = (take_byte && fill_address[ADDRESS_BITS-1:4] == (ADDRESS_BITS-4)'(b)) ? cm_length : 7'd0;
+  end
+
   for (genvar e = 0; e < RING; e++) begin : g_length
     logic       entry_clk;
     logic [6:0] entry;
@@ -251,7 +260,7 @@ module cost_unit #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= cm_length;
+      entry <= length_bank[e / 16];
     end
 
     assign length_entry[e] = entry;
@@ -721,6 +730,12 @@ module cost_unit #(
 
   logic [6:0] choice_entry [RING];
 
+  logic [6:0] choice_bank [RING_BANKS];
+
+  for (genvar b = 0; b < RING_BANKS; b++) begin : g_choice_bank
+    assign choice_bank[b] = (walking && walk_address[ADDRESS_BITS-1:4] == (ADDRESS_BITS-4)'(b)) ? choice_new : 7'd0;
+  end
+
   for (genvar e = 0; e < RING; e++) begin : g_choice
     logic       entry_clk;
     logic [6:0] entry;
@@ -733,7 +748,7 @@ module cost_unit #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= choice_new;
+      entry <= choice_bank[e / 16];
     end
 
     assign choice_entry[e] = entry;

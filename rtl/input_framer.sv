@@ -361,6 +361,15 @@ module input_framer #(
   logic [1:0]    look_count;
   logic          look_pop;
 
+  // Write data by bank of sixteen entries, so a push toggles the data pins
+  // of one bank only
+  localparam int QUEUE_BANKS = (QUEUE_DEPTH + 15) / 16;
+  logic [EW-1:0] bank_entry [QUEUE_BANKS];
+
+  for (genvar b = 0; b < QUEUE_BANKS; b++) begin : g_queue_bank
+    assign bank_entry[b] = (push && queue_write[QW-1:4] == (QW-4)'(b)) ? push_entry : '0;
+  end
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic          entry_clk;
     logic [EW-1:0] entry;
@@ -373,7 +382,7 @@ module input_framer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= push_entry;
+      entry <= bank_entry[i / 16];
     end
 
     assign queue[i] = entry;
