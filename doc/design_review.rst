@@ -192,4 +192,15 @@ test or run that covers it. Test names are runs of the top-level testbench
        zero unless its entry is written. Allocation inputs reach an engine's
        registers only at its allocation.
      - all bench runs; workload power 72.0 to 65.5 mW (runs/power.rst)
+   * - 19
+     - Of 55,863 window reads on the workload (2.15 per input byte), 15,219
+       were issued ahead of the compare and lost when the run ended before
+       the word was compared; 7,918 of them were issued in the very cycle
+       where the run's last compare failed.
+     - low
+     - An engine issues no read ahead of the compare in the cycle where its
+       run ends. The other lost reads are issued before the mismatch is
+       known, and stay.
+     - all bench runs; window reads 1.85 per byte; workload power 65.5 to
+       65.0 mW (runs/power.rst)
 

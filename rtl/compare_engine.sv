@@ -71,7 +71,7 @@ module compare_engine #(
   assign history = issue_position - distance;
   // A read ahead of the compare is dropped in the cycle where the run ends,
   // since no compare would use its word.
-  assign read_enable = issue_active && !near && (issue_start || history[1:0] == 2'd0);
+  assign read_enable = issue_active && !near && (issue_start || (history[1:0] == 2'd0 && !finish));
   assign read_address = history[9:2];
 
   // Compare
