@@ -198,8 +198,11 @@ module output_fifo (
 
   // The sideband of each entry is reset, so m_axis_tlast and tuser are
   // known from reset on, before the first beat.
+  // Each entry's data is a register of its own behind its own clock gate, so
+  // that the queue is not read as one memory with three write clocks.
   for (genvar e = 0; e < 3; e++) begin : g_queue
-    logic entry_clk;
+    logic        entry_clk;
+    logic [31:0] data;
 
     clock_gate u_gate (
       .clk(clk),
@@ -210,11 +213,13 @@ module output_fifo (
 
     always_ff @(posedge entry_clk) begin
       if (insert[e]) begin
-        queue_data[e] <= capture_data;
+        data <= capture_data;
       end else begin
-        queue_data[e] <= queue_data[(e + 1) % 3];
+        data <= queue_data[(e + 1) % 3];
       end
     end
+
+    assign queue_data[e] = data;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
