@@ -109,12 +109,35 @@ $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 	    --output $@ > $(ECO)/merge_gds.log 2>&1 || { cat $(ECO)/merge_gds.log; rm -f $@; exit 1; }
 	@cat $(ECO)/merge_gds.log
 
+# A round that touches no cell leaves the base layout as it is. Sign-off's
+# frozen check refuses a start that is the final layout itself, so this
+# check stands in for it: the ECO revision's DEF and GDS must then be the
+# base's, byte for byte.
+.PHONY: eco-unchanged eco-unchanged-bad
+eco-unchanged: $(ECO_DEF) $(ECO_GDS) $(FINAL_DEF) $(FINAL_GDS)
+	@grep -q '^touched 0 ' $(ECO_LAST)/round_report.txt \
+	    || { echo "eco-unchanged: the round touched cells, so sign-off's frozen check applies"; exit 1; }
+	cmp $(ECO_DEF) $(FINAL_DEF)
+	cmp $(ECO_GDS) $(FINAL_GDS)
+	@echo "eco-unchanged: the ECO revision's DEF and GDS are the base's"
+
+# The same comparison against a copy of the base DEF with one component
+# moved by one database unit must fail.
+eco-unchanged-bad: $(FINAL_DEF)
+	@mkdir -p $(ECO)/unchanged_bad
+	awk 'done == 0 && match($$0, / PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
+	    $$0 = substr($$0, 1, RSTART + 9) (x + 1) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
+	    $(FINAL_DEF) > $(ECO)/unchanged_bad/moved.def
+	@if cmp $(ECO)/unchanged_bad/moved.def $(FINAL_DEF); then \
+	    echo "eco-unchanged-bad: cmp found no difference"; exit 1; fi
+	@echo "eco-unchanged-bad: cmp finds the moved component, as it must"
+
 # Sign-off of the ECO revision
 # The configuration reads the layout from build/ unless its build variable
 # names another folder, which follows BUILD here.
 signoff-eco: eco
 	@mkdir -p $(ECO_SIGNOFF_OUT)/logs
-	@rm -f $(ECO_SIGNOFF_OUT)/summary.new; failed=0; for check in signoff-eco-run eco-equiv eco-equiv-rtl; do \
+	@rm -f $(ECO_SIGNOFF_OUT)/summary.new; failed=0; for check in signoff-eco-run eco-equiv eco-equiv-rtl eco-unchanged; do \
 	    if $(MAKE) --no-print-directory $$check > $(ECO_SIGNOFF_OUT)/logs/$$check.log 2>&1; then result=pass; \
 	    else result=FAIL; failed=1; fi; \
 	    printf '%-16s %-5s %s\n' $$check $$result $(ECO_SIGNOFF_OUT)/logs/$$check.log >> $(ECO_SIGNOFF_OUT)/summary.new; \
