@@ -306,3 +306,4 @@ clean:
 include eco.mk
 include checks.mk
 include ci.mk
+include power.mk
