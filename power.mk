@@ -1,9 +1,10 @@
-# Power by class, unit and macro group
+# Power by unit, and power in the idle, pass-through and scan shift modes
 
 POWER := $(BUILD)/power
 POWER_UNITS := $(PYTHON) scripts/power_units.py
+POWER_THREADS ?= 4
 
-.PHONY: power-units power-units-bad
+.PHONY: power-units power-units-bad power-modes power-modes-eco
 
 # By class, unit and macro group
 # The sign-off's power runs of both revisions, each with its instance table,
@@ -37,3 +38,82 @@ power-units-bad:
 	    --netlist $(POWER_BAD_CASE)/netlist.v --out $(POWER)/units_bad/good.rst \
 	    || { echo "power_units failed the bad case without its bad line"; exit 1; }
 	@echo "power_units failed on the bad line, and passed without it"
+
+# Operating modes
+# Each mode is simulated on the routed netlist, and the VCD of its window is
+# read into OpenSTA with the typical Liberty and parasitics. REVISION picks
+# the base revision (the record pad ECO's layout, at 140 MHz) or the ECO
+# revision (at 145 MHz); each variable can be given on its own.
+REVISION ?= base
+POWER_NETLIST.base := $(PAD_NETLIST)
+POWER_SPEF.base := $(PAD)/nominal.spef
+POWER_CORE_PERIOD.base := $(BASE_TIMING_PERIOD)
+POWER_NETLIST.eco := $(ECO_NETLIST)
+POWER_SPEF.eco := $(ECO_LAST)/nominal.spef
+POWER_CORE_PERIOD.eco := $(ECO_PERIOD)
+
+POWER_NETLIST ?= $(POWER_NETLIST.$(REVISION))
+POWER_SPEF ?= $(POWER_SPEF.$(REVISION))
+POWER_CORE_PERIOD ?= $(POWER_CORE_PERIOD.$(REVISION))
+POWER_BUF_PERIOD ?= 6.024
+POWER_SHIFT_PERIOD ?= 40.0
+POWER_OUT ?= $(POWER)/$(REVISION)
+POWER_MODES := idle passthrough shift
+POWER_CASE ?= tests/cases/workload.in.hex
+POWER_BENCH := power/mode_power_tb.sv
+POWER_STA := sta -no_init -no_splash -threads $(POWER_THREADS) -exit
+
+mode_core_period = $(if $(filter shift,$(1)),$(POWER_SHIFT_PERIOD),$(POWER_CORE_PERIOD))
+mode_buf_period = $(if $(filter shift,$(1)),$(POWER_SHIFT_PERIOD),$(POWER_BUF_PERIOD))
+
+# The VCD and the report of each mode are named here, so that make keeps them.
+POWER_MODE_FILES = $(foreach mode,$(POWER_MODES),$(addprefix $(POWER_OUT)/$(mode)/,window.vcd report.json units.rst))
+
+power-modes: $(POWER_MODE_FILES) $(POWER_OUT)/idle/clock_edges.rst
+	@for mode in $(POWER_MODES); do grep -h "^POWER WINDOW [a-z]" $(POWER_OUT)/$$mode/sim/sim.log; \
+	    grep -h "^mode_power: " $(POWER_OUT)/$$mode/power.log; done | tee $(POWER_OUT)/summary.txt
+
+power-modes-eco:
+	$(MAKE) --no-print-directory power-modes REVISION=eco
+
+# The VCD holds the window alone, so it is written only by a passing run.
+$(POWER_OUT)/%/window.vcd: $(POWER_BENCH) $(POWER_NETLIST) $(POWER_CASE)
+	@mkdir -p $(@D)
+	$(RUN_BENCH) --top mode_power_tb --out $(@D)/sim --pass 'POWER PASS' --plusarg +mode=$* \
+	    --plusarg +core_period_ns=$(call mode_core_period,$*) --plusarg +buf_period_ns=$(call mode_buf_period,$*) \
+	    --plusarg +case=$(abspath $(POWER_CASE)) --plusarg +vcd=$(abspath $@) \
+	    $(MODEL_FILES) $(POWER_NETLIST) $(POWER_BENCH)
+	@grep -h "^POWER WINDOW" $(@D)/sim/sim.log
+
+$(POWER_OUT)/%/report.json: $(POWER_OUT)/%/window.vcd $(POWER_SPEF) power/mode_power.tcl
+	POWER_MODE=$* POWER_CORE_PERIOD=$(call mode_core_period,$*) POWER_BUF_PERIOD=$(call mode_buf_period,$*) \
+	    POWER_SCOPE=$(if $(filter workload,$*),sldc_enc_tb/dut,mode_power_tb/dut) \
+	    POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_VCD=$< POWER_OUT=$(@D) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(POWER_STA) power/mode_power.tcl > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; rm -f $@; exit 1; }
+	@grep -h "^mode_power: " $(@D)/power.log
+
+$(POWER_OUT)/%/units.rst: $(POWER_OUT)/%/report.json scripts/power_units.py
+	$(POWER_UNITS) --instances $(@D)/instances.tsv --report $< --netlist $(POWER_NETLIST) \
+	    --title "$(REVISION) revision, $*" --out $@ --tsv $(@D)/units.tsv
+
+$(POWER_OUT)/idle/clock_edges.rst: $(POWER_OUT)/idle/window.vcd scripts/clock_edges.py
+	$(PYTHON) scripts/clock_edges.py --vcd $< --netlist $(POWER_NETLIST) --title "$(REVISION) revision, idle" \
+	    --tsv $(@D)/clock_edges.tsv --out $@
+
+# Check of the flow
+# The functional testbench's workload run, dumped by a module bound into it,
+# goes through the same power script, so that its total can be set against the
+# sign-off's figure for that run.
+POWER_WORKLOAD_FILES = $(addprefix $(POWER_OUT)/workload/,window.vcd report.json units.rst)
+
+.PHONY: power-workload
+power-workload: $(POWER_WORKLOAD_FILES)
+	@grep -h "^mode_power: " $(POWER_OUT)/workload/power.log
+
+$(POWER_OUT)/workload/window.vcd: power/workload_dump.sv $(BENCH_FILES) $(POWER_NETLIST)
+	@mkdir -p $(@D)
+	$(RUN_BENCH) --top sldc_enc_tb --out $(@D)/sim --pass 'BENCH PASS' --plusarg +test=workload \
+	    --plusarg +period_ns=$(POWER_CORE_PERIOD) --plusarg +buf_period_ns=$(POWER_BUF_PERIOD) \
+	    --plusarg +cases=$(abspath tests/cases) --plusarg +vcd=$(abspath $@) \
+	    $(MODEL_FILES) $(POWER_NETLIST) $(BENCH_FILES) power/workload_dump.sv
