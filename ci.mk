@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/signoff/ci
 EARLY_OUT := $(BUILD)/signoff/early
 
-.PHONY: ci ci-tools ci-model ci-bench ci-latency ci-flow ci-early
+.PHONY: ci ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early
 
-ci: ci-tools ci-model ci-bench ci-latency ci-flow ci-early
+ci: ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early
 
 # Tools of the machine image that the flow and sign-off need
 ci-tools:
@@ -23,6 +23,10 @@ ci-bench:
 
 # The bench's latency checks fail on figures one cycle high
 ci-latency: latency-bad
+
+# The power scripts refuse their bad inputs, and the access count of the
+# workload runs on the RTL
+ci-power: power-units-bad macro-access-bad macro-access
 
 # Flow through placement, its floorplan and stage checks, and the proofs of its
 # netlist against the synthesized one and against the RTL

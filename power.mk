@@ -42,12 +42,12 @@ power-units-bad:
 # Operating modes
 # Each mode is simulated on the routed netlist, and the VCD of its window is
 # read into OpenSTA with the typical Liberty and parasitics. REVISION picks
-# the base revision (the record pad ECO's layout, at 140 MHz) or the ECO
-# revision (at 145 MHz); each variable can be given on its own.
+# the base revision (at 140 MHz) or the ECO revision (at 145 MHz); each
+# variable can be given on its own.
 REVISION ?= base
-POWER_NETLIST.base := $(PAD_NETLIST)
-POWER_SPEF.base := $(PAD)/nominal.spef
-POWER_CORE_PERIOD.base := $(BASE_TIMING_PERIOD)
+POWER_NETLIST.base := $(FINAL_NETLIST)
+POWER_SPEF.base := $(FINAL)/nominal.spef
+POWER_CORE_PERIOD.base := $(BASE_PERIOD)
 POWER_NETLIST.eco := $(ECO_NETLIST)
 POWER_SPEF.eco := $(ECO_LAST)/nominal.spef
 POWER_CORE_PERIOD.eco := $(ECO_PERIOD)
@@ -117,3 +117,25 @@ $(POWER_OUT)/workload/window.vcd: power/workload_dump.sv $(BENCH_FILES) $(POWER_
 	    --plusarg +period_ns=$(POWER_CORE_PERIOD) --plusarg +buf_period_ns=$(POWER_BUF_PERIOD) \
 	    --plusarg +cases=$(abspath tests/cases) --plusarg +vcd=$(abspath $@) \
 	    $(MODEL_FILES) $(POWER_NETLIST) $(BENCH_FILES) power/workload_dump.sv
+
+# Macro accesses per input byte
+# The access counter runs the testbench unchanged around the RTL and counts
+# the reads and writes of every macro port on the workload.
+.PHONY: macro-access macro-access-bad
+macro-access:
+	@mkdir -p $(POWER)/access
+	$(RUN_BENCH) --top access_count_tb --out $(POWER)/access/sim --pass 'BENCH PASS' --plusarg +test=workload \
+	    $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES) power/access_count_tb.sv
+	$(PYTHON) scripts/macro_access.py --log $(POWER)/access/sim/sim.log --out $(POWER)/access/table.rst
+
+# A log with a count that is not a number must be refused by its line.
+ACCESS_BAD_CASE := tests/cases/macro_access_bad
+
+macro-access-bad:
+	@mkdir -p $(POWER)/access_bad
+	@$(PYTHON) scripts/macro_access.py --log $(ACCESS_BAD_CASE)/sim.log > $(POWER)/access_bad/out.txt 2>&1 \
+	    && { cat $(POWER)/access_bad/out.txt; echo "macro_access passed the bad case"; exit 1; } || true
+	@cat $(POWER)/access_bad/out.txt
+	@grep -qF "$$(cat $(ACCESS_BAD_CASE)/expected.txt)" $(POWER)/access_bad/out.txt \
+	    || { echo "missing finding: $$(cat $(ACCESS_BAD_CASE)/expected.txt)"; exit 1; }
+	@echo "macro_access failed on the bad line, as it must"

@@ -128,9 +128,8 @@ module access_count_tb;
     for (int i = 0; i < MACROS; i++)
       $display("ACCESS %s a_reads %0d a_writes %0d b_reads %0d b_writes %0d", names[i], reads_a[i], writes_a[i],
                reads_b[i], writes_b[i]);
-    $display("ACCESS engine_reads %0d start_reads %0d lost_run_ahead_reads %0d", engine_reads, engine_start_reads,
-             engine_lost_reads);
-    $display("NOTE lost in the finishing cycle %0d", engine_lost_same);
+    $display("ACCESS engine_reads %0d start_reads %0d lost_run_ahead_reads %0d lost_at_finish %0d", engine_reads,
+             engine_start_reads, engine_lost_reads, engine_lost_same);
   end
 
 endmodule
