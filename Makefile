@@ -212,7 +212,8 @@ early: $(PLACED_DEF)
 # configurations read the layout from the folder that their build variable
 # names, which follows BUILD here.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco handoff check-views
+SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco power-units power-modes power-modes-eco \
+    macro-access handoff check-views
 
 signoff: gds timing
 	@mkdir -p $(SIGNOFF_OUT)/logs
