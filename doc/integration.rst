@@ -9,6 +9,26 @@ outline, pins, clock trees and scan chains, so the top level can swap one for
 the other without a change of its floorplan or constraints, apart from the
 core period.
 
+Change notice, release 1.2
+--------------------------
+
+Release 1.2 lowers the block's power and changes nothing at its ports.
+Function, the encoded format, latency, pins, clocks, constraints, outline,
+macros and the floorplan are those of release 1.1; every output is the same
+in every cycle, as the bench and the proofs against the RTL show. The RTL
+gained clock gates on registers that held through an enable, and writes its
+larger register arrays by bank (runs/power.rst), and the base is laid out
+anew from it, so cells, wires and the clock tree differ from release 1.1.
+For the top level this means:
+
+- New GDS, LEF, netlists, SPEF and timing models for both revisions. Pin
+  shapes and places are those of release 1.1.
+- Clock arrivals inside the block changed with the new tree. Take them from
+  the new views (table below), not from release 1.1.
+- Power per mode for the chip's budget is in the table under Power. The
+  ECO revision of release 1.2 is the base layout run at 145 MHz: its round
+  had no cell to change.
+
 Change notice, release 1.1
 --------------------------
 
@@ -210,6 +230,26 @@ The block's supplies are ``VDD`` and ``VSS`` for the cells and the macros'
 periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
 Metal5 straps and the TopMetal1 straps that form the supply pins.
 
+Power at the typical corner, on the bench's workload at full rate and in
+the other modes, release 1.2 (runs/power.rst, which has them by class and
+unit):
+
+==============  ===============  ===============  ====================================
+mode            base (140 MHz)   ECO (145 MHz)    run
+==============  ===============  ===============  ====================================
+workload        65.5 mW          67.6 mW          whole sign-off of each revision
+idle            16.8 mW          17.4 mW          ``make power-modes``, ``power-modes-eco``
+pass-through    26.2 mW          26.8 mW          the same
+scan shift      38.4 mW          38.4 mW          the same, both clocks at 25 MHz
+==============  ===============  ===============  ====================================
+
+Idle is with both clocks running, the input stopped after a record and the
+output drained. Pass-through is that unit carrying a word at every
+``clk_buf`` edge with the core idle. In scan shift all nine chains shift a
+pattern that toggles half the flip-flops at each edge; the SRAMs are then
+enabled at random, because their enables come from flip-flops that the
+chains load. Glitch power is not in any figure.
+
 The specification allows a static drop of 3% of the supply per rail. The
 block's own share was measured by the whole sign-off of each revision with
 ideal supplies on its TopMetal1 pins, so it holds the grid inside the block
@@ -218,17 +258,15 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.23% (2.82 mV)   0.27% (3.19 mV)   80.2 mW  whole base sign-off, commit 6be725d
-ECO         0.24% (2.92 mV)   0.28% (3.31 mV)   82.9 mW  whole ECO sign-off on that layout
+base        0.30% (3.63 mV)   0.22% (2.62 mV)   65.5 mW  whole base sign-off, commit 4fa6218
+ECO         0.31% (3.76 mV)   0.23% (2.71 mV)   67.6 mW  whole ECO sign-off on that layout
 ==========  ================  ================  =======  =======================================
 
-The worst drop of either revision is 0.28% (VSS of the ECO revision), which
-leaves 2.72% of the supply (32.7 mV at 1.20 V) per rail to the levels above,
-from the block's TopMetal1 pins to the chip's bumps. The top level must add
-its own drop at those pins to the block's share when it checks the 3% limit.
-The drop rose from 0.11% on the layout of 64ca617, because the strap stacks
-were taken out of the comparator channel at the gaps between window copies
-(runs/channel_overflow.rst).
+The worst drop of either revision is 0.31% (VDD of the ECO revision), which
+leaves 2.69% of the supply (32.2 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+the chip's bumps. The top level must add its own drop at those pins to the
+block's share when it checks the 3% limit. Scan shift draws less power than
+the workload, so its drop is below these figures.
 
 Floorplan
 ---------

@@ -177,6 +177,20 @@ set aside by sign-off's own rule. Mutant 101 is now caught by run
 ``test=short_records:short_rates:held_output:latency``. The gate-level runs
 were not repeated for this change.
 
+The whole sign-off of the release 1.2 base (commit 4fa6218, after the power
+changes of design review cases 17 to 19) passed all twelve runs on the RTL
+and on both netlists. Coverage reached 100% of lines (1,245 of 1,245) and
+99.5% of branches (577 of 580): besides the two above, the else arm of
+``rtl/comparator.sv:318``, taken only when the CUTS counter is saturated.
+That test became a branch of its own when the counter got its clock gate,
+and no run saturates the counter. The mutant check caught 30 of 30 and 18 of 20; the
+survivors are 98 and 103. Mutant 103 is mutant 100 below, drawn under a new
+number after the RTL changes: ``run_ahead`` of engine 8 stuck at 1 when its
+run ends. Its argument holds unchanged, because the read that case 19 drops
+is the one in the cycle where a run ends, and the mutant's extra reads all
+come after that cycle. The bench is locked for the power work, so no test
+was added for either survivor.
+
 Both survivors were applied by hand to a copy of the RTL and run through all
 twelve entries, 98 before the latency checks and 100 with them:
 

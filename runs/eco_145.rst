@@ -272,3 +272,46 @@ the base revision's run and the full-deck DRC runs)::
 ``frozen`` read the record pad layout as the start. Setup and hold slack, the
 static drop (0.24% on VDD, 0.28% on VSS) and the touched share are those of
 the round on the release 1.0 base, and power fell from 82.93 to 82.91 mW.
+
+Round on the release 1.2 base
+-----------------------------
+
+Release 1.2 lays the base out anew from the RTL of the power changes
+(runs/power.rst), with the floorplan of release 1.1. The round ran on that
+routed base (``make eco``, commit 4fa6218) and touched
+no cell: the base already meets the ECO period with more slack than the
+round's aim of 0.2 ns::
+
+    input build/final/sldc_enc.def
+    cells 42170
+    resized 0, of which moved 0
+    added 0
+    removed 0
+    moved but not resized 0
+    touched 0 share 0.00% limit 2.00%
+
+    mode   corner  period layout setup_wns setup_tns  hold_wns  hold_tns
+    func   fast     6.896 before     1.781     0.000     0.053     0.000
+    func   fast     6.896 after      1.781     0.000     0.053     0.000
+    func   slow     6.896 before     0.324     0.000     0.212     0.000
+    func   slow     6.896 after      0.324     0.000     0.212     0.000
+    shift  fast      40.0 before    14.049     0.000     0.053     0.000
+    shift  fast      40.0 after     14.049     0.000     0.053     0.000
+    shift  slow      40.0 before    11.154     0.000     0.212     0.000
+    shift  slow      40.0 after     11.154     0.000     0.212     0.000
+
+The round's netlist is equal to its start, register by register (mode
+strict), and ``make eco-equiv-rtl`` proves it equal to the RTL. Its DEF and
+GDS are the base's byte for byte (sha256 ``a21fb480…`` and ``bc97ce97…``).
+On the layout of d6cb6f6, before the output queue's entries became registers
+of their own, the same round resized 13 cells (0.03%) and took the slow
+corner from +0.020 to +0.203 ns; the new layout of 4fa6218 came out with
++0.324 ns and left the round nothing to do.
+
+Sign-off's ``frozen`` check refuses a start that is the final layout itself,
+so it cannot judge a round that changed nothing. That item is open in
+signoff/pending with a reason that starts with ``tool:``, and
+``make eco-unchanged`` stands in for it: it passes only when the round
+touched no cell and the ECO revision's DEF and GDS equal the base's (its bad
+case, ``make eco-unchanged-bad``, moves one component by one database unit
+and sees ``cmp`` fail).
