@@ -46,3 +46,11 @@ drc_full_base_404bac5,2026-12-23,404bac5,signoff,,,,,0,,"kit's full DRC deck (86
 drc_full_eco_404bac5,2026-12-23,404bac5,signoff,,,,,0,,"kit's full DRC deck on the release 1.1 ECO GDS (1618d357): PASS 3 of 3, 0 markers, 12,229 s; density not checked"
 release_1.1_b6b12ec,2026-12-23,b6b12ec,signoff,0.369,0,0.052,0,0,1031600,"make signoff from a shallow clone beside the lock: exit 1 in 57 min 33 s; both SIGNOFF PASS, eco-equiv-rtl failed (no RTL sources passed), fixed in d9ff979"
 release_1.1_d9ff979,2026-12-23,d9ff979,signoff,0.369,0,0.052,0,0,1031600,"make signoff from a shallow clone beside the lock: exit 0 in 60 min 22 s at THREADS=8; base SIGNOFF PASS 32, ECO 31; lock and record pass; all own checks pass"
+power_11_base,2026-12-23,d9ff979,signoff,,,,,,,"sign-off power of the release 1.1 base (layout rebuilt by make record-pad): 80.23 mW; internal 64.40, switching 15.82, clock 15.73, sequential 40.30, combinational 7.76, macro 16.45 (runs/power.rst)"
+power_11_eco,2026-12-23,d9ff979,signoff,,,,,,,"sign-off power of the release 1.1 ECO revision: 82.91 mW"
+power_change1,2026-12-23,ff61b56,route,0.427,0,0.252,0,,,"clock gates on enable registers, isolated result FIFO and descriptor inputs: 71.99 mW; 29,324 cells after synthesis; slack at 7.142 ns (6.896: 0.189)"
+power_change2,2026-12-23,f39ffc1,route,0.623,0,0.222,0,,,"write data by bank: 65.46 mW; 29,865 cells (6.896: 0.385)"
+power_change3,2026-12-23,d6cb6f6,route,0.258,0,0.230,0,,,"no run-ahead read at a run's end: 65.01 mW; 29,909 cells; window reads 1.85 per byte (6.896: 0.020; ECO round resized 13 cells to 0.203)"
+signoff_12_base,2026-12-23,4fa6218,signoff,0.491,0,0.046,0,0,1019770,"whole base sign-off --record: SIGNOFF PASS 30; 65.47 mW; drop VDD 0.30%, VSS 0.22%; mutants 30/30, 18/20 (98, 103 survive)"
+eco_12_round1,2026-12-23,4fa6218,route,0.324,0,0.212,0,,,"145 MHz round on the release 1.2 base: 0 cells touched (slack at 6.896 ns before and after)"
+signoff_12_eco,2026-12-23,f9c17da,signoff,0.376,0,0.046,0,0,1019770,"whole ECO sign-off --record on the layout of 4fa6218: SIGNOFF OPEN 28 passed; frozen and goals:eco_touched_share open (tool: start equals the final layout); 67.62 mW; drop VDD 0.31%, VSS 0.23%"

@@ -12,56 +12,111 @@ moved to 145 MHz by a timing ECO on the routed database (ECO revision).
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status: release 1.1.** Release 1.1 pads every encoded record to a 32-bit
-boundary, so `m_axis_tkeep` is `1111` on every beat (doc/spec.rst, Records).
-The change was made as a functional ECO on the routed base of release 1.0,
-in metal alone, and the 145 MHz round ran again on its result. Both revisions
-are signed off. One clean rebuild, `make signoff` from a fresh shallow clone
-of commit d9ff979 beside the locked limits, into an empty build folder,
-gave SIGNOFF PASS for `signoff/sldc_enc.toml` and `signoff/sldc_enc_eco.toml`
-and passed the project's own checks (runs/release_1.1.rst). A first clean
-run, on b6b12ec, failed at the ECO revision's proof against the RTL, whose
-call had lost its RTL sources; d9ff979 fixed that, and the run above is the
-rerun. The commits after d9ff979 change records and documents only.
+**Status: release 1.2.** Release 1.2 lowers the block's power by 18% in
+both revisions, with no change at the ports: clock gates on registers that
+held through an enable, array writes by bank, and no window read at a run's
+end (runs/power.rst). The base is laid out anew from that RTL with the
+floorplan of release 1.1. The base revision is signed off (SIGNOFF PASS).
+The 145 MHz round found nothing to change on the new base, so the ECO
+revision is the base layout at 145 MHz; its sign-off is SIGNOFF OPEN on two
+items that sign-off cannot judge for an unchanged layout (signoff/pending,
+`tool:` rows), with every other check passing. RELEASE_RUN_SENTENCE
 
-After release 1.1 the flow lays the base revision out anew from the RTL of
-`rtl/`, with the same floorplan scripts, and the 145 MHz ECO starts from that
-layout. The record pad ECO and the restore of the release 1.0 RTL are no
-longer in the tree. Each release rebuilds from its own commit:
-`git checkout d9ff979; make signoff` for release 1.1 and
-`git checkout cf33083; make signoff` for release 1.0. The figures below are
-those of release 1.1, and the new base has not been signed off yet.
+Each release builds its base its own way and rebuilds from its own commit:
+release 1.2 and later lay the base out from the RTL of `rtl/` (`make gds`);
+release 1.1 (`git checkout d9ff979; make signoff`) built it from the release
+1.0 RTL and brought it to its own RTL by a metal-only ECO; release 1.0
+(`git checkout cf33083; make signoff`) laid it out from its RTL.
 
 ## Targets and results
 
-Figures are from the release 1.1 run of `make signoff` on commit
-d9ff979 (runs/release_1.1.rst), unless a row names another run.
+Figures are from the release 1.2 run of `make signoff` on commit RELEASE_COMMIT
+(runs/release_1.2.rst), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.369 ns (clk_core +0.401 ns), hold +0.052 ns | release 1.1, base sign-off |
-| core clock, ECO | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.194 ns, hold +0.052 ns | release 1.1, ECO sign-off |
-| ECO cells changed | at most 2% of instances | 4 of 43,644 resized (0.01%), none added | release 1.1, ECO round 1 |
-| record pad ECO | metal only, on the release 1.0 layout | 0 cells added, removed, resized or moved; 4 pins reconnected, 5 nets routed again; frozen check 0 changes | release 1.1, `make record-pad`, base sign-off |
-| buffer clock | 166 MHz (6.024 ns) | setup +1.167 ns, hold +0.052 ns | release 1.1, base sign-off |
-| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142 and at 6.896 ns | release 1.1, bench `+test=workload` in both sign-offs |
-| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.1, bench `+test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 30,368 after synthesis of the RTL (release 1.0: 30,843, which the layout keeps, 96 keep flip-flops among them now unused) | release 1.1, base sign-off |
-| utilization | 50% | 49.8% placed | release 1.1, `make check-floorplan` |
-| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.1, `goals` of both sign-offs |
-| global-route overflow | none at detailed routing | 0 (1 track on 1 edge before the repair on global routes); none stored by the record pad ECO's incremental route | release 1.1, `make gds` and `make record-pad`; runs/channel_overflow.rst |
-| static IR drop | 3% per rail | VDD 0.23%, VSS 0.27% (ECO 0.24%, 0.28%), ideal supplies on the TopMetal1 pins | release 1.1, both sign-offs |
-| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.1, both sign-offs |
-| DRC, extra rules | clean | 0 markers of 862 rules on each revision's GDS | full-deck runs of 404bac5 on the release 1.1 GDS bytes, runs/drc_full.rst |
-| power | reported | 80.2 mW at 140 MHz, 82.9 mW at 145 MHz on the workload | release 1.1, both sign-offs |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | release 1.1, base sign-off |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; fault `byte_boundary_keep` caught | release 1.1, base sign-off |
-| equivalence to the RTL | last netlist of the flow | record pad and ECO netlists proved against the RTL; placed and routed netlists against the release 1.0 RTL | release 1.1, `equiv`, `eco-equiv-rtl`, sign-off `rtl` |
-| scan shift, reset X check | own scripts pass | pass: 9 chains shift at their length, no control output unknown | release 1.1, `scan-sim`, `xsim` |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.491 ns (clk_core +0.614 ns), hold +0.046 ns | release 1.2, base sign-off |
+| core clock, ECO | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.376 ns, hold +0.046 ns | release 1.2, ECO sign-off |
+| ECO cells changed | at most 2% of instances | 0 of 42,170 (the base meets 145 MHz) | release 1.2, ECO round 1 |
+| power, base | at most 72.2 mW (10% below release 1.1) | 65.5 mW on the workload (release 1.1: 80.2) | release 1.2, base sign-off |
+| power, ECO | at most 74.6 mW (10% below release 1.1) | 67.6 mW (release 1.1: 82.9) | release 1.2, ECO sign-off |
+| power by mode | reported | idle 16.8, pass-through 26.2, scan shift 38.4 mW (ECO 17.4, 26.8, 38.4) | release 1.2, `make power-modes`, `power-modes-eco` |
+| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142 and at 6.896 ns | release 1.2, bench `+test=workload` in both sign-offs |
+| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.2, bench `+test=workload` |
+| cells | about 31,000 (ceiling 62,000) | 29,898 after synthesis, 42,159 placed with fill and taps | release 1.2, base sign-off |
+| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.2, `goals` of both sign-offs |
+| global-route overflow | none at detailed routing | 0 | release 1.2, `make gds` |
+| static IR drop | 3% per rail | VDD 0.30%, VSS 0.22% (ECO 0.31%, 0.23%), ideal supplies on the TopMetal1 pins | release 1.2, both sign-offs |
+| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.2, both sign-offs |
+| DRC, extra rules | clean | DRC_FULL_RESULT | runs/drc_full.rst, release 1.2 |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.2, base sign-off |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.2, base sign-off |
+| equivalence to the RTL | every netlist of the flow | placed, routed and ECO netlists proved against the RTL | release 1.2, `equiv`, `eco-equiv-rtl`, sign-off `rtl` |
+| scan shift, reset X check | own scripts pass | pass: 9 chains shift at their length, no control output unknown | release 1.2, `scan-sim`, `xsim` |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
-worst setup path of the base revision is the reset input's `set_max_delay`
-bound; the core clock's own worst path is the one in brackets.
+worst setup path of each revision is the reset input's `set_max_delay`
+bound or a window copy's enable; the core clock's own worst path is the
+one in brackets.
+
+## Release 1.2
+
+Power of release 1.1 and 1.2, from the sign-offs and `make power-modes`
+(runs/power.rst):
+
+| mode | 1.1 base | 1.2 base | 1.1 ECO | 1.2 ECO |
+|---|---|---|---|---|
+| workload at full rate | 80.2 mW | 65.5 mW | 82.9 mW | 67.6 mW |
+| idle, clocks running | 26.6 mW | 16.8 mW | 27.5 mW | 17.4 mW |
+| pass-through alone | 33.8 mW | 26.2 mW | 34.7 mW | 26.8 mW |
+| scan shift, 25 MHz | 40.2 mW | 38.4 mW | 40.2 mW | 38.4 mW |
+
+What changed and why. The breakdown of release 1.1 gave half its power to
+flip-flops: 2,514 of them on the free-running clock (18.1 mW), and the
+gated arrays' data pins, which every write of a shared bus toggled. Three
+RTL changes after freeze, each with a case in doc/design_review.rst:
+
+1. Clock gates on the registers that loaded through an enable, and the
+   inputs of the result FIFOs and descriptors held at zero between writes
+   (ff61b56): 80.2 to 72.0 mW. A new synthesis also dropped the 96 keep
+   flip-flops that release 1.1 left unused.
+2. Writes of the order buffer, byte queue and cost rings by bank, so that a
+   write toggles one bank's data pins (f39ffc1): 72.0 to 65.5 mW.
+3. No window read ahead of the compare in the cycle where a run ends, which
+   took window reads from 2.15 to 1.85 per input byte (d6cb6f6): 65.5 to
+   65.0 mW.
+
+Function, format, latency, pins, clocks, constraints, outline, macros and
+floorplan did not change, and the bench, locked for this work, passes
+unchanged. The new base meets 145 MHz by itself, so the ECO round changed
+no cell.
+
+Signed off, in the release run: RELEASE_SIGNED
+
+Open:
+
+- The ECO revision's sign-off is SIGNOFF OPEN: `frozen` refuses a start
+  identical to the final layout, and the goal `eco_touched_share` needs
+  `frozen`'s figures. Both rows in `signoff/pending` start with `tool:`;
+  `make eco-unchanged` stands in and shows the ECO revision's DEF and GDS
+  equal to the base's byte for byte.
+- Idle power is 16.8 mW, not near zero: 1,189 flip-flops of the units'
+  control state stay on the free-running clock, with the clock tree above
+  the gates (runs/power.rst, Flip-flops clocked in idle). Unit-level clock
+  gates for them are not written.
+- The head table's write port is held at `A_WEN` high when idle, 0.07 mW.
+- The clock tree (14.3 mW at the workload) was not worked on.
+- Mutants 98 and 103 survive (103 is release 1.1's 100 under a new number);
+  both are explained in doc/verification.rst, and the bench is locked.
+- The text of ECMA-321 is still unread. The format agrees with two public
+  decoders of it, but its clauses on control symbols and on Pad (4.19, 8.6)
+  must be read before tape-out (doc/spec.rst, Encoded format).
+- The kit's density rules were not run, and the block has no metal fill.
+- IR drop was computed with ideal supplies on the block's TopMetal1 pins;
+  2.69% of the 3% is left to the levels above.
+- The latency figures of doc/interface.rst (Latency) are exact only for
+  commands, empty records and the reference records.
+- No top-level run has used the views yet.
 
 ## Release 1.1
 
@@ -96,15 +151,17 @@ Signed off, in the release run on commit d9ff979:
   finding, `m_axis_tkeep` as a constant output without a path.
 
 Outside the release run: the kit's extra DRC rules on both GDS
-(runs/drc_full.rst).
+(runs/drc_full.rst). Its figures were power 80.2 mW (base) and 82.9 mW
+(ECO), setup +0.369 and +0.194 ns, hold +0.052 ns (runs/release_1.1.rst).
 
-Open:
+Open at release 1.1 (the two pad checks have since been seen to fail in the
+bench, on planted faults, doc/verification.rst):
 
-- `signoff/pending` holds no row.
+- `signoff/pending` held no row.
 - The text of ECMA-321 is still unread. The format agrees with two public
   decoders of it, but its clauses on control symbols and on Pad (4.19, 8.6)
   must be read before tape-out (doc/spec.rst, Encoded format).
-- Two checks of the bench's pad decoding have not been seen to fail in the
+- Two checks of the bench's pad decoding had not been seen to fail in the
   bench itself (a 1 bit in the pad, a word after the pad); each is seen to
   fail in the model's decoder, the first also in a scratch RTL copy that was
   not kept (doc/verification.rst).
@@ -136,14 +193,15 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (12 min 43 s with THREADS=3 from a shallow clone of b6b12ec, beside a release run and two DRC runs; 6 min 49 s with THREADS=8 at 16637e0, before the fault run was added): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, and the early sign-off of the placed design |
+| `make ci` | the test command (12 min 43 s with THREADS=3 from a shallow clone of b6b12ec, beside a release run and two DRC runs; 6 min 49 s with THREADS=8 at 16637e0, before the fault run was added): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, the power scripts' bad inputs and the macro access count, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
-| `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks and the hand-off views |
-| `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base layout and its sign-off |
+| `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks, the power tables and the hand-off views |
+| `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base layout and its sign-off; `make eco-unchanged` compares an untouched ECO layout with the base |
+| `make power-units`, `make power-modes`, `make power-modes-eco`, `make macro-access` | power by class, unit and macro group from the sign-offs, power in idle, pass-through and scan shift for each revision, and the macro accesses per input byte |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 | `make check-views` | reads the hand-off views of both revisions back in a small top and compares pins and port slacks |
 | `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two, and the proof of the placed netlist against the synthesized one) |
-| `make drc-full`, `make drc-full-eco` | the kit's whole DRC deck, extra rules included, on each revision's GDS (over an hour each; not part of `make signoff`) |
+| `make drc-full`, `make drc-full-eco` | the kit's whole DRC deck, extra rules included, on each revision's GDS (about three hours each, the extra rules on one core; not part of `make signoff`) |
 | `make layout-image` | the labelled picture above, from the routed DEF |
 
 `build/` is a link to a cache folder and is never committed.
@@ -154,6 +212,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench and the project's own simulations |
+| `power/` | benches and timer script of the power modes, and the macro access counter |
 | `model/` | reference model, decoder, cycle model and case generator |
 | `tests/cases/` | generated cases and bad inputs of the project's checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
@@ -161,6 +220,6 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `eco/` | the 145 MHz ECO round |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations, limits and open items |
-| `scripts/` | floorplan, stage, utilization and simulation scripts |
+| `scripts/` | floorplan, stage, utilization, simulation and power scripts |
 | `doc/` | specification, interface, units, floorplan, integration, review |
 | `runs/` | table of layout runs and a record of each that decided something |
