@@ -193,7 +193,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (12 min 43 s with THREADS=3 from a shallow clone of b6b12ec, beside a release run and two DRC runs; 6 min 49 s with THREADS=8 at 16637e0, before the fault run was added): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, the power scripts' bad inputs and the macro access count, and the early sign-off of the placed design |
+| `make ci` | the test command (9 min 42 s with THREADS=3 from a shallow clone of 17d5843 and an empty HOME, beside the release 1.2 run and two DRC runs; 12 min 43 s at b6b12ec under the same load before the power checks): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, the power scripts' bad inputs and the macro access count, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks, the power tables and the hand-off views |
 | `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base layout and its sign-off; `make eco-unchanged` compares an untouched ECO layout with the base |
