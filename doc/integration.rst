@@ -132,13 +132,14 @@ revisions, because the ECO round did not touch the clock trees:
 =========  ================  ===================  ================
 clock      slow              typical              fast
 =========  ================  ===================  ================
-clk_core   1.843 ns          1.152 ns             0.766 ns
-clk_buf    1.004 ns          0.636 ns             0.431 ns
+clk_core   1.786 ns          1.121 ns             0.750 ns
+clk_buf    0.832 ns          0.528 ns             0.353 ns
 =========  ================  ===================  ================
 
-The figures are from the model sessions of the release 1.0 run
-(runs/release_1.0.rst, ``reports/ports_CORNER.rpt`` of each revision's
-views), with the block's clock pins driven with no slew.
+The figures are from the model sessions of the release 1.2 run
+(runs/release_1.2.rst, ``reports/ports_CORNER.rpt`` of each revision's
+views), with the block's clock pins driven with no slew. Release 1.1 had
+1.843, 1.152 and 0.766 ns for ``clk_core``.
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -165,10 +166,10 @@ the clock pin. So with the block's model in the top's timing, an input delay
 at the block's pin is the budget plus the arrival, and an output delay is the
 budget minus it. For example, at the slow corner of the base revision in the
 same run, the input stream may arrive at the block's pins as late as
-0.45 x 7.142 + 1.935 = 5.149 ns after the ``clk_core`` edge at the block's
-clock pin, where 1.935 ns is the late arrival of the register that the
-constraints refer to (``u_comparator.compare_item[15]``; its early arrival
-is 1.751 ns).
+0.45 x 7.142 + 1.876 = 5.090 ns after the ``clk_core`` edge at the block's
+clock pin, where 1.876 ns is the late arrival of the register that the
+constraints refer to, the one nearest the mean arrival
+(``u_comparator.g_order[0].entry[7]``; its early arrival is 1.697 ns).
 ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
 
 The top must time the model with its usual on-chip variation derates of

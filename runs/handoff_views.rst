@@ -181,3 +181,26 @@ model sessions are in doc/integration.rst (Clocks and resets); they are the
 same in both revisions. The slacks of the 24 clock, reset, scan and test
 ports were not compared, as above.
 
+
+Release 1.2
+-----------
+
+The release 1.2 run (``make signoff`` from a clean clone, runs/release_1.2.rst)
+built the views of both revisions of the new base and ran ``check-views``.
+Both revisions passed with no finding; their layouts are the same bytes, so
+their figures are equal. 366 budgeted ports were compared (``m_axis_tkeep``
+is a constant without a path, and the 24 clock, reset, scan and test ports
+have no budget). The model's slack minus the block's:
+
+========  ======================================  ======================================
+corner    setup                                   hold
+========  ======================================  ======================================
+slow      -0.0842 to +0.0000 ns                   -0.0836 to +0.0000 ns
+          (``pt_out_data[67]``)                   (``pt_out_data[62]``)
+typical   -0.0459 to +0.0001 ns                   -0.0451 to +0.0001 ns
+fast      -0.0320 to +0.0001 ns                   -0.0313 to +0.0000 ns
+========  ======================================  ======================================
+
+Every difference lies inside what the check allows: at the slow corner the
+reference register's early-to-late spread is 1.697 to 1.876 ns, so 0.179 ns.
+The new clock arrivals are in doc/integration.rst (Clocks and resets).
