@@ -79,3 +79,23 @@ maximum rule set: 0``, with no item in ``drc/extra.lyrdb``. The runs took 20
 minutes longer than those of release 1.0 because the machine also ran the
 two whole sign-offs and both release rebuilds beside them. As before, density
 was not checked (the block has no fill) and the SRAM macros are black boxes.
+
+Release 1.2
+-----------
+
+The deck ran on the GDS of both revisions of release 1.2, copied with their
+DEF and the synthesized netlist to a new folder of copies as soon as they
+were final (layout of commit 4fa6218), two threads each, side by side, with
+the commands above. The ECO round touched no cell, so both GDS are the same
+bytes (sha256 ``bc97ce97…6107``, DEF ``a21fb480…3c8e``), which the release
+1.2 run rebuilt (runs/release_1.2.rst); both runs were kept all the same::
+
+    base:  PASS  drc          3 of 3 items passed, 5708 s
+    ECO:   PASS  drc          3 of 3 items passed, 5770 s
+
+Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
+and database, and its extra rules' log ends with ``Number of DRC errors for
+maximum rule set: 0`` (5,547 s and 5,591 s for that set), with no item in
+any of the run's marker databases. The runs took half the time of release
+1.1's on a lighter machine load. Density was not checked (the block has no
+fill) and the SRAM macros are black boxes.

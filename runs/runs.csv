@@ -54,3 +54,6 @@ power_change3,2026-12-23,d6cb6f6,route,0.258,0,0.230,0,,,"no run-ahead read at a
 signoff_12_base,2026-12-23,4fa6218,signoff,0.491,0,0.046,0,0,1019770,"whole base sign-off --record: SIGNOFF PASS 30; 65.47 mW; drop VDD 0.30%, VSS 0.22%; mutants 30/30, 18/20 (98, 103 survive)"
 eco_12_round1,2026-12-23,4fa6218,route,0.324,0,0.212,0,,,"145 MHz round on the release 1.2 base: 0 cells touched (slack at 6.896 ns before and after)"
 signoff_12_eco,2026-12-23,f9c17da,signoff,0.376,0,0.046,0,0,1019770,"whole ECO sign-off --record on the layout of 4fa6218: SIGNOFF OPEN 28 passed; frozen and goals:eco_touched_share open (tool: start equals the final layout); 67.62 mW; drop VDD 0.31%, VSS 0.23%"
+drc_full_base_4fa6218,2026-12-23,4fa6218,signoff,,,,,0,,"kit's full DRC deck (862 rules) on the release 1.2 base GDS (bc97ce97): PASS 3 of 3, 0 markers, 5,708 s; density not checked"
+drc_full_eco_4fa6218,2026-12-23,4fa6218,signoff,,,,,0,,"kit's full DRC deck on the release 1.2 ECO GDS (same bytes as the base): PASS 3 of 3, 0 markers, 5,770 s"
+release_1.2_f9c17da,2026-12-23,f9c17da,signoff,0.491,0,0.046,0,0,1019770,"make signoff from a shallow clone beside the lock: exit 2 in 43 min 38 s; both sign-offs failed on record alone (runs/signoff.csv of release 1.1 in that commit), every own check passed"

@@ -48,7 +48,7 @@ Figures are from the release 1.2 run of `make signoff` on commit RELEASE_COMMIT
 | global-route overflow | none at detailed routing | 0 | release 1.2, `make gds` |
 | static IR drop | 3% per rail | VDD 0.30%, VSS 0.22% (ECO 0.31%, 0.23%), ideal supplies on the TopMetal1 pins | release 1.2, both sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.2, both sign-offs |
-| DRC, extra rules | clean | DRC_FULL_RESULT | runs/drc_full.rst, release 1.2 |
+| DRC, extra rules | clean | 0 markers of 862 rules on the GDS of both revisions (the same bytes) | full-deck runs on the layout of 4fa6218, runs/drc_full.rst |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.2, base sign-off |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.2, base sign-off |
 | equivalence to the RTL | every netlist of the flow | placed, routed and ECO netlists proved against the RTL | release 1.2, `equiv`, `eco-equiv-rtl`, sign-off `rtl` |
