@@ -57,3 +57,4 @@ signoff_12_eco,2026-12-23,f9c17da,signoff,0.376,0,0.046,0,0,1019770,"whole ECO s
 drc_full_base_4fa6218,2026-12-23,4fa6218,signoff,,,,,0,,"kit's full DRC deck (862 rules) on the release 1.2 base GDS (bc97ce97): PASS 3 of 3, 0 markers, 5,708 s; density not checked"
 drc_full_eco_4fa6218,2026-12-23,4fa6218,signoff,,,,,0,,"kit's full DRC deck on the release 1.2 ECO GDS (same bytes as the base): PASS 3 of 3, 0 markers, 5,770 s"
 release_1.2_f9c17da,2026-12-23,f9c17da,signoff,0.491,0,0.046,0,0,1019770,"make signoff from a shallow clone beside the lock: exit 2 in 43 min 38 s; both sign-offs failed on record alone (runs/signoff.csv of release 1.1 in that commit), every own check passed"
+release_1.2_bd14f07,2026-12-23,bd14f07,signoff,0.491,0,0.046,0,0,1019770,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 43 min 47 s at THREADS=8; base SIGNOFF PASS 31, ECO SIGNOFF OPEN 29 passed (frozen, goals: tool rows); lock and record pass; all own checks pass"

@@ -20,7 +20,14 @@ floorplan of release 1.1. The base revision is signed off (SIGNOFF PASS).
 The 145 MHz round found nothing to change on the new base, so the ECO
 revision is the base layout at 145 MHz; its sign-off is SIGNOFF OPEN on two
 items that sign-off cannot judge for an unchanged layout (signoff/pending,
-`tool:` rows), with every other check passing. RELEASE_RUN_SENTENCE
+`tool:` rows), with every other check passing. One clean rebuild, `make
+signoff` from a fresh shallow clone of commit bd14f07 beside the locked
+files, into an empty build folder, gave SIGNOFF PASS for the base, SIGNOFF
+OPEN for the ECO revision, and passed the project's own checks
+(runs/release_1.2.rst). A first clean run, on f9c17da, failed on sign-off's
+`record` check alone, because that commit still held release 1.1's recorded
+figures; bd14f07 holds those of release 1.2. The commits after bd14f07
+change records and documents only.
 
 Each release builds its base its own way and rebuilds from its own commit:
 release 1.2 and later lay the base out from the RTL of `rtl/` (`make gds`);
@@ -30,8 +37,8 @@ release 1.1 (`git checkout d9ff979; make signoff`) built it from the release
 
 ## Targets and results
 
-Figures are from the release 1.2 run of `make signoff` on commit RELEASE_COMMIT
-(runs/release_1.2.rst), unless a row names another run.
+Figures are from the release 1.2 run of `make signoff` on commit
+bd14f07 (runs/release_1.2.rst), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -91,7 +98,21 @@ floorplan did not change, and the bench, locked for this work, passes
 unchanged. The new base meets 145 MHz by itself, so the ECO round changed
 no cell.
 
-Signed off, in the release run: RELEASE_SIGNED
+Signed off, in the release run on commit bd14f07:
+
+- the base revision at 140 MHz: SIGNOFF PASS of its whole configuration
+  (31 checks, lock with the bench, record and the three planted faults
+  among them);
+- the project's own checks: scan shift of all nine chains, the four-state
+  reset simulation, the floorplan checks, the proofs of the placed, routed
+  and ECO netlists against the RTL and of the ECO round against its start,
+  `eco-unchanged`, the power tables and modes of both revisions;
+- the hand-off views of both revisions, read back in a small top with no
+  finding.
+
+Not signed off: the ECO revision, SIGNOFF OPEN with 29 checks passed (see
+below). Outside the release run: the kit's extra DRC rules on the GDS of
+both revisions (runs/drc_full.rst).
 
 Open:
 
