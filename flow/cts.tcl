@@ -23,7 +23,15 @@ if {[llength $sram_pins] != $sram_clock_pins} {
 
 # Register trees of clk_core and clk_buf
 # The fanout limit of 8 binds the tree as well, so clusters hold 8 sinks.
+# The tree builder stops on a dont_touch sink, so the spare flip-flops are
+# free while it runs.
+set spare_flops [lmap inst [$block getInsts] {
+    if {![string match spare_*_dfrbp_* [$inst getName]]} continue
+    set inst
+}]
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 
 # SRAM branch
 # A root buffer by the clk_core pin feeds a tree of its own over the eleven

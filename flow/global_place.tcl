@@ -62,6 +62,10 @@ foreach port {rst_core_n rst_buf_n} {
 estimate_parasitics -placement
 repair_design_with_scan_enable
 
+# Spare cells, once the logic that they serve has its places
+source [file join [file dirname [info script]] spares.tcl]
+spare_clusters
+
 report_design_area > [report_file place 1_area.rpt]
 report_worst_slack -max > [report_file place 1_slack.rpt]
 report_tns >> [report_file place 1_slack.rpt]

@@ -2,7 +2,10 @@
 
 # Design
 set design sldc_enc
-set flow_period 6.896
+# The base closes at its own period of 140 MHz; the move to 145 MHz is the
+# timing ECO's (eco/settings.tcl). Closed at 145 MHz, as up to release 1.2,
+# the base left that round nothing to do.
+set flow_period 7.142
 set report_periods {6.896 7.142}
 
 # Corners: Liberty views of the cells and the SRAMs
@@ -95,7 +98,7 @@ set sram_delay_cell sg13g2_buf_4
 set sram_clock_lead 0.9
 
 # Timing repair after the tree and at global route
-set setup_margin 0.05
+set setup_margin 0.15
 set hold_margin 0.05
 
 # Routing
@@ -110,3 +113,27 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Extraction
 set extraction_rules IHP_rcx_patterns.rules
 set capacitance_scales {slow 1.12 fast 0.88}
+
+# Spare cells
+# Clusters cover the logic so that every logic cell is within spare_radius of
+# one at global placement; the routed layout is held to spare_bound
+# (doc/floorplan.rst, Spare cells). Each cluster holds spare_mix, and its
+# inputs are tied low by tie cells of at most spare_tie_fanout loads each
+# (the cells' fanout limit), plus one open tie-high.
+set spare_radius 230.0
+set spare_bin 20.0
+set spare_bound 250.0
+set spare_mix {
+    sg13g2_inv_1 2
+    sg13g2_buf_2 1
+    sg13g2_nand2_1 1
+    sg13g2_nor2_1 1
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1
+    sg13g2_dfrbp_1 1
+    sg13g2_slgcp_1 1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_high_cell sg13g2_tiehi
+set spare_tie_fanout 8
