@@ -8,7 +8,9 @@ encoded format was checked against two public decoders of ECMA-321, and its
 fix is an RTL change after netlist freeze, carried into the released layouts
 by a functional ECO (release 1.1). Cases 17 to 19 come from the power
 breakdown of release 1.1 (runs/power.rst); they are RTL changes after freeze
-as well, laid out in a new base for release 1.2. The table keeps each failing case, its severity,
+as well, laid out in a new base for release 1.2. Case 20 is the one item
+of that breakdown left open in release 1.2, and went into the new base of
+release 1.3. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -203,4 +205,12 @@ test or run that covers it. Test names are runs of the top-level testbench
        known, and stay.
      - all bench runs; window reads 1.85 per byte; workload power 65.5 to
        65.0 mW (runs/power.rst)
-
+   * - 20
+     - In idle the head table's write port takes a clock edge every cycle
+       with ``A_WEN`` high and ``A_MEN`` low, which the macro's Liberty
+       gives 0.50 pJ (0.07 mW in idle), because ``A_WEN`` was tied high.
+     - low
+     - ``A_WEN`` follows the write enable of the port, so it is low while
+       the port is not enabled. Writes are unchanged.
+     - all bench runs and the equivalence of the layout with the RTL; idle
+       power before and after in runs/power.rst

@@ -131,7 +131,7 @@ module candidate_unit #(
   sram_2p u_head_table (
     .clk     (clk),
     .a_enable(table_write),
-    .a_write (1'b1),
+    .a_write (table_write),
     .a_addr  (table_write_address),
     .a_wdata (table_write_data),
     .a_rdata (unused_a_rdata),
