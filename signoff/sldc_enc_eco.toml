@@ -51,9 +51,10 @@ reason = "every beat is a whole word, so tkeep is tied high; the port stays for 
 [power]
 workload = "test=workload +period_ns=6.896"
 
-# The ECO only sizes cells and adds buffers on the routed base layout.
+# The ECO only sizes cells and adds buffers on the routed base layout. The
+# start is the DEF of the database that the round reads.
 [frozen]
-start = "$build/final/sldc_enc.def"
+start = "$build/route/3_detail_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # Each round touches at most 2% of the placed cells.
