@@ -255,3 +255,5 @@ include eco.mk
 include checks.mk
 include ci.mk
 include power.mk
+include spares.mk
+include paths.mk

@@ -5,7 +5,8 @@
 # spare_radius of one (a greedy covering of the cells, counted in bins). No
 # centre stands in the pass-through corridor, a keep-out, a fence or a macro.
 # Each cluster gets the cells of spare_mix, named spare_<cluster>_<cell>_<n>,
-# and tie cells named spare_<cluster>_tie_<n>, each driving at most
+# and tie cells named spare_<cluster>_tie_<n>, each driving a net
+# spare_<cluster>_low_<n> (a net may not share a cell's name) with at most
 # spare_tie_fanout of the spares' inputs; spare outputs stay open. The
 # spare flip-flops are clocked by clk_core and held in reset. All spares, and
 # the tie nets, are dont_touch, so that no repair sizes, buffers or removes
@@ -190,7 +191,7 @@ proc spare_clusters {} {
         set ties {}
         for {set t 0} {$t * $spare_tie_fanout < [llength $inputs]} {incr t} {
             set tie [odb::dbInst_create $block $tie_master spare_${tag}_tie_$t]
-            set net [odb::dbNet_create $block spare_${tag}_tie_$t]
+            set net [odb::dbNet_create $block spare_${tag}_low_$t]
             foreach iterm [$tie getITerms] {
                 if {[$iterm isOutputSignal]} { $iterm connect $net }
             }
