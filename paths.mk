@@ -1,0 +1,48 @@
+# Worst setup and hold path of each path group in the sign-off timing reports
+
+PATHS := $(BUILD)/paths
+WORST_PATHS := $(PYTHON) scripts/worst_paths.py
+PATHS_RUN_BASE ?= $(SIGNOFF_OUT)/$(DESIGN)
+PATHS_RUN_ECO ?= $(ECO_SIGNOFF_OUT)/run
+
+# A table names its run by the folder under the build folder, or by the
+# folder's own name for a run elsewhere, so that it holds no absolute path.
+paths_name = $(if $(filter $(BUILD)/%,$(1)),--name $(patsubst $(BUILD)/%,%,$(1)))
+
+.PHONY: worst-paths worst-paths-bad
+
+worst-paths:
+	@mkdir -p $(PATHS)
+	@$(WORST_PATHS) --run $(PATHS_RUN_BASE) $(call paths_name,$(PATHS_RUN_BASE)) \
+	    --title "Worst timing paths of the base revision" --out $(PATHS)/base.rst
+	@$(WORST_PATHS) --run $(PATHS_RUN_ECO) $(call paths_name,$(PATHS_RUN_ECO)) \
+	    --title "Worst timing paths of the ECO revision" --out $(PATHS)/eco.rst
+
+# Bad case
+# A copy of one run's setup and hold reports is read once as it is, and must
+# pass, and once with the slack line of the first path in one report cut, when
+# the script must fail and name that report.
+PATHS_BAD := $(BUILD)/paths_bad
+PATHS_BAD_RUN ?= $(PATHS_RUN_BASE)
+PATHS_BAD_REPORT := timing/func/slow_1p08V_125C/setup.rpt
+
+worst-paths-bad:
+	@test -f $(PATHS_BAD_RUN)/$(PATHS_BAD_REPORT) \
+	    || { echo "$(PATHS_BAD_RUN)/$(PATHS_BAD_REPORT) does not exist"; exit 1; }
+	@rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)/timing
+	@copy=$(abspath $(PATHS_BAD))/timing; cd $(PATHS_BAD_RUN)/timing && for report in */*/setup.rpt */*/hold.rpt; do \
+	    mkdir -p $$copy/$$(dirname $$report) && cp $$report $$copy/$$report; done
+
+	@$(WORST_PATHS) --run $(PATHS_BAD) --out $(PATHS_BAD)/good.rst > $(PATHS_BAD)/good.txt 2>&1 \
+	    || { cat $(PATHS_BAD)/good.txt; echo "worst_paths failed the copy before its slack line was cut"; exit 1; }
+
+	@awk '!cut && / slack \((MET|VIOLATED)\)$$/ { cut = 1; next } { print } END { exit !cut }' \
+	    $(PATHS_BAD_RUN)/$(PATHS_BAD_REPORT) > $(PATHS_BAD)/$(PATHS_BAD_REPORT) \
+	    || { echo "no slack line in $(PATHS_BAD_RUN)/$(PATHS_BAD_REPORT)"; exit 1; }
+	@if $(WORST_PATHS) --run $(PATHS_BAD) --out $(PATHS_BAD)/bad.rst > $(PATHS_BAD)/bad.txt 2>&1; then \
+	    cat $(PATHS_BAD)/bad.txt; echo "worst_paths passed the bad case"; exit 1; fi
+	@cat $(PATHS_BAD)/bad.txt
+	@grep -F "worst_paths: $(PATHS_BAD)/$(PATHS_BAD_REPORT):" $(PATHS_BAD)/bad.txt | grep -q "has no slack line" \
+	    || { echo "missing finding: $(PATHS_BAD)/$(PATHS_BAD_REPORT) has a path without a slack line"; exit 1; }
+	@test ! -e $(PATHS_BAD)/bad.rst || { echo "worst_paths wrote a table for the bad case"; exit 1; }
+	@echo "worst_paths failed on the cut slack line and named its report"
