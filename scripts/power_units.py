@@ -29,8 +29,9 @@ UNITS = (
 )
 TOP_UNITS = ("u_core_reset", "u_buf_reset")
 CLOCK_NETWORK = "clock network"
+SPARE = "spare cells"
 TOP = "top"
-ROWS = [unit for unit, _ in UNITS] + [CLOCK_NETWORK, TOP]
+ROWS = [unit for unit, _ in UNITS] + [CLOCK_NETWORK, SPARE, TOP]
 
 MACRO_GROUPS = (
     ("head table", re.compile(r"^u_candidate\.u_head_table\.u_macro$")),
@@ -261,7 +262,7 @@ class Netlist:
             for pin in pins:
                 pins[pin] = [root(net) for net in pins[pin]]
                 (outputs if pin in OUTPUT_PINS else inputs).extend(pins[pin])
-            if pins and not outputs and not NO_OUTPUT_CELL.match(cell):
+            if pins and not outputs and not NO_OUTPUT_CELL.match(cell) and not name.startswith("spare_"):
                 unknown[cell] += 1
             self.inputs[name] = inputs
             self.outputs[name] = outputs
@@ -365,12 +366,14 @@ class Attribution:
                 self.loads[net].append(name)
         self.anchor = {}
         for name, kind in self.kind.items():
-            if kind in ("flop", "gate", "macro"):
+            if kind in ("flop", "gate", "macro") and not name.startswith("spare_"):
                 self.anchor[name] = unit_by_name(name) or TOP
         self.unit = {}
         self.how = collections.Counter()
         for name, kind in self.kind.items():
-            if kind == "clock":
+            if name.startswith("spare_"):
+                self.unit[name] = SPARE
+            elif kind == "clock":
                 self.unit[name] = CLOCK_NETWORK
             elif name in self.anchor:
                 self.unit[name] = self.anchor[name]
