@@ -329,6 +329,22 @@ dict for {unit text} $units {
     }
 }
 
+# Spare clusters
+# Highlight group 8 is the viewer's orange, which no other mark here uses.
+set spare_clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+        gui::highlight_inst [$inst getName] 8
+        lappend spare_clusters $cluster
+    }
+}
+set spare_clusters [lsort -unique $spare_clusters]
+if {![llength $spare_clusters]} {
+    error "no spare cells to mark"
+}
+put_label [expr {$frame_x1 - 6 * $pixel}] $south_bottom "top right" $small_size orange \
+    "spare clusters ([llength $spare_clusters])"
+
 set frame_y1 [expr {$north_top + 1.6 * $row_pitch}]
 set frame_y0 [expr {$south_bottom - 1.2 * $row_pitch}]
 save_image -area [list $frame_x0 $frame_y0 $frame_x1 $frame_y1] -width $image_width $::env(IMAGE_PNG)
