@@ -208,6 +208,97 @@ from the built tree, and setup and hold are repaired at the slow and the fast
 corner. Hold repair runs with ``scan_en`` set free, so that the scan paths of
 shift mode get their hold cells too.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a late fix that needs a gate or a
+flip-flop can be made in metal alone. They are placed right after global
+placement (``flow/spares.tcl``), when the logic has its places, in 39
+clusters of the same mix. The mix follows the netlist's own cell usage and
+the fixes most likely here: enables and selects on control paths, an
+inverted condition, a missing register stage.
+
+=====================  =====  ===========================================
+cell                   count  serves
+=====================  =====  ===========================================
+``sg13g2_inv_1``       2      inversions, and with NAND/NOR any function
+``sg13g2_buf_2``       1      a long new wire, a reset or enable branch
+``sg13g2_nand2_1``     1      enables
+``sg13g2_nor2_1``      1      enables with inverted inputs
+``sg13g2_a21oi_1``     1      an enable or clear on an existing term
+``sg13g2_o21ai_1``     1      the same with OR
+``sg13g2_mux2_1``      1      selects, and a register's load enable
+``sg13g2_dfrbp_1``     1      a register stage or flag with reset
+``sg13g2_slgcp_1``     1      a clock gate with its test enable
+``sg13g2_tielo``       3      ties of the spare inputs, 8 loads each
+``sg13g2_tiehi``       1      an open constant high
+=====================  =====  ===========================================
+
+Every spare input is tied low through the cluster's own tie cells, which
+drive at most 8 loads each (the cells' fanout limit), so that metal alone
+can move an input onto a signal. Outputs are left open. Names follow
+``spare_<cluster>_<cell>_<n>``, with tie cells ``spare_<cluster>_tie_<n>``
+on nets ``spare_<cluster>_low_<n>``. All spares and their tie nets are
+``dont_touch``, so repair, resizing, the 145 MHz round and filler insertion
+leave them as they are.
+
+The spare flip-flops are plain ``sg13g2_dfrbp_1``, not on the scan chains,
+clocked by ``clk_core`` from the tree and held in reset by their tied
+``RESET_B``. We give them the clock because a flip-flop whose clock must be
+joined later changes the clock tree, and a tree leaf already has its 8 loads;
+held in reset with ``D`` low, they never toggle, so the clock costs only
+their clock pins. On a chain, a spare would carry scan data, its ``D`` and
+``Q`` would not be free, and using it would mean stitching the chain again.
+A spare that a fix takes is therefore not scanned, one flip-flop out of
+10,282. A fix in the ``clk_buf`` domain must move a spare's clock pin to a
+``clk_buf`` leaf, which changes that tree.
+
+Cluster centres come from a greedy covering of the logic cells. The cells
+are counted in bins of 20 um, and candidate centres stand on a 40 um grid
+outside the macros, keep-outs, corridor and fences. Each step takes the
+candidate whose circle of 230 um holds the most cells not yet covered, until
+every cell is covered. None goes in the pass-through corridor; its fenced
+registers are served from the north band and the rows under the corridor.
+
+Every logic cell must lie within 250 um of its nearest cluster, measured on
+the routed layout from the cell's centre to the mean of the cluster's cells
+(``make spares``, which also checks the mix, ties, open outputs and names, and
+fails on a layout without one cluster and on one with a spare input moved off
+its tie: ``make spares-bad``). The bound comes from the wire a fix adds. At
+250 um the route to a spare and back is at most about 354 um each way
+(Manhattan), 60 fF of Metal2 or Metal3 (0.17 to 0.18 fF/um) and 0.9 kOhm
+(2.5 Ohm/um at most). Its own RC is 0.03 ns, but a size-1 gate driving it takes
+0.35 ns instead of 0.06 ns at the slow corner, so one hop in and one out add
+about 0.6 ns, or 8% of the 7.142 ns period. A fix on a path with that slack
+can use any spare; on a tighter path, the spare buffer drives the longer leg.
+In the base of release 1.3:
+
+==============================  ==============================================
+logic cells                     42,717, farthest 236.0 um from its cluster
+distance, mean and 95%          111.0 um and 196.1 um
+spares                          390 logic cells (0.90% of 43,263 standard
+                                cells), 156 tie cells
+area                            7,147 um2 with the ties (0.69% of the
+                                standard-cell area)
+==============================  ==============================================
+
+Most cells of the flat netlist lose their unit's name, but registers keep
+it. Counted by the named cells nearest to each cluster, the clusters serve
+every unit:
+
+==================  ==============  ==============  ==================
+unit                named cells     farthest (um)   clusters serving
+==================  ==============  ==============  ==================
+input framer        1,481           227.3           11
+candidate unit      833             220.8           8
+comparator          5,937           233.4           26
+match store         394             219.2           8
+cost unit           3,315           226.5           11
+emitter             338             224.8           8
+output FIFO         588             217.8           7
+pass-through        292             206.5           3
+==================  ==============  ==============  ==================
+
 Routing
 -------
 
