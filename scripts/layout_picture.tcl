@@ -331,16 +331,24 @@ dict for {unit text} $units {
 
 # Spare clusters
 # Highlight group 8 is the viewer's orange, which no other mark here uses.
-set spare_clusters {}
+set spare_places {}
 foreach inst [$block getInsts] {
     if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
         gui::highlight_inst [$inst getName] 8
-        lappend spare_clusters $cluster
+        lassign [microns [$inst getBBox]] x0 y0 x1 y1
+        dict lappend spare_places $cluster [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     }
 }
-set spare_clusters [lsort -unique $spare_clusters]
+set spare_clusters [dict keys $spare_places]
 if {![llength $spare_clusters]} {
     error "no spare cells to mark"
+}
+
+# A cluster is a few cells wide, so a cross marks its mean place.
+dict for {cluster places} $spare_places {
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+    put_label $x $y "center" 20 orange "+"
 }
 put_label [expr {$frame_x1 - 6 * $pixel}] $south_bottom "top right" $small_size orange \
     "spare clusters ([llength $spare_clusters])"
