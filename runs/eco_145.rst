@@ -315,3 +315,58 @@ signoff/pending with a reason that starts with ``tool:``, and
 touched no cell and the ECO revision's DEF and GDS equal the base's (its bad
 case, ``make eco-unchanged-bad``, moves one component by one database unit
 and sees ``cmp`` fail).
+
+Round on the release 1.3 base
+------------------------------
+
+Up to release 1.2 the base was closed at the ECO's period, 6.896 ns, and on
+the base of release 1.2 that left the round nothing to do. The base of
+release 1.3 closes at its own period of 7.142 ns, with a setup margin of
+0.15 ns in the flow's repairs, and carries the spare cells
+(doc/floorplan.rst, Spare cells). At 6.896 ns it misses by 0.105 ns on the
+layout tool's extraction, and one round (``make eco`` on the layout of
+a01ab9a, THREADS=8) resized 22 cells and routed 41 nets again::
+
+    cells 43298
+    resized 22, of which moved 5
+    added 0
+    removed 0
+    moved but not resized 0
+    touched 22 share 0.05% limit 2.00%
+
+    mode   corner  period layout setup_wns setup_tns  hold_wns  hold_tns
+    func   fast     6.896 before     1.823     0.000     0.050     0.000
+    func   fast     6.896 after      1.823     0.000     0.050     0.000
+    func   slow     6.896 before    -0.105    -0.121     0.191     0.000
+    func   slow     6.896 after      0.035     0.000     0.191     0.000
+    shift  fast      40.0 before    13.955     0.000     0.050     0.000
+    shift  fast      40.0 after     13.955     0.000     0.050     0.000
+    shift  slow      40.0 before    10.852     0.000     0.191     0.000
+    shift  slow      40.0 after     10.852     0.000     0.191     0.000
+
+The round stopped at +0.035 ns, short of its aim of 0.2 ns, because sizing
+and buffering alone, with the clock network held, found nothing more on the
+worst paths. Of the 22 cells, 21 are inverters and buffers, 19 of them sized
+up and two ``sg13g2_inv_4`` sized down to ``_1``, and one ``sg13g2_nor2_1``
+became ``_2``. No spare cell was touched: spares are
+``dont_touch``, and ``make spares-eco`` finds all 39 clusters as they were.
+The round is equal to its start, register by register (mode strict).
+
+The ECO configuration's ``frozen`` check now starts from the DEF of the
+database that the round reads (``route/3_detail_route.def``). Whole
+``signoff run signoff/sldc_enc_eco.toml -j 8 -D build=build --out
+build/signoff/sldc_enc_eco/run --record``, on the working tree that became
+2cab8cd::
+
+    PASS  frozen       6 of 6 items passed, 257 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... power_mw=69.102 period_ns=6.896 setup_slack_ns=0.039797 hold_slack_ns=0.01817 ... eco_touched_share=0.00050824
+    SIGNOFF PASS sldc_enc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``frozen`` gave 0 changes of ports, pins, pin order, outline, clock tree and
+logic, with cells_added 0, cells_removed 0, cells_resized 22, cells_moved 5
+and nets_rerouted 154 (the router also moved wires of nets beside the 41 that
+the round took up). Both ``tool:`` rows of release 1.2 left signoff/pending,
+and ``make eco-unchanged`` is no longer part of the ECO sign-off: it stays
+as a record for a round that touches nothing. The worst path of each group,
+mode and corner of this run is in runs/worst_paths_1.3_eco.rst.
