@@ -304,7 +304,7 @@ Why they still take edges:
 The head table's write port takes 0.07 mW in idle although it is not
 enabled: its ``A_WEN`` is tied high, and the macro's Liberty gives a clock
 edge with ``A_WEN`` high and ``A_MEN`` low 0.50 pJ. Tying ``A_WEN`` to the
-write enable removes it; that change is open.
+write enable removes it; release 1.3 does so (below).
 
 What was not done
 -----------------
@@ -319,3 +319,41 @@ What was not done
   delays.
 * Static drop at scan shift was not computed, since its power is below the
   workload's.
+
+Release 1.3
+-----------
+
+The base of release 1.3 is laid out anew: ``A_WEN`` of the head table
+follows the write enable (design review case 20), the flow closes at
+140 MHz, and 39 clusters of spare cells stand in the rows (runs/spares.rst).
+Figures from the two ``--record`` sign-offs of runs/eco_145.rst and
+runs/release_1.3.rst and from ``make power-modes`` and ``power-modes-eco``
+on the same layouts, in mW:
+
+==============  ==========  ==========  ==========  ==========
+mode            1.2 base    1.3 base    1.2 ECO     1.3 ECO
+==============  ==========  ==========  ==========  ==========
+workload        65.47       66.89       67.62       69.10
+idle            16.79       18.32       17.38       18.96
+pass-through    26.20       27.50       26.75       28.11
+scan shift      38.40       38.85       38.40       38.85
+==============  ==========  ==========  ==========  ==========
+
+By class, release 1.3 base::
+
+    mode          total   clock  sequential  combinational  macro
+    workload      66.89   15.35       29.08           6.70  15.76
+    idle          18.32   10.85        7.46           0.00   0.00
+    pass-through  27.50   11.94       12.82           2.74   0.00
+    scan shift    38.85    7.23       25.41           2.97   3.24
+
+In idle the head table now takes 0.000 mW, against 0.07 mW in release 1.2,
+and all macros together 0.002 mW. Every other figure rose, because the
+clock tree of the new layout is larger (2,341 cells against 2,059 in the
+same layout without spares, 15.35 mW of clock at the workload against
+13.40). The spare flip-flops' own clock pins take 0.29 mW in every mode
+but shift (0.05 mW at 25 MHz). runs/spares.rst separates what follows the
+spares from what follows the new placement, as far as one layout without
+spares allows. Both revisions stay within their power limits (72.2 and
+74.6 mW).
+
