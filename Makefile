@@ -213,7 +213,8 @@ early: $(PLACED_DEF)
 # names, which follows BUILD here.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco power-units power-modes power-modes-eco \
-    macro-access handoff check-views
+    macro-access spares spares-eco spares-bad spare-drill spare-drill-bad spare-drill-signoff worst-paths \
+    worst-paths-bad handoff check-views
 
 signoff: gds timing
 	@mkdir -p $(SIGNOFF_OUT)/logs
@@ -257,3 +258,4 @@ include ci.mk
 include power.mk
 include spares.mk
 include paths.mk
+include drill.mk

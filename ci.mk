@@ -28,9 +28,9 @@ ci-latency: latency-bad
 # workload runs on the RTL
 ci-power: power-units-bad macro-access-bad macro-access
 
-# Flow through placement, its floorplan and stage checks, and the proofs of its
+# Flow through placement, its floorplan, stage and spare checks, and the proofs of its
 # netlist against the synthesized one and against the RTL
-ci-flow: place check-floorplan check-floorplan-bad check-stage-bad equiv-placed equiv-rtl equiv-bad
+ci-flow: place check-floorplan check-floorplan-bad check-stage-bad spares-placed equiv-placed equiv-rtl equiv-bad
 
 # Constraints and taps on the placed design
 ci-early: $(PLACED_DEF)

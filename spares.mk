@@ -3,11 +3,16 @@
 SPARE_REPORT := $(PYTHON) scripts/spare_report.py --settings flow/settings.tcl --plan $(PLAN) \
     $(addprefix --lef ,$(LEF_FILES))
 
-.PHONY: spares spares-eco spares-bad
+.PHONY: spares spares-eco spares-placed spares-bad
 
 spares: $(FINAL_DEF)
 	@mkdir -p $(FINAL)/reports
 	$(SPARE_REPORT) --def $(FINAL_DEF) --report $(FINAL)/reports/spares.rpt
+
+# The same on the placed layout, for CI, which stops at placement
+spares-placed: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/place/reports
+	$(SPARE_REPORT) --def $(PLACED_DEF) --report $(BUILD)/place/reports/spares.rpt
 
 spares-eco: $(ECO_DEF)
 	@mkdir -p $(ECO)/reports
