@@ -1,0 +1,213 @@
+Spare-cell drill
+================
+
+The routed base carries 39 clusters of spare cells (floorplan document, Spare
+cells), each with two inverters, a buffer, a NAND2, a NOR2, an A21OI, an
+O21AI, a MUX2, a flip-flop on the ``clk_core`` tree held in reset and a clock
+gate, all with their inputs tied low. This drill makes a late RTL fix from
+those spares with metal and vias alone, the way a fix after tape-out of the
+base layers would be made, and signs the result off. Its layout is an
+exercise and is not released.
+
+The fix
+-------
+
+``eco/spare_drill/first_beat.patch`` gives ``m_axis_tuser`` on the first beat
+of a packet only. A register ``packet_open`` in the output FIFO is set by a
+beat taken without ``tlast`` and cleared by a beat taken with it, and
+``m_axis_tuser`` becomes ``queue_user[0]`` while no packet is open. Answers
+and reset notices are one beat long, so valid beats keep their ``tuser``,
+but a stale ``queue_user[0]`` can no longer show while a record packet is
+under way. The fix needs one flip-flop and five gates next to the output
+queue, which stands in the south of the die by the ``m_axis`` pins.
+
+``eco/spare_drill/first_beat.recipe`` writes the edit by hand in the names of
+the routed netlist:
+
+================  =======  =================================================
+role              kind     connections
+================  =======  =================================================
+``accept_n``      NAND2    ``queue_valid[0]``/Q (``m_axis_tvalid``) and
+                           ``input1``/X (``m_axis_tready``)
+``last_n``        INV      ``queue_last[0]``/Q (``m_axis_tlast``)
+``next``          MUX2     A0 ``last_n``, A1 ``packet_open``, S ``accept_n``
+``packet_open``   DFF      D ``next``, RESET_B on the net that resets
+                           ``queue_user[0]``
+``user_n``        INV      ``queue_user[0]``/Q
+``tuser``         NOR2     ``user_n`` and ``packet_open``; drives
+                           ``output221``/A, the ``m_axis_tuser`` buffer
+================  =======  =================================================
+
+The reset net of ``queue_user[0]`` (``net17814``) had 4 loads. The reset
+net of ``queue_valid[0]`` (``net9719``) already had the Liberty limit of 8,
+and a first recipe that joined it was refused by the stage's fanout check,
+so the flip-flop joins the first one and no spare buffer is needed.
+
+Start and build
+---------------
+
+The base is the routed release 1.3 base, the layout of a01ab9a (``make gds``,
+THREADS=8), whose whole sign-off passed. The figures below are from ``make
+spare-drill THREADS=8`` on the working tree after 606a04c. The whole target
+took 2 min 17 s: patch, synthesis of the patched RTL, the edit and its
+route, timing of base and drill in four sessions each, the GDS and both
+proofs.
+
+Spares taken
+------------
+
+Each role takes the nearest free spare of its kind to the cells whose pins it
+joins, and a role that joins only other spares takes the mean of those. Every
+spare must lie within the spare bound of 250 um. Cluster 00 stands at
+(1629, 31) by the output pins and cluster 06 at (1710, 270), north-east of
+the queue head:
+
+============  =======  ======================  ============
+role          kind     spare                   distance um
+============  =======  ======================  ============
+accept_n      nand2_1  ``spare_06_nand2_1_0``         166.6
+last_n        inv_1    ``spare_06_inv_1_0``           118.9
+packet_open   dfrbp_1  ``spare_06_dfrbp_1_0``         131.1
+user_n        inv_1    ``spare_06_inv_1_1``           124.4
+tuser         nor2_1   ``spare_00_nor2_1_0``            9.2
+next          mux2_1   ``spare_06_mux2_1_0``           13.3
+============  =======  ======================  ============
+
+Fifteen nets were routed again: the five joined nets (``net1``, ``net220``,
+``net221``, ``net222``, ``net17814``), the six new ones (``drill_*``) and the
+four tie nets that lost loads. No joined net went over 5 loads.
+
+From ``drill/drill_report.txt``::
+
+    rerouted 15: spare_06_low_0(4) net222(4) net1(3) net220(4) spare_06_low_2(3) net17814(5) net221(3) ...
+    cells 190036, fill 146738, differing from the base 0
+    route: markers file empty, wiring faults 0, antenna violations 0
+
+The stage compares every cell, fill included, with its start in the database
+and again between the base and drill DEFs. Both found no cell added, removed,
+moved or resized.
+
+Timing
+------
+
+Layout tool at 7.142 ns in functional mode and 40 ns in shift, one session
+for each mode and corner, on each layout's own extraction:
+
+======  ======  ======  =========  =========  ========  ========
+mode    corner  layout  setup WNS  setup TNS  hold WNS  hold TNS
+======  ======  ======  =========  =========  ========  ========
+func    slow    base        0.133      0.000     0.191     0.000
+func    slow    drill       0.133      0.000     0.191     0.000
+func    fast    base        1.823      0.000     0.050     0.000
+func    fast    drill       1.823      0.000     0.050     0.000
+shift   slow    base       10.852      0.000     0.191     0.000
+shift   slow    drill      10.734      0.000     0.191     0.000
+shift   fast    base       13.955      0.000     0.050     0.000
+shift   fast    drill      13.917      0.000     0.050     0.000
+======  ======  ======  =========  =========  ========  ========
+
+The functional figures do not move. The shift figures fell by 0.118 and
+0.038 ns because the new NAND2 loads ``m_axis_tready``'s input buffer, whose
+16 ns bound to the queue data is the worst shift path. The worst slacks
+through the spares' outputs are:
+
+======  ======  ======  =====
+mode    corner  setup   hold
+======  ======  ======  =====
+func    slow     2.830  0.384
+func    fast     3.623  0.100
+shift   slow    12.689  0.384
+shift   fast    14.691  0.100
+======  ======  ======  =====
+
+Proofs
+------
+
+- The drill's netlist against the patched RTL, by the job of the placed
+  netlist's proof with the patched synthesis as hints: equivalent (exit 0)
+  in 35 s, with registers free, so the spare flip-flop stands for
+  ``packet_open``.
+- The same netlist against the unpatched RTL: not equivalent (exit 1) in
+  45 s, at ``m_axis_tuser`` alone.
+
+The bad pair ``tmr_flag.patch`` and ``tmr_flag.recipe`` keeps the flag in
+three flip-flops with a majority vote. Only clusters 00 and 06 lie within
+the bound of the queue head, so ``make spare-drill-bad`` passes because the
+stage stops before any edit::
+
+    spare_drill: dfrbp_1: 3 wanted, 2 free within 250.0 um (spare_00_dfrbp_1_0 166.8 um, spare_06_dfrbp_1_0 174.9 um); short for open_c
+    spare_drill: nand2_1: 3 wanted, 2 free within 250.0 um (spare_00_nand2_1_0 84.5 um, spare_06_nand2_1_0 117.3 um); short for vote
+    spare-drill-bad: the stage refused the recipe for want of spares, as it must
+
+Given the good pair in place of the bad one, the target failed with ``the
+stage passed the bad recipe``. The stage's own checks were each seen to fail
+once, in runs outside make: a filler moved by one site after the route
+(``1 cells changed``), the same move in a copy of the drill DEF for the
+report's DEF comparison, and a summary and a spare path made worse than the
+base for its timing rule.
+
+Sign-off
+--------
+
+``make spare-drill-signoff THREADS=6``, that is ``signoff run
+signoff/sldc_enc_drill.toml -j 6 -D build=build --only
+frozen,equiv,rtl,routing,antenna,slack,electrical,drc,lvs --out
+build/signoff_drill``, on abef10a, 9 min 33 s, with the patched RTL in the
+design description that the stage writes (``$build/drill/design.json``)::
+
+    PASS  antenna      1 of 1 items passed, 59 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  electrical   19 of 19 items passed, 160 s
+    PASS  slack        39 of 39 items passed, 164 s
+    PASS  frozen       5 of 5 items passed, 177 s
+    PASS  routing      6 of 6 items passed, 290 s
+    PASS  rtl          6 of 6 items passed, 475 s
+    PASS  lvs          11 of 11 items passed, 538 s
+    PASS  drc          3 of 3 items passed, 564 s
+    SIGNOFF PARTIAL sldc_enc_drill (not signed off): 9 passed; not run: lock, design, bench, ...
+
+``frozen`` compared the drill with the routed base's DEF and found 0 changes
+in base layers (every cell and filler in its place), ports, pins, pin order
+and outline, with cells_added, cells_removed, cells_resized and cells_moved
+all 0 and 16 nets rerouted. ``equiv`` proved 185 outputs and 10,283
+registers against the patched synthesis, and ``rtl`` 185 outputs and 10,278
+registers against the patched RTL. ``slack`` passed at every corner: setup
++0.117 ns at slow in func (the base's own worst path), +10.685 ns in shift,
+and hold +0.019 ns at fast, the base's figures.
+
+Sign-off did not judge the rest of the drill, as ``--only`` leaves it out:
+the bench, which was not run on the patched RTL, the gate-level simulation, coverage and mutants of the
+patched RTL, crossings, power, IR drop, the kit's extra DRC rules and the
+density check. The drill is a layout exercise, not a release, and these
+were not run on it.
+
+What the drill stands for
+-------------------------
+
+The drill stands for the small fixes that come late at an interface: a
+one-bit state register, an output qualified or inverted, an enable or a
+handshake condition changed. Near the output queue two clusters lie within
+the bound, so a fix there may take at most two flip-flops, two MUX2, two
+NAND2, two NOR2, two A21OI, two O21AI, two buffers and four inverters. The
+spares could not make:
+
+- a register of more than two bits, such as a counter or the flag kept in
+  three copies (the bad pair);
+- a change across ``m_axis_tdata`` or any other word, which needs a gate a
+  bit;
+- a load on a net that already has 8 loads, such as ``net9719``, without a
+  spare buffer of its own;
+- a new clock gate, since the stage refuses to touch a clock net.
+
+The new flip-flop is on no scan chain, so scan test does not cover it. The
+recipe names the generated port buffers ``input1`` and ``output221``, and a
+rebuilt base may number them anew.
+
+Open
+----
+
+- The bench, gate-level simulation and the other sign-off groups were not
+  run on the drill, nor the kit's extra DRC rules or the density check.
+- The recipe is written by hand from the patch in the names of one routed
+  netlist; no tool derives it, and a new base must have its recipe checked
+  again (the stage refuses names it cannot find and loads over the limit).
