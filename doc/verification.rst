@@ -279,6 +279,21 @@ make target            check
 ``latency-bad``        the bench's ``latency`` item with every latency figure one
                        cycle high (``+latency_offset=1``), which must fail on
                        answers, empty records and reference records; run in CI
+``spares``             the spare cells of the routed base: the mix of every
+                       cluster, inputs on the cluster's tie nets of at most 8
+                       loads, outputs open, none in the corridor, every logic
+                       cell within 250 um of a cluster; ``spares-eco`` on the
+                       ECO revision, ``spares-placed`` on the placed layout in
+                       CI; ``spares-bad`` must fail on a layout without cluster
+                       00 and on one with a spare input moved onto a signal
+``spare-drill``        the drill's netlist proved equal to the patched RTL and
+                       not equal to the RTL (exit 1 at ``m_axis_tuser``); its
+                       stage fails on any cell changed, any new fanout over 8
+                       and any timing worse than the base's, and
+                       ``spare-drill-bad`` must see it refuse a patch that the
+                       spares near the queue cannot make
+``worst-paths-bad``    the worst-path table refuses a copy of a sign-off run with
+                       one path's slack line cut
 =====================  =========================================================
 
 The first run of ``xsim`` found ``m_axis_tlast``, ``m_axis_tuser`` and
