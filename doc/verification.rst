@@ -289,7 +289,7 @@ make target            check
 ``spare-drill``        the drill's netlist proved equal to the patched RTL and
                        not equal to the RTL (exit 1 at ``m_axis_tuser``); its
                        stage fails on any cell changed, any new fanout over 8
-                       and any timing worse than the base's, and
+                       and any new or worse timing miss, and
                        ``spare-drill-bad`` must see it refuse a patch that the
                        spares near the queue cannot make
 ``worst-paths-bad``    the worst-path table refuses a copy of a sign-off run with
