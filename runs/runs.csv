@@ -58,3 +58,11 @@ drc_full_base_4fa6218,2026-12-23,4fa6218,signoff,,,,,0,,"kit's full DRC deck (86
 drc_full_eco_4fa6218,2026-12-23,4fa6218,signoff,,,,,0,,"kit's full DRC deck on the release 1.2 ECO GDS (same bytes as the base): PASS 3 of 3, 0 markers, 5,770 s"
 release_1.2_f9c17da,2026-12-23,f9c17da,signoff,0.491,0,0.046,0,0,1019770,"make signoff from a shallow clone beside the lock: exit 2 in 43 min 38 s; both sign-offs failed on record alone (runs/signoff.csv of release 1.1 in that commit), every own check passed"
 release_1.2_bd14f07,2026-12-23,bd14f07,signoff,0.491,0,0.046,0,0,1019770,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 43 min 47 s at THREADS=8; base SIGNOFF PASS 31, ECO SIGNOFF OPEN 29 passed (frozen, goals: tool rows); lock and record pass; all own checks pass"
+spares_13_margin005,2026-12-23,95a8df7,route,-0.060,-0.093,0.191,0,,,"first base with spares (39 clusters) at a flow period of 7.142 ns and setup margin 0.05 ns: 7.142 ns missed by 0.060 ns (u_framer.look); 6.896: -0.298"
+spares_13_base,2026-12-23,a01ab9a,route,0.133,0,0.191,0,,,"release 1.3 base: spares, flow period 7.142 ns, setup margin 0.15 ns; 6.896: -0.105 (TNS -0.121); hold fast +0.050"
+spares_13_none,2026-12-23,a01ab9a,route,0.197,0,0.192,0,,,"same layout with spare_mix emptied in a copy of the tree (no spares): 6.896: -0.041; 64.88 mW; 2,059 clock tree cells against 2,341 (runs/spares.rst)"
+spares_13_tied,2026-12-23,a01ab9a,route,0.040,0,0.192,0,,,"spare flip-flops' clocks tied low instead of on clk_core (copy of the tree, not kept): 2,161 clock nets against 2,262; 6.896: -0.198"
+signoff_13_base,2026-12-23,2cab8cd,signoff,0.117,0,0.019,0,0,1033894,"whole base sign-off --record on the layout of a01ab9a: SIGNOFF PASS 30; 66.89 mW; worst paths in runs/worst_paths_1.3_base.rst"
+eco_13_round1,2026-12-23,a01ab9a,route,0.035,0,0.191,0,,,"145 MHz round on the release 1.3 base: 22 cells resized (0.05%), 41 nets routed again; slow 6.896 from -0.105 to +0.035"
+signoff_13_eco,2026-12-23,2cab8cd,signoff,0.040,0,0.018,0,0,1033980,"whole ECO sign-off --record: SIGNOFF PASS 30, frozen 6/6 (22 resized, 0 added), touched share 5.1e-4; 69.10 mW"
+drill_13,2026-12-23,abef10a,signoff,0.117,0,0.019,0,0,,"spare drill on the release 1.3 base: 6 spares, 15 nets routed again, 0 cells changed; drill sign-off 9 passed (frozen base_layers, equiv, rtl, routing, antenna, slack, electrical, drc, lvs)"
