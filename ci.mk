@@ -1,4 +1,4 @@
-# Checks run on every landing: 7 min 19 s (bdb5b51) and 6 min 49 s (16637e0) with THREADS=8 from a clean clone, on a 15-core machine shared with two DRC runs; 12 min 43 s (b6b12ec, with the fault run) with THREADS=3 from a shallow clone, beside a release run and two DRC runs; 9 min 42 s (17d5843, with the power checks) with THREADS=3 from a shallow clone, beside the release 1.2 run and two DRC runs
+# Checks run on every landing: 7 min 19 s (bdb5b51) and 6 min 49 s (16637e0) with THREADS=8 from a clean clone, on a 15-core machine shared with two DRC runs; 12 min 43 s (b6b12ec, with the fault run) with THREADS=3 from a shallow clone, beside a release run and two DRC runs; 9 min 42 s (17d5843, with the power checks) with THREADS=3 from a shallow clone, beside the release 1.2 run and two DRC runs; 7 min 15 s (9dd0a78, with the spare check) with THREADS=3 from a shallow clone and an empty HOME, beside the release 1.3 run and two DRC runs
 
 CI_OUT := $(BUILD)/signoff/ci
 EARLY_OUT := $(BUILD)/signoff/early
