@@ -11,8 +11,9 @@ north band. All figures below are in um, and heights are die coordinates.
 
 .. image:: images/layout.png
 
-The picture shows the routed layout of run route_dc91dc3 of the run records
-(``make layout-image``).
+The picture shows the routed base of release 1.3, run spares_13_base of the
+run records (``make layout-image``); the orange crosses mark the spare
+clusters. The figures of the sections below name their own runs.
 
 Size
 ----
@@ -329,16 +330,19 @@ Timing after routing
 
 Parasitics are extracted with the kit's rules, whose capacitance is raised by
 12% for the slow corner and lowered by 12% for the fast one. Each mode is
-timed at each corner in a session of its own (``make timing``). In the run
-above, in ns:
+timed at each corner in a session of its own (``make timing``). The flow's
+repairs aim at the base's own period of 7.142 ns with 0.15 ns of setup
+margin, which covers the difference between the layout tool's extraction
+and sign-off's; the move to 6.896 ns is the ECO round's (runs/eco_145.rst).
+In the release 1.3 base (layout of a01ab9a), in ns:
 
 =====  ======  ======  =========  =========  ========  ========
 mode   corner  period  setup WNS  setup TNS  hold WNS  hold TNS
 =====  ======  ======  =========  =========  ========  ========
-func   slow    6.896   0.163      0          0.204     0
-func   slow    7.142   0.401      0          0.204     0
-func   fast    6.896   1.879      0          0.051     0
-func   fast    7.142   1.879      0          0.051     0
-shift  slow    40.0    11.219     0          0.204     0
-shift  fast    40.0    14.087     0          0.051     0
+func   slow    6.896   -0.105     -0.121     0.191     0
+func   slow    7.142   0.133      0          0.191     0
+func   fast    6.896   1.823      0          0.050     0
+func   fast    7.142   1.823      0          0.050     0
+shift  slow    40.0    10.852     0          0.191     0
+shift  fast    40.0    13.955     0          0.050     0
 =====  ======  ======  =========  =========  ========  ========
