@@ -9,6 +9,26 @@ outline, pins, clock trees and scan chains, so the top level can swap one for
 the other without a change of its floorplan or constraints, apart from the
 core period.
 
+Change notice, release 1.3
+--------------------------
+
+Release 1.3 changes nothing at the ports. Function, the encoded format,
+latency, pins, clocks, constraints, outline, macros and the floorplan are
+those of release 1.2. The base is laid out anew: it carries 39 clusters of
+spare cells (doc/floorplan.rst, Spare cells), the head table's write enable
+no longer toggles in idle, and it closes at 140 MHz, so the ECO revision now
+differs from the base in 22 resized cells. For the top level this means:
+
+- New GDS, LEF, netlists, SPEF and timing models for both revisions. Pin
+  shapes and places are those of release 1.2.
+- The netlists hold 546 cells named ``spare_*`` whose outputs are open and
+  whose inputs are tied. They are part of the block and must be kept by any
+  tool that reads the netlist at the top (no dead-logic removal). The 39
+  spare flip-flops are sinks of ``clk_core`` held in reset.
+- Clock arrivals inside the block changed with the new tree; take them from
+  the table below.
+- Power per mode for the chip's budget is in the table under Power.
+
 Change notice, release 1.2
 --------------------------
 
@@ -132,14 +152,15 @@ revisions, because the ECO round did not touch the clock trees:
 =========  ================  ===================  ================
 clock      slow              typical              fast
 =========  ================  ===================  ================
-clk_core   1.786 ns          1.121 ns             0.750 ns
-clk_buf    0.832 ns          0.528 ns             0.353 ns
+clk_core   2.213 ns          1.371 ns             0.894 ns
+clk_buf    0.828 ns          0.526 ns             0.354 ns
 =========  ================  ===================  ================
 
-The figures are from the model sessions of the release 1.2 run
-(runs/release_1.2.rst, ``reports/ports_CORNER.rpt`` of each revision's
-views), with the block's clock pins driven with no slew. Release 1.1 had
-1.843, 1.152 and 0.766 ns for ``clk_core``.
+The figures are from the model sessions of the release 1.3 run
+(runs/release_1.3.rst, ``reports/ports_CORNER.rpt`` of each revision's
+views), with the block's clock pins driven with no slew. Release 1.2 had
+1.786, 1.121 and 0.750 ns for ``clk_core``; the tree of the new base is
+larger (runs/spares.rst).
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -166,10 +187,10 @@ the clock pin. So with the block's model in the top's timing, an input delay
 at the block's pin is the budget plus the arrival, and an output delay is the
 budget minus it. For example, at the slow corner of the base revision in the
 same run, the input stream may arrive at the block's pins as late as
-0.45 x 7.142 + 1.876 = 5.090 ns after the ``clk_core`` edge at the block's
-clock pin, where 1.876 ns is the late arrival of the register that the
+0.45 x 7.142 + 2.324 = 5.538 ns after the ``clk_core`` edge at the block's
+clock pin, where 2.324 ns is the late arrival of the register that the
 constraints refer to, the one nearest the mean arrival
-(``u_comparator.g_order[0].entry[7]``; its early arrival is 1.697 ns).
+(``u_candidate.token_full``; its early arrival is 2.103 ns).
 ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
 
 The top must time the model with its usual on-chip variation derates of
@@ -215,12 +236,13 @@ registers:
 =======  =========  =========
 chain    clock      registers
 =======  =========  =========
-0 to 6   clk_core   1,261 each
-7        clk_core   1,259
+0 to 6   clk_core   1,249 each
+7        clk_core   1,247
 8        clk_buf    292
 =======  =========  =========
 
-A scan load thus takes 1,261 shift cycles. In scan shift both clocks run at
+A scan load thus takes 1,249 shift cycles. The spare flip-flops are on no
+chain. In scan shift both clocks run at
 25 MHz with ``scan_en`` and ``test_mode`` high, and every port is bounded to
 40% of the 40 ns period on its wire inside the block.
 
@@ -232,16 +254,16 @@ periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
 Metal5 straps and the TopMetal1 straps that form the supply pins.
 
 Power at the typical corner, on the bench's workload at full rate and in
-the other modes, release 1.2 (runs/power.rst, which has them by class and
+the other modes, release 1.3 (runs/power.rst, which has them by class and
 unit):
 
 ==============  ===============  ===============  ====================================
 mode            base (140 MHz)   ECO (145 MHz)    run
 ==============  ===============  ===============  ====================================
-workload        65.5 mW          67.6 mW          whole sign-off of each revision
-idle            16.8 mW          17.4 mW          ``make power-modes``, ``power-modes-eco``
-pass-through    26.2 mW          26.8 mW          the same
-scan shift      38.4 mW          38.4 mW          the same, both clocks at 25 MHz
+workload        66.9 mW          69.1 mW          whole sign-off of each revision
+idle            18.3 mW          19.0 mW          ``make power-modes``, ``power-modes-eco``
+pass-through    27.5 mW          28.1 mW          the same
+scan shift      38.8 mW          38.8 mW          the same, both clocks at 25 MHz
 ==============  ===============  ===============  ====================================
 
 Idle is with both clocks running, the input stopped after a record and the
@@ -259,12 +281,12 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.30% (3.63 mV)   0.22% (2.62 mV)   65.5 mW  whole base sign-off, commit 4fa6218
-ECO         0.31% (3.76 mV)   0.23% (2.71 mV)   67.6 mW  whole ECO sign-off on that layout
+base        0.31% (3.77 mV)   0.23% (2.71 mV)   66.9 mW  whole base sign-off, release 1.3 run
+ECO         0.33% (3.91 mV)   0.23% (2.81 mV)   69.1 mW  whole ECO sign-off, release 1.3 run
 ==========  ================  ================  =======  =======================================
 
-The worst drop of either revision is 0.31% (VDD of the ECO revision), which
-leaves 2.69% of the supply (32.2 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+The worst drop of either revision is 0.33% (VDD of the ECO revision), which
+leaves 2.67% of the supply (32.0 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
 the chip's bumps. The top level must add its own drop at those pins to the
 block's share when it checks the 3% limit. Scan shift draws less power than
 the workload, so its drop is below these figures.

@@ -204,3 +204,29 @@ fast      -0.0320 to +0.0001 ns                   -0.0313 to +0.0000 ns
 Every difference lies inside what the check allows: at the slow corner the
 reference register's early-to-late spread is 1.697 to 1.876 ns, so 0.179 ns.
 The new clock arrivals are in doc/integration.rst (Clocks and resets).
+
+Release 1.3
+-----------
+
+The release 1.3 run (runs/release_1.3.rst) built the views of both
+revisions and ran ``check-views``. Both passed with no finding. 366 budgeted
+ports were compared, as in release 1.2. The model's slack minus the
+block's:
+
+========  =========  =====================================  =====================================
+revision  corner     setup                                  hold
+========  =========  =====================================  =====================================
+base      slow       -0.2065 to +0.0001 ns                  -0.2055 to +0.0001 ns
+                     (``s_axis_tready``)                    (``s_axis_tready``)
+base      typical    -0.0525 to +0.0001 ns                  -0.0519 to +0.0001 ns
+base      fast       -0.0597 to +0.0001 ns                  -0.0603 to +0.0001 ns
+ECO       slow       -0.2066 to +0.0001 ns                  -0.2055 to +0.0000 ns
+ECO       typical    -0.0914 to +0.0001 ns                  -0.0923 to +0.0001 ns
+ECO       fast       -0.0415 to +0.0001 ns                  -0.0421 to +0.0001 ns
+========  =========  =====================================  =====================================
+
+The widest difference, at ``s_axis_tready`` at the slow corner, is within
+what the check allows: the reference register's early-to-late spread there
+is 2.1028 to 2.3241 ns, so 0.221 ns. The model takes the clock at its mean
+arrival, 2.2134 ns, which the larger clock tree of this base raised from
+1.786 ns in release 1.2 (doc/integration.rst, Clocks and resets).
