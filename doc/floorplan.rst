@@ -241,7 +241,10 @@ can move an input onto a signal. Outputs are left open. Names follow
 ``spare_<cluster>_<cell>_<n>``, with tie cells ``spare_<cluster>_tie_<n>``
 on nets ``spare_<cluster>_low_<n>``. All spares and their tie nets are
 ``dont_touch``, so repair, resizing, the 145 MHz round and filler insertion
-leave them as they are.
+leave them as they are; synthesis never sees them, as they are placed in the
+layout. No sign-off check flags them: ``structure``, ``equiv``, ``rtl``,
+``electrical``, ``clocks`` and ``constrained`` pass with no setting or
+listing for the spares in both revisions.
 
 The spare flip-flops are plain ``sg13g2_dfrbp_1``, not on the scan chains,
 clocked by ``clk_core`` from the tree and held in reset by their tied
