@@ -99,3 +99,22 @@ maximum rule set: 0`` (5,547 s and 5,591 s for that set), with no item in
 any of the run's marker databases. The runs took half the time of release
 1.1's on a lighter machine load. Density was not checked (the block has no
 fill) and the SRAM macros are black boxes.
+
+Release 1.3
+-----------
+
+The deck ran on the GDS of both revisions of release 1.3, copied with their
+DEF and the synthesized netlist to a new folder of copies as soon as they
+were final (layout of a01ab9a, ECO round on it), two threads each, side by
+side, with the commands above. The ECO round resized 22 cells, so the two
+GDS differ (base sha256 ``23d71b6a…c992``, ECO ``53cf24bc…f246df``); the
+release 1.3 run rebuilt both byte for byte (runs/release_1.3.rst)::
+
+    base:  PASS  drc          3 of 3 items passed, 5185 s
+    ECO:   PASS  drc          3 of 3 items passed, 5217 s
+
+Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
+and database, and its extra rules' log ends with ``Number of DRC errors for
+maximum rule set: 0``. The spare cells and their tie cells are in both GDS.
+Density was not checked (the block has no fill) and the SRAM macros are
+black boxes. The drill's GDS was not run through the extra rules.

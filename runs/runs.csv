@@ -66,3 +66,6 @@ signoff_13_base,2026-12-23,2cab8cd,signoff,0.117,0,0.019,0,0,1033894,"whole base
 eco_13_round1,2026-12-23,a01ab9a,route,0.035,0,0.191,0,,,"145 MHz round on the release 1.3 base: 22 cells resized (0.05%), 41 nets routed again; slow 6.896 from -0.105 to +0.035"
 signoff_13_eco,2026-12-23,2cab8cd,signoff,0.040,0,0.018,0,0,1033980,"whole ECO sign-off --record: SIGNOFF PASS 30, frozen 6/6 (22 resized, 0 added), touched share 5.1e-4; 69.10 mW"
 drill_13,2026-12-23,abef10a,signoff,0.117,0,0.019,0,0,,"spare drill on the release 1.3 base: 6 spares, 15 nets routed again, 0 cells changed; drill sign-off 9 passed (frozen base_layers, equiv, rtl, routing, antenna, slack, electrical, drc, lvs)"
+drc_full_base_13,2026-12-24,a01ab9a,signoff,,,,,0,,"kit's full DRC deck (862 rules) on the release 1.3 base GDS (23d71b6a): PASS 3 of 3, 0 markers, 5,185 s; density not checked"
+drc_full_eco_13,2026-12-24,a01ab9a,signoff,,,,,0,,"kit's full DRC deck on the release 1.3 ECO GDS (53cf24bc): PASS 3 of 3, 0 markers, 5,217 s"
+release_1.3_abef10a,2026-12-23,abef10a,signoff,0.117,0,0.019,0,0,1033894,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 47 min 28 s at THREADS=8; base and ECO SIGNOFF PASS 31 each; lock and record pass; all own checks pass, spares and drill included"

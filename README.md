@@ -12,63 +12,129 @@ moved to 145 MHz by a timing ECO on the routed database (ECO revision).
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status: release 1.2.** Release 1.2 lowers the block's power by 18% in
-both revisions, with no change at the ports: clock gates on registers that
-held through an enable, array writes by bank, and no window read at a run's
-end (runs/power.rst). The base is laid out anew from that RTL with the
-floorplan of release 1.1. The base revision is signed off (SIGNOFF PASS).
-The 145 MHz round found nothing to change on the new base, so the ECO
-revision is the base layout at 145 MHz; its sign-off is SIGNOFF OPEN on two
-items that sign-off cannot judge for an unchanged layout (signoff/pending,
-`tool:` rows), with every other check passing. One clean rebuild, `make
-signoff` from a fresh shallow clone of commit bd14f07 beside the locked
-files, into an empty build folder, gave SIGNOFF PASS for the base, SIGNOFF
-OPEN for the ECO revision, and passed the project's own checks
-(runs/release_1.2.rst). A first clean run, on f9c17da, failed on sign-off's
-`record` check alone, because that commit still held release 1.1's recorded
-figures; bd14f07 holds those of release 1.2. The commits after bd14f07
-change records and documents only.
+**Status: release 1.3.** Release 1.3 adds spare cells to a base laid out
+anew, tries them in a metal-only ECO drill, and has both revisions judged by
+sign-off's own checks. The base carries 39 clusters of spare cells, every
+logic cell within 250 um of one (doc/floorplan.rst, Spare cells), and closes
+at its own period of 140 MHz. The 145 MHz round on it resizes 22 cells, and
+sign-off's `frozen` check judges that round, so both revisions are signed
+off (SIGNOFF PASS). A late RTL fix, made from six spares with metal and vias
+alone, routes clean, meets timing and is proved against its patched RTL
+(runs/spare_drill.rst); the drill's layout is not released. One clean
+rebuild, `make signoff` from a fresh shallow clone of commit abef10a beside
+the locked files, into an empty build folder, gave SIGNOFF PASS for both
+revisions and passed the project's own checks (runs/release_1.3.rst). The
+commits after abef10a change records, documents and comments only.
 
-Each release builds its base its own way and rebuilds from its own commit:
-release 1.2 and later lay the base out from the RTL of `rtl/` (`make gds`);
-release 1.1 (`git checkout d9ff979; make signoff`) built it from the release
-1.0 RTL and brought it to its own RTL by a metal-only ECO; release 1.0
-(`git checkout cf33083; make signoff`) laid it out from its RTL.
+Each release rebuilds from its own commit: `git checkout COMMIT`, link
+`build/` to an empty folder, and run `make signoff`. Release 1.3 is abef10a,
+release 1.2 bd14f07, release 1.1 d9ff979 and release 1.0 cf33083. Release
+1.2 and later lay the base out from the RTL of `rtl/`; release 1.1 built it
+from the release 1.0 RTL and brought it to its own RTL by a metal-only ECO;
+release 1.0 laid it out from its RTL.
 
 ## Targets and results
 
-Figures are from the release 1.2 run of `make signoff` on commit
-bd14f07 (runs/release_1.2.rst), unless a row names another run.
+Figures are from the release 1.3 run of `make signoff` on commit abef10a
+(runs/release_1.3.rst), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.491 ns (clk_core +0.614 ns), hold +0.046 ns | release 1.2, base sign-off |
-| core clock, ECO | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.376 ns, hold +0.046 ns | release 1.2, ECO sign-off |
-| ECO cells changed | at most 2% of instances | 0 of 42,170 (the base meets 145 MHz) | release 1.2, ECO round 1 |
-| power, base | at most 72.2 mW (10% below release 1.1) | 65.5 mW on the workload (release 1.1: 80.2) | release 1.2, base sign-off |
-| power, ECO | at most 74.6 mW (10% below release 1.1) | 67.6 mW (release 1.1: 82.9) | release 1.2, ECO sign-off |
-| power by mode | reported | idle 16.8, pass-through 26.2, scan shift 38.4 mW (ECO 17.4, 26.8, 38.4) | release 1.2, `make power-modes`, `power-modes-eco` |
-| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142 and at 6.896 ns | release 1.2, bench `+test=workload` in both sign-offs |
-| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.2, bench `+test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 29,898 after synthesis, 42,159 placed with fill and taps | release 1.2, base sign-off |
-| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.2, `goals` of both sign-offs |
-| global-route overflow | none at detailed routing | 0 | release 1.2, `make gds` |
-| static IR drop | 3% per rail | VDD 0.30%, VSS 0.22% (ECO 0.31%, 0.23%), ideal supplies on the TopMetal1 pins | release 1.2, both sign-offs |
-| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.2, both sign-offs |
-| DRC, extra rules | clean | 0 markers of 862 rules on the GDS of both revisions (the same bytes) | full-deck runs on the layout of 4fa6218, runs/drc_full.rst |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.2, base sign-off |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.2, base sign-off |
-| equivalence to the RTL | every netlist of the flow | placed, routed and ECO netlists proved against the RTL | release 1.2, `equiv`, `eco-equiv-rtl`, sign-off `rtl` |
-| scan shift, reset X check | own scripts pass | pass: 9 chains shift at their length, no control output unknown | release 1.2, `scan-sim`, `xsim` |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.117 ns, hold +0.019 ns | release 1.3, base sign-off |
+| core clock, ECO | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.040 ns, hold +0.018 ns | release 1.3, ECO sign-off |
+| ECO cells changed | at most 2% of instances | 22 of 43,298 resized (0.05%), none added; sign-off's touched share 5.1e-4 | release 1.3, ECO round 1 and `frozen` |
+| power, base | at most 72.2 mW | 66.9 mW on the workload | release 1.3, base sign-off |
+| power, ECO | at most 74.6 mW | 69.1 mW | release 1.3, ECO sign-off |
+| power by mode | reported | idle 18.3, pass-through 27.5, scan shift 38.8 mW (ECO 19.0, 28.1, 38.8) | release 1.3, `make power-modes`, `power-modes-eco` |
+| spare cells | about 1% of the cells, every unit, within a stated bound | 390 logic spares in 39 clusters (0.90% of 43,263 cells) and 156 tie cells; farthest logic cell 236.0 um, bound 250 um | release 1.3, `make spares` |
+| spare drill | metal only, routes clean, meets 140 MHz, proved | 6 spares, 15 nets routed again, 0 cells changed (`frozen` base layers), func slack unchanged, equal to the patched RTL | release 1.3, `make spare-drill`, drill sign-off |
+| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142 and at 6.896 ns | release 1.3, bench `+test=workload` in both sign-offs |
+| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.3, bench `+test=workload` |
+| cells | about 31,000 (ceiling 62,000) | 29,790 after synthesis, 43,263 placed without fill | release 1.3, base sign-off, `make spares` |
+| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.3, `goals` of both sign-offs |
+| global-route overflow | none at detailed routing | 0 | release 1.3, `make gds` |
+| static IR drop | 3% per rail | VDD 0.31%, VSS 0.23% (ECO 0.33%, 0.23%), ideal supplies on the TopMetal1 pins | release 1.3, both sign-offs |
+| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.3, both sign-offs |
+| DRC, extra rules | clean | 0 markers of 862 rules on the GDS of both revisions | full-deck runs on the GDS that the release run rebuilt, runs/drc_full.rst |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.3, base sign-off |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.3, base sign-off |
+| equivalence to the RTL | every netlist of the flow | placed, routed, ECO and drill netlists proved against their RTL | release 1.3, `equiv`, `eco-equiv-rtl`, `spare-drill`, sign-off `rtl` |
+| scan shift, reset X check | own scripts pass | pass: 9 chains shift at their length, no control output unknown | release 1.3, `scan-sim`, `xsim` |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
-worst setup path of each revision is the reset input's `set_max_delay`
-bound or a window copy's enable; the core clock's own worst path is the
-one in brackets.
+worst setup and hold path of each group, mode and corner of both sign-offs
+are in runs/worst_paths_1.3_base.rst and runs/worst_paths_1.3_eco.rst.
+
+## Release 1.3
+
+Spare cells. Each of the 39 clusters holds two inverters, a buffer, a NAND2,
+a NOR2, an A21OI, an O21AI, a MUX2, a flip-flop with reset and a clock gate,
+with their inputs tied low by the cluster's own tie cells and their outputs
+open (doc/floorplan.rst, Spare cells). The flip-flops are clocked by
+`clk_core` and held in reset, off the scan chains, so a fix can use one
+without a change to the clock tree. They cost 7,147 um2, 0.29 mW of clock
+pins and 15 uW of leakage; against the same layout without them the clock
+tree grew by 282 cells and 1.95 mW, and setup lost 0.07 ns, partly from the
+new placement (runs/spares.rst). The head table's `A_WEN` now follows its
+write enable (design review case 20), which takes its 0.07 mW out of idle.
+
+The drill. `make spare-drill` takes a committed RTL patch (`m_axis_tuser` on
+a packet's first beat only) and a hand-written recipe, picks the nearest
+free spares, rewires them and routes the touched nets again, with no cell
+added, moved, resized or removed and fill unchanged. Sign-off's drill
+configuration found 0 changes of base layers, pins and outline, proved the
+result against the patched RTL, and passed routing, antenna, slack,
+electrical, DRC and LVS. The project's proof shows it not equal to the
+unpatched RTL. A patch that needs three flip-flops near the output queue is
+refused for want of spares (`make spare-drill-bad`).
+
+The ECO revision. The base used to be closed at the ECO's own period, which
+left the 145 MHz round of release 1.2 nothing to do, and `frozen` cannot
+compare a layout with itself. The base now closes at 140 MHz; the round
+resizes 22 cells, and `frozen` compares it with the DEF of the database that
+it reads. Both `tool:` rows of release 1.2 left `signoff/pending`, which is
+empty (runs/eco_145.rst).
+
+Signed off, in the release run on commit abef10a:
+
+- both revisions, each with SIGNOFF PASS of its whole configuration;
+- the project's own checks: scan shift of all nine chains, the four-state
+  reset simulation, the floorplan checks, the proofs of the placed, routed
+  and ECO netlists against the RTL and of the ECO round against its start,
+  the spare checks of both revisions with their bad cases, the drill with
+  its bad case and its sign-off, the worst-path tables, the power tables and
+  modes of both revisions;
+- the hand-off views of both revisions, read back in a small top with no
+  finding.
+
+Outside the release run: the kit's extra DRC rules on the GDS of both
+revisions (runs/drc_full.rst).
+
+Open:
+
+- The drill's layout is not released, and only the sign-off groups above
+  were run on it; its recipe is written by hand, and the spares near one
+  spot make at most two flip-flops and two of each gate (runs/spare_drill.rst).
+- A spare flip-flop taken by a fix is not on a scan chain. A fix in the
+  `clk_buf` domain would have to move a spare's clock pin to that tree.
+- Hold is +0.019 ns at the fast corner in both revisions, thinner than in
+  release 1.2 (+0.046 ns).
+- Idle power is 18.3 mW, not near zero: unit-level clock gates for the
+  control state are not written, and the clock tree was not worked on.
+- Mutants 98 and 103 survive; both are explained in doc/verification.rst,
+  and the bench is locked.
+- The text of ECMA-321 is still unread. The format agrees with two public
+  decoders of it, but its clauses on control symbols and on Pad (4.19, 8.6)
+  must be read before tape-out (doc/spec.rst, Encoded format).
+- The kit's density rules were not run, and the block has no metal fill.
+- IR drop was computed with ideal supplies on the block's TopMetal1 pins.
+- The latency figures of doc/interface.rst (Latency) are exact only for
+  commands, empty records and the reference records.
+- No top-level run has used the views yet.
 
 ## Release 1.2
 
-Power of release 1.1 and 1.2, from the sign-offs and `make power-modes`
+Release 1.2 is commit bd14f07 (runs/release_1.2.rst). Power of release 1.1 and 1.2, from the sign-offs and `make power-modes`
 (runs/power.rst):
 
 | mode | 1.1 base | 1.2 base | 1.1 ECO | 1.2 ECO |
@@ -114,7 +180,7 @@ Not signed off: the ECO revision, SIGNOFF OPEN with 29 checks passed (see
 below). Outside the release run: the kit's extra DRC rules on the GDS of
 both revisions (runs/drc_full.rst).
 
-Open:
+Open at release 1.2 (release 1.3 closes the first item and the `A_WEN` tie):
 
 - The ECO revision's sign-off is SIGNOFF OPEN: `frozen` refuses a start
   identical to the final layout, and the goal `eco_touched_share` needs
@@ -214,10 +280,13 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (9 min 42 s with THREADS=3 from a shallow clone of 17d5843 and an empty HOME, beside the release 1.2 run and two DRC runs; 12 min 43 s at b6b12ec under the same load before the power checks): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, the power scripts' bad inputs and the macro access count, and the early sign-off of the placed design |
+| `make ci` | the test command (7 min 15 s with THREADS=3 from a shallow clone of 9dd0a78 and an empty HOME, beside the release 1.3 run and two DRC runs; 9 min 42 s at 17d5843 under the same load): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
-| `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks, the power tables and the hand-off views |
-| `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base layout and its sign-off; `make eco-unchanged` compares an untouched ECO layout with the base |
+| `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks, the spare checks and drill, the worst-path tables, the power tables and the hand-off views |
+| `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base layout and its sign-off; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
+| `make spares`, `make spares-eco`, `make spares-bad` | the spare cells of each revision's routed layout: mix, ties, open outputs and the distance bound, and the check's bad cases |
+| `make spare-drill`, `make spare-drill-bad`, `make spare-drill-signoff` | the metal-only fix on the spares of the routed base, its refusal of a fix that the spares cannot make, and its sign-off |
+| `make worst-paths` | the worst setup and hold path of each group, mode and corner of both sign-offs |
 | `make power-units`, `make power-modes`, `make power-modes-eco`, `make macro-access` | power by class, unit and macro group from the sign-offs, power in idle, pass-through and scan shift for each revision, and the macro accesses per input byte |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 | `make check-views` | reads the hand-off views of both revisions back in a small top and compares pins and port slacks |
@@ -238,7 +307,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `tests/cases/` | generated cases and bad inputs of the project's checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout stages in OpenROAD commands |
-| `eco/` | the 145 MHz ECO round |
+| `eco/` | the 145 MHz ECO round, and the spare drill in `eco/spare_drill/` |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations, limits and open items |
 | `scripts/` | floorplan, stage, utilization, simulation and power scripts |
