@@ -65,8 +65,9 @@ pins of the 39 flip-flops; their inputs never toggle. The larger part of the
 difference is elsewhere: the clock tree grew by 282 cells and 1.95 mW, and
 hold repair added 443 more buffers. The spare flip-flops are 39 more sinks
 spread over the die, but the tree's size also moves with placement alone. A
-third layout, with the spare flip-flops' clocks tied low instead (same
-scripts otherwise, not kept), built 2,161 clock nets against 1,984 without
+third layout, with the spare flip-flops' clocks tied low instead and the
+stage check told to accept their unclocked pins (a copy of the tree, not
+kept), built 2,161 clock nets against 1,984 without
 spares and 2,262 with them clocked, and met 7.142 ns by only +0.040 ns in the
 flow. So about a third of the tree's growth follows the clocked spares, and
 the rest the changed placement. We keep them clocked (doc/floorplan.rst,
