@@ -30,6 +30,66 @@ proc read_constraints {period {mode func}} {
     source $platform_dir/setRC.tcl
 }
 
+# Layer resistances of the technology LEF, before each extraction
+# The platform's RC settings for placement write their own resistances into
+# the database's layers (2 ohm a via against the LEF's 20), and extraction
+# reads them from there: the routed clock tree then came out 0.06 ns early at
+# the fast corner, and hold 0.03 ns better than at sign-off, whose extraction
+# keeps the LEF's values.
+proc restore_lef_resistances {} {
+    set tech [ord::get_db_tech]
+    set file [open $::platform_dir/lef/sg13g2_tech.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set layer NULL
+    set restored 0
+    foreach line $lines {
+        set line [string trim $line]
+        if {[regexp {^LAYER (\S+)$} $line -> name]} {
+            set layer [$tech findLayer $name]
+        } elseif {[regexp {^END \S+$} $line]} {
+            set layer NULL
+        } elseif {$layer ne "NULL" && [regexp {^RESISTANCE (RPERSQ )?([0-9.eE+-]+) ;$} $line -> unit ohms]} {
+            $layer setResistance $ohms
+            incr restored
+        }
+    }
+    if {$restored < 13} { error "restore_lef_resistances: $restored layers found in the technology LEF" }
+    puts "restore_lef_resistances: $restored layers"
+}
+
+# Extraction rules of one corner
+# Extraction hands one set of parasitics to every corner of the session, so
+# the routed repair extracts with a copy of the kit's nominal rules whose
+# capacitances carry the corner's scale, as the SPEF of each corner does. The
+# copy goes into the build folder. A rules line of a distance table holds the
+# distance, the coupling and the fringe capacitance, and the resistance.
+proc corner_rules {corner} {
+    set scale [dict get $::capacitance_scales $corner]
+    set path $::build/route/rules_$corner.rules
+    file mkdir [file dirname $path]
+    set input [open $::platform_dir/$::extraction_rules]
+    set output [open $path w]
+    set table 0
+    set scaled 0
+    foreach line [split [read $input] "\n"] {
+        if {[string match "DIST count *" $line]} {
+            set table 1
+        } elseif {$line eq "END DIST"} {
+            set table 0
+        } elseif {$table && [llength $line] == 4} {
+            lassign $line distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+            incr scaled
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {$scaled < 1000} { error "corner_rules: $scaled table lines scaled in $::extraction_rules" }
+    return $path
+}
+
 # Loads the database of an earlier stage, timed at the flow's period, with
 # the floorplan that the macro stage derived.
 proc load_stage {odb {corners slow}} {

@@ -9,10 +9,15 @@ detailed_route -output_drc $violations_file -verbose 1
 
 # Repair on extracted wires
 # Rounds of repair, each routed and extracted again, with scan_en free as
-# before, so that the scan paths keep their hold.
+# before, so that the scan paths keep their hold. The repair's extraction
+# reaches both corners alike: setup is repaired on the slow corner's
+# capacitance and hold then on the fast one's.
 unset_case_analysis [get_ports scan_en]
+restore_lef_resistances
+repair_routed_timing -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file [corner_rules slow]] -route_args [list -output_drc $violations_file]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/$extraction_rules] -route_args [list -output_drc $violations_file]
+    -extract_args [list -ext_model_file [corner_rules fast]] -route_args [list -output_drc $violations_file]
 set_case_analysis 0 [get_ports scan_en]
 
 # The repair fills the gaps it leaves with any spacer cell of the library,

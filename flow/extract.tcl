@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage $build/route/3_detail_route.odb
 
+restore_lef_resistances
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 file mkdir $build/final
 set nominal $build/final/nominal.spef

@@ -424,6 +424,7 @@ write_verilog $folder/drill.v
 # The database is saved first, as extraction drops the router's patches. As
 # in the flow, the nominal rules give both corners, with 12% more capacitance
 # at the slow one and 12% less at the fast one.
+restore_lef_resistances
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 write_spef $folder/nominal.spef
 set file [open $folder/nominal.spef]
