@@ -364,16 +364,26 @@ module comparator #(
   // Issue stage: engines read the window for the issued position
   logic       issue_byte;
   logic [9:0] issue_position;
+  logic [9:0] issue_position_step;
 
   assign issue_byte = issue_fire && issue_item.engine0 != NOT_BYTE;
+  assign issue_position_step = issue_position + 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_position <= '0;
     end else if (issue_byte) begin
-      issue_position <= issue_position + 10'd1;
+      issue_position <= issue_position_step;
     end
   end
+
+  // Read positions of the two head distances after this cycle's issue, from
+  // which an allocated engine starts. The late issue_byte only selects.
+  logic [9:0] head_history0;
+  logic [9:0] head_history1;
+
+  assign head_history0 = issue_byte ? issue_position_step - head_dist0 : issue_position - head_dist0;
+  assign head_history1 = issue_byte ? issue_position_step - head_dist1 : issue_position - head_dist1;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_issue
     assign engine_issue_start[k] = issue_item.engine0 == 4'(k) || issue_item.engine1 == 4'(k);
@@ -523,6 +533,7 @@ module comparator #(
       .issue_start        (engine_issue_start[k]),
       .issue_block_last   (issue_item.block_last),
       .issue_position     (issue_position),
+      .alloc_history      (pick0[k] ? head_history0 : head_history1),
       .read_enable        (engine_read_enable[k]),
       .read_address       (engine_read_address[k]),
       .read_data          (engine_read_data[k]),

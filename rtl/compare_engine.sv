@@ -2,7 +2,8 @@
 // An engine is allocated for one candidate distance and follows that diagonal one byte
 // per position, from its start until the first mismatch or the block end. It reads the
 // window at the issue stage, two cycles before the compare, and only when the compared
-// byte starts a word, so one capture register at the read port is enough. A near engine
+// byte starts a word, so one capture register at the read port is enough. The position
+// that it reads is held in a register, so the window address comes straight from it. A near engine
 // takes its match bit from the comparator's shared near compares instead. The end of
 // every run longer than zero goes into a result FIFO, and the engine stays busy for the
 // positions that the pool rule counts after the run.
@@ -28,6 +29,7 @@ module compare_engine #(
   input  logic        issue_start,
   input  logic        issue_block_last,
   input  logic [9:0]  issue_position,
+  input  logic [9:0]  alloc_history,
   output logic        read_enable,
   output logic [7:0]  read_address,
   input  logic [31:0] read_data,
@@ -68,10 +70,10 @@ module compare_engine #(
   logic        finish;
 
   assign issue_active = issue && (issue_start || run_ahead);
-  assign history = issue_position - distance;
-  // A read ahead of the compare is dropped in the cycle where the run ends,
-  // since no compare would use its word.
-  assign read_enable = issue_active && !near && (issue_start || (history[1:0] == 2'd0 && !finish));
+  // A read ahead of the compare is not dropped in the cycle where the run
+  // ends: the word then lands unused, and the enable does not wait for the
+  // compare.
+  assign read_enable = issue_active && !near && (issue_start || history[1:0] == 2'd0);
   assign read_address = history[9:2];
 
   // Compare
@@ -165,6 +167,29 @@ module compare_engine #(
     distance <= distance_in;
     near <= near_in;
   end
+
+  // Read position: the issue position less the distance. It is loaded at an
+  // allocation with the new issue position less the new distance, and counts
+  // with the issue position after that.
+  logic [9:0] history_step;
+
+  assign history_step = history + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      history <= alloc_history;
+    end else if (issue) begin
+      history <= history_step;
+    end
+  end
+
+  // A core reset clears the issue position and leaves the read position, which
+  // the next allocation loads again, so the check holds where a read may use it.
+  history_tracks: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({issue_active, issue_position, distance}))
+    issue_active |-> history == issue_position - distance
+  ) else $error("compare_engine: read position %0d for issue position %0d at distance %0d",
+      history, issue_position, distance);
 
   // Capture register at the read port
   logic capture_clk;

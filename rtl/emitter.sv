@@ -26,6 +26,7 @@ module emitter #(
   output logic [6:0]  cs_choice_index,
   input  logic [6:0]  cs_choice,
 
+  output logic        mt_fetch,
   output logic        mt_read,
   output logic [1:0]  mt_read_table,
   output logic [7:0]  mt_read_addr,
@@ -285,6 +286,10 @@ module emitter #(
   end
 
   assign cs_ready = advance && release_item;
+  // The table is fetched whenever a block's position waits, without the
+  // pipe's advance or the prefix decision, which arrive late in the cycle.
+  // Only mt_read counts as a read: the match store captures only its data.
+  assign mt_fetch = item_block && !write_conflict;
   assign mt_read = advance && read_position;
   assign mt_read_table = cs_table;
   assign mt_read_addr = slot_base + {1'b0, position_now};

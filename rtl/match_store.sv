@@ -1,7 +1,9 @@
 // Three match tables, written by the comparator and read by the emitter.
-// Each table's read data is captured at its macro pins through a clock gate
-// that opens only in the cycle after a read of that table, so a captured word
-// stays until the next read of the same table.
+// The emitter fetches a table's word as soon as a position waits, and counts
+// it as a read only once its pipe advances. Each table's read data is
+// captured at its macro pins through a clock gate that opens only in the
+// cycle after a counted read of that table, so a captured word stays until the
+// next read of the same table, whatever fetches come between.
 module match_store #(
   parameter int BLOCK_BYTES = 64
 ) (
@@ -14,6 +16,7 @@ module match_store #(
   input  logic [7:0]  mt_write_addr,
   input  logic [31:0] mt_write_data,
 
+  input  logic        mt_fetch,
   input  logic        mt_read,
   input  logic [1:0]  mt_read_table,
   input  logic [7:0]  mt_read_addr,
@@ -21,6 +24,7 @@ module match_store #(
 );
 
   logic [2:0]  table_write;
+  logic [2:0]  table_fetch;
   logic [2:0]  table_read;
   logic [2:0]  read_pending;
   logic [1:0]  data_table;
@@ -44,6 +48,7 @@ module match_store #(
     logic [31:0] capture;
 
     assign table_write[t] = mt_write && (mt_write_table == 2'(t));
+    assign table_fetch[t] = mt_fetch && (mt_read_table == 2'(t));
     assign table_read[t] = mt_read && (mt_read_table == 2'(t));
 
     clock_gate u_capture_gate (
@@ -62,7 +67,7 @@ module match_store #(
 
   sram_1p u_match0 (
     .clk(clk),
-    .enable(table_write[0] || table_read[0]),
+    .enable(table_write[0] || table_fetch[0]),
     .write(table_write[0]),
     .addr(table_write[0] ? mt_write_addr : mt_read_addr),
     .wdata(mt_write_data),
@@ -71,7 +76,7 @@ module match_store #(
 
   sram_1p u_match1 (
     .clk(clk),
-    .enable(table_write[1] || table_read[1]),
+    .enable(table_write[1] || table_fetch[1]),
     .write(table_write[1]),
     .addr(table_write[1] ? mt_write_addr : mt_read_addr),
     .wdata(mt_write_data),
@@ -80,7 +85,7 @@ module match_store #(
 
   sram_1p u_match2 (
     .clk(clk),
-    .enable(table_write[2] || table_read[2]),
+    .enable(table_write[2] || table_fetch[2]),
     .write(table_write[2]),
     .addr(table_write[2] ? mt_write_addr : mt_read_addr),
     .wdata(mt_write_data),
@@ -111,6 +116,11 @@ module match_store #(
   // They wait for the first reset and for known state, since the state before it is arbitrary.
 
   localparam int TABLE_WORDS = (256 / BLOCK_BYTES) * BLOCK_BYTES;
+
+  read_fetched: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({mt_fetch, mt_read}))
+    mt_read |-> mt_fetch
+  ) else $error("match_store: read of table %0d without a fetch", mt_read_table);
 
   table_conflict: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({mt_write, mt_read, mt_write_table, mt_read_table, mt_write_addr, mt_read_addr}))

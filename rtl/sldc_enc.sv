@@ -101,6 +101,7 @@ module sldc_enc #(
   logic [1:0]  mt_reading_table;
   logic        mt_free;
   logic [1:0]  mt_free_table;
+  logic        mt_fetch;
   logic        mt_read;
   logic [1:0]  mt_read_table;
   logic [7:0]  mt_read_addr;
@@ -233,6 +234,7 @@ module sldc_enc #(
     .mt_write_table (mt_write_table),
     .mt_write_addr  (mt_write_addr),
     .mt_write_data  (mt_write_data),
+    .mt_fetch       (mt_fetch),
     .mt_read        (mt_read),
     .mt_read_table  (mt_read_table),
     .mt_read_addr   (mt_read_addr),
@@ -287,6 +289,7 @@ module sldc_enc #(
     .cs_token         (cs_token),
     .cs_choice_index  (cs_choice_index),
     .cs_choice        (cs_choice),
+    .mt_fetch         (mt_fetch),
     .mt_read          (mt_read),
     .mt_read_table    (mt_read_table),
     .mt_read_addr     (mt_read_addr),
