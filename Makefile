@@ -212,9 +212,10 @@ early: $(PLACED_DEF)
 # configurations read the layout from the folder that their build variable
 # names, which follows BUILD here.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco power-units power-modes power-modes-eco \
-    macro-access spares spares-eco spares-bad spare-drill spare-drill-bad spare-drill-signoff worst-paths \
-    worst-paths-bad handoff check-views
+SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco signoff-eco150 eco-same power-units \
+    power-modes power-modes-eco power-modes-eco150 macro-access spares spares-eco spares-eco150 spares-bad \
+    spare-drill spare-drill-bad spare-drill-signoff worst-paths worst-paths-bad handoff handoff-eco150 check-views \
+    check-views-eco150
 
 signoff: gds timing
 	@mkdir -p $(SIGNOFF_OUT)/logs
@@ -224,7 +225,8 @@ signoff: gds timing
 	    printf '%-16s %-5s %s\n' $$check $$result $(SIGNOFF_OUT)/logs/$$check.log >> $(SIGNOFF_OUT)/summary.new; \
 	done; \
 	grep -hs "^SIGNOFF " $(SIGNOFF_OUT)/logs/signoff-run.log | tail -1 | sed 's/^/signoff-run:     /' >> $(SIGNOFF_OUT)/summary.new || true; \
-	grep -hs "^signoff-eco-run: SIGNOFF " $(ECO_SIGNOFF_OUT)/summary.txt | tail -1 >> $(SIGNOFF_OUT)/summary.new || true; \
+	for revision in eco eco150; do grep -hs "^signoff-eco-run: SIGNOFF " $(SIGNOFF_OUT)/$(DESIGN)_$$revision/summary.txt \
+	    | tail -1 | sed "s/^signoff-eco-run:/$$revision:/" >> $(SIGNOFF_OUT)/summary.new || true; done; \
 	mv $(SIGNOFF_OUT)/summary.new $(SIGNOFF_OUT)/summary.txt; cat $(SIGNOFF_OUT)/summary.txt; exit $$failed
 
 # SIGNOFF_FLAGS passes more options, such as --record.
@@ -241,13 +243,17 @@ signoff-timing: gds
 # make signoff and is run once on each final layout.
 DRC_FULL_CONFIG := signoff/$(DESIGN)_drc.toml
 
-.PHONY: drc-full drc-full-eco
+.PHONY: drc-full drc-full-eco drc-full-eco150
 drc-full: gds
 	signoff run $(DRC_FULL_CONFIG) -j $(THREADS) -D build=$(BUILD) --only drc --out $(SIGNOFF_OUT)/drc_full_base
 
 drc-full-eco: eco
 	signoff run $(DRC_FULL_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=eco/$(DESIGN)_eco --only drc \
 	    --out $(SIGNOFF_OUT)/drc_full_eco
+
+drc-full-eco150: eco150
+	signoff run $(DRC_FULL_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=eco150/$(DESIGN)_eco150 --only drc \
+	    --out $(SIGNOFF_OUT)/drc_full_eco150
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(FINAL)

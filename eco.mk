@@ -1,19 +1,24 @@
-# Timing ECO at 145 MHz on the routed base layout, and the hand-off views of both revisions
+# Timing ECO revisions on the routed base layout, and the hand-off views
+# ECO_NAME picks the revision: eco (145 MHz) by default, or eco150 (150 MHz).
+# Each has its own folder, period, sign-off configuration and views.
 
-ECO := $(BUILD)/eco
+ECO_NAME ?= eco
+ECO := $(BUILD)/$(ECO_NAME)
 TIMING_CASES := func_slow func_fast shift_slow shift_fast
-ECO_PERIOD := $(shell sed -n 's/^set eco_period //p' eco/settings.tcl)
+ECO_PERIOD := $(shell sed -n 's/^set eco_periods($(ECO_NAME)) //p' eco/settings.tcl)
 ECO_SHARE := $(shell sed -n 's/^set eco_touched_share //p' eco/settings.tcl)
-ECO_SCRIPTS := eco/timing_145.tcl eco/settings.tcl $(FLOW_COMMON)
+ECO_SCRIPTS := eco/round.tcl eco/settings.tcl $(FLOW_COMMON)
+PNR_ENV += ECO_NAME=$(ECO_NAME)
+$(if $(ECO_PERIOD),,$(error eco/settings.tcl gives no period for the revision $(ECO_NAME)))
 
 # The base's routed database stays in route/, and build/final holds its DEF,
 # netlist and parasitics.
 ECO_BASE := $(BUILD)/route/3_detail_route
-ECO_DEF := $(ECO)/$(DESIGN)_eco.def
-ECO_GDS := $(ECO)/$(DESIGN)_eco.gds
-ECO_NETLIST := $(ECO)/$(DESIGN)_eco.v
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_eco
+ECO_DEF := $(ECO)/$(DESIGN)_$(ECO_NAME).def
+ECO_GDS := $(ECO)/$(DESIGN)_$(ECO_NAME).gds
+ECO_NETLIST := $(ECO)/$(DESIGN)_$(ECO_NAME).v
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_$(ECO_NAME)
 COUNT_TOUCHED := $(PYTHON) eco/count_touched.py
 
 # Cells without logic, which each round removes and places anew: the flow's
@@ -62,7 +67,7 @@ $(ECO)/$(1)/eco.odb: $(call eco_database,$(2)).odb $(call eco_parasitics,$(2))/s
 	@mkdir -p $(ECO)/$(1)/logs
 	@echo "eco: $(1) from $(2)"
 	ECO_INPUT=$(call eco_database,$(2)).odb ECO_PARASITICS=$(call eco_parasitics,$(2)) ECO_ROUND=$(1) \
-	    $(PNR_ENV) $(PNR_RUN) eco/timing_145.tcl \
+	    $(PNR_ENV) $(PNR_RUN) eco/round.tcl \
 	    > $(ECO)/$(1)/logs/round.log 2>&1 || { tail -20 $(ECO)/$(1)/logs/round.log; rm -f $$@; exit 1; }
 	$(CHECK_STAGE) --log $(ECO)/$(1)/logs/round.log --reports $(ECO)/$(1)/reports --stage 3_detail_route \
 	    || { rm -f $$@; exit 1; }
@@ -157,7 +162,7 @@ signoff-eco-run: eco
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base $(ECO_NAME)
 HANDOFF_CONSTRAINTS := $(HANDOFF)/constraints_undriven
 HANDOFF_VIEWS = $(HANDOFF)/$(1)/$(DESIGN).gds $(HANDOFF)/$(1)/$(DESIGN).lef \
     $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN)_pg.v \
@@ -230,7 +235,7 @@ endef
 
 # An empty period leaves the base revision at the period of its SDC.
 $(eval $(call handoff_revision,base,$(ECO_BASE).odb,$(FINAL),$(FINAL_GDS),))
-$(eval $(call handoff_revision,eco,$(ECO_LAST)/eco.odb,$(ECO_LAST),$(ECO_GDS),$(ECO_PERIOD)))
+$(eval $(call handoff_revision,$(ECO_NAME),$(ECO_LAST)/eco.odb,$(ECO_LAST),$(ECO_GDS),$(ECO_PERIOD)))
 
 # Read-back of the views
 # Each timing model stands in a small top in a timing session of the open
@@ -271,7 +276,7 @@ $(HANDOFF)/$(1)/check_views.txt: $(HANDOFF)/$(1)/manifest.txt \
 endef
 
 $(eval $(call view_check,base,$(BASE_PERIOD)))
-$(eval $(call view_check,eco,$(ECO_PERIOD)))
+$(eval $(call view_check,$(ECO_NAME),$(ECO_PERIOD)))
 
 # The check must fail on views spoilt from the ECO revision's, with each
 # finding that the case lists: a pin renamed and one moved to another layer
@@ -318,3 +323,30 @@ check-eco-count-bad:
 	@while read -r line; do grep -qF "FAIL $$line" $(BUILD)/check_eco_count_bad.txt \
 	    || { echo "missing finding: $$line"; exit 1; }; done < $(ECO_COUNT_CASE)/expected.txt
 	@echo "count_touched failed on the bad case with every expected finding"
+
+# The 150 MHz revision
+# Each target runs the target it names for ECO_NAME=eco150, in its own folder.
+ECO150_TARGET.eco150 := eco
+ECO150_TARGET.signoff-eco150 := signoff-eco
+ECO150_TARGET.handoff-eco150 := handoff
+ECO150_TARGET.check-views-eco150 := check-views
+ECO150_TARGET.spares-eco150 := spares-eco
+ECO150_TARGET.power-modes-eco150 := power-modes REVISION=eco150
+ECO150_TARGETS := eco150 signoff-eco150 handoff-eco150 check-views-eco150 spares-eco150 power-modes-eco150
+
+.PHONY: $(ECO150_TARGETS) eco-same
+
+$(ECO150_TARGETS):
+	$(MAKE) --no-print-directory $(ECO150_TARGET.$@) ECO_NAME=eco150
+
+# The base meets 145 MHz as laid out, so both revisions take the layout of
+# one round at 6.666 ns (eco/settings.tcl), each from its own run. Their DEF
+# and GDS must be the same bytes.
+eco-same:
+	$(MAKE) --no-print-directory eco ECO_NAME=eco
+	$(MAKE) --no-print-directory eco ECO_NAME=eco150
+	$(MAKE) --no-print-directory $(BUILD)/eco/$(DESIGN)_eco.gds ECO_NAME=eco
+	$(MAKE) --no-print-directory $(BUILD)/eco150/$(DESIGN)_eco150.gds ECO_NAME=eco150
+	cmp $(BUILD)/eco/$(DESIGN)_eco.def $(BUILD)/eco150/$(DESIGN)_eco150.def
+	cmp $(BUILD)/eco/$(DESIGN)_eco.gds $(BUILD)/eco150/$(DESIGN)_eco150.gds
+	@echo "eco-same: the 145 MHz and 150 MHz revisions have the same DEF and GDS"

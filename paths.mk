@@ -3,7 +3,8 @@
 PATHS := $(BUILD)/paths
 WORST_PATHS := $(PYTHON) scripts/worst_paths.py
 PATHS_RUN_BASE ?= $(SIGNOFF_OUT)/$(DESIGN)
-PATHS_RUN_ECO ?= $(ECO_SIGNOFF_OUT)/run
+PATHS_RUN_ECO ?= $(BUILD)/signoff/$(DESIGN)_eco/run
+PATHS_RUN_ECO150 ?= $(BUILD)/signoff/$(DESIGN)_eco150/run
 
 # A table names its run by the folder under the build folder, or by the
 # folder's own name for a run elsewhere, so that it holds no absolute path.
@@ -16,7 +17,9 @@ worst-paths:
 	@$(WORST_PATHS) --run $(PATHS_RUN_BASE) $(call paths_name,$(PATHS_RUN_BASE)) \
 	    --title "Worst timing paths of the base revision" --out $(PATHS)/base.rst
 	@$(WORST_PATHS) --run $(PATHS_RUN_ECO) $(call paths_name,$(PATHS_RUN_ECO)) \
-	    --title "Worst timing paths of the ECO revision" --out $(PATHS)/eco.rst
+	    --title "Worst timing paths of the 145 MHz ECO revision" --out $(PATHS)/eco.rst
+	@$(WORST_PATHS) --run $(PATHS_RUN_ECO150) $(call paths_name,$(PATHS_RUN_ECO150)) \
+	    --title "Worst timing paths of the 150 MHz ECO revision" --out $(PATHS)/eco150.rst
 
 # Bad case
 # A copy of one run's setup and hold reports is read once as it is, and must

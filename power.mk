@@ -10,15 +10,18 @@ POWER_THREADS ?= 4
 # The sign-off's power runs of both revisions, each with its instance table,
 # its report and the netlist that it read.
 POWER_RUN_BASE ?= $(SIGNOFF_OUT)/$(DESIGN)
-POWER_RUN_ECO ?= $(ECO_SIGNOFF_OUT)/run
+POWER_RUN_ECO ?= $(BUILD)/signoff/$(DESIGN)_eco/run
+POWER_RUN_ECO150 ?= $(BUILD)/signoff/$(DESIGN)_eco150/run
 
 power-units:
 	@mkdir -p $(POWER)/units
 	$(POWER_UNITS) --run $(POWER_RUN_BASE) --title "base revision, sign-off workload" \
 	    --out $(POWER)/units/base.rst --tsv $(POWER)/units/base.tsv
-	$(POWER_UNITS) --run $(POWER_RUN_ECO) --title "ECO revision, sign-off workload" \
+	$(POWER_UNITS) --run $(POWER_RUN_ECO) --title "145 MHz ECO revision, sign-off workload" \
 	    --out $(POWER)/units/eco.rst --tsv $(POWER)/units/eco.tsv
-	@cat $(POWER)/units/base.rst $(POWER)/units/eco.rst
+	$(POWER_UNITS) --run $(POWER_RUN_ECO150) --title "150 MHz ECO revision, sign-off workload" \
+	    --out $(POWER)/units/eco150.rst --tsv $(POWER)/units/eco150.tsv
+	@cat $(POWER)/units/base.rst $(POWER)/units/eco.rst $(POWER)/units/eco150.rst
 
 # The instance table of the bad case has one line cut short, which the script
 # must reject by its number. The same case without that line must pass.
@@ -42,15 +45,15 @@ power-units-bad:
 # Operating modes
 # Each mode is simulated on the routed netlist, and the VCD of its window is
 # read into OpenSTA with the typical Liberty and parasitics. REVISION picks
-# the base revision (at 140 MHz) or the ECO revision (at 145 MHz); each
-# variable can be given on its own.
+# the base revision (at 140 MHz) or the ECO revision of ECO_NAME (eco at
+# 145 MHz, eco150 at 150 MHz); each variable can be given on its own.
 REVISION ?= base
 POWER_NETLIST.base := $(FINAL_NETLIST)
 POWER_SPEF.base := $(FINAL)/nominal.spef
 POWER_CORE_PERIOD.base := $(BASE_PERIOD)
-POWER_NETLIST.eco := $(ECO_NETLIST)
-POWER_SPEF.eco := $(ECO_LAST)/nominal.spef
-POWER_CORE_PERIOD.eco := $(ECO_PERIOD)
+POWER_NETLIST.$(ECO_NAME) := $(ECO_NETLIST)
+POWER_SPEF.$(ECO_NAME) := $(ECO_LAST)/nominal.spef
+POWER_CORE_PERIOD.$(ECO_NAME) := $(ECO_PERIOD)
 
 POWER_NETLIST ?= $(POWER_NETLIST.$(REVISION))
 POWER_SPEF ?= $(POWER_SPEF.$(REVISION))

@@ -1,6 +1,16 @@
-# Settings of the timing ECO at 145 MHz
+# Settings of the timing ECO revisions
 
-set eco_period 6.896
+# Core period of each revision (ECO_NAME picks one, eco by default), and the
+# period that its round repairs at. The base meets 145 MHz as it stands, so
+# a round at 6.896 ns would change nothing; the 145 MHz revision is the
+# layout of the 150 MHz round instead, signed off at its own period.
+set eco_periods(eco) 6.896
+set eco_periods(eco150) 6.666
+set eco_round_periods(eco) 6.666
+set eco_round_periods(eco150) 6.666
+set eco_revision [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+set eco_period $eco_periods($eco_revision)
+set eco_round_period $eco_round_periods($eco_revision)
 
 # Repair aims
 # Setup repair aims at 0.2 ns of slack on the layout tool's extraction, so

@@ -1,16 +1,16 @@
-# One round of the timing ECO at 145 MHz on a routed database
+# One round of a timing ECO on a routed database
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
-set folder $build/eco/$round
+set folder $build/$eco_revision/$round
 file mkdir $folder
 
 read_libraries $tree_corners
 read_db $input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints $eco_period
+read_constraints $eco_round_period
 
 # Parasitics of the start at both corners
 foreach corner $tree_corners {
@@ -176,7 +176,7 @@ foreach net $clock_nets { $net setDoNotTouch 0 }
 foreach inst $held_insts { $inst setDoNotTouch 0 }
 
 # Stage checks, database and list of touched cells
-write_stage_checks 3_detail_route eco/$round 1
+write_stage_checks 3_detail_route $eco_revision/$round 1
 save_stage $folder/eco
 write_verilog $folder/eco.v
 set file [open $folder/touched.txt w]
@@ -191,6 +191,7 @@ close $file
 # The database is saved first, as extraction drops the router's patches. As
 # in the flow, the nominal rules give both corners, with 12% more capacitance
 # at the slow one and 12% less at the fast one.
+restore_lef_resistances
 extract_parasitics -ext_model_file $platform_dir/$extraction_rules
 write_spef $folder/nominal.spef
 set file [open $folder/nominal.spef]
@@ -208,7 +209,7 @@ set after [slack_figures]
 puts "eco: after setup_wns setup_tns hold_wns hold_tns $after"
 set file [open $folder/round.rpt w]
 puts $file "input $input"
-puts $file "period $eco_period"
+puts $file "period $eco_round_period"
 puts $file "before $before"
 puts $file "after $after"
 puts $file "resized $resized"
