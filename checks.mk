@@ -6,7 +6,7 @@ CHECKS := $(BUILD)/checks
 CHAIN_REPORT := $(BUILD)/place/reports/2_scan_chains.rpt
 PLACED_NETLIST := $(CHECKS)/netlist/placed.v
 NETLIST_EDIT := $(PYTHON) scripts/netlist_edit.py
-RUN_BENCH := $(PYTHON) scripts/run_bench.py --command '$(SIM_BENCH)'
+RUN_BENCH := $(PYTHON) scripts/run_bench.py --command '$(SIM_BENCH)' --error-prefix '$(SIM_ERROR_PREFIX)'
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(SRAM_DIR)/verilog
@@ -104,6 +104,19 @@ SCAN_SIM := $(PYTHON) scripts/scan_sim.py --command '$(SIM_BENCH)' --chains $(CH
 scan-sim: $(SCAN_NETLIST)
 	$(SCAN_SIM) --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan_sim
 
+# The same for the netlist of an ECO revision, and the four-state reset
+# below; scan-sim-eco, xsim-eco and their eco150 twins pick the revision.
+.PHONY: scan-sim-revision xsim-revision scan-sim-eco scan-sim-eco150 xsim-eco xsim-eco150
+
+scan-sim-revision: $(ECO_NETLIST)
+	$(SCAN_SIM) --netlist $(ECO_NETLIST) --out $(CHECKS)/scan_sim_$(ECO_NAME)
+
+scan-sim-eco xsim-eco:
+	$(MAKE) --no-print-directory $(@:-eco=-revision) ECO_NAME=eco
+
+scan-sim-eco150 xsim-eco150:
+	$(MAKE) --no-print-directory $(@:-eco150=-revision) ECO_NAME=eco150
+
 # Two registers at the same place of chains 2 and 5 take each other's scan input,
 # so those two chains, and only they, must fail.
 scan-sim-bad: $(SCAN_NETLIST)
@@ -126,6 +139,10 @@ xsim: $(SYNTH_OUT) $(FINAL_NETLIST)
 	$(RUN_BENCH) --top reset_xsim_tb --out $(CHECKS)/xsim_routed --pass '$(XSIM_PASS)' \
 	    $(MODEL_FILES) $(FINAL_NETLIST) $(XSIM_BENCH) || status=1; \
 	exit $$status
+
+xsim-revision: $(ECO_NETLIST)
+	$(RUN_BENCH) --top reset_xsim_tb --out $(CHECKS)/xsim_$(ECO_NAME) --pass '$(XSIM_PASS)' \
+	    $(MODEL_FILES) $(ECO_NETLIST) $(XSIM_BENCH)
 
 # The reset of the flop behind m_axis_tvalid is tied off in a copy of the
 # netlist, which must then show m_axis_tvalid unknown where the unchanged
@@ -153,3 +170,26 @@ latency-bad:
 	    --expect-fail 'latency: answer after its command' --expect-fail 'latency: empty record packet' \
 	    --expect-fail 'latency: first beat of' --expect-fail 'latency: tlast of' \
 	    $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES)
+
+# RTL assertions
+# Each patch breaks, in a copy of the RTL, what one of the RTL's own
+# assertions guards: the engine's read position loaded one too high, and a
+# match table read that no fetch went ahead of. The bench's latency run must
+# then stop on that assertion.
+RTL_BAD := $(CHECKS)/rtl_assertions_bad
+RTL_BAD_CASE := tests/cases/rtl_assertions_bad
+
+# $(call rtl_bad_run,patch,expected message)
+define rtl_bad_run
+	rm -rf $(RTL_BAD)/$(1) && mkdir -p $(RTL_BAD)/$(1)
+	cp --parents $(RTL_SOURCES) $(RTL_BAD)/$(1)/
+	patch -p1 -s -F0 --no-backup-if-mismatch -d $(RTL_BAD)/$(1) < $(RTL_BAD_CASE)/$(1).patch
+	$(RUN_BENCH) --top sldc_enc_tb --out $(RTL_BAD)/$(1)/sim --plusarg +test=latency --expect-fail '$(2)' \
+	    $(MODEL_FILES) $(addprefix $(RTL_BAD)/$(1)/,$(RTL_SOURCES)) $(BENCH_FILES)
+endef
+
+.PHONY: rtl-assertions-bad
+rtl-assertions-bad:
+	$(call rtl_bad_run,history_load,compare_engine: read position)
+	$(call rtl_bad_run,fetch_late,match_store: read of table)
+	@echo "rtl-assertions-bad: each patched copy stopped on its assertion"

@@ -21,8 +21,9 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants,faults \
 	    --out $(CI_OUT)
 
-# The bench's latency checks fail on figures one cycle high
-ci-latency: latency-bad
+# The bench's latency checks fail on figures one cycle high, and the RTL's
+# own assertions on the patches that break what they guard
+ci-latency: latency-bad rtl-assertions-bad
 
 # The power scripts refuse their bad inputs, and the access count of the
 # workload runs on the RTL
