@@ -49,3 +49,46 @@ worst-paths-bad:
 	    || { echo "missing finding: $(PATHS_BAD)/$(PATHS_BAD_REPORT) has a path without a slack line"; exit 1; }
 	@test ! -e $(PATHS_BAD)/bad.rst || { echo "worst_paths wrote a table for the bad case"; exit 1; }
 	@echo "worst_paths failed on the cut slack line and named its report"
+
+# Failing endpoints and worst setup paths at a period
+# The routed base is timed on its slow-corner extraction, the placed one on
+# estimated wires with ideal clocks. BREAKDOWN_PERIOD sets the core period.
+BREAKDOWN := $(BUILD)/breakdown
+BREAKDOWN_PERIOD ?= 6.666
+BREAKDOWN_SCRIPTS := scripts/path_breakdown.tcl scripts/path_breakdown.py
+
+.PHONY: path-breakdown path-breakdown-placed path-breakdown-bad
+
+# $(call breakdown,name,database,SPEF or empty,title)
+define breakdown
+	@mkdir -p $(BREAKDOWN)/$(1)_$(BREAKDOWN_PERIOD)
+	BREAKDOWN_DIR=$(BREAKDOWN)/$(1)_$(BREAKDOWN_PERIOD) PERIOD=$(BREAKDOWN_PERIOD) LAYOUT_DB=$(2) SPEF=$(3) \
+	    $(PNR_ENV) $(PNR_RUN) scripts/path_breakdown.tcl > $(BREAKDOWN)/$(1)_$(BREAKDOWN_PERIOD)/run.log 2>&1 \
+	    || { tail -20 $(BREAKDOWN)/$(1)_$(BREAKDOWN_PERIOD)/run.log; exit 1; }
+	$(PYTHON) scripts/path_breakdown.py --reports $(BREAKDOWN)/$(1)_$(BREAKDOWN_PERIOD) --title "$(4)" \
+	    --run "breakdown/$(1)_$(BREAKDOWN_PERIOD)" --out $(BREAKDOWN)/$(1)_$(BREAKDOWN_PERIOD).rst
+	@grep -A20 "^Failing endpoints" $(BREAKDOWN)/$(1)_$(BREAKDOWN_PERIOD).rst | head -12
+endef
+
+path-breakdown: $(ECO_BASE).odb $(FINAL)/slow.spef $(BREAKDOWN_SCRIPTS)
+	$(call breakdown,routed,$(ECO_BASE).odb,$(FINAL)/slow.spef,Routed base at $(BREAKDOWN_PERIOD) ns)
+
+path-breakdown-placed: $(BUILD)/place/3_detail.odb $(BREAKDOWN_SCRIPTS)
+	$(call breakdown,placed,$(BUILD)/place/3_detail.odb,,Placed base at $(BREAKDOWN_PERIOD) ns)
+
+# Bad case: the routed reports with the slack line of their first path cut,
+# which the script must refuse, naming the path.
+path-breakdown-bad: path-breakdown
+	@rm -rf $(BREAKDOWN)/bad && mkdir -p $(BREAKDOWN)/bad
+	@cp $(BREAKDOWN)/routed_$(BREAKDOWN_PERIOD)/ends.rpt $(BREAKDOWN)/routed_$(BREAKDOWN_PERIOD)/pins.rpt \
+	    $(BREAKDOWN)/routed_$(BREAKDOWN_PERIOD)/recursion.rpt $(BREAKDOWN)/bad/
+	@awk '!cut && / slack \((MET|VIOLATED)\)$$/ { cut = 1; next } { print } END { exit !cut }' \
+	    $(BREAKDOWN)/routed_$(BREAKDOWN_PERIOD)/paths.rpt > $(BREAKDOWN)/bad/paths.rpt \
+	    || { echo "no slack line in the routed paths report"; exit 1; }
+	@if $(PYTHON) scripts/path_breakdown.py --reports $(BREAKDOWN)/bad --title bad --run bad \
+	    --out $(BREAKDOWN)/bad/bad.rst > $(BREAKDOWN)/bad/bad.txt 2>&1; then \
+	    cat $(BREAKDOWN)/bad/bad.txt; echo "path_breakdown passed the bad case"; exit 1; fi
+	@cat $(BREAKDOWN)/bad/bad.txt
+	@grep -q "missing clock, setup or slack lines" $(BREAKDOWN)/bad/bad.txt \
+	    || { echo "missing finding: a path without its slack line"; exit 1; }
+	@echo "path_breakdown failed on the cut slack line"
