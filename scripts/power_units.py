@@ -338,7 +338,9 @@ def kind_of(name, cell):
     if FLOP_CELL.match(cell):
         return "flop"
     if GATE_CELL.match(cell):
-        return "gate"
+        # A spare clock gate gates no clock, and the timer counts it among
+        # the combinational cells.
+        return "combinational" if name.startswith("spare_") else "gate"
     if CLOCK_TREE_NAME.match(name):
         return "clock"
     return "combinational"
