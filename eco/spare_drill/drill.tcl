@@ -86,11 +86,34 @@ proc role_pin {word where} {
     list $role $pin
 }
 
-# An existing pin, by its netlist name
+# The cell that buffers a port: the one load of an input port's net, or the
+# one driver of an output port's net
+proc port_buffer {port where} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} { drill_fail "$where: no port $port" }
+    set direction [$bterm getIoType]
+    set found {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+            lappend found [$iterm getInst]
+        }
+    }
+    if {[llength $found] != 1} { drill_fail "$where: port $port has [llength $found] buffers, not one" }
+    return [lindex $found 0]
+}
+
+# An existing pin, by its netlist name, or as port:NAME/PIN on the cell that
+# buffers a port, whose generated name a new base may change
 proc cell_pin {word where} {
     lassign [split_pin $word $where] name pin
-    if {![dict exists $::cells $name]} { drill_fail "$where: no cell $name in the routed netlist" }
-    set inst [dict get $::cells $name]
+    if {[string match port:* $name]} {
+        set inst [port_buffer [string range $name 5 end] $where]
+        set name [plain_name [$inst getName]]
+    } elseif {[dict exists $::cells $name]} {
+        set inst [dict get $::cells $name]
+    } else {
+        drill_fail "$where: no cell $name in the routed netlist"
+    }
     if {[string match spare_* $name]} { drill_fail "$where: $name is a spare, which the recipe names by role" }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { drill_fail "$where: $name has no pin $pin" }

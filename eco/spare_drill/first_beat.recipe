@@ -5,8 +5,9 @@
 #   link ROLE/PIN ROLE/PIN a new net from a spare's output to another spare
 #   move CELL/PIN ROLE/PIN an existing input leaves its net for a spare's output
 #
-# Cells and pins are named as in the routed netlist. input1 buffers the port
-# m_axis_tready and output221 drives m_axis_tuser.
+# Cells and pins are named as in the routed netlist, and port:NAME is the
+# cell that buffers the port NAME. The recipe names no spare or cluster: the
+# stage takes the nearest free spare of each kind.
 
 spare accept_n nand2_1
 spare last_n inv_1
@@ -17,7 +18,7 @@ spare tuser nor2_1
 
 # Beat taken: m_axis_tvalid and m_axis_tready
 join accept_n/A u_output_fifo.queue_valid[0]$_DFF_PP0_/Q
-join accept_n/B input1/X
+join accept_n/B port:m_axis_tready/X
 
 # packet_open loads the inverse of tlast on a taken beat and holds otherwise
 join last_n/A u_output_fifo.queue_last[0]$_DFFE_PP0P_/Q
@@ -33,4 +34,4 @@ join packet_open/RESET_B u_output_fifo.queue_user[0]$_DFFE_PP0P_/RESET_B
 join user_n/A u_output_fifo.queue_user[0]$_DFFE_PP0P_/Q
 link user_n/Y tuser/A
 link packet_open/Q tuser/B
-move output221/A tuser/Y
+move port:m_axis_tuser/A tuser/Y

@@ -21,7 +21,7 @@ spare tuser nor2_1
 
 # Beat taken
 join accept_n/A u_output_fifo.queue_valid[0]$_DFF_PP0_/Q
-join accept_n/B input1/X
+join accept_n/B port:m_axis_tready/X
 join last_n/A u_output_fifo.queue_last[0]$_DFFE_PP0P_/Q
 
 # Three copies of the flag, each holding itself between taken beats
@@ -54,4 +54,4 @@ link any_n/Y vote/B
 join user_n/A u_output_fifo.queue_user[0]$_DFFE_PP0P_/Q
 link user_n/Y tuser/A
 link vote/Y tuser/B
-move output221/A tuser/Y
+move port:m_axis_tuser/A tuser/Y
