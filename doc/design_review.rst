@@ -10,7 +10,10 @@ by a functional ECO (release 1.1). Cases 17 to 19 come from the power
 breakdown of release 1.1 (runs/power.rst); they are RTL changes after freeze
 as well, laid out in a new base for release 1.2. Case 20 is the one item
 of that breakdown left open in release 1.2, and went into the new base of
-release 1.3. The table keeps each failing case, its severity,
+release 1.3. Cases 21 to 23 come from the timing of the release 1.3 base at
+150 MHz (runs/speed_150.rst), and case 24 from the gap between the flow's and
+sign-off's hold slack; all four went into the new base of release 1.4, the
+first three as RTL changes after freeze. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -214,3 +217,61 @@ test or run that covers it. Test names are runs of the top-level testbench
        the port is not enabled. Writes are unchanged.
      - all bench runs and the equivalence of the layout with the RTL; idle
        power before and after in runs/power.rst
+   * - 21
+     - At 150 MHz (6.666 ns) the window enables of the release 1.3 base miss
+       by up to 0.318 ns: ``B_MEN`` of copies 2 to 5 and ``A_MEN`` and
+       ``A_WEN`` of copies 0 and 3 wait for the engine's byte compare, since
+       case 19 drops a read in the cycle where the run ends, and the
+       comparator's ``window_store`` waits for the even engine's read. Each
+       path runs from a word or compare register through 15 to 20 cells to
+       an SRAM pin whose clock comes 1.25 ns before the registers'.
+     - medium
+     - The engine's read no longer waits for the compare: a read in the
+       cycle where the run ends lands unused. This takes back case 19 for
+       those reads (7,918 of 55,863 on the workload, about 0.5 mW). A port A
+       write still waits at most two cycles: the read in a run's last cycle
+       falls on a word start, and no new run of the engine starts within
+       five positions of it. The comparator's assertion checks the write in
+       every run.
+     - all bench runs and the window assertions; at placement at 6.666 ns
+       the worst window enable went from +0.547 to +1.270 ns
+       (runs/speed_150.rst)
+   * - 22
+     - At 150 MHz the window address ``B_ADDR[7]`` of copy 0 misses by
+       0.388 ns: the engine subtracts its distance from the issue position
+       (20 cells from ``distance[0]``) on the way to the SRAM pin.
+     - medium
+     - Each engine holds its read position in a register, loaded at its
+       allocation with the new issue position less the new distance (two
+       subtractions shared by the pool, one for each head distance) and
+       counted with the issue position. An assertion holds it to the issue
+       position less the distance at every issue of the engine.
+     - all bench runs, the assertion in each of them, and
+       ``make rtl-assertions-bad``; at placement the worst window address
+       went from +0.978 to +1.325 ns
+   * - 23
+     - At 150 MHz the match tables' ``A_MEN`` misses by up to 0.272 ns: the
+       emitter's read waits for the pipe's advance and for the prefix
+       decision, which compares the two schemes' costs (34 cells from
+       ``u_cost.choice_base[0]``).
+     - medium
+     - The emitter fetches the table as soon as a block position waits,
+       and only the counted read opens the capture gate. A fetch that the
+       pipe does not take is read again in the next cycle, from the same
+       address. An assertion holds every read to a fetch.
+     - all bench runs, the assertion, and ``make rtl-assertions-bad``; at
+       placement the worst match table enable went from +0.555 to
+       +0.843 ns
+   * - 24
+     - Release 1.3 signed off with hold at +0.019 ns at the fast corner
+       where the flow had aimed at +0.05 ns. The flow's extraction read the
+       via resistance that the platform's placement settings write into the
+       database (2 ohm against the LEF's 20), so the routed clock tree was
+       0.06 ns early at the fast corner, and the routed repair extracted
+       nominal capacitance for both corners.
+     - medium
+     - Every extraction takes the LEF's layer resistances back first. The
+       routed repair works on setup with the slow corner's capacitance and
+       on hold with the fast one's.
+     - sign-off of all three revisions of release 1.4: hold +0.048 ns
+       against +0.047 ns in the flow (runs/release_1.4.rst)

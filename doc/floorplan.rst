@@ -11,9 +11,8 @@ north band. All figures below are in um, and heights are die coordinates.
 
 .. image:: images/layout.png
 
-The picture shows the routed base of release 1.3, run spares_13_base of the
-run records (``make layout-image``); the orange crosses mark the spare
-clusters. The figures of the sections below name their own runs.
+The picture shows the routed base of release 1.4, run base_14 of the run
+records (``make layout-image``); the orange crosses mark the spare clusters. The figures of the sections below name their own runs.
 
 Size
 ----
@@ -214,8 +213,8 @@ Spare cells
 
 The base carries spare cells, so that a late fix that needs a gate or a
 flip-flop can be made in metal alone. They are placed right after global
-placement (``flow/spares.tcl``), when the logic has its places, in 39
-clusters of the same mix. The mix follows the netlist's own cell usage and
+placement (``flow/spares.tcl``), when the logic has its places, in clusters
+of the same mix (42 in the release 1.4 base, 39 in release 1.3). The mix follows the netlist's own cell usage and
 the fixes most likely here: enables and selects on control paths, an
 inverted condition, a missing register stage.
 
@@ -275,14 +274,14 @@ its tie: ``make spares-bad``). The bound comes from the wire a fix adds. At
 0.35 ns instead of 0.06 ns at the slow corner, so one hop in and one out add
 about 0.6 ns, or 8% of the 7.142 ns period. A fix on a path with that slack
 can use any spare; on a tighter path, the spare buffer drives the longer leg.
-In the base of release 1.3:
+In the base of release 1.4 (``make spares``):
 
 ==============================  ==============================================
-logic cells                     42,717, farthest 236.0 um from its cluster
-distance, mean and 95%          111.0 um and 196.1 um
-spares                          390 logic cells (0.90% of 43,263 standard
-                                cells), 156 tie cells
-area                            7,147 um2 with the ties (0.69% of the
+logic cells                     42,107, farthest 233.4 um from its cluster
+distance, mean and 95%          108.8 um and 193.8 um
+spares                          420 logic cells (0.98% of 42,695 standard
+                                cells), 168 tie cells
+area                            6,477 um2 of logic spares (0.62% of the
                                 standard-cell area)
 ==============================  ==============================================
 
@@ -293,14 +292,14 @@ every unit:
 ==================  ==============  ==============  ==================
 unit                named cells     farthest (um)   clusters serving
 ==================  ==============  ==============  ==================
-input framer        1,481           227.3           11
-candidate unit      833             220.8           8
-comparator          5,937           233.4           26
-match store         394             219.2           8
-cost unit           3,315           226.5           11
-emitter             338             224.8           8
-output FIFO         588             217.8           7
-pass-through        292             206.5           3
+input framer        1,481           221.7           11
+candidate unit      833             221.1           11
+comparator          6,057           233.2           26
+match store         394             222.8           8
+cost unit           3,315           227.6           14
+emitter             338             226.8           4
+output FIFO         588             232.9           5
+pass-through        292             201.4           4
 ==================  ==============  ==============  ==================
 
 Routing
@@ -332,20 +331,30 @@ Timing after routing
 --------------------
 
 Parasitics are extracted with the kit's rules, whose capacitance is raised by
-12% for the slow corner and lowered by 12% for the fast one. Each mode is
-timed at each corner in a session of its own (``make timing``). The flow's
-repairs aim at the base's own period of 7.142 ns with 0.15 ns of setup
-margin, which covers the difference between the layout tool's extraction
-and sign-off's; the move to 6.896 ns is the ECO round's (runs/eco_145.rst).
-In the release 1.3 base (layout of a01ab9a), in ns:
+12% for the slow corner and lowered by 12% for the fast one, and with the
+technology LEF's resistances of vias and metals. The platform's RC settings
+for placement write their own resistances into the database (2 ohm a via
+against the LEF's 20), so each extraction puts the LEF's values back first;
+before that fix the routed clock tree read 0.06 ns early at the fast corner,
+and hold at sign-off came out 0.03 ns below the flow's (design review case
+24). The repairs after routing extract as they go, and hand one extraction
+to both corners, so setup is repaired on rules scaled to the slow corner and
+hold on rules scaled to the fast one. Each mode is timed at each corner in a
+session of its own (``make timing``). The flow's repairs aim at the base's
+own period of 7.142 ns with 0.15 ns of setup margin and 0.05 ns of hold
+margin; the faster grades are the ECO round's (runs/eco_150.rst). In the
+release 1.4 base, in ns:
 
 =====  ======  ======  =========  =========  ========  ========
 mode   corner  period  setup WNS  setup TNS  hold WNS  hold TNS
 =====  ======  ======  =========  =========  ========  ========
-func   slow    6.896   -0.105     -0.121     0.191     0
-func   slow    7.142   0.133      0          0.191     0
-func   fast    6.896   1.823      0          0.050     0
-func   fast    7.142   1.823      0          0.050     0
-shift  slow    40.0    10.852     0          0.191     0
-shift  fast    40.0    13.955     0          0.050     0
+func   slow    6.896   0.106      0          0.198     0
+func   slow    7.142   0.344      0          0.198     0
+func   fast    6.896   1.856      0          0.047     0
+func   fast    7.142   1.856      0          0.047     0
+shift  slow    40.0    11.385     0          0.198     0
+shift  fast    40.0    14.094     0          0.047     0
 =====  ======  ======  =========  =========  ========  ========
+
+Sign-off of the same layout read +0.315 ns of setup and +0.048 ns of hold
+(runs/release_1.4.rst).

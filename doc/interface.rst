@@ -10,7 +10,7 @@ Ports
 =================  ===  =====  ========  ==========================================
 port               dir  width  clock     use
 =================  ===  =====  ========  ==========================================
-clk_core           in   1      ..        core clock, 140 MHz (145 MHz after the ECO)
+clk_core           in   1      ..        core clock, 140 MHz (145 or 150 MHz after the ECO)
 clk_buf            in   1      ..        buffer clock, 166 MHz
 rst_core_n         in   1      async     core reset, active low
 rst_buf_n          in   1      async     buffer reset, active low

@@ -3,8 +3,9 @@ SLDC encoder specification
 
 ``sldc_enc`` compresses the host data of a tape drive controller into the
 Streaming Lossless Data Compression format of ECMA-321. It takes one byte per
-core clock cycle, 140 MB/s at 140 MHz in the base revision and 145 MB/s at
-145 MHz after the timing ECO. For every position of the input it finds the
+core clock cycle, 140 MB/s at 140 MHz in the base revision, and 145 MB/s at
+145 MHz and 150 MB/s at 150 MHz in the two revisions that a timing ECO makes
+of the same base. For every position of the input it finds the
 longest match in the last 1,024 bytes, then chooses the cheapest parse of each
 block of ``BLOCK_BYTES`` bytes by walking the block backward, and writes the
 chosen literals, copy pointers and control symbols as a 32-bit stream. The
@@ -197,7 +198,10 @@ one diagonal *d* a byte per position. Each engine reads the window through its
 own SRAM read port (copy *k*/2, port A for even *k*, port B for odd *k*), or
 for *d* up to ``NEAR`` = 16 the last 16 bytes held in flops. The engines start
 comparing ``LEAD`` = 4 positions after they are allocated, which covers the
-SRAM read and its capture register.
+SRAM read and its capture register. An engine reads the word that a compared
+byte starts, at its issue position less *d*, which it holds in a register
+from its allocation on, and a read that its run's end leaves unused is not
+held back.
 
 Engines are allocated in position order, and at each position candidate 0
 (the newest) before candidate 1:

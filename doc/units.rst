@@ -159,7 +159,13 @@ Emitter and match tables
 
 ``match_store`` gives the emitter a read port: ``mt_read``, ``mt_read_table``
 and ``mt_read_addr`` in, ``mt_read_data`` out two cycles later (the macro and
-its capture register). The emitter reads each block from ``cs_table`` at slot
+its capture register). The emitter raises ``mt_fetch`` whenever a block
+position waits, which enables the table's macro at that address, and
+``mt_read`` only once the pipe advances and no control prefix comes first, so
+the macro enable waits for neither. Only ``mt_read`` opens the capture
+register, and ``match_store`` asserts that every read has its fetch. A fetch
+that the pipe does not take is made again in the next cycle, at the same
+address. The emitter reads each block from ``cs_table`` at slot
 base ``cs_slot`` x ``BLOCK_BYTES``, holds ``mt_reading`` while it has a block
 of that table in hand, skips a read in a cycle where the comparator writes the
 same table, and pulses ``mt_free`` when it is done with the block. Comparator writes and emitter

@@ -191,6 +191,21 @@ is the one in the cycle where a run ends, and the mutant's extra reads all
 come after that cycle. The bench is locked for the power work, so no test
 was added for either survivor.
 
+The RTL changes of release 1.4 (design review cases 21 to 23) leave the
+bench, which stays locked, as it was. In the whole sign-off of the release
+1.4 base all twelve runs passed on the RTL and on both netlists. Coverage
+reached 100% of lines (1,251 of 1,251) and 99.5% of branches (580 of 583), the
+three missed being those above (``rtl/emitter.sv:254`` is line 253 moved
+down by one). The mutant check caught 30 of 30 and 18 of 20; the survivors are
+98 and 101, and 101 is again mutant 100 below under a new number. Its
+argument holds, and now covers the design itself as well: since case 21 the
+engine also reads in the cycle where its run ends, and that read lands unused
+as the mutant's later ones do. The new RTL has two assertions of its own:
+the engine's read position equals the issue position less the distance at
+every issue of the engine, and every match table read has its fetch. Both
+passed in every run, and ``make rtl-assertions-bad`` shows each of them
+stopping the bench on a patch that breaks what it guards.
+
 Both survivors were applied by hand to a copy of the RTL and run through all
 twelve entries, 98 before the latency checks and 100 with them:
 
@@ -294,6 +309,16 @@ make target            check
                        spares near the queue cannot make
 ``worst-paths-bad``    the worst-path table refuses a copy of a sign-off run with
                        one path's slack line cut
+``rtl-assertions-bad`` two patched copies of the RTL, one with the engine's read
+                       position loaded one too high and one with a match table
+                       read that no fetch went ahead of, must each stop the
+                       bench's latency run on their assertion; run in CI
+``scan-sim-eco``,      scan shift and the four-state reset on the netlist of
+``xsim-eco``           each ECO revision, and their ``eco150`` twins
+``eco-same``           the 145 MHz and 150 MHz revisions, each from its own run
+                       of the round, have the same DEF and GDS, byte for byte
+``path-breakdown-bad`` the path breakdown refuses its reports with one path's
+                       slack line cut
 =====================  =========================================================
 
 The first run of ``xsim`` found ``m_axis_tlast``, ``m_axis_tuser`` and

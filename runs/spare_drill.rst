@@ -1,8 +1,8 @@
 Spare-cell drill
 ================
 
-The routed base carries 39 clusters of spare cells (floorplan document, Spare
-cells), each with two inverters, a buffer, a NAND2, a NOR2, an A21OI, an
+The routed base carries clusters of spare cells (floorplan document, Spare
+cells), 42 in release 1.4 and 39 in release 1.3, each with two inverters, a buffer, a NAND2, a NOR2, an A21OI, an
 O21AI, a MUX2, a flip-flop on the ``clk_core`` tree held in reset and a clock
 gate, all with their inputs tied low. This drill makes a late RTL fix from
 those spares with metal and vias alone, the way a fix after tape-out of the
@@ -22,26 +22,72 @@ under way. The fix needs one flip-flop and five gates next to the output
 queue, which stands in the south of the die by the ``m_axis`` pins.
 
 ``eco/spare_drill/first_beat.recipe`` writes the edit by hand in the names of
-the routed netlist:
+the routed netlist, with ``port:NAME`` for the cell that buffers a port, and
+names no spare or cluster: the stage takes, for each role, the nearest free
+spare of its kind to the logic that the role joins. The same recipe
+therefore runs on any base that the flow lays out:
 
 ================  =======  =================================================
 role              kind     connections
 ================  =======  =================================================
 ``accept_n``      NAND2    ``queue_valid[0]``/Q (``m_axis_tvalid``) and
-                           ``input1``/X (``m_axis_tready``)
+                           the ``m_axis_tready`` buffer's X
 ``last_n``        INV      ``queue_last[0]``/Q (``m_axis_tlast``)
 ``next``          MUX2     A0 ``last_n``, A1 ``packet_open``, S ``accept_n``
 ``packet_open``   DFF      D ``next``, RESET_B on the net that resets
                            ``queue_user[0]``
 ``user_n``        INV      ``queue_user[0]``/Q
 ``tuser``         NOR2     ``user_n`` and ``packet_open``; drives
-                           ``output221``/A, the ``m_axis_tuser`` buffer
+                           the ``m_axis_tuser`` buffer's A
 ================  =======  =================================================
 
-The reset net of ``queue_user[0]`` (``net17814``) had 4 loads. The reset
+In release 1.3, the reset net of ``queue_user[0]`` (``net17814``) had 4 loads. The reset
 net of ``queue_valid[0]`` (``net9719``) already had the Liberty limit of 8,
 and a first recipe that joined it was refused by the stage's fanout check,
 so the flip-flop joins the first one and no spare buffer is needed.
+
+On the release 1.4 base
+-----------------------
+
+``make spare-drill THREADS=8`` on the routed release 1.4 base (the working
+tree after b5c97e6, inside ``make signoff``) took six spares of one cluster,
+02 at (1549, 190), north of the output FIFO; in release 1.3 the same recipe
+had taken clusters 06 and 00. Before the recipe named ports, it named the
+port buffers ``input1`` and ``output221``; the new base gave them the same
+names, and the DEF made with ``port:`` was the same as before, byte for
+byte. A recipe naming a port that does not exist (``m_axis_tnope``) stopped
+the stage with ``no port m_axis_tnope``.
+
+============  =======  ======================  ============
+role          kind     spare                   distance um
+============  =======  ======================  ============
+accept_n      nand2_1  ``spare_02_nand2_1_0``         113.1
+last_n        inv_1    ``spare_02_inv_1_1``            93.9
+packet_open   dfrbp_1  ``spare_02_dfrbp_1_0``          88.2
+user_n        inv_1    ``spare_02_inv_1_0``            94.6
+tuser         nor2_1   ``spare_02_nor2_1_0``          188.7
+next          mux2_1   ``spare_02_mux2_1_0``           10.9
+============  =======  ======================  ============
+
+Fourteen nets were routed again, and no cell was added, removed, moved or
+resized, fill included. The router left no marker, no wiring fault and no
+antenna violation. Timing at 7.142 ns did not move in func (setup +0.344 ns
+slow, hold +0.047 ns fast, the base's); shift at slow fell from 11.385 to
+11.361 ns. Through the spares' outputs the worst setup slack was +2.542 ns
+and the worst hold slack +0.064 ns. The drill's netlist was proved equal to
+the patched RTL (exit 0) and not equal to the RTL (exit 1, at
+``m_axis_tuser``). ``make spare-drill-bad`` refused the three-flip-flop
+recipe, since only clusters 02 and 05 lie within the bound of the roles
+that need a flip-flop or a NAND2 (flip-flops at 74.1 and 173.4 um).
+
+The drill's sign-off (``make spare-drill-signoff``) passed its 9 groups:
+``frozen`` with 0 changes of base layers, ports, pins, pin order and outline
+(cells added, removed, resized and moved 0, nets rerouted 14), ``equiv``,
+``rtl``, ``routing``, ``antenna``, ``slack`` (setup +0.315 ns and hold
++0.048 ns, the base's figures), ``electrical``, ``drc`` and ``lvs``; SIGNOFF
+PARTIAL, as ``--only`` leaves the other groups out.
+
+The sections below are the record of release 1.3.
 
 Start and build
 ---------------
@@ -199,15 +245,14 @@ spares could not make:
   spare buffer of its own;
 - a new clock gate, since the stage refuses to touch a clock net.
 
-The new flip-flop is on no scan chain, so scan test does not cover it. The
-recipe names the generated port buffers ``input1`` and ``output221``, and a
-rebuilt base may number them anew.
+The new flip-flop is on no scan chain, so scan test does not cover it.
 
 Open
 ----
 
 - The bench, gate-level simulation and the other sign-off groups were not
   run on the drill, nor the kit's extra DRC rules or the density check.
-- The recipe is written by hand from the patch in the names of one routed
-  netlist; no tool derives it, and a new base must have its recipe checked
-  again (the stage refuses names it cannot find and loads over the limit).
+- The recipe is written by hand from the patch; no tool derives it. It
+  names registers and ports, which keep their names from base to base, and
+  no generated cell; the stage refuses a name it cannot find and a load
+  over the limit.
