@@ -2,12 +2,36 @@ Integration notes
 =================
 
 ``sldc_enc`` is a hard block for the controller's top level. It is delivered
-in two revisions built from the same RTL, floorplan, pins, power grid and
-clock tree: the base revision closed at 140 MHz, and the ECO revision closed
-at 145 MHz by resizing cells on the routed base database. Both have the same
-outline, pins, clock trees and scan chains, so the top level can swap one for
-the other without a change of its floorplan or constraints, apart from the
-core period.
+in three revisions built from the same RTL, floorplan, pins, power grid and
+clock tree: the base revision closed at 140 MHz, and the 145 MHz and 150 MHz
+revisions, which share one layout made by resizing cells on the routed base
+database. All have the same outline, pins, clock trees and scan chains, so
+the top level can swap one for another without a change of its floorplan or
+constraints, apart from the core period.
+
+Change notice, release 1.4
+--------------------------
+
+Release 1.4 changes nothing at the ports. Function, the encoded format,
+latency, pins, clocks, constraints, outline, macros and the floorplan are
+those of release 1.3. The RTL changed inside the comparator, the emitter and
+the match store to shorten the paths into the SRAMs (design review cases 21
+to 23), so the base is laid out anew, and a third revision at 150 MHz is
+added. For the top level this means:
+
+- New GDS, LEF, netlists, SPEF and timing models for every revision, and a
+  set of views of its own for the 150 MHz revision. Pin shapes and places
+  are those of release 1.3.
+- The 145 MHz and 150 MHz revisions have the same GDS, LEF, netlists and
+  SPEF, byte for byte; their timing models and SDC differ in the core
+  period. The 150 MHz budgets are 45% and 40% of 6.666 ns.
+- The scan chains are longer by 120 registers in all: 1,264 on chains 0 to
+  6 (table under Scan).
+- Clock arrivals inside the block changed with the new tree, and are lower
+  than in release 1.3; take them from the table below.
+- The spare cells are now 588 cells in 42 clusters, 42 of them flip-flops
+  on ``clk_core`` held in reset; they must be kept as before.
+- Power per mode for the chip's budget is in the table under Power.
 
 Change notice, release 1.3
 --------------------------
@@ -77,8 +101,10 @@ every cell's place are those of release 1.0. For the top level this means:
 Views
 -----
 
-``make handoff`` writes each revision's views to ``build/handoff/base/`` and
-``build/handoff/eco/``, together with a ``manifest.txt`` that gives the
+``make handoff`` writes the views of the base and the 145 MHz revision to
+``build/handoff/base/`` and ``build/handoff/eco/``, and ``make
+handoff-eco150`` those of the 150 MHz revision to ``build/handoff/eco150/``,
+each together with a ``manifest.txt`` that gives the
 sha256 checksum, the size in bytes and the name of every file.
 
 ============================  =================================  ==========================================
@@ -114,8 +140,8 @@ own drivers are not counted twice. The typical SPEF is the nominal
 extraction, and the slow and fast ones scale its capacitance by 1.12 and
 0.88.
 
-``make check-views`` reads the views of both revisions back, as described
-under Read-back below.
+``make check-views`` and ``make check-views-eco150`` read the views of every
+revision back, as described under Read-back below.
 
 Abstract
 --------
@@ -146,21 +172,20 @@ Clocks and resets
 own pins on the north edge. Each drives a clock tree inside the block, whose
 mean arrival at the registers the timing models carry as their clock tree
 delay. The top's clocks must be propagated, because an ideal clock takes that
-delay out of every arc of the model. The arrivals are the same in both
+delay out of every arc of the model. The arrivals are the same in all
 revisions, because the ECO round did not touch the clock trees:
 
 =========  ================  ===================  ================
 clock      slow              typical              fast
 =========  ================  ===================  ================
-clk_core   2.213 ns          1.371 ns             0.894 ns
-clk_buf    0.828 ns          0.526 ns             0.354 ns
+clk_core   1.809 ns          1.163 ns             0.801 ns
+clk_buf    0.914 ns          0.607 ns             0.427 ns
 =========  ================  ===================  ================
 
-The figures are from the model sessions of the release 1.3 run
-(runs/release_1.3.rst, ``reports/ports_CORNER.rpt`` of each revision's
-views), with the block's clock pins driven with no slew. Release 1.2 had
-1.786, 1.121 and 0.750 ns for ``clk_core``; the tree of the new base is
-larger (runs/spares.rst).
+The figures are from the model sessions of the release 1.4 run
+(runs/release_1.4.rst, ``reports/ports_CORNER.rpt`` of each revision's
+views), with the block's clock pins driven with no slew. Release 1.3 had
+2.213, 1.371 and 0.894 ns for ``clk_core``.
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -187,10 +212,10 @@ the clock pin. So with the block's model in the top's timing, an input delay
 at the block's pin is the budget plus the arrival, and an output delay is the
 budget minus it. For example, at the slow corner of the base revision in the
 same run, the input stream may arrive at the block's pins as late as
-0.45 x 7.142 + 2.324 = 5.538 ns after the ``clk_core`` edge at the block's
-clock pin, where 2.324 ns is the late arrival of the register that the
+0.45 x 7.142 + 1.900 = 5.114 ns after the ``clk_core`` edge at the block's
+clock pin, where 1.900 ns is the late arrival of the register that the
 constraints refer to, the one nearest the mean arrival
-(``u_candidate.token_full``; its early arrival is 2.103 ns).
+(``u_cost.g_choice[22].entry[2]``; its early arrival is 1.719 ns).
 ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
 
 The top must time the model with its usual on-chip variation derates of
@@ -223,7 +248,7 @@ load interpolation of the tables. It may be more pessimistic, by up to the
 early-to-late spread of the clock arrival at the constraints' reference
 register plus 2 ps, because the block credits the clock tree that a port's
 register shares with that register (clock reconvergence pessimism), and a
-model can hold no such credit. The figures of both revisions are in the run
+model can hold no such credit. The figures of every revision are in the run
 record Hand-off views and their read-back.
 
 Scan
@@ -236,12 +261,12 @@ registers:
 =======  =========  =========
 chain    clock      registers
 =======  =========  =========
-0 to 6   clk_core   1,249 each
-7        clk_core   1,247
+0 to 6   clk_core   1,264 each
+7        clk_core   1,262
 8        clk_buf    292
 =======  =========  =========
 
-A scan load thus takes 1,249 shift cycles. The spare flip-flops are on no
+A scan load thus takes 1,264 shift cycles. The spare flip-flops are on no
 chain. In scan shift both clocks run at
 25 MHz with ``scan_en`` and ``test_mode`` high, and every port is bounded to
 40% of the 40 ns period on its wire inside the block.
@@ -254,17 +279,17 @@ periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
 Metal5 straps and the TopMetal1 straps that form the supply pins.
 
 Power at the typical corner, on the bench's workload at full rate and in
-the other modes, release 1.3 (runs/power.rst, which has them by class and
+the other modes, release 1.4 (runs/power.rst, which has them by class and
 unit):
 
-==============  ===============  ===============  ====================================
-mode            base (140 MHz)   ECO (145 MHz)    run
-==============  ===============  ===============  ====================================
-workload        66.9 mW          69.1 mW          whole sign-off of each revision
-idle            18.3 mW          19.0 mW          ``make power-modes``, ``power-modes-eco``
-pass-through    27.5 mW          28.1 mW          the same
-scan shift      38.8 mW          38.8 mW          the same, both clocks at 25 MHz
-==============  ===============  ===============  ====================================
+==============  ===============  ===============  ===============  ==============================================
+mode            base (140 MHz)   145 MHz          150 MHz          run
+==============  ===============  ===============  ===============  ==============================================
+workload        68.0 mW          70.2 mW          72.4 mW          whole sign-off of each revision
+idle            17.8 mW          18.4 mW          19.0 mW          ``make power-modes``, ``-eco``, ``-eco150``
+pass-through    26.8 mW          27.3 mW          27.9 mW          the same
+scan shift      38.6 mW          38.6 mW          38.6 mW          the same, both clocks at 25 MHz
+==============  ===============  ===============  ===============  ==============================================
 
 Idle is with both clocks running, the input stopped after a record and the
 output drained. Pass-through is that unit carrying a word at every
@@ -281,12 +306,13 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.31% (3.77 mV)   0.23% (2.71 mV)   66.9 mW  whole base sign-off, release 1.3 run
-ECO         0.33% (3.91 mV)   0.23% (2.81 mV)   69.1 mW  whole ECO sign-off, release 1.3 run
+base        0.44% (5.29 mV)   0.21% (2.48 mV)   68.0 mW  whole base sign-off, release 1.4 run
+145 MHz     0.46% (5.47 mV)   0.21% (2.56 mV)   70.2 mW  whole 145 MHz sign-off, release 1.4 run
+150 MHz     0.47% (5.66 mV)   0.22% (2.65 mV)   72.4 mW  whole 150 MHz sign-off, release 1.4 run
 ==========  ================  ================  =======  =======================================
 
-The worst drop of either revision is 0.33% (VDD of the ECO revision), which
-leaves 2.67% of the supply (32.0 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+The worst drop of any revision is 0.47% (VDD of the 150 MHz revision), which
+leaves 2.53% of the supply (30.3 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
 the chip's bumps. The top level must add its own drop at those pins to the
 block's share when it checks the 3% limit. Scan shift draws less power than
 the workload, so its drop is below these figures.

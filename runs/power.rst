@@ -357,3 +357,41 @@ spares from what follows the new placement, as far as one layout without
 spares allows. Both revisions stay within their power limits (72.2 and
 74.6 mW).
 
+
+Release 1.4
+-----------
+
+The base of release 1.4 is laid out anew from the RTL of design review cases
+21 to 23, and both ECO revisions take one layout at 145 and 150 MHz
+(runs/eco_150.rst). Figures from the three ``--record`` sign-offs and from
+``make power-modes``, ``power-modes-eco`` and ``power-modes-eco150`` on the
+same layouts (working tree after 1c3dc2c, build of the release 1.4 files),
+in mW:
+
+==============  ==========  ==========  ==========  ==========  ==========
+mode            1.3 base    1.4 base    1.3 ECO     1.4 145     1.4 150
+==============  ==========  ==========  ==========  ==========  ==========
+workload        66.89       67.96       69.10       70.20       72.45
+idle            18.32       17.79       18.96       18.41       19.03
+pass-through    27.50       26.76       28.11       27.34       27.92
+scan shift      38.85       38.62       38.85       38.62       38.62
+==============  ==========  ==========  ==========  ==========  ==========
+
+By class, release 1.4 base::
+
+    mode          total   clock  sequential  combinational  macro
+    workload      67.96   14.00       30.17           7.42  16.37
+    idle          17.79    9.58        8.20           0.00   0.00
+    pass-through  26.76   10.78       12.98           3.01   0.00
+    scan shift    38.62    6.97       25.66           3.07   2.92
+
+The workload rose by 1.07 mW against release 1.3. The window copies take
+5.35 mW, against 4.71 mW before case 19, because a read in the cycle where a
+run ends is issued again (case 21); sequential power rose by 1.09 mW with
+the 120 read-position registers of case 22, which load at every issue. The
+clock tree is smaller (14.00 against 15.35 mW). The match tables' fetches
+(case 23) repeat a read only while the pipe stands, and their 3.21 mW did
+not move. Idle and pass-through fell by 0.5 to 0.7 mW with the smaller tree.
+All three revisions stay within their power limits (72.2, 74.6 and
+77.2 mW). The power tables of the release run are those of
+runs/release_1.4.rst.

@@ -77,3 +77,17 @@ without spares; both revisions still pass sign-off.
 Not done: the spare flip-flops' share of the tree was not separated from
 placement noise by a run that keeps the placement and drops the spares; no
 layout with fewer, larger clusters was tried.
+
+Release 1.4
+-----------
+
+The base of release 1.4 places its spares by the same plan
+(``flow/spares.tcl``, radius 230 um, bound 250 um). The greedy covering of
+its logic cells needed 42 clusters, against 39 in release 1.3, for 420 logic
+spares (0.98% of 42,695 standard cells) and 168 tie cells. ``make spares``
+on the routed base found every logic cell within 233.4 um of its cluster
+(mean 108.8 um, 95th percentile 193.8 um), every cluster whole and every unit
+served, and ``make spares-bad`` failed on both bad layouts with the expected
+findings; ``make spares-eco`` and ``spares-eco150`` found the spares of both
+ECO revisions unchanged. The spares' cost against a layout without them was
+not measured again.

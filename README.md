@@ -8,64 +8,163 @@ backward, and writes Scheme 1 or Scheme 2 symbols to a 32-bit output stream.
 It also carries the buffer manager's 144-bit read bus across the die on its
 own clock in exactly two register stages. It is built in IHP SG13G2 with 11
 SRAM macros and about 31,000 cells, closed at 140 MHz (base revision) and
-moved to 145 MHz by a timing ECO on the routed database (ECO revision).
+moved to 145 MHz and 150 MHz by a timing ECO on the routed database (the two
+ECO revisions).
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status: release 1.3.** Release 1.3 adds spare cells to a base laid out
-anew, tries them in a metal-only ECO drill, and has both revisions judged by
-sign-off's own checks. The base carries 39 clusters of spare cells, every
-logic cell within 250 um of one (doc/floorplan.rst, Spare cells), and closes
-at its own period of 140 MHz. The 145 MHz round on it resizes 22 cells, and
-sign-off's `frozen` check judges that round, so both revisions are signed
-off (SIGNOFF PASS). A late RTL fix, made from six spares with metal and vias
-alone, routes clean, meets timing and is proved against its patched RTL
-(runs/spare_drill.rst); the drill's layout is not released. One clean
-rebuild, `make signoff` from a fresh shallow clone of commit abef10a beside
-the locked files, into an empty build folder, gave SIGNOFF PASS for both
-revisions and passed the project's own checks (runs/release_1.3.rst). The
-commits after abef10a change records, documents and comments only.
+**Status: release 1.4.** Release 1.4 adds a 150 MHz grade as a third
+revision of one base. The base is laid out anew from RTL changed after
+freeze, closes at its own 140 MHz, and meets 145 MHz as laid out; one timing
+ECO round at 150 MHz resizes 32 of its cells (0.07%), and that round's
+layout is both the 145 MHz and the 150 MHz revision, each signed off at its
+own period. Hold at sign-off now matches the flow's aim (+0.048 ns against
++0.019 ns in release 1.3): the flow's extraction had read the platform's via
+resistance instead of the LEF's. All three revisions are signed off (SIGNOFF
+PASS). One clean rebuild, `make signoff` from a fresh shallow clone of commit
+79cdc46 beside the locked files, into an empty build folder, gave SIGNOFF
+PASS for all three and passed the project's own checks
+(runs/release_1.4.rst). The commits after 79cdc46 change records, documents
+and comments only.
 
 Each release rebuilds from its own commit: `git checkout COMMIT`, link
-`build/` to an empty folder, and run `make signoff`. Release 1.3 is abef10a,
-release 1.2 bd14f07, release 1.1 d9ff979 and release 1.0 cf33083. Release
-1.2 and later lay the base out from the RTL of `rtl/`; release 1.1 built it
-from the release 1.0 RTL and brought it to its own RTL by a metal-only ECO;
-release 1.0 laid it out from its RTL.
+`build/` to an empty folder, and run `make signoff`. Release 1.4 is 79cdc46,
+release 1.3 abef10a, release 1.2 bd14f07, release 1.1 d9ff979 and release
+1.0 cf33083. Release 1.2 and later lay the base out from the RTL of `rtl/`;
+release 1.1 built it from the release 1.0 RTL and brought it to its own RTL
+by a metal-only ECO; release 1.0 laid it out from its RTL.
 
 ## Targets and results
 
-Figures are from the release 1.3 run of `make signoff` on commit abef10a
-(runs/release_1.3.rst), unless a row names another run.
+Figures are from the release 1.4 run of `make signoff` on commit 79cdc46
+(runs/release_1.4.rst), unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.117 ns, hold +0.019 ns | release 1.3, base sign-off |
-| core clock, ECO | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.040 ns, hold +0.018 ns | release 1.3, ECO sign-off |
-| ECO cells changed | at most 2% of instances | 22 of 43,298 resized (0.05%), none added; sign-off's touched share 5.1e-4 | release 1.3, ECO round 1 and `frozen` |
-| power, base | at most 72.2 mW | 66.9 mW on the workload | release 1.3, base sign-off |
-| power, ECO | at most 74.6 mW | 69.1 mW | release 1.3, ECO sign-off |
-| power by mode | reported | idle 18.3, pass-through 27.5, scan shift 38.8 mW (ECO 19.0, 28.1, 38.8) | release 1.3, `make power-modes`, `power-modes-eco` |
-| spare cells | about 1% of the cells, every unit, within a stated bound | 390 logic spares in 39 clusters (0.90% of 43,263 cells) and 156 tie cells; farthest logic cell 236.0 um, bound 250 um | release 1.3, `make spares` |
-| spare drill | metal only, routes clean, meets 140 MHz, proved | 6 spares, 15 nets routed again, 0 cells changed (`frozen` base layers), func slack unchanged, equal to the patched RTL | release 1.3, `make spare-drill`, drill sign-off |
-| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142 and at 6.896 ns | release 1.3, bench `+test=workload` in both sign-offs |
-| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.3, bench `+test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 29,790 after synthesis, 43,263 placed without fill | release 1.3, base sign-off, `make spares` |
-| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.3, `goals` of both sign-offs |
-| global-route overflow | none at detailed routing | 0 | release 1.3, `make gds` |
-| static IR drop | 3% per rail | VDD 0.31%, VSS 0.23% (ECO 0.33%, 0.23%), ideal supplies on the TopMetal1 pins | release 1.3, both sign-offs |
-| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.3, both sign-offs |
-| DRC, extra rules | clean | 0 markers of 862 rules on the GDS of both revisions | full-deck runs on the GDS that the release run rebuilt, runs/drc_full.rst |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.3, base sign-off |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.3, base sign-off |
-| equivalence to the RTL | every netlist of the flow | placed, routed, ECO and drill netlists proved against their RTL | release 1.3, `equiv`, `eco-equiv-rtl`, `spare-drill`, sign-off `rtl` |
-| scan shift, reset X check | own scripts pass | pass: 9 chains shift at their length, no control output unknown | release 1.3, `scan-sim`, `xsim` |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.315 ns, hold +0.048 ns | release 1.4, base sign-off |
+| core clock, 145 MHz revision | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.445 ns, hold +0.048 ns | release 1.4, 145 MHz sign-off |
+| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns, slow and fast, both modes | setup +0.222 ns, hold +0.048 ns | release 1.4, 150 MHz sign-off |
+| ECO cells changed | at most 2% of instances a round | 32 of 42,724 resized (0.07%), none added; sign-off's touched share 7.5e-4 in both revisions | release 1.4, round 1 and `frozen` |
+| power, base | at most 72.2 mW | 68.0 mW on the workload | release 1.4, base sign-off |
+| power, 145 MHz | at most 74.6 mW | 70.2 mW | release 1.4, 145 MHz sign-off |
+| power, 150 MHz | at most 77.2 mW | 72.4 mW | release 1.4, 150 MHz sign-off |
+| power by mode | reported | idle 17.8, pass-through 26.8, scan shift 38.6 mW (145 MHz 18.4, 27.3, 38.6; 150 MHz 19.0, 27.9, 38.6) | release 1.4, `make power-modes` and its revisions |
+| spare cells | about 1% of the cells, every unit, within a stated bound | 420 logic spares in 42 clusters (0.98% of 42,695 cells) and 168 tie cells; farthest logic cell 233.4 um, bound 250 um | release 1.4, `make spares` |
+| spare drill | metal only, routes clean, meets 140 MHz, proved | 6 spares found by kind and distance, 14 nets routed again, 0 cells changed (`frozen` base layers), func slack unchanged, equal to the patched RTL | release 1.4, `make spare-drill`, drill sign-off |
+| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142, 6.896 and 6.666 ns | release 1.4, bench `+test=workload` in all three sign-offs |
+| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.4, bench `+test=workload` |
+| cells | about 31,000 (ceiling 62,000) | 30,341 after synthesis, 42,695 placed without fill | release 1.4, base sign-off, `make spares` |
+| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.4, `goals` of all sign-offs |
+| global-route overflow | none at detailed routing | 0 | release 1.4, `make gds` |
+| static IR drop | 3% per rail | VDD 0.44%, VSS 0.21% (145 MHz 0.46%, 0.21%; 150 MHz 0.47%, 0.22%), ideal supplies on the TopMetal1 pins | release 1.4, all sign-offs |
+| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.4, all sign-offs |
+| DRC, extra rules | clean | see runs/drc_full.rst | full-deck runs on the three GDS |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.4, base sign-off |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.4, base sign-off |
+| equivalence to the RTL | every netlist of the flow | placed, routed, both ECO and drill netlists proved against their RTL | release 1.4, `equiv`, `eco-equiv-rtl`, `spare-drill`, sign-off `rtl` |
+| scan shift, reset X check | own scripts pass, every revision | pass on all three: 9 chains shift at their length, no control output unknown | release 1.4, `scan-sim`, `xsim` and their revisions |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
-worst setup and hold path of each group, mode and corner of both sign-offs
-are in runs/worst_paths_1.3_base.rst and runs/worst_paths_1.3_eco.rst.
+worst setup and hold path of each group, mode and corner of the three
+sign-offs are in runs/worst_paths_1.4_base.rst, runs/worst_paths_1.4_eco.rst
+and runs/worst_paths_1.4_eco150.rst.
+
+## Release 1.4
+
+Why the RTL changed after freeze. At 150 MHz the release 1.3 base missed by
+0.388 ns at 13 SRAM pins (runs/speed_150.rst). Each path ends at an SRAM
+whose clock comes 1.25 ns before the registers', so the logic in front of an
+SRAM pin has about 4.7 ns, and these paths held 15 to 34 cells of logic that
+decides late in the cycle. No sizing can take that back: one round on the
+1.3 base ended at -0.201 ns. Three RTL changes shorten those paths, each a
+case of doc/design_review.rst:
+
+1. Case 21: a compare engine's window read no longer waits for the byte
+   compare in the cycle where its run ends. That read lands unused; it takes
+   back a power fix of release 1.2 (case 19) for those reads.
+2. Case 22: each engine keeps its read position (issue position less
+   distance) in a register, so the window address comes straight from it.
+3. Case 23: the emitter fetches a match table as soon as a position waits,
+   and only the counted read opens the capture register.
+
+At placement the worst window enable went from +0.547 to +1.694 ns, the
+window address from +0.578 to +1.438 ns and the match table enables from
++0.430 to +0.843 ns (6.666 ns, ideal clocks). Synthesis: 29,801 cells and
+1,654,028 um2 before, 30,352 and 1,664,100 um2 after, 120 of them new
+registers. Function, format, latency, pins, clocks, constraints, outline,
+macros and floorplan do not change: the locked bench passes unchanged,
+coverage and mutants are as before with the same two survivors, and every
+netlist is proved against the new RTL. Two new assertions guard the changes
+and are seen to fail on patches that break them (`make
+rtl-assertions-bad`). The cost recursion, still one position per cycle, is
+not what limits the grade: it has +1.047 ns at 6.666 ns.
+
+The new base and its revisions. The base, laid out from the new RTL with
+the release 1.3 floorplan and spare plan, closes at 7.142 ns with +0.315 ns
+at sign-off, and meets 145 MHz as laid out. A round at 6.896 ns would change
+nothing, and sign-off's `frozen` check refuses an unchanged layout, so both
+ECO revisions take the layout of one round at 6.666 ns (32 cells resized),
+each made by its own run and signed off at its own period; `make eco-same`
+holds their DEF and GDS to the same bytes (runs/eco_150.rst).
+
+Hold. Release 1.3 signed off at +0.019 ns at the fast corner against the
+flow's +0.05 ns aim. The flow's extraction read the via resistance that the
+platform's placement settings write into the database (2 ohm against the
+LEF's 20), and its routed repair extracted nominal capacitance for both
+corners. Both are fixed in the flow (design review case 24), and the flow's
++0.047 ns and sign-off's +0.048 ns now agree in all three revisions.
+
+Spares and drill. The new base carries 42 clusters by the same plan. The
+drill's recipe names registers and ports, and no spare or cluster: on the new
+base it took six spares of cluster 02, where release 1.3 took clusters 06 and
+00, routed clean and passed its sign-off groups (runs/spare_drill.rst).
+
+Signed off, in the release run on commit 79cdc46:
+
+- all three revisions, each with SIGNOFF PASS of its whole configuration;
+- the project's own checks: scan shift of all nine chains and the
+  four-state reset simulation on every revision, the floorplan checks, the
+  proofs of the placed, routed and both ECO netlists against the RTL and of
+  each round against its start, the identity of the two ECO layouts, the RTL
+  assertions' bad cases, the spare checks of every revision with their bad
+  cases, the drill with its bad case and its sign-off, the worst-path
+  tables, the path breakdown with its bad case, the power tables and modes of
+  every revision;
+- the hand-off views of all three revisions, read back in a small top with
+  no finding.
+
+Outside the release run: the kit's extra DRC rules on the three GDS
+(runs/drc_full.rst).
+
+Open:
+
+- The drill's layout is not released, and only the sign-off groups above
+  were run on it; its recipe is written by hand, and the spares near one
+  spot make at most two flip-flops and two of each gate.
+- A spare flip-flop taken by a fix is not on a scan chain. A fix in the
+  `clk_buf` domain would have to move a spare's clock pin to that tree.
+- Idle power is 17.8 mW, not near zero: unit-level clock gates for the
+  control state are not written, and the clock tree was not worked on.
+- Mutants 98 and 101 survive (101 is release 1.3's 103 under a new number);
+  both are explained in doc/verification.rst, and the bench is locked.
+- The text of ECMA-321 is still unread. The format agrees with two public
+  decoders of it, but its clauses on control symbols and on Pad (4.19, 8.6)
+  must be read before tape-out (doc/spec.rst, Encoded format).
+- The kit's density rules were not run, and the block has no metal fill.
+- IR drop was computed with ideal supplies on the block's TopMetal1 pins.
+- The latency figures of doc/interface.rst (Latency) are exact only for
+  commands, empty records and the reference records.
+- No top-level run has used the views yet.
+- No proof compares the new RTL with the release 1.3 RTL: the SRAMs are
+  compared at their pins, which the new RTL drives in more cycles by design.
 
 ## Release 1.3
+
+Release 1.3 is commit abef10a (runs/release_1.3.rst). It added spare cells
+to a base laid out anew, tried them in a metal-only ECO drill, and had both
+revisions judged by sign-off's own checks. Its figures were setup +0.117 ns
+(base) and +0.040 ns (ECO), hold +0.019 and +0.018 ns, and power 66.9 and
+69.1 mW.
 
 Spare cells. Each of the 39 clusters holds two inverters, a buffer, a NAND2,
 a NOR2, an A21OI, an O21AI, a MUX2, a flip-flop with reset and a clock gate,
@@ -110,7 +209,8 @@ Signed off, in the release run on commit abef10a:
 Outside the release run: the kit's extra DRC rules on the GDS of both
 revisions (runs/drc_full.rst).
 
-Open:
+Open at release 1.3 (release 1.4 closes the hold item and the drill
+recipe's generated names):
 
 - The drill's layout is not released, and only the sign-off groups above
   were run on it; its recipe is written by hand, and the spares near one
@@ -282,16 +382,17 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command (7 min 15 s with THREADS=3 from a shallow clone of 9dd0a78 and an empty HOME, beside the release 1.3 run and two DRC runs; 9 min 42 s at 17d5843 under the same load): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
-| `make signoff` | the whole flow from a clean checkout, the whole sign-off of both revisions, the project's own checks, the spare checks and drill, the worst-path tables, the power tables and the hand-off views |
-| `make eco`, `make signoff-eco` | the 145 MHz ECO round on the routed base layout and its sign-off; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
-| `make spares`, `make spares-eco`, `make spares-bad` | the spare cells of each revision's routed layout: mix, ties, open outputs and the distance bound, and the check's bad cases |
+| `make signoff` | the whole flow from a clean checkout, the whole sign-off of all three revisions, the project's own checks, the spare checks and drill, the worst-path tables, the path breakdown, the power tables and the hand-off views |
+| `make eco`, `make signoff-eco`, `make eco150`, `make signoff-eco150`, `make eco-same` | the ECO round of the 145 MHz and the 150 MHz revision on the routed base layout and their sign-offs, and the check that both revisions have the same layout; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
+| `make spares`, `make spares-eco`, `make spares-eco150`, `make spares-bad` | the spare cells of each revision's routed layout: mix, ties, open outputs and the distance bound, and the check's bad cases |
 | `make spare-drill`, `make spare-drill-bad`, `make spare-drill-signoff` | the metal-only fix on the spares of the routed base, its refusal of a fix that the spares cannot make, and its sign-off |
-| `make worst-paths` | the worst setup and hold path of each group, mode and corner of both sign-offs |
-| `make power-units`, `make power-modes`, `make power-modes-eco`, `make macro-access` | power by class, unit and macro group from the sign-offs, power in idle, pass-through and scan shift for each revision, and the macro accesses per input byte |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
-| `make check-views` | reads the hand-off views of both revisions back in a small top and compares pins and port slacks |
+| `make worst-paths` | the worst setup and hold path of each group, mode and corner of the three sign-offs |
+| `make path-breakdown`, `make path-breakdown-placed` | failing endpoints by group and unit, the 20 worst setup paths broken down, the SRAM pin classes and the cost recursion's slack, of the routed or placed base at `BREAKDOWN_PERIOD` (6.666 ns) |
+| `make power-units`, `make power-modes`, `make power-modes-eco`, `make power-modes-eco150`, `make macro-access` | power by class, unit and macro group from the sign-offs, power in idle, pass-through and scan shift for each revision, and the macro accesses per input byte |
+| `make handoff`, `make handoff-eco150` | GDS, LEF, Liberty, netlist, SPEF and SDC of the base and the 145 MHz revision, and of the 150 MHz revision |
+| `make check-views`, `make check-views-eco150` | reads the hand-off views back in a small top and compares pins and port slacks |
 | `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two, and the proof of the placed netlist against the synthesized one) |
-| `make drc-full`, `make drc-full-eco` | the kit's whole DRC deck, extra rules included, on each revision's GDS (about three hours each, the extra rules on one core; not part of `make signoff`) |
+| `make drc-full`, `make drc-full-eco`, `make drc-full-eco150` | the kit's whole DRC deck, extra rules included, on each revision's GDS (about three hours each, the extra rules on one core; not part of `make signoff`) |
 | `make layout-image` | the labelled picture above, from the routed DEF |
 
 `build/` is a link to a cache folder and is never committed.
@@ -307,7 +408,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `tests/cases/` | generated cases and bad inputs of the project's checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout stages in OpenROAD commands |
-| `eco/` | the 145 MHz ECO round, and the spare drill in `eco/spare_drill/` |
+| `eco/` | the ECO round of both ECO revisions, and the spare drill in `eco/spare_drill/` |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations, limits and open items |
 | `scripts/` | floorplan, stage, utilization, simulation and power scripts |
