@@ -118,3 +118,27 @@ and database, and its extra rules' log ends with ``Number of DRC errors for
 maximum rule set: 0``. The spare cells and their tie cells are in both GDS.
 Density was not checked (the block has no fill) and the SRAM macros are
 black boxes. The drill's GDS was not run through the extra rules.
+
+Release 1.4
+-----------
+
+The deck ran on the GDS of all three revisions of release 1.4, copied with
+their DEF and the synthesized netlist to a new folder of copies (layout of
+the working tree after b5c97e6, whose files the release commit 79cdc46
+holds), two threads each, three side by side from 01:25 UTC, with the
+commands above and ``-D layout=eco150/sldc_enc_eco150`` for the 150 MHz
+revision. The 145 MHz and 150 MHz revisions have the same GDS, and the
+release 1.4 run rebuilt all three byte for byte (runs/release_1.4.rst)::
+
+    756485ac…c2f49513  base: final/sldc_enc.gds
+    2a350148…0b816c    145 MHz: eco/sldc_enc_eco.gds, and 150 MHz: eco150/sldc_enc_eco150.gds
+
+    base:     PASS  drc          3 of 3 items passed, 5074 s
+    145 MHz:  PASS  drc          3 of 3 items passed, 5131 s
+    150 MHz:  PASS  drc          3 of 3 items passed, 5072 s
+
+Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
+and database, its extra rules' log ends with ``Number of DRC errors for
+maximum rule set: 0``, and its four marker databases hold no item. Density
+was not checked (the block has no fill) and the SRAM macros are black boxes.
+The drill's GDS was not run through the extra rules.

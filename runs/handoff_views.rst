@@ -230,3 +230,33 @@ what the check allows: the reference register's early-to-late spread there
 is 2.1028 to 2.3241 ns, so 0.221 ns. The model takes the clock at its mean
 arrival, 2.2134 ns, which the larger clock tree of this base raised from
 1.786 ns in release 1.2 (doc/integration.rst, Clocks and resets).
+
+Release 1.4
+-----------
+
+The release 1.4 run (runs/release_1.4.rst) built the views of all three
+revisions (``make handoff`` and ``make handoff-eco150``) and ran
+``check-views`` and ``check-views-eco150``. All three passed with no
+finding, with 366 budgeted ports compared. The 145 MHz and 150 MHz views
+share their GDS, LEF, netlists and SPEF, and their models differ in the core
+period. The model's slack minus the block's:
+
+========  =========  =====================================  =====================================
+revision  corner     setup                                  hold
+========  =========  =====================================  =====================================
+base      slow       -0.0954 to +0.0001 ns                  -0.0948 to +0.0001 ns
+                     (``pt_out_data[132]``)                 (``pt_out_data[129]``)
+base      typical    -0.0699 to +0.0001 ns                  -0.0691 to +0.0001 ns
+base      fast       -0.0446 to +0.0000 ns                  -0.0451 to +0.0001 ns
+145 MHz   slow       -0.0954 to +0.0001 ns                  -0.0948 to +0.0001 ns
+145 MHz   typical    -0.0635 to +0.0000 ns                  -0.0635 to +0.0001 ns
+145 MHz   fast       -0.0446 to +0.0001 ns                  -0.0451 to +0.0001 ns
+150 MHz   slow       -0.0954 to +0.0001 ns                  -0.0948 to +0.0001 ns
+150 MHz   typical    -0.0635 to +0.0000 ns                  -0.0635 to +0.0001 ns
+150 MHz   fast       -0.0446 to +0.0001 ns                  -0.0451 to +0.0001 ns
+========  =========  =====================================  =====================================
+
+The widest difference is within what the check allows: the early-to-late
+spread of the reference register's clock at the slow corner is 1.719 to
+1.900 ns, so 0.181 ns. Each model was written in a session that held its own
+corner alone, so the fast model carries the fast clock-to-output delays.

@@ -69,3 +69,20 @@ drill_13,2026-12-23,abef10a,signoff,0.117,0,0.019,0,0,,"spare drill on the relea
 drc_full_base_13,2026-12-24,a01ab9a,signoff,,,,,0,,"kit's full DRC deck (862 rules) on the release 1.3 base GDS (23d71b6a): PASS 3 of 3, 0 markers, 5,185 s; density not checked"
 drc_full_eco_13,2026-12-24,a01ab9a,signoff,,,,,0,,"kit's full DRC deck on the release 1.3 ECO GDS (53cf24bc): PASS 3 of 3, 0 markers, 5,217 s"
 release_1.3_abef10a,2026-12-23,abef10a,signoff,0.117,0,0.019,0,0,1033894,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 47 min 28 s at THREADS=8; base and ECO SIGNOFF PASS 31 each; lock and record pass; all own checks pass, spares and drill included"
+measure_150_13,2026-12-24,605ffd2,route,-0.388,-2.053,0.018,0,0,,"release 1.3 base (abef10a) extracted again with the LEF's resistances, timed at 6.666 ns: 13 SRAM pins fail (comparator 10, match store 3); cost recursion +1.185 ns"
+measure_150_13_round,2026-12-24,605ffd2,route,-0.201,-1.060,0.050,0,0,,"one round at 6.666 ns on the release 1.3 base: 42 resized, 1,035 hold buffers added (2.49% of 43,298, over the 2% limit); 11 pins still fail"
+place_r0_13rtl,2026-12-24,605ffd2,place,0.294,0,,,,,"placement of the release 1.3 RTL at 6.666 ns, ideal clocks: window enables +0.547, window address +0.578, match table enables +0.430"
+place_r1_case21,2026-12-24,605ffd2,place,0.406,0,,,,,"release 1.3 RTL with case 21 (read not held back at a run's end): window enables +1.270, address +0.978, match enables +0.618"
+place_r2_case22,2026-12-24,605ffd2,place,0.407,0,,,,,"with cases 21 and 22 (read position register): window address +1.325, enables +1.263, match enables +0.555"
+place_r3_case23,2026-12-24,605ffd2,place,0.542,0,,,,,"with cases 21 to 23 (match table fetch): window enables +1.694, address +1.438, match enables +0.843; 30,352 cells after synthesis"
+base_14,2026-12-24,1c3dc2c,route,0.344,0,0.047,0,0,,"release 1.4 base at 7.142 ns in the flow (+0.106 at 6.896, -0.117 at 6.666 at 7 engine registers); hold at the fast corner; 42 spare clusters"
+eco150_14,2026-12-24,1c3dc2c,route,0.204,0,0.047,0,0,,"one round at 6.666 ns on the release 1.4 base: 32 of 42,724 resized, none added, 75 nets routed again; the same DEF for the 145 MHz revision (eco-same)"
+signoff_14_base,2026-12-24,1c3dc2c,signoff,0.315,0,0.048,0,0,1036512,"whole base sign-off --record: SIGNOFF PASS 30; 67.96 mW; IR VDD 0.44%"
+signoff_14_eco,2026-12-24,1c3dc2c,signoff,0.445,0,0.048,0,0,1036574,"whole 145 MHz sign-off --record: SIGNOFF PASS 30, frozen 6/6, touched share 7.5e-4; 70.20 mW"
+signoff_14_eco150,2026-12-24,1c3dc2c,signoff,0.222,0,0.048,0,0,1036574,"whole 150 MHz sign-off --record: SIGNOFF PASS 30, frozen 6/6, touched share 7.5e-4; 72.45 mW"
+drill_14,2026-12-24,1c3dc2c,signoff,0.315,0,0.048,0,0,,"spare drill on the release 1.4 base: 6 spares of cluster 02, 14 nets routed again, 0 cells changed; drill sign-off 9 passed"
+ci_14_79cdc46,2026-12-24,79cdc46,ci,,,,,,,"make ci via .ci/run from a shallow clone, empty HOME, THREADS=3: exit 0 in 7 min 12 s, beside the release 1.4 run and three DRC runs"
+drc_full_base_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck (862 rules) on the release 1.4 base GDS (756485ac): PASS 3 of 3, 0 markers, 5,074 s; density not checked"
+drc_full_eco_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck on the release 1.4 145 MHz GDS (2a350148): PASS 3 of 3, 0 markers, 5,131 s"
+drc_full_eco150_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck on the release 1.4 150 MHz GDS (2a350148, the same bytes): PASS 3 of 3, 0 markers, 5,072 s"
+release_1.4_79cdc46,2026-12-24,79cdc46,signoff,0.315,0,0.048,0,0,1036512,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 67 min 47 s at THREADS=8; base, 145 MHz and 150 MHz SIGNOFF PASS 31 each; lock and record pass; all own checks pass"

@@ -58,7 +58,7 @@ Figures are from the release 1.4 run of `make signoff` on commit 79cdc46
 | global-route overflow | none at detailed routing | 0 | release 1.4, `make gds` |
 | static IR drop | 3% per rail | VDD 0.44%, VSS 0.21% (145 MHz 0.46%, 0.21%; 150 MHz 0.47%, 0.22%), ideal supplies on the TopMetal1 pins | release 1.4, all sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.4, all sign-offs |
-| DRC, extra rules | clean | see runs/drc_full.rst | full-deck runs on the three GDS |
+| DRC, extra rules | clean | 0 markers of 862 rules on the GDS of all three revisions | full-deck runs on the GDS that the release run rebuilt, runs/drc_full.rst |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.4, base sign-off |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.4, base sign-off |
 | equivalence to the RTL | every netlist of the flow | placed, routed, both ECO and drill netlists proved against their RTL | release 1.4, `equiv`, `eco-equiv-rtl`, `spare-drill`, sign-off `rtl` |
@@ -380,7 +380,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (7 min 15 s with THREADS=3 from a shallow clone of 9dd0a78 and an empty HOME, beside the release 1.3 run and two DRC runs; 9 min 42 s at 17d5843 under the same load): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' bad-input run, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
+| `make ci` | the test command (7 min 12 s with THREADS=3 from a shallow clone of 79cdc46 and an empty HOME, beside the release 1.4 run and three DRC runs; 7 min 15 s at 9dd0a78 under a like load): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off of all three revisions, the project's own checks, the spare checks and drill, the worst-path tables, the path breakdown, the power tables and the hand-off views |
 | `make eco`, `make signoff-eco`, `make eco150`, `make signoff-eco150`, `make eco-same` | the ECO round of the 145 MHz and the 150 MHz revision on the routed base layout and their sign-offs, and the check that both revisions have the same layout; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
