@@ -118,3 +118,31 @@ Only the sign-off groups listed in runs/spare_drill.rst were run on the
 drill, whose layout is not released. ``make path-breakdown-placed`` and the
 measurement on the release 1.3 base (runs/speed_150.rst) are not part of the
 release run.
+
+Older releases rebuilt
+----------------------
+
+After the release run, each older release was rebuilt from its own commit in
+the same way (a full clone checked out at the commit, beside the locked
+files, ``build/`` linked to a new empty folder, an empty ``HOME``, ``make
+signoff THREADS=8``), two at a time:
+
+=========  ========  ===============  ====  ==============================================================
+release    commit    run time         exit  result
+=========  ========  ===============  ====  ==============================================================
+1.3        abef10a   56 min 32 s      0     base and ECO SIGNOFF PASS (31 each), every own check passes;
+                                            GDS ``23d71b6a…`` and ``53cf24bc…``, those of its record
+1.2        bd14f07   43 min 9 s       0     base SIGNOFF PASS (31), ECO SIGNOFF OPEN (29 passed; frozen and
+                                            goals open, its two ``tool:`` rows), every own check passes;
+                                            GDS ``bc97ce97…``, that of its record
+1.1        d9ff979   36 min 0 s       0     base SIGNOFF PASS (32), ECO SIGNOFF PASS (31), every own check
+                                            passes; GDS ``797296e6…``, ``cbf9857c…`` and ``1618d357…``, those
+                                            of its record
+1.0        cf33083   31 min 58 s      2     base 29 and ECO 30 checks passed, ``lock`` failed in both: 22 of
+                                            36 locked files changed; every own check passes; GDS
+                                            ``797296e6…`` and ``3487bab5…``, those of its record
+=========  ========  ===============  ====  ==============================================================
+
+The locked bench and cases were changed for the record pad of release 1.1,
+so release 1.0's own bench no longer matches the lock; its layouts rebuild
+exactly, and only ``lock`` fails.

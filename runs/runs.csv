@@ -86,3 +86,4 @@ drc_full_base_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck (862 rul
 drc_full_eco_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck on the release 1.4 145 MHz GDS (2a350148): PASS 3 of 3, 0 markers, 5,131 s"
 drc_full_eco150_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck on the release 1.4 150 MHz GDS (2a350148, the same bytes): PASS 3 of 3, 0 markers, 5,072 s"
 release_1.4_79cdc46,2026-12-24,79cdc46,signoff,0.315,0,0.048,0,0,1036512,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 67 min 47 s at THREADS=8; base, 145 MHz and 150 MHz SIGNOFF PASS 31 each; lock and record pass; all own checks pass"
+rebuild_older_14,2026-12-24,79cdc46,signoff,,,,,,,"rebuild of releases 1.3 (exit 0), 1.2 (exit 0, ECO OPEN as recorded), 1.1 (exit 0) and 1.0 (lock fails against today's locked bench, all else passes) from their commits; every GDS byte for byte its record"

@@ -28,7 +28,9 @@ PASS for all three and passed the project's own checks
 and comments only.
 
 Each release rebuilds from its own commit: `git checkout COMMIT`, link
-`build/` to an empty folder, and run `make signoff`. Release 1.4 is 79cdc46,
+`build/` to an empty folder, and run `make signoff`; during release 1.4 each
+older release was rebuilt so, with its GDS byte for byte those of its
+record (runs/release_1.4.rst, Older releases rebuilt). Release 1.4 is 79cdc46,
 release 1.3 abef10a, release 1.2 bd14f07, release 1.1 d9ff979 and release
 1.0 cf33083. Release 1.2 and later lay the base out from the RTL of `rtl/`;
 release 1.1 built it from the release 1.0 RTL and brought it to its own RTL
@@ -366,10 +368,13 @@ bench, on planted faults, doc/verification.rst):
 
 Release 1.0 is commit cf33083 (runs/release_1.0.rst). It stays buildable
 from that commit: `git checkout cf33083`, link `build/` to an empty folder,
-and run `make signoff`, which builds its layouts, runs its ECO round and
-signs both off in about 53 minutes on 8 threads. Its GDS are byte for byte
-those of the 1.0 records (base sha256 797296e6…8bc7). Its open items are
-those above, with the encoded format's end at the byte boundary.
+and run `make signoff`, which builds its layouts and runs its ECO round.
+Its GDS are byte for byte those of the 1.0 records (base sha256
+797296e6…8bc7). Beside today's locked files its sign-off fails `lock` alone
+(22 of 36 locked files changed), since the bench and its cases were changed
+for the record pad of release 1.1; every other check passes
+(runs/release_1.4.rst, Older releases rebuilt). Its open items are those
+above, with the encoded format's end at the byte boundary.
 
 ## Use
 
