@@ -179,17 +179,51 @@ latency-bad:
 RTL_BAD := $(CHECKS)/rtl_assertions_bad
 RTL_BAD_CASE := tests/cases/rtl_assertions_bad
 
-# $(call rtl_bad_run,patch,expected message)
+# A unit gate's patch drops one term of the unit's enable, and the bench with
+# the unit gates held open must stop on that unit's gate assertion.
+RUN_BENCH_GATES_OPEN := $(PYTHON) scripts/run_bench.py --command '$(SIM_BENCH_GATES_OPEN)' --error-prefix '$(SIM_ERROR_PREFIX)'
+
+# $(call rtl_bad_run,patch,expected message[,runner])
 define rtl_bad_run
 	rm -rf $(RTL_BAD)/$(1) && mkdir -p $(RTL_BAD)/$(1)
 	cp --parents $(RTL_SOURCES) $(RTL_BAD)/$(1)/
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(RTL_BAD)/$(1) < $(RTL_BAD_CASE)/$(1).patch
-	$(RUN_BENCH) --top sldc_enc_tb --out $(RTL_BAD)/$(1)/sim --plusarg +test=latency --expect-fail '$(2)' \
+	$(or $(3),$(RUN_BENCH)) --top sldc_enc_tb --out $(RTL_BAD)/$(1)/sim --plusarg +test=latency --expect-fail '$(2)' \
 	    $(MODEL_FILES) $(addprefix $(RTL_BAD)/$(1)/,$(RTL_SOURCES)) $(BENCH_FILES)
 endef
+
+GATE_HOLDS := register changed while the unit gate was closed
 
 .PHONY: rtl-assertions-bad
 rtl-assertions-bad:
 	$(call rtl_bad_run,history_load,compare_engine: read position)
 	$(call rtl_bad_run,fetch_late,match_store: read of table)
+	$(call rtl_bad_run,framer_gate,input_framer: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
+	$(call rtl_bad_run,candidate_gate,candidate_unit: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
+	$(call rtl_bad_run,comparator_gate,comparator: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
+	$(call rtl_bad_run,match_store_gate,match_store: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
+	$(call rtl_bad_run,cost_gate,cost_unit: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
+	$(call rtl_bad_run,emitter_gate,emitter: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
+	$(call rtl_bad_run,output_fifo_gate,output_fifo: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
+	$(call rtl_bad_run,passthrough_gate,passthrough: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
 	@echo "rtl-assertions-bad: each patched copy stopped on its assertion"
+
+# Unit gates held open
+# Each of the bench's runs, with every unit clock gate open, so that the
+# gates' assertions see whether a register would take a new value while its
+# unit's enable is low.
+GATE_CHECK := $(CHECKS)/gate_check
+GATE_CHECK_RUNS := $(shell $(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_CHECK_LOGS := $(foreach run,$(shell seq 1 $(GATE_CHECK_RUNS)),$(GATE_CHECK)/run$(run)/sim.log)
+
+.PHONY: gate-check
+gate-check: $(GATE_CHECK_LOGS)
+	@echo "gate-check: $(words $(GATE_CHECK_LOGS)) bench runs passed with the unit gates open"
+
+$(GATE_CHECK)/run%/sim.log: $(RTL_SOURCES) $(BENCH_FILES) design.json FORCE
+	@mkdir -p $(@D)
+	$(RUN_BENCH_GATES_OPEN) --top sldc_enc_tb --out $(@D) --pass 'BENCH PASS' \
+	    $(foreach arg,$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$*-1])'),--plusarg $(arg)) \
+	    --plusarg +cases=$(abspath tests/cases) $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES) > $(@D)/run.out \
+	    || { tail -5 $(@D)/run.out; exit 1; }
+	@tail -1 $(@D)/run.out

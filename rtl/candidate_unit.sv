@@ -46,11 +46,34 @@ module candidate_unit #(
     return (value << count) | (value >> (8 - count));
   endfunction
 
+  // Unit clock, stopped while the unit has no work
+  logic clearing;
+  logic s0_valid;
+  logic s1_valid;
+  logic s2_valid;
+  logic s3_valid;
+  logic [2:0] out_count;
+  logic unit_active;
+  logic unit_gate_enable;
+  logic unit_clk;
+
+  // A register moves only with an item in the pipeline or the output FIFO, an item
+  // offered by the framer or the head table clear
+  assign unit_active = clearing || fr_valid || s0_valid || s1_valid || s2_valid || s3_valid
+                       || out_count != 3'd0;
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
+
   // Head table clear after reset
-  logic       clearing;
   logic [7:0] clear_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_address <= '0;
@@ -68,11 +91,6 @@ module candidate_unit #(
   end
 
   // Pipeline occupancy and input acceptance
-  logic        s0_valid;
-  logic        s1_valid;
-  logic        s2_valid;
-  logic        s3_valid;
-  logic [2:0]  out_count;
   logic        token_full;
   logic [55:0] token;
   logic        token_read;
@@ -93,7 +111,7 @@ module candidate_unit #(
   logic        s0_block_last;
   logic        s0_record_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
     end else begin
@@ -101,7 +119,7 @@ module candidate_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take) begin
       s0_kind <= fr_kind;
       s0_byte <= fr_byte;
@@ -159,7 +177,7 @@ module candidate_unit #(
   logic [15:0] position;
   logic [9:0]  reach;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_read <= 1'b0;
@@ -181,7 +199,7 @@ module candidate_unit #(
   logic stage1_clk;
 
   clock_gate u_stage1_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (s0_valid),
     .test_enable(scan_en),
     .gated_clk  (stage1_clk)
@@ -199,7 +217,7 @@ module candidate_unit #(
   end
 
   clock_gate u_capture_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (s1_read),
     .test_enable(scan_en),
     .gated_clk  (capture_clk)
@@ -224,7 +242,7 @@ module candidate_unit #(
   logic [31:0] recent_word [2];
   logic [31:0] s2_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
@@ -235,7 +253,7 @@ module candidate_unit #(
   logic stage2_clk;
 
   clock_gate u_stage2_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (s1_valid),
     .test_enable(scan_en),
     .gated_clk  (stage2_clk)
@@ -266,7 +284,7 @@ module candidate_unit #(
   assign write_address = s2_hash;
   assign write_word = {s2_word[15:0], s2_position};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       recent_valid[0] <= 1'b0;
       recent_valid[1] <= 1'b0;
@@ -276,7 +294,7 @@ module candidate_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (write_enable) begin
       recent_address[0] <= write_address;
       recent_word[0] <= write_word;
@@ -300,7 +318,7 @@ module candidate_unit #(
   logic        in_range0;
   logic        in_range1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
@@ -311,7 +329,7 @@ module candidate_unit #(
   logic stage3_clk;
 
   clock_gate u_stage3_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (s2_valid),
     .test_enable(scan_en),
     .gated_clk  (stage3_clk)
@@ -348,7 +366,7 @@ module candidate_unit #(
     logic [OW-1:0] entry;
 
     clock_gate u_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (s3_valid && out_write == 3'(i)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
@@ -362,7 +380,7 @@ module candidate_unit #(
     assign out_entries[i] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_write <= '0;
       out_read <= '0;
@@ -399,7 +417,7 @@ module candidate_unit #(
   logic token_clk;
 
   clock_gate u_token_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (take && fr_kind == 2'd1),
     .test_enable(scan_en),
     .gated_clk  (token_clk)
@@ -409,7 +427,7 @@ module candidate_unit #(
     token <= fr_token;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       token_full <= 1'b0;
     end else if (take && fr_kind == 2'd1) begin
@@ -418,5 +436,25 @@ module candidate_unit #(
       token_full <= 1'b0;
     end
   end
+
+  // Unit gate checks
+  unit_gate_holds_control: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({clearing, clear_address, ready_to_start, s0_valid, s1_valid, s1_read, position, reach,
+                              s2_valid, recent_valid[0], recent_valid[1], s3_valid, out_write, out_read, out_count,
+                              token_full})
+  ) else $error("candidate_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_data: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({s0_kind, s0_byte, s0_hash, s0_hashable, s0_block_last, s0_record_last,
+                              recent_address[0], recent_word[0], recent_address[1], recent_word[1]})
+  ) else $error("candidate_unit: register changed while the unit gate was closed");
+
+  unit_gate_inner: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{s0_valid, s1_read, s1_valid, s2_valid, s3_valid, take && fr_kind == 2'd1,
+                         table_write, read_enable})
+  ) else $error("candidate_unit: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

@@ -82,12 +82,41 @@ module comparator #(
     logic [9:0] distance1;
   } item_t;
 
+  // Unit clock, stopped while the unit has no work
+  logic          in_ready;
+  logic          head_valid;
+  logic          issue_valid;
+  logic          read_valid;
+  logic          compare_valid;
+  logic [5:0]    window_pending;
+  logic          order_filled;
+  logic          resolve_valid;
+  logic          output_valid;
+  logic          out_ready;
+  logic          slots_used;
+  logic          unit_active;
+  logic          unit_gate_enable;
+  logic          unit_clk;
+
+  // Both skid buffers leave reset with ready low and raise it at the first edge, which
+  // also loads the first match table grant. A slot in use can be freed by the emitter
+  // at any time.
+  assign unit_active = cd_valid || !in_ready || head_valid || issue_valid || read_valid || compare_valid
+                       || window_pending != '0 || order_filled || resolve_valid || output_valid || mt_write
+                       || !out_ready || cm_valid || slots_used;
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
+
   // Input skid buffer, whose output register is the allocation stage's item
   localparam int FW = 33;
 
-  logic          in_ready;
   logic          in_take;
-  logic          head_valid;
   logic          head_is_byte;
   logic [7:0]    head_byte;
   logic [9:0]    head_dist0;
@@ -111,7 +140,7 @@ module comparator #(
   skid_buffer #(
     .WIDTH (FW)
   ) u_in (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .enable    (1'b1),
@@ -128,7 +157,7 @@ module comparator #(
   // The position counter restarts with the candidate unit's at each core reset
   logic [9:0] input_position;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_position <= '0;
     end else if (in_take && cd_is_byte) begin
@@ -151,7 +180,7 @@ module comparator #(
   logic token_clk;
 
   clock_gate u_token_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     ((in_take && cd_is_token) || token_fill),
     .test_enable(scan_en),
     .gated_clk  (token_clk)
@@ -166,7 +195,7 @@ module comparator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       token_write_index <= 1'b0;
       token_fill_index <= 1'b0;
@@ -281,7 +310,6 @@ module comparator #(
 
   // A byte waits until the compare stage has passed the position LEAD + 1 before it,
   // so that every run end up to there counts in the pool
-  logic issue_valid;
   logic issue_fire;
 
   assign alloc_fire = head_valid && (!issue_valid || issue_fire) && (!head_is_byte || compare_pending <= 3'(LEAD));
@@ -292,7 +320,7 @@ module comparator #(
     assign engine_alloc[k] = alloc_step && (pick0[k] || pick1[k]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_block <= 1'b0;
       alloc_next <= '0;
@@ -306,7 +334,7 @@ module comparator #(
   logic cuts_clk;
 
   clock_gate u_cuts_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (alloc_step && (cut0 || cut1)),
     .test_enable(scan_en),
     .gated_clk  (cuts_clk)
@@ -341,7 +369,7 @@ module comparator #(
   };
 
   clock_gate u_issue_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (alloc_fire),
     .test_enable(scan_en),
     .gated_clk  (issue_clk)
@@ -353,7 +381,7 @@ module comparator #(
 
   assign issue_fire = issue_valid && order_reserved != (OW+1)'(ORDER_DEPTH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else if (!issue_valid || issue_fire) begin
@@ -369,7 +397,7 @@ module comparator #(
   assign issue_byte = issue_fire && issue_item.engine0 != NOT_BYTE;
   assign issue_position_step = issue_position + 10'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_position <= '0;
     end else if (issue_byte) begin
@@ -390,22 +418,20 @@ module comparator #(
   end
 
   // Read and compare stages
-  logic  read_valid;
   item_t read_item;
-  logic  compare_valid;
   item_t compare_item;
   logic  read_clk;
   logic  compare_clk;
 
   clock_gate u_read_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (issue_fire),
     .test_enable(scan_en),
     .gated_clk  (read_clk)
   );
 
   clock_gate u_compare_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (read_valid),
     .test_enable(scan_en),
     .gated_clk  (compare_clk)
@@ -419,7 +445,7 @@ module comparator #(
     compare_item <= read_item;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       compare_valid <= 1'b0;
@@ -437,7 +463,6 @@ module comparator #(
   logic [2:0]   hold_base;
   logic [6:0]   block_end;
   logic         window_load;
-  logic [5:0]   window_pending;
   logic [5:0]   window_store;
   logic [7:0]   window_address;
   logic [31:0]  window_data;
@@ -453,7 +478,7 @@ module comparator #(
   assign hold_base = compare_position[2:0] + 3'(LEAD + 1) - alloc_next;
   assign block_end = compare_position[6:0] + 7'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_position <= '0;
       compare_pending <= '0;
@@ -468,7 +493,7 @@ module comparator #(
   logic near_clk;
 
   clock_gate u_near_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (compare_byte),
     .test_enable(scan_en),
     .gated_clk  (near_clk)
@@ -487,7 +512,7 @@ module comparator #(
     assign window_store[j] = window_pending[j] && !engine_read_enable[2*j];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pending <= '0;
     end else if (window_load) begin
@@ -502,7 +527,7 @@ module comparator #(
   logic window_clk;
 
   clock_gate u_window_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (window_load),
     .test_enable(scan_en),
     .gated_clk  (window_clk)
@@ -518,7 +543,7 @@ module comparator #(
     compare_engine #(
       .RESULT_DEPTH (RESULT_DEPTH)
     ) u_engine (
-      .clk                (clk),
+      .clk                (unit_clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
       .alloc              (engine_alloc[k]),
@@ -662,6 +687,7 @@ module comparator #(
   logic [OW-1:0] order_write;
   logic [OW-1:0] order_read;
   logic [OW:0]   order_count;
+  logic [OW:0]   order_count_next;
   logic          order_pull;
 
   logic [ENGINES-1:0] compare_select0;
@@ -699,7 +725,7 @@ module comparator #(
     item_t entry;
 
     clock_gate u_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (compare_valid && order_write == OW'(i)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
@@ -712,11 +738,15 @@ module comparator #(
     assign order[i] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // order_filled repeats order_count != 0 as a flop for the unit gate
+  assign order_count_next = order_count + (OW+1)'(compare_valid) - (OW+1)'(order_pull);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
+      order_filled <= 1'b0;
       order_reserved <= '0;
     end else begin
       if (compare_valid) begin
@@ -725,13 +755,13 @@ module comparator #(
       if (order_pull) begin
         order_read <= (order_read == OW'(ORDER_DEPTH - 1)) ? '0 : order_read + 1'b1;
       end
-      order_count <= order_count + (OW+1)'(compare_valid) - (OW+1)'(order_pull);
+      order_count <= order_count_next;
+      order_filled <= order_count_next != '0;
       order_reserved <= order_reserved + (OW+1)'(issue_fire) - (OW+1)'(order_pull);
     end
   end
 
   // Output stage 1: the oldest item waits for the ends of its runs
-  logic        resolve_valid;
   item_t       resolve_item;
   logic        resolve_is_byte;
   logic        resolve_run0;
@@ -751,13 +781,12 @@ module comparator #(
   logic [9:0]  history1;
   logic        pick_second;
   logic        best_valid;
-  logic        output_valid;
   logic        output_move;
 
   assign order_pull = order_count != '0 && (!resolve_valid || resolve_move);
 
   clock_gate u_resolve_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (order_pull),
     .test_enable(scan_en),
     .gated_clk  (resolve_clk)
@@ -799,7 +828,7 @@ module comparator #(
                          && (!resolve_run1 || (engine_result_valid & resolve_select1) != '0);
   assign resolve_move = resolve_valid && resolve_ready && (!output_valid || output_move);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       resolve_valid <= 1'b0;
       resolve_position <= '0;
@@ -832,7 +861,7 @@ module comparator #(
   logic [9:0]  output_address;
   logic        output_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
     end else if (!output_valid || output_move) begin
@@ -841,7 +870,7 @@ module comparator #(
   end
 
   clock_gate u_output_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (resolve_move),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
@@ -866,7 +895,6 @@ module comparator #(
   logic [9:0]  final_address;
   logic [6:0]  last_length;
   logic [9:0]  last_address;
-  logic        out_ready;
   logic        writing_open;
   logic [1:0]  grant_table;
   logic [1:0]  grant_slot;
@@ -887,7 +915,7 @@ module comparator #(
   assign item_table = output_block_first ? grant_table : block_table;
   assign item_slot = output_block_first ? grant_slot : block_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_length <= '0;
       last_address <= '0;
@@ -909,7 +937,7 @@ module comparator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (output_write) begin
       mt_write_table <= item_table;
       mt_write_addr <= output_block_first ? 8'(grant_slot) * 8'(BLOCK_BYTES) : mt_write_addr + 8'd1;
@@ -972,13 +1000,14 @@ module comparator #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int t = 0; t < 3; t++) begin
         used[t] <= '0;
         tail[t] <= '0;
       end
       last_table <= 2'd2;
+      slots_used <= 1'b0;
       grant_valid <= 1'b0;
       grant_table <= '0;
       grant_slot <= '0;
@@ -988,6 +1017,7 @@ module comparator #(
         tail[t] <= tail_next[t];
       end
       last_table <= last_next;
+      slots_used <= !(empty_next[0] && empty_next[1] && empty_next[2]);
       grant_valid <= choice_valid;
       grant_table <= choice;
       grant_slot <= choice_slot;
@@ -1021,7 +1051,7 @@ module comparator #(
   skid_buffer #(
     .WIDTH (16)
   ) u_out (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .enable    (1'b1),
@@ -1035,5 +1065,62 @@ module comparator #(
 
   assign cm_token = tokens[token_read_index];
   assign token_read = cm_valid && cm_ready && cm_kind == KIND_TOKEN;
+
+  // Unit gate checks
+  unit_gate_holds_input: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({in_ready, u_in.skid_valid, head_valid, input_position, token_write_index,
+                              token_fill_index, token_read_index, token_count, in_block, alloc_next})
+  ) else $error("comparator: register changed while the unit gate was closed");
+
+  unit_gate_holds_pipeline: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({issue_valid, issue_position, read_valid, compare_valid, compare_position,
+                              compare_pending, window_pending, order_write, order_read, order_count, order_filled,
+                              order_reserved, resolve_valid, resolve_position, resolve_in_block, output_valid})
+  ) else $error("comparator: register changed while the unit gate was closed");
+
+  unit_gate_holds_output: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({last_length, last_address, block_table, block_slot, writing_open, mt_write, mt_writing,
+                              mt_write_table, mt_write_addr, mt_write_data, out_ready, u_out.skid_valid, cm_valid})
+  ) else $error("comparator: register changed while the unit gate was closed");
+
+  unit_gate_holds_tables: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({used[0], used[1], used[2], tail[0], tail[1], tail[2], last_table, slots_used,
+                              grant_valid, grant_table, grant_slot})
+  ) else $error("comparator: register changed while the unit gate was closed");
+
+  for (genvar k = 0; k < ENGINES; k++) begin : g_engine_check
+    unit_gate_holds_engine: assert property (
+      @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+      !unit_active |=> $stable({g_engine[k].u_engine.armed, g_engine[k].u_engine.run_ahead,
+                                g_engine[k].u_engine.running, g_engine[k].u_engine.hold,
+                                g_engine[k].u_engine.same_block, g_engine[k].u_engine.free,
+                                g_engine[k].u_engine.covering, g_engine[k].u_engine.landing,
+                                g_engine[k].u_engine.history, g_engine[k].u_engine.result_write,
+                                g_engine[k].u_engine.result_read})
+    ) else $error("comparator: register changed while the unit gate was closed (engine %0d)", k);
+
+    unit_gate_inner_engine: assert property (
+      @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+      !unit_active |-> !(|{engine_alloc[k], g_engine[k].u_engine.landing, g_engine[k].u_engine.push})
+    ) else $error("comparator: clock gate or macro enabled while the unit gate was closed (engine %0d)", k);
+  end
+
+  logic [5:0] window_a_enable;
+
+  for (genvar j = 0; j < ENGINES / 2; j++) begin : g_window_enable
+    assign window_a_enable[j] = g_window[j].a_enable;
+  end
+
+  unit_gate_inner: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{u_in.skid_load, u_in.out_load, u_out.skid_load, u_out.out_load,
+                         (in_take && cd_is_token) || token_fill, alloc_step && (cut0 || cut1), alloc_fire,
+                         issue_fire, read_valid, compare_byte, window_load, compare_valid, order_pull,
+                         resolve_move, window_a_enable, window_store, engine_read_enable})
+  ) else $error("comparator: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

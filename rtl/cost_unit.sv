@@ -201,9 +201,41 @@ module cost_unit #(
   assign choice_room = ({1'b0, choice_used} + (ADDRESS_BITS + 2)'(item_count)) <= ((ADDRESS_BITS + 2)'(RING) + (ADDRESS_BITS + 2)'(passed));
   assign step_ok = (choice_items != 4'(DESCRIPTORS)) && (item_kind != KIND_BYTE || choice_room);
 
+  // Unit clock, stopped while the unit has no work
+  // The stage values of the partial minimum load in every cycle, valid or
+  // not, so they settle only eight cycles after the last arm or walk step.
+  // settle counts those cycles down, and the unit clock runs until it is zero.
+  // A complete block never waits with the walk idle, since it is armed in
+  // the cycle of its fill or of the previous finish, so the length queue
+  // needs no term of its own.
+  logic       unit_active;
+  logic       unit_gate_enable;
+  logic       unit_clk;
+  logic [3:0] settle;
+
+  assign unit_active = cm_valid || item_armed || walk_active || (settle != 4'd0) || cs_valid;
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 4'd0;
+    end else if (arm || walking) begin
+      settle <= 4'd8;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
   // Fill state
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_address <= '0;
       fill_index <= 7'd0;
@@ -253,7 +285,7 @@ module cost_unit #(
     logic [6:0] entry;
 
     clock_gate u_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(take_byte && (fill_address == address_t'(e))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
@@ -286,7 +318,7 @@ module cost_unit #(
     logic [47:0] payload;
 
     clock_gate u_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(fill_done && (fill_pointer[2:0] == 3'(d))),
       .test_enable(scan_en),
       .gated_clk(descriptor_clk)
@@ -306,7 +338,7 @@ module cost_unit #(
 
   // Walk state
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       item_armed <= 1'b0;
       walk_active <= 1'b0;
@@ -339,7 +371,7 @@ module cost_unit #(
   logic payload_clk;
 
   clock_gate u_payload_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(arm),
     .test_enable(scan_en),
     .gated_clk(payload_clk)
@@ -349,7 +381,7 @@ module cost_unit #(
     item_payload <= arm_payload;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (arm) begin
       walk_address <= ring_back(arm_base_next, 4'd1);
       look_address <= ring_back(arm_base_next, 4'd10);
@@ -385,7 +417,7 @@ module cost_unit #(
 
   assign look_read = (walk_index >= 7'd9) ? look_entry : 7'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (arm) begin
       look[8] <= {3'd0, arm_payload[47:44]};
       look[7] <= {3'd0, arm_payload[43:40]};
@@ -417,15 +449,15 @@ module cost_unit #(
   logic [11:0] cost_new;
 
   clock_gate u_cost_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(walking),
     .test_enable(scan_en),
     .gated_clk(cost_clk)
   );
 
-  // The first entry is on the free-running clock, so its reset acts even
-  // when no walk opens the gate during reset.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The first entry is outside the walk's gate and has a reset, so the
+  // first block starts from cost(n) = 0.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cost_first <= 12'd0;
     end else if (block_finish) begin
@@ -465,7 +497,7 @@ module cost_unit #(
   assign edge31_valid = walking && (look[8] >= 7'd31);
   assign edge32_valid = walking && (look[8] >= 7'd32);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_pair_valid <= 1'b0;
       high_pair_valid <= 1'b0;
@@ -475,7 +507,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (longer_wins(edge16_valid, edge16_sum, edge15_valid, edge15_sum)) begin
       low_pair_value <= edge16_sum;
       low_pair_length <= 7'd16;
@@ -499,7 +531,7 @@ module cost_unit #(
   logic [11:0] far_value;
   logic [6:0]  far_length;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       far_valid <= 1'b0;
     end else begin
@@ -507,7 +539,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (longer_wins(high_pair_valid, high_pair_value, low_pair_valid, low_pair_value)) begin
       far_value <= high_pair_value;
       far_length <= high_pair_length;
@@ -528,7 +560,7 @@ module cost_unit #(
   assign edge8_sum = cost_line[2] + 12'd17;
   assign edge8_valid = walking && (look[6] >= 7'd8);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mid_valid <= 1'b0;
     end else begin
@@ -536,7 +568,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (longer_wins(far_valid, far_value, edge8_valid, edge8_sum)) begin
       mid_value <= far_value;
       mid_length <= far_length;
@@ -557,7 +589,7 @@ module cost_unit #(
   assign edge7_sum = cost_line[2] + 12'd15;
   assign edge7_valid = walking && (look[5] >= 7'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       near_valid <= 1'b0;
     end else begin
@@ -565,7 +597,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (longer_wins(mid_valid, mid_value, edge7_valid, edge7_sum)) begin
       near_value <= mid_value;
       near_length <= mid_length;
@@ -597,7 +629,7 @@ module cost_unit #(
 
   assign full_valid = walking && (look[4] >= 7'd5);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       edges_valid <= 1'b0;
       own_valid <= 1'b0;
@@ -607,7 +639,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     edges_value <= near_value;
     edges_length <= near_length;
     own_value <= full_cost + copy_bits(look[4]);
@@ -631,7 +663,7 @@ module cost_unit #(
   assign own_over_edge4 = longer_wins(own_valid, own_value, edge4_valid, edge4_sum);
   assign edges_over_edge4 = longer_wins(edges_valid, edges_value, edge4_valid, edge4_sum);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       long_valid <= 1'b0;
     end else begin
@@ -639,7 +671,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (own_over_edges && own_over_edge4) begin
       long_value <= own_value;
       long_length <= own_length;
@@ -663,7 +695,7 @@ module cost_unit #(
   assign edge3_sum = cost_line[1] + 12'd13;
   assign edge3_valid = walking && look2[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
     end else begin
@@ -671,7 +703,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (longer_wins(long_valid, long_value, edge3_valid, edge3_sum)) begin
       partial_value <= long_value;
       partial_length <= long_length;
@@ -695,7 +727,7 @@ module cost_unit #(
   assign edge2_sum = cost_line[1] + 12'd13;
   assign edge2_valid = walking && look1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
     end else begin
@@ -703,7 +735,7 @@ module cost_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (longer_wins(partial_valid, partial_value, edge2_valid, edge2_sum)) begin
       best_value <= partial_value;
       best_less_nine <= partial_value - 12'd9;
@@ -741,7 +773,7 @@ module cost_unit #(
     logic [6:0] entry;
 
     clock_gate u_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(walking && (walk_address == address_t'(e))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
@@ -756,7 +788,7 @@ module cost_unit #(
 
   // Choice state
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_pointer <= 4'd0;
       read_pointer <= 4'd0;
@@ -798,7 +830,7 @@ module cost_unit #(
     logic [47:0] payload;
 
     clock_gate u_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(finish && (done_pointer[2:0] == 3'(d))),
       .test_enable(scan_en),
       .gated_clk(descriptor_clk)
@@ -872,5 +904,64 @@ module cost_unit #(
     @(posedge clk) disable iff (!rst_n || $isunknown({take_byte, fill_index, length_used, choice_used, length_items, choice_items, cs_valid, cs_kind}))
     (cs_valid && cs_kind == KIND_BYTE) |-> cs_choice_index < cs_count
   ) else $error("cost_unit: choice index %0d beyond a block of %0d", cs_choice_index, cs_count);
+
+  // Unit gate checks
+  // Registers without a reset stay unknown until their first load, so each
+  // group waits for its own known state.
+
+  unit_gate_holds_fill: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({fill_address, fill_index, fill_ff_count, fill_pointer, length_items, length_used,
+                              tail[0], tail[1], tail[2], tail[3], tail[4], tail[5], tail[6], tail[7]})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_walk: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({item_armed, walk_active, item_kind, walk_index, arm_base, arm_pointer, settle, cost_first})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_look: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({unit_active, walk_address, look_address, look[4], look[5], look[6],
+                                                     look[7], look[8], look3, look2, look1}))
+    !unit_active |=> $stable({walk_address, look_address, look[4], look[5], look[6], look[7], look[8],
+                              look3, look2, look1})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_valid: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({low_pair_valid, high_pair_valid, far_valid, mid_valid, near_valid, edges_valid, own_valid,
+                              long_valid, partial_valid, best_valid})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_far: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({unit_active, low_pair_value, low_pair_length, high_pair_value,
+                                                     high_pair_length, far_value, far_length}))
+    !unit_active |=> $stable({low_pair_value, low_pair_length, high_pair_value, high_pair_length, far_value, far_length})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_near: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({unit_active, mid_value, mid_length, near_value, near_length,
+                                                     edges_value, edges_length, own_value, own_length}))
+    !unit_active |=> $stable({mid_value, mid_length, near_value, near_length, edges_value, edges_length,
+                              own_value, own_length})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_best: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({unit_active, long_value, long_length, partial_value, partial_length,
+                                                     best_value, best_less_nine, best_length}))
+    !unit_active |=> $stable({long_value, long_length, partial_value, partial_length, best_value, best_less_nine,
+                              best_length})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  unit_gate_holds_choice: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({done_pointer, read_pointer, choice_items, choice_used, choice_base})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
+  // The ring and descriptor gates open on one of these terms and an address.
+  unit_gate_inner: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{take_byte, fill_done, arm, walking, finish})
+  ) else $error("cost_unit: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

@@ -69,6 +69,11 @@ module emitter #(
 
   logic advance;
 
+  // Pipe valids, declared here for the unit clock
+  logic first_valid;
+  logic second_valid;
+  logic packer_valid;
+
   // Walk state
 
   logic        notice_due;
@@ -79,6 +84,23 @@ module emitter #(
   logic        decided;
   logic [6:0]  position;
   logic [6:0]  remaining;
+
+  // Unit clock, stopped while the unit has no work
+  // notice_due is set in reset, so the unit clock runs from reset until the
+  // reset notice has left. of_write stands for the words the packer still holds.
+  logic unit_active;
+  logic unit_gate_enable;
+  logic unit_clk;
+
+  assign unit_active = notice_due || cs_valid || first_valid || second_valid || packer_valid || of_write;
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
 
   // Scheme decision
 
@@ -298,7 +320,7 @@ module emitter #(
   assign mt_free = advance && read_position && last_symbol;
   assign mt_free_table = cs_table;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       notice_due <= 1'b1;
       reset1_due <= 1'b1;
@@ -347,7 +369,6 @@ module emitter #(
   // The match table word arrives with the second stage. If the pipe stops
   // there, we keep the word, because the next read replaces it a cycle later.
 
-  logic        first_valid;
   logic [2:0]  first_type;
   logic [6:0]  first_length;
   logic [3:0]  first_code;
@@ -359,7 +380,6 @@ module emitter #(
   logic        first_user;
   logic [31:0] first_word;
 
-  logic        second_valid;
   logic [2:0]  second_type;
   logic [6:0]  second_length;
   logic [3:0]  second_code;
@@ -375,7 +395,7 @@ module emitter #(
   logic [17:0] match_hold;
   logic [17:0] match_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
@@ -394,14 +414,14 @@ module emitter #(
   logic second_clk;
 
   clock_gate u_first_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (advance && issue),
     .test_enable(scan_en),
     .gated_clk  (first_clk)
   );
 
   clock_gate u_second_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (advance && first_valid),
     .test_enable(scan_en),
     .gated_clk  (second_clk)
@@ -433,7 +453,7 @@ module emitter #(
     second_word <= first_word;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!match_held) begin
       match_hold <= mt_read_data[17:0];
     end
@@ -509,7 +529,6 @@ module emitter #(
 
   // Symbol stage
 
-  logic        packer_valid;
   logic        packer_ready;
   logic [35:0] packer_bits;
   logic [5:0]  packer_length;
@@ -518,7 +537,7 @@ module emitter #(
 
   assign advance = !packer_valid || packer_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       packer_valid <= 1'b0;
     end else if (advance) begin
@@ -529,7 +548,7 @@ module emitter #(
   logic symbol_clk;
 
   clock_gate u_symbol_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (advance && second_valid),
     .test_enable(scan_en),
     .gated_clk  (symbol_clk)
@@ -557,7 +576,7 @@ module emitter #(
   ) else $error("emitter: copy of %0d beyond the match table length", second_length);
 
   bit_packer u_packer (
-    .clk(clk),
+    .clk(unit_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .symbol_valid(packer_valid),
@@ -572,5 +591,30 @@ module emitter #(
     .of_user(of_user),
     .of_room(of_room)
   );
+
+  // Unit gate checks
+
+  unit_gate_holds_walk: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({notice_due, reset1_due, scheme2, control_scheme2, records, decided, position, remaining})
+  ) else $error("emitter: register changed while the unit gate was closed");
+
+  unit_gate_holds_pipe: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({first_valid, second_valid, match_held, packer_valid,
+                              u_packer.stream_count, u_packer.word_mark})
+  ) else $error("emitter: register changed while the unit gate was closed");
+
+  // These two have no reset and stay unknown until their first load.
+  unit_gate_holds_data: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({unit_active, match_hold, u_packer.word_user}))
+    !unit_active |=> $stable({match_hold, u_packer.word_user})
+  ) else $error("emitter: register changed while the unit gate was closed");
+
+  unit_gate_inner: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{advance && issue, advance && first_valid, advance && second_valid,
+                         u_packer.take, u_packer.word_out})
+  ) else $error("emitter: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

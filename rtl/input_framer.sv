@@ -47,8 +47,32 @@ module input_framer #(
   // empty record from a token
   localparam int EW = 11;
 
-  // Skid buffer on the input stream
+  // Unit clock, stopped while the unit has no work
   logic        beat_valid;
+  logic        pending_end;
+  logic        held_valid;
+  logic        dropped;
+  logic        byte_counted;
+  logic        queue_filled;
+  logic [1:0]  look_count;
+  logic        unit_active;
+  logic        unit_gate_enable;
+  logic        unit_clk;
+
+  // The skid buffer's ready is low after reset until the head table is clear, and
+  // its rise needs a clock edge. It is low otherwise only with a beat waiting.
+  assign unit_active = s_axis_tvalid || !s_axis_tready || beat_valid || pending_end || held_valid || dropped
+                       || byte_counted || queue_filled || look_count != 2'd0 || fr_valid;
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
+
+  // Skid buffer on the input stream
   logic        beat_ready;
   logic [37:0] beat;
   logic [31:0] beat_data;
@@ -59,7 +83,7 @@ module input_framer #(
   skid_buffer #(
     .WIDTH (38)
   ) u_skid (
-    .clk       (clk),
+    .clk       (unit_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .enable    (ready_to_start),
@@ -77,13 +101,9 @@ module input_framer #(
   logic        discard;
   logic [3:0]  lanes_used;
   logic        pending_valid;
-  logic        pending_end;
   logic [7:0]  pending_byte;
-  logic        held_valid;
   logic [31:0] held_command;
-  logic        dropped;
   logic [23:0] bytes_taken;
-  logic        byte_counted;
   logic [6:0]  block_count;
   logic        release_wait;
   logic        release_after;
@@ -100,6 +120,7 @@ module input_framer #(
   logic [QW-1:0] queue_write;
   logic [QW-1:0] queue_read;
   logic [QW:0]   queue_count;
+  logic [QW:0]   queue_count_next;
   logic          queue_room;
   logic [55:0]   token;
   logic          token_full;
@@ -251,7 +272,7 @@ module input_framer #(
   end
 
   // Intake state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       discard <= 1'b1;
       lanes_used <= 4'b0000;
@@ -308,14 +329,14 @@ module input_framer #(
   logic command_clk;
 
   clock_gate u_pending_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (new_byte),
     .test_enable(scan_en),
     .gated_clk  (pending_clk)
   );
 
   clock_gate u_command_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (hold_command),
     .test_enable(scan_en),
     .gated_clk  (command_clk)
@@ -330,7 +351,7 @@ module input_framer #(
   end
 
   // Release rule: a full block that does not end its record waits for two more bytes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_wait <= 1'b0;
       release_after <= 1'b0;
@@ -358,7 +379,6 @@ module input_framer #(
   // Byte queue
   logic          look_pull;
   logic [EW-1:0] look [3];
-  logic [1:0]    look_count;
   logic          look_pop;
 
   // Write data by bank of sixteen entries, so a push toggles the data pins
@@ -375,7 +395,7 @@ module input_framer #(
     logic [EW-1:0] entry;
 
     clock_gate u_gate (
-      .clk        (clk),
+      .clk        (unit_clk),
       .enable     (push && queue_write == QW'(i)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
@@ -388,11 +408,15 @@ module input_framer #(
     assign queue[i] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // queue_filled repeats queue_count != 0 as a flop for the unit gate
+  assign queue_count_next = queue_count + (QW+1)'(push) - (QW+1)'(look_pull);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
+      queue_filled <= 1'b0;
     end else begin
       if (push) begin
         queue_write <= (queue_write == QW'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
@@ -400,7 +424,8 @@ module input_framer #(
       if (look_pull) begin
         queue_read <= (queue_read == QW'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
       end
-      queue_count <= queue_count + (QW+1)'(push) - (QW+1)'(look_pull);
+      queue_count <= queue_count_next;
+      queue_filled <= queue_count_next != '0;
     end
   end
 
@@ -408,7 +433,7 @@ module input_framer #(
   logic token_clk;
 
   clock_gate u_token_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (push_token),
     .test_enable(scan_en),
     .gated_clk  (token_clk)
@@ -418,7 +443,7 @@ module input_framer #(
     token <= push_token_value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       token_full <= 1'b0;
     end else if (push_token) begin
@@ -439,7 +464,7 @@ module input_framer #(
   assign look_left = look_count - 2'(look_pop);
   assign look_pull = (queue_count != '0) && (look_left != 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       look_count <= '0;
     end else begin
@@ -460,7 +485,7 @@ module input_framer #(
   logic look_clk;
 
   clock_gate u_look_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (look_pull || look_pop),
     .test_enable(scan_en),
     .gated_clk  (look_clk)
@@ -499,7 +524,7 @@ module input_framer #(
   assign fr_token = token;
 
   // Output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fr_valid <= 1'b0;
       out_sequence <= '0;
@@ -516,7 +541,7 @@ module input_framer #(
   logic output_clk;
 
   clock_gate u_output_gate (
-    .clk        (clk),
+    .clk        (unit_clk),
     .enable     (look_pop),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
@@ -531,5 +556,26 @@ module input_framer #(
     fr_block_last <= look[0][1];
     fr_record_last <= look[0][0];
   end
+
+  // Unit gate checks
+  unit_gate_holds_intake: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({u_skid.in_ready, u_skid.skid_valid, u_skid.out_valid, discard, lanes_used,
+                              pending_valid, pending_end, held_valid, dropped, bytes_taken, byte_counted,
+                              block_count})
+  ) else $error("input_framer: register changed while the unit gate was closed");
+
+  unit_gate_holds_queue: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({release_wait, release_after, release_mark, release_sequence, push_sequence,
+                              queue_write, queue_read, queue_count, queue_filled, token_full, look_count,
+                              fr_valid, out_sequence})
+  ) else $error("input_framer: register changed while the unit gate was closed");
+
+  unit_gate_inner: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{u_skid.skid_load, u_skid.out_load, new_byte, hold_command, push, push_token,
+                         look_pull, look_pop})
+  ) else $error("input_framer: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

@@ -30,13 +30,33 @@ module match_store #(
   logic [1:0]  data_table;
   logic [31:0] table_rdata [3];
   logic [31:0] captured [3];
+  logic        read_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Unit clock, stopped while the unit has no work
+  // A read sets read_done for one cycle, which covers the capture and the
+  // output table's update. The tables themselves stay on the free clock.
+  logic unit_active;
+  logic unit_gate_enable;
+  logic unit_clk;
+
+  assign unit_active = mt_write || mt_fetch || read_done;
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 3'b000;
+      read_done <= 1'b0;
       data_table <= 2'd0;
     end else begin
       read_pending <= table_read;
+      read_done <= mt_read;
       if (mt_read) begin
         data_table <= mt_read_table;
       end
@@ -52,7 +72,7 @@ module match_store #(
     assign table_read[t] = mt_read && (mt_read_table == 2'(t));
 
     clock_gate u_capture_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(read_pending[t]),
       .test_enable(scan_en),
       .gated_clk(capture_clk)
@@ -96,7 +116,7 @@ module match_store #(
   // the emitter takes two cycles after its read.
   logic [1:0] output_table;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_table <= 2'd0;
     end else begin
@@ -136,5 +156,17 @@ module match_store #(
     @(posedge clk) disable iff (!rst_n || $isunknown({mt_write, mt_read, mt_write_table, mt_read_table, mt_write_addr, mt_read_addr}))
     mt_read |-> (mt_read_table != 2'd3) && ({1'b0, mt_read_addr} < 9'(TABLE_WORDS))
   ) else $error("match_store: read outside the tables");
+
+  // Unit gate checks
+
+  unit_gate_holds: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({read_pending, read_done, data_table, output_table})
+  ) else $error("match_store: register changed while the unit gate was closed");
+
+  unit_gate_inner: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{read_pending, table_write, table_fetch})
+  ) else $error("match_store: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

@@ -53,13 +53,36 @@ module output_fifo (
 
   logic [8:0] stored_next;
   logic [4:0] marker_next;
+  logic       words_stored;
+
+  // Read pipeline and output queue state
+  logic       read_pending;
+  logic       capture_valid;
+  logic [2:0] queue_valid;
+
+  // Unit clock, stopped while the unit has no work
+  // of_room is low after reset until its first update, and while the FIFO is
+  // full. m_axis_tready is used only while the queue holds a word.
+  logic unit_active;
+  logic unit_gate_enable;
+  logic unit_clk;
+
+  assign unit_active = of_write || !of_room || words_stored || read_pending || capture_valid || (|queue_valid);
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
 
   assign read_marked = (marker_count != 5'd0) && (marker_index[marker_read] == read_address);
   assign read_issue = (stored_words != 9'd0) && (outstanding != READ_CREDITS);
   assign stored_next = stored_words + {8'd0, of_write} - {8'd0, read_issue};
   assign marker_next = marker_count + {4'd0, of_write && of_mark} - {4'd0, read_issue && read_marked};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= 8'd0;
       read_address <= 8'd0;
@@ -68,6 +91,7 @@ module output_fifo (
       marker_write <= 4'd0;
       marker_read <= 4'd0;
       of_room <= 1'b0;
+      words_stored <= 1'b0;
     end else begin
       if (of_write) begin
         write_address <= write_address + 8'd1;
@@ -84,6 +108,7 @@ module output_fifo (
       stored_words <= stored_next;
       marker_count <= marker_next;
       of_room <= (stored_next <= 9'd252) && (marker_next < 5'(MARKERS));
+      words_stored <= (stored_next != 9'd0);
     end
   end
 
@@ -91,7 +116,7 @@ module output_fifo (
   logic marker_clk;
 
   clock_gate u_marker_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(of_write && of_mark),
     .test_enable(scan_en),
     .gated_clk(marker_clk)
@@ -123,11 +148,10 @@ module output_fifo (
 
   // Read pipeline
 
-  logic       read_pending;
   logic       read_last;
   logic       read_user;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
@@ -135,7 +159,7 @@ module output_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_issue) begin
       read_last <= read_marked;
       read_user <= read_marked && marker_user[marker_read];
@@ -147,13 +171,12 @@ module output_fifo (
   // macro output reaches them with no logic in between.
 
   logic        capture_clk;
-  logic        capture_valid;
   logic [31:0] capture_data;
   logic        capture_last;
   logic        capture_user;
 
   clock_gate u_capture_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .enable(read_pending),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
@@ -169,7 +192,6 @@ module output_fifo (
   // Entry 0 drives m_axis. A drain shifts the queue, and the captured word
   // goes into the first free entry after the shift.
 
-  logic [2:0]  queue_valid;
   logic [31:0] queue_data [3];
   logic        queue_last [3];
   logic        queue_user [3];
@@ -184,7 +206,7 @@ module output_fifo (
   assign insert[1] = capture_move && !shifted_valid[1] && shifted_valid[0];
   assign insert[2] = capture_move && !shifted_valid[2] && shifted_valid[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
       queue_valid <= 3'b000;
@@ -205,7 +227,7 @@ module output_fifo (
     logic [31:0] data;
 
     clock_gate u_gate (
-      .clk(clk),
+      .clk(unit_clk),
       .enable(insert[e] || (drain && e < 2)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
@@ -221,7 +243,7 @@ module output_fifo (
 
     assign queue_data[e] = data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_last[e] <= 1'b0;
         queue_user[e] <= 1'b0;
@@ -240,5 +262,29 @@ module output_fifo (
   assign m_axis_tlast = queue_last[0];
   assign m_axis_tuser = queue_user[0];
   assign m_axis_tkeep = 4'b1111;
+
+  // Unit gate checks
+
+  unit_gate_holds_write: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({write_address, read_address, stored_words, marker_count, marker_write, marker_read,
+                              of_room, words_stored})
+  ) else $error("output_fifo: register changed while the unit gate was closed");
+
+  unit_gate_holds_read: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({read_pending, capture_valid, queue_valid, outstanding,
+                              queue_last[0], queue_last[1], queue_last[2], queue_user[0], queue_user[1], queue_user[2]})
+  ) else $error("output_fifo: register changed while the unit gate was closed");
+
+  unit_gate_holds_sideband: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({unit_active, read_last, read_user}))
+    !unit_active |=> $stable({read_last, read_user})
+  ) else $error("output_fifo: register changed while the unit gate was closed");
+
+  unit_gate_inner: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{of_write, read_issue, read_pending, insert, drain})
+  ) else $error("output_fifo: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

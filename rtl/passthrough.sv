@@ -16,8 +16,23 @@ module passthrough (
   logic [143:0] stage2_data;
   logic         stage2_valid;
 
+  // Unit clock, stopped while the unit has no work
+  logic unit_active;
+  logic unit_gate_enable;
+  logic unit_clk;
+
+  assign unit_active = pt_in_valid || stage1_valid || stage2_valid;
+
+`ifdef CLOCK_GATE_CHECK
+  assign unit_gate_enable = 1'b1;
+`else
+  assign unit_gate_enable = unit_active;
+`endif
+
+  clock_gate u_unit_gate (.clk(clk_buf), .enable(unit_gate_enable), .test_enable(scan_en), .gated_clk(unit_clk));
+
   // Valid flops
-  always_ff @(posedge clk_buf or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
@@ -29,7 +44,7 @@ module passthrough (
 
   // Stage one, west
   clock_gate u_stage1_gate (
-    .clk         (clk_buf),
+    .clk         (unit_clk),
     .enable      (pt_in_valid),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
@@ -41,7 +56,7 @@ module passthrough (
 
   // Stage two, east
   clock_gate u_stage2_gate (
-    .clk         (clk_buf),
+    .clk         (unit_clk),
     .enable      (stage1_valid),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
@@ -53,5 +68,16 @@ module passthrough (
 
   assign pt_out_data = stage2_data;
   assign pt_out_valid = stage2_valid;
+
+  // Unit gate checks
+  unit_gate_holds: assert property (
+    @(posedge clk_buf) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({stage1_valid, stage2_valid})
+  ) else $error("passthrough: register changed while the unit gate was closed");
+
+  unit_gate_inner: assert property (
+    @(posedge clk_buf) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |-> !(|{pt_in_valid, stage1_valid})
+  ) else $error("passthrough: clock gate or macro enabled while the unit gate was closed");
 
 endmodule

@@ -51,6 +51,12 @@ module sldc_enc #(
     .rst_out_n (buf_rst_n)
   );
 
+  // Every clock gate is open in scan shift and in test mode, through its
+  // test enable, so that capture clocks every register.
+  logic gates_open;
+
+  assign gates_open = scan_en | test_mode;
+
   // Framer to candidate unit
   logic        ready_to_start;
   logic        fr_valid;
@@ -133,7 +139,7 @@ module sldc_enc #(
   ) u_framer (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
+    .scan_en        (gates_open),
     .ready_to_start (ready_to_start),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tkeep   (s_axis_tkeep),
@@ -158,7 +164,7 @@ module sldc_enc #(
   ) u_candidate (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
+    .scan_en        (gates_open),
     .ready_to_start (ready_to_start),
     .fr_valid       (fr_valid),
     .fr_ready       (fr_ready),
@@ -189,7 +195,7 @@ module sldc_enc #(
   ) u_comparator (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
+    .scan_en          (gates_open),
     .cd_valid         (cd_valid),
     .cd_ready         (cd_ready),
     .cd_kind          (cd_kind),
@@ -229,7 +235,7 @@ module sldc_enc #(
   ) u_match_store (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
+    .scan_en        (gates_open),
     .mt_write       (mt_write),
     .mt_write_table (mt_write_table),
     .mt_write_addr  (mt_write_addr),
@@ -246,7 +252,7 @@ module sldc_enc #(
   ) u_cost (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
+    .scan_en         (gates_open),
     .cm_valid        (cm_valid),
     .cm_ready        (cm_ready),
     .cm_kind         (cm_kind),
@@ -276,7 +282,7 @@ module sldc_enc #(
   ) u_emitter (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
+    .scan_en          (gates_open),
     .cs_valid         (cs_valid),
     .cs_ready         (cs_ready),
     .cs_kind          (cs_kind),
@@ -312,7 +318,7 @@ module sldc_enc #(
   output_fifo u_output_fifo (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (gates_open),
     .of_write      (of_write),
     .of_data       (of_data),
     .of_mark       (of_mark),
@@ -329,7 +335,7 @@ module sldc_enc #(
   passthrough u_passthrough (
     .clk_buf      (clk_buf),
     .rst_n        (buf_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (gates_open),
     .pt_in_data   (pt_in_data),
     .pt_in_valid  (pt_in_valid),
     .pt_out_data  (pt_out_data),
