@@ -54,6 +54,10 @@ POWER_CORE_PERIOD.base := $(BASE_PERIOD)
 POWER_NETLIST.$(ECO_NAME) := $(ECO_NETLIST)
 POWER_SPEF.$(ECO_NAME) := $(ECO_LAST)/nominal.spef
 POWER_CORE_PERIOD.$(ECO_NAME) := $(ECO_PERIOD)
+CLOCK_DB.base := $(ECO_BASE).odb
+CLOCK_SPEF_DIR.base := $(FINAL)
+CLOCK_DB.$(ECO_NAME) := $(ECO_LAST)/eco.odb
+CLOCK_SPEF_DIR.$(ECO_NAME) := $(ECO_LAST)
 
 POWER_NETLIST ?= $(POWER_NETLIST.$(REVISION))
 POWER_SPEF ?= $(POWER_SPEF.$(REVISION))
@@ -103,6 +107,34 @@ $(POWER_OUT)/%/units.rst: $(POWER_OUT)/%/report.json scripts/power_units.py
 $(POWER_OUT)/idle/clock_edges.rst: $(POWER_OUT)/idle/window.vcd scripts/clock_edges.py
 	$(PYTHON) scripts/clock_edges.py --vcd $< --netlist $(POWER_NETLIST) --title "$(REVISION) revision, idle" \
 	    --tsv $(@D)/clock_edges.tsv --out $@
+
+# Clock trees
+# Tree cells by level, gate depth and unit, clock wire, the arrivals at the
+# register clock pins at the slow and the fast corner, and the setup slack of
+# each unit gate's enable at CLOCK_REPORT_PERIOD; then the power of each tree
+# level in each mode, from the instance tables of the mode runs.
+CLOCK_DB ?= $(CLOCK_DB.$(REVISION))
+CLOCK_SPEF_DIR ?= $(CLOCK_SPEF_DIR.$(REVISION))
+CLOCK_REPORT_PERIOD ?= 6.666
+CLOCK_OUT := $(POWER_OUT)/clock
+CLOCK_MODES := idle passthrough shift workload
+
+.PHONY: clock-report clock-power
+clock-report: $(CLOCK_OUT)/clock_summary_slow.txt $(CLOCK_OUT)/clock_summary_fast.txt
+	@cat $^
+
+$(CLOCK_OUT)/clock_summary_%.txt: $(CLOCK_DB) $(CLOCK_SPEF_DIR)/slow.spef flow/clock_report.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(PNR_ENV) CORNER=$* CLOCK_REPORT_OUT=$(@D) CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(CLOCK_SPEF_DIR)/$*.spef \
+	    CLOCK_REPORT_PERIOD=$(CLOCK_REPORT_PERIOD) $(PNR_RUN) flow/clock_report.tcl > $(@D)/clock_$*.log 2>&1 \
+	    || { tail -20 $(@D)/clock_$*.log; rm -f $@; exit 1; }
+	@grep -q "^end clock_report" $@ || { echo "clock report $@ is cut short"; rm -f $@; exit 1; }
+
+clock-power: $(CLOCK_OUT)/clock_summary_slow.txt $(foreach mode,$(CLOCK_MODES),$(POWER_OUT)/$(mode)/report.json)
+	@for mode in $(CLOCK_MODES); do \
+	    $(PYTHON) scripts/clock_power.py --cells $(CLOCK_OUT)/clock_cells_slow.tsv --sinks $(CLOCK_OUT)/clock_sinks_slow.tsv \
+	        --instances $(POWER_OUT)/$$mode/instances.tsv --title "$(REVISION) revision, $$mode" \
+	        --out $(CLOCK_OUT)/power_$$mode.rst || exit 1; done
 
 # Check of the flow
 # The functional testbench's workload run, dumped by a module bound into it,

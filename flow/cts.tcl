@@ -30,7 +30,7 @@ set spare_flops [lmap inst [$block getInsts] {
     set inst
 }]
 foreach inst $spare_flops { $inst setDoNotTouch 0 }
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$cts_options
 foreach inst $spare_flops { $inst setDoNotTouch 1 }
 
 # SRAM branch
@@ -45,7 +45,7 @@ set root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_root_cell] c
 $root setLocation {*}$root_place
 $root setPlacementStatus PLACED
 global_connect
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -clk_nets [$sram_clock getName]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -clk_nets [$sram_clock getName] {*}$cts_options
 
 # Constraints again, so that the port budgets count from the built trees
 set ::clock_tree_built 1

@@ -92,6 +92,11 @@ set place_seed 1
 set tree_corners {slow fast}
 set cts_cluster_size 8
 set cts_max_skew 0.3
+# The tree builder's own slew aim at the register clock pins is about
+# 100 ps, for which it drives the clusters with 8x and 16x buffers. Aimed at
+# 140 ps, under the 150 ps that sign-off allows at the typical corner, it
+# builds the same clusters from smaller cells (doc/floorplan.rst, Clock trees).
+set cts_options {-max_slew 0.14}
 set sram_clock_pins 19
 set sram_root_cell sg13g2_buf_16
 set sram_delay_cell sg13g2_buf_4

@@ -8,7 +8,9 @@
 # and tie cells named spare_<cluster>_tie_<n>, each driving a net
 # spare_<cluster>_low_<n> (a net may not share a cell's name) with at most
 # spare_tie_fanout of the spares' inputs; spare outputs stay open. The
-# spare flip-flops are clocked by clk_core and held in reset. All spares, and
+# spare flip-flops are held in reset and clocked by the unit clock of the
+# clk_core unit whose register stands nearest the cluster, so that they stop
+# with that unit and the tree above the unit gates stays small. All spares, and
 # the tie nets, are dont_touch, so that no repair sizes, buffers or removes
 # them; the tree builder frees the flip-flops while it runs (flow/cts.tcl).
 # The legalizer of the next stages gives them their sites.
@@ -45,6 +47,23 @@ proc spare_nearest {x y centres} {
         incr i
     }
     list $best [expr {sqrt($best_d2)}]
+}
+
+# Clock net of the clk_core unit whose register is nearest, and the unit
+proc spare_unit_clock {x y registers} {
+    set block [ord::get_db_block]
+    set best_d2 1e30
+    set unit ""
+    foreach register $registers {
+        lassign $register rx ry name
+        set d2 [expr {($x - $rx) * ($x - $rx) + ($y - $ry) * ($y - $ry)}]
+        if {$d2 < $best_d2} { set best_d2 $d2; set unit $name }
+    }
+    set gate [$block findInst $unit.u_unit_gate.u_cell]
+    if {$gate eq "NULL"} { error "spares: no unit gate $unit.u_unit_gate.u_cell" }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} { error "spares: the unit gate of $unit drives no net" }
+    list $net $unit
 }
 
 proc spare_clusters {} {
@@ -155,7 +174,14 @@ proc spare_clusters {} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set tie_master [$db findMaster $spare_tie_cell]
-    set core_clock [[$block findBTerm clk_core] getNet]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} continue
+        if {$unit in {u_passthrough u_buf_reset u_core_reset}} continue
+        if {![[$inst getMaster] isSequential]} continue
+        lappend registers [concat [spare_centre $inst] $unit]
+    }
+    if {[llength $registers] == 0} { error "spares: no registers of a clk_core unit" }
     set high_master [$db findMaster $spare_high_cell]
     set count 0
     set cluster 0
@@ -175,14 +201,16 @@ proc spare_clusters {} {
         }
 
         # Inputs tied low, at most spare_tie_fanout on each tie cell. The
-        # flip-flops' clock pins are the exception: they are sinks of clk_core,
-        # so that a fix can use a spare flip-flop without a change to the tree.
+        # flip-flops' clock pins are the exception: they are sinks of the
+        # nearest unit's clock, so that a fix in that unit's logic can use a
+        # spare flip-flop without a change to the tree.
+        lassign [spare_unit_clock $cx $cy $registers] unit_clock unit
         set inputs {}
         foreach inst $cells {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
                 if {[string match *dfrbp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                    $iterm connect $core_clock
+                    $iterm connect $unit_clock
                 } else {
                     lappend inputs $iterm
                 }
@@ -220,7 +248,7 @@ proc spare_clusters {} {
             $inst setDoNotTouch 1
             incr px [[$inst getMaster] getWidth]
         }
-        puts $file [format "cluster %s %.2f %.2f cells %d ties %d" $tag [um $cx] [um $cy] [llength $cells] [llength $ties]]
+        puts $file [format "cluster %s %.2f %.2f cells %d ties %d clock %s" $tag [um $cx] [um $cy] [llength $cells] [llength $ties] $unit]
         incr count [llength $all]
         incr cluster
     }
