@@ -21,9 +21,11 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --only lock,design,bench,coverage,mutants,faults \
 	    --out $(CI_OUT)
 
-# The bench's latency checks fail on figures one cycle high, and the RTL's
-# own assertions on the patches that break what they guard
-ci-latency: latency-bad rtl-assertions-bad
+# The bench's latency checks fail on figures one cycle high, the RTL's own
+# assertions on the patches that break what they guard, the bench passes with
+# the unit gates held open, and the comparison with release 1.4 fails on a
+# changed output
+ci-latency: latency-bad rtl-assertions-bad gate-check rtl-compare-bad
 
 # The power scripts refuse their bad inputs, and the access count of the
 # workload runs on the RTL
