@@ -13,7 +13,10 @@ of that breakdown left open in release 1.2, and went into the new base of
 release 1.3. Cases 21 to 23 come from the timing of the release 1.3 base at
 150 MHz (runs/speed_150.rst), and case 24 from the gap between the flow's and
 sign-off's hold slack; all four went into the new base of release 1.4, the
-first three as RTL changes after freeze. The table keeps each failing case, its severity,
+first three as RTL changes after freeze. Cases 25 and 26 come from the
+breakdown of idle and clock-tree power in release 1.4 (runs/power.rst,
+Release 1.5); case 25 is an RTL change after freeze, and both went into the
+new base of release 1.5. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -275,3 +278,30 @@ test or run that covers it. Test names are runs of the top-level testbench
        on hold with the fast one's.
      - sign-off of all three revisions of release 1.4: hold +0.048 ns
        against +0.047 ns in the flow (runs/release_1.4.rst)
+   * - 25
+     - In idle the block drew 17.79 mW, 9.58 mW in its clock tree and
+       8.20 mW in flip-flops (runs/power.rst, Release 1.4): the 1,189
+       control flip-flops of the units took every edge, and so did the whole
+       tree above the data gates (9.27 mW), whatever the units did.
+     - low
+     - Each unit has a clock gate at the root of its tree, open while the
+       unit has work: an OR of its valid and state registers and of its
+       input valid, so a beat offered at ``s_axis_*`` or ``pt_in_*`` is taken
+       in the same cycle. Every register and data gate of the unit hangs
+       below it; the SRAMs and the reset synchronizers stay on the free
+       clock. Every gate is open in scan shift and in test mode. Each unit
+       asserts that no register would take a new value, and no inner gate
+       or SRAM is enabled, while its enable is low.
+     - all bench runs, ``make gate-check`` (the bench runs with the unit
+       gates held open, where the assertions see every missed term),
+       ``make rtl-assertions-bad`` (one patch per unit), ``make rtl-compare``;
+       idle 17.79 to 0.93 mW (runs/power.rst, Release 1.5)
+   * - 26
+     - At the workload the clock class was 14.00 mW; the tree builder drove
+       its clusters with 59 16x and 151 8x buffers above the data gates, to
+       meet its own slew aim of about 100 ps.
+     - low
+     - The tree is built to a slew aim of 140 ps, under sign-off's 150 ps
+       at the typical corner (doc/floorplan.rst, Clock trees).
+     - clock power at the workload 11.89 mW (-15%, where 20% was the
+       target, which stays open); ``make clock-report``

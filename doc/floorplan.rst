@@ -189,10 +189,57 @@ through a buffer tree that repair builds with the case analysis on
 Clock trees
 -----------
 
-The register trees of ``clk_core`` and ``clk_buf`` are built with clusters
-of 8 sinks, as the fanout limit of 8 binds the tree too. ``clk_buf`` is one
-balanced tree from its north pin to the stage registers at both corridor
-ends.
+Both clocks are gated by unit. ``clk_core`` enters at the north edge and
+feeds, through about ten buffers, the gates of the seven core units, the
+two reset synchronizer flip-flops and the SRAM branch below. Each unit gate
+(``u_<unit>.u_unit_gate``) stands at the root of its unit's tree: every
+register of the unit, and every data gate of the unit with its registers,
+hangs below it. ``clk_buf`` feeds its own two synchronizer flip-flops and
+the pass-through's unit gate, with the two stage gates below. The tree
+builder places each gate by its loads, so it stands amid its unit.
+
+==================  ========================  ==========  ==========
+gate                sinks below (registers)   data gates  SRAMs
+==================  ========================  ==========  ==========
+input framer        1,384                     103         none
+candidate unit      575                       10          head table (free clock)
+comparator          4,353                     207         window copies (free clock)
+match store         63                        3           match tables (free clock)
+cost unit           3,120                     210         none
+emitter             335                       4           none
+output FIFO         330                       5           output FIFO (free clock)
+pass-through        290                       2           none
+==================  ========================  ==========  ==========
+
+The register counts are those of the release 1.5 base (``make clock-report``,
+spare flip-flops included in the unit that clocks them). The SRAMs stay on
+the free clock: their clock is led by a branch of its own (below), and an
+edge with their enables low costs them nothing.
+
+The trees are built with clusters of 8 sinks, as the Liberty's fanout limit
+of 8, which sign-off's electrical check holds on clock nets too, binds the
+leaves. The tree builder aims at 140 ps of slew at the register clock pins,
+against its own aim of about 100 ps, under the 150 ps that sign-off allows at
+the typical corner. With the lower aim it drove the clusters with 8x and
+16x buffers; at 140 ps it builds them from 2x, 4x and 8x buffers, with 7%
+fewer cells, 0.1 ns less insertion and 2.6 mW less clock power at the
+workload (runs/power.rst, Release 1.5). The tree builder's own distance
+between buffers, skew bound of 0.3 ns and rule of double spacing on the
+upper levels stay: a wider skew bound changed nothing, and double spacing on
+every trunk level saved 0.07 mW for 0.02 ns of setup. In the release 1.5
+base, at the slow and the fast corner:
+
+==========  =========  =====  =======  =========  ===============  ===============
+clock       registers  gates  buffers  wire (mm)  insertion slow   insertion fast
+==========  =========  =====  =======  =========  ===============  ===============
+clk_core    10,162     549    1,985    426.7      2.242 to 2.572   0.944 to 1.096
+clk_buf     292        3      66       10.6       1.213 to 1.407   0.492 to 0.580
+==========  =========  =====  =======  =========  ===============  ===============
+
+A unit gate's enable is an OR of the unit's own registers and its input
+valid, and must settle before the clock's rising edge at the gate's latch,
+which comes 1.5 to 2 ns before the registers' edge. The enables have 0.70 ns
+(pass-through, at 6.024 ns) to 3.19 ns of setup slack at 6.666 ns.
 
 The SRAMs give their read data 5.2 to 5.4 ns after their clock at the slow
 corner and ask for up to 1.0 ns of hold on their inputs. Their clock pins are
@@ -200,8 +247,8 @@ therefore taken off the register tree of ``clk_core`` and fed by a branch of
 their own: a root buffer by the ``clk_core`` pin, delay buffers, and a tree
 over the eleven macros. Delay buffers are added until the branch reaches the
 SRAMs at most 0.9 ahead of the registers' mean latency at the slow corner
-(estimated on placement). In the run above the registers' mean was 2.015 ns
-and the SRAMs' clock 1.323 ns, with one delay buffer.
+(estimated on placement). In the release 1.5 base the registers' mean was
+2.330 ns and the SRAMs' clock 1.432 ns, with two delay buffers.
 
 After the tree the constraints are read again, so that the port budgets count
 from the built tree, and setup and hold are repaired at the slow and the fast
@@ -246,15 +293,22 @@ layout. No sign-off check flags them: ``structure``, ``equiv``, ``rtl``,
 listing for the spares in both revisions.
 
 The spare flip-flops are plain ``sg13g2_dfrbp_1``, not on the scan chains,
-clocked by ``clk_core`` from the tree and held in reset by their tied
-``RESET_B``. We give them the clock because a flip-flop whose clock must be
-joined later changes the clock tree, and a tree leaf already has its 8 loads;
-held in reset with ``D`` low, they never toggle, so the clock costs only
-their clock pins. On a chain, a spare would carry scan data, its ``D`` and
-``Q`` would not be free, and using it would mean stitching the chain again.
-A spare that a fix takes is therefore not scanned, one flip-flop out of
-10,282. A fix in the ``clk_buf`` domain must move a spare's clock pin to a
-``clk_buf`` leaf, which changes that tree.
+held in reset by their tied ``RESET_B``. Since release 1.5 each cluster's
+flip-flops take the unit clock of the ``clk_core`` unit whose register
+stands nearest the cluster (named in the placement's spare report), so they
+stop with that unit and keep the tree above the unit gates small. We give
+them a clock at all because a flip-flop whose clock must be joined later
+changes the clock tree, and a tree leaf already has its 8 loads; held in
+reset with ``D`` low, they never toggle, so the clock costs only their clock
+pins. A fix that uses a spare flip-flop in the logic of that same unit needs
+no clock change, provided the register loads only while the unit's gate is
+open (the unit has work), as every register of the unit does. A fix in
+another unit's logic must move the spare's clock pin to that unit's clock
+net, and a fix in the ``clk_buf`` domain to a leaf of the pass-through's
+gate; both change a tree leaf and are listed as clock tree changes at
+sign-off. On a chain, a spare would carry scan data, its ``D`` and ``Q``
+would not be free, and using it would mean stitching the chain again. A
+spare that a fix takes is therefore not scanned.
 
 Cluster centres come from a greedy covering of the logic cells. The cells
 are counted in bins of 20 um, and candidate centres stand on a 40 um grid

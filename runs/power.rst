@@ -395,3 +395,160 @@ not move. Idle and pass-through fell by 0.5 to 0.7 mW with the smaller tree.
 All three revisions stay within their power limits (72.2, 74.6 and
 77.2 mW). The power tables of the release run are those of
 runs/release_1.4.rst.
+
+Release 1.5
+-----------
+
+Release 1.5 takes out the idle power that release 1.4 left open, at its two
+causes: 1,189 control flip-flops on the free-running clock, and the whole
+clock tree above the data gates toggling at every edge. It also rebuilds the
+clock tree to a plan (doc/floorplan.rst, Clock trees).
+
+Measure first
+~~~~~~~~~~~~~
+
+``make clock-report`` (``flow/clock_report.tcl``) walks each clock from its
+port through buffers and clock gates on the routed database and lists every
+tree cell with its level, the number of gates above it, its loads and wire,
+and the unit of the registers below it; it also gives the arrivals at every
+register clock pin with the corner's extracted wires. ``make clock-power``
+(``scripts/clock_power.py``) sums the instance tables of the mode runs by
+tree level. The release 1.4 base (working-tree build of e35efb7, the release
+1.4 RTL and flow), at the slow and the fast corner:
+
+==========  =========  =====  ==========  =========  ===================  ============
+clock       registers  gates  buffers     wire (mm)  insertion slow (ns)  fast (ns)
+==========  =========  =====  ==========  =========  ===================  ============
+clk_core    10,152     542    2,052       429.3      1.893 to 2.144       0.833 to 0.950
+clk_buf     292        2      55          11.1       1.044 to 1.137       0.444 to 0.520
+==========  =========  =====  ==========  =========  ===================  ============
+
+Power of the release 1.4 base by tree level, in mW (the idle and workload
+runs of ``make power-modes`` and ``make power-workload``)::
+
+    clock     level                                     cells     idle  workload   wire (um)
+    clk_core  root and trunk buffers above the gates      207    4.793     4.793       61937
+    clk_core  leaf buffers above the gates                212    2.750     2.750       26758
+    clk_core  SRAM branch buffers                          23    0.596     0.596        8691
+    clk_core  clock gates                                 542    1.134     1.331        8618
+    clk_core  root and trunk buffers below the gates      210    0.000     1.053      107415
+    clk_core  leaf buffers below the gates               1400    0.000     2.727      215801
+    clk_core  flip-flops on a free clock                 1347    8.165    10.461
+    clk_core  flip-flops behind a gate                   8805    0.000    16.600
+    clk_buf   tree above and below its 2 gates             57    0.307     0.908       10685
+    clk_buf   flip-flops                                  292    0.029     2.902
+
+By unit, idle (tree cells whose registers are all in one unit, and
+flip-flops): comparator 2.08 and 3.06 mW, cost unit 1.55 and 2.39, input
+framer 0.74 and 0.63, candidate unit 0.36 and 0.93, output FIFO 0.14 and
+0.33, match store 0.16 and 0.04, emitter 0.09 and 0.47, the spare
+flip-flops 0.32, and 4.37 mW of tree shared by several units.
+
+So in idle 9.27 mW is the tree above the gates, which toggles at every
+edge whatever the units do, and 8.17 mW the clock pins of the free-running
+flip-flops. At the workload the same 9.47 mW of tree above the gates runs
+as in idle, and the clock class (14.00 mW) is two thirds of it. The tree
+builder drove it with 59 sg13g2_buf_16 (21 uW each of internal power) and
+151 sg13g2_buf_8 (10 uW), where most of them drive 4 to 7 loads.
+
+What must see every edge, and what does so only for want of a gate:
+
+* The four flip-flops of the two reset synchronizers must see every edge:
+  a reset is released by the clock, whatever the units do.
+* The start of work is seen without a register: a beat offered on
+  ``s_axis_tvalid`` and a word offered on ``pt_in_valid`` open their
+  unit's gate in the same cycle, and the block has no configuration or
+  status interface whose access would have to be seen.
+* Every other free-running flip-flop (the control state of each unit, the
+  status and position counters, the registers that load at most positions)
+  changes only while its unit has work, and took every edge only because
+  no gate was written for it. The SRAMs ignore a clock edge with their
+  enables low, and stay on the free clock (0.002 mW in idle in release 1.3).
+
+Unit gates (design review case 25)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit has one gate at the root of its tree, and every register and data
+gate of the unit hangs below it; one gate per unit at the root of its
+subtree serves both aims at once, where a gate at the root of all of
+``clk_core`` followed by gates on each unit's control state would put two
+gates on every path and save nothing more in idle. At the workload the
+emitter's gate is open 57% and the output FIFO's 54% of the cycles, the
+others 98 to 99% (the RTL's ``unit_active`` counted over the bench's workload
+run). The spare flip-flops take the unit clock of the nearest unit.
+
+The enable reaches each gate within the cycle: it is an OR of the unit's
+own valid and state registers and of its input valid, and each gate sits
+near the root of the tree, where its clock arrives 1.5 to 2 ns before the
+registers'. Setup slack of each enable at 6.666 ns, slow corner, on the
+layout below (``make clock-report``): framer 1.045, candidate unit 2.011,
+comparator 1.510, match store 1.286, cost unit 3.185, emitter 1.857, output
+FIFO 3.101 ns, and pass-through 0.696 ns at its own 6.024 ns.
+
+Synthesis gave 30,520 cells and 1,666,465 um2 against 30,352 and
+1,664,100 um2 for the release 1.4 RTL: eight gates and seven new flag
+registers (``queue_filled``, ``order_filled``, ``slots_used``,
+``words_stored``, ``read_done``, the cost unit's ``settle`` count).
+
+Clock tree (design review case 26)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each idea was judged at the tree stage by tree cells, skew, insertion,
+hold cells and the clock power at the timer's default activities
+(``flow/tree_power.tcl``), and the chosen ones through routing with the
+workload's activity. On the placement of the new RTL, at the slow corner:
+
+===========================  =======  ======  ==========  =====  ======  ========  =========
+tree builder options         buffers  hold    insertion   skew   setup   clock mW  run
+===========================  =======  ======  ==========  =====  ======  ========  =========
+stock (cluster 8, skew 0.3)  2,130    143     2.43-2.56   0.134  +0.146  14.9      n0_stock
+buf_4 and buf_8 only         2,301    166     2.86-3.04   0.173  -0.330  14.8      n1_buf48
+-max_skew 0.5                2,130    143     2.43-2.56   0.134  +0.146  14.9      n2_skew5
+cluster diameter 120 um      3,949    139     2.29-2.47   0.183  +0.310  15.0      n3_diam
+slew aim 140 ps              1,985    142     2.34-2.58   0.239  +0.232  12.4      n4_slew
+slew aim 180 ps              2,024    219     2.27-2.49   0.219  +0.278  12.4      n5_slew18
+slew aim 140 ps, no buf_16   2,281    136     2.79-3.01   0.214  -0.272  12.3      n6
+slew aim 220 ps              2,085    176     2.69-2.90   0.206  -0.200  12.4      n7_slew22
+===========================  =======  ======  ==========  =====  ======  ========  =========
+
+The tree builder's own slew aim is about 100 ps (its largest slew at a
+register was 102 ps), and it met it with 8x and 16x buffers. Aimed at
+140 ps, under sign-off's 150 ps at the typical corner, it builds the same
+clusters from smaller cells, with a shorter tree and better setup. A higher
+aim saves nothing more and breaks sign-off's slew limit; taking away the
+larger cells lengthens the tree by 0.4 ns and costs setup.
+
+Results through routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three layouts of the new RTL were routed and measured with the same
+scripts (``make power-modes power-workload clock-report``), in mW:
+
+=====================================  =====  ============  =====  ========  =====  ==============
+layout                                 idle   pass-through  shift  workload  clock  setup 7.142 ns
+=====================================  =====  ============  =====  ========  =====  ==============
+release 1.4 base                       17.79  26.76         38.62  67.96     14.00  +0.344
+unit gates, stock tree (15a)           1.21   11.56         38.93  67.37     14.49  +0.170
+unit gates, slew aim 140 ps (15b)      0.93   11.06         37.64  64.75     11.89  +0.286
+as 15b, double spacing on trunk (15c)  -      -             -      64.79     11.82  +0.264
+=====================================  =====  ============  =====  ========  =====  ==============
+
+Layout 15c was measured at the workload alone. The base of release 1.5 is layout 15b. Its idle power is 0.93 mW, of which
+0.37 mW is the SRAM branch and 0.35 mW the 10 buffers from the clk_core pin
+to the eight unit gates; pass-through falls from 26.76 to 11.06 mW, since
+the core's tree now stops while only the pass-through works.
+
+The clock class at the workload fell from 14.00 to 11.89 mW, 15.1%, against
+the target of at least 20% (11.20 mW). Three attempts were made, each at a
+different cause: the tree above the gates toggling at every edge (unit
+gates, which at the workload leave only the emitter and the output FIFO
+stopped part of the time: +0.49 mW with the stock tree, whose new levels
+below the unit gates cost more than the gating saved); the buffer sizes of
+the tree (slew aim, -2.60 mW); and the coupling capacitance of the trunk
+wires (the tree builder's non-default rule of double spacing on every
+trunk level, 15c: -0.07 mW, within the layout's own variation, with 0.022 ns
+less setup, so not taken). What limits the figure now is the leaf level:
+1,590 leaf buffers with 238 mm of wire, because the registers of each data
+gate are spread by their data paths, and the Liberty's fanout limit of 8,
+which sign-off's electrical check holds on clock nets too, so clusters
+cannot grow. The clock target stays open (README, Open items).
