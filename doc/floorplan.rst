@@ -11,8 +11,9 @@ north band. All figures below are in um, and heights are die coordinates.
 
 .. image:: images/layout.png
 
-The picture shows the routed base of release 1.4, run base_14 of the run
-records (``make layout-image``); the orange crosses mark the spare clusters. The figures of the sections below name their own runs.
+The picture shows the routed base of release 1.5 (``make layout-image`` on
+the layout of its ``--record`` sign-off); the orange crosses mark the spare
+clusters and the cyan labels the eight unit clock gates. The figures of the sections below name their own runs.
 
 Size
 ----
@@ -195,8 +196,9 @@ two reset synchronizer flip-flops and the SRAM branch below. Each unit gate
 (``u_<unit>.u_unit_gate``) stands at the root of its unit's tree: every
 register of the unit, and every data gate of the unit with its registers,
 hangs below it. ``clk_buf`` feeds its own two synchronizer flip-flops and
-the pass-through's unit gate, with the two stage gates below. The tree
-builder places each gate by its loads, so it stands amid its unit.
+the pass-through's unit gate, with the two stage gates below. Global
+placement puts each gate among its loads, so it stands amid its unit (the
+layout picture marks the eight unit gates).
 
 ==================  ========================  ==========  ==========
 gate                sinks below (registers)   data gates  SRAMs

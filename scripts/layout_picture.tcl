@@ -133,6 +133,23 @@ foreach inst [$block getInsts] {
 }
 puts "Labelled [llength $macro_rows] macros"
 
+# Unit clock gates, each at the root of its unit's tree
+set unit_gates 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(u_[a-z_]+)\.u_unit_gate\.u_cell$} $name -> unit]} {
+        continue
+    }
+    gui::highlight_inst $name 1
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    put_label [expr {($x0 + $x1) / 2}] $y1 "bottom center" $small_size cyan "clock gate [string range $unit 2 end]"
+    incr unit_gates
+}
+if {$unit_gates != 8} {
+    error "expected the eight unit clock gates, found $unit_gates"
+}
+puts "Labelled $unit_gates unit clock gates"
+
 # Fences and corridor
 set fences {}
 foreach region [$block getRegions] {
