@@ -214,7 +214,7 @@ early: $(PLACED_DEF)
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv rtl-assertions-bad gate-check rtl-compare rtl-compare-1.3 rtl-compare-bad signoff-eco signoff-eco150 \
     eco-same scan-sim-eco scan-sim-eco150 xsim-eco xsim-eco150 power-units power-modes power-modes-eco \
-    power-modes-eco150 macro-access spares spares-eco spares-eco150 spares-bad spare-drill spare-drill-bad \
+    power-modes-eco150 clock-report clock-power macro-access spares spares-eco spares-eco150 spares-bad spare-drill spare-drill-bad \
     spare-drill-signoff worst-paths worst-paths-bad path-breakdown path-breakdown-bad handoff handoff-eco150 \
     check-views check-views-eco150
 
