@@ -315,13 +315,9 @@ spare that a fix takes is therefore not scanned.
 Cluster centres come from a greedy covering of the logic cells. The cells
 are counted in bins of 20 um, and candidate centres stand on a 40 um grid
 outside the macros, keep-outs, corridor and fences. Each step takes the
-candidate whose circle of 215 um holds the most cells not yet covered, until
+candidate whose circle of 230 um holds the most cells not yet covered, until
 every cell is covered. None goes in the pass-through corridor; its fenced
 registers are served from the north band and the rows under the corridor.
-Up to release 1.4 the circle was 230 um. On the release 1.5 netlist, repair
-after global placement put two buffers in the channel between the window
-rows 258 um from their cluster, beyond the bound below, so the circle now
-leaves 35 um of room under it.
 
 Every logic cell must lie within 250 um of its nearest cluster, measured on
 the routed layout from the cell's centre to the mean of the cluster's cells

@@ -125,7 +125,7 @@ set capacitance_scales {slow 1.12 fast 0.88}
 # (doc/floorplan.rst, Spare cells). Each cluster holds spare_mix, and its
 # inputs are tied low by tie cells of at most spare_tie_fanout loads each
 # (the cells' fanout limit), plus one open tie-high.
-set spare_radius 215.0
+set spare_radius 230.0
 set spare_bin 20.0
 set spare_bound 250.0
 set spare_mix {
