@@ -263,7 +263,7 @@ Spare cells
 The base carries spare cells, so that a late fix that needs a gate or a
 flip-flop can be made in metal alone. They are placed right after global
 placement (``flow/spares.tcl``), when the logic has its places, in clusters
-of the same mix (42 in the release 1.4 base, 39 in release 1.3). The mix follows the netlist's own cell usage and
+of the same mix (43 in the release 1.5 base, 42 in release 1.4, 39 in release 1.3). The mix follows the netlist's own cell usage and
 the fixes most likely here: enables and selects on control paths, an
 inverted condition, a missing register stage.
 
@@ -330,16 +330,21 @@ its tie: ``make spares-bad``). The bound comes from the wire a fix adds. At
 0.35 ns instead of 0.06 ns at the slow corner, so one hop in and one out add
 about 0.6 ns, or 8% of the 7.142 ns period. A fix on a path with that slack
 can use any spare; on a tighter path, the spare buffer drives the longer leg.
-In the base of release 1.4 (``make spares``):
+In the base of release 1.5 (``make spares``):
 
 ==============================  ==============================================
-logic cells                     42,107, farthest 233.4 um from its cluster
-distance, mean and 95%          108.8 um and 193.8 um
-spares                          420 logic cells (0.98% of 42,695 standard
-                                cells), 168 tie cells
-area                            6,477 um2 of logic spares (0.62% of the
+logic cells                     42,567, farthest 244.2 um from its cluster
+distance, mean and 95%          113.4 um and 195.9 um
+spares                          430 logic cells (1.00% of 43,169 standard
+                                cells), 172 tie cells
+area                            6,632 um2 of logic spares (0.65% of the
                                 standard-cell area)
 ==============================  ==============================================
+
+The placed layout of the same base has two buffers that repair added after
+global placement 258 um from their cluster, so ``make spares-placed`` fails
+on it (README, Open at release 1.5); they stand nearer after the tree and
+routing.
 
 Most cells of the flat netlist lose their unit's name, but registers keep
 it. Counted by the named cells nearest to each cluster, the clusters serve
@@ -348,14 +353,14 @@ every unit:
 ==================  ==============  ==============  ==================
 unit                named cells     farthest (um)   clusters serving
 ==================  ==============  ==============  ==================
-input framer        1,481           221.7           11
-candidate unit      833             221.1           11
-comparator          6,057           233.2           26
-match store         394             222.8           8
-cost unit           3,315           227.6           14
-emitter             338             226.8           4
-output FIFO         588             232.9           5
-pass-through        292             201.4           4
+input framer        1,483           229.1           9
+candidate unit      834             229.6           12
+comparator          6,060           232.8           26
+match store         396             199.5           8
+cost unit           3,320           227.2           14
+emitter             339             222.5           7
+output FIFO         590             234.8           5
+pass-through        293             176.8           5
 ==================  ==============  ==============  ==================
 
 Routing

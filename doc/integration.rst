@@ -9,6 +9,29 @@ database. All have the same outline, pins, clock trees and scan chains, so
 the top level can swap one for another without a change of its floorplan or
 constraints, apart from the core period.
 
+Change notice, release 1.5
+--------------------------
+
+Release 1.5 changes nothing at the ports. Function, the encoded format,
+latency, pins, clocks, constraints, outline, macros and the floorplan are
+those of release 1.4. Each unit's clock now stops while the unit has no work
+(design review case 25), and the clock tree is built anew (doc/floorplan.rst,
+Clock trees), so the base is laid out anew. For the top level this means:
+
+- New GDS, LEF, netlists, SPEF and timing models for every revision. Pin
+  shapes and places are those of release 1.4.
+- Idle power is 0.9 mW at 140 MHz, against 17.8 mW, and pass-through alone
+  11.1 mW, against 26.8 mW (table under Power). The block draws its clock
+  power in steps: a unit's tree starts at the edge after work reaches it.
+  The top's supply must allow for a step from idle to the full workload
+  within one cycle.
+- ``scan_en`` or ``test_mode`` high opens every clock gate.
+- Clock arrivals inside the block changed with the new tree; take them from
+  the table below.
+- The spare flip-flops are clocked by the unit gate of the nearest unit. A
+  metal fix that uses one in another unit's logic must move its clock pin to
+  that unit's clock net.
+
 Change notice, release 1.4
 --------------------------
 
@@ -178,14 +201,15 @@ revisions, because the ECO round did not touch the clock trees:
 =========  ================  ===================  ================
 clock      slow              typical              fast
 =========  ================  ===================  ================
-clk_core   1.809 ns          1.163 ns             0.801 ns
-clk_buf    0.914 ns          0.607 ns             0.427 ns
+clk_core   2.198 ns          1.399 ns             0.939 ns
+clk_buf    1.201 ns          0.769 ns             0.518 ns
 =========  ================  ===================  ================
 
-The figures are from the model sessions of the release 1.4 run
-(runs/release_1.4.rst, ``reports/ports_CORNER.rpt`` of each revision's
-views), with the block's clock pins driven with no slew. Release 1.3 had
-2.213, 1.371 and 0.894 ns for ``clk_core``.
+The figures are from the model sessions of ``make handoff`` on the release
+1.5 base (``reports/ports_CORNER.rpt`` of its views), with the block's clock
+pins driven with no slew. Release 1.4 had 1.809, 1.163 and 0.801 ns for
+``clk_core`` and 0.914, 0.607 and 0.427 ns for ``clk_buf``: the unit gates
+and the tree's slew aim add about 0.4 ns at the slow corner.
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -212,10 +236,11 @@ the clock pin. So with the block's model in the top's timing, an input delay
 at the block's pin is the budget plus the arrival, and an output delay is the
 budget minus it. For example, at the slow corner of the base revision in the
 same run, the input stream may arrive at the block's pins as late as
-0.45 x 7.142 + 1.900 = 5.114 ns after the ``clk_core`` edge at the block's
-clock pin, where 1.900 ns is the late arrival of the register that the
+0.45 x 7.142 + 2.308 = 5.522 ns after the ``clk_core`` edge at the block's
+clock pin, where 2.308 ns is the late arrival of the register that the
 constraints refer to, the one nearest the mean arrival
-(``u_cost.g_choice[22].entry[2]``; its early arrival is 1.719 ns).
+(``u_comparator.g_engine[1].u_engine.g_result[7].entry[5]`` in release
+1.5; its early arrival is 2.088 ns).
 ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
 
 The top must time the model with its usual on-chip variation derates of
@@ -279,16 +304,16 @@ periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
 Metal5 straps and the TopMetal1 straps that form the supply pins.
 
 Power at the typical corner, on the bench's workload at full rate and in
-the other modes, release 1.4 (runs/power.rst, which has them by class and
-unit):
+the other modes, release 1.5 (runs/power.rst, which has them by class,
+unit and tree level):
 
 ==============  ===============  ===============  ===============  ==============================================
 mode            base (140 MHz)   145 MHz          150 MHz          run
 ==============  ===============  ===============  ===============  ==============================================
-workload        68.0 mW          70.2 mW          72.4 mW          whole sign-off of each revision
-idle            17.8 mW          18.4 mW          19.0 mW          ``make power-modes``, ``-eco``, ``-eco150``
-pass-through    26.8 mW          27.3 mW          27.9 mW          the same
-scan shift      38.6 mW          38.6 mW          38.6 mW          the same, both clocks at 25 MHz
+workload        64.8 mW          66.9 mW          69.0 mW             whole sign-off of each revision
+idle            0.93 mW          0.95 mW          0.98 mW          ``make power-modes``, ``-eco``, ``-eco150``
+pass-through    11.1 mW          11.1 mW          11.1 mW          the same
+scan shift      37.6 mW          37.6 mW          37.6 mW          the same, both clocks at 25 MHz
 ==============  ===============  ===============  ===============  ==============================================
 
 Idle is with both clocks running, the input stopped after a record and the

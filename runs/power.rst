@@ -538,8 +538,10 @@ Layout 15c was measured at the workload alone. The base of release 1.5 is layout
 to the eight unit gates; pass-through falls from 26.76 to 11.06 mW, since
 the core's tree now stops while only the pass-through works.
 
-The clock class at the workload fell from 14.00 to 11.89 mW, 15.1%, against
-the target of at least 20% (11.20 mW). Three attempts were made, each at a
+The clock class at the workload fell from 14.00 to 11.89 mW in these runs,
+and to 11.74 mW in sign-off's power check of the same layout (-16%; 145 MHz
+12.13 mW, 150 MHz 12.52 mW, runs/signoff_1.5.rst), against the target of at
+least 20% (11.20 mW at the base). Three attempts were made, each at a
 different cause: the tree above the gates toggling at every edge (unit
 gates, which at the workload leave only the emitter and the output FIFO
 stopped part of the time: +0.49 mW with the stock tree, whose new levels
@@ -551,4 +553,13 @@ less setup, so not taken). What limits the figure now is the leaf level:
 1,590 leaf buffers with 238 mm of wire, because the registers of each data
 gate are spread by their data paths, and the Liberty's fanout limit of 8,
 which sign-off's electrical check holds on clock nets too, so clusters
-cannot grow. The clock target stays open (README, Open items).
+cannot grow. The clock target stays open (README, Open at release 1.5).
+
+A fourth layout (15d) was made from 15b's settings with spare clusters of
+215 um instead of 230 um, to clear two repair buffers that stand 258 um from
+their cluster in 15b's placed layout (over the 250 um bound; the routed
+layout passes with 244.2 um at most). It placed 46 clusters with no
+finding, but its tree came out longer: the reset synchronizers' bound,
+which counts from the registers' mean clock arrival, fell to +0.030 ns in
+the flow and -0.016 ns in the ECO round's timing, and the 150 MHz round
+could change nothing. It was not taken, and its power was not measured.

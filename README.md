@@ -13,19 +13,19 @@ ECO revisions).
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status: release 1.4.** Release 1.4 adds a 150 MHz grade as a third
-revision of one base. The base is laid out anew from RTL changed after
-freeze, closes at its own 140 MHz, and meets 145 MHz as laid out; one timing
-ECO round at 150 MHz resizes 32 of its cells (0.07%), and that round's
-layout is both the 145 MHz and the 150 MHz revision, each signed off at its
-own period. Hold at sign-off now matches the flow's aim (+0.048 ns against
-+0.019 ns in release 1.3): the flow's extraction had read the platform's via
-resistance instead of the LEF's. All three revisions are signed off (SIGNOFF
-PASS). One clean rebuild, `make signoff` from a fresh shallow clone of commit
-79cdc46 beside the locked files, into an empty build folder, gave SIGNOFF
-PASS for all three and passed the project's own checks
-(runs/release_1.4.rst). The commits after 79cdc46 change records, documents
-and comments only.
+**Status: release 1.5, signed off but not yet rebuilt clean.** Release 1.5
+stops the clock of every unit that has no work. Each unit has a clock gate
+at the root of its tree, and the clock tree is built to a slew aim of
+140 ps. Idle power fell from 17.8 to 0.9 mW and pass-through power from
+26.8 to 11.1 mW; the workload fell from 68.0 to 64.8 mW. The clock class at
+the workload fell 16% at sign-off, short of the 20% that was aimed at (open, below). The
+new base closes at 140 MHz and all three revisions were signed off with
+`--record` from the working tree (SIGNOFF PASS, figures below). The clean
+rebuild from a fresh clone (the release run), the kit's full DRC deck on the
+new GDS and the rebuild of the older releases were not run for release 1.5;
+the last of each is release 1.4's. Figures below name their runs; release
+1.5 figures come from the `--record` sign-offs of the working tree after
+commit aaf65df (the layout called 15b in runs/power.rst).
 
 Each release rebuilds from its own commit: `git checkout COMMIT`, link
 `build/` to an empty folder, and run `make signoff`; during release 1.4 each
@@ -38,38 +38,128 @@ by a metal-only ECO; release 1.0 laid it out from its RTL.
 
 ## Targets and results
 
-Figures are from the release 1.4 run of `make signoff` on commit 79cdc46
-(runs/release_1.4.rst), unless a row names another run.
+Figures are from the `--record` sign-offs of release 1.5 (runs/signoff_1.5.rst),
+unless a row names another run; the release 1.4 figures are in its own
+section and in runs/release_1.4.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.315 ns, hold +0.048 ns | release 1.4, base sign-off |
-| core clock, 145 MHz revision | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.445 ns, hold +0.048 ns | release 1.4, 145 MHz sign-off |
-| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns, slow and fast, both modes | setup +0.222 ns, hold +0.048 ns | release 1.4, 150 MHz sign-off |
-| ECO cells changed | at most 2% of instances a round | 32 of 42,724 resized (0.07%), none added; sign-off's touched share 7.5e-4 in both revisions | release 1.4, round 1 and `frozen` |
-| power, base | at most 72.2 mW | 68.0 mW on the workload | release 1.4, base sign-off |
-| power, 145 MHz | at most 74.6 mW | 70.2 mW | release 1.4, 145 MHz sign-off |
-| power, 150 MHz | at most 77.2 mW | 72.4 mW | release 1.4, 150 MHz sign-off |
-| power by mode | reported | idle 17.8, pass-through 26.8, scan shift 38.6 mW (145 MHz 18.4, 27.3, 38.6; 150 MHz 19.0, 27.9, 38.6) | release 1.4, `make power-modes` and its revisions |
-| spare cells | about 1% of the cells, every unit, within a stated bound | 420 logic spares in 42 clusters (0.98% of 42,695 cells) and 168 tie cells; farthest logic cell 233.4 um, bound 250 um | release 1.4, `make spares` |
-| spare drill | metal only, routes clean, meets 140 MHz, proved | 6 spares found by kind and distance, 14 nets routed again, 0 cells changed (`frozen` base layers), func slack unchanged, equal to the patched RTL | release 1.4, `make spare-drill`, drill sign-off |
-| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142, 6.896 and 6.666 ns | release 1.4, bench `+test=workload` in all three sign-offs |
-| pass-through latency | exactly 2 `clk_buf` cycles | 2 | release 1.4, bench `+test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 30,341 after synthesis, 42,695 placed without fill | release 1.4, base sign-off, `make spares` |
-| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | release 1.4, `goals` of all sign-offs |
-| global-route overflow | none at detailed routing | 0 | release 1.4, `make gds` |
-| static IR drop | 3% per rail | VDD 0.44%, VSS 0.21% (145 MHz 0.46%, 0.21%; 150 MHz 0.47%, 0.22%), ideal supplies on the TopMetal1 pins | release 1.4, all sign-offs |
-| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | release 1.4, all sign-offs |
-| DRC, extra rules | clean | 0 markers of 862 rules on the GDS of all three revisions | full-deck runs on the GDS that the release run rebuilt, runs/drc_full.rst |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches | release 1.4, base sign-off |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | release 1.4, base sign-off |
-| equivalence to the RTL | every netlist of the flow | placed, routed, both ECO and drill netlists proved against their RTL | release 1.4, `equiv`, `eco-equiv-rtl`, `spare-drill`, sign-off `rtl` |
-| scan shift, reset X check | own scripts pass, every revision | pass on all three: 9 chains shift at their length, no control output unknown | release 1.4, `scan-sim`, `xsim` and their revisions |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.293 ns, hold +0.056 ns | 1.5, base sign-off |
+| core clock, 145 MHz revision | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.293 ns, hold +0.056 ns | 1.5, 145 MHz sign-off |
+| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns, slow and fast, both modes | setup +0.219 ns, hold +0.056 ns | 1.5, 150 MHz sign-off |
+| ECO cells changed | at most 2% of instances a round | 77 of 43,200 resized (0.18%), none added; sign-off's touched share 1.8e-3 in both revisions | 1.5, round 1 and `frozen` |
+| power, base | at most 72.2 mW, not above release 1.4 (67.96) | 64.76 mW on the workload, clock class 11.74 mW (14.00 in release 1.4, -16%, aim -20%: open) | 1.5, base sign-off |
+| power, 145 MHz | at most 74.6 mW, not above release 1.4 (70.20) | 66.90 mW, clock class 12.13 mW | 1.5, 145 MHz sign-off |
+| power, 150 MHz | at most 77.2 mW, not above release 1.4 (72.45) | 69.04 mW, clock class 12.52 mW | 1.5, 150 MHz sign-off |
+| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.93 / 0.95 / 0.98 mW (release 1.4: 17.79 / 18.41 / 19.03) | 1.5, `make power-modes` and its revisions |
+| pass-through and scan shift | reported | pass-through 11.06 / 11.09 / 11.13 mW, scan shift 37.64 mW in all three (release 1.4: 26.76 / 27.34 / 27.92 and 38.62) | 1.5, the same |
+| spare cells | about 1% of the cells, every unit, within a stated bound | 430 logic spares in 43 clusters (1.00% of 43,169 cells) and 172 tie cells; farthest logic cell 244.2 um on the routed base, bound 250 um; 258 um on the placed layout (open) | 1.5, `make spares`, `make spares-placed` |
+| throughput | 1000 bytes per 1000 cycles | 1000, at 7.142, 6.896 and 6.666 ns | 1.5, bench `+test=workload` in all three sign-offs |
+| pass-through latency | exactly 2 `clk_buf` cycles | 2 | 1.5, bench `+test=workload` |
+| cells | about 31,000 (ceiling 62,000) | 30,509 after synthesis, 43,189 placed without fill | 1.5, base sign-off |
+| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | 1.5, all sign-offs |
+| static IR drop | 3% per rail | VDD 0.25% (145 MHz 0.26%, 150 MHz 0.27%), ideal supplies on the TopMetal1 pins | 1.5, all sign-offs |
+| DRC, LVS, routing, antennas | clean | clean (kit's main deck) | 1.5, all sign-offs |
+| DRC, extra rules | clean | not run on the release 1.5 GDS; release 1.4: 0 markers of 862 rules | runs/drc_full.rst |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | 1.5, base sign-off |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | 1.5, base sign-off |
+| equivalence to the RTL | every netlist of the flow | placed, routed and both ECO netlists proved against the RTL | 1.5, `equiv`, `eco-equiv-rtl`, sign-off `rtl` |
+| RTL against release 1.4 | every output port, cycle by cycle | equal on 5 runs, 1.1 million `clk_core` edges; release 1.4 against 1.3 equal too | `make rtl-compare`, `make rtl-compare-1.3` |
+| scan shift, reset X check | own scripts pass, every revision | pass on all three: 9 chains shift at their length, no control output unknown | 1.5, `scan-sim`, `xsim` and their revisions |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
-worst setup and hold path of each group, mode and corner of the three
-sign-offs are in runs/worst_paths_1.4_base.rst, runs/worst_paths_1.4_eco.rst
-and runs/worst_paths_1.4_eco150.rst.
+worst-path tables of release 1.5 were not made; those of release 1.4 are in
+runs/worst_paths_1.4_base.rst, runs/worst_paths_1.4_eco.rst and
+runs/worst_paths_1.4_eco150.rst. The verdict lines of the three release 1.5
+sign-offs are in runs/signoff_1.5.rst.
+
+## Release 1.5
+
+Why the RTL changed after freeze. In idle (input stopped, output drained)
+the release 1.4 base drew 17.8 mW: 9.3 mW in the clock tree above the data
+gates, which toggled at every edge, and 8.2 mW in the 1,189 control
+flip-flops of the units, which took every edge because no gate was written
+for them (runs/power.rst, Release 1.5, where the tree is broken down by
+level and unit). Each unit now has one clock gate at the root of its tree,
+open while the unit has work: an OR of its own valid and state registers
+and its input valid, so a beat offered at `s_axis_*` or `pt_in_*` is taken
+in the same cycle as before. Every register and data gate of the unit hangs
+below it; only the SRAMs and the reset synchronizers stay on the free clock.
+All gates are open in scan shift and test mode. The enables have 0.70 to
+3.19 ns of setup slack at 6.666 ns. Synthesis: 30,352 cells and
+1,664,100 um2 before, 30,520 and 1,666,465 um2 after (design review case
+25).
+
+Function does not change. The locked bench passes unchanged; coverage is
+100% of lines and 99.5% of branches as before; every netlist is proved
+against the new RTL. `make gate-check` runs the bench with the unit gates
+held open, where each unit's assertion sees any register that would change
+while its enable is low, and `make rtl-assertions-bad` shows each of the
+eight assertions fail on a patch that drops one enable term. `make
+rtl-compare` runs the new RTL beside the release 1.4 RTL and compares every
+output port at every edge, on the locked cases and on random traffic with
+back-pressure, commands, resets and idle gaps; all five runs agree, and
+release 1.4 against release 1.3 agrees too, which release 1.4 had left open
+(doc/verification.rst). A proof of the two RTLs was tried and could not be
+decided, since the SRAMs are read in other cycles by design.
+
+The clock tree. The tree builder met its own slew aim of about 100 ps with
+8x and 16x buffers. Aimed at 140 ps, under sign-off's 150 ps at the typical
+corner, it builds the same clusters of 8 from smaller cells: 1,985 buffers
+against 2,130, and 2.6 mW less at the workload (case 26). Eight settings were
+judged at the tree stage and three layouts through routing (runs/power.rst).
+The clock class at the workload is 11.74 mW at sign-off against 14.00 mW,
+-16%, where at least 20% was aimed at. The remaining clock power is in the
+leaf level, bounded by the Liberty's fanout limit of 8, which sign-off holds
+on clock nets too.
+
+The base and its revisions. The base, laid out from the new RTL with the
+release 1.4 floorplan and spare plan, closes at 7.142 ns with +0.293 ns
+of setup and +0.056 ns of hold at sign-off, and meets 145 MHz as laid out
+in the flow's timing (+0.063 ns at 6.896 ns). As in release 1.4, both ECO
+revisions take the layout of one round at 6.666 ns, which resizes 77 of
+43,200 cells (0.18%) and adds none; each revision is made by its own run and
+signed off at its own period, and `make eco-same` holds their DEF and GDS to
+the same bytes. Scan shift of all nine chains and the four-state reset
+simulation pass on all three netlists, the placed, routed and ECO netlists
+are proved against the new RTL, and the hand-off views of the base and the
+145 MHz revision read back with no finding (`make handoff`, `make
+check-views`).
+
+Spare flip-flops now take the unit clock of the nearest core unit, so they
+stop with it. A fix that uses one in that unit's logic needs no clock
+change; a fix in another unit must move its clock pin to that unit's clock
+net, a change of one tree leaf (doc/floorplan.rst, Spare cells).
+
+Open at release 1.5:
+
+- The clock class at the workload fell 16% at sign-off (14.00 to 11.74 mW),
+  short of the 20% aimed at. Three attempts at different causes are in
+  runs/power.rst (Release 1.5); what limits it now is the leaf level under
+  the fanout limit of 8.
+- In the placed layout two buffers that repair added after global
+  placement stand 258 um from their cluster, over the 250 um bound, so
+  `make spares-placed` fails and with it CI. The routed base passes
+  `make spares` (farthest logic cell 244.2 um), which is the bound that a
+  fix needs. Clusters of 215 um removed the finding at placement, but that
+  layout's longer clock tree left its reset synchronizer bound at +0.030 ns
+  and its 150 MHz round nothing to change, so it was not taken.
+- The spare drill was not run on the release 1.5 base: its RTL patches no
+  longer apply to the output FIFO, whose registers now take the unit clock,
+  and no spare cluster is clocked by the output FIFO's gate, so the drill's
+  fix would first have to move a spare flip-flop's clock pin onto that net.
+- The clean rebuild of release 1.5 from a fresh clone, the kit's full DRC
+  deck on its three GDS, and the rebuild of the older releases from their
+  commits were not run; the figures above come from the `--record`
+  sign-offs of the working tree.
+- Mutants 5, 99 and 102 survive (29 of 30 and 18 of 20). 99 and 102 are
+  release 1.4's 98 and 101; 5, a clock gate's test enable stuck at 0, is
+  new and cannot be seen by the locked bench, which never raises `scan_en`
+  or `test_mode` (doc/verification.rst).
+- The text of ECMA-321 is still unread; the kit's density rules were not
+  run; IR drop uses ideal supplies on the TopMetal1 pins (VDD 0.25% in the
+  base); the latency of doc/interface.rst is exact only for commands, empty
+  records and the reference records; no top-level run has used the views.
 
 ## Release 1.4
 
