@@ -68,9 +68,13 @@ section and in runs/release_1.4.rst.
 | scan shift, reset X check | own scripts pass, every revision | pass on all three: 9 chains shift at their length, no control output unknown | 1.5, `scan-sim`, `xsim` and their revisions |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
-worst-path tables of release 1.5 were not made; those of release 1.4 are in
-runs/worst_paths_1.4_base.rst, runs/worst_paths_1.4_eco.rst and
-runs/worst_paths_1.4_eco150.rst. The verdict lines of the three release 1.5
+worst setup and hold path of each group, mode and corner of the three
+release 1.5 sign-offs are in runs/worst_paths_1.5_base.rst,
+runs/worst_paths_1.5_eco.rst and runs/worst_paths_1.5_eco150.rst (`make
+worst-paths`). The least setup slack of the base and the 145 MHz revision,
++0.293 ns, is the reset synchronizer's bound from `rst_core_n`, which counts
+from the registers' mean clock arrival; `clk_core` itself has +0.400 ns at
+7.142 ns in the base. The verdict lines of the three release 1.5
 sign-offs are in runs/signoff_1.5.rst.
 
 ## Release 1.5
