@@ -168,9 +168,11 @@ Run one by one with ``make TARGET`` on the same build, after the rounds::
 
 The other project checks of ``make signoff`` (``power-units``,
 ``clock-report``, ``clock-power``, ``macro-access``, ``spares-bad``, the
-spare drill and its sign-off, ``worst-paths``, ``path-breakdown``, the
+spare drill and its sign-off, ``path-breakdown``, the
 hand-off views of the 150 MHz revision and their read-back) were not run on
 the release 1.5 layouts, unless the list above names them. ``gate-check``,
 ``rtl-assertions-bad``, ``rtl-compare``, ``rtl-compare-1.3`` and
 ``rtl-compare-bad`` ran on the same RTL outside this list and passed
-(doc/verification.rst).
+(doc/verification.rst). ``worst-paths`` ran afterwards on the three runs
+and wrote runs/worst_paths_1.5_*.rst. ``spare-drill`` failed: its RTL patch
+no longer applies to the output FIFO (README, Open at release 1.5).
