@@ -166,8 +166,11 @@ Run one by one with ``make TARGET`` on the same build, after the rounds::
     check-views pass
     spare-drill FAIL
 
-The other project checks of ``make signoff`` (``power-units``,
-``clock-report``, ``clock-power``, ``macro-access``, ``spares-bad``, the
+``power-modes``, ``power-workload`` and ``clock-report`` of the base ran on
+the same layout before the sign-offs (runs/power.rst, Release 1.5), and the
+tree-level power was summed from their tables by ``scripts/clock_power.py``
+by hand. The other project checks of ``make signoff`` (``power-units``,
+``clock-power`` as a target, ``macro-access``, ``spares-bad``, the
 spare drill and its sign-off, ``path-breakdown``, the
 hand-off views of the 150 MHz revision and their read-back) were not run on
 the release 1.5 layouts, unless the list above names them. ``gate-check``,
