@@ -488,6 +488,9 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `make worst-paths` | the worst setup and hold path of each group, mode and corner of the three sign-offs |
 | `make path-breakdown`, `make path-breakdown-placed` | failing endpoints by group and unit, the 20 worst setup paths broken down, the SRAM pin classes and the cost recursion's slack, of the routed or placed base at `BREAKDOWN_PERIOD` (6.666 ns) |
 | `make power-units`, `make power-modes`, `make power-modes-eco`, `make power-modes-eco150`, `make macro-access` | power by class, unit and macro group from the sign-offs, power in idle, pass-through and scan shift for each revision, and the macro accesses per input byte |
+| `make clock-report`, `make clock-power` | the clock trees of the routed base (or `REVISION=eco`) by level, gate depth and unit, with wire, arrivals at slow and fast and the unit gates' enable slack; and the power of each tree level in every mode |
+| `make gate-check` | the bench's twelve runs with every unit clock gate held open, where the gates' assertions see a missed enable term |
+| `make rtl-compare`, `make rtl-compare-1.3`, `make rtl-compare-bad` | the RTL beside the release 1.4 RTL, release 1.4 beside release 1.3, compared at every output port and edge, and the comparison's bad case |
 | `make handoff`, `make handoff-eco150` | GDS, LEF, Liberty, netlist, SPEF and SDC of the base and the 145 MHz revision, and of the 150 MHz revision |
 | `make check-views`, `make check-views-eco150` | reads the hand-off views back in a small top and compares pins and port slacks |
 | `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two, and the proof of the placed netlist against the synthesized one) |
