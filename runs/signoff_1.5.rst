@@ -169,11 +169,17 @@ Run one by one with ``make TARGET`` on the same build, after the rounds::
 ``power-modes``, ``power-workload`` and ``clock-report`` of the base ran on
 the same layout before the sign-offs (runs/power.rst, Release 1.5), and the
 tree-level power was summed from their tables by ``scripts/clock_power.py``
-by hand. The other project checks of ``make signoff`` (``power-units``,
-``clock-power`` as a target, ``macro-access``, ``spares-bad``, the
-spare drill and its sign-off, ``path-breakdown``, the
-hand-off views of the 150 MHz revision and their read-back) were not run on
-the release 1.5 layouts, unless the list above names them. ``gate-check``,
+by hand. Afterwards, on the same build::
+
+    power-units pass
+    spares-bad pass
+    macro-access pass
+    handoff-eco150 pass
+    check-views-eco150 pass
+
+The other project checks of ``make signoff`` (``clock-power`` as a target,
+the spare drill's sign-off, ``path-breakdown`` and its bad case) were not
+run on the release 1.5 layouts. ``gate-check``,
 ``rtl-assertions-bad``, ``rtl-compare``, ``rtl-compare-1.3`` and
 ``rtl-compare-bad`` ran on the same RTL outside this list and passed
 (doc/verification.rst). ``worst-paths`` ran afterwards on the three runs

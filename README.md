@@ -126,9 +126,9 @@ revisions take the layout of one round at 6.666 ns, which resizes 77 of
 signed off at its own period, and `make eco-same` holds their DEF and GDS to
 the same bytes. Scan shift of all nine chains and the four-state reset
 simulation pass on all three netlists, the placed, routed and ECO netlists
-are proved against the new RTL, and the hand-off views of the base and the
-145 MHz revision read back with no finding (`make handoff`, `make
-check-views`).
+are proved against the new RTL, and the hand-off views of all three
+revisions read back with no finding (`make handoff`, `make check-views` and
+their `-eco150` twins).
 
 Spare flip-flops now take the unit clock of the nearest core unit, so they
 stop with it. A fix that uses one in that unit's logic needs no clock
