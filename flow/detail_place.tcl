@@ -9,6 +9,10 @@ foreach round {1 2} {
     repair_timing -setup
     legalize_outside_corridor
 }
+
+# Spares for what the repairs put beyond the clusters' reach
+source [file join [file dirname [info script]] spares.tcl]
+if {[spare_top_up 3_detail] > 0} { legalize_outside_corridor }
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -66,19 +66,10 @@ proc spare_unit_clock {x y registers} {
     list $net $unit
 }
 
-proc spare_clusters {} {
-    global spare_radius spare_mix spare_tie_cell spare_tie_fanout spare_high_cell
-    if {[llength $spare_mix] == 0} {
-        puts "spares: none, as the mix is empty"
-        return
-    }
+# Places that a centre may take: inside the core, clear of macros, keep-outs,
+# fences and the corridor
+proc spare_places {} {
     set block [ord::get_db_block]
-    set db [ord::get_db]
-    set radius [dbu $spare_radius]
-
-    # Logic cells, and the places that a centre may take: inside the core,
-    # clear of macros, keep-outs, fences and the corridor
-    set points {}
     lassign $::corridor corridor_bottom corridor_top
     set core [$block getCoreArea]
     set ::spare_keepouts [concat $::soft_blockages $::stage_one_fence $::stage_two_fence \
@@ -91,12 +82,21 @@ proc spare_clusters {} {
     }
     set ::spare_core [list [expr {[um [$core xMin]] + 20}] [expr {[um [$core yMin]] + 10}] \
         [expr {[um [$core xMax]] - 20}] [expr {[um [$core yMax]] - 10}]]
-    foreach inst [$block getInsts] {
+}
+
+proc spare_logic_points {} {
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![spare_is_logic $inst]} continue
         lappend points [spare_centre $inst]
     }
-    puts "spares: [llength $points] logic cells"
+    return $points
+}
 
+# Centres that cover the points
+proc spare_cover {points} {
+    global spare_radius
+    set radius [dbu $spare_radius]
     # Greedy covering
     # The logic cells are counted in bins of spare_bin, and the candidate
     # centres stand on a grid of twice that pitch where a cluster may stand.
@@ -163,17 +163,12 @@ proc spare_clusters {} {
         unset gain($best)
         if {[llength $centres] > 200} { error "spares: more than 200 clusters for a radius of $spare_radius" }
     }
-    set far_d 0
-    foreach p $points {
-        lassign [spare_nearest {*}$p $centres] i d
-        if {$d > $far_d} { set far_d $d }
-    }
-    puts [format "spares: %d clusters, farthest cell %.1f um at global placement" [llength $centres] [um $far_d]]
+    return $centres
+}
 
-    # Cells of each cluster, three rows high, west to east from the centre
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set tie_master [$db findMaster $spare_tie_cell]
+# Registers of the clk_core units, by place, for the spare flip-flops' clocks
+proc spare_unit_registers {} {
+    set block [ord::get_db_block]
     set registers {}
     foreach inst [$block getInsts] {
         if {![regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit]} continue
@@ -182,10 +177,21 @@ proc spare_clusters {} {
         lappend registers [concat [spare_centre $inst] $unit]
     }
     if {[llength $registers] == 0} { error "spares: no registers of a clk_core unit" }
+    return $registers
+}
+
+# Clusters at the centres, tagged from first on, listed in the report file
+proc spare_build {centres first file} {
+    global spare_mix spare_tie_cell spare_tie_fanout spare_high_cell
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set tie_master [$db findMaster $spare_tie_cell]
     set high_master [$db findMaster $spare_high_cell]
+    set registers [spare_unit_registers]
     set count 0
-    set cluster 0
-    set file [open [report_file place 1_spares.rpt] w]
+    set cluster $first
     foreach c [lsort -real -index 1 [lsort -real -index 0 $centres]] {
         lassign $c cx cy
         set tag [format "%02d" $cluster]
@@ -252,8 +258,77 @@ proc spare_clusters {} {
         incr count [llength $all]
         incr cluster
     }
+    return $count
+}
+
+proc spare_clusters {} {
+    global spare_radius spare_mix
+    if {[llength $spare_mix] == 0} {
+        puts "spares: none, as the mix is empty"
+        return
+    }
+    spare_places
+    set points [spare_logic_points]
+    puts "spares: [llength $points] logic cells"
+    set centres [spare_cover $points]
+    set far_d 0
+    foreach p $points {
+        lassign [spare_nearest {*}$p $centres] i d
+        if {$d > $far_d} { set far_d $d }
+    }
+    puts [format "spares: %d clusters, farthest cell %.1f um at global placement" [llength $centres] [um $far_d]]
+
+    set file [open [report_file place 1_spares.rpt] w]
+    set count [spare_build $centres 0 $file]
     puts $file "end spares"
     close $file
     global_connect
-    puts "spares: $count cells in $cluster clusters"
+    puts "spares: $count cells in [llength $centres] clusters"
+}
+
+# Clusters for the cells that the repairs after global placement put beyond
+# spare_bound of every cluster, such as the buffers of a long wire through a
+# channel between macros; the new clusters cover those cells within
+# spare_radius. Cells that legalization moved a little beyond spare_radius
+# stay with their clusters, as the bound allows. A cluster's centre is the
+# mean of its cells' centres, as the spare check counts it. The new clusters
+# take the next tags.
+proc spare_top_up {stage} {
+    global spare_radius spare_bound spare_mix
+    if {[llength $spare_mix] == 0} { return 0 }
+    set block [ord::get_db_block]
+    array set sums {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d{2,})_} [$inst getName] -> tag]} continue
+        lassign [spare_centre $inst] x y
+        if {![info exists sums($tag)]} { set sums($tag) {0 0 0} }
+        lassign $sums($tag) sx sy n
+        set sums($tag) [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+    }
+    if {[array size sums] == 0} { error "spares: no cluster to top up" }
+    set centres {}
+    foreach tag [lsort -dictionary [array names sums]] {
+        lassign $sums($tag) sx sy n
+        lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+    set bound [dbu $spare_bound]
+    set far {}
+    foreach p [spare_logic_points] {
+        lassign [spare_nearest {*}$p $centres] i d
+        if {$d > $bound} { lappend far $p }
+    }
+    set file [open [report_file place ${stage}_spares.rpt] w]
+    puts $file "beyond $spare_bound um of the [llength $centres] clusters: [llength $far] logic cells"
+    set count 0
+    set added {}
+    if {[llength $far] > 0} {
+        spare_places
+        set added [spare_cover $far]
+        set count [spare_build $added [llength $centres] $file]
+        global_connect
+    }
+    puts $file "end spares"
+    close $file
+    puts "spares: [llength $far] cells beyond $spare_bound um, $count cells in [llength $added] clusters added"
+    return [llength $added]
 }
