@@ -51,6 +51,7 @@ set spares {}
 set joins {}
 set links {}
 set moves {}
+set clocks {}
 set file [open $recipe_path]
 set number 0
 foreach line [split [read $file] \n] {
@@ -68,6 +69,7 @@ foreach line [split [read $file] \n] {
         join { lappend joins [list $first $second $where] }
         link { lappend links [list $first $second $where] }
         move { lappend moves [list $first $second $where] }
+        clock { lappend clocks [list $first $second $where] }
         default { drill_fail "$where: unknown verb $verb" }
     }
 }
@@ -121,9 +123,9 @@ proc cell_pin {word where} {
 }
 
 # Anchors
-# A spare serves the logic whose pins it joins or takes over, and the anchor
-# is the mean of those cells' centres. A spare that only links to other
-# spares takes the mean of theirs once they are chosen.
+# A spare serves the logic whose pins it joins or takes over, or whose clock
+# it takes, and the anchor is the mean of those cells' centres. A spare that
+# only links to other spares takes the mean of theirs once they are chosen.
 set anchor_points {}
 foreach entry $joins {
     lassign $entry first second where
@@ -139,6 +141,11 @@ foreach entry $links {
     lassign $entry first second where
     role_pin $first $where
     role_pin $second $where
+}
+foreach entry $clocks {
+    lassign $entry role second where
+    if {![dict exists $spares $role]} { drill_fail "$where: $role is no spare of the recipe" }
+    dict lappend anchor_points $role [centre [[cell_pin $second $where] getInst]]
 }
 
 proc mean {points} {
@@ -244,6 +251,13 @@ if {[dict size $short] > 0} {
     drill_fail "the recipe cannot be made from the spares"
 }
 
+# Fanout limit of the cells' Liberty, which every joined net keeps
+set liberty $platform_dir/lib/sg13g2_stdcell_[lindex [dict get $corner_views slow] 0].lib
+set file [open $liberty]
+set text [read $file]
+close $file
+if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} $text -> max_fanout]} { drill_fail "no default_max_fanout in $liberty" }
+
 # Routing settings of the flow
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
@@ -261,6 +275,23 @@ proc touch {net} {
     if {$net eq "NULL"} return
     if {[$net getSigType] eq "CLOCK"} { drill_fail "the edit reaches the clock net [$net getName]" }
     dict set ::touched [$net getName] $net
+}
+
+# A clock net, which only the clock verb may edit
+proc touch_clock {net} {
+    if {$net eq "NULL"} return
+    dict set ::touched [$net getName] $net
+}
+
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+    }
+    return $loads
 }
 
 set released {}
@@ -324,6 +355,44 @@ foreach entry $links {
     $iterm connect $net
     lappend edits "link $from/$from_pin $to/$to_pin [$net getName]"
 }
+# Clock of a spare flip-flop
+# The spare flip-flops are clocked by the unit clock of the unit nearest to
+# their cluster, which is another unit's clock wherever the fix is made. The
+# clock verb takes the flip-flop's clock pin off that net and onto the tree of
+# the register that it names: the register's own leaf net, or, where that is
+# full, the nearest net above it through the tree's buffers with room under
+# the fanout limit. The spare then stops and runs with that register.
+foreach entry $clocks {
+    lassign $entry role second where
+    set inst [dict get $chosen $role]
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+        if {[[$candidate getMTerm] getSigType] eq "CLOCK"} { set iterm $candidate }
+    }
+    if {$iterm eq ""} { drill_fail "$where: $role ([[$inst getMaster] getName]) has no clock pin" }
+    set register_pin [cell_pin $second $where]
+    if {[[$register_pin getMTerm] getSigType] ne "CLOCK"} { drill_fail "$where: $second is no clock pin" }
+    set net [$register_pin getNet]
+    if {$net eq "NULL"} { drill_fail "$where: $second has no net" }
+    set path [$net getName]
+    while {[input_loads $net] >= $max_fanout} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            drill_fail "$where: no net of the tree above $second has room under the fanout limit ($path)"
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend path [$net getName]
+    }
+    set old [$iterm getNet]
+    touch_clock $old
+    touch_clock $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend edits "clock $role/[[$iterm getMTerm] getName] [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]"
+}
 foreach entry $moves {
     lassign $entry first second where
     lassign [role_pin $second $where] role pin
@@ -339,20 +408,9 @@ foreach entry $moves {
 
 # Fanout
 # A joined net must stay within the cells' Liberty limit of fanout.
-set liberty $platform_dir/lib/sg13g2_stdcell_[lindex [dict get $corner_views slow] 0].lib
-set file [open $liberty]
-set text [read $file]
-close $file
-if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} $text -> max_fanout]} { drill_fail "no default_max_fanout in $liberty" }
 set fanouts {}
 dict for {name net} $touched {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
-    }
+    set loads [input_loads $net]
     dict set fanouts $name $loads
     if {$loads > $max_fanout} { drill_fail "$name has $loads loads, over the fanout limit of $max_fanout" }
 }

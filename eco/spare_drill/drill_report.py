@@ -17,7 +17,7 @@ def read_drill(path):
         words = line.split()
         if words[0] == "spare" and len(words) == 5:
             drill["spares"].append((words[1], words[2], words[3], float(words[4])))
-        elif words[0] in ("join", "link", "move"):
+        elif words[0] in ("join", "link", "move", "clock"):
             drill["edits"].append(line)
         elif words[0] == "rerouted" and len(words) == 3:
             drill["rerouted"].append((words[1], int(words[2])))

@@ -4,6 +4,8 @@
 #   join ROLE/PIN CELL/PIN the spare's pin joins the net on an existing pin
 #   link ROLE/PIN ROLE/PIN a new net from a spare's output to another spare
 #   move CELL/PIN ROLE/PIN an existing input leaves its net for a spare's output
+#   clock ROLE CELL/PIN    the spare flip-flop's clock pin leaves its net for
+#                          the clock tree of the register whose pin is named
 #
 # Cells and pins are named as in the routed netlist, and port:NAME is the
 # cell that buffers the port NAME. The recipe names no spare or cluster: the
@@ -26,6 +28,11 @@ link last_n/Y next/A0
 link packet_open/Q next/A1
 link accept_n/Y next/S
 link next/X packet_open/D
+
+# The spare flip-flop runs on the clock of the queue's registers: spares are
+# clocked by the unit clock of the unit nearest to their cluster, which stops
+# with that unit, so a flag of the output queue takes the queue's own tree.
+clock packet_open u_output_fifo.queue_user[0]$_DFFE_PP0P_/CLK
 
 # Core reset, from a reset net of the queue head with room under the fanout limit
 join packet_open/RESET_B u_output_fifo.queue_user[0]$_DFFE_PP0P_/RESET_B

@@ -1,6 +1,6 @@
 --- a/rtl/output_fifo.sv
 +++ b/rtl/output_fifo.sv
-@@ -235,10 +235,27 @@
+@@ -257,10 +257,27 @@
      end
    end
  
@@ -10,7 +10,7 @@
 +  logic [2:0] packet_open;
 +  logic       packet_open_vote;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge unit_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      packet_open <= 3'b000;
 +    end else if (m_axis_tvalid && m_axis_tready) begin
@@ -28,4 +28,4 @@
 +  assign m_axis_tuser = queue_user[0] && !packet_open_vote;
    assign m_axis_tkeep = 4'b1111;
  
- endmodule
+   // Unit gate checks

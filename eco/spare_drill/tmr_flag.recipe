@@ -37,6 +37,9 @@ link accept_n/Y next_c/S
 link next_a/X open_a/D
 link next_b/X open_b/D
 link next_c/X open_c/D
+clock open_a u_output_fifo.queue_valid[0]$_DFF_PP0_/CLK
+clock open_b u_output_fifo.queue_valid[0]$_DFF_PP0_/CLK
+clock open_c u_output_fifo.queue_valid[0]$_DFF_PP0_/CLK
 join open_a/RESET_B u_output_fifo.queue_valid[0]$_DFF_PP0_/RESET_B
 join open_b/RESET_B u_output_fifo.queue_valid[0]$_DFF_PP0_/RESET_B
 join open_c/RESET_B u_output_fifo.queue_valid[0]$_DFF_PP0_/RESET_B
