@@ -1,5 +1,10 @@
 # sldc_enc: synthesis, layout to GDS, and sign-off
 
+# The kit and the flow platform, where the environment does not name them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 
 SHELL := bash
