@@ -16,7 +16,9 @@ sign-off's hold slack; all four went into the new base of release 1.4, the
 first three as RTL changes after freeze. Cases 25 and 26 come from the
 breakdown of idle and clock-tree power in release 1.4 (runs/power.rst,
 Release 1.5); case 25 is an RTL change after freeze, and both went into the
-new base of release 1.5. The table keeps each failing case, its severity,
+new base of release 1.5. Cases 27 and 28 come from the spare checks of
+that base: the first from the placed layout, the second from the spare
+drill; both are flow changes. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -306,3 +308,27 @@ test or run that covers it. Test names are runs of the top-level testbench
      - clock power at the workload 11.74 mW at sign-off against 14.00 mW
        (-16%, where 20% was the target, which stays open; runs/power.rst);
        ``make clock-report``
+   * - 27
+     - On the placed layout of the first release 1.5 base, two buffers that
+       the setup repair of detailed placement added on the core reset stood
+       258 um from the nearest spare cluster, over the 250 um bound. They
+       lie in the 30 um channel between the match store and the window
+       macros, where global placement had left no logic and so no cluster.
+     - low
+     - After its repairs, detailed placement covers every logic cell
+       beyond the bound with new clusters of the same mix, by the same
+       covering within 230 um, and legalizes again (doc/floorplan.rst,
+       Spare cells).
+     - ``make spares-placed`` in CI; ``make spares`` on all three routed
+       layouts
+   * - 28
+     - A fix that needs a flip-flop takes a spare clocked by the unit clock
+       of the unit nearest its cluster. Near the output FIFO no cluster is
+       clocked by the FIFO's gate, so the drill's flag would have stopped
+       with another unit's clock while the FIFO drained.
+     - medium
+     - A recipe moves the spare flip-flop's clock pin onto the tree of a
+       named register of the unit: its leaf, or where the leaf has its 8
+       loads, the nearest net above it with room.
+     - ``make spare-drill``: the drill's netlist is proved equal to the
+       patched RTL, whose flag is on the FIFO's unit clock

@@ -263,7 +263,9 @@ Spare cells
 The base carries spare cells, so that a late fix that needs a gate or a
 flip-flop can be made in metal alone. They are placed right after global
 placement (``flow/spares.tcl``), when the logic has its places, in clusters
-of the same mix (43 in the release 1.5 base, 42 in release 1.4, 39 in release 1.3). The mix follows the netlist's own cell usage and
+of the same mix (44 in the release 1.5 base, 43 of them from global
+placement and one from the top-up after detailed placement; 42 in release
+1.4, 39 in release 1.3). The mix follows the netlist's own cell usage and
 the fixes most likely here: enables and selects on control paths, an
 inverted condition, a missing register stage.
 
@@ -305,10 +307,14 @@ reset with ``D`` low, they never toggle, so the clock costs only their clock
 pins. A fix that uses a spare flip-flop in the logic of that same unit needs
 no clock change, provided the register loads only while the unit's gate is
 open (the unit has work), as every register of the unit does. A fix in
-another unit's logic must move the spare's clock pin to that unit's clock
-net, and a fix in the ``clk_buf`` domain to a leaf of the pass-through's
-gate; both change a tree leaf and are listed as clock tree changes at
-sign-off. On a chain, a spare would carry scan data, its ``D`` and ``Q``
+another unit's logic must move the spare's clock pin onto that unit's tree,
+and a fix in the ``clk_buf`` domain onto the pass-through's; the drill's
+``clock`` verb does so (eco/spare_drill), onto the leaf net of a register
+that the recipe names or, where that leaf has its 8 loads, the nearest net
+above it through the tree's buffers with room. Its flip-flop then arrives
+up to one buffer earlier than the unit's registers. On the release 1.5
+base the drill's flag moved from a leaf of another unit's tree to the net
+one level above the output FIFO's leaf. On a chain, a spare would carry scan data, its ``D`` and ``Q``
 would not be free, and using it would mean stitching the chain again. A
 spare that a fix takes is therefore not scanned.
 
@@ -318,6 +324,14 @@ outside the macros, keep-outs, corridor and fences. Each step takes the
 candidate whose circle of 230 um holds the most cells not yet covered, until
 every cell is covered. None goes in the pass-through corridor; its fenced
 registers are served from the north band and the rows under the corridor.
+Detailed placement repairs setup after the clusters are placed, and may put
+buffers where global placement left no logic, such as the core reset's
+buffers in the 30 um channel between the match store and the window macros.
+So after its repairs the stage covers every logic cell that stands beyond
+the 250 um bound by new clusters of the same mix, by the same covering of
+those cells alone, numbered after the others, and legalizes again; on the
+release 1.5 base that added cluster 43 in that channel (design review case
+27).
 
 Every logic cell must lie within 250 um of its nearest cluster, measured on
 the routed layout from the cell's centre to the mean of the cluster's cells

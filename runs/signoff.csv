@@ -6,19 +6,19 @@ sldc_enc,bench_short1_bytes_per_kcycle,1000
 sldc_enc,bench_short2_bytes_per_kcycle,1001
 sldc_enc,bench_short3_bytes_per_kcycle,1002
 sldc_enc,bench_short65_bytes_per_kcycle,1000
-sldc_enc,cell_area_um2,1.02523e+06
+sldc_enc,cell_area_um2,1.0316e+06
 sldc_enc,core_area_um2,3.82523e+06
 sldc_enc,die_area_um2,3.93882e+06
-sldc_enc,excepted_endpoints,2380
+sldc_enc,excepted_endpoints,2374
 sldc_enc,exceptions,12
-sldc_enc,hold_slack_ns,0.056198
+sldc_enc,hold_slack_ns,0.056076
 sldc_enc,max_delays_ns,44.2664
 sldc_enc,period_ns,7.142
-sldc_enc,power_mw,64.7585
-sldc_enc,setup_slack_ns,0.292683
+sldc_enc,power_mw,65.1491
+sldc_enc,setup_slack_ns,0.175766
 sldc_enc,synth_cells,30509
-sldc_enc,timed_endpoints,46022
-sldc_enc,wire_length_um,3.72176e+06
+sldc_enc,timed_endpoints,46016
+sldc_enc,wire_length_um,3.74882e+06
 sldc_enc_drill,hold_slack_ns,0.047842
 sldc_enc_drill,period_ns,7.142
 sldc_enc_drill,setup_slack_ns,0.314643
@@ -30,20 +30,20 @@ sldc_enc_eco,bench_short1_bytes_per_kcycle,1000
 sldc_enc_eco,bench_short2_bytes_per_kcycle,1001
 sldc_enc_eco,bench_short3_bytes_per_kcycle,1002
 sldc_enc_eco,bench_short65_bytes_per_kcycle,1000
-sldc_enc_eco,cell_area_um2,1.02547e+06
+sldc_enc_eco,cell_area_um2,1.03191e+06
 sldc_enc_eco,core_area_um2,3.82523e+06
 sldc_enc_eco,die_area_um2,3.93882e+06
-sldc_enc_eco,eco_touched_share,0.00178286
-sldc_enc_eco,excepted_endpoints,2380
+sldc_enc_eco,eco_touched_share,0.00205021
+sldc_enc_eco,excepted_endpoints,2374
 sldc_enc_eco,exceptions,12
-sldc_enc_eco,hold_slack_ns,0.056198
+sldc_enc_eco,hold_slack_ns,0.056078
 sldc_enc_eco,max_delays_ns,44.168
 sldc_enc_eco,period_ns,6.896
-sldc_enc_eco,power_mw,66.9007
-sldc_enc_eco,setup_slack_ns,0.292661
+sldc_enc_eco,power_mw,67.2965
+sldc_enc_eco,setup_slack_ns,0.177833
 sldc_enc_eco,synth_cells,30509
-sldc_enc_eco,timed_endpoints,46022
-sldc_enc_eco,wire_length_um,3.72183e+06
+sldc_enc_eco,timed_endpoints,46016
+sldc_enc_eco,wire_length_um,3.74902e+06
 sldc_enc_eco150,bench_bytes_per_kcycle,1000
 sldc_enc_eco150,bench_cycles,26619
 sldc_enc_eco150,bench_passthrough_cycles,2
@@ -51,17 +51,17 @@ sldc_enc_eco150,bench_short1_bytes_per_kcycle,1000
 sldc_enc_eco150,bench_short2_bytes_per_kcycle,1001
 sldc_enc_eco150,bench_short3_bytes_per_kcycle,1002
 sldc_enc_eco150,bench_short65_bytes_per_kcycle,1000
-sldc_enc_eco150,cell_area_um2,1.02547e+06
+sldc_enc_eco150,cell_area_um2,1.03191e+06
 sldc_enc_eco150,core_area_um2,3.82523e+06
 sldc_enc_eco150,die_area_um2,3.93882e+06
-sldc_enc_eco150,eco_touched_share,0.00178286
-sldc_enc_eco150,excepted_endpoints,2380
+sldc_enc_eco150,eco_touched_share,0.00205021
+sldc_enc_eco150,excepted_endpoints,2374
 sldc_enc_eco150,exceptions,12
-sldc_enc_eco150,hold_slack_ns,0.056198
+sldc_enc_eco150,hold_slack_ns,0.056078
 sldc_enc_eco150,max_delays_ns,44.076
 sldc_enc_eco150,period_ns,6.666
-sldc_enc_eco150,power_mw,69.0385
-sldc_enc_eco150,setup_slack_ns,0.218797
+sldc_enc_eco150,power_mw,69.4421
+sldc_enc_eco150,setup_slack_ns,0.177833
 sldc_enc_eco150,synth_cells,30509
-sldc_enc_eco150,timed_endpoints,46022
-sldc_enc_eco150,wire_length_um,3.72183e+06
+sldc_enc_eco150,timed_endpoints,46016
+sldc_enc_eco150,wire_length_um,3.74902e+06
