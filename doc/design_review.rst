@@ -305,8 +305,9 @@ test or run that covers it. Test names are runs of the top-level testbench
      - low
      - The tree is built to a slew aim of 140 ps, under sign-off's 150 ps
        at the typical corner (doc/floorplan.rst, Clock trees).
-     - clock power at the workload 11.74 mW at sign-off against 14.00 mW
-       (-16%, where 20% was the target, which stays open; runs/power.rst);
+     - clock power at the workload 12.07 mW at sign-off against 14.00 mW
+       in the release base (-14%; 11.74 mW, -16%, in layout 15b), where 20%
+       was the target, which stays open (runs/power.rst);
        ``make clock-report``
    * - 27
      - On the placed layout of the first release 1.5 base, two buffers that

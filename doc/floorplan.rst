@@ -229,19 +229,19 @@ workload (runs/power.rst, Release 1.5). The tree builder's own distance
 between buffers, skew bound of 0.3 ns and rule of double spacing on the
 upper levels stay: a wider skew bound changed nothing, and double spacing on
 every trunk level saved 0.07 mW for 0.02 ns of setup. In the release 1.5
-base, at the slow and the fast corner:
+base (layout 15e, ``make clock-report``), at the slow and the fast corner:
 
 ==========  =========  =====  =======  =========  ===============  ===============
 clock       registers  gates  buffers  wire (mm)  insertion slow   insertion fast
 ==========  =========  =====  =======  =========  ===============  ===============
-clk_core    10,162     549    1,985    426.7      2.242 to 2.572   0.944 to 1.096
-clk_buf     292        3      66       10.6       1.213 to 1.407   0.492 to 0.580
+clk_core    10,163     549    1,997    427.3      2.334 to 2.701   0.958 to 1.145
+clk_buf     292        3      59       10.3       1.223 to 1.298   0.504 to 0.562
 ==========  =========  =====  =======  =========  ===============  ===============
 
 A unit gate's enable is an OR of the unit's own registers and its input
 valid, and must settle before the clock's rising edge at the gate's latch,
-which comes 1.5 to 2 ns before the registers' edge. The enables have 0.70 ns
-(pass-through, at 6.024 ns) to 3.19 ns of setup slack at 6.666 ns.
+which comes 1.5 to 2 ns before the registers' edge. The enables have 0.72 ns
+(pass-through) to 3.13 ns of setup slack at 6.666 ns in the release base.
 
 The SRAMs give their read data 5.2 to 5.4 ns after their clock at the slow
 corner and ask for up to 1.0 ns of hold on their inputs. Their clock pins are
@@ -347,18 +347,17 @@ can use any spare; on a tighter path, the spare buffer drives the longer leg.
 In the base of release 1.5 (``make spares``):
 
 ==============================  ==============================================
-logic cells                     42,567, farthest 244.2 um from its cluster
-distance, mean and 95%          113.4 um and 195.9 um
-spares                          430 logic cells (1.00% of 43,169 standard
-                                cells), 172 tie cells
-area                            6,632 um2 of logic spares (0.65% of the
+logic cells                     43,268, farthest 243.3 um from its cluster
+distance, mean and 95%          113.0 um and 195.9 um
+spares                          440 logic cells (1.00% of 43,884 standard
+                                cells), 176 tie cells
+area                            6,786 um2 of logic spares (0.66% of the
                                 standard-cell area)
 ==============================  ==============================================
 
-The placed layout of the same base has two buffers that repair added after
-global placement 258 um from their cluster, so ``make spares-placed`` fails
-on it (README, Open at release 1.5); they stand nearer after the tree and
-routing.
+The placed layout of the same base passes too (``make spares-placed``,
+farthest cell 243.3 um), with the cluster that the top-up added; without
+it, two buffers stood 258 um from their cluster there (layout 15b).
 
 Most cells of the flat netlist lose their unit's name, but registers keep
 it. Counted by the named cells nearest to each cluster, the clusters serve

@@ -21,7 +21,7 @@ Clock trees), so the base is laid out anew. For the top level this means:
 - New GDS, LEF, netlists, SPEF and timing models for every revision. Pin
   shapes and places are those of release 1.4.
 - Idle power is 0.9 mW at 140 MHz, against 17.8 mW, and pass-through alone
-  11.1 mW, against 26.8 mW (table under Power). The block draws its clock
+  11.4 mW, against 26.8 mW (table under Power). The block draws its clock
   power in steps: a unit's tree starts at the edge after work reaches it.
   The top's supply must allow for a step from idle to the full workload
   within one cycle.
@@ -29,8 +29,10 @@ Clock trees), so the base is laid out anew. For the top level this means:
 - Clock arrivals inside the block changed with the new tree; take them from
   the table below.
 - The spare flip-flops are clocked by the unit gate of the nearest unit. A
-  metal fix that uses one in another unit's logic must move its clock pin to
-  that unit's clock net.
+  metal fix that uses one in another unit's logic must move its clock pin
+  onto that unit's tree, as the spare drill does (doc/floorplan.rst, Spare
+  cells). The base has 44 spare clusters, one of them in the channel
+  between the match store and the window macros.
 
 Change notice, release 1.4
 --------------------------
@@ -195,21 +197,23 @@ Clocks and resets
 own pins on the north edge. Each drives a clock tree inside the block, whose
 mean arrival at the registers the timing models carry as their clock tree
 delay. The top's clocks must be propagated, because an ideal clock takes that
-delay out of every arc of the model. The arrivals are the same in all
-revisions, because the ECO round did not touch the clock trees:
+delay out of every arc of the model. The arrivals of the base revision:
 
 =========  ================  ===================  ================
 clock      slow              typical              fast
 =========  ================  ===================  ================
-clk_core   2.198 ns          1.399 ns             0.939 ns
-clk_buf    1.201 ns          0.769 ns             0.518 ns
+clk_core   2.310 ns          1.458 ns             0.966 ns
+clk_buf    1.109 ns          0.719 ns             0.489 ns
 =========  ================  ===================  ================
 
-The figures are from the model sessions of ``make handoff`` on the release
-1.5 base (``reports/ports_CORNER.rpt`` of its views), with the block's clock
-pins driven with no slew. Release 1.4 had 1.809, 1.163 and 0.801 ns for
-``clk_core`` and 0.914, 0.607 and 0.427 ns for ``clk_buf``: the unit gates
-and the tree's slew aim add about 0.4 ns at the slow corner.
+The figures are from the model sessions of ``make handoff`` in the release
+1.5 run (``reports/ports_CORNER.rpt`` of the views), with the block's clock
+pins driven with no slew. In the 145 MHz and 150 MHz revisions ``clk_core``
+arrives 1 to 2 ps earlier (2.308, 1.457 and 0.965 ns), and ``clk_buf`` is
+the same. Release 1.4 had
+1.809, 1.163 and 0.801 ns for ``clk_core`` and 0.914, 0.607 and 0.427 ns for
+``clk_buf``: the unit gates and the tree's slew aim add about 0.5 ns to
+``clk_core`` at the slow corner.
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -236,11 +240,11 @@ the clock pin. So with the block's model in the top's timing, an input delay
 at the block's pin is the budget plus the arrival, and an output delay is the
 budget minus it. For example, at the slow corner of the base revision in the
 same run, the input stream may arrive at the block's pins as late as
-0.45 x 7.142 + 2.308 = 5.522 ns after the ``clk_core`` edge at the block's
-clock pin, where 2.308 ns is the late arrival of the register that the
+0.45 x 7.142 + 2.426 = 5.640 ns after the ``clk_core`` edge at the block's
+clock pin, where 2.426 ns is the late arrival of the register that the
 constraints refer to, the one nearest the mean arrival
-(``u_comparator.g_engine[1].u_engine.g_result[7].entry[5]`` in release
-1.5; its early arrival is 2.088 ns).
+(``u_framer.g_queue[24].entry[6]`` in release 1.5; its early arrival is
+2.195 ns).
 ``handoff/sldc_top.sdc`` writes out all the budgets in this form.
 
 The top must time the model with its usual on-chip variation derates of
@@ -310,10 +314,10 @@ unit and tree level):
 ==============  ===============  ===============  ===============  ==============================================
 mode            base (140 MHz)   145 MHz          150 MHz          run
 ==============  ===============  ===============  ===============  ==============================================
-workload        64.8 mW          66.9 mW          69.0 mW             whole sign-off of each revision
-idle            0.93 mW          0.95 mW          0.98 mW          ``make power-modes``, ``-eco``, ``-eco150``
-pass-through    11.1 mW          11.1 mW          11.1 mW          the same
-scan shift      37.6 mW          37.6 mW          37.6 mW          the same, both clocks at 25 MHz
+workload        65.1 mW          67.3 mW          69.4 mW          whole sign-off of each revision
+idle            0.91 mW          0.94 mW          0.97 mW          ``make power-modes``, ``-eco``, ``-eco150``
+pass-through    11.4 mW          11.4 mW          11.5 mW          the same
+scan shift      37.7 mW          37.7 mW          37.7 mW          the same, both clocks at 25 MHz
 ==============  ===============  ===============  ===============  ==============================================
 
 Idle is with both clocks running, the input stopped after a record and the
@@ -331,13 +335,13 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.44% (5.29 mV)   0.21% (2.48 mV)   68.0 mW  whole base sign-off, release 1.4 run
-145 MHz     0.46% (5.47 mV)   0.21% (2.56 mV)   70.2 mW  whole 145 MHz sign-off, release 1.4 run
-150 MHz     0.47% (5.66 mV)   0.22% (2.65 mV)   72.4 mW  whole 150 MHz sign-off, release 1.4 run
+base        0.22% (2.58 mV)   0.20% (2.39 mV)   65.1 mW  whole base sign-off, release 1.5
+145 MHz     0.22% (2.67 mV)   0.21% (2.47 mV)   67.3 mW  whole 145 MHz sign-off, release 1.5
+150 MHz     0.23% (2.76 mV)   0.21% (2.56 mV)   69.4 mW  whole 150 MHz sign-off, release 1.5
 ==========  ================  ================  =======  =======================================
 
-The worst drop of any revision is 0.47% (VDD of the 150 MHz revision), which
-leaves 2.53% of the supply (30.3 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+The worst drop of any revision is 0.23% (VDD of the 150 MHz revision), which
+leaves 2.77% of the supply (33.2 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
 the chip's bumps. The top level must add its own drop at those pins to the
 block's share when it checks the 3% limit. Scan shift draws less power than
 the workload, so its drop is below these figures.

@@ -521,7 +521,7 @@ larger cells lengthens the tree by 0.4 ns and costs setup.
 Results through routing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Three layouts of the new RTL were routed and measured with the same
+Four layouts of the new RTL were routed and measured with the same
 scripts (``make power-modes power-workload clock-report``), in mW:
 
 =====================================  =====  ============  =====  ========  =====  ==============
@@ -531,17 +531,25 @@ release 1.4 base                       17.79  26.76         38.62  67.96     14.
 unit gates, stock tree (15a)           1.21   11.56         38.93  67.37     14.49  +0.170
 unit gates, slew aim 140 ps (15b)      0.93   11.06         37.64  64.75     11.89  +0.286
 as 15b, double spacing on trunk (15c)  -      -             -      64.79     11.82  +0.264
+as 15b, spare top-up (15e, the base)   0.91   11.40         37.74  65.14     12.22  +0.167
 =====================================  =====  ============  =====  ========  =====  ==============
 
-Layout 15c was measured at the workload alone. The base of release 1.5 is layout 15b. Its idle power is 0.93 mW, of which
-0.37 mW is the SRAM branch and 0.35 mW the 10 buffers from the clk_core pin
-to the eight unit gates; pass-through falls from 26.76 to 11.06 mW, since
-the core's tree now stops while only the pass-through works.
+Layout 15c was measured at the workload alone. Layout 15e is 15b's flow
+with one change, the spare top-up after detailed placement (design review
+case 27; see below), and is the base of release 1.5. Its idle power is
+0.91 mW, of which 0.38 mW is the SRAM branch and 0.35 mW the 10 buffers
+from the clk_core pin to the eight unit gates; pass-through falls from
+26.76 to 11.40 mW, since the core's tree now stops while only the
+pass-through works. Its clk_core tree has 1,997 buffers, 549 clock gates
+and 427 mm of wire, with insertion 2.33 to 2.70 ns at slow and 0.96 to
+1.15 ns at fast (``make clock-report``).
 
-The clock class at the workload fell from 14.00 to 11.89 mW in these runs,
-and to 11.74 mW in sign-off's power check of the same layout (-16%; 145 MHz
-12.13 mW, 150 MHz 12.52 mW, runs/signoff_1.5.rst), against the target of at
-least 20% (11.20 mW at the base). Three attempts were made, each at a
+The clock class at the workload fell from 14.00 to 11.89 mW in these runs
+for layout 15b, and to 11.74 mW in sign-off's power check of that layout
+(-16%; 145 MHz 12.13 mW, 150 MHz 12.52 mW). The release base, layout 15e,
+has 12.22 mW in these runs and 12.07 mW at sign-off (-14%; 145 MHz
+12.47 mW, 150 MHz 12.87 mW, runs/signoff_1.5.rst): its tree came out
+about 0.1 ns longer than 15b's. Both miss the target of at least 20% (11.20 mW at the base). Three attempts were made, each at a
 different cause: the tree above the gates toggling at every edge (unit
 gates, which at the workload leave only the emitter and the output FIFO
 stopped part of the time: +0.49 mW with the stock tree, whose new levels
@@ -563,3 +571,18 @@ finding, but its tree came out longer: the reset synchronizers' bound,
 which counts from the registers' mean clock arrival, fell to +0.030 ns in
 the flow and -0.016 ns in the ECO round's timing, and the 150 MHz round
 could change nothing. It was not taken, and its power was not measured.
+
+Layout 15e was then made from 15b's settings with the spare clusters
+topped up after detailed placement: every logic cell more than 250 um from
+a cluster gets a cluster of its own by the same covering (design review
+case 27). On this netlist that added one cluster, in the channel between
+the match store and the window macros, where the two repair buffers of 15b
+had stood; the placed layout then passes with its farthest cell at
+243.3 um. The tree came out longer than 15b's (registers' mean arrival
+2.43 against 2.33 ns at the tree stage), so the reset synchronizers' bound
+has +0.167 ns in the flow against 15b's +0.286, and +0.176 ns at sign-off
+against +0.293; ``clk_core`` itself has +0.356 ns at sign-off. Its one
+round at 6.666 ns resized 90 cells and reached +0.169 ns in the flow. 15e
+was taken as the base of release 1.5, since CI holds the placed layout to
+the bound, and all three of its revisions signed off (runs/signoff_1.5.rst).
+

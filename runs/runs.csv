@@ -87,3 +87,12 @@ drc_full_eco_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck on the re
 drc_full_eco150_14,2026-12-24,b5c97e6,signoff,,,,,0,,"kit's full DRC deck on the release 1.4 150 MHz GDS (2a350148, the same bytes): PASS 3 of 3, 0 markers, 5,072 s"
 release_1.4_79cdc46,2026-12-24,79cdc46,signoff,0.315,0,0.048,0,0,1036512,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 67 min 47 s at THREADS=8; base, 145 MHz and 150 MHz SIGNOFF PASS 31 each; lock and record pass; all own checks pass"
 rebuild_older_14,2026-12-24,79cdc46,signoff,,,,,,,"rebuild of releases 1.3 (exit 0), 1.2 (exit 0, ECO OPEN as recorded), 1.1 (exit 0) and 1.0 (lock fails against today's locked bench, all else passes) from their commits; every GDS byte for byte its record"
+layout_15e,2026-12-24,e474972,route,0.167,0,0.057,0,0,,"release 1.5 base, 15b's settings with the spare top-up after detailed placement: 44 clusters, placed farthest cell 243.3 um; flow timing at 7.142 ns (reset synchronizer bound; clk_core +0.221); -0.022 ns at 6.896 ns; THREADS=6"
+eco_round_15e,2026-12-24,e474972,eco,0.169,0,0.057,0,0,,"one round at 6.666 ns on layout 15e, both ECO revisions: 90 of 43,909 resized (0.20%), none added; proved equal to its start; eco-same pass"
+ci_15_9b42c25,2026-12-24,9b42c25,ci,,,,,,,"make ci via .ci/run from a shallow clone, env -i with an empty HOME, THREADS=3: exit 0 in 18 min 15 s, beside the three release 1.5 sign-offs (12 threads); spares-placed 44 clusters, 0 findings"
+signoff_15_base,2026-12-24,9b42c25,signoff,0.176,0,0.056,0,0,1031600,"whole base sign-off of layout 15e --record: SIGNOFF PASS 30; 65.15 mW, clock class 12.07 mW; IR VDD 0.22%"
+signoff_15_eco,2026-12-24,9b42c25,signoff,0.178,0,0.056,0,0,1031910,"whole 145 MHz sign-off of layout 15e's round --record: SIGNOFF PASS 30, touched share 2.1e-3; 67.30 mW, clock class 12.47 mW"
+signoff_15_eco150,2026-12-24,9b42c25,signoff,0.178,0,0.056,0,0,1031910,"whole 150 MHz sign-off of layout 15e's round --record: SIGNOFF PASS 30, touched share 2.1e-3; 69.44 mW, clock class 12.87 mW"
+drill_15e,2026-12-24,5f9179a,eco,0.167,0,0.057,0,0,,"spare drill on layout 15e with the clock verb: 6 spares (clusters 05, 01), 18 nets routed again incl. 2 clock nets, 0 cells changed; patched proof exit 0, unpatched exit 1 at m_axis_tuser; bad recipe refused"
+release_1.5_aa0f372,2026-12-24,aa0f372,signoff,0.176,0,0.056,0,0,1031600,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 162 min 17 s at THREADS=6 beside three DRC runs; base, 145 MHz and 150 MHz SIGNOFF PASS 31 each; lock and record pass; all 39 make signoff checks pass incl. the spare drill and its sign-off; GDS those of layout 15e"
+rebuild_older_15,2026-12-24,aa0f372,route,,,,,,,"layouts of releases 1.4 (79cdc46), 1.3 (abef10a), 1.2 (bd14f07) and 1.1 (d9ff979) rebuilt from their commits with make gds and their ECO targets at THREADS=2: every GDS byte for byte its record; their make signoff not rerun"

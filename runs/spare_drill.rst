@@ -2,9 +2,11 @@ Spare-cell drill
 ================
 
 The routed base carries clusters of spare cells (floorplan document, Spare
-cells), 42 in release 1.4 and 39 in release 1.3, each with two inverters, a buffer, a NAND2, a NOR2, an A21OI, an
-O21AI, a MUX2, a flip-flop on the ``clk_core`` tree held in reset and a clock
-gate, all with their inputs tied low. This drill makes a late RTL fix from
+cells), 44 in release 1.5, 42 in release 1.4 and 39 in release 1.3, each
+with two inverters, a buffer, a NAND2, a NOR2, an A21OI, an O21AI, a MUX2, a
+flip-flop held in reset and a clock gate, all with their inputs tied low.
+The flip-flops are on the ``clk_core`` tree; since release 1.5 each takes
+the unit clock of the unit nearest its cluster. This drill makes a late RTL fix from
 those spares with metal and vias alone, the way a fix after tape-out of the
 base layers would be made, and signs the result off. Its layout is an
 exercise and is not released.
@@ -45,6 +47,66 @@ In release 1.3, the reset net of ``queue_user[0]`` (``net17814``) had 4 loads. T
 net of ``queue_valid[0]`` (``net9719``) already had the Liberty limit of 8,
 and a first recipe that joined it was refused by the stage's fanout check,
 so the flip-flop joins the first one and no spare buffer is needed.
+
+On the release 1.5 base
+-----------------------
+
+In release 1.5 every register of the output FIFO runs on the unit's gated
+clock, so both patches were written again on the new file, with the flag on
+``unit_clk``: a beat is taken only while the queue holds a word, when the
+unit's gate is open. The spare flip-flops near the output FIFO are clocked
+by the unit clock of another unit (the one whose register stands nearest
+the cluster), which stops while that unit is idle, even as the FIFO drains.
+So the recipe has a fifth verb, ``clock ROLE CELL/PIN``: the spare
+flip-flop's clock pin leaves its net for the tree of the named register,
+on that register's leaf net or, where the leaf has its 8 loads, on the
+nearest net above it through the tree's buffers with room (design review
+case 28). The first-beat recipe names ``queue_user[0]``'s clock pin.
+
+``make spare-drill THREADS=4`` on layout 15e (the working tree of 5f9179a;
+the release run repeated it on the same layout, runs/release_1.5.rst) took
+five spares of cluster 05 and the NOR2 of cluster 01:
+
+============  =======  ======================  ============
+role          kind     spare                   distance um
+============  =======  ======================  ============
+accept_n      nand2_1  ``spare_05_nand2_1_0``         101.9
+last_n        inv_1    ``spare_05_inv_1_1``            85.9
+packet_open   dfrbp_1  ``spare_05_dfrbp_1_0``          83.1
+user_n        inv_1    ``spare_05_inv_1_0``            86.9
+tuser         nor2_1   ``spare_01_nor2_1_0``          209.6
+next          mux2_1   ``spare_05_mux2_1_0``           11.9
+============  =======  ======================  ============
+
+The flip-flop's clock moved from ``clknet_leaf_99__00632_``, a leaf of
+another unit's tree, to ``clknet_1_0__f__00613_``, the net above the
+output FIFO's leaf ``clknet_leaf_7__00613_``, which has its 8 loads; the
+new net has 8 loads too. Eighteen nets were routed again, both clock nets
+among them, and no cell was added, removed, moved or resized, fill
+included. The router left no marker, no wiring fault and no antenna
+violation. Timing at 7.142 ns did not move in func (setup +0.167 ns slow,
+hold +0.057 ns fast, the base's figures in the flow); shift at slow fell
+from 10.726 to 10.608 ns. Through the spares' outputs the worst setup slack
+was +2.254 ns and the worst hold slack +0.127 ns. The drill's netlist was
+proved equal to the patched RTL (exit 0) and not equal to the RTL (exit 1,
+at ``m_axis_tuser``). ``make spare-drill-bad`` refused the three-flip-flop
+recipe: within the bound lie two free flip-flops (clusters 05 and 01, at
+103.2 and 169.3 um), two MUX2 and two NAND2. In a scratch run on the same
+layout, a copy of the recipe whose ``clock`` line named
+``queue_user[0]``'s ``D`` pin was refused before any edit (exit 1, ``...
+is no clock pin``). The verb's refusal of a tree with no net that has room
+under the fanout limit was not seen, and neither case is a make target.
+
+The drill's sign-off (``make spare-drill-signoff``, in the release run at
+aa0f372, runs/release_1.5.rst) passed its 9 groups in 20 min 53 s:
+``frozen`` with 0 changes of base layers, ports, pins, pin order and outline
+(cells added, removed, resized and moved 0, nets rerouted 18), ``equiv``,
+``rtl``, ``routing``, ``antenna``, ``slack`` (setup +0.176 ns and hold
++0.056 ns, the base's figures; shift at slow +10.642 ns), ``electrical``,
+``drc`` and ``lvs``; SIGNOFF PARTIAL, as ``--only`` leaves the other groups
+out. The moved clock pin is judged by ``slack``, ``electrical`` and
+``routing`` like any other net; no group judges the clock tree's change as
+such.
 
 On the release 1.4 base
 -----------------------
@@ -243,7 +305,8 @@ spares could not make:
   bit;
 - a load on a net that already has 8 loads, such as ``net9719``, without a
   spare buffer of its own;
-- a new clock gate, since the stage refuses to touch a clock net.
+- a new clock gate: the stage edits no clock net but for a spare
+  flip-flop's clock pin by the ``clock`` verb (since release 1.5).
 
 The new flip-flop is on no scan chain, so scan test does not cover it.
 

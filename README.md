@@ -13,19 +13,20 @@ ECO revisions).
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status: release 1.5, signed off but not yet rebuilt clean.** Release 1.5
-stops the clock of every unit that has no work. Each unit has a clock gate
-at the root of its tree, and the clock tree is built to a slew aim of
+**Status: release 1.5, signed off and rebuilt clean at aa0f372.** Release
+1.5 stops the clock of every unit that has no work. Each unit has a clock
+gate at the root of its tree, and the clock tree is built to a slew aim of
 140 ps. Idle power fell from 17.8 to 0.9 mW and pass-through power from
-26.8 to 11.1 mW; the workload fell from 68.0 to 64.8 mW. The clock class at
-the workload fell 16% at sign-off, short of the 20% that was aimed at (open, below). The
-new base closes at 140 MHz and all three revisions were signed off with
-`--record` from the working tree (SIGNOFF PASS, figures below). The clean
-rebuild from a fresh clone (the release run), the kit's full DRC deck on the
-new GDS and the rebuild of the older releases were not run for release 1.5;
-the last of each is release 1.4's. Figures below name their runs; release
-1.5 figures come from the `--record` sign-offs of the working tree after
-commit aaf65df (the layout called 15b in runs/power.rst).
+26.8 to 11.4 mW; the workload fell from 68.0 to 65.1 mW. The clock class at
+the workload fell 14% at sign-off, short of the 20% that was aimed at (open,
+below). The base (layout 15e in runs/power.rst) closes at 140 MHz, and all
+three revisions were signed off with `--record` (SIGNOFF PASS) and then
+rebuilt from a fresh clone of aa0f372 by `make signoff`, the release run
+(runs/release_1.5.rst), whose figures the tables below give.
+The bases and ECO revisions of releases 1.4, 1.3, 1.2 and 1.1 were laid out
+again from their own commits during release 1.5, and every GDS is byte for
+byte that of its record; their whole `make signoff` was not run again
+(runs/release_1.5.rst, Older releases).
 
 Each release rebuilds from its own commit: `git checkout COMMIT`, link
 `build/` to an empty folder, and run `make signoff`; during release 1.4 each
@@ -38,29 +39,31 @@ by a metal-only ECO; release 1.0 laid it out from its RTL.
 
 ## Targets and results
 
-Figures are from the `--record` sign-offs of release 1.5 (runs/signoff_1.5.rst),
-unless a row names another run; the release 1.4 figures are in its own
-section and in runs/release_1.4.rst.
+Figures are from the release run of release 1.5 at aa0f372
+(runs/release_1.5.rst), whose sign-offs gave the figures of the `--record`
+sign-offs of the same layouts (runs/signoff_1.5.rst), unless a row names
+another run; the release 1.4 figures are in its own section and in
+runs/release_1.4.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.293 ns, hold +0.056 ns | 1.5, base sign-off |
-| core clock, 145 MHz revision | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.293 ns, hold +0.056 ns | 1.5, 145 MHz sign-off |
-| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns, slow and fast, both modes | setup +0.219 ns, hold +0.056 ns | 1.5, 150 MHz sign-off |
-| ECO cells changed | at most 2% of instances a round | 77 of 43,200 resized (0.18%), none added; sign-off's touched share 1.8e-3 in both revisions | 1.5, round 1 and `frozen` |
-| power, base | at most 72.2 mW, not above release 1.4 (67.96) | 64.76 mW on the workload, clock class 11.74 mW (14.00 in release 1.4, -16%, aim -20%: open) | 1.5, base sign-off |
-| power, 145 MHz | at most 74.6 mW, not above release 1.4 (70.20) | 66.90 mW, clock class 12.13 mW | 1.5, 145 MHz sign-off |
-| power, 150 MHz | at most 77.2 mW, not above release 1.4 (72.45) | 69.04 mW, clock class 12.52 mW | 1.5, 150 MHz sign-off |
-| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.93 / 0.95 / 0.98 mW (release 1.4: 17.79 / 18.41 / 19.03) | 1.5, `make power-modes` and its revisions |
-| pass-through and scan shift | reported | pass-through 11.06 / 11.09 / 11.13 mW, scan shift 37.64 mW in all three (release 1.4: 26.76 / 27.34 / 27.92 and 38.62) | 1.5, the same |
-| spare cells | about 1% of the cells, every unit, within a stated bound | 430 logic spares in 43 clusters (1.00% of 43,169 cells) and 172 tie cells; farthest logic cell 244.2 um on the routed base, bound 250 um; 258 um on the placed layout (open) | 1.5, `make spares`, `make spares-placed` |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.176 ns, hold +0.056 ns | 1.5, base sign-off |
+| core clock, 145 MHz revision | 145 MHz (6.896 ns), slow and fast, both modes | setup +0.178 ns, hold +0.056 ns | 1.5, 145 MHz sign-off |
+| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns, slow and fast, both modes | setup +0.178 ns, hold +0.056 ns | 1.5, 150 MHz sign-off |
+| ECO cells changed | at most 2% of instances a round | 90 of 43,909 resized (0.20%), none added; sign-off's touched share 2.1e-3 in both revisions | 1.5, round 1 and `frozen` |
+| power, base | at most 72.2 mW, not above release 1.4 (67.96) | 65.15 mW on the workload, clock class 12.07 mW (14.00 in release 1.4, -14%, aim -20%: open) | 1.5, base sign-off |
+| power, 145 MHz | at most 74.6 mW, not above release 1.4 (70.20) | 67.30 mW, clock class 12.47 mW | 1.5, 145 MHz sign-off |
+| power, 150 MHz | at most 77.2 mW, not above release 1.4 (72.45) | 69.44 mW, clock class 12.87 mW | 1.5, 150 MHz sign-off |
+| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.91 / 0.94 / 0.97 mW (release 1.4: 17.79 / 18.41 / 19.03) | 1.5, `make power-modes` and its revisions |
+| pass-through and scan shift | reported | pass-through 11.40 / 11.43 / 11.46 mW, scan shift 37.74 / 37.75 / 37.75 mW (release 1.4: 26.76 / 27.34 / 27.92 and 38.62) | 1.5, the same |
+| spare cells | about 1% of the cells, every unit, within a stated bound | 440 logic spares in 44 clusters (1.00% of 43,884 cells) and 176 tie cells; farthest logic cell 243.3 um on the placed and the routed base, bound 250 um | 1.5, `make spares`, `make spares-placed` |
 | throughput | 1000 bytes per 1000 cycles | 1000, at 7.142, 6.896 and 6.666 ns | 1.5, bench `+test=workload` in all three sign-offs |
 | pass-through latency | exactly 2 `clk_buf` cycles | 2 | 1.5, bench `+test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 30,509 after synthesis, 43,189 placed without fill | 1.5, base sign-off |
+| cells | about 31,000 (ceiling 62,000) | 30,509 after synthesis | 1.5, base sign-off |
 | die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | 1.5, all sign-offs |
-| static IR drop | 3% per rail | VDD 0.25% (145 MHz 0.26%, 150 MHz 0.27%), ideal supplies on the TopMetal1 pins | 1.5, all sign-offs |
+| static IR drop | 3% per rail | VDD 0.22%, VSS 0.20% (145 MHz 0.22% / 0.21%, 150 MHz 0.23% / 0.21%), ideal supplies on the TopMetal1 pins | 1.5, all sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | 1.5, all sign-offs |
-| DRC, extra rules | clean | not run on the release 1.5 GDS; release 1.4: 0 markers of 862 rules | runs/drc_full.rst |
+| DRC, extra rules | clean | release 1.5: started on the three GDS, not finished at this commit; release 1.4: 0 markers of 862 rules | runs/drc_full.rst |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | 1.5, base sign-off |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | 1.5, base sign-off |
 | equivalence to the RTL | every netlist of the flow | placed, routed and both ECO netlists proved against the RTL | 1.5, `equiv`, `eco-equiv-rtl`, sign-off `rtl` |
@@ -71,11 +74,12 @@ Timing is flat: the design is one level, so sign-off times it whole. The
 worst setup and hold path of each group, mode and corner of the three
 release 1.5 sign-offs are in runs/worst_paths_1.5_base.rst,
 runs/worst_paths_1.5_eco.rst and runs/worst_paths_1.5_eco150.rst (`make
-worst-paths`). The least setup slack of the base and the 145 MHz revision,
-+0.293 ns, is the reset synchronizer's bound from `rst_core_n`, which counts
-from the registers' mean clock arrival; `clk_core` itself has +0.400 ns at
-7.142 ns in the base. The verdict lines of the three release 1.5
-sign-offs are in runs/signoff_1.5.rst.
+worst-paths`, from the `--record` sign-offs). The least setup slack of all
+three revisions, +0.176 ns in the base, is the reset synchronizer's bound
+from `rst_core_n`, which counts from the registers' mean clock arrival;
+`clk_core` itself has +0.356 ns at 7.142 ns in the base, +0.406 ns at
+6.896 ns and +0.183 ns at 6.666 ns. The verdict lines of the three
+release 1.5 sign-offs are in runs/signoff_1.5.rst.
 
 ## Release 1.5
 
@@ -89,8 +93,8 @@ open while the unit has work: an OR of its own valid and state registers
 and its input valid, so a beat offered at `s_axis_*` or `pt_in_*` is taken
 in the same cycle as before. Every register and data gate of the unit hangs
 below it; only the SRAMs and the reset synchronizers stay on the free clock.
-All gates are open in scan shift and test mode. The enables have 0.70 to
-3.19 ns of setup slack at 6.666 ns. Synthesis: 30,352 cells and
+All gates are open in scan shift and test mode. The enables have 0.72 to
+3.13 ns of setup slack at 6.666 ns in the release base. Synthesis: 30,352 cells and
 1,664,100 um2 before, 30,520 and 1,666,465 um2 after (design review case
 25).
 
@@ -111,57 +115,90 @@ The clock tree. The tree builder met its own slew aim of about 100 ps with
 8x and 16x buffers. Aimed at 140 ps, under sign-off's 150 ps at the typical
 corner, it builds the same clusters of 8 from smaller cells: 1,985 buffers
 against 2,130, and 2.6 mW less at the workload (case 26). Eight settings were
-judged at the tree stage and three layouts through routing (runs/power.rst).
-The clock class at the workload is 11.74 mW at sign-off against 14.00 mW,
--16%, where at least 20% was aimed at. The remaining clock power is in the
-leaf level, bounded by the Liberty's fanout limit of 8, which sign-off holds
-on clock nets too.
+judged at the tree stage and four layouts through routing (runs/power.rst).
+The clock class at the workload is 12.07 mW at sign-off in the release base
+(layout 15e) against 14.00 mW, -14%, and was 11.74 mW (-16%) in layout 15b,
+whose placed layout failed the spare check; at least 20% was aimed at. The
+remaining clock power is in the leaf level, bounded by the Liberty's fanout
+limit of 8, which sign-off holds on clock nets too.
 
 The base and its revisions. The base, laid out from the new RTL with the
-release 1.4 floorplan and spare plan, closes at 7.142 ns with +0.293 ns
-of setup and +0.056 ns of hold at sign-off, and meets 145 MHz as laid out
-in the flow's timing (+0.063 ns at 6.896 ns). As in release 1.4, both ECO
-revisions take the layout of one round at 6.666 ns, which resizes 77 of
-43,200 cells (0.18%) and adds none; each revision is made by its own run and
-signed off at its own period, and `make eco-same` holds their DEF and GDS to
-the same bytes. Scan shift of all nine chains and the four-state reset
-simulation pass on all three netlists, the placed, routed and ECO netlists
-are proved against the new RTL, and the hand-off views of all three
-revisions read back with no finding (`make handoff`, `make check-views` and
-their `-eco150` twins).
+release 1.4 floorplan and spare plan, closes at 7.142 ns with +0.176 ns of
+setup (the reset synchronizer's bound; `clk_core` +0.356 ns) and +0.056 ns
+of hold at sign-off, against +0.167 and +0.057 ns in the flow's own timing,
+above the flow's setup margin of 0.15 ns. As laid out it misses 145 MHz in
+the flow (-0.022 ns at 6.896 ns), so, as in release 1.4, both ECO revisions
+take the layout of one round at 6.666 ns, which resizes 90 of 43,909 cells
+(0.20%) and adds none; each revision is made by its own run and signed off
+at its own period, and `make eco-same` holds their DEF and GDS to the same
+bytes. Hold at the fast corner is +0.056 ns at sign-off in all three
+revisions and +0.057 ns in the flow. Scan shift of all nine chains and the
+four-state reset simulation pass on all three netlists, the placed, routed
+and ECO netlists are proved against the new RTL, and the hand-off views of
+all three revisions read back with no finding (`make handoff`, `make
+check-views` and their `-eco150` twins).
 
-Spare flip-flops now take the unit clock of the nearest core unit, so they
-stop with it. A fix that uses one in that unit's logic needs no clock
-change; a fix in another unit must move its clock pin to that unit's clock
-net, a change of one tree leaf (doc/floorplan.rst, Spare cells).
+Spares. The setup repair of detailed placement buffers the core reset
+through the 30 um channel between the match store and the window macros,
+where global placement left no logic and so no cluster; in layout 15b two
+of those buffers stood 258 um from the nearest cluster, over the 250 um
+bound, and CI's `make spares-placed` failed. Detailed placement now covers
+every logic cell beyond the bound with new clusters of the same mix after
+its repairs (design review case 27), which added one cluster in that
+channel: 44 clusters, the placed layout's farthest cell 243.3 um. Spare
+flip-flops take the unit clock of the nearest core unit, so they stop with
+it. A fix that uses one in that unit's logic needs no clock change; a fix
+in another unit moves its clock pin onto that unit's tree, which the
+drill's new `clock` verb does (case 28). The drill's first-beat fix, written
+again on the output FIFO's unit clock, took six spares of clusters 05 and
+01, moved the flip-flop onto the FIFO's tree, routed clean with no cell
+changed, is proved equal to the patched RTL, and passed its nine sign-off groups
+in the release run (runs/spare_drill.rst).
+
+Signed off, in the release run on commit aa0f372 (runs/release_1.5.rst):
+
+- all three revisions, each with SIGNOFF PASS of its whole configuration
+  (31 checks each, `lock` with the bench and `record` against the
+  `--record` sign-offs among them);
+- the project's own checks: scan shift of all nine chains and the
+  four-state reset simulation on every revision, the floorplan checks, the
+  proofs of the placed, routed and both ECO netlists against the RTL and of
+  the round against its start, the identity of the two ECO layouts, the unit
+  gates' check, the RTL comparisons with releases 1.4 and 1.3 and their bad
+  case, the RTL assertions' bad cases, the power tables and modes of all
+  three revisions, the clock report and clock power by tree level, the
+  macro access count, the spare checks of every revision with their bad
+  cases, the spare drill with its bad recipe and its nine sign-off groups,
+  the worst-path tables and the path breakdown with their bad cases;
+- the hand-off views of all three revisions, read back in a small top with
+  no finding.
+
+Outside the release run: the kit's extra DRC rules on the GDS of all three
+revisions (runs/drc_full.rst), and the layouts of the older releases.
 
 Open at release 1.5:
 
-- The clock class at the workload fell 16% at sign-off (14.00 to 11.74 mW),
-  short of the 20% aimed at. Three attempts at different causes are in
+- The clock class at the workload fell 14% at sign-off (14.00 to 12.07 mW
+  in the base; 12.47 and 12.87 mW in the 145 and 150 MHz revisions), short
+  of the 20% aimed at. Three attempts at different causes are in
   runs/power.rst (Release 1.5); what limits it now is the leaf level under
-  the fanout limit of 8.
-- In the placed layout two buffers that repair added after global
-  placement stand 258 um from their cluster, over the 250 um bound, so
-  `make spares-placed` fails and with it CI. The routed base passes
-  `make spares` (farthest logic cell 244.2 um), which is the bound that a
-  fix needs. Clusters of 215 um removed the finding at placement, but that
-  layout's longer clock tree left its reset synchronizer bound at +0.030 ns
-  and its 150 MHz round nothing to change, so it was not taken.
-- The spare drill was not run on the release 1.5 base: its RTL patches no
-  longer apply to the output FIFO, whose registers now take the unit clock,
-  and no spare cluster is clocked by the output FIFO's gate, so the drill's
-  fix would first have to move a spare flip-flop's clock pin onto that net.
-- The clean rebuild of release 1.5 from a fresh clone, the kit's full DRC
-  deck on its three GDS, and the rebuild of the older releases from their
-  commits were not run; the figures above come from the `--record`
-  sign-offs of the working tree.
+  the fanout limit of 8. Layout 15b reached 11.74 mW (-16%) but failed the
+  spare check at placement.
+- The base's least setup slack, +0.176 ns, is the reset synchronizer's
+  bound, which counts from the registers' mean clock arrival; a longer tree
+  takes it straight away (15b had +0.293 ns).
+- The kit's full DRC deck on the three release 1.5 GDS had not finished at
+  this commit (runs/drc_full.rst).
 - Mutants 5, 99 and 102 survive (29 of 30 and 18 of 20). 99 and 102 are
   release 1.4's 98 and 101; 5, a clock gate's test enable stuck at 0, is
   new and cannot be seen by the locked bench, which never raises `scan_en`
   or `test_mode` (doc/verification.rst).
+- The drill's clock verb refused a recipe that named a register's data pin
+  in one scratch run on layout 15e (runs/spare_drill.rst), but its refusal
+  of a tree with no net that has room under the fanout limit was never
+  seen, and neither case is a make target.
 - The text of ECMA-321 is still unread; the kit's density rules were not
-  run; IR drop uses ideal supplies on the TopMetal1 pins (VDD 0.25% in the
+  run; IR drop uses ideal supplies on the TopMetal1 pins (VDD 0.22% in the
   base); the latency of doc/interface.rst is exact only for commands, empty
   records and the reference records; no top-level run has used the views.
 
@@ -479,7 +516,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (7 min 12 s with THREADS=3 from a shallow clone of 79cdc46 and an empty HOME, beside the release 1.4 run and three DRC runs; 7 min 15 s at 9dd0a78 under a like load): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
+| `make ci` | the test command (18 min 15 s with THREADS=3 from a shallow clone of 9b42c25 with an otherwise empty environment and an empty HOME, beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off of all three revisions, the project's own checks, the spare checks and drill, the worst-path tables, the path breakdown, the power tables and the hand-off views |
 | `make eco`, `make signoff-eco`, `make eco150`, `make signoff-eco150`, `make eco-same` | the ECO round of the 145 MHz and the 150 MHz revision on the routed base layout and their sign-offs, and the check that both revisions have the same layout; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
