@@ -142,3 +142,29 @@ and database, its extra rules' log ends with ``Number of DRC errors for
 maximum rule set: 0``, and its four marker databases hold no item. Density
 was not checked (the block has no fill) and the SRAM macros are black boxes.
 The drill's GDS was not run through the extra rules.
+
+Release 1.5
+-----------
+
+The deck ran on the GDS of all three revisions of release 1.5 (layout 15e),
+read in place from the working tree's build of commit 9b42c25, whose layout
+stages and files the release commit aa0f372 holds; no make ran on that
+build's layouts while the deck read them. Two threads each, three side by
+side from 17:44 UTC, beside the release run, with the commands above and
+``-D layout=eco150/sldc_enc_eco150`` for the 150 MHz revision. The release
+run rebuilt all three GDS byte for byte (runs/release_1.5.rst)::
+
+    7c2be8b0…0c8308ac  base: final/sldc_enc.gds
+    545b7d4d…744f6685  145 MHz: eco/sldc_enc_eco.gds, and 150 MHz: eco150/sldc_enc_eco150.gds
+
+    base:     PASS  drc          3 of 3 items passed, 11793 s
+    145 MHz:  PASS  drc          3 of 3 items passed, 11869 s
+    150 MHz:  PASS  drc          3 of 3 items passed, 11846 s
+
+Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
+and database, its extra rules' log ends with ``Number of DRC errors for
+maximum rule set: 0``, and its four marker databases hold no item. The
+maximal rule set took 11,555 s on one core in the base, twice release 1.4's
+time on the same kind of layout, on a machine that also ran the release run.
+Density was not checked (the block has no fill) and the SRAM macros are
+black boxes. The drill's GDS was not run through the extra rules.

@@ -238,7 +238,7 @@ What did not run
 ----------------
 
 The kit's extra DRC rules are not part of ``make signoff``; they ran on the
-same GDS beside it (runs/drc_full.rst). The density rules were not run.
+same GDS beside it and passed with 0 markers on all three (runs/drc_full.rst). The density rules were not run.
 Only the sign-off groups listed above were run on the drill, whose layout is
 not released. ``make path-breakdown-placed`` is not part of the release run.
 CI ran on 9b42c25 (runs/runs.csv, ``ci_15_9b42c25``), whose flow and checks

@@ -96,3 +96,7 @@ signoff_15_eco150,2026-12-24,9b42c25,signoff,0.178,0,0.056,0,0,1031910,"whole 15
 drill_15e,2026-12-24,5f9179a,eco,0.167,0,0.057,0,0,,"spare drill on layout 15e with the clock verb: 6 spares (clusters 05, 01), 18 nets routed again incl. 2 clock nets, 0 cells changed; patched proof exit 0, unpatched exit 1 at m_axis_tuser; bad recipe refused"
 release_1.5_aa0f372,2026-12-24,aa0f372,signoff,0.176,0,0.056,0,0,1031600,"make signoff from a shallow clone beside the lock, empty HOME: exit 0 in 162 min 17 s at THREADS=6 beside three DRC runs; base, 145 MHz and 150 MHz SIGNOFF PASS 31 each; lock and record pass; all 39 make signoff checks pass incl. the spare drill and its sign-off; GDS those of layout 15e"
 rebuild_older_15,2026-12-24,aa0f372,route,,,,,,,"layouts of releases 1.4 (79cdc46), 1.3 (abef10a), 1.2 (bd14f07) and 1.1 (d9ff979) rebuilt from their commits with make gds and their ECO targets at THREADS=2: every GDS byte for byte its record; their make signoff not rerun"
+drc_full_base_15,2026-12-24,9b42c25,signoff,,,,,0,,"kit's full DRC deck (862 rules) on the release 1.5 base GDS (7c2be8b0): PASS 3 of 3, 0 markers, 11,793 s beside the release run; density not checked"
+drc_full_eco_15,2026-12-24,9b42c25,signoff,,,,,0,,"kit's full DRC deck on the release 1.5 145 MHz GDS (545b7d4d): PASS 3 of 3, 0 markers, 11,869 s"
+drc_full_eco150_15,2026-12-24,9b42c25,signoff,,,,,0,,"kit's full DRC deck on the release 1.5 150 MHz GDS (545b7d4d, the same bytes): PASS 3 of 3, 0 markers, 11,846 s"
+ci_15_be57e93,2026-12-24,be57e93,ci,,,,,,,"make ci via .ci/run from a shallow clone, env -i with an empty HOME, THREADS=6: exit 0 in 10 min 54 s, beside three DRC runs"

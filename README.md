@@ -63,7 +63,7 @@ runs/release_1.4.rst.
 | die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | 1.5, all sign-offs |
 | static IR drop | 3% per rail | VDD 0.22%, VSS 0.20% (145 MHz 0.22% / 0.21%, 150 MHz 0.23% / 0.21%), ideal supplies on the TopMetal1 pins | 1.5, all sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | 1.5, all sign-offs |
-| DRC, extra rules | clean | release 1.5: started on the three GDS, not finished at this commit; release 1.4: 0 markers of 862 rules | runs/drc_full.rst |
+| DRC, extra rules | clean | 0 markers of 862 rules on all three GDS | runs/drc_full.rst |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | 1.5, base sign-off |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20; faults `keep_not_whole`, `pad_one_bit`, `word_after_pad` caught | 1.5, base sign-off |
 | equivalence to the RTL | every netlist of the flow | placed, routed and both ECO netlists proved against the RTL | 1.5, `equiv`, `eco-equiv-rtl`, sign-off `rtl` |
@@ -187,8 +187,6 @@ Open at release 1.5:
 - The base's least setup slack, +0.176 ns, is the reset synchronizer's
   bound, which counts from the registers' mean clock arrival; a longer tree
   takes it straight away (15b had +0.293 ns).
-- The kit's full DRC deck on the three release 1.5 GDS had not finished at
-  this commit (runs/drc_full.rst).
 - Mutants 5, 99 and 102 survive (29 of 30 and 18 of 20). 99 and 102 are
   release 1.4's 98 and 101; 5, a clock gate's test enable stuck at 0, is
   new and cannot be seen by the locked bench, which never raises `scan_en`
@@ -516,7 +514,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (18 min 15 s with THREADS=3 from a shallow clone of 9b42c25 with an otherwise empty environment and an empty HOME, beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
+| `make ci` | the test command (10 min 54 s with THREADS=6 from a shallow clone of be57e93 with an otherwise empty environment and an empty HOME, beside three DRC runs; 18 min 15 s with THREADS=3 at 9b42c25 beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, and the early sign-off of the placed design |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off of all three revisions, the project's own checks, the spare checks and drill, the worst-path tables, the path breakdown, the power tables and the hand-off views |
 | `make eco`, `make signoff-eco`, `make eco150`, `make signoff-eco150`, `make eco-same` | the ECO round of the 145 MHz and the 150 MHz revision on the routed base layout and their sign-offs, and the check that both revisions have the same layout; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
