@@ -258,13 +258,13 @@ byte for byte that of its record (sha256):
 =========  ========  ==========================  ======================================
 release    commit    target                      GDS
 =========  ========  ==========================  ======================================
-1.4        79cdc46   ``make gds``                ``756485ac…c2f49513``, its base
-1.4        79cdc46   ``make eco``, ``eco150``    ``2a350148…b71b0816c``, both revisions
+1.4        79cdc46   ``make gds``                ``756485ac…f2c49513``, its base
+1.4        79cdc46   ``make eco``, ``eco150``    ``2a350148…71b0816c``, both revisions
 1.3        abef10a   ``make gds``                ``23d71b6a…6e1fc992``, its base
-1.3        abef10a   ``make eco``                ``53cf24bc…2f2246df``, its ECO revision
-1.2        bd14f07   ``make gds``                ``bc97ce97…4c88346107``, its base
+1.3        abef10a   ``make eco``                ``53cf24bc…3f2246df``, its ECO revision
+1.2        bd14f07   ``make gds``                ``bc97ce97…88346107``, its base
 1.1        d9ff979   ``make gds``                ``797296e6…89508bc7``, the release 1.0 base
-1.1        d9ff979   ``make record-pad``         ``cbf9857c…``, its base (the record pad)
+1.1        d9ff979   ``make record-pad``         ``cbf9857c…403b475e``, its base (the record pad)
 1.1        d9ff979   ``make eco``                ``1618d357…a3a79660``, its ECO revision
 =========  ========  ==========================  ======================================
 
