@@ -17,8 +17,8 @@ first three as RTL changes after freeze. Cases 25 and 26 come from the
 breakdown of idle and clock-tree power in release 1.4 (runs/power.rst,
 Release 1.5); case 25 is an RTL change after freeze, and both went into the
 new base of release 1.5. Cases 27 and 28 come from the spare checks of
-that base: the first from the placed layout, the second from the spare
-drill; both are flow changes. The table keeps each failing case, its severity,
+that base: the first from the placed layout, a change of the flow, and the
+second from the spare drill, a change of the drill's stage. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
