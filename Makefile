@@ -21,7 +21,7 @@ FLOW_PERIOD := $(shell sed -n 's/^set flow_period //p' flow/settings.tcl)
 RTL_SOURCES ?= $(shell $(PYTHON) scripts/rtl_files.py)
 
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/spares.tcl tools/tools.mk $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/spares.tcl flow/reset_tree.tcl tools/tools.mk $(SDC_FILES)
 SYNTH_OUT := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/placed.def
 PLAN := $(BUILD)/floorplan/plan.tcl

@@ -22,13 +22,18 @@ set pass_in [get_ports {pt_in_data[*] pt_in_valid}]
 set pass_out [get_ports {pt_out_data[*] pt_out_valid}]
 
 # Resets
-# A zero input delay on each reset port puts every input under a clock, and
-# the bound below replaces its recovery check.
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival clk_buf] 0.0 [get_ports rst_buf_n]
 # Both resets are asserted asynchronously and released through a two-flop
-# synchronizer, so the port paths get a bound on their wire instead of a clock
-# edge. In shift mode test_mode hands the raw port to every register of its
+# synchronizer, so the port paths get a bound on their wire instead of a
+# clock edge. Their input delay counts from the clock's source edge, not from
+# the registers' mean arrival. A reference pin adds its clock arrival to the
+# input's own, which -ignore_clock_latency does not take out, so about 2.4 ns
+# of the bound went to the tree. Now it times the port buffer and the wire.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_buf 0.0 [get_ports rst_buf_n]
+# The synchronizers stand under their pins, where the wire takes about
+# 0.3 ns. A bound of 3.0 ns, half the buffer clock's period, holds them
+# there and leaves the top level the rest of the cycle for its reset tree.
+# In shift mode test_mode hands the raw port to every register of its
 # domain, hence the larger bound there.
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_core_n rst_buf_n}]
 # The release is resynchronized, so no hold relation to either clock exists.

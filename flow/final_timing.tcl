@@ -22,6 +22,11 @@ foreach period $periods {
     report_checks -path_delay min -group_path_count 5 -digits 3 >> $path
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 
+    # Reset ports and the core reset's release
+    set path [report_file final reset_${mode}_${corner}_$period.rpt]
+    report_checks -from [get_ports {rst_core_n rst_buf_n}] -path_delay max -digits 3 > $path
+    report_checks -from [get_cells -hierarchical *u_core_reset.u_sync.stage2_q*] -path_delay max -digits 3 >> $path
+
     set figures {}
     foreach side {max min} {
         with_output_to_variable text { report_worst_slack -$side -digits 3 }

@@ -56,8 +56,14 @@ foreach port {rst_core_n rst_buf_n} {
         set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
     puts "global_place: [llength $buffers] buffers taken off the reset wire of $port"
+    set release($port) [lindex $bypass 0]
     incr row
 }
+
+# The core reset's tree
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_tree $release(rst_core_n)
+global_connect
 
 estimate_parasitics -placement
 repair_design_with_scan_enable

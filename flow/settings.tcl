@@ -86,6 +86,11 @@ set scan_chains {
 set place_density 0.55
 set place_seed 1
 
+# Core reset tree, built before design repair (doc/floorplan.rst, Reset tree)
+# Buffers by level from the leaves up; the last serves the higher levels and the root.
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Clock tree
 # The SRAMs' branch of clk_core reaches them this much ahead of the mean
 # register at the slow corner.
