@@ -43,3 +43,7 @@ SIM_BENCH_GATES_OPEN := $(SIM) sim -nospecify --threads 1 -D CLOCK_GATE_CHECK -f
 # poppy starts the line of a failed assertion or $error with this, and goes
 # on to the bench's own verdict, so the runner counts such lines as failures.
 SIM_ERROR_PREFIX := ERROR:
+
+# Verilator builds a bench the way sign-off's bench runs do. Its warnings on
+# the kit's models stop nothing.
+VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS)
