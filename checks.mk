@@ -227,3 +227,74 @@ $(GATE_CHECK)/run%/sim.log: $(RTL_SOURCES) $(BENCH_FILES) design.json FORCE
 	    --plusarg +cases=$(abspath tests/cases) $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES) > $(@D)/run.out \
 	    || { tail -5 $(@D)/run.out; exit 1; }
 	@tail -1 $(@D)/run.out
+
+# Test mode
+# The encoder is held idle, then scan_en and then test_mode are raised. A
+# watcher bound into every clock_gate instance requires the gated clock to
+# pulse in each cycle with the gate's enable low while either is high, and
+# to stay stopped while both are low.
+TEST_MODE := $(CHECKS)/test_mode
+TEST_MODE_BENCH := tb/test_mode_tb.sv
+TEST_MODE_PASS := TEST MODE PASS
+TEST_MODE_CASE := tests/cases/test_enable_bad
+TEST_MODE_MUTANT ?= test_enable_stuck
+
+.PHONY: test-mode-sim test-mode-sim-mutant test-mode-mutant test-mode-sim-verilator
+
+test-mode-sim:
+	$(RUN_BENCH) --top test_mode_tb --out $(TEST_MODE)/rtl --pass '$(TEST_MODE_PASS)' \
+	    $(MODEL_FILES) $(RTL_SOURCES) $(TEST_MODE_BENCH)
+
+# The same bench on a patched copy of the RTL, which must fail. The default
+# patch is sign-off's mutant 5.
+test-mode-sim-mutant:
+	rm -rf $(TEST_MODE)/$(TEST_MODE_MUTANT) && mkdir -p $(TEST_MODE)/$(TEST_MODE_MUTANT)
+	cp --parents $(RTL_SOURCES) $(TEST_MODE)/$(TEST_MODE_MUTANT)/
+	patch -p1 -s -F0 --no-backup-if-mismatch -d $(TEST_MODE)/$(TEST_MODE_MUTANT) < $(TEST_MODE_CASE)/$(TEST_MODE_MUTANT).patch
+	$(RUN_BENCH) --top test_mode_tb --out $(TEST_MODE)/$(TEST_MODE_MUTANT)/sim --pass '$(TEST_MODE_PASS)' \
+	    $(MODEL_FILES) $(addprefix $(TEST_MODE)/$(TEST_MODE_MUTANT)/,$(RTL_SOURCES)) $(TEST_MODE_BENCH)
+
+# Each patch breaks the test enable of one gate, and the mutant run must
+# fail with findings on that gate alone, one in each window where the patch
+# shows. A test enable stuck at 0 shows with scan_en or test_mode high, and
+# one stuck at 1 in the three idle windows.
+TEST_MODE_STUCK_GATE := test_mode_tb.dut.u_cost.g_choice[47].u_gate
+TEST_MODE_STUCK_WINDOWS := scan_en high|test_mode high
+TEST_MODE_HIGH_GATE := test_mode_tb.dut.u_cost.u_unit_gate
+TEST_MODE_HIGH_WINDOWS := idle after reset|idle after scan_en|idle after test_mode
+
+# $(call test_mode_expect,patch,gate,windows)
+define test_mode_expect
+	@mkdir -p $(TEST_MODE)
+	@if $(MAKE) --no-print-directory test-mode-sim-mutant TEST_MODE_MUTANT=$(1) > $(TEST_MODE)/$(1).out 2>&1; then \
+	    cat $(TEST_MODE)/$(1).out; echo "test-mode-mutant: the bench passed $(1)"; exit 1; fi
+	@grep -h "^run_bench:\|^  .*TEST MODE" $(TEST_MODE)/$(1).out || tail -5 $(TEST_MODE)/$(1).out
+	@log=$(TEST_MODE)/$(1)/sim/sim.log; test -s $$log || { echo "test-mode-mutant: $(1) left no log"; exit 1; }; \
+	    windows='$(3)'; IFS='|'; count=0; for window in $$windows; do count=$$((count + 1)); \
+	    grep -qF "TEST MODE FAIL $$window: gate $(2) " $$log \
+	        || { echo "test-mode-mutant: $(1) has no finding on $(2) with $$window"; exit 1; }; done; \
+	    findings=$$(grep -c "TEST MODE FAIL .*: gate " $$log || true); \
+	    test "$$findings" = "$$count" || { echo "test-mode-mutant: $(1) has $$findings gate findings, not $$count"; exit 1; }
+endef
+
+test-mode-mutant:
+	$(call test_mode_expect,test_enable_stuck,$(TEST_MODE_STUCK_GATE),$(TEST_MODE_STUCK_WINDOWS))
+	$(call test_mode_expect,test_enable_high,$(TEST_MODE_HIGH_GATE),$(TEST_MODE_HIGH_WINDOWS))
+	@echo "test-mode-mutant: each patched copy failed on its gate alone"
+
+# The same bench in Verilator, which sign-off's bench runs use. A build takes
+# about two minutes, so CI leaves it out. TEST_MODE_RTL names the folder of a
+# patched copy to run instead of the RTL.
+TEST_MODE_RTL ?=
+TEST_MODE_VERILATOR := $(TEST_MODE)/verilator
+
+test-mode-sim-verilator:
+	rm -rf $(TEST_MODE_VERILATOR) && mkdir -p $(TEST_MODE_VERILATOR)
+	$(VERILATOR_BENCH) --top-module test_mode_tb --Mdir $(TEST_MODE_VERILATOR)/obj $(MODEL_FILES) \
+	    $(addprefix $(TEST_MODE_RTL),$(RTL_SOURCES)) $(TEST_MODE_BENCH) > $(TEST_MODE_VERILATOR)/build.log 2>&1 \
+	    || { tail -20 $(TEST_MODE_VERILATOR)/build.log; exit 1; }
+	$(TEST_MODE_VERILATOR)/obj/Vtest_mode_tb > $(TEST_MODE_VERILATOR)/sim.log 2>&1 \
+	    || { grep -h "TEST MODE\|%Error" $(TEST_MODE_VERILATOR)/sim.log; echo "test-mode-sim-verilator: the bench failed"; exit 1; }
+	@grep -h "^TEST MODE" $(TEST_MODE_VERILATOR)/sim.log
+	@test "$$(grep -v '^- \|^\s*$$' $(TEST_MODE_VERILATOR)/sim.log | tail -1)" = "BENCH PASS" \
+	    || { echo "test-mode-sim-verilator: the bench did not end with BENCH PASS"; exit 1; }

@@ -209,14 +209,49 @@ stopping the bench on a patch that breaks what it guards.
 The unit clock gates of release 1.5 (design review case 25) leave the bench
 as it was. In the ``ci-bench`` run of sign-off's function checks on the
 release 1.5 RTL (commit 554cf8f, working tree), the bench passed 16 of 16
-items and coverage 3 of 3; the mutant check caught 29 of 30 and 18 of 20.
-Survivors 99 and 102 are 98 and 101 above under new numbers. Survivor 5 is
-new: the test enable of a clock gate (the net ``scan_en | test_mode`` that
-every gate shares) stuck at 0. The locked bench holds ``scan_en`` and
-``test_mode`` low in every run, so no run of it can see that net; the scan
-shift simulation (``make scan-sim``) shifts through gated registers with
-both high on the netlist, but it was not run on this mutant. It stays a
-listed miss.
+items and coverage 3 of 3, and the mutant check caught 29 of 30 and 18 of
+20. Survivors 99 and 102 are 98 and 101 above under new numbers. Survivor 5
+is new. It holds the test enable of one clock gate at 0, at the gate of
+entry 47 of the cost unit's choice ring (``u_cost.g_choice[47].u_gate``),
+on the net ``scan_en | test_mode`` that every gate shares. The locked bench
+holds ``scan_en`` and ``test_mode`` low in every run, so none of its runs
+can see that net, and sign-off's figure stays at 29 of 30 for as long as
+the bench is locked.
+
+The test mode bench ``test_mode_tb``, run by ``make test-mode-sim``, kills
+it. It binds a watcher into every ``clock_gate`` instance and holds the
+encoder idle after reset, with no input and the sink ready. It then raises
+``scan_en`` for 64 ``clk_core`` cycles and later ``test_mode`` for as many,
+with idle windows before, between and after. While either is high, every
+gate must see its enable low in every cycle and still pass the clock in
+each. In the idle windows no gate may pass a single pulse. The RTL's unit
+gate assertions are off while either is high, because open gates let
+registers take new values while their unit's enable is low. With them on,
+the cost unit's ``unit_gate_holds_far`` and ``unit_gate_holds_best`` fail as
+soon as ``scan_en`` rises. ``make test-mode-sim-mutant`` runs the same bench
+on a copy of the RTL with mutant 5 applied as a patch, and must fail.
+``make test-mode-mutant`` passes only when that run fails with exactly two
+findings, both on ``u_cost.g_choice[47].u_gate``, one with ``scan_en`` high
+and one with ``test_mode`` high. It also runs a second patch, which holds
+the test enable of the cost unit's own gate at 1, and that run must fail
+with one finding on that gate in each of the three idle windows.
+
+In the runs of ``make test-mode-sim`` and ``make test-mode-mutant`` on
+commit 1a7661c, working tree, the bench found 552 clock gates, 549 on
+``clk_core`` and 3 on ``clk_buf``, and all 552 passed. Every gate had its
+enable low and passed the clock in all of its cycles of both windows, 64 on
+``clk_core`` and 76 on ``clk_buf``, and none passed a pulse while idle. On
+mutant 5 the gate ``u_cost.g_choice[47].u_gate`` stopped in 64 of 64 cycles
+in each window, and no other gate was named. Each simulation took under a
+second, and each make target under 8 s. ``make test-mode-sim-verilator``
+builds the same bench in Verilator, in about two minutes, and it passed
+there too. On the copy with mutant 5 it stopped at its first finding, the
+same gate with ``scan_en`` high. The bench is not one of sign-off's, so
+sign-off does not count it.
+
+Of the 552 gates, 544 sit behind one of the eight unit gates and see no
+clock at all while their unit is idle. The idle windows therefore show a
+test enable stuck at 1 only on the unit gates themselves.
 
 Both survivors were applied by hand to a copy of the RTL and run through all
 twelve entries, 98 before the latency checks and 100 with them:
