@@ -15,6 +15,12 @@ DRILL_SIGNOFF_OUT := $(BUILD)/signoff_drill
 DRILL_SIGNOFF_CHECKS := frozen,equiv,rtl,routing,antenna,slack,electrical,drc,lvs
 DRILL_CASES := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 DRILL_FAILURE := spare_drill: the recipe cannot be made from the spares
+DRILL_DATA_PIN_RECIPE := $(DRILL_SCRIPTS)/first_beat_data_pin.recipe
+DRILL_DATA_PIN_FAILURE := /D is no clock pin
+DRILL_FULL_TREE_FAILURE := has room under the fanout limit
+# Every net of a clock tree has at least one load, so a limit of 1 leaves
+# none with room.
+DRILL_FULL_TREE_LIMIT := 1
 DRILL_OUTPUTS := $(DRILL)/drill.def $(DRILL)/drill.v $(DRILL)/drill.rpt $(DRILL)/drill_pins.txt \
     $(DRILL)/slow.spef $(DRILL)/fast.spef
 
@@ -124,9 +130,26 @@ $(DRILL)/equiv/unpatched/status.txt: $(DRILL)/drill.v
 	@test "$$(cat $(@D)/differences.txt)" = "m_axis_tuser" \
 	    || { echo "spare-drill: the unpatched RTL differs at '$$(cat $(@D)/differences.txt)', not at m_axis_tuser alone"; exit 1; }
 
+# $(call drill_refusal,recipe,folder,settings,message): the stage must stop
+# on the recipe with the message and write no layout
+define drill_refusal
+	mkdir -p $(2)/logs
+	@status=0; $(3) $(call drill_stage,$(1),$(2)) > $(2)/logs/drill.log 2>&1 || status=$$?; \
+	    grep -h "spare_drill:" $(2)/logs/drill.log || true; \
+	    if [ $$status -eq 0 ]; then echo "spare-drill-bad: the stage passed $(1)"; exit 1; fi; \
+	    grep -qF "$(4)" $(2)/logs/drill.log \
+	        || { tail -5 $(2)/logs/drill.log; echo "spare-drill-bad: the stage failed on $(1), but not with '$(4)'"; exit 1; }; \
+	    if ls $(2)/*.odb $(2)/*.def > /dev/null 2>&1; then \
+	        echo "spare-drill-bad: the stage wrote a layout for $(1)"; exit 1; fi
+endef
+
+# Bad cases
 # A recipe that the spares cannot make must stop the stage before any edit,
-# with the stage's own message.
-spare-drill-bad: $(ECO_BASE).odb $(DRILL_BAD_PATCH) $(DRILL_BAD_RECIPE) $(DRILL_SCRIPTS)/drill.tcl
+# with the stage's own message. So must a clock line on a data pin, and a
+# clock tree with no net that has room, which the routed base does not have
+# and a lowered fanout limit makes.
+spare-drill-bad: $(ECO_BASE).odb $(DRILL_BAD_PATCH) $(DRILL_BAD_RECIPE) $(DRILL_DATA_PIN_RECIPE) $(DRILL_RECIPE) \
+    $(DRILL_SCRIPTS)/drill.tcl
 	rm -rf $(DRILL)/bad && mkdir -p $(DRILL)/bad/logs
 	$(call drill_rtl,$(DRILL)/bad,$(DRILL_BAD_PATCH))
 	@status=0; $(call drill_stage,$(DRILL_BAD_RECIPE),$(DRILL)/bad) > $(DRILL)/bad/logs/drill.log 2>&1 || status=$$?; \
@@ -137,6 +160,10 @@ spare-drill-bad: $(ECO_BASE).odb $(DRILL_BAD_PATCH) $(DRILL_BAD_RECIPE) $(DRILL_
 	    if ls $(DRILL)/bad/*.odb $(DRILL)/bad/*.def > /dev/null 2>&1; then \
 	        echo "spare-drill-bad: the stage wrote a layout"; exit 1; fi
 	@echo "spare-drill-bad: the stage refused the recipe for want of spares, as it must"
+	$(call drill_refusal,$(DRILL_DATA_PIN_RECIPE),$(DRILL)/bad/data_pin,,$(DRILL_DATA_PIN_FAILURE))
+	@echo "spare-drill-bad: the stage refused a clock line on a data pin, as it must"
+	$(call drill_refusal,$(DRILL_RECIPE),$(DRILL)/bad/full_tree,DRILL_MAX_FANOUT=$(DRILL_FULL_TREE_LIMIT),$(DRILL_FULL_TREE_FAILURE))
+	@echo "spare-drill-bad: the stage refused a clock tree without room under a limit of $(DRILL_FULL_TREE_LIMIT), as it must"
 
 # Sign-off of the drill, by the groups that judge a metal-only change
 spare-drill-signoff: spare-drill

@@ -91,11 +91,31 @@ was +2.254 ns and the worst hold slack +0.127 ns. The drill's netlist was
 proved equal to the patched RTL (exit 0) and not equal to the RTL (exit 1,
 at ``m_axis_tuser``). ``make spare-drill-bad`` refused the three-flip-flop
 recipe: within the bound lie two free flip-flops (clusters 05 and 01, at
-103.2 and 169.3 um), two MUX2 and two NAND2. In a scratch run on the same
-layout, a copy of the recipe whose ``clock`` line named
-``queue_user[0]``'s ``D`` pin was refused before any edit (exit 1, ``...
-is no clock pin``). The verb's refusal of a tree with no net that has room
-under the fanout limit was not seen, and neither case is a make target.
+103.2 and 169.3 um), two MUX2 and two NAND2.
+
+The target also runs two bad cases of the ``clock`` verb, and each must stop
+the stage with its own message and leave no layout.
+``first_beat_data_pin.recipe`` is the first-beat recipe with its ``clock``
+line on ``queue_user[0]``'s ``D`` pin. The second case runs the first-beat
+recipe itself with the fanout limit lowered to 1 by ``DRILL_MAX_FANOUT``,
+which leaves no net of any tree with room. The routed base has no full tree
+of its own, since each of its 433 leaves with 8 loads has a net with room
+above it. The setting may lower the Liberty's limit but never raise it, and
+the drill without it gave the same DEF and netlist as before, byte for byte.
+``make spare-drill-bad THREADS=4`` on the working tree of 1a7661c, in a
+scratch build of that commit, printed after the three-flip-flop case::
+
+    Error: drill.tcl, 407 spare_drill: eco/spare_drill/first_beat_data_pin.recipe:27: u_output_fifo.queue_user[0]$_DFFE_PP0P_/D is no clock pin
+    spare-drill-bad: the stage refused a clock line on a data pin, as it must
+    spare_drill: fanout limit 1 by DRILL_MAX_FANOUT, in place of the Liberty's 8
+    Error: drill.tcl, 407 spare_drill: eco/spare_drill/first_beat.recipe:35: no net of the tree above u_output_fifo.queue_user[0]$_DFFE_PP0P_/CLK has room under the fanout limit (clknet_leaf_7__00613_ clknet_1_0__f__00613_ clknet_leaf_0__00613_ clknet_0__00613_ _00613_)
+    spare-drill-bad: the stage refused a clock tree without room under a limit of 1, as it must
+
+The walk climbed through four buffers to ``_00613_``, the output of the
+queue's unit clock gate, and stopped there, as the gate is no buffer. With
+the first-beat recipe in place of the copy, or with a limit of 8, the target
+failed with ``the stage passed``. A limit of 9 was refused by the stage
+itself.
 
 The drill's sign-off (``make spare-drill-signoff``, in the release run at
 aa0f372, runs/release_1.5.rst) passed its 9 groups in 20 min 53 s:

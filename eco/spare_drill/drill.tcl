@@ -258,6 +258,18 @@ set text [read $file]
 close $file
 if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} $text -> max_fanout]} { drill_fail "no default_max_fanout in $liberty" }
 
+# Lowered limit for the refusal test
+# DRILL_MAX_FANOUT may lower the limit, never raise it, so that a bad case
+# can leave a clock tree without room. The drill itself keeps the Liberty's.
+if {[info exists ::env(DRILL_MAX_FANOUT)]} {
+    set lowered $::env(DRILL_MAX_FANOUT)
+    if {![string is integer -strict $lowered] || $lowered < 1 || $lowered > $max_fanout} {
+        drill_fail "DRILL_MAX_FANOUT is '$lowered', not a whole number from 1 to the Liberty's $max_fanout"
+    }
+    puts "spare_drill: fanout limit $lowered by DRILL_MAX_FANOUT, in place of the Liberty's $max_fanout"
+    set max_fanout $lowered
+}
+
 # Routing settings of the flow
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
