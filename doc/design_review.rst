@@ -18,7 +18,10 @@ breakdown of idle and clock-tree power in release 1.4 (runs/power.rst,
 Release 1.5); case 25 is an RTL change after freeze, and both went into the
 new base of release 1.5. Cases 27 and 28 come from the spare checks of
 that base: the first from the placed layout, a change of the flow, and the
-second from the spare drill, a change of the drill's stage. The table keeps each failing case, its severity,
+second from the spare drill, a change of the drill's stage. Cases 29 and 30
+come from the timing reports of release 1.5, the reset bound and the core
+reset's distribution; both are changes of the constraints and the flow, laid
+out in the base and the compact derivative of release 1.6. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -333,3 +336,32 @@ test or run that covers it. Test names are runs of the top-level testbench
        loads, the nearest net above it with room.
      - ``make spare-drill``: the drill's netlist is proved equal to the
        patched RTL, whose flag is on the FIFO's unit clock
+   * - 29
+     - The reset ports' bound of 3.0 ns was meant for their wire, but their
+       input delay counted from the registers' mean clock arrival, which
+       ``-ignore_clock_latency`` does not take out. At the slow corner the
+       one-cell path from ``rst_core_n`` arrived at 2.617 ns against
+       2.793 ns required, about 2.4 ns of it clock insertion, so the base's
+       least setup slack (+0.176 ns) shrank as the tree grew.
+     - medium
+     - The reset ports' input delay counts from the clock's source edge,
+       and the bound times the port buffer and wire. The value is half the
+       ``clk_buf`` period: it holds the synchronizers under their pins and
+       leaves the top level the rest of the cycle (doc/floorplan.rst, Pins).
+     - ``reports/reset_*.rpt`` of ``make timing``: the port path carries the
+       port buffer and 0.2 ns of wire, +2.56 ns of slack; sign-off's
+       ``slack`` in all five configurations
+   * - 30
+     - The synchronized core reset reached its 889 registers through chains
+       of up to 37 cells that design repair built against crosstalk; the
+       farthest had +0.278 ns of recovery slack at 7.142 ns and +0.237 ns at
+       6.666 ns, left to the placement of each run.
+     - medium
+     - The tree is planned before repair: groups of 7 loads by recursive
+       bisection, buffers at their centres, levels of 8 above, 4x, 8x and
+       16x buffers, kept from later repairs (doc/floorplan.rst, Reset tree).
+       Each leaf keeps one load free for a flip-flop that a metal fix joins
+       to it.
+     - every reset pin 5 cells from the synchronizer; recovery +4.39 ns at
+       7.142 ns in the flow's timing of the release 1.6 base; ``make
+       spare-drill`` joins its flip-flop to a leaf

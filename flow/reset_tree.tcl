@@ -2,13 +2,14 @@
 # Left to design repair, the net from the reset bypass mux to about 900
 # reset pins grows into chains of repeaters up to 37 cells deep, which takes
 # the recovery margin of the far registers. So the tree is planned here, before
-# repair, from the loads' places: groups of at most reset_tree_fanout loads
-# by recursive bisection, a buffer at the centre of each group, and the same
-# again on the buffers until one root buffer beside the mux drives the top.
+# repair, from the loads' places: groups of loads by recursive bisection, a
+# buffer at the centre of each group, and the same again on the buffers until
+# one root buffer beside the mux drives the top. A leaf keeps one load free,
+# for a flip-flop that a metal fix joins to the reset of a register nearby.
 
 # Points are {x y iterm}; split into the given number of groups of at most
-# reset_tree_fanout points, halving along the longer side each time.
-proc reset_tree_split {points groups} {
+# limit points, halving along the longer side each time.
+proc reset_tree_split {points groups limit} {
     if {$groups <= 1} { return [list $points] }
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
@@ -19,8 +20,8 @@ proc reset_tree_split {points groups} {
     set west [expr {$groups / 2}]
     set east [expr {$groups - $west}]
     set size [expr {round(double($count) * $west / $groups)}]
-    set size [expr {min($west * $::reset_tree_fanout, max($count - $east * $::reset_tree_fanout, $size))}]
-    concat [reset_tree_split [lrange $sorted 0 $size-1] $west] [reset_tree_split [lrange $sorted $size end] $east]
+    set size [expr {min($west * $limit, max($count - $east * $limit, $size))}]
+    concat [reset_tree_split [lrange $sorted 0 $size-1] $west $limit] [reset_tree_split [lrange $sorted $size end] $east $limit]
 }
 
 proc reset_tree_point {iterm} {
@@ -73,10 +74,11 @@ proc build_reset_tree {driver} {
     set level 1
     while {[llength $points] > $::reset_tree_fanout} {
         set master [lindex $masters [expr {min($level, [llength $masters]) - 1}]]
-        set groups [expr {([llength $points] + $::reset_tree_fanout - 1) / $::reset_tree_fanout}]
+        set limit [expr {$level == 1 ? $::reset_tree_leaf_loads : $::reset_tree_fanout}]
+        set groups [expr {([llength $points] + $limit - 1) / $limit}]
         set next {}
         set index 0
-        foreach group [reset_tree_split $points $groups] {
+        foreach group [reset_tree_split $points $groups $limit] {
             set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
             set buffer [reset_tree_buffer $master u_core_reset.tree_${level}_$index $x $y $net \

@@ -89,6 +89,7 @@ set place_seed 1
 # Core reset tree, built before design repair (doc/floorplan.rst, Reset tree)
 # Buffers by level from the leaves up; the last serves the higher levels and the root.
 set reset_tree_fanout 8
+set reset_tree_leaf_loads 7
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock tree

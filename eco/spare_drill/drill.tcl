@@ -355,7 +355,13 @@ foreach entry $joins {
     if {$net eq "NULL"} { drill_fail "$where: $second has no net" }
     set iterm [spare_input $role $pin $where]
     touch $net
+
+    # The core reset tree is kept from repairs, and a join to it lifts that
+    # mark for the edit alone.
+    set kept [$net isDoNotTouch]
+    if {$kept} { $net setDoNotTouch 0 }
     $iterm connect $net
+    if {$kept} { $net setDoNotTouch 1 }
     lappend edits "join $role/$pin [$net getName]"
 }
 foreach entry $links {
