@@ -21,7 +21,10 @@ FLOW_PERIOD := $(shell sed -n 's/^set flow_period //p' flow/settings.tcl)
 RTL_SOURCES ?= $(shell $(PYTHON) scripts/rtl_files.py)
 
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/spares.tcl flow/reset_tree.tcl tools/tools.mk $(SDC_FILES)
+# LAYOUT_SETTINGS names a derivative's settings, which override the base's.
+LAYOUT_SETTINGS ?=
+SETTINGS_FILES := flow/settings.tcl $(LAYOUT_SETTINGS)
+FLOW_COMMON := flow/common.tcl $(SETTINGS_FILES) flow/spares.tcl flow/reset_tree.tcl tools/tools.mk $(SDC_FILES)
 SYNTH_OUT := $(BUILD)/synth/$(DESIGN).v
 PLACED_DEF := $(BUILD)/place/placed.def
 PLAN := $(BUILD)/floorplan/plan.tcl
@@ -29,7 +32,9 @@ FINAL := $(BUILD)/final
 FINAL_DEF := $(FINAL)/$(DESIGN).def
 FINAL_GDS := $(FINAL)/$(DESIGN).gds
 FINAL_NETLIST := $(FINAL)/$(DESIGN).v
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+# SIGNOFF_NAME picks the sign-off files of a derivative.
+SIGNOFF_NAME ?= $(DESIGN)
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds timing image layout-image check-floorplan die-size \
@@ -69,7 +74,8 @@ $(SYNTH_OUT): $(BUILD)/synth/inputs.sha
 # Layout stages
 # Each stage reads the database of the one before and writes its own .odb
 # and DEF. Its log and reports are checked before the next stage may start.
-PNR_ENV := BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_OUT)
+PNR_ENV := BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_OUT) \
+    LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 CHECK_STAGE := $(PYTHON) scripts/check_stage.py
 
 # $(call pnr_stage,folder,stage,script,input)
@@ -155,14 +161,15 @@ $(FINAL)/reports/timing.rpt: $(TIMING_SUMMARIES)
 # Pictures of the placed and the routed layout
 # The routed one is labelled for the documents, where it is committed.
 image: $(BUILD)/place/placed.png
-layout-image: doc/images/layout.png
+LAYOUT_PNG ?= doc/images/layout.png
+layout-image: $(LAYOUT_PNG)
 
 $(BUILD)/place/placed.png: $(PLACED_DEF) flow/image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ IMAGE_RESOLUTION=1.5 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(VIEWER_RUN) flow/image.tcl > $(BUILD)/place/logs/image.log 2>&1 \
 	    || { tail -20 $(BUILD)/place/logs/image.log; exit 1; }
 
-doc/images/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+$(LAYOUT_PNG): $(FINAL_DEF) scripts/layout_picture.tcl
 	@mkdir -p $(@D) $(FINAL)/logs
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1600 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(VIEWER_RUN) -threads $(THREADS) -gui scripts/layout_picture.tcl > $(FINAL)/logs/image.log 2>&1 \
@@ -174,13 +181,13 @@ LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix $(SRAM_DIR)/lef/
 BAD_CASE := tests/cases/floorplan_bad
 
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl --settings $(PLAN) \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) $(addprefix --settings ,$(SETTINGS_FILES)) --settings $(PLAN) \
 	    $(addprefix --lef ,$(LEF_FILES)) | tee $(BUILD)/place/reports/check_floorplan.rpt
 
 # Die width for the target utilization, measured on the placed layout;
 # UPDATE=1 writes it into the settings.
 die-size: $(PLACED_DEF)
-	$(PYTHON) scripts/size_die.py --def $(PLACED_DEF) --settings flow/settings.tcl \
+	$(PYTHON) scripts/size_die.py --def $(PLACED_DEF) $(addprefix --settings ,$(SETTINGS_FILES)) \
 	    $(addprefix --lef ,$(LEF_FILES)) $(if $(UPDATE),--update)
 
 # The checker must fail on the bad case, with each finding that the case lists.
@@ -221,7 +228,7 @@ SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv rtl-assertions
     eco-same scan-sim-eco scan-sim-eco150 xsim-eco xsim-eco150 power-units power-modes power-modes-eco \
     power-modes-eco150 clock-report clock-power macro-access spares spares-eco spares-eco150 spares-bad spare-drill spare-drill-bad \
     spare-drill-signoff worst-paths worst-paths-bad path-breakdown path-breakdown-bad handoff handoff-eco150 \
-    check-views check-views-eco150
+    check-views check-views-eco150 signoff-compact
 
 signoff: gds timing
 	@mkdir -p $(SIGNOFF_OUT)/logs
@@ -233,6 +240,7 @@ signoff: gds timing
 	grep -hs "^SIGNOFF " $(SIGNOFF_OUT)/logs/signoff-run.log | tail -1 | sed 's/^/signoff-run:     /' >> $(SIGNOFF_OUT)/summary.new || true; \
 	for revision in eco eco150; do grep -hs "^signoff-eco-run: SIGNOFF " $(SIGNOFF_OUT)/$(DESIGN)_$$revision/summary.txt \
 	    | tail -1 | sed "s/^signoff-eco-run:/$$revision:/" >> $(SIGNOFF_OUT)/summary.new || true; done; \
+	grep -hs "^compact" $(COMPACT_OUT)/summary.txt >> $(SIGNOFF_OUT)/summary.new || true; \
 	mv $(SIGNOFF_OUT)/summary.new $(SIGNOFF_OUT)/summary.txt; cat $(SIGNOFF_OUT)/summary.txt; exit $$failed
 
 # SIGNOFF_FLAGS passes more options, such as --record.
@@ -272,3 +280,4 @@ include spares.mk
 include paths.mk
 include drill.mk
 include rtl_compare.mk
+include compact.mk

@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/signoff/ci
 EARLY_OUT := $(BUILD)/signoff/early
 
-.PHONY: ci ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early
+.PHONY: ci ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early ci-compact
 
-ci: ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early
+ci: ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early ci-compact
 
 # Tools of the machine image that the flow and sign-off need
 ci-tools:
@@ -39,3 +39,6 @@ ci-flow: place check-floorplan check-floorplan-bad check-stage-bad spares-placed
 # Constraints and taps on the placed design
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --early $(PLACED_DEF) --out $(EARLY_OUT)
+
+# The compact derivative through placement, with its floorplan and spare checks
+ci-compact: compact-place compact-check-floorplan compact-spares-placed

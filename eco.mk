@@ -17,7 +17,7 @@ ECO_BASE := $(BUILD)/route/3_detail_route
 ECO_DEF := $(ECO)/$(DESIGN)_$(ECO_NAME).def
 ECO_GDS := $(ECO)/$(DESIGN)_$(ECO_NAME).gds
 ECO_NETLIST := $(ECO)/$(DESIGN)_$(ECO_NAME).v
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME)_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_$(ECO_NAME)
 COUNT_TOUCHED := $(PYTHON) eco/count_touched.py
 
@@ -241,7 +241,7 @@ $(eval $(call handoff_revision,$(ECO_NAME),$(ECO_LAST)/eco.odb,$(ECO_LAST),$(ECO
 # Each timing model stands in a small top in a timing session of the open
 # tools, and its port slacks are held to the block's own at each corner.
 TIMER_RUN := sta -exit -no_splash
-CHECK_VIEWS := $(PYTHON) scripts/check_views.py --rtl rtl/sldc_enc.sv --settings flow/settings.tcl \
+CHECK_VIEWS := $(PYTHON) scripts/check_views.py --rtl rtl/sldc_enc.sv $(addprefix --settings ,$(SETTINGS_FILES)) \
     --corners $(HANDOFF_CORNERS) --constant m_axis_tkeep
 BASE_PERIOD := $(shell sed -n 's/.*{ set core_period \([0-9.]*\) }$$/\1/p' constraints/func.sdc)
 READ_BACK := handoff/read_back.tcl handoff/sldc_top.v handoff/sldc_top.sdc handoff/port_slacks.tcl

@@ -12,14 +12,20 @@ paths_name = $(if $(filter $(BUILD)/%,$(1)),--name $(patsubst $(BUILD)/%,%,$(1))
 
 .PHONY: worst-paths worst-paths-bad
 
+PATHS_TITLE ?= base revision
+PATHS_REVISIONS ?= eco eco150
+PATHS_TITLE.eco := 145 MHz ECO revision
+PATHS_TITLE.eco150 := 150 MHz ECO revision
+PATHS_RUN.eco = $(PATHS_RUN_ECO)
+PATHS_RUN.eco150 = $(PATHS_RUN_ECO150)
+
 worst-paths:
 	@mkdir -p $(PATHS)
 	@$(WORST_PATHS) --run $(PATHS_RUN_BASE) $(call paths_name,$(PATHS_RUN_BASE)) \
-	    --title "Worst timing paths of the base revision" --out $(PATHS)/base.rst
-	@$(WORST_PATHS) --run $(PATHS_RUN_ECO) $(call paths_name,$(PATHS_RUN_ECO)) \
-	    --title "Worst timing paths of the 145 MHz ECO revision" --out $(PATHS)/eco.rst
-	@$(WORST_PATHS) --run $(PATHS_RUN_ECO150) $(call paths_name,$(PATHS_RUN_ECO150)) \
-	    --title "Worst timing paths of the 150 MHz ECO revision" --out $(PATHS)/eco150.rst
+	    --title "Worst timing paths of the $(PATHS_TITLE)" --out $(PATHS)/base.rst
+	@$(foreach revision,$(PATHS_REVISIONS),$(WORST_PATHS) --run $(PATHS_RUN.$(revision)) \
+	    $(call paths_name,$(PATHS_RUN.$(revision))) --title "Worst timing paths of the $(PATHS_TITLE.$(revision))" \
+	    --out $(PATHS)/$(revision).rst &&) true
 
 # Bad case
 # A copy of one run's setup and hold reports is read once as it is, and must

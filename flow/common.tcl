@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A derivative's settings over the base's
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
 set build $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)

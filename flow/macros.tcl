@@ -19,15 +19,22 @@ proc on_sites {x} { expr {($x / $::site_width) * $::site_width} }
 proc span {args} { lmap value $args { format %.3f [um $value] } }
 
 # Bands, from the north edge of the core down
-# The head table stands against the north edge, then come the corridor, the
-# upper window row (pins south), the channel, the lower row (pins north) and
-# the match tables. The south band takes the rest, with the output FIFO
-# against the south edge.
+# The head table stands against the north edge, then come the corridor and
+# the window rows of window_stack, each row R0 (pins south) or MX (pins
+# north) with the space under it. The match tables follow, and the south band
+# takes the rest, with the output FIFO against the south edge.
 set north_bottom [expr {$top - $north_band_rows * $row_height}]
 set corridor_bottom [expr {$north_bottom - $corridor_rows * $row_height}]
 set upper_top [expr {$corridor_bottom - $corridor_gap_rows * $row_height}]
-set upper_y [expr {$upper_top - [$wide getHeight]}]
-set lower_y [expr {$upper_y - [dbu $window_channel] - [$wide getHeight]}]
+set row_tops {}
+set row_orients {}
+set row_top $upper_top
+foreach {orient space} [concat $window_stack [expr {$match_gap_rows * $row_height / [dbu 1]}]] {
+    lappend row_tops $row_top
+    lappend row_orients $orient
+    set row_top [expr {$row_top - [$wide getHeight] - [dbu $space]}]
+}
+set lower_y [expr {[lindex $row_tops end] - [$wide getHeight]}]
 set match_y [expr {$lower_y - $match_gap_rows * $row_height - [$narrow getHeight]}]
 if {$match_y - $bottom < 2 * [$wide getHeight]} {
     error "macros: the south band is [format %.1f [um [expr {$match_y - $bottom}]]] um high, too little for the FIFO and its logic"
@@ -38,28 +45,55 @@ set window_field [span $lower_y $upper_top]
 set match_band [span $match_y [expr {$match_y + [$narrow getHeight]}]]
 set south_band [span $bottom $match_y]
 
+# Channels that the window rows face, each as {bottom top}
+set channels {}
+set bottoms [lmap row_top $row_tops { expr {$row_top - [$wide getHeight]} }]
+set below_tops [concat [lrange $row_tops 1 end] [expr {$match_y + [$narrow getHeight]}]]
+set above_bottoms [concat $corridor_bottom [lrange $bottoms 0 end-1]]
+foreach row_top $row_tops row_bottom $bottoms orient $row_orients below $below_tops above $above_bottoms {
+    if {$orient eq "R0"} {
+        lappend channels [list $below $row_bottom]
+    } else {
+        lappend channels [list $row_top $above]
+    }
+}
+set channels [lsort -unique $channels]
+set window_channels [lmap channel $channels { span {*}$channel }]
+
 # Columns
-# The width that the three window copies leave free is shared out as two
-# gaps between them and half a gap at each core edge, so that wires from the
-# north band also pass the window rows at both edges. Each match table is
-# centred under its column, so the gaps between match tables line up with
-# those between window copies.
-set gap [expr {($right - $left - 3 * [$wide getWidth]) / 3}]
-set columns [lmap index {0 1 2} {
-    on_sites [expr {$left + $gap / 2 + $index * ([$wide getWidth] + $gap)}]
-}]
-set match_columns [lmap x $columns { on_sites [expr {$x + ([$wide getWidth] - [$narrow getWidth]) / 2}] }]
+# The width that the window copies leave free is shared out as gaps between
+# them and half a gap at each core edge, so that wires from the north band
+# also pass the window rows at both edges. With three columns each match table
+# is centred under its column, so the gaps between match tables line up with
+# those between window copies; with two they are spread over the core alike.
+set column_count $window_columns
+set gap [expr {($right - $left - $column_count * [$wide getWidth]) / $column_count}]
+set columns {}
+for {set index 0} {$index < $column_count} {incr index} {
+    lappend columns [on_sites [expr {$left + $gap / 2 + $index * ([$wide getWidth] + $gap)}]]
+}
+if {$column_count == 3} {
+    set match_columns [lmap x $columns { on_sites [expr {$x + ([$wide getWidth] - [$narrow getWidth]) / 2}] }]
+    set fifo_x [lindex $columns 1]
+} else {
+    set match_gap [expr {($right - $left - 3 * [$narrow getWidth]) / 3}]
+    set match_columns [lmap index {0 1 2} {
+        on_sites [expr {$left + $match_gap / 2 + $index * ([$narrow getWidth] + $match_gap)}]
+    }]
+    set fifo_x [on_sites [expr {($left + $right - [$wide getWidth]) / 2}]]
+}
 set head_x [on_sites [expr {($left + $right) / 2}]]
 if {$head_x + [$wide getWidth] > $right} { error "macros: the head table does not fit east of the centre" }
-set fifo_x [lindex $columns 1]
 
 set macro_places [list u_head_table $wide_master {*}[span $head_x [expr {$top - [$wide getHeight]}]] R0]
-foreach index {0 1 2} x $columns {
-    lappend macro_places u_window$index $wide_master {*}[span $x $upper_y] R0
+set index 0
+foreach row_top $row_tops orient $row_orients {
+    foreach x $columns {
+        lappend macro_places u_window$index $wide_master {*}[span $x [expr {$row_top - [$wide getHeight]}]] $orient
+        incr index
+    }
 }
-foreach index {3 4 5} x $columns {
-    lappend macro_places u_window$index $wide_master {*}[span $x $lower_y] MX
-}
+if {$index != 6} { error "macros: window_stack and window_columns give $index window copies, not 6" }
 foreach index {0 1 2} x $match_columns {
     lappend macro_places u_match$index $narrow_master {*}[span $x $match_y] R0
 }
@@ -69,7 +103,7 @@ lappend macro_places u_fifo $wide_master {*}[span $fifo_x $bottom] MX
 # Each gap between window copies gets a keep-out in its middle, and each core
 # edge half of one, so that the placer keeps the way past the rows for wires.
 set soft_blockages {}
-foreach west [lrange $columns 0 1] east [lrange $columns 1 2] {
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
     set middle [expr {($west + [$wide getWidth] + $east) / 2}]
     set half [expr {min([dbu $gap_keepout_width], $east - $west - [$wide getWidth]) / 2}]
     lappend soft_blockages {*}[span [expr {$middle - $half}] $lower_y [expr {$middle + $half}] $upper_top]
@@ -81,6 +115,17 @@ set fence [dbu $fence_length]
 lappend soft_blockages {*}[span [expr {$left + $fence}] $corridor_bottom [expr {$right - $fence}] $north_bottom]
 set stage_one_fence [span $left $corridor_bottom [expr {$left + $fence}] $north_bottom]
 set stage_two_fence [span [expr {$right - $fence}] $corridor_bottom $right $north_bottom]
+
+# Channel spans at the gap mouths, which the power grid keeps clear of stacks
+lassign $channel_stack_clear before after
+set stack_clear_boxes {}
+foreach channel $channels {
+    lassign $channel channel_bottom channel_top
+    foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+        lappend stack_clear_boxes [span [expr {$west + [$wide getWidth] - [dbu $before]}] \
+            [expr {$channel_bottom + [dbu $macro_halo]}] [expr {$east + [dbu $after]}] [expr {$channel_top - [dbu $macro_halo]}]]
+    }
+}
 
 # Pin ranges along the north and south edges
 set pin_groups {}
@@ -207,8 +252,8 @@ close $report
 # The plan as derived, for the later stages and the floorplan check
 set plan [open $build/floorplan/plan.tcl w]
 puts $plan "# Floorplan of sldc_enc for a die width of $die_width um, derived by flow/macros.tcl"
-foreach name {die_area core_area north_band corridor window_field match_band south_band macro_places
-    soft_blockages stage_one_fence stage_two_fence pin_groups} {
+foreach name {die_area core_area north_band corridor window_field window_channels match_band south_band macro_places
+    soft_blockages stage_one_fence stage_two_fence stack_clear_boxes pin_groups} {
     puts $plan "set $name {[set $name]}"
 }
 close $plan

@@ -44,26 +44,7 @@ pdngen
 # to 3.2 mV at worst with it (VSS), against a limit of 36 mV. The rows in the
 # macros' halo keep theirs, since their rails stop at the gaps.
 set block [ord::get_db_block]
-set upper_x {}
-foreach {name master x y orientation} $macro_places {
-    if {![string match u_window* $name]} { continue }
-    set window_width [um [[[ord::get_db] findMaster $master] getWidth]]
-    set window_height [um [[[ord::get_db] findMaster $master] getHeight]]
-    if {$orientation eq "R0"} {
-        lappend upper_x $x
-        set channel_top $y
-    } else {
-        set channel_bottom [expr {$y + $window_height}]
-    }
-}
-set upper_x [lsort -real $upper_x]
-set clear_boxes {}
-set edge $macro_halo
-foreach west [lrange $upper_x 0 end-1] east [lrange $upper_x 1 end] {
-    lassign $channel_stack_clear before after
-    lappend clear_boxes [list [expr {$west + $window_width - $before}] [expr {$channel_bottom + $edge}] \
-        [expr {$east + $after}] [expr {$channel_top - $edge}]]
-}
+set clear_boxes $stack_clear_boxes
 
 set removed 0
 foreach net_name {VDD VSS} {

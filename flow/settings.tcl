@@ -37,7 +37,10 @@ set top_supply_layer TopMetal1
 set north_band_rows 53
 set corridor_rows 24
 set corridor_gap_rows 4
-set window_channel 180.0
+# Window copies in columns, and their rows from the top down: each row's
+# orientation and the space under it. The last row's space is the match gap.
+set window_columns 3
+set window_stack {R0 180.0 MX}
 set match_gap_rows 8
 set macro_halo 5.0
 

@@ -296,8 +296,9 @@ def check_die(layout, settings, report):
     if width <= height:
         report.fail("the long edge of the die does not run east to west")
     ratio = width / height
-    if abs(ratio - 1.6) > 0.02:
-        report.fail(f"die aspect ratio {ratio:.3f}, not 1.6")
+    aspect = float(settings.get("die_aspect", 1.6))
+    if abs(ratio - aspect) > 0.02:
+        report.fail(f"die aspect ratio {ratio:.3f}, not {aspect:g}")
     report.note(f"die {width:.2f} x {height:.2f} um, ratio {ratio:.3f}")
 
 
@@ -360,7 +361,12 @@ def check_macros(layout, settings, sizes, classes, report):
             report.fail(f"{name} leaves its band {band} ({bottom} to {top})")
         pins_down = orientation in ("R0", "MY")
         facing = "south" if pins_down else "north"
-        if word.startswith("u_window"):
+        if word.startswith("u_window") and "window_channels" in settings:
+            channels = [numbers(tcl_words(channel)) for channel in settings["window_channels"]]
+            edge = box[1] if pins_down else box[3]
+            faced = [channel for channel in channels if abs((channel[1] if pins_down else channel[0]) - edge) < 0.01]
+            expected = facing if faced else "a channel"
+        elif word.startswith("u_window"):
             channel = numbers(settings["window_field"])
             middle = (channel[0] + channel[1]) / 2
             expected = "south" if box[1] > middle else "north"

@@ -324,7 +324,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", type=pathlib.Path, required=True)
     parser.add_argument("--rtl", type=pathlib.Path, required=True)
-    parser.add_argument("--settings", type=pathlib.Path, required=True)
+    parser.add_argument("--settings", type=pathlib.Path, action="append", required=True,
+                        help="settings files, a later one overriding an earlier")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--constant", action="append", default=[],
                         help="an output that the block ties to a constant, with no path to time")
@@ -333,7 +334,9 @@ def main():
     findings, lines, ports = [], [], {}
     try:
         ports = rtl_ports(arguments.rtl)
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         folder = arguments.views
 
         names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_pg.v", f"{DESIGN}_func.sdc",

@@ -15,7 +15,7 @@ import sys
 from check_floorplan import Layout, Unreadable, read_lef_sizes, read_settings
 
 # Die widths are taken in steps of 4.8 um, so that the height at 1.6:1 is a
-# whole multiple of 3 um and lies on the manufacturing grid.
+# whole multiple of 3 um (at 1.2:1 of 4 um) and lies on the manufacturing grid.
 STEP = 4.8
 GRID = 0.005
 
@@ -51,13 +51,16 @@ def core_of(width, settings, site):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
-    parser.add_argument("--settings", type=pathlib.Path, required=True)
+    parser.add_argument("--settings", type=pathlib.Path, action="append", required=True,
+                        help="settings files, a later one overriding an earlier; --update writes the last")
     parser.add_argument("--lef", type=pathlib.Path, action="append", required=True)
     parser.add_argument("--update", action="store_true", help="write the width into the settings")
     arguments = parser.parse_args()
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         sizes, classes = read_lef_sizes(arguments.lef)
         site = read_site(arguments.lef, settings["site"])
         layout = Layout(arguments.def_file)
@@ -96,12 +99,13 @@ def main():
     print(f"size_die: set die_width {width:g}")
 
     if arguments.update:
-        text = arguments.settings.read_text()
+        target_file = arguments.settings[-1]
+        text = target_file.read_text()
         text, count = re.subn(r"^set die_width \S+$", f"set die_width {width:g}", text, flags=re.M)
         if count != 1:
-            sys.exit(f"size_die: {arguments.settings} holds {count} die_width lines, not one")
-        arguments.settings.write_text(text)
-        print(f"size_die: {arguments.settings} updated")
+            sys.exit(f"size_die: {target_file} holds {count} die_width lines, not one")
+        target_file.write_text(text)
+        print(f"size_die: {target_file} updated")
 
 
 if __name__ == "__main__":

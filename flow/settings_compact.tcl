@@ -1,0 +1,21 @@
+# Layout settings of the compact derivative sldc_enc_c, over flow/settings.tcl
+
+# Floorplan
+# A 1.2:1 outline filled to 60%. Three window copies no longer fit side by
+# side, so they stand in two columns of three rows (doc/floorplan.rst,
+# Compact derivative).
+set die_width 1987.2
+set die_aspect 1.2
+set max_utilization 0.60
+
+# Window rows from the top: the upper pair faces the first channel with the
+# middle pair, the lower pair faces the second channel above the match tables.
+set window_columns 2
+set window_stack {R0 160.0 MX 15.12 R0}
+set match_gap_rows 32
+
+# Power grid
+# Strap columns every 37.8, as in the base. This offset keeps each of them at
+# least 10 from the side edges of the window copies of both columns, so no
+# via stack stands in the mouth of a gap.
+set top_strap_offset 36.4
