@@ -145,7 +145,15 @@ again, and the port buffer, both synchronizer flops and the test-mode bypass
 mux go into the second row under the core's top edge (``rst_core_n``) or the
 third (``rst_buf_n``), starting at the pin. The reset input's max-delay bound
 then covers the port buffer alone. Only the mux output crosses the die, and
-the release it carries is timed at the full period.
+the release it carries is timed at the full period (Reset tree, below).
+
+The bound is 3.0 ns in the functional mode, half the period of ``clk_buf``.
+The wire from the pin to a synchronizer under it takes about 0.2 ns, so the
+bound holds the synchronizers there and leaves the top level the rest of the
+cycle for its own reset tree. The reset ports' input delay counts from the
+clock's source edge: an input delay at the registers' mean arrival, as the
+other ports have, would add the whole clock tree (about 2.4 ns at the slow
+corner) to a path that ``-ignore_clock_latency`` is meant to keep free of it.
 
 Power grid
 ----------
@@ -256,6 +264,48 @@ After the tree the constraints are read again, so that the port budgets count
 from the built tree, and setup and hold are repaired at the slow and the fast
 corner. Hold repair runs with ``scan_en`` set free, so that the scan paths of
 shift mode get their hold cells too.
+
+Reset tree
+----------
+
+The synchronized core reset (``u_core_reset``, through its test-mode bypass
+mux) clears 889 registers all over the die. Left to design repair, that net
+was buffered as chains: the repair puts short segments on every net ahead of
+reset pins, against crosstalk that no limit of ours asks for, and in the
+release 1.5 base the release reached ``u_output_fifo.marker_count[1]``
+through 37 cells, with 0.278 ns of recovery slack at 7.142 ns and 0.237 ns
+at 6.666 ns. The release has a whole period, so that margin was left to the
+placement of each run.
+
+The tree is now planned right after global placement, before any repair
+(``flow/reset_tree.tcl``). The buffers that timing-driven placement put on
+the net are taken off. The loads are then split by recursive bisection into
+groups of at most 7 near each other, and a buffer goes to the centre of each
+group. The same is done on those buffers in groups of at most 8, as the
+Liberty's fanout limit of 8 binds, until 8 or fewer are left, which a root
+buffer beside the mux drives. Each leaf keeps one load free, because a metal
+fix that adds a flip-flop joins it to the reset of a register nearby (the
+spare drill's ``packet_open`` does); with full leaves of 8 that join broke
+the fanout limit. Leaf buffers are 4x, the second level 8x and the levels
+above and the root 16x, for the longer wires between groups. The tree's
+cells and nets are marked so that later repairs leave them as they are; its
+slew and load stay within the Liberty's limits, which sign-off's electrical
+check holds.
+
+=====  ==============  ======  ===========  ==============================
+level  cell            count   fanout       spans
+=====  ==============  ======  ===========  ==============================
+1      sg13g2_buf_4    127     7            one group of registers
+2      sg13g2_buf_8    16      7 to 8       about an eighth of the die
+3      sg13g2_buf_16   2       8            the west and the east half
+root   sg13g2_buf_16   1       2            beside the mux
+=====  ==============  ======  ===========  ==============================
+
+Every reset pin is now five cells from the synchronizer (the mux, the root
+and three buffers). In the routed base of release 1.6 the worst recovery
+slack of the core reset is 4.39 ns at 7.142 ns at the slow corner, in the
+flow's own timing, against 0.278 ns before. The ``clk_buf`` reset has two
+loads, the valid flags of the pass-through, and its wire is left to repair.
 
 Spare cells
 -----------
@@ -432,3 +482,93 @@ shift  fast    40.0    14.094     0          0.047     0
 
 Sign-off of the same layout read +0.315 ns of setup and +0.048 ns of hold
 (runs/release_1.4.rst).
+
+Compact derivative
+------------------
+
+The compact derivative (``sldc_enc_c``) is the same block, RTL, macros,
+clocks and pin edges in a smaller slot: a 1.2:1 rectangle whose core the
+placed cells and macros fill to 60%, against the base's 1.6:1 at 50%. Its
+settings (``flow/settings_compact.tcl``) override the base's, and the flow is
+the same; ``make compact-TARGET`` runs any target of the base in the build
+folder ``compact/`` with them.
+
+The die is sized as the base's (``make compact-die-size``, 60% in place of
+50%, widths in steps of 4.8, which at 1.2:1 give heights in steps of 4). The
+cells and macros of the placed base (1.913 mm2) put the first width at
+1987.2. Placed at that width, the derivative has 0.994 mm2 of cells and
+0.919 mm2 of macros in a core of 1963.2 x 1625.4 (3.191 mm2), 59.9%; one step
+narrower is over 60%, so the width stayed at the first placement. The
+outline is 1987.2 x 1656.0 (3,290,803 um2), which the derivative's limits
+hold as its outline goal.
+
+A row of three window copies takes 2108.5, more than the core is wide, so
+the six copies stand in two columns of three rows. The pins of a copy run
+along one long edge, and both of its read ports use the whole edge (data
+from 2 to 700 along it, address and control in the middle), so every row
+must face a channel with that edge:
+
+===============  =================================  ====================
+band             rule                               at a die of 1987.2
+===============  =================================  ====================
+north band       53 rows, head table (R0) in the    1440.18 to 1640.52
+                 middle against the north edge
+corridor         24 rows                            1349.46 to 1440.18
+upper row        ``u_window0``, ``1`` (R0)          1197.37 to 1334.34
+first channel    160, faced by the upper and the    1037.37 to 1197.37
+                 middle row
+middle row       ``u_window2``, ``3`` (MX)          900.40 to 1037.37
+lower row        ``u_window4``, ``5`` (R0), 4 rows  748.31 to 885.28
+                 under the middle row, back to back
+second channel   32 rows (121), faced by the lower  627.35 to 748.31
+                 row
+match band       ``u_match0`` to ``2`` (R0)         508.57 to 627.35
+south band       the rest, output FIFO (MX) in the  15.12 to 508.57
+                 middle against the south edge
+===============  =================================  ====================
+
+The comparator's engines read the copies at their read ports, so they stand
+in the two channels, four copies on the first and two on the second. The
+two columns leave 278.8 across, shared as one gap of 278.8 in the middle and
+half a gap at each edge, so the engines of the two channels meet in the
+middle gap and along the edges. The middle row and the lower row stand back
+to back, pins away from each other, 15 apart, which only supply straps
+cross. The match tables face south, to the match store and the cost unit,
+which fill the south band under them; the comparator's order buffer and
+output stage, which write the match tables and the cost unit's length
+stream, stand under the east table. The emitter stands by the output FIFO,
+and ``m_axis_*`` leave the south edge from 12 east of the FIFO. The match
+tables are spread evenly over the core (gaps of 237.6), since two columns
+give no three gaps to line them up with.
+
+Everything else is the base's rule at the new size: the head table's west
+edge at the core's centre, the north pin range ending 12 west of it, the
+corridor with its 300-long fences at both ends, the soft keep-outs of 85 in
+the middle gap and of 42.5 at both edges over the window field, the halo of
+5, and the power grid. The straps' offset is 36.4, which keeps every strap
+column at least 10.6 from the side edges of both columns of copies, and the
+rails of both channels have no stack from 120 west to 20 east of the middle
+gap, as in the base.
+
+The placed layout was timed at the slow corner with ideal clocks and the
+routed one after extraction (runs/compact_derivative.rst):
+
+=============================  ==========  ==========  ============  ========
+layout                         placed,     placed,     routed,       hold,
+                               7.142 ns    6.896 ns    7.142 / 6.896 fast
+=============================  ==========  ==========  ============  ========
+plan as above, first strap     +0.568      +0.330      +0.346 /      +0.048
+offset                                                 +0.108
+comparator kept to the window  +0.154      -0.084      not routed    
+field
+straps off the gap mouths      +0.548      +0.310      +0.362 /      +0.060
+                                                       +0.124
+the same, reset leaves of 7    +0.567      +0.329      +0.325 /      +0.061
+(release 1.6)                                          +0.087
+=============================  ==========  ==========  ============  ========
+
+Global routing of the release layout left 1 track over the kept-back
+capacity on 1 gcell edge before its repair, as the base's, and detailed
+routing ended clean. The derivative closes 140 MHz with the flow's margin
+and meets 145 MHz as laid out, so its 145 MHz revision, as the base's, is
+the layout of one round at 6.666 ns (runs/compact_derivative.rst).

@@ -133,23 +133,6 @@ foreach inst [$block getInsts] {
 }
 puts "Labelled [llength $macro_rows] macros"
 
-# Unit clock gates, each at the root of its unit's tree
-set unit_gates 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^(u_[a-z_]+)\.u_unit_gate\.u_cell$} $name -> unit]} {
-        continue
-    }
-    gui::highlight_inst $name 1
-    lassign [microns [$inst getBBox]] x0 y0 x1 y1
-    put_label [expr {($x0 + $x1) / 2}] $y1 "bottom center" $small_size cyan "clock gate [string range $unit 2 end]"
-    incr unit_gates
-}
-if {$unit_gates != 8} {
-    error "expected the eight unit clock gates, found $unit_gates"
-}
-puts "Labelled $unit_gates unit clock gates"
-
 # Fences and corridor
 set fences {}
 foreach region [$block getRegions] {
@@ -182,6 +165,39 @@ foreach blockage [$block getBlockages] {
 if {!$corridor_found} {
     error "no soft blockage fills the corridor between the fences"
 }
+
+# Unit clock gates, each at the root of its unit's tree
+# A gate can stand close to another or to a fence, so its label takes the
+# first of a few rows above and below the cell that no earlier label covers.
+proc put_free_label {x y1 y0 size color text} {
+    global row_pitch
+    foreach step {0 1 2 3 4} {
+        foreach {y anchor} [list [expr {$y1 + $step * 0.8 * $row_pitch}] "bottom center" \
+            [expr {$y0 - $step * 0.8 * $row_pitch}] "top center"] {
+            if {![overlaps [label_box $x $y $anchor $size $text]]} {
+                put_label $x $y $anchor $size $color $text
+                return
+            }
+        }
+    }
+    error "no free place for the label $text"
+}
+
+set unit_gates 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(u_[a-z_]+)\.u_unit_gate\.u_cell$} $name -> unit]} {
+        continue
+    }
+    gui::highlight_inst $name 1
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    put_free_label [expr {($x0 + $x1) / 2}] $y1 $y0 $small_size cyan "clock gate [string range $unit 2 end]"
+    incr unit_gates
+}
+if {$unit_gates != 8} {
+    error "expected the eight unit clock gates, found $unit_gates"
+}
+puts "Labelled $unit_gates unit clock gates"
 
 # Pin groups
 # The stream and pass-through buses form one group each, and every other
