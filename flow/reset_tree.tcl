@@ -32,7 +32,7 @@ proc reset_tree_point {iterm} {
 proc reset_tree_buffer {master name x y net loads} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
