@@ -255,7 +255,7 @@ signoff-timing: gds
 # The kit's whole DRC deck, extra rules included, on the GDS of each revision.
 # It takes over an hour, the extra rules on one core, so it stays out of
 # make signoff and is run once on each final layout.
-DRC_FULL_CONFIG := signoff/$(DESIGN)_drc.toml
+DRC_FULL_CONFIG := signoff/$(SIGNOFF_NAME)_drc.toml
 
 .PHONY: drc-full drc-full-eco drc-full-eco150
 drc-full: gds

@@ -532,7 +532,9 @@ make target             check
                         stage fails on any cell changed, any new fanout over 8
                         and any new or worse timing miss, and
                         ``spare-drill-bad`` must see it refuse a patch that the
-                        spares near the queue cannot make
+                        spares near the queue cannot make, a ``clock`` line on
+                        a data pin, and a tree with no net that has room under
+                        a lowered fanout limit
 ``worst-paths-bad``     the worst-path table refuses a copy of a sign-off run with
                         one path's slack line cut
 ``rtl-assertions-bad``  patched copies of the RTL, one with the engine's read
@@ -552,6 +554,16 @@ make target             check
                         of the round, have the same DEF and GDS, byte for byte
 ``path-breakdown-bad``  the path breakdown refuses its reports with one path's
                         slack line cut
+``test-mode-sim``,      every clock gate passes the clock with ``scan_en`` high
+``test-mode-mutant``    and with ``test_mode`` high, and stops when idle; the
+                        mutant with one gate's test enable stuck at 0, and a
+                        unit gate's test enable stuck at 1, must each fail on
+                        their gate alone; run in CI
+``compact-*``           any target on the compact derivative, in its own build
+                        folder; ``signoff-compact`` runs its sign-offs, scan
+                        shift, four-state reset, proofs, power, spares, views
+                        and worst paths, and ``ci-compact`` its placement,
+                        floorplan and spare checks in CI
 ======================  =========================================================
 
 The first run of ``xsim`` found ``m_axis_tlast``, ``m_axis_tuser`` and
