@@ -24,7 +24,10 @@ foreach period $periods {
 
     # Reset ports and the core reset's release
     set path [report_file final reset_${mode}_${corner}_$period.rpt]
-    report_checks -from [get_ports {rst_core_n rst_buf_n}] -path_delay max -digits 3 > $path
+    close [open $path w]
+    foreach port {rst_core_n rst_buf_n} {
+        report_checks -from [get_ports $port] -path_delay max -digits 3 >> $path
+    }
     report_checks -from [get_cells -hierarchical *u_core_reset.u_sync.stage2_q*] -path_delay max -digits 3 >> $path
 
     set figures {}
