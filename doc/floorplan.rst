@@ -302,9 +302,10 @@ root   sg13g2_buf_16   1       2            beside the mux
 =====  ==============  ======  ===========  ==============================
 
 Every reset pin is now five cells from the synchronizer (the mux, the root
-and three buffers). In the routed base of release 1.6 the worst recovery
+and three buffers); in the compact derivative six, where repair put a buffer
+between the synchronizer and the mux, on a net outside the kept tree. In the routed base of release 1.6 the worst recovery
 slack of the core reset is 4.39 ns at 7.142 ns at the slow corner, in the
-flow's own timing, against 0.278 ns before. The ``clk_buf`` reset has two
+flow's own timing and at sign-off, against 0.278 ns before. The ``clk_buf`` reset has two
 loads, the valid flags of the pass-through, and its wire is left to repair.
 
 Spare cells

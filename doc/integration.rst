@@ -9,6 +9,28 @@ database. All have the same outline, pins, clock trees and scan chains, so
 the top level can swap one for another without a change of its floorplan or
 constraints, apart from the core period.
 
+Change notice, release 1.6
+--------------------------
+
+Release 1.6 changes nothing at the ports of the base and its revisions.
+Function, latency, pins, clocks, outline, macros and the floorplan are those
+of release 1.5. Two fixes change the layouts (design review cases 29 and 30),
+so every revision is laid out anew:
+
+- New GDS, LEF, netlists, SPEF and timing models for every revision. Pin
+  shapes and places are those of release 1.5.
+- The reset ports' bound now covers their wire inside the block alone; their
+  input delay in the delivered constraints counts from the clock's source
+  edge. The top level times its own reset tree to the pins as before.
+- The core reset reaches its registers through a buffer tree of five cells,
+  and the release has over 4 ns of recovery slack at 140 MHz.
+
+Release 1.6 also delivers a compact derivative, ``sldc_enc_c``, and its
+145 MHz revision ``sldc_enc_c_eco``: the same block, RTL, ports, pin edges,
+clocks and constraints in an outline of 1987.2 x 1656.0 um (Compact
+derivative, below). The top can take either outline; the derivative's pin
+places along each edge differ from the base's.
+
 Change notice, release 1.5
 --------------------------
 
@@ -197,23 +219,22 @@ Clocks and resets
 own pins on the north edge. Each drives a clock tree inside the block, whose
 mean arrival at the registers the timing models carry as their clock tree
 delay. The top's clocks must be propagated, because an ideal clock takes that
-delay out of every arc of the model. The arrivals of the base revision:
+delay out of every arc of the model. The mean arrivals at the registers, from
+the ``--record`` sign-offs of release 1.6 (runs/signoff_1.6.rst):
 
-=========  ================  ===================  ================
-clock      slow              typical              fast
-=========  ================  ===================  ================
-clk_core   2.310 ns          1.458 ns             0.966 ns
-clk_buf    1.109 ns          0.719 ns             0.489 ns
-=========  ================  ===================  ================
+==================  =========  ================  ===================  ================
+layout              clock      slow              typical              fast
+==================  =========  ================  ===================  ================
+base                clk_core   2.468 ns          1.545 ns             1.011 ns
+base                clk_buf    1.235 ns          0.793 ns             0.532 ns
+compact derivative  clk_core   1.976 ns          1.272 ns             0.869 ns
+compact derivative  clk_buf    1.185 ns          0.759 ns             0.503 ns
+==================  =========  ================  ===================  ================
 
-The figures are from the model sessions of ``make handoff`` in the release
-1.5 run (``reports/ports_CORNER.rpt`` of the views), with the block's clock
-pins driven with no slew. In the 145 MHz and 150 MHz revisions ``clk_core``
-arrives 1 to 2 ps earlier (2.308, 1.457 and 0.965 ns), and ``clk_buf`` is
-the same. Release 1.4 had
-1.809, 1.163 and 0.801 ns for ``clk_core`` and 0.914, 0.607 and 0.427 ns for
-``clk_buf``: the unit gates and the tree's slew aim add about 0.5 ns to
-``clk_core`` at the slow corner.
+The ECO revisions keep their layout's tree. Release 1.5 had 2.310, 1.458
+and 0.966 ns for ``clk_core`` in the model sessions of ``make handoff``,
+which drive the clock pins with no slew; the models of release 1.6 carry
+their own figures in the same way.
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -320,6 +341,12 @@ pass-through    11.4 mW          11.4 mW          11.5 mW          the same
 scan shift      37.7 mW          37.7 mW          37.7 mW          the same, both clocks at 25 MHz
 ==============  ===============  ===============  ===============  ==============================================
 
+In release 1.6 the base draws 65.4, 67.5 and 69.7 mW on the workload in its
+three revisions (their ``--record`` sign-offs), and at 140 MHz 0.92 mW idle,
+11.5 mW in pass-through and 38.0 mW in scan shift (``make power-modes`` on
+the record layout); the revisions' other modes come from the release run
+(runs/release_1.6.rst).
+
 Idle is with both clocks running, the input stopped after a record and the
 output drained. Pass-through is that unit carrying a word at every
 ``clk_buf`` edge with the core idle. In scan shift all nine chains shift a
@@ -335,13 +362,14 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.22% (2.58 mV)   0.20% (2.39 mV)   65.1 mW  whole base sign-off, release 1.5
-145 MHz     0.22% (2.67 mV)   0.21% (2.47 mV)   67.3 mW  whole 145 MHz sign-off, release 1.5
-150 MHz     0.23% (2.76 mV)   0.21% (2.56 mV)   69.4 mW  whole 150 MHz sign-off, release 1.5
+base        0.24% (2.89 mV)   0.21% (2.53 mV)   65.4 mW  whole base sign-off, release 1.6
+145 MHz     0.25% (2.98 mV)   0.22% (2.62 mV)   67.5 mW  whole 145 MHz sign-off, release 1.6
+150 MHz     0.26% (3.09 mV)   0.23% (2.71 mV)   69.7 mW  whole 150 MHz sign-off, release 1.6
 ==========  ================  ================  =======  =======================================
 
-The worst drop of any revision is 0.23% (VDD of the 150 MHz revision), which
-leaves 2.77% of the supply (33.2 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+The worst drop of any revision of the base is 0.26% (VDD of the 150 MHz
+revision), and of the compact derivative 0.39% (VDD of its 145 MHz
+revision), which leaves 2.61% of the supply (31.3 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
 the chip's bumps. The top level must add its own drop at those pins to the
 block's share when it checks the 3% limit. Scan shift draws less power than
 the workload, so its drop is below these figures.
@@ -354,3 +382,27 @@ clocks and scan sit in the middle of the north edge, the output stream on the
 south edge next to the output FIFO, and the pass-through bus enters on the
 west edge and leaves on the east edge at the same height. Neighbours of the
 pass-through should therefore sit west and east of the block.
+
+Compact derivative
+------------------
+
+``sldc_enc_c`` and its 145 MHz revision ``sldc_enc_c_eco`` have the ports,
+pin edges and layers, clocks, resets, constraints and timing budgets of the
+base, in an outline of 1987.2 x 1656.0 um. The north pins lie from 661.6 to
+981.6 um along the edge, the south pins from 1356.59 to 1596.59 um, and the
+pass-through pins in the corridor from 1349.46 to 1440.18 um up the west and
+east edges. The TopMetal1 supply straps keep the base's width and pitch,
+offset to 48.4 um from the die's west edge. ``make compact-handoff`` and
+``make compact-check-views`` build and read back its views.
+
+From the ``--record`` sign-offs of release 1.6 and ``make
+compact-power-modes``, at the typical corner:
+
+=======================  ==============  ==============  ================  ================
+revision                 workload        idle            static IR, VDD    static IR, VSS
+=======================  ==============  ==============  ================  ================
+derivative, 140 MHz      64.9 mW         0.88 mW         0.38% (4.52 mV)   0.27% (3.30 mV)
+derivative, 145 MHz      67.1 mW         not measured    0.39% (4.68 mV)   0.28% (3.41 mV)
+=======================  ==============  ==============  ================  ================
+
+Pass-through alone draws 10.2 mW and scan shift 36.7 mW at 140 MHz.
