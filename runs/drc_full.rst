@@ -168,3 +168,29 @@ maximal rule set took 11,555 s on one core in the base, twice release 1.4's
 time on the same kind of layout, on a machine that also ran the release run.
 Density was not checked (the block has no fill) and the SRAM macros are
 black boxes. The drill's GDS was not run through the extra rules.
+
+Release 1.6
+-----------
+
+The deck ran on the four distinct GDS of release 1.6: the base, the one
+layout of its 145 MHz and 150 MHz revisions, the compact derivative and its
+145 MHz revision. Each was read in place from the build of the ``--record``
+sign-offs (runs/signoff_1.6.rst), two threads each, four side by side
+beside those sign-offs and the release run, with ``make drc-full``, ``make
+drc-full-eco``, ``make compact-drc-full`` and ``make compact-drc-full-eco``.
+The release run rebuilt the base GDS byte for byte (runs/release_1.6.rst)::
+
+    4b28026f…  base: final/sldc_enc.gds
+    311e49ae…  145 MHz and 150 MHz: eco/sldc_enc_eco.gds
+    3a1d8ec5…  compact derivative: compact/final/sldc_enc.gds
+    c6ab01ad…  compact 145 MHz: compact/eco/sldc_enc_eco.gds
+
+    base:      PASS  drc          3 of 3 items passed, 13429 s
+    compact:   PASS  drc          3 of 3 items passed, 10710 s
+
+Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
+and database, its extra rules' log ends with ``Number of DRC errors for
+maximum rule set: 0``, and its four marker databases hold no item. The runs
+on the two ECO layouts had not ended when this record was written; they are
+not counted as passed here. Density was not checked (the block has no fill)
+and the SRAM macros are black boxes.

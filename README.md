@@ -14,9 +14,11 @@ a smaller slot at 140 MHz and, by the same ECO, at 145 MHz.
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status: release 1.6, all five configurations signed off by their
-`--record` sign-offs (runs/signoff_1.6.rst); the clean rebuild from a fresh
-clone is in runs/release_1.6.rst.** Release 1.6 adds a compact derivative of the block
+**Status: release 1.6 at 5f44044, all five configurations signed off by
+their `--record` sign-offs (runs/signoff_1.6.rst). The clean rebuild from a
+fresh clone of 5f44044 (runs/release_1.6.rst) gave SIGNOFF PASS for the base
+and both its revisions, with every project check up to then passing; its
+compact part had not ended when these figures were written.** Release 1.6 adds a compact derivative of the block
 for a smaller slot, `sldc_enc_c`, in a 1.2:1 outline filled to 60% (2.0 x
 1.7 mm against the base's 2.5 x 1.6 mm), with its own 145 MHz revision. It
 also fixes two findings on the timing of release 1.5: the reset ports'
@@ -51,8 +53,8 @@ unless a row names another run; release 1.5's figures stand beside them.
 | core reset depth, recovery | planned | 5 cells, +4.392 ns | 37 cells, +0.278 ns | base sign-off |
 | power, workload | base at most 72.2 mW, revisions 74.6 / 77.2 | 65.39 / 67.53 / 69.69 mW | 65.15 / 67.30 / 69.44 mW | the three sign-offs |
 | clock class, workload | reported | 12.06 / 12.46 / 12.86 mW | 12.07 / 12.47 / 12.87 mW | the three sign-offs |
-| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.92 mW (base) | 0.91 mW | `make power-modes` |
-| pass-through and scan shift | reported | 11.45 and 38.02 mW (base) | 11.40 and 37.74 mW | `make power-modes` |
+| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.92 / 0.94 / 0.97 mW | 0.91 / 0.94 / 0.97 mW | release run, `make power-modes` and its revisions |
+| pass-through and scan shift | reported | 11.45 / 11.48 / 11.51 and 38.02 mW | 11.40 / 11.43 / 11.46 and 37.74 mW | the same |
 | spare cells | about 1%, every unit, within 250 um | 440 logic spares in 44 clusters (1.01% of 43,368 cells), farthest 243.3 um | 440 in 44, 243.3 um | `make spares` |
 | throughput, pass-through latency | 1000 bytes per 1000 cycles, 2 `clk_buf` cycles | 1000 and 2 in every sign-off | the same | bench `+test=workload` |
 | cells | about 31,000 (ceiling 62,000) | 30,509 after synthesis | 30,509 | base sign-off |
@@ -155,15 +157,22 @@ Signed off, by the `--record` sign-offs of release 1.6
 (runs/signoff_1.6.rst): the base, the 145 MHz and 150 MHz revisions, the
 compact derivative and its 145 MHz revision, each with SIGNOFF PASS of its
 whole configuration. The project's own checks on the same layouts: scan
-shift and the four-state reset are part of the release run; the floorplan
-and spare checks of both bases, the spare drill with its patched and
-unpatched proofs, `eco-same` of both, the power modes and the clock report
-of both bases passed when run one by one.
+shift and the four-state reset of the base and its revisions, the proofs,
+the unit gates' and RTL checks, the power modes, clock report, spare checks
+and the spare drill passed in the release run; on the derivative, its
+floorplan and spare checks, `eco-same`, the power modes and the clock
+report passed when run one by one on the record layouts.
 
 Open at release 1.6:
 
-- The clean rebuild of release 1.6, `make signoff` once from a fresh clone at the release commit, is recorded in runs/release_1.6.rst; until that record lands, the project's checks stand as run one by one on the record layouts (above).
-- The kit's full DRC deck on the release 1.6 GDS: runs on the four distinct GDS (the base, the one layout of its two ECO revisions, the derivative and its ECO revision); runs/drc_full.rst gives what has ended.
+- The clean rebuild of release 1.6 (`make signoff` once from a fresh clone
+  of 5f44044) had passed the sign-offs of the base and both revisions and
+  the project's checks through the spare drill when this was written, and
+  was still running the rest, the compact derivative's part among them; it
+  is not counted as passed until runs/release_1.6.rst records its end.
+- The kit's full DRC deck passed with 0 markers on the base and the
+  derivative GDS; on the two ECO layouts it had not ended when this was
+  written (runs/drc_full.rst, Release 1.6).
 - The clock class at the workload is 12.06 mW in the base, -14% against
   release 1.4, short of the 20% aimed at in release 1.5 (runs/power.rst).
 - CI took 30 min 13 s at THREADS=3 on a machine loaded with four sign-offs
