@@ -100,3 +100,11 @@ drc_full_base_15,2026-12-24,9b42c25,signoff,,,,,0,,"kit's full DRC deck (862 rul
 drc_full_eco_15,2026-12-24,9b42c25,signoff,,,,,0,,"kit's full DRC deck on the release 1.5 145 MHz GDS (545b7d4d): PASS 3 of 3, 0 markers, 11,869 s"
 drc_full_eco150_15,2026-12-24,9b42c25,signoff,,,,,0,,"kit's full DRC deck on the release 1.5 150 MHz GDS (545b7d4d, the same bytes): PASS 3 of 3, 0 markers, 11,846 s"
 ci_15_be57e93,2026-12-24,be57e93,ci,,,,,,,"make ci via .ci/run from a shallow clone, env -i with an empty HOME, THREADS=6: exit 0 in 10 min 54 s, beside three DRC runs"
+base_16,2026-12-24,4182424,route,0.180,0,0.071,1,0,,"release 1.6 base, reset tree with leaves of 7; 6.896 ns -0.058; flow timing"
+compact_c16,2026-12-24,08a6c7d,route,0.346,0,0.048,1,0,,"compact derivative, first plan, strap offset 33.36; placed +0.568/+0.330; 6.896 ns +0.108"
+compact_c16r,2026-12-24,08a6c7d,place,0.154,0,,,,,"comparator's named cells kept to the window field by a region; 6.896 ns -0.084; not routed"
+compact_c16b,2026-12-24,08a6c7d,route,0.362,0,0.060,1,0,,"straps 10.6 um off the window copies' side edges (offset 36.4); 6.896 ns +0.124"
+compact_16,2026-12-24,4182424,route,0.325,0,0.061,1,0,,"release 1.6 derivative, reset leaves of 7; 6.896 ns +0.087; round at 6.666 ns 71 cells"
+records_16,2026-12-24,34167a5,signoff,0.241,,0.073,,0,,"--record sign-offs: base +0.241/+0.073, 145 MHz +0.470, 150 MHz +0.247, compact +0.415/+0.061, compact 145 MHz +0.460; all SIGNOFF PASS"
+ci_16_4d63196,2026-12-24,4d63196,ci,,,,,,,"make ci via .ci/run from a shallow clone, env -i with an empty HOME, THREADS=3: exit 0 in 30 min 13 s beside four sign-offs and two DRC runs"
+drc_full_16,2026-12-25,5f44044,signoff,,,,,0,,"kit's full DRC deck: base 13,429 s and compact 10,710 s, 0 markers"
