@@ -185,12 +185,13 @@ The release run rebuilt the base GDS byte for byte (runs/release_1.6.rst)::
     3a1d8ec5…  compact derivative: compact/final/sldc_enc.gds
     c6ab01ad…  compact 145 MHz: compact/eco/sldc_enc_eco.gds
 
-    base:      PASS  drc          3 of 3 items passed, 13429 s
-    compact:   PASS  drc          3 of 3 items passed, 10710 s
+    base:          PASS  drc          3 of 3 items passed, 13429 s
+    compact:       PASS  drc          3 of 3 items passed, 10710 s
+    compact eco:   PASS  drc          3 of 3 items passed, 9629 s
 
 Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
 and database, its extra rules' log ends with ``Number of DRC errors for
-maximum rule set: 0``, and its four marker databases hold no item. The runs
-on the two ECO layouts had not ended when this record was written; they are
-not counted as passed here. Density was not checked (the block has no fill)
+maximum rule set: 0``, and its four marker databases hold no item. The run
+on the base's ECO layout (the 145 MHz and 150 MHz revisions) had not ended
+when this record was written; it is not counted as passed here. Density was not checked (the block has no fill)
 and the SRAM macros are black boxes.

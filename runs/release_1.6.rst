@@ -26,7 +26,7 @@ The run
 
 The release commit is 5f44044. The run started at 00:19 UTC with an empty
 ``HOME`` on 7 threads, beside four full-deck DRC runs (two threads each).
-It had not ended when this record was written, 135 min after its
+It had not ended when this record was written, 166 min after its
 start, so it is not counted as passed. The checks that it had finished by
 then, from ``build/signoff/summary.new``::
 
@@ -60,6 +60,15 @@ then, from ``build/signoff/summary.new``::
     spares-bad       pass  build/signoff/logs/spares-bad.log
     spare-drill      pass  build/signoff/logs/spare-drill.log
     spare-drill-bad  pass  build/signoff/logs/spare-drill-bad.log
+    spare-drill-signoff pass  build/signoff/logs/spare-drill-signoff.log
+    worst-paths      pass  build/signoff/logs/worst-paths.log
+    worst-paths-bad  pass  build/signoff/logs/worst-paths-bad.log
+    path-breakdown   pass  build/signoff/logs/path-breakdown.log
+    path-breakdown-bad pass  build/signoff/logs/path-breakdown-bad.log
+    handoff          pass  build/signoff/logs/handoff.log
+    handoff-eco150   pass  build/signoff/logs/handoff-eco150.log
+    check-views      pass  build/signoff/logs/check-views.log
+    check-views-eco150 pass  build/signoff/logs/check-views-eco150.log
 
 Verdict lines of the sign-offs
 ------------------------------
@@ -180,7 +189,18 @@ base::
 
 compact derivative::
 
-    (not run when this record was written)
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  bench        16 of 16 items passed, 93 s
+    PASS  placement    3 of 3 items passed, 109 s
+    PASS  crossings    3 of 3 items passed, 162 s
+    PASS  antenna      1 of 1 items passed, 167 s
+    PASS  coverage     3 of 3 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 235 s
 
 compact 145 MHz::
 
@@ -194,7 +214,7 @@ Each GDS of the run against that of the ``--record`` build::
     base             4b28026f7eedfbad  record build 4b28026f7eedfbad  same
     145 MHz          311e49aeb2503f4b  record build 311e49aeb2503f4b  same
     150 MHz          311e49aeb2503f4b  record build 311e49aeb2503f4b  same
-    compact          not built  record build 3a1d8ec5d75aaf31  
+    compact          3a1d8ec5d75aaf31  record build 3a1d8ec5d75aaf31  same
     compact 145 MHz  not built  record build c6ab01ade9f27da4  
 
 Older releases

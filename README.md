@@ -17,7 +17,7 @@ a smaller slot at 140 MHz and, by the same ECO, at 145 MHz.
 **Status: release 1.6 at 5f44044, all five configurations signed off by
 their `--record` sign-offs (runs/signoff_1.6.rst). The clean rebuild from a
 fresh clone of 5f44044 (runs/release_1.6.rst) gave SIGNOFF PASS for the base
-and both its revisions, with every project check up to then passing; its
+and both its revisions, and every project check of the base passed; its
 compact part had not ended when these figures were written.** Release 1.6 adds a compact derivative of the block
 for a smaller slot, `sldc_enc_c`, in a 1.2:1 outline filled to 60% (2.0 x
 1.7 mm against the base's 2.5 x 1.6 mm), with its own 145 MHz revision. It
@@ -61,7 +61,7 @@ unless a row names another run; release 1.5's figures stand beside them.
 | die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | the same | all sign-offs |
 | static IR drop | 3% per rail | VDD 0.24%, VSS 0.21% (base); worst 0.26% (VDD, 150 MHz) | 0.23% | all sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | clean | all sign-offs |
-| DRC, extra rules | clean | see runs/drc_full.rst, Release 1.6 | 0 markers | `make drc-full` |
+| DRC, extra rules | clean | 0 markers of 862 rules on the base, derivative and derivative 145 MHz GDS; base ECO layout not ended | 0 markers | runs/drc_full.rst |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines, 99.5% branches; 29 of 30, 18 of 20 | the same | base sign-off |
 | mutant 5 | caught by a test | `make test-mode-mutant` fails the mutant on its gate (CI) | a listed miss | doc/verification.rst |
 
@@ -158,8 +158,9 @@ Signed off, by the `--record` sign-offs of release 1.6
 compact derivative and its 145 MHz revision, each with SIGNOFF PASS of its
 whole configuration. The project's own checks on the same layouts: scan
 shift and the four-state reset of the base and its revisions, the proofs,
-the unit gates' and RTL checks, the power modes, clock report, spare checks
-and the spare drill passed in the release run; on the derivative, its
+the unit gates' and RTL checks, the power modes, clock report, spare checks,
+the spare drill with its bad cases and sign-off, the worst paths, path
+breakdown and hand-off views with their read-back passed in the release run; on the derivative, its
 floorplan and spare checks, `eco-same`, the power modes and the clock
 report passed when run one by one on the record layouts.
 
@@ -167,12 +168,14 @@ Open at release 1.6:
 
 - The clean rebuild of release 1.6 (`make signoff` once from a fresh clone
   of 5f44044) had passed the sign-offs of the base and both revisions and
-  the project's checks through the spare drill when this was written, and
-  was still running the rest, the compact derivative's part among them; it
-  is not counted as passed until runs/release_1.6.rst records its end.
-- The kit's full DRC deck passed with 0 markers on the base and the
-  derivative GDS; on the two ECO layouts it had not ended when this was
-  written (runs/drc_full.rst, Release 1.6).
+  every project check of the base (through the hand-off views and their
+  read-back) when this was written, and was still running the compact
+  derivative's part; it is not counted as passed until
+  runs/release_1.6.rst records its end.
+- The kit's full DRC deck passed with 0 markers on the base, the
+  derivative and the derivative's 145 MHz GDS; on the layout of the base's
+  two ECO revisions it had not ended when this was written
+  (runs/drc_full.rst, Release 1.6).
 - The clock class at the workload is 12.06 mW in the base, -14% against
   release 1.4, short of the 20% aimed at in release 1.5 (runs/power.rst).
 - CI took 30 min 13 s at THREADS=3 on a machine loaded with four sign-offs
