@@ -432,3 +432,42 @@ near the north edge, the head table on the north edge, two facing rows of three
 window copies around the comparator channel, the three match tables below
 them, and the output FIFO on the south edge. The sizes are derived in
 doc/floorplan.rst.
+
+The encoder in its slot
+-----------------------
+
+In the tape drive controller the encoder stands in a slot (``sldc_slot``)
+between the registers of its neighbours, and the slot is built and signed off
+as a parent level around the hardened encoder (instance ``u_enc``). The slot
+has the encoder's ports, with two more scan chains, and adds one register
+stage at each boundary:
+
+=================  ==============  =======================================================
+register           clock           what it does
+=================  ==============  =======================================================
+``u_input_slice``  ``clk_core``    two-entry register slice on the input stream, north
+``u_output_slice`` ``clk_core``    two-entry register slice on the output stream, south
+``u_launch``       ``clk_buf``     the buffer manager's launch register of ``pt_in_*``, west
+``u_capture``      ``clk_buf``     the ECC formatter's capture register of ``pt_out_*``, east
+=================  ==============  =======================================================
+
+Each slice is a ``skid_buffer`` with a registered ``tready``. It passes a beat
+in every cycle in which its output is taken, so the streams keep one byte per
+core cycle through the slot, and each stream is one ``clk_core`` cycle longer
+than at the encoder's own ports. A slice takes no beat while its domain is in
+reset. The slot's two register stages of the pass-through have valid flops
+that are never clock gated and data flops gated by their incoming valid, as
+the encoder's own. A beat sampled at slot edge *n* of ``clk_buf`` is on the
+slot's ``pt_out_*`` after edge *n*\ +3, so the pass-through takes exactly four
+``clk_buf`` cycles from slot port to slot port.
+
+``rst_core_n`` and ``rst_buf_n`` go to the encoder unchanged and to two
+synchronizers of the slot's own (``u_core_reset``, ``u_buf_reset``), which
+release the slot's registers on the same edge as the encoder's synchronizers
+release the encoder. A release that falls into the synchronizers' capture
+window may come one cycle apart at the two, which the handshakes absorb,
+because a slice only holds a beat until the encoder takes it. The minimum
+reset lengths are those of the encoder.
+``scan_in[8:0]`` and ``scan_out[8:0]`` are the encoder's nine chains;
+``scan_in[9]`` and ``scan_out[9]`` carry the slot's ``clk_core`` registers and
+``scan_in[10]`` and ``scan_out[10]`` its ``clk_buf`` registers.
