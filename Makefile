@@ -281,3 +281,4 @@ include paths.mk
 include drill.mk
 include rtl_compare.mk
 include compact.mk
+include slot.mk

@@ -1,0 +1,122 @@
+# The encoder's slot with the encoder's 145 MHz revision
+include = "signoff/sldc_slot_eco.limits.toml"
+design = "designs/sldc_slot.json"
+patience = 3
+
+# Another build folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/slot/sldc_slot_eco/synth/sldc_slot.v"
+def = "$build/slot/sldc_slot_eco/final/sldc_slot.def"
+gds = "$build/slot/sldc_slot_eco/final/sldc_slot.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slot/func.sdc"]
+vars = { core_period = "6.896" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slot/shift.sdc"]
+
+# The hardened encoder from its hand-off views, and its whole sign-off run
+[[macro]]
+name = "sldc_enc"
+lef = "$build/handoff/eco/sldc_enc.lef"
+gds = "$build/handoff/eco/sldc_enc.gds"
+lib = { slow = "$build/handoff/eco/sldc_enc_slow.lib", typical = "$build/handoff/eco/sldc_enc_typical.lib", fast = "$build/handoff/eco/sldc_enc_fast.lib" }
+report = "$build/signoff/sldc_enc_eco/run/report.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The encoder takes both raw resets into synchronizers of its own, which its
+# own sign-off judges; the slot's own registers have theirs.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_buf_n"]
+to = ["u_enc.rst_core_n", "u_enc.rst_buf_n"]
+modes = ["func"]
+reason = "the hardened encoder synchronizes its own resets, judged by the crossings check of its own run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_buf_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a two-flop synchronizer of each domain at both levels"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the slot's chains are stitched after placement; scan_en and test_mode are low in functional mode"
+
+[[mutants.keep]]
+module = "sldc_enc"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "input_framer"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "candidate_unit"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "comparator"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "compare_engine"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "match_store"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "cost_unit"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "emitter"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "output_fifo"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "bit_packer"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "passthrough"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "sram_1p"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+[[mutants.keep]]
+module = "sram_2p"
+reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+
+# The chip feeds its TopMetal2 rails, which run east to west over the core,
+# from the pad ring. The slot's straps are segments of those rails, so the
+# current enters them at the slot's west and east edges, one point at each
+# end of each strap (doc/floorplan.rst, The slot).
+[power]
+workload = "test=workload +period_ns=6.896"
+sources.VDD = [["TopMetal2", 5.0, 50.7], ["TopMetal2", 2625.4, 50.7], ["TopMetal2", 5.0, 126.3], ["TopMetal2", 2625.4, 126.3], ["TopMetal2", 5.0, 201.9], ["TopMetal2", 2625.4, 201.9], ["TopMetal2", 5.0, 277.5], ["TopMetal2", 2625.4, 277.5], ["TopMetal2", 5.0, 353.1], ["TopMetal2", 2625.4, 353.1], ["TopMetal2", 5.0, 428.7], ["TopMetal2", 2625.4, 428.7], ["TopMetal2", 5.0, 504.3], ["TopMetal2", 2625.4, 504.3], ["TopMetal2", 5.0, 579.9], ["TopMetal2", 2625.4, 579.9], ["TopMetal2", 5.0, 655.5], ["TopMetal2", 2625.4, 655.5], ["TopMetal2", 5.0, 731.1], ["TopMetal2", 2625.4, 731.1], ["TopMetal2", 5.0, 806.7], ["TopMetal2", 2625.4, 806.7], ["TopMetal2", 5.0, 882.3], ["TopMetal2", 2625.4, 882.3], ["TopMetal2", 5.0, 957.9], ["TopMetal2", 2625.4, 957.9], ["TopMetal2", 5.0, 1033.5], ["TopMetal2", 2625.4, 1033.5], ["TopMetal2", 5.0, 1109.1], ["TopMetal2", 2625.4, 1109.1], ["TopMetal2", 5.0, 1184.7], ["TopMetal2", 2625.4, 1184.7], ["TopMetal2", 5.0, 1260.3], ["TopMetal2", 2625.4, 1260.3], ["TopMetal2", 5.0, 1335.9], ["TopMetal2", 2625.4, 1335.9], ["TopMetal2", 5.0, 1411.5], ["TopMetal2", 2625.4, 1411.5], ["TopMetal2", 5.0, 1487.1], ["TopMetal2", 2625.4, 1487.1], ["TopMetal2", 5.0, 1562.7], ["TopMetal2", 2625.4, 1562.7], ["TopMetal2", 5.0, 1638.3], ["TopMetal2", 2625.4, 1638.3]]
+sources.VSS = [["TopMetal2", 5.0, 12.9], ["TopMetal2", 2625.4, 12.9], ["TopMetal2", 5.0, 88.5], ["TopMetal2", 2625.4, 88.5], ["TopMetal2", 5.0, 164.1], ["TopMetal2", 2625.4, 164.1], ["TopMetal2", 5.0, 239.7], ["TopMetal2", 2625.4, 239.7], ["TopMetal2", 5.0, 315.3], ["TopMetal2", 2625.4, 315.3], ["TopMetal2", 5.0, 390.9], ["TopMetal2", 2625.4, 390.9], ["TopMetal2", 5.0, 466.5], ["TopMetal2", 2625.4, 466.5], ["TopMetal2", 5.0, 542.1], ["TopMetal2", 2625.4, 542.1], ["TopMetal2", 5.0, 617.7], ["TopMetal2", 2625.4, 617.7], ["TopMetal2", 5.0, 693.3], ["TopMetal2", 2625.4, 693.3], ["TopMetal2", 5.0, 768.9], ["TopMetal2", 2625.4, 768.9], ["TopMetal2", 5.0, 844.5], ["TopMetal2", 2625.4, 844.5], ["TopMetal2", 5.0, 920.1], ["TopMetal2", 2625.4, 920.1], ["TopMetal2", 5.0, 995.7], ["TopMetal2", 2625.4, 995.7], ["TopMetal2", 5.0, 1071.3], ["TopMetal2", 2625.4, 1071.3], ["TopMetal2", 5.0, 1146.9], ["TopMetal2", 2625.4, 1146.9], ["TopMetal2", 5.0, 1222.5], ["TopMetal2", 2625.4, 1222.5], ["TopMetal2", 5.0, 1298.1], ["TopMetal2", 2625.4, 1298.1], ["TopMetal2", 5.0, 1373.7], ["TopMetal2", 2625.4, 1373.7], ["TopMetal2", 5.0, 1449.3], ["TopMetal2", 2625.4, 1449.3], ["TopMetal2", 5.0, 1524.9], ["TopMetal2", 2625.4, 1524.9], ["TopMetal2", 5.0, 1600.5], ["TopMetal2", 2625.4, 1600.5], ["TopMetal2", 5.0, 1676.1], ["TopMetal2", 2625.4, 1676.1]]
+
+# The kit's extra DRC rules run on one core; make drc-full-slot runs them.
+[decks]
+extra_rules = false
