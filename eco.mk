@@ -179,6 +179,19 @@ $(HANDOFF_CONSTRAINTS)/common.sdc: constraints/common.sdc
 	@test "$$(grep -c '^set_driving_cell ' $<)" -ge 1 || { echo "$< has no set_driving_cell line to take out"; exit 1; }
 	@! grep -q set_driving_cell $(HANDOFF_CONSTRAINTS)/*.sdc || { echo "set_driving_cell left in $(@D)"; exit 1; }
 
+# The router's abstract covers the inner part of the edge pins with the
+# obstruction of their own wires; the script clears each pin and its spacing.
+ABSTRACT_ACCESS := $(PYTHON) scripts/abstract_pin_access.py --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+# The check must fail on the raw abstract, whose obstructions reach the pins.
+.PHONY: abstract-access-bad
+abstract-access-bad: $(HANDOFF)/base/$(DESIGN).lef
+	@$(ABSTRACT_ACCESS) --lef $(HANDOFF)/base/logs/$(DESIGN)_raw.lef --check > $(BUILD)/abstract_access_bad.txt \
+	    && { cat $(BUILD)/abstract_access_bad.txt; echo "abstract_pin_access passed the raw abstract"; exit 1; } || true
+	@tail -1 $(BUILD)/abstract_access_bad.txt
+	@grep -q "FAIL an obstruction" $(BUILD)/abstract_access_bad.txt || { echo "no finding on the raw abstract"; exit 1; }
+	@echo "abstract_pin_access failed on the raw abstract, as it must"
+
 # The extractions write the nominal parasitics beside both corners.
 $(FINAL)/nominal.spef: $(FINAL)/slow.spef
 $(ECO_LAST)/nominal.spef: $(ECO_LAST)/eco.odb
@@ -197,13 +210,16 @@ $(HANDOFF)/$(1)/$(DESIGN)_%.spef: $(3)/%.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(DESIGN).lef $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN)_pg.v &: $(2) eco/views.tcl $(FLOW_COMMON)
+$(HANDOFF)/$(1)/$(DESIGN).lef $(HANDOFF)/$(1)/$(DESIGN).v $(HANDOFF)/$(1)/$(DESIGN)_pg.v &: $(2) eco/views.tcl $(FLOW_COMMON) \
+    scripts/abstract_pin_access.py
 	@mkdir -p $$(@D)/logs
 	VIEW=abstract CORNER=slow LAYOUT_DB=$(2) VIEWS=$$(@D) \
 	    $(PNR_ENV) $(PNR_RUN) eco/views.tcl > $$(@D)/logs/abstract.log 2>&1 \
 	    || { tail -20 $$(@D)/logs/abstract.log; rm -f $$(@D)/$(DESIGN).lef $$(@D)/$(DESIGN).v $$(@D)/$(DESIGN)_pg.v; exit 1; }
 	$(CHECK_STAGE) --log $$(@D)/logs/abstract.log --reports $$(@D) --stage timing \
 	    || { rm -f $$(@D)/$(DESIGN).lef $$(@D)/$(DESIGN).v $$(@D)/$(DESIGN)_pg.v; exit 1; }
+	$(ABSTRACT_ACCESS) --lef $$(@D)/logs/$(DESIGN)_raw.lef --output $$(@D)/$(DESIGN).lef
+	$(ABSTRACT_ACCESS) --lef $$(@D)/$(DESIGN).lef --check || { rm -f $$(@D)/$(DESIGN).lef; exit 1; }
 
 $(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(2) $(3)/slow.spef eco/views.tcl $(FLOW_COMMON)
 	@mkdir -p $$(@D)/logs

@@ -28,7 +28,8 @@ read_libraries $corner
 read_db $::env(LAYOUT_DB)
 
 if {$view eq "abstract"} {
-    write_abstract_lef $views/$design.lef
+    # The make recipe clears the obstructions off the pins (doc/integration.rst).
+    write_abstract_lef $views/logs/${design}_raw.lef
     write_verilog $views/$design.v
     write_verilog -include_pwr_gnd $views/${design}_pg.v
 } else {
