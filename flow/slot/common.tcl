@@ -31,3 +31,56 @@ proc load_stage {odb {corners slow}} {
 proc block_box {} {
     [[ord::get_db_block] findInst $::block_instance] getBBox
 }
+
+# Clock balance against the encoder's reference register
+# The encoder's hand-off report of each corner gives the latency from its
+# clock pin to the reference register of its port budgets.
+proc block_latency {clock corner} {
+    set path $::block_views/reports/ports_$corner.rpt
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp -line "^clock $clock (\\S+) (\\S+) (\\S+) (\\S+)\$" $text -> mean early late pin]} {
+        error "balance: no clock line of $clock in $path"
+    }
+    list $mean $pin
+}
+proc pin_arrival {pin corner} {
+    set options [expr {[llength [sta::scenes]] > 1 ? [list -scene $corner] : {}}]
+    with_output_to_variable text { report_arrival {*}$options -digits 6 [get_pins $pin] }
+    if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} { error "balance: no rising arrival at $pin at $corner" }
+    expr {($early + $late) / 2.0}
+}
+proc slot_mean {clock corner} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        if {[get_property [get_property $pin instance] is_macro]} continue
+        set sum [expr {$sum + [pin_arrival [get_full_name $pin] $corner]}]
+        incr count
+    }
+    if {$count == 0} { error "balance: no register of the slot on $clock" }
+    expr {$sum / $count}
+}
+
+
+# Offsets of each register group from the target: the arrival at the
+# encoder's clock pin plus its latency to the reference register
+proc write_balance {file clock corner} {
+    lassign [block_latency $clock $corner] latency
+    set pin [pin_arrival $::block_instance/$clock $corner]
+    set target [expr {$pin + $latency}]
+    set mean [slot_mean $clock $corner]
+    puts $file [format "  %s pin %.3f latency %.3f target %.3f slot_mean %.3f offset %+.3f" \
+        $corner $pin $latency $target $mean [expr {$mean - $target}]]
+    foreach group {u_input_slice u_output_slice u_launch u_capture u_core_reset u_buf_reset} {
+        set offsets {}
+        foreach register [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+            if {![string match $group.* [get_full_name $register]]} continue
+            lappend offsets [expr {[pin_arrival [get_full_name $register] $corner] - $target}]
+        }
+        if {[llength $offsets] == 0} continue
+        puts $file [format "    %-15s %3d registers offset %+.3f to %+.3f" $group [llength $offsets] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+}

@@ -18,9 +18,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set roots {}
 dict for {clock item} $block_pins {
     lassign $item iterm net
-    set loads [lmap load [$net getITerms] { $load getInst }]
-    if {[llength $loads] != 1} { error "cts: the port net of $clock meets [llength $loads] cells, not the tree's root alone" }
-    dict set roots $clock [lindex $loads 0]
+    set loads [lmap load [$net getITerms] { list [[$load getInst] getName] [[$load getMTerm] getName] }]
+    if {[llength $loads] == 0} { error "cts: the port net of $clock meets no cell of the tree" }
+    dict set roots $clock $loads
     $iterm connect $net
 }
 
@@ -33,84 +33,53 @@ set ::clock_tree_built 1
 read_constraints $flow_period
 estimate_parasitics -placement
 
-proc block_latency {clock corner} {
-    set path $::block_views/reports/ports_$corner.rpt
-    set file [open $path]
-    set text [read $file]
-    close $file
-    if {![regexp -line "^clock $clock (\\S+) (\\S+) (\\S+) (\\S+)\$" $text -> mean early late pin]} {
-        error "cts: no clock line of $clock in $path"
-    }
-    list $mean $pin
-}
-proc pin_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 6 [get_pins $pin] }
-    if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} { error "cts: no rising arrival at $pin at $corner" }
-    expr {($early + $late) / 2.0}
-}
-proc slot_mean {clock corner} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-        if {[get_property [get_property $pin instance] is_macro]} continue
-        set sum [expr {$sum + [pin_arrival [get_full_name $pin] $corner]}]
-        incr count
-    }
-    if {$count == 0} { error "cts: no register of the slot on $clock" }
-    expr {$sum / $count}
-}
-
 set report [open [report_file cts 1_balance.rpt] w]
 foreach clock {clk_core clk_buf} {
-    set root [dict get $roots $clock]
-    set box [$root getBBox]
+    set loads [lmap load [dict get $roots $clock] { get_pins [join $load /] }]
+    # The stages stand by the tree's root, so that each adds a cell's delay
+    # and no wire; the port's wire to the root stays as it is.
+    set box [[$block findInst [lindex [dict get $roots $clock] 0 0]] getBBox]
     set place [list [um [$box xMin]] [um [$box yMin]]]
     lassign [block_latency $clock slow] latency reference
     set target [expr {[pin_arrival $block_instance/$clock slow] + $latency}]
+    # Whole stages until the mean reaches the target, then the last stage
+    # takes the size, or goes, that leaves the mean nearest to it.
     set stages 0
-    set step $balance_step
     set mean [slot_mean $clock slow]
-    while {$mean < $target - 0.5 * $step} {
+    set before $mean
+    set buffer ""
+    while {$mean < $target} {
         if {[incr stages] > $balance_max_stages} { error "cts: $clock stays under $target ns after $balance_max_stages stages" }
-        set input [lindex [get_pins -of_objects [get_cells [$root getName]] -filter "direction == input"] 0]
-        set buffer [insert_buffer -buffer_cell $balance_cell -net [get_nets -of_objects $input] -load_pins $input \
-            -location $place -buffer_name ${clock}_balance -net_name ${clock}_balance]
-        set root [$block findInst [get_full_name $buffer]]
+        set buffer [insert_buffer -buffer_cell $balance_cell -net [get_nets -of_objects [lindex $loads 0]] \
+            -load_pins $loads -location $place -buffer_name ${clock}_balance -net_name ${clock}_balance]
+        set loads [get_pins -of_objects $buffer -filter "direction == input"]
         estimate_parasitics -placement
         set before $mean
         set mean [slot_mean $clock slow]
-        set step [expr {$mean - $before}]
-        # A last stage that overshoots by more than was missing comes out again.
-        if {$mean - $target > $target - $before} {
-            set input [lindex [get_pins -of_objects $buffer -filter "direction == input"] 0]
-            set root [$block findInst [get_full_name [lindex [get_cells -of_objects [get_pins -of_objects \
-                [get_nets -of_objects [lindex [get_pins -of_objects $buffer -filter "direction == output"] 0]] \
-                -filter "direction == input"]] 0]]]
+    }
+    if {$buffer ne ""} {
+        set loads [get_pins -of_objects [get_nets -of_objects [lindex [get_pins -of_objects $buffer \
+            -filter "direction == output"] 0]] -filter "direction == input"]
+        set best [list [expr {abs($target - $before)}] none]
+        set tried [list [format "none %+.3f" [expr {$before - $target}]]]
+        foreach master [concat $balance_last_cells none] {
             remove_buffers $buffer
-            incr stages -1
+            if {$master eq "none"} { set master [lindex $best 1] }
+            if {$master eq "none"} break
+            set buffer [insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $loads 0]] \
+                -load_pins $loads -location $place -buffer_name ${clock}_balance -net_name ${clock}_balance]
             estimate_parasitics -placement
-            set mean [slot_mean $clock slow]
-            break
+            set offset [expr {[slot_mean $clock slow] - $target}]
+            lappend tried [format "%s %+.3f" $master $offset]
+            if {abs($offset) < [lindex $best 0]} { set best [list [expr {abs($offset)}] $master] }
         }
+        if {[lindex $best 1] eq "none"} { incr stages -1 }
+        estimate_parasitics -placement
+        puts $report "clock $clock last stage tried: [join $tried {, }]; kept [lindex $best 1]"
     }
     puts $report "clock $clock stages $stages reference $block_instance/$reference"
     foreach corner $tree_corners {
-        lassign [block_latency $clock $corner] latency
-        set pin [pin_arrival $block_instance/$clock $corner]
-        set target [expr {$pin + $latency}]
-        set mean [slot_mean $clock $corner]
-        puts $report [format "  %s pin %.3f latency %.3f target %.3f slot_mean %.3f offset %+.3f" \
-            $corner $pin $latency $target $mean [expr {$mean - $target}]]
-        foreach group {u_input_slice u_output_slice u_launch u_capture u_core_reset u_buf_reset} {
-            set offsets {}
-            foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-                if {![string match $group.* [get_full_name $pin]]} continue
-                lappend offsets [expr {[pin_arrival [get_full_name $pin] $corner] - $target}]
-            }
-            if {[llength $offsets] == 0} continue
-            puts $report [format "    %-15s %3d registers offset %+.3f to %+.3f" $group [llength $offsets] \
-                [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-        }
+        write_balance $report $clock $corner
     }
 }
 puts $report "end balance"

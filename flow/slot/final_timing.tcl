@@ -31,3 +31,15 @@ foreach period $periods {
 }
 puts $summary "end timing"
 close $summary
+
+# Balance of the slot's trees against the encoder's reference register,
+# by the model's view of the encoder and the extracted wires of the slot
+if {$mode eq "func"} {
+    set file [open [report_file final balance_$corner.rpt] w]
+    foreach clock {clk_core clk_buf} {
+        puts $file "clock $clock"
+        write_balance $file $clock $corner
+    }
+    puts $file "end balance"
+    close $file
+}

@@ -18,21 +18,32 @@ foreach port {rst_core_n rst_buf_n} {
     set port_buffers [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
     if {[llength $port_buffers] != 1} { error "global_place: $port does not meet its port buffer alone" }
     set port_buffer [lindex $port_buffers 0]
+    # Buffers that timing-driven placement put on the reset wire come out.
     set flops {}
     set bypass {}
-    foreach iterm [[[$port_buffer findITerm X] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "RESET_B"} {
-            lappend flops $inst
-        } else {
-            lappend bypass $inst
+    set buffers {}
+    set nets [list [[$port_buffer findITerm X] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+                lappend flops $inst
+            } else {
+                lappend bypass $inst
+            }
         }
     }
     if {[llength $flops] != 2 || [llength $bypass] != 1} {
         error "global_place: $port meets [llength $flops] flops and [llength $bypass] other cells, not a synchronizer and its bypass"
     }
+    if {[llength $buffers] > 0} { remove_buffers [get_cells $buffers] }
+    puts "global_place: [llength $buffers] buffers taken off the reset wire of $port"
     set box [$bterm getBBox]
     set x [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
     set y [expr {[$core yMax] - $row * $row_height}]

@@ -40,14 +40,22 @@ set chip_strap_pitch 75.6
 # Clock trees
 # The slot's registers are balanced against the arrival at the encoder's
 # reference register; each delay stage is one cell of the kit's buffers, as
-# the encoder's own tree is.
+# the encoder's own tree is, and the last one is sized to the remainder.
 set balance_cell sg13g2_buf_2
 set balance_max_stages 40
-# Delay of the first stage at the slow corner, about; each later one is
-# measured. The mean is brought within half a stage of the target.
-set balance_step 0.1
+# Delay of one stage that drives another at the slow corner, and the
+# cells' ratio of slow to fast delay, for a chain too short to measure
+set balance_step 0.12
+set balance_corner_ratio 2.3
+# The slot's registers of each clock keep within this of each other, so
+# that all of them fit the window around the target at both corners.
+set cts_max_skew 0.05
+set balance_last_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Routing
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
 set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# The ports' wires in the ring end on single small gates, so the antenna
+# repair on the global routes keeps a wider margin than in the encoder.
+set antenna_margin 30
