@@ -127,3 +127,38 @@ $(SLOT_FINAL)/reports/timing.rpt: $(SLOT_TIMING_SUMMARIES)
 	    for file in $^; do grep -q "^end timing" $$file || { echo "$$file is cut short" >&2; exit 1; }; \
 	    grep -v "^end timing" $$file; done; } | column -t > $@
 	@cat $@
+
+# Picture of the routed slot for the documents
+SLOT_PNG := doc/images/slot.png
+slot-layout-image: $(SLOT_PNG)
+
+$(SLOT_PNG): $(SLOT_FINAL)/$(SLOT_TOP).def $(SLOT_BLOCK_LEF) scripts/slot_picture.tcl
+	@mkdir -p $(@D) $(SLOT_FINAL)/logs
+	IMAGE_DEF=$(SLOT_FINAL)/$(SLOT_TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=1600 PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEF=$(SLOT_BLOCK_LEF) \
+	    $(VIEWER_RUN) -threads $(THREADS) -gui scripts/slot_picture.tcl > $(SLOT_FINAL)/logs/image.log 2>&1 \
+	    || { tail -20 $(SLOT_FINAL)/logs/image.log; exit 1; }
+
+# Sign-off of the slot
+# Each slot's configuration names its encoder's whole sign-off run, which
+# must have ended first (make signoff runs them in that order).
+SLOT_CONFIG := signoff/$(SLOT_NAME).toml
+SLOT_SIGNOFF_OUT := $(BUILD)/signoff/$(SLOT_NAME)
+SLOT_REPORT.sldc_slot := sldc_enc
+SLOT_REPORT.sldc_slot_eco := sldc_enc_eco/run
+.PHONY: signoff-slot signoff-slot-eco drc-full-slot drc-full-slot-eco
+
+signoff-slot: slot-gds
+	test -f $(BUILD)/signoff/$(SLOT_REPORT.$(SLOT_NAME))/report.json \
+	    || { echo "the encoder's own sign-off run has not been made"; exit 1; }
+	signoff run $(SLOT_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(SLOT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+signoff-slot-eco:
+	$(MAKE) --no-print-directory signoff-slot SLOT_NAME=sldc_slot_eco
+
+# The kit's whole DRC deck on each slot's GDS, outside make signoff
+drc-full-slot: slot-gds
+	signoff run signoff/sldc_slot_drc.toml -j $(THREADS) -D build=$(BUILD) -D slot=$(SLOT_NAME) \
+	    -D revision=$(SLOT_REVISION) -D report=$(SLOT_REPORT.$(SLOT_NAME)) --only drc --out $(BUILD)/signoff/drc_full_$(SLOT_NAME)
+
+drc-full-slot-eco:
+	$(MAKE) --no-print-directory drc-full-slot SLOT_NAME=sldc_slot_eco

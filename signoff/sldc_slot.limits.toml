@@ -70,8 +70,9 @@ figure = "bench_passthrough_cycles"
 min = 4
 max = 4
 
-# Outline: 2630.4 x 1689.0 um, the encoder's 2510.4 x 1569.0 um and a ring of 60 um.
+# Outline: 2750.4 x 1689.0 um, the encoder's 2510.4 x 1569.0 um with a ring of 120 um
+# west and east and 60 um north and south.
 [[goal]]
 figure = "die_area_um2"
-min = 4442000
-max = 4443500
+min = 4644700
+max = 4646200

@@ -114,8 +114,8 @@ reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
 # end of each strap (doc/floorplan.rst, The slot).
 [power]
 workload = "test=workload +period_ns=6.896"
-sources.VDD = [["TopMetal2", 5.0, 50.7], ["TopMetal2", 2625.4, 50.7], ["TopMetal2", 5.0, 126.3], ["TopMetal2", 2625.4, 126.3], ["TopMetal2", 5.0, 201.9], ["TopMetal2", 2625.4, 201.9], ["TopMetal2", 5.0, 277.5], ["TopMetal2", 2625.4, 277.5], ["TopMetal2", 5.0, 353.1], ["TopMetal2", 2625.4, 353.1], ["TopMetal2", 5.0, 428.7], ["TopMetal2", 2625.4, 428.7], ["TopMetal2", 5.0, 504.3], ["TopMetal2", 2625.4, 504.3], ["TopMetal2", 5.0, 579.9], ["TopMetal2", 2625.4, 579.9], ["TopMetal2", 5.0, 655.5], ["TopMetal2", 2625.4, 655.5], ["TopMetal2", 5.0, 731.1], ["TopMetal2", 2625.4, 731.1], ["TopMetal2", 5.0, 806.7], ["TopMetal2", 2625.4, 806.7], ["TopMetal2", 5.0, 882.3], ["TopMetal2", 2625.4, 882.3], ["TopMetal2", 5.0, 957.9], ["TopMetal2", 2625.4, 957.9], ["TopMetal2", 5.0, 1033.5], ["TopMetal2", 2625.4, 1033.5], ["TopMetal2", 5.0, 1109.1], ["TopMetal2", 2625.4, 1109.1], ["TopMetal2", 5.0, 1184.7], ["TopMetal2", 2625.4, 1184.7], ["TopMetal2", 5.0, 1260.3], ["TopMetal2", 2625.4, 1260.3], ["TopMetal2", 5.0, 1335.9], ["TopMetal2", 2625.4, 1335.9], ["TopMetal2", 5.0, 1411.5], ["TopMetal2", 2625.4, 1411.5], ["TopMetal2", 5.0, 1487.1], ["TopMetal2", 2625.4, 1487.1], ["TopMetal2", 5.0, 1562.7], ["TopMetal2", 2625.4, 1562.7], ["TopMetal2", 5.0, 1638.3], ["TopMetal2", 2625.4, 1638.3]]
-sources.VSS = [["TopMetal2", 5.0, 12.9], ["TopMetal2", 2625.4, 12.9], ["TopMetal2", 5.0, 88.5], ["TopMetal2", 2625.4, 88.5], ["TopMetal2", 5.0, 164.1], ["TopMetal2", 2625.4, 164.1], ["TopMetal2", 5.0, 239.7], ["TopMetal2", 2625.4, 239.7], ["TopMetal2", 5.0, 315.3], ["TopMetal2", 2625.4, 315.3], ["TopMetal2", 5.0, 390.9], ["TopMetal2", 2625.4, 390.9], ["TopMetal2", 5.0, 466.5], ["TopMetal2", 2625.4, 466.5], ["TopMetal2", 5.0, 542.1], ["TopMetal2", 2625.4, 542.1], ["TopMetal2", 5.0, 617.7], ["TopMetal2", 2625.4, 617.7], ["TopMetal2", 5.0, 693.3], ["TopMetal2", 2625.4, 693.3], ["TopMetal2", 5.0, 768.9], ["TopMetal2", 2625.4, 768.9], ["TopMetal2", 5.0, 844.5], ["TopMetal2", 2625.4, 844.5], ["TopMetal2", 5.0, 920.1], ["TopMetal2", 2625.4, 920.1], ["TopMetal2", 5.0, 995.7], ["TopMetal2", 2625.4, 995.7], ["TopMetal2", 5.0, 1071.3], ["TopMetal2", 2625.4, 1071.3], ["TopMetal2", 5.0, 1146.9], ["TopMetal2", 2625.4, 1146.9], ["TopMetal2", 5.0, 1222.5], ["TopMetal2", 2625.4, 1222.5], ["TopMetal2", 5.0, 1298.1], ["TopMetal2", 2625.4, 1298.1], ["TopMetal2", 5.0, 1373.7], ["TopMetal2", 2625.4, 1373.7], ["TopMetal2", 5.0, 1449.3], ["TopMetal2", 2625.4, 1449.3], ["TopMetal2", 5.0, 1524.9], ["TopMetal2", 2625.4, 1524.9], ["TopMetal2", 5.0, 1600.5], ["TopMetal2", 2625.4, 1600.5], ["TopMetal2", 5.0, 1676.1], ["TopMetal2", 2625.4, 1676.1]]
+sources.VDD = [["TopMetal2", 5.0, 50.7], ["TopMetal2", 2745.4, 50.7], ["TopMetal2", 5.0, 126.3], ["TopMetal2", 2745.4, 126.3], ["TopMetal2", 5.0, 201.9], ["TopMetal2", 2745.4, 201.9], ["TopMetal2", 5.0, 277.5], ["TopMetal2", 2745.4, 277.5], ["TopMetal2", 5.0, 353.1], ["TopMetal2", 2745.4, 353.1], ["TopMetal2", 5.0, 428.7], ["TopMetal2", 2745.4, 428.7], ["TopMetal2", 5.0, 504.3], ["TopMetal2", 2745.4, 504.3], ["TopMetal2", 5.0, 579.9], ["TopMetal2", 2745.4, 579.9], ["TopMetal2", 5.0, 655.5], ["TopMetal2", 2745.4, 655.5], ["TopMetal2", 5.0, 731.1], ["TopMetal2", 2745.4, 731.1], ["TopMetal2", 5.0, 806.7], ["TopMetal2", 2745.4, 806.7], ["TopMetal2", 5.0, 882.3], ["TopMetal2", 2745.4, 882.3], ["TopMetal2", 5.0, 957.9], ["TopMetal2", 2745.4, 957.9], ["TopMetal2", 5.0, 1033.5], ["TopMetal2", 2745.4, 1033.5], ["TopMetal2", 5.0, 1109.1], ["TopMetal2", 2745.4, 1109.1], ["TopMetal2", 5.0, 1184.7], ["TopMetal2", 2745.4, 1184.7], ["TopMetal2", 5.0, 1260.3], ["TopMetal2", 2745.4, 1260.3], ["TopMetal2", 5.0, 1335.9], ["TopMetal2", 2745.4, 1335.9], ["TopMetal2", 5.0, 1411.5], ["TopMetal2", 2745.4, 1411.5], ["TopMetal2", 5.0, 1487.1], ["TopMetal2", 2745.4, 1487.1], ["TopMetal2", 5.0, 1562.7], ["TopMetal2", 2745.4, 1562.7], ["TopMetal2", 5.0, 1638.3], ["TopMetal2", 2745.4, 1638.3]]
+sources.VSS = [["TopMetal2", 5.0, 12.9], ["TopMetal2", 2745.4, 12.9], ["TopMetal2", 5.0, 88.5], ["TopMetal2", 2745.4, 88.5], ["TopMetal2", 5.0, 164.1], ["TopMetal2", 2745.4, 164.1], ["TopMetal2", 5.0, 239.7], ["TopMetal2", 2745.4, 239.7], ["TopMetal2", 5.0, 315.3], ["TopMetal2", 2745.4, 315.3], ["TopMetal2", 5.0, 390.9], ["TopMetal2", 2745.4, 390.9], ["TopMetal2", 5.0, 466.5], ["TopMetal2", 2745.4, 466.5], ["TopMetal2", 5.0, 542.1], ["TopMetal2", 2745.4, 542.1], ["TopMetal2", 5.0, 617.7], ["TopMetal2", 2745.4, 617.7], ["TopMetal2", 5.0, 693.3], ["TopMetal2", 2745.4, 693.3], ["TopMetal2", 5.0, 768.9], ["TopMetal2", 2745.4, 768.9], ["TopMetal2", 5.0, 844.5], ["TopMetal2", 2745.4, 844.5], ["TopMetal2", 5.0, 920.1], ["TopMetal2", 2745.4, 920.1], ["TopMetal2", 5.0, 995.7], ["TopMetal2", 2745.4, 995.7], ["TopMetal2", 5.0, 1071.3], ["TopMetal2", 2745.4, 1071.3], ["TopMetal2", 5.0, 1146.9], ["TopMetal2", 2745.4, 1146.9], ["TopMetal2", 5.0, 1222.5], ["TopMetal2", 2745.4, 1222.5], ["TopMetal2", 5.0, 1298.1], ["TopMetal2", 2745.4, 1298.1], ["TopMetal2", 5.0, 1373.7], ["TopMetal2", 2745.4, 1373.7], ["TopMetal2", 5.0, 1449.3], ["TopMetal2", 2745.4, 1449.3], ["TopMetal2", 5.0, 1524.9], ["TopMetal2", 2745.4, 1524.9], ["TopMetal2", 5.0, 1600.5], ["TopMetal2", 2745.4, 1600.5], ["TopMetal2", 5.0, 1676.1], ["TopMetal2", 2745.4, 1676.1]]
 
 # The kit's extra DRC rules run on one core; make drc-full-slot runs them.
 [decks]

@@ -11,10 +11,12 @@ set flow_period $::env(SLOT_PERIOD)
 set block_corners {slow slow fast fast typical typical}
 
 # Floorplan
-# The encoder sits in the middle with a ring of this width on each side
-# (doc/floorplan.rst, The slot). The ring's core keeps an inset from the die
-# edge for the pins' wires.
-set ring_widths {west 60.0 south 60.0 east 60.0 north 60.0}
+# The encoder sits in the middle with a ring of these widths around it
+# (doc/floorplan.rst, The slot). West and east hold 145 pass-through
+# registers each beside a pin column 80 tall, north and south a stream slice
+# of 79 registers beside pins 320 and 240 long. The ring's core keeps an
+# inset from the die edge for the pins' wires.
+set ring_widths {west 120.0 south 60.0 east 120.0 north 60.0}
 set core_inset 3.0
 # The ring's cells keep this far from the encoder's edges, where its pins
 # are reached, and no signal of the slot runs over it.
