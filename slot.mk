@@ -162,3 +162,9 @@ drc-full-slot: slot-gds
 
 drc-full-slot-eco:
 	$(MAKE) --no-print-directory drc-full-slot SLOT_NAME=sldc_slot_eco
+
+# The ring's utilization and cells by group, on the routed slot
+.PHONY: slot-ring
+slot-ring: $(SLOT_FINAL)/$(SLOT_TOP).def scripts/slot_ring.py
+	$(PYTHON) scripts/slot_ring.py --def $(SLOT_FINAL)/$(SLOT_TOP).def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    | tee $(SLOT_FINAL)/reports/ring.rpt

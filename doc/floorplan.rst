@@ -308,6 +308,21 @@ slack of the core reset is 4.39 ns at 7.142 ns at the slow corner, in the
 flow's own timing and at sign-off, against 0.278 ns before. The ``clk_buf`` reset has two
 loads, the valid flags of the pass-through, and its wire is left to repair.
 
+That wire runs from the synchronizer under the ``rst_buf_n`` pin on the north
+edge to the stage-one valid flag at the west fence, about 1,330 um of
+Manhattan distance, and to the stage-two flag at the east fence, about
+1,190 um. Design repair builds it as a chain of repeaters: in the
+release 1.6 base, 23 buffers of 1x to 4x about 60 um apart, each of 0.09 to
+0.17 ns at the slow corner, after the synchronizer and the test-mode mux, so
+the release reaches ``u_passthrough.stage1_valid`` through 25 cells in 3.3 ns
+of its 6.024 ns period. The recovery slack is +1.975 ns at the slow corner
+(runs/worst_paths_1.6_base.rst), and the release is synchronized, so its
+timing only has to hold within the cycle. The core reset's plan answers a
+fanout of 889 that repair could only chain; here two loads sit at the ends of
+one long wire, and a planned path of a few large buffers would save cells and
+about 2 ns that nothing needs. The net therefore stays with repair (design
+review case 36).
+
 Spare cells
 -----------
 
@@ -573,3 +588,116 @@ capacity on 1 gcell edge before its repair, as the base's, and detailed
 routing ended clean. The derivative closes 140 MHz with the flow's margin
 and meets 145 MHz as laid out, so its 145 MHz revision, as the base's, is
 the layout of one round at 6.666 ns (runs/compact_derivative.rst).
+
+The slot
+--------
+
+The slot (``sldc_slot``) is the parent level that the controller builds
+around the hardened encoder: the encoder's hand-off abstract placed as one
+macro (``u_enc``), the neighbours' boundary registers beside its pin groups,
+the slot's own clock trees and resets, and the chip's TopMetal2 straps over
+the whole. ``sldc_slot`` holds the base revision and ``sldc_slot_eco`` the
+145 MHz revision, from the same scripts (``flow/slot``) and settings
+(``flow/slot/settings.tcl``); each reads its revision's views from ``make
+handoff``.
+
+===================  ==========  =========  =======================================
+register             clock       registers  place
+===================  ==========  =========  =======================================
+``u_input_slice``    clk_core    79         north ring, under ``s_axis_*``
+``u_output_slice``   clk_core    79         south ring, over ``m_axis_*``
+``u_launch``         clk_buf     145        west ring, beside ``pt_in_*``
+``u_capture``        clk_buf     145        east ring, beside ``pt_out_*``
+``u_core_reset``     clk_core    2          under the ``rst_core_n`` pin
+``u_buf_reset``      clk_buf     2          under the ``rst_buf_n`` pin
+===================  ==========  =========  =======================================
+
+Each port of the slot stands on the die edge in line with the encoder's pin
+of the same name, on the same layer, so that the wire between them crosses
+the ring straight, and the register that the wire meets is placed between
+them. The slot's own scan ports follow the last of the encoder's north pins.
+
+Outline and ring
+~~~~~~~~~~~~~~~~
+
+The die is 2750.4 x 1689.0 um, the encoder's 2510.4 x 1569.0 um with a ring
+of 120 um on the west and east and 60 um on the north and south. The north
+and south rings hold a slice of 79 registers beside pin ranges of 320 and
+240 um, the clock roots, the balance stages and the reset synchronizers;
+60 um is ten rows, with room for one TopMetal2 strap of each rail above them.
+The west and east rings hold 145 registers each beside a pin column of about
+80 um. At 60 um those registers spread over 300 um of height, and the first
+global route of the fan-out from the pin column left 743 tracks over capacity
+on 589 gcell edges; at 120 um they stand within about the pin column's
+height, and global routing ends with no overflow. The ring's cells fill
+7.4% of its rows (``make slot-ring``): the ring is sized by its pins and
+wires, not by its cells.
+
+The rows are cut around the encoder with a halo of 7.56 um (two rows), which
+keeps the ring's cells off the encoder's edge pins. A routing blockage covers
+the encoder on Metal1 to Metal5 but a margin of 1 um along its edges, where
+the ring's wires end on the pins, so no signal of the slot runs over the
+encoder; only the slot's power grid does.
+
+Power grid
+~~~~~~~~~~
+
+The ring is gridded as the encoder is: Metal1 rails fed by TopMetal1 straps
+2.2 um wide at a pitch of 75.6 um per rail. TopMetal2, which is the chip's,
+carries straps 10 um wide across the whole slot from west to east, VDD and
+VSS in turn, 37.8 um apart, 45 in all, set symmetric about the middle of the
+die so that both the north and the south band hold one strap of each rail.
+The straps join the ring's TopMetal1 straps and the encoder's TopMetal1
+supply pins wherever they cross: 1,381 crossings over the encoder, each of
+five TopVia2 cuts in one column (the encoder's straps are 2.2 um wide, which
+holds one cut of 0.9 um with its enclosure), 6,905 cuts in all
+(``floorplan/reports/5_crossings.rpt``).
+
+The chip's TopMetal2 rails run east to west over the controller's core from
+the pad ring, and the slot's straps are segments of them. The chip's current
+therefore enters the slot's straps at the slot's west and east edges, and
+sign-off is given one feed point at each end of each strap (``[power]
+sources`` of the slot's configurations), not the straps' whole length.
+
+Clock trees
+~~~~~~~~~~~
+
+The slot's registers must see each clock when the encoder's reference
+register of its port budgets does, since the encoder's port constraints
+count from that register (``-reference_pin`` in its hand-off constraints).
+The target at each corner is the arrival at the encoder's clock pin plus the
+latency from that pin to the reference register, which the hand-off reports
+of the encoder give for the corner (``reports/ports_CORNER.rpt``):
+
+=========  =====================================  ========  ========
+clock      reference register                     slow      fast
+=========  =====================================  ========  ========
+clk_core   ``u_cost.arm_base[4]`` (base)          2.405 ns  0.987 ns
+clk_core   ``u_emitter.second_word[11]`` (145)    2.405 ns  0.987 ns
+clk_buf    ``u_passthrough.stage2_data[44]``      1.131 ns  0.502 ns
+=========  =====================================  ========  ========
+
+The encoder's clock pins stay on the port nets and are taken off them while
+the tree builder runs, so that it builds and balances the slot's registers
+alone, gated branches included, with a skew bound of 50 ps. Balance stages of
+2x buffers then go in between each port and its tree's root until the
+registers' mean arrival at the slow corner reaches the target. The tree
+stage sees estimated wires only, which put ``clk_core`` 0.2 ns later than
+the extracted ones. So after routing, the offsets of the slot's registers
+from the target are measured on each corner's extracted wires, and the
+balance chain gains or loses the number of whole stages that brings the
+registers of both corners nearest the target before the changed nets are
+routed again (``route/reports/3_balance.rpt``). A stage of the chain adds
+about 0.12 ns at the slow corner and 0.05 ns at the fast one, less than the
+window of 150 ps on either side. The slot's trees are built of the same
+cells as the encoder's, so their delays keep nearly the same ratio between
+the corners.
+
+Scan chains
+~~~~~~~~~~~
+
+The slot's registers are scan flops on two chains of their own, stitched by
+location after global placement: chain 9 holds the 160 registers of
+``clk_core`` (both slices and the core reset synchronizer), chain 10 the
+292 of ``clk_buf``. Chains 0 to 8 are the encoder's, wired from the slot's
+ports to its pins.
