@@ -17,7 +17,8 @@ read_liberty $option(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $option(block_lib)
 read_lef -tech $option(platform)/lef/sg13g2_tech.lef
 read_lef -library $option(platform)/lef/sg13g2_stdcell.lef
-read_lef -library $option(block_lef)
+# An early run has the encoder's ports alone, and no abstract.
+if {$option(block_lef) ne "none"} { read_lef -library $option(block_lef) }
 
 # The encoder's own cell choices
 set_dont_use {
