@@ -168,3 +168,23 @@ drc-full-slot-eco:
 slot-ring: $(SLOT_FINAL)/$(SLOT_TOP).def scripts/slot_ring.py
 	$(PYTHON) scripts/slot_ring.py --def $(SLOT_FINAL)/$(SLOT_TOP).def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    | tee $(SLOT_FINAL)/reports/ring.rpt
+
+# Early synthesis for CI: the slot's own logic against a black box of the
+# encoder's RTL ports, since the hand-off model needs the routed encoder.
+SLOT_EARLY := $(BUILD)/slot/early
+.PHONY: slot-synth-early
+
+slot-synth-early: $(SLOT_EARLY)/synth/$(SLOT_TOP).v
+
+$(SLOT_EARLY)/ports.lib: rtl/sldc_enc.sv scripts/port_liberty.py
+	$(PYTHON) scripts/port_liberty.py --rtl rtl/sldc_enc.sv --module $(DESIGN) --clocks clk_core clk_buf --output $@
+
+$(SLOT_EARLY)/synth/$(SLOT_TOP).v: $(SLOT_EARLY)/ports.lib $(SLOT_RTL) $(SLOT_SYNTH_SCRIPT) $(SLOT_SDC)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SLOT_RTL) > $(@D)/files.txt
+	$(SLOT_SYNTH_RUN) $(@D)/run.json $(SLOT_SYNTH_SCRIPT) top=$(SLOT_TOP) platform=$(PLATFORM_DIR) \
+	    block_lib=$(SLOT_EARLY)/ports.lib block_lef=none files=$(@D)/files.txt out=$(@D) core_period=7.142 \
+	    threads=$(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@if grep -h "$(SYNTH_LOG_FAILURES)" $(@D)/synth.log; then \
+	    echo "synthesis: a constraint failed or matched nothing"; rm -f $@; exit 1; fi
+	@grep -h "$(SYNTH_LOG_SUMMARY)" $(@D)/synth.log
