@@ -44,6 +44,15 @@ to = ["u_enc.rst_core_n", "u_enc.rst_buf_n"]
 modes = ["func"]
 reason = "the hardened encoder synchronizes its own resets, judged by the crossings check of its own run"
 
+# In the functional mode scan_en holds every scan multiplexer of the
+# encoder on its functional input, so its chains' inputs are static there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_enc.scan_in"]
+modes = ["func"]
+reason = "scan inputs of the encoder's chains, unread while scan_en is low in the functional mode"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_buf_n"]
@@ -114,8 +123,8 @@ reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
 # end of each strap (doc/floorplan.rst, The slot).
 [power]
 workload = "test=workload +period_ns=6.896"
-sources.VDD = [["TopMetal2", 5.0, 50.7], ["TopMetal2", 2745.4, 50.7], ["TopMetal2", 5.0, 126.3], ["TopMetal2", 2745.4, 126.3], ["TopMetal2", 5.0, 201.9], ["TopMetal2", 2745.4, 201.9], ["TopMetal2", 5.0, 277.5], ["TopMetal2", 2745.4, 277.5], ["TopMetal2", 5.0, 353.1], ["TopMetal2", 2745.4, 353.1], ["TopMetal2", 5.0, 428.7], ["TopMetal2", 2745.4, 428.7], ["TopMetal2", 5.0, 504.3], ["TopMetal2", 2745.4, 504.3], ["TopMetal2", 5.0, 579.9], ["TopMetal2", 2745.4, 579.9], ["TopMetal2", 5.0, 655.5], ["TopMetal2", 2745.4, 655.5], ["TopMetal2", 5.0, 731.1], ["TopMetal2", 2745.4, 731.1], ["TopMetal2", 5.0, 806.7], ["TopMetal2", 2745.4, 806.7], ["TopMetal2", 5.0, 882.3], ["TopMetal2", 2745.4, 882.3], ["TopMetal2", 5.0, 957.9], ["TopMetal2", 2745.4, 957.9], ["TopMetal2", 5.0, 1033.5], ["TopMetal2", 2745.4, 1033.5], ["TopMetal2", 5.0, 1109.1], ["TopMetal2", 2745.4, 1109.1], ["TopMetal2", 5.0, 1184.7], ["TopMetal2", 2745.4, 1184.7], ["TopMetal2", 5.0, 1260.3], ["TopMetal2", 2745.4, 1260.3], ["TopMetal2", 5.0, 1335.9], ["TopMetal2", 2745.4, 1335.9], ["TopMetal2", 5.0, 1411.5], ["TopMetal2", 2745.4, 1411.5], ["TopMetal2", 5.0, 1487.1], ["TopMetal2", 2745.4, 1487.1], ["TopMetal2", 5.0, 1562.7], ["TopMetal2", 2745.4, 1562.7], ["TopMetal2", 5.0, 1638.3], ["TopMetal2", 2745.4, 1638.3]]
-sources.VSS = [["TopMetal2", 5.0, 12.9], ["TopMetal2", 2745.4, 12.9], ["TopMetal2", 5.0, 88.5], ["TopMetal2", 2745.4, 88.5], ["TopMetal2", 5.0, 164.1], ["TopMetal2", 2745.4, 164.1], ["TopMetal2", 5.0, 239.7], ["TopMetal2", 2745.4, 239.7], ["TopMetal2", 5.0, 315.3], ["TopMetal2", 2745.4, 315.3], ["TopMetal2", 5.0, 390.9], ["TopMetal2", 2745.4, 390.9], ["TopMetal2", 5.0, 466.5], ["TopMetal2", 2745.4, 466.5], ["TopMetal2", 5.0, 542.1], ["TopMetal2", 2745.4, 542.1], ["TopMetal2", 5.0, 617.7], ["TopMetal2", 2745.4, 617.7], ["TopMetal2", 5.0, 693.3], ["TopMetal2", 2745.4, 693.3], ["TopMetal2", 5.0, 768.9], ["TopMetal2", 2745.4, 768.9], ["TopMetal2", 5.0, 844.5], ["TopMetal2", 2745.4, 844.5], ["TopMetal2", 5.0, 920.1], ["TopMetal2", 2745.4, 920.1], ["TopMetal2", 5.0, 995.7], ["TopMetal2", 2745.4, 995.7], ["TopMetal2", 5.0, 1071.3], ["TopMetal2", 2745.4, 1071.3], ["TopMetal2", 5.0, 1146.9], ["TopMetal2", 2745.4, 1146.9], ["TopMetal2", 5.0, 1222.5], ["TopMetal2", 2745.4, 1222.5], ["TopMetal2", 5.0, 1298.1], ["TopMetal2", 2745.4, 1298.1], ["TopMetal2", 5.0, 1373.7], ["TopMetal2", 2745.4, 1373.7], ["TopMetal2", 5.0, 1449.3], ["TopMetal2", 2745.4, 1449.3], ["TopMetal2", 5.0, 1524.9], ["TopMetal2", 2745.4, 1524.9], ["TopMetal2", 5.0, 1600.5], ["TopMetal2", 2745.4, 1600.5], ["TopMetal2", 5.0, 1676.1], ["TopMetal2", 2745.4, 1676.1]]
+sources.VDD = [["TopMetal2", 5.0, 50.73], ["TopMetal2", 2745.4, 50.73], ["TopMetal2", 5.0, 126.33], ["TopMetal2", 2745.4, 126.33], ["TopMetal2", 5.0, 201.93], ["TopMetal2", 2745.4, 201.93], ["TopMetal2", 5.0, 277.53], ["TopMetal2", 2745.4, 277.53], ["TopMetal2", 5.0, 353.13], ["TopMetal2", 2745.4, 353.13], ["TopMetal2", 5.0, 428.73], ["TopMetal2", 2745.4, 428.73], ["TopMetal2", 5.0, 504.33], ["TopMetal2", 2745.4, 504.33], ["TopMetal2", 5.0, 579.93], ["TopMetal2", 2745.4, 579.93], ["TopMetal2", 5.0, 655.53], ["TopMetal2", 2745.4, 655.53], ["TopMetal2", 5.0, 731.13], ["TopMetal2", 2745.4, 731.13], ["TopMetal2", 5.0, 806.73], ["TopMetal2", 2745.4, 806.73], ["TopMetal2", 5.0, 882.33], ["TopMetal2", 2745.4, 882.33], ["TopMetal2", 5.0, 957.93], ["TopMetal2", 2745.4, 957.93], ["TopMetal2", 5.0, 1033.53], ["TopMetal2", 2745.4, 1033.53], ["TopMetal2", 5.0, 1109.13], ["TopMetal2", 2745.4, 1109.13], ["TopMetal2", 5.0, 1184.73], ["TopMetal2", 2745.4, 1184.73], ["TopMetal2", 5.0, 1260.33], ["TopMetal2", 2745.4, 1260.33], ["TopMetal2", 5.0, 1335.93], ["TopMetal2", 2745.4, 1335.93], ["TopMetal2", 5.0, 1411.53], ["TopMetal2", 2745.4, 1411.53], ["TopMetal2", 5.0, 1487.13], ["TopMetal2", 2745.4, 1487.13], ["TopMetal2", 5.0, 1562.73], ["TopMetal2", 2745.4, 1562.73], ["TopMetal2", 5.0, 1638.33], ["TopMetal2", 2745.4, 1638.33]]
+sources.VSS = [["TopMetal2", 5.0, 12.93], ["TopMetal2", 2745.4, 12.93], ["TopMetal2", 5.0, 88.53], ["TopMetal2", 2745.4, 88.53], ["TopMetal2", 5.0, 164.13], ["TopMetal2", 2745.4, 164.13], ["TopMetal2", 5.0, 239.73], ["TopMetal2", 2745.4, 239.73], ["TopMetal2", 5.0, 315.33], ["TopMetal2", 2745.4, 315.33], ["TopMetal2", 5.0, 390.93], ["TopMetal2", 2745.4, 390.93], ["TopMetal2", 5.0, 466.53], ["TopMetal2", 2745.4, 466.53], ["TopMetal2", 5.0, 542.13], ["TopMetal2", 2745.4, 542.13], ["TopMetal2", 5.0, 617.73], ["TopMetal2", 2745.4, 617.73], ["TopMetal2", 5.0, 693.33], ["TopMetal2", 2745.4, 693.33], ["TopMetal2", 5.0, 768.93], ["TopMetal2", 2745.4, 768.93], ["TopMetal2", 5.0, 844.53], ["TopMetal2", 2745.4, 844.53], ["TopMetal2", 5.0, 920.13], ["TopMetal2", 2745.4, 920.13], ["TopMetal2", 5.0, 995.73], ["TopMetal2", 2745.4, 995.73], ["TopMetal2", 5.0, 1071.33], ["TopMetal2", 2745.4, 1071.33], ["TopMetal2", 5.0, 1146.93], ["TopMetal2", 2745.4, 1146.93], ["TopMetal2", 5.0, 1222.53], ["TopMetal2", 2745.4, 1222.53], ["TopMetal2", 5.0, 1298.13], ["TopMetal2", 2745.4, 1298.13], ["TopMetal2", 5.0, 1373.73], ["TopMetal2", 2745.4, 1373.73], ["TopMetal2", 5.0, 1449.33], ["TopMetal2", 2745.4, 1449.33], ["TopMetal2", 5.0, 1524.93], ["TopMetal2", 2745.4, 1524.93], ["TopMetal2", 5.0, 1600.53], ["TopMetal2", 2745.4, 1600.53], ["TopMetal2", 5.0, 1676.13], ["TopMetal2", 2745.4, 1676.13]]
 
 # The kit's extra DRC rules run on one core; make drc-full-slot runs them.
 [decks]

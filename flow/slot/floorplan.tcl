@@ -15,8 +15,12 @@ set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 set master [$db findMaster $block_master]
 set block_width [expr {double([$master getWidth]) / $scale}]
 set block_height [expr {double([$master getHeight]) / $scale}]
-set width [expr {[dict get $ring_widths west] + $block_width + [dict get $ring_widths east]}]
-set height [expr {[dict get $ring_widths south] + $block_height + [dict get $ring_widths north]}]
+# The encoder's origin lies on the slot's tracks, as its pins lie on its
+# own, so that a wire of the slot meets each pin on the pin's centre line.
+set block_x [expr {round(ceil([dict get $ring_widths west] / $track_pitch_x - 1e-9) * $track_pitch_x * 1000) / 1000.0}]
+set block_y [expr {round(ceil([dict get $ring_widths south] / $track_pitch_y - 1e-9) * $track_pitch_y * 1000) / 1000.0}]
+set width [expr {$block_x + $block_width + [dict get $ring_widths east]}]
+set height [expr {$block_y + $block_height + [dict get $ring_widths north]}]
 
 # Core on the cell grid, the inset from each die edge
 set site_master [lmap lib [$db getLibs] {
@@ -37,22 +41,77 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 
 # The encoder, fixed, with rows cut around it
 set block [ord::get_db_block]
-set x [dict get $ring_widths west]
-set y [dict get $ring_widths south]
-place_macro -macro_name $block_instance -location [list $x $y] -orientation R0 -exact
+place_macro -macro_name $block_instance -location [list $block_x $block_y] -orientation R0 -exact
 [$block findInst $block_instance] setPlacementStatus FIRM
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
 # No signal of the slot over the encoder
-# A routing blockage covers the encoder on every signal layer but a thin
-# margin along its edges, where the wires end on its pins.
+# A routing blockage covers the encoder on every signal layer but a strip
+# along its edges, as deep as its pins, and in that strip it covers all but
+# the pins of the layer, so a wire of the slot can only run straight onto a
+# pin and never along the edge inside the encoder's outline.
 set box [block_box]
 set margin [dbu $block_route_margin]
-foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-        [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
-        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
+set tech [ord::get_db_tech]
+set inst [$block findInst $block_instance]
+set pins {}
+foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set rect [odb::Rect]
+            $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            [$inst getTransform] apply $rect
+            dict lappend pins [[$shape getTechLayer] getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
 }
+set x0 [$box xMin]
+set y0 [$box yMin]
+set x1 [$box xMax]
+set y1 [$box yMax]
+set blockages 0
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    odb::dbObstruction_create $block $layer [expr {$x0 + $margin}] [expr {$y0 + $margin}] \
+        [expr {$x1 - $margin}] [expr {$y1 - $margin}]
+    incr blockages
+    # Edge strips: along x for north and south, along y for west and east
+    set layer_pins [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
+    foreach {edge low high fixed0 fixed1 along} [list \
+        south $x0 $x1 $y0 [expr {$y0 + $margin}] x north $x0 $x1 [expr {$y1 - $margin}] $y1 x \
+        west [expr {$y0 + $margin}] [expr {$y1 - $margin}] $x0 [expr {$x0 + $margin}] y \
+        east [expr {$y0 + $margin}] [expr {$y1 - $margin}] [expr {$x1 - $margin}] $x1 y] {
+        set cuts {}
+        foreach pin $layer_pins {
+            lassign $pin px0 py0 px1 py1
+            if {$along eq "x" && $py1 > $fixed0 && $py0 < $fixed1} { lappend cuts [list $px0 $px1] }
+            if {$along eq "y" && $px1 > $fixed0 && $px0 < $fixed1} { lappend cuts [list $py0 $py1] }
+        }
+        set start $low
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut from to
+            if {$from > $start} {
+                if {$along eq "x"} {
+                    odb::dbObstruction_create $block $layer $start $fixed0 $from $fixed1
+                } else {
+                    odb::dbObstruction_create $block $layer $fixed0 $start $fixed1 $from
+                }
+                incr blockages
+            }
+            set start [expr {max($start, $to)}]
+        }
+        if {$start < $high} {
+            if {$along eq "x"} {
+                odb::dbObstruction_create $block $layer $start $fixed0 $high $fixed1
+            } else {
+                odb::dbObstruction_create $block $layer $fixed0 $start $fixed1 $high
+            }
+            incr blockages
+        }
+    }
+}
+puts "floorplan: $blockages routing blockages over the encoder"
 
 # Port buffers, as in the encoder
 buffer_ports -buffer_cell $port_buffer_cell

@@ -21,7 +21,8 @@ set core_inset 3.0
 # The ring's cells keep this far from the encoder's edges, where its pins
 # are reached, and no signal of the slot runs over it.
 set block_halo 7.56
-set block_route_margin 1.0
+# The encoder's pins reach 0.72 into its outline.
+set block_route_margin 0.72
 set max_utilization 0.50
 
 # Pins: the slot's ports stand at the die edge in line with the encoder's
