@@ -1,9 +1,11 @@
 """Shift a pattern through every scan chain of a stitched netlist.
 
-The chains and their lengths come from the stitch report. Before the run the
-report is checked against the design's nine chains and against the scan
-registers of the netlist. The bench then shows each chain's length in shift,
-and the run passes when every chain says so at the length of the report.
+The chains and their lengths come from the stitch reports. A parent level
+gives its own report and netlist and then the block's, in pairs of --chains
+and --netlist in the same order. Before the run every report is checked
+against the chains of the design and against the scan registers of its
+netlist. The bench then shows each chain's length in shift, and the run
+passes when every chain says so at the length of its report.
 """
 import argparse
 import pathlib
@@ -12,7 +14,12 @@ import sys
 
 import run_bench
 
-CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(8)}, 8: "clk_buf"}
+# Chains of each top, the clock of each, and the bench that shifts them
+BLOCK_CHAINS = {**{chain: "clk_core" for chain in range(8)}, 8: "clk_buf"}
+DESIGNS = {
+    "sldc_enc": (BLOCK_CHAINS, "scan_shift_tb"),
+    "sldc_slot": ({**BLOCK_CHAINS, 9: "clk_core", 10: "clk_buf"}, "slot_scan_tb"),
+}
 SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbp_\d+\s", re.M)
 CHAIN_LINE = re.compile(r"chain (\d+) (\w+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
 FLOP_LINE = re.compile(r"flop \S+ [-\d.]+ [-\d.]+$")
@@ -33,6 +40,8 @@ def read_report(path):
             chain = int(chain)
             if int(scan_in) != chain or int(scan_out) != chain:
                 sys.exit(f"scan_sim: {path}:{number}: chain {chain} is not on its own ports")
+            if chain in chains:
+                sys.exit(f"scan_sim: {path}:{number}: chain {chain} is listed twice")
             chains[chain] = (clock, int(length))
             counted[chain] = 0
             current = chain
@@ -48,34 +57,56 @@ def read_report(path):
 
 
 def check_report(chains, counted, netlist):
+    """The report's own lengths against its flop lines and the scan registers of its netlist."""
     problems = []
-    if sorted(chains) != sorted(CHAIN_CLOCKS):
-        problems.append(f"the report has chains {sorted(chains)}, the design {sorted(CHAIN_CLOCKS)}")
-    for chain, (clock, length) in sorted(chains.items()):
-        if CHAIN_CLOCKS.get(chain) != clock:
-            problems.append(f"chain {chain} is on {clock}, not {CHAIN_CLOCKS.get(chain)}")
+    for chain, (_, length) in sorted(chains.items()):
         if counted[chain] != length:
             problems.append(f"chain {chain} has length {length} and {counted[chain]} flop lines")
     registers = len(SCAN_FLOP.findall(pathlib.Path(netlist).read_text()))
     total = sum(length for _, length in chains.values())
     if registers != total:
-        problems.append(f"the netlist has {registers} scan registers, the chains {total}")
+        problems.append(f"{netlist} has {registers} scan registers, the chains of its report {total}")
+    return problems
+
+
+def check_design(chains, design_chains):
+    problems = []
+    if sorted(chains) != sorted(design_chains):
+        problems.append(f"the reports have chains {sorted(chains)}, the design {sorted(design_chains)}")
+    for chain, (clock, _) in sorted(chains.items()):
+        if chain in design_chains and design_chains[chain] != clock:
+            problems.append(f"chain {chain} is on {clock}, not {design_chains[chain]}")
     return problems
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--command", required=True, help="simulator command with {files} and {top}")
-    parser.add_argument("--chains", required=True, help="the stitch report")
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="sldc_enc", choices=sorted(DESIGNS), help="the design whose chains are shifted")
+    parser.add_argument("--chains", required=True, action="append", help="a stitch report, one for each netlist")
+    parser.add_argument("--netlist", required=True, action="append", help="the netlist of the report in the same place")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--model", action="append", default=[], help="cell and macro models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect-fail", help="the chains, as 2,5, that must fail while all others pass")
     arguments = parser.parse_args()
+    if len(arguments.chains) != len(arguments.netlist):
+        parser.error(f"{len(arguments.chains)} reports and {len(arguments.netlist)} netlists given")
+    design_chains, bench_top = DESIGNS[arguments.top]
+    missing = [path for path in arguments.chains + arguments.netlist if not pathlib.Path(path).is_file()]
+    if missing:
+        sys.exit(f"scan_sim: missing inputs: {' '.join(missing)}")
 
-    chains, counted = read_report(arguments.chains)
-    problems = check_report(chains, counted, arguments.netlist)
+    # Reports
+    chains = {}
+    problems = []
+    for report, netlist in zip(arguments.chains, arguments.netlist):
+        report_chains, counted = read_report(report)
+        problems += check_report(report_chains, counted, netlist)
+        for chain in sorted(set(report_chains) & set(chains)):
+            problems.append(f"chain {chain} is in more than one report")
+        chains.update(report_chains)
+    problems += check_design(chains, design_chains)
     for problem in problems:
         print(f"scan_sim: {problem}")
     if problems:
@@ -83,9 +114,10 @@ def main():
     print(f"scan_sim: {len(chains)} chains, lengths "
           + ", ".join(f"{chain}:{length}" for chain, (_, length) in sorted(chains.items())))
 
+    # Shift
     plusargs = [f"+length_{chain}={length}" for chain, (_, length) in sorted(chains.items())]
-    sources = arguments.model + [arguments.netlist, arguments.bench]
-    status, lines = run_bench.run(arguments.command, "scan_shift_tb", sources, arguments.out, plusargs)
+    sources = arguments.model + arguments.netlist + [arguments.bench]
+    status, lines = run_bench.run(arguments.command, bench_top, sources, arguments.out, plusargs)
 
     results = {}
     for line in lines:
@@ -111,7 +143,10 @@ def main():
         print(f"scan_sim: {problem}")
     if problems:
         sys.exit(1)
-    print("scan_sim: " + ("the crossed chains failed, and only they" if failing else "every chain shifts at its length"))
+    if failing:
+        print(f"scan_sim: chains {', '.join(str(chain) for chain in sorted(failing))} failed as expected, and only they")
+    else:
+        print("scan_sim: every chain shifts at its length")
 
 
 if __name__ == "__main__":
