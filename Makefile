@@ -224,11 +224,21 @@ early: $(PLACED_DEF)
 # configurations read the layout from the folder that their build variable
 # names, which follows BUILD here.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CHECKS := signoff-run scan-sim xsim check-floorplan equiv rtl-assertions-bad gate-check rtl-compare rtl-compare-1.3 rtl-compare-bad signoff-eco signoff-eco150 \
-    eco-same scan-sim-eco scan-sim-eco150 xsim-eco xsim-eco150 power-units power-modes power-modes-eco \
-    power-modes-eco150 clock-report clock-power macro-access spares spares-eco spares-eco150 spares-bad spare-drill spare-drill-bad \
-    spare-drill-signoff worst-paths worst-paths-bad path-breakdown path-breakdown-bad handoff handoff-eco150 \
-    check-views check-views-eco150 signoff-compact
+# The checks come in parts, each of which can run alone from its own clone
+# (make signoff SIGNOFF_PARTS=eco), so that a release runs them side by side.
+# Each slot's sign-off follows its encoder's own run, which it names.
+SIGNOFF_CHECKS.base := signoff-run signoff-slot slot-bench slot-bench-bad slot-scan-sim slot-scan-sim-bad flat-timing \
+    flat-timing-bad slot-ring worst-paths-slot abstract-access-bad scan-sim xsim check-floorplan equiv rtl-assertions-bad \
+    gate-check rtl-compare rtl-compare-1.3 rtl-compare-bad power-units power-modes clock-report clock-power macro-access \
+    spares spares-bad spare-drill spare-drill-bad spare-drill-signoff worst-paths-base worst-paths-bad path-breakdown \
+    path-breakdown-bad handoff check-views
+SIGNOFF_CHECKS.eco := signoff-eco signoff-slot-eco slot-scan-sim-eco flat-timing-eco worst-paths-slot-eco eco-same \
+    scan-sim-eco xsim-eco power-modes-eco spares-eco worst-paths-eco
+SIGNOFF_CHECKS.eco150 := signoff-eco150 scan-sim-eco150 xsim-eco150 power-modes-eco150 spares-eco150 handoff-eco150 \
+    check-views-eco150 worst-paths-eco150
+SIGNOFF_CHECKS.compact := signoff-compact
+SIGNOFF_PARTS ?= base eco eco150 compact
+SIGNOFF_CHECKS := $(foreach part,$(SIGNOFF_PARTS),$(SIGNOFF_CHECKS.$(part)))
 
 signoff: gds timing
 	@mkdir -p $(SIGNOFF_OUT)/logs
@@ -240,6 +250,8 @@ signoff: gds timing
 	grep -hs "^SIGNOFF " $(SIGNOFF_OUT)/logs/signoff-run.log | tail -1 | sed 's/^/signoff-run:     /' >> $(SIGNOFF_OUT)/summary.new || true; \
 	for revision in eco eco150; do grep -hs "^signoff-eco-run: SIGNOFF " $(SIGNOFF_OUT)/$(DESIGN)_$$revision/summary.txt \
 	    | tail -1 | sed "s/^signoff-eco-run:/$$revision:/" >> $(SIGNOFF_OUT)/summary.new || true; done; \
+	for slot in signoff-slot signoff-slot-eco; do grep -hs "^SIGNOFF " $(SIGNOFF_OUT)/logs/$$slot.log \
+	    | tail -1 | sed "s/^/$$slot: /" >> $(SIGNOFF_OUT)/summary.new || true; done; \
 	grep -hs "^compact" $(COMPACT_OUT)/summary.txt >> $(SIGNOFF_OUT)/summary.new || true; \
 	mv $(SIGNOFF_OUT)/summary.new $(SIGNOFF_OUT)/summary.txt; cat $(SIGNOFF_OUT)/summary.txt; exit $$failed
 
@@ -282,3 +294,4 @@ include drill.mk
 include rtl_compare.mk
 include compact.mk
 include slot.mk
+include slot_sim.mk

@@ -3,9 +3,9 @@
 CI_OUT := $(BUILD)/signoff/ci
 EARLY_OUT := $(BUILD)/signoff/early
 
-.PHONY: ci ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early ci-compact
+.PHONY: ci ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early ci-compact ci-slot
 
-ci: ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early ci-compact
+ci: ci-tools ci-model ci-bench ci-latency ci-power ci-flow ci-early ci-compact ci-slot
 
 # Tools of the machine image that the flow and sign-off need
 ci-tools:
@@ -42,3 +42,8 @@ ci-early: $(PLACED_DEF)
 
 # The compact derivative through placement, with its floorplan and spare checks
 ci-compact: compact-place compact-check-floorplan compact-spares-placed
+
+# The slot's early checks: its synthesis against a black box of the
+# encoder's ports, and its bench on the RTL of both levels
+ci-slot: slot-synth-early
+	signoff run signoff/sldc_slot.toml -j $(THREADS) -D build=$(BUILD) --only lock,design,bench --out $(CI_OUT)_slot

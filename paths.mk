@@ -98,3 +98,23 @@ path-breakdown-bad: path-breakdown
 	@grep -q "missing clock, setup or slack lines" $(BREAKDOWN)/bad/bad.txt \
 	    || { echo "missing finding: a path without its slack line"; exit 1; }
 	@echo "path_breakdown failed on the cut slack line"
+
+# Worst-path tables by part of make signoff, and of each slot
+.PHONY: worst-paths-base worst-paths-eco worst-paths-eco150 worst-paths-slot worst-paths-slot-eco
+worst-paths-base:
+	$(MAKE) --no-print-directory worst-paths PATHS_REVISIONS=
+
+worst-paths-eco worst-paths-eco150:
+	@mkdir -p $(PATHS)
+	$(WORST_PATHS) --run $(PATHS_RUN.$(patsubst worst-paths-%,%,$@)) \
+	    $(call paths_name,$(PATHS_RUN.$(patsubst worst-paths-%,%,$@))) \
+	    --title "Worst timing paths of the $(PATHS_TITLE.$(patsubst worst-paths-%,%,$@))" \
+	    --out $(PATHS)/$(patsubst worst-paths-%,%,$@).rst
+
+PATHS_TITLE.sldc_slot := slot with the base revision
+PATHS_TITLE.sldc_slot_eco := slot with the 145 MHz revision
+worst-paths-slot worst-paths-slot-eco:
+	@mkdir -p $(PATHS)
+	$(eval slot := $(if $(filter worst-paths-slot-eco,$@),sldc_slot_eco,sldc_slot))
+	$(WORST_PATHS) --run $(BUILD)/signoff/$(slot) $(call paths_name,$(BUILD)/signoff/$(slot)) \
+	    --title "Worst timing paths of the $(PATHS_TITLE.$(slot))" --out $(PATHS)/$(slot).rst

@@ -188,3 +188,8 @@ $(SLOT_EARLY)/synth/$(SLOT_TOP).v: $(SLOT_EARLY)/ports.lib $(SLOT_RTL) $(SLOT_SY
 	@if grep -h "$(SYNTH_LOG_FAILURES)" $(@D)/synth.log; then \
 	    echo "synthesis: a constraint failed or matched nothing"; rm -f $@; exit 1; fi
 	@grep -h "$(SYNTH_LOG_SUMMARY)" $(@D)/synth.log
+
+# The 145 MHz slot's simulation and flat timing
+.PHONY: slot-scan-sim-eco flat-timing-eco
+slot-scan-sim-eco flat-timing-eco:
+	$(MAKE) --no-print-directory $(patsubst %-eco,%,$@) SLOT_NAME=sldc_slot_eco

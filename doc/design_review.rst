@@ -21,7 +21,11 @@ that base: the first from the placed layout, a change of the flow, and the
 second from the spare drill, a change of the drill's stage. Cases 29 and 30
 come from the timing reports of release 1.5, the reset bound and the core
 reset's distribution; both are changes of the constraints and the flow, laid
-out in the base and the compact derivative of release 1.6. The table keeps each failing case, its severity,
+out in the base and the compact derivative of release 1.6. Cases 31 to 35 are
+the five findings of the review of the slot plan, S1 to S5; case 36 answers
+the buffer domain's reset wire in the release 1.6 timing reports; cases 37 to
+40 are the slot's own decisions that can fail, and case 41 the fault that the
+slot found in a hand-off view (release 1.7). The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -365,3 +369,121 @@ test or run that covers it. Test names are runs of the top-level testbench
      - every reset pin 5 cells from the synchronizer; recovery +4.39 ns at
        7.142 ns in the flow's timing of the release 1.6 base; ``make
        spare-drill`` joins its flip-flop to a leaf
+   * - 31
+     - S1: the check of hardened blocks finds no whole run of the 145 MHz
+       revision, whose report lies one folder deeper than it looks
+       (``signoff/sldc_enc_eco/run``), and the only run on that GDS that it
+       would find is a DRC-only one, so ``sldc_slot_eco`` cannot pass.
+     - high
+     - Each slot's ``[[macro]]`` names its encoder's whole sign-off run as its
+       ``report``, the base's too. The encoder's runs come from ``make
+       signoff-run`` and ``signoff-eco-run``, whose build folder is named
+       inside the project, since a report records the GDS that it judged
+       only for a file there; a run on an outside folder was refused.
+     - ``levels`` PASS in both slot sign-offs (runs/slot.rst)
+   * - 32
+     - S2: shift mode at the slot checks nothing of the encoder, whose models
+       are of the functional mode and which sign-off simulates as RTL; its
+       nine chains, hold from ``scan_in`` at the fast corner and the raw
+       resets of test mode go unchecked.
+     - high
+     - Shift at the slot is judged flat, both netlists and both SPEF, in
+       every corner; the model-to-flat comparison is of the functional mode;
+       the slot's scan-shift simulation runs through the encoder's hand-off
+       netlist and all eleven chains.
+     - ``make flat-timing`` in shift mode; ``make slot-scan-sim`` and
+       ``slot-scan-sim-bad`` (runs/slot.rst)
+   * - 33
+     - S3: with the neighbours' registers beside the pins every boundary
+       path meets with most of its budget to spare, even with a wrong model
+       or an unbalanced tree; skew is only reported, and sign-off counts the
+       slot's registers alone.
+     - high
+     - Each group's side in the slot is held to its share of the budget from
+       the encoder's reference register, hold at the fast corner with the
+       skew as built, and the skew to that register to 150 ps, all flat.
+     - the budget and skew tables of ``make flat-timing`` (runs/slot.rst)
+   * - 34
+     - S4: the release cannot end in one session: encoder run, views, slot
+       layout, slot sign-off and full DRC wait on each other, and release
+       1.6's rebuild of five configurations did not end.
+     - medium
+     - Views fixed and the encoder signed off before the slot is judged;
+       each slot's sign-off follows its encoder's run in ``make signoff``;
+       ``make signoff SIGNOFF_PARTS=...`` runs the parts from clones of one
+       commit side by side; full DRC decks outside the release run; CI takes
+       only the slot's early checks.
+     - runs/release_1.7.rst with every configuration's verdict
+   * - 35
+     - S5: a grid fed over all its top straps makes the slot's drop read
+       about 0.3% whatever its strap plan, and a slot limit of 3% lets the
+       two levels add to more than 3%.
+     - medium
+     - The supply is fed where the chip feeds TopMetal2, at both ends of
+       each strap on the slot's west and east edges, and the slot's limit is
+       3% less the encoder's worst rail drop, 2.75%.
+     - the slot's ``ir`` check and the summed figure (runs/slot.rst)
+   * - 36
+     - The buffer domain's reset reaches ``u_passthrough.stage1_valid``
+       through 25 cells (22 in the compact derivative), a chain that repair
+       built on a wire of about 1,330 um with two loads.
+     - low
+     - None needed: recovery slack +1.975 ns at the slow corner of the
+       6.024 ns period, on a synchronized release; the core reset's plan is
+       for fanout, and repair's chain on one long wire is left as it is
+       (doc/floorplan.rst, Reset tree).
+     - ``worst-paths``, runs/worst_paths_1.6_base.rst
+   * - 37
+     - The slot's registers balanced against the wrong arrival: the encoder's
+       port budgets count from its reference register, which only the
+       encoder's own reports name, and the slot's tree at the tree stage is
+       timed on estimated wires, which put ``clk_core`` 0.2 ns later than the
+       extracted ones; a balanced mean with 0.4 ns between gated and free
+       branches misses the 150 ps window too.
+     - high
+     - The target is the arrival at the encoder's clock pin plus its latency
+       to the reference register from its hand-off report, by corner; the
+       encoder's clock pins leave the port nets while the tree is built, with
+       a skew bound of 50 ps over gated and free branches; after routing the
+       balance chain is corrected on each corner's extracted wires.
+     - ``route/reports/3_balance.rpt`` and the flat skew table (runs/slot.rst)
+   * - 38
+     - The chip's TopMetal2 straps fail to join the encoder's TopMetal1
+       supply pins, or join them through too few cuts for the current.
+     - medium
+     - Straps of 10 um at 37.8 um over the whole slot, joined by a macro grid
+       of the encoder's instance at every crossing; the crossing report gives
+       each crossing's cuts.
+     - 1,381 crossings of five cuts each (``5_crossings.rpt``); sign-off's
+       ``grid``, ``macros`` and ``ir`` checks of both slots
+   * - 39
+     - The pass-through crossing the ring: 145 pins in a column of 80 um on
+       each side fan out to 145 registers, more vertical tracks than the ring
+       holds beside the column.
+     - medium
+     - West and east rings of 120 um, so the registers stand within about the
+       column's height; the slot's ports in line with the encoder's pins.
+     - global route of both slots with no overflow, against 743 tracks over
+       at 60 um (doc/floorplan.rst, The slot)
+   * - 40
+     - Wires of the slot along the encoder's edge, inside its outline, where
+       only the encoder's metal may be, and wires that meet an edge pin off
+       its centre line, which leave notches of 5 nm against it (M2.b and M3.b
+       at sign-off's DRC).
+     - medium
+     - A routing blockage over the encoder that leaves only its pins open
+       along its edges, and the encoder placed on the slot's tracks.
+     - sign-off's ``drc`` and ``routing`` of both slots (runs/slot.rst)
+   * - 41
+     - A view fault: the hand-off abstract covered the inner part of the
+       edge pins with the merged obstruction of their own wires, so a wire of
+       the slot that landed on the outer part left a notch of 0.04 um against
+       it, which the slot's router flagged as spacing (one marker at
+       ``pt_out_data[1]``).
+     - medium
+     - ``make handoff`` clears every obstruction off the signal pins by the
+       layer's spacing, and checks the result; the GDS and the other views
+       are unchanged (doc/integration.rst, Change notice, release 1.7).
+     - ``make abstract-access-bad``; the slots' routes with no marker;
+       ``make check-views``
+

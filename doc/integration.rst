@@ -9,6 +9,24 @@ database. All have the same outline, pins, clock trees and scan chains, so
 the top level can swap one for another without a change of its floorplan or
 constraints, apart from the core period.
 
+Change notice, release 1.7
+--------------------------
+
+Release 1.7 changes nothing at the ports, and the layouts of every revision
+are those of release 1.6, byte for byte. One view changes, found when the
+slot's router used it (The slot, below):
+
+- The LEF abstract no longer lets its obstructions reach the signal pins.
+  The router's abstract covered the inner part of the pins along each edge
+  with the merged obstruction of their own wires, and a wire of the slot
+  that landed on the outer part left a notch of 0.04 um against it, which
+  the slot's router flagged as spacing. Each obstruction on a pin's layer
+  now gives up the pin's box grown by that layer's minimum spacing
+  (``scripts/abstract_pin_access.py``, in ``make handoff``); ``make
+  abstract-access-bad`` shows the check failing on the raw abstract. Pins,
+  outline and the obstructions elsewhere are unchanged; the GDS, netlists,
+  SPEF, models and constraints are the same bytes as in release 1.6.
+
 Change notice, release 1.6
 --------------------------
 
