@@ -60,7 +60,10 @@ slot-bench-verilator:
 
 # Each patch plants a fault in a copy of the slot's RTL, and a run of the
 # bench must then fail with the finding given. A wrong latency figure must
-# fail both the stream and the pass-through checks.
+# fail both the stream and the pass-through checks. Two patches drop one of
+# the test enables from the slot's clock gates, and one lets a slice fill its
+# output register only when the next stage is ready, so that it holds a
+# single beat while the encoder clears its head table.
 SLOT_SIM_BAD_CASE := tests/cases/slot_bench_bad
 SLOT_SIM_BAD = $(SLOT_SIM_CHECKS)/bench_bad
 
@@ -77,12 +80,15 @@ endef
 slot-bench-bad:
 	$(call slot_sim_bad_run,valid_gated,+test=latency,pt_out_valid 1 at clk_buf edge)
 	$(call slot_sim_bad_run,ready_late,+test=partial_keep,output beat 1: expected)
+	$(call slot_sim_bad_run,gates_test_mode,+test=open_gates,[open_gates test_mode] pt_out_data)
+	$(call slot_sim_bad_run,gates_scan_en,+test=open_gates,[open_gates scan_en] pt_out_data)
+	$(call slot_sim_bad_run,slice_main_free,+test=latency,input slice took 1 of the offered beats by edge 256)
 	$(SLOT_SIM_RUN_BENCH) --top $(SLOT_SIM_BENCH_TOP) --out $(SLOT_SIM_BAD)/latency_offset \
 	    $(addprefix --plusarg ,+test=latency +latency_offset=1 +period_ns=$(SLOT_SIM_PERIOD)) \
 	    --expect-fail 'latency: answer' --expect-fail 'latency: empty record' \
 	    --expect-fail 'pass-through latency 4 to 4 clk_buf cycles, expected 5' \
 	    $(MODEL_FILES) $(SLOT_SIM_RTL) $(SLOT_SIM_BENCH_FILES)
-	@echo "slot-bench-bad: both planted faults and the wrong latency figure failed"
+	@echo "slot-bench-bad: every planted fault and the wrong latency figure failed"
 
 # Scan shift
 # Every chain of the slot: the slot's own two from the routed parent netlist

@@ -64,7 +64,7 @@
       "+test=position_wrap +stall=1 +seed=2",
       "+test=reset_resend:core_resets +seed=3",
       "+test=traffic +stall=1 +seed=4",
-      "+test=buf_resets +seed=5",
+      "+test=buf_resets:open_gates +seed=5",
       "+test=both_resets +stall=1 +seed=6",
       "+test=short_records:partial_keep:commands:reset_resend:latency +stall=2 +seed=7",
       "+test=incompressible:scheme_edges:overlap_and_near:window_edges:pool_pressure +stall=1 +seed=8",

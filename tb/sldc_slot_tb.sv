@@ -17,6 +17,8 @@ module sldc_slot_tb;
   localparam int ANSWER_CYCLES   = 27 + 2;
   localparam int PT_CYCLES       = 4;
   localparam int IDLE_CYCLES     = 32;
+  localparam int SLICE_ENTRIES   = 2;
+  localparam int OPEN_CYCLES     = 64;
 
   // Bench limits
   localparam int STALL_LIMIT     = 20000;
@@ -188,6 +190,10 @@ module sldc_slot_tb;
   int           early_offers;
   int           early_taken;
   int           buf_resets;
+  int           clear_taken;
+  int           clear_checks;
+  int           clear_waiting;
+  int           third_edge_min;
 
   // Pass-through
   bit           pt_checks_on;
@@ -205,6 +211,12 @@ module sldc_slot_tb;
   int           pt_latency_min;
   int           pt_latency_max;
   int unsigned  pt_count;
+
+  // Clock gates forced open
+  bit           gates_open;
+  bit           bus_free;
+  longint       open_edges;
+  longint       open_blank;
 
   sldc_decoder  decoder;
 
@@ -626,7 +638,8 @@ module sldc_slot_tb;
       packet_done();
   endfunction
 
-  // The slice's data registers load only with a beat, so a beat waits unchanged and the bus holds while valid is low
+  // The slice's data registers load only with a beat, so a beat waits unchanged and the bus holds while valid is low.
+  // Open clock gates load them on every edge, so the bus is free from the opening to one edge after the closing.
   always @(posedge clk_core) begin
     beat_t beat;
     beat = {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
@@ -639,7 +652,7 @@ module sldc_slot_tb;
         fail($sformatf("m_axis_tvalid fell before the beat was taken: %s", beat_text(out_previous)));
       else if (out_previous_valid && beat !== out_previous)
         fail($sformatf("output beat changed before it was taken: %s then %s", beat_text(out_previous), beat_text(beat)));
-      else if (out_known && m_axis_tvalid === 1'b0 && beat !== out_previous)
+      else if (out_known && m_axis_tvalid === 1'b0 && beat !== out_previous && !gates_open && !bus_free)
         fail($sformatf("output bus changed while m_axis_tvalid was low: %s then %s", beat_text(out_previous), beat_text(beat)));
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         output_beat(beat);
@@ -648,6 +661,7 @@ module sldc_slot_tb;
         out_known = 1;
       out_previous = beat;
     end
+    bus_free = gates_open;
   end
 
   // ---------------------------------------------------------------
@@ -656,6 +670,7 @@ module sldc_slot_tb;
   always @(negedge rst_core_n) begin
     core_edges = 0;
     ready_seen = 0;
+    clear_taken = 0;
   end
 
   always @(posedge clk_core) begin
@@ -670,6 +685,26 @@ module sldc_slot_tb;
         if (rst_core_n && s_axis_tvalid)
           early_offers++;
       end
+
+      // The encoder holds its tready low through the head table's clear, so the
+      // input slice fills both entries and then holds s_axis_tready low
+      if (rst_core_n && s_axis_tvalid && s_axis_tready) begin
+        clear_taken++;
+        if (clear_taken == SLICE_ENTRIES + 1 && core_edges < third_edge_min)
+          third_edge_min = core_edges;
+      end
+      if (rst_core_n && core_edges == CLEAR_CYCLES) begin
+        clear_checks++;
+        if (s_axis_tvalid)
+          clear_waiting++;
+        if (clear_taken > SLICE_ENTRIES)
+          fail($sformatf("input slice took %0d of the offered beats by edge %0d after the core reset, expected at most %0d",
+                         clear_taken, CLEAR_CYCLES, SLICE_ENTRIES));
+        else if (s_axis_tvalid && clear_taken < SLICE_ENTRIES)
+          fail($sformatf("input slice took %0d of the offered beats by edge %0d after the core reset, expected %0d",
+                         clear_taken, CLEAR_CYCLES, SLICE_ENTRIES));
+      end
+
       if (rst_core_n && !ready_seen) begin
         if (s_axis_tready) begin
           ready_seen = 1;
@@ -760,15 +795,20 @@ module sldc_slot_tb;
       end
     end
 
-    // Model stages, each data stage loaded by its incoming valid
+    // Model stages, each data stage loaded by its incoming valid, or at every edge while the gates are open
+    if (gates_open) begin
+      open_edges++;
+      if (!pt_in_valid)
+        open_blank++;
+    end
     for (int i = PT_CYCLES - 1; i > 0; i--) begin
-      if (stage_valid[i - 1]) begin
+      if (stage_valid[i - 1] || gates_open) begin
         stage_data[i] = stage_data[i - 1];
         stage_known[i] = stage_known[i - 1];
       end
       stage_valid[i] = live && stage_valid[i - 1];
     end
-    if (pt_in_valid) begin
+    if (pt_in_valid || gates_open) begin
       stage_data[0] = pt_in_data;
       stage_known[0] = pt_checks_on;
     end
@@ -1041,6 +1081,54 @@ module sldc_slot_tb;
     wait_quiet(100);
   endtask
 
+  // Every clock gate open, through test_mode and then through scan_en, with the
+  // pass-through running. The core is held in reset meanwhile, because open
+  // gates clock the encoder's units with idle data and its assertions expect
+  // them to hold. The RTL has no scan multiplexer, so scan_en only opens gates.
+  task automatic open_window(bit by_test_mode);
+    longint blank_before;
+    item = by_test_mode ? "open_gates test_mode" : "open_gates scan_en";
+    blank_before = open_blank;
+
+    // Change the test enables while clk_buf is high, so that the gates' latches take them for the next edge
+    @(posedge clk_buf);
+    #0.1;
+    gates_open = 1;
+    test_mode = by_test_mode;
+    scan_en = !by_test_mode;
+    repeat (OPEN_CYCLES)
+      @(posedge clk_buf);
+    #0.1;
+    gates_open = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+
+    repeat (PT_CYCLES + 4)
+      @(posedge clk_buf);
+    if (open_blank == blank_before)
+      fail("no clk_buf edge without a beat while the gates were open");
+    item = "open_gates";
+  endtask
+
+  task automatic open_gates_item();
+    fresh_start();
+    wait_done("start");
+    pt_mode = 0;
+    @(posedge clk_core);
+    #(core_period * (0.1 + 0.8 * random_fraction(STREAM_SCENARIO)));
+    assert_core_reset();
+    open_window(1'b1);
+    open_window(1'b0);
+
+    queue_restart();
+    @(posedge clk_core);
+    #(core_period * (0.1 + 0.8 * random_fraction(STREAM_SCENARIO)));
+    release_core();
+    queue_traffic(4);
+    wait_done("traffic after the open gates");
+    wait_quiet(100);
+  endtask
+
   task automatic run_item(string name);
     item = name;
     $display("bench: item %s at cycle %0d", name, core_cycle);
@@ -1054,6 +1142,8 @@ module sldc_slot_tb;
       buf_resets_item();
     else if (name == "both_resets")
       both_resets_item();
+    else if (name == "open_gates")
+      open_gates_item();
     else
       run_case(name);
   endtask
@@ -1118,6 +1208,14 @@ module sldc_slot_tb;
     early_offers = 0;
     early_taken = 0;
     buf_resets = 0;
+    clear_taken = 0;
+    clear_checks = 0;
+    clear_waiting = 0;
+    third_edge_min = 1000000;
+    gates_open = 0;
+    bus_free = 0;
+    open_edges = 0;
+    open_blank = 0;
     pt_checks_on = 0;
     pt_mode = 0;
     pt_pattern = 0;
@@ -1231,10 +1329,15 @@ module sldc_slot_tb;
              core_resets, early_offers, early_taken, SLOT_EDGES + 1, ready_edge_max);
     $display("bench: %0d output stall cycles, %0d cycles with s_axis_tready low right after a take",
              sink_stalls, ready_falls);
+    $display("bench: beats taken by edge %0d checked after %0d core resets, %0d with a beat waiting, third beat at edge %0d at the earliest",
+             CLEAR_CYCLES, clear_checks, clear_waiting, third_edge_min);
     $display("bench: %0d buffer resets, %0d beats offered before edge %0d and %0d at it", buf_resets, pt_early_offered,
              SLOT_EDGES, pt_first_carried);
     $display("bench: %0d pass-through beats, latency %0d to %0d clk_buf cycles", pt_carried, pt_latency_min, pt_latency_max);
     $display("bench: latency of %0d packets checked exactly at an idle slot, %0d as a lower bound", latency_exact, latency_bound);
+    $display("bench: %0d clk_buf edges with the clock gates open, %0d of them without a beat", open_edges, open_blank);
+    if (clear_waiting == 0)
+      fail($sformatf("no core reset had a beat waiting at edge %0d, so the input slice's two entries went unchecked", CLEAR_CYCLES));
     if (pt_carried == 0)
       fail("no pass-through beat was carried");
     else if (pt_latency_min != PT_CYCLES + latency_offset || pt_latency_max != PT_CYCLES + latency_offset)
