@@ -295,3 +295,4 @@ include rtl_compare.mk
 include compact.mk
 include slot.mk
 include slot_sim.mk
+include slot_flat.mk

@@ -84,7 +84,7 @@ slot-floorplan: $(SLOT)/floorplan/5_pdn.odb
 slot-place: $(SLOT)/place/3_detail.odb
 slot-cts: $(SLOT)/cts/1_tree.odb
 slot-route: $(SLOT_FINAL)/$(SLOT_TOP).def $(SLOT_FINAL)/$(SLOT_TOP).v
-slot-gds: $(SLOT_GDS)
+slot-gds: $(SLOT_GDS) $(SLOT_FINAL)/$(SLOT_TOP).v
 
 $(SLOT_FINAL)/$(SLOT_TOP).def: $(SLOT)/route/3_detail_route.odb
 	@mkdir -p $(@D)

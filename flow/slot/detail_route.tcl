@@ -66,95 +66,102 @@ proc balance_chain {clock} {
 
 set block [ord::get_db_block]
 set file [open [report_file route 3_balance.rpt] w]
-set rerouted {}
-set changes {}
-foreach clock {clk_core clk_buf} {
-    set offsets [extracted_offsets $clock]
-    set chain [balance_chain $clock]
-    # A new stage drives the chain's first one nearby, so its delay is that
-    # of a stage that drives another; a chain of one stage takes the
-    # settings' figure and the cells' ratio of slow to fast delay.
-    if {[llength $chain] > 1} {
-        set stage [lindex $chain 0]
-        set steps {}
-        foreach corner $tree_corners {
-            extract_parasitics -ext_model_file [corner_rules $corner]
-            set in [pin_arrival [$stage getName]/A $corner]
-            set out [pin_arrival [$stage getName]/X $corner]
-            dict set steps $corner [expr {$out - $in}]
-        }
-    } else {
-        set steps [list slow $balance_step fast [expr {$balance_step / $balance_corner_ratio}]]
-    }
-    set best {}
-    for {set change [expr {-[llength $chain]}]} {$change <= $balance_max_stages} {incr change} {
-        set worst 0.0
-        foreach corner $tree_corners {
-            foreach offset [dict get $offsets $corner] {
-                set worst [expr {max($worst, abs($offset + $change * [dict get $steps $corner]))}]
+# A stage put in ahead of the chain comes out a little off the delay
+# measured on its neighbour, so a second round takes what is left.
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    puts $file "round $round"
+    set rerouted {}
+    set changes {}
+    foreach clock {clk_core clk_buf} {
+        set offsets [extracted_offsets $clock]
+        set chain [balance_chain $clock]
+        # A new stage drives the chain's first one nearby, so its delay is that
+        # of a stage that drives another; a chain of one stage takes the
+        # settings' figure and the cells' ratio of slow to fast delay.
+        if {[llength $chain] > 1} {
+            set stage [lindex $chain 0]
+            set steps {}
+            foreach corner $tree_corners {
+                extract_parasitics -ext_model_file [corner_rules $corner]
+                set in [pin_arrival [$stage getName]/A $corner]
+                set out [pin_arrival [$stage getName]/X $corner]
+                dict set steps $corner [expr {$out - $in}]
             }
+        } else {
+            set steps [list slow $balance_step fast [expr {$balance_step / $balance_corner_ratio}]]
         }
-        if {$best eq "" || $worst < [lindex $best 1] - 0.001} { set best [list $change $worst] }
+        set best {}
+        for {set change [expr {-[llength $chain]}]} {$change <= $balance_max_stages} {incr change} {
+            set worst 0.0
+            foreach corner $tree_corners {
+                foreach offset [dict get $offsets $corner] {
+                    set worst [expr {max($worst, abs($offset + $change * [dict get $steps $corner]))}]
+                }
+            }
+            if {$best eq "" || $worst < [lindex $best 1] - 0.001} { set best [list $change $worst] }
+        }
+        lassign $best change worst
+        puts $file [format "clock %s stages %d step slow %.3f fast %.3f" $clock [llength $chain] \
+            [dict get $steps slow] [dict get $steps fast]]
+        foreach corner $tree_corners {
+            puts $file [format "  %s offsets %+.3f to %+.3f" $corner {*}[dict get $offsets $corner]]
+        }
+        puts $file [format "  change %+d stages, worst offset %.3f expected" $change $worst]
+        dict set changes $clock $change
     }
-    lassign $best change worst
-    puts $file [format "clock %s stages %d step slow %.3f fast %.3f" $clock [llength $chain] \
-        [dict get $steps slow] [dict get $steps fast]]
-    foreach corner $tree_corners {
-        puts $file [format "  %s offsets %+.3f to %+.3f" $corner {*}[dict get $offsets $corner]]
+
+    # The changes go in once both clocks are measured, since extraction stops
+    # on nets that are not yet routed.
+    dict for {clock change} $changes {
+        set chain [balance_chain $clock]
+        if {$change > 0} {
+            # Ahead of the chain, or of the tree's roots where it has no stage
+            if {[llength $chain] > 0} {
+                set first [lindex $chain 0]
+                set loads [list [get_pins [$first getName]/A]]
+            } else {
+                set loads {}
+                foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+                    if {[[[$iterm getInst] getMaster] isBlock]} continue
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    set first [$iterm getInst]
+                }
+            }
+            set box [$first getBBox]
+            for {set index 0} {$index < $change} {incr index} {
+                set buffer [insert_buffer -buffer_cell $balance_cell -net [get_nets -of_objects [lindex $loads 0]] \
+                    -load_pins $loads -location [list [um [$box xMin]] [um [$box yMin]]] \
+                    -buffer_name ${clock}_balance -net_name ${clock}_balance]
+                set loads [get_pins -of_objects $buffer -filter "direction == input"]
+            }
+        } elseif {$change < 0} {
+            remove_buffers [get_cells [lmap inst [lrange $chain 0 [expr {-$change - 1}]] { $inst getName }]]
+        }
+        if {$change != 0} {
+            lappend rerouted $clock
+            foreach inst [balance_chain $clock] { lappend rerouted [[[$inst findITerm X] getNet] getName] }
+        }
     }
-    puts $file [format "  change %+d stages, worst offset %.3f expected" $change $worst]
-    dict set changes $clock $change
+    if {[llength $rerouted] > 0} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_balance* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        }
+        global_connect
+        foreach name [lsort -unique $rerouted] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -start_incremental
+        global_route -end_incremental
+        detailed_route -output_drc $violations_file -verbose 1
+    }
+    if {[llength $rerouted] == 0} break
 }
 
-# The changes go in once both clocks are measured, since extraction stops
-# on nets that are not yet routed.
-dict for {clock change} $changes {
-    set chain [balance_chain $clock]
-    if {$change > 0} {
-        # Ahead of the chain, or of the tree's roots where it has no stage
-        if {[llength $chain] > 0} {
-            set first [lindex $chain 0]
-            set loads [list [get_pins [$first getName]/A]]
-        } else {
-            set loads {}
-            foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-                if {[[[$iterm getInst] getMaster] isBlock]} continue
-                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                set first [$iterm getInst]
-            }
-        }
-        set box [$first getBBox]
-        for {set index 0} {$index < $change} {incr index} {
-            set buffer [insert_buffer -buffer_cell $balance_cell -net [get_nets -of_objects [lindex $loads 0]] \
-                -load_pins $loads -location [list [um [$box xMin]] [um [$box yMin]]] \
-                -buffer_name ${clock}_balance -net_name ${clock}_balance]
-            set loads [get_pins -of_objects $buffer -filter "direction == input"]
-        }
-    } elseif {$change < 0} {
-        remove_buffers [get_cells [lmap inst [lrange $chain 0 [expr {-$change - 1}]] { $inst getName }]]
-    }
-    if {$change != 0} {
-        lappend rerouted $clock
-        foreach inst [balance_chain $clock] { lappend rerouted [[[$inst findITerm X] getNet] getName] }
-    }
-}
-if {[llength $rerouted] > 0} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_balance* [$inst getName]]} { $inst setPlacementStatus LOCKED }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    global_connect
-    foreach name [lsort -unique $rerouted] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -output_drc $violations_file -verbose 1
-}
 foreach clock {clk_core clk_buf} {
     set offsets [extracted_offsets $clock]
     foreach corner $tree_corners {

@@ -50,6 +50,7 @@ set balance_max_stages 40
 # cells' ratio of slow to fast delay, for a chain too short to measure
 set balance_step 0.12
 set balance_corner_ratio 2.3
+set balance_rounds 2
 # The slot's registers of each clock keep within this of each other, so
 # that all of them fit the window around the target at both corners.
 set cts_max_skew 0.05
