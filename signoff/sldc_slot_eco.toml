@@ -65,57 +65,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the slot's chains are stitched after placement; scan_en and test_mode are low in functional mode"
 
+# The encoder and its units are simulated as written; its own sign-off
+# draws their mutants.
 [[mutants.keep]]
 module = "sldc_enc"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "input_framer"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "candidate_unit"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "comparator"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "compare_engine"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "match_store"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "cost_unit"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "emitter"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "output_fifo"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "bit_packer"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "passthrough"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "sram_1p"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "sram_2p"
-reason = "a unit of the hardened encoder, whose own sign-off draws its mutants"
+reason = "the hardened encoder, whose own sign-off draws the mutants of its units"
 
 # The chip feeds its TopMetal2 rails, which run east to west over the core,
 # from the pad ring. The slot's straps are segments of those rails, so the
