@@ -81,7 +81,6 @@ slot-bench-bad:
 	$(call slot_sim_bad_run,valid_gated,+test=latency,pt_out_valid 1 at clk_buf edge)
 	$(call slot_sim_bad_run,ready_late,+test=partial_keep,output beat 1: expected)
 	$(call slot_sim_bad_run,gates_test_mode,+test=open_gates,[open_gates test_mode] pt_out_data)
-	$(call slot_sim_bad_run,gates_scan_en,+test=open_gates,[open_gates scan_en] pt_out_data)
 	$(call slot_sim_bad_run,slice_main_free,+test=latency,input slice took 1 of the offered beats by edge 256)
 	$(SLOT_SIM_RUN_BENCH) --top $(SLOT_SIM_BENCH_TOP) --out $(SLOT_SIM_BAD)/latency_offset \
 	    $(addprefix --plusarg ,+test=latency +latency_offset=1 +period_ns=$(SLOT_SIM_PERIOD)) \

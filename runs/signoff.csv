@@ -106,3 +106,35 @@ sldc_enc_eco150,setup_slack_ns,0.246771
 sldc_enc_eco150,synth_cells,30509
 sldc_enc_eco150,timed_endpoints,46017
 sldc_enc_eco150,wire_length_um,3.75849e+06
+sldc_slot,bench_bytes_per_kcycle,1000
+sldc_slot,bench_cycles,26615
+sldc_slot,bench_passthrough_cycles,4
+sldc_slot,cell_area_um2,42008.8
+sldc_slot,core_area_um2,4.61514e+06
+sldc_slot,die_area_um2,4.64559e+06
+sldc_slot,excepted_endpoints,514
+sldc_slot,exceptions,15
+sldc_slot,hold_slack_ns,0.051432
+sldc_slot,max_delays_ns,57.4324
+sldc_slot,period_ns,7.142
+sldc_slot,power_mw,69.5259
+sldc_slot,setup_slack_ns,0.657036
+sldc_slot,synth_cells,656
+sldc_slot,timed_endpoints,2627
+sldc_slot,wire_length_um,154988
+sldc_slot_eco,bench_bytes_per_kcycle,1000
+sldc_slot_eco,bench_cycles,26615
+sldc_slot_eco,bench_passthrough_cycles,4
+sldc_slot_eco,cell_area_um2,43618.2
+sldc_slot_eco,core_area_um2,4.61514e+06
+sldc_slot_eco,die_area_um2,4.64559e+06
+sldc_slot_eco,excepted_endpoints,506
+sldc_slot_eco,exceptions,15
+sldc_slot_eco,hold_slack_ns,0.06489
+sldc_slot_eco,max_delays_ns,57.088
+sldc_slot_eco,period_ns,6.896
+sldc_slot_eco,power_mw,71.6984
+sldc_slot_eco,setup_slack_ns,0.668844
+sldc_slot_eco,synth_cells,656
+sldc_slot_eco,timed_endpoints,2619
+sldc_slot_eco,wire_length_um,157638

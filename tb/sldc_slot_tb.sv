@@ -1081,10 +1081,12 @@ module sldc_slot_tb;
     wait_quiet(100);
   endtask
 
-  // Every clock gate open, through test_mode and then through scan_en, with the
-  // pass-through running. The core is held in reset meanwhile, because open
-  // gates clock the encoder's units with idle data and its assertions expect
-  // them to hold. The RTL has no scan multiplexer, so scan_en only opens gates.
+  // Every clock gate open through test_mode, with the pass-through running.
+  // The core is held in reset meanwhile, because open gates clock the
+  // encoder's units with idle data and its assertions expect them to hold.
+  // scan_en is left low: in the netlists it selects the scan multiplexers
+  // that the layout adds, so it cannot open the gates alone there; the
+  // scan-shift simulation of the slot covers it.
   task automatic open_window(bit by_test_mode);
     longint blank_before;
     item = by_test_mode ? "open_gates test_mode" : "open_gates scan_en";
@@ -1118,7 +1120,6 @@ module sldc_slot_tb;
     #(core_period * (0.1 + 0.8 * random_fraction(STREAM_SCENARIO)));
     assert_core_reset();
     open_window(1'b1);
-    open_window(1'b0);
 
     queue_restart();
     @(posedge clk_core);
