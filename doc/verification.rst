@@ -493,12 +493,89 @@ and ended with no answer after its 480 s budget. It also refuses RTL in
 place of a netlist. The comparison by simulation therefore stands, and no
 proof of the two releases is part of the checks.
 
+The slot's bench
+----------------
+
+``tb/sldc_slot_tb.sv`` checks the slot (doc/spec.rst, The encoder in its
+slot) through its own ports, with the encoder inside as RTL at the slot and
+as its hand-off netlist in the scan-shift simulation. It runs every case of
+the block's bench (``tests/cases/``) through the slot and compares each output
+beat with the case's expected stream, decodes generated traffic with
+``tb/sldc_decoder_pkg.sv``, and holds the slot to its own figures:
+
+==============  ===============================================================
+item            what it drives and checks
+==============  ===============================================================
+cases           every output beat equal to the case's ``.out.hex``
+traffic         random records and commands, decoded and checked against a
+                model of answers, notices, Reset 1 and register values
+latency         answers and empty records into an idle slot after exactly
+                29 cycles (the encoder's 27 and one cycle a slice), and every
+                pass-through beat after exactly four ``clk_buf`` edges
+core_resets,    each reset alone and both, in mid-traffic; no transfer at
+buf_resets,     edges 1 to 3 after a release, a beat offered at the first
+both_resets     edge after each release, outputs low at once on assertion
+open_gates      ``test_mode`` high with the core held in reset: every clock
+                gate of the slot open, so each pass-through stage loads on
+                every edge, valid or not, which ``pt_out_data`` shows
+every run       the input slice takes exactly two beats while the encoder
+                clears its head table after a core reset, and never more
+==============  ===============================================================
+
+Its eleven runs are in ``designs/sldc_slot.json``; in Verilator they take
+29 s of the 40 s that sign-off allows. The workload run gives 1000 bytes per
+1000 cycles and a pass-through of four cycles. ``make slot-bench`` runs them
+in the simulator and ``make slot-bench-bad`` plants five faults in a copy of
+the slot's RTL (a gated valid flop in the launch register, a late ready, the
+test enable of the slot's gates without ``test_mode``, and an input slice
+that fills only when the encoder is ready) and a wrong latency figure, each
+seen to fail. ``make slot-scan-sim`` shifts all eleven chains, the slot's two
+in its routed netlist and the encoder's nine in its hand-off netlist, and
+``make slot-scan-sim-bad`` fails on two swapped flip-flops in either netlist
+and on a chain report with a wrong length.
+
+Sign-off's mutants at the slot are drawn from the slot's own modules and the
+small ones that it shares with the encoder (``skid_buffer``, ``reset_sync``,
+``sync_2ff``, ``clock_gate``); the encoder itself is kept from mutants, since
+its own sign-off draws them. Three survive, none of which a port can show:
+
+- ``u_output_slice.in_ready`` never reset. It differs only while the core is
+  in reset and for two edges after, while the encoder holds
+  ``m_axis_tvalid`` low until its reset notice.
+- ``u_input_slice.skid_valid`` stuck at 1 in the output register's load. The
+  register then also loads with no beat, which changes only data that the
+  encoder ignores while its valid is low.
+- ``scan_en`` stuck at 0 in the slot's gate enable. In the RTL ``scan_en``
+  only opens the gates, but in the netlists it selects the scan multiplexers
+  that the layout adds, so a bench that also runs on the netlists cannot
+  open the gates by ``scan_en`` alone; the scan-shift simulation covers it.
+  A first version of ``open_gates`` did so, and failed sign-off's gate-level
+  runs on the final netlist.
+
+Known weaknesses: the bench asserts both resets before the first clock edge,
+with ``test_mode`` high until then, because the encoder's RTL assertions
+misfire when it starts from random state, so the power-on reset is not a
+random-state reset. The output slice's data register has no reset, so
+``m_axis_tkeep`` is not ``1111`` before the first beat, which holds no
+specification's rule of the slot (tkeep counts only with tvalid) and was not
+seen. The check that ``m_axis_*`` holds while valid is low rests on the
+slice's data registers loading only with a beat.
+
 Project checks
 --------------
 
 ======================  =========================================================
 make target             check
 ======================  =========================================================
+``slot-bench``,         the slot's bench on the RTL of both levels, and its five
+``slot-bench-bad``      planted faults and wrong latency figure, each failing
+``slot-scan-sim``,      scan shift through the slot's eleven chains on both
+``slot-scan-sim-bad``   netlists, and its three bad cases
+``flat-timing``,        both levels timed flat in OpenSTA, in both modes and
+``flat-timing-bad``     at every corner, against the model (runs/slot.rst),
+                        and its three bad inputs
+``abstract-access-bad`` the pin check of the hand-off abstract, failing on
+                        the raw abstract
 ``equiv-placed``        the netlist of the placed design proved equal to the
                         synthesized netlist, register by register, with scan held
                         off (about a second); run in CI
