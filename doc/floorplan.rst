@@ -620,8 +620,10 @@ them. The slot's own scan ports follow the last of the encoder's north pins.
 Outline and ring
 ~~~~~~~~~~~~~~~~
 
-The die is 2750.4 x 1689.0 um, the encoder's 2510.4 x 1569.0 um with a ring
-of 120 um on the west and east and 60 um on the north and south. The north
+The die is 2750.4 x 1689.06 um, the encoder's 2510.4 x 1569.0 um with a ring
+of 120 um on the west and east and 60 um on the north and south; the
+encoder's origin, at (120.0, 60.06), lies on the slot's tracks (a multiple of
+0.48 um in x and 0.42 um in y), as its pins are centred on its own. The north
 and south rings hold a slice of 79 registers beside pin ranges of 320 and
 240 um, the clock roots, the balance stages and the reset synchronizers;
 60 um is ten rows, with room for one TopMetal2 strap of each rail above them.
@@ -635,9 +637,13 @@ wires, not by its cells.
 
 The rows are cut around the encoder with a halo of 7.56 um (two rows), which
 keeps the ring's cells off the encoder's edge pins. A routing blockage covers
-the encoder on Metal1 to Metal5 but a margin of 1 um along its edges, where
-the ring's wires end on the pins, so no signal of the slot runs over the
-encoder; only the slot's power grid does.
+the encoder on Metal1 to Metal5; in a strip along its edges as deep as its
+pins (0.72 um) it leaves open only the pins of each layer, so a wire of the
+slot can only run straight onto a pin, and no signal of the slot runs over
+the encoder or along its edge inside its outline. Only the slot's power grid
+crosses it. A first blockage with a plain margin of 1 um let the router run
+wires along the encoder's south edge inside the outline, which sign-off's
+DRC found as notches against the pins (design review case 40).
 
 Power grid
 ~~~~~~~~~~
@@ -687,9 +693,16 @@ the extracted ones. So after routing, the offsets of the slot's registers
 from the target are measured on each corner's extracted wires, and the
 balance chain gains or loses the number of whole stages that brings the
 registers of both corners nearest the target before the changed nets are
-routed again (``route/reports/3_balance.rpt``). A stage of the chain adds
-about 0.12 ns at the slow corner and 0.05 ns at the fast one, less than the
-window of 150 ps on either side. The slot's trees are built of the same
+routed again, in up to two rounds, since a stage put in ahead of the chain
+comes out a little off the delay measured on its neighbour
+(``route/reports/3_balance.rpt``). A stage of the chain adds about 0.12 ns
+at the slow corner and 0.05 ns at the fast one, less than the window of
+150 ps on either side. In the release layouts the slot's registers lie
+within -0.068 to +0.076 ns of the target at the slow corner and -0.082 to
++0.071 ns at the fast one by this measure, and within -126 to +44 ps of the
+reference register in flat timing (runs/slot.rst), which puts that register
+36 to 69 ps later at the slow corner than the hand-off report's latency,
+taken with an ideal edge at the clock pin. The slot's trees are built of the same
 cells as the encoder's, so their delays keep nearly the same ratio between
 the corners.
 

@@ -108,3 +108,9 @@ compact_16,2026-12-24,4182424,route,0.325,0,0.061,1,0,,"release 1.6 derivative, 
 records_16,2026-12-24,34167a5,signoff,0.241,,0.073,,0,,"--record sign-offs: base +0.241/+0.073, 145 MHz +0.470, 150 MHz +0.247, compact +0.415/+0.061, compact 145 MHz +0.460; all SIGNOFF PASS"
 ci_16_4d63196,2026-12-24,4d63196,ci,,,,,,,"make ci via .ci/run from a shallow clone, env -i with an empty HOME, THREADS=3: exit 0 in 30 min 13 s beside four sign-offs and two DRC runs"
 drc_full_16,2026-12-25,5f44044,signoff,,,,,0,,"kit's full DRC deck: base 13,429 s and compact 10,710 s, 0 markers"
+slot_a_gated_untreed,2026-12-25,fc0d0ef,cts,,,,,,,"slot, ring 60 um: tree for the slot's registers alone; gated nets without a tree; clk_buf registers at 3.97 ns against 1.24 ns"
+slot_c_tree_whole,2026-12-25,394da3b,route,0.595,0,0.052,,0,,"slot: encoder's clock pins off during the tree; clk_core -0.32 to -0.18 ns from target at slow after extraction; balance corrected after routing"
+slot_e_ring60,2026-12-25,394da3b,global_route,,,,743,,,"slot: first global route over capacity at the pass-through pin columns with a ring of 60 um"
+slot_f_ring120,2026-12-25,9ae7e78,route,0.600,0,0.082,0,0,,"slot: ring of 120 um west and east; no overflow; sign-off DRC 3 M2.b and 2 M3.b notches at edge pins"
+slot_g_tracks,2026-12-25,1eb046e,signoff,0.657,,0.051,0,0,,"slot: encoder on the slot's tracks, blockages open at pins only; 22 layout, timing and deck checks pass in both slots"
+slot_h_release,2026-12-25,104c6ec,signoff,0.657,,0.051,0,0,,"slot release layouts: sldc_slot +0.657/+0.051, sldc_slot_eco +0.669/+0.065 ns; flat timing PASS both, skew -126 to +44 ps"
