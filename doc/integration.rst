@@ -424,3 +424,62 @@ derivative, 145 MHz      67.1 mW         not measured    0.39% (4.68 mV)   0.28%
 =======================  ==============  ==============  ================  ================
 
 Pass-through alone draws 10.2 mW and scan shift 36.7 mW at 140 MHz.
+
+The slot
+--------
+
+The controller's own parent level around the encoder is built and signed off
+here as ``sldc_slot`` (base revision) and ``sldc_slot_eco`` (145 MHz
+revision); its plan is in doc/floorplan.rst (The slot). What it did to use
+the hand-off views is what any top must do:
+
+- Place the abstract at R0 with its origin on the top's routing tracks
+  (x a multiple of 0.48 um, y of 0.42 um; the slot has it at 120.0, 60.06),
+  since every signal pin of the block is centred on such a track. Keep the
+  top's cells 7.56 um (two rows) off its edges.
+- Route no signal over the block. The slot covers it with a routing blockage
+  on Metal1 to Metal5 that leaves only the pins open in a strip as deep as
+  the pins (0.72 um) along the edges, so that each wire of the top meets a
+  pin straight and none runs along the edge inside the outline.
+- Join the block's TopMetal1 supply straps from TopMetal2. The slot's straps
+  are 10 um wide, VDD and VSS in turn 37.8 um apart, across the whole block;
+  each crossing takes one column of five TopVia2 cuts, 1,381 crossings in
+  all.
+- Balance the top's registers that meet the block's ports against the
+  arrival at the block's reference register: the arrival at the block's
+  clock pin plus the latency below, by corner, from the hand-off reports
+  (``reports/ports_CORNER.rpt``, the first two lines). Those latencies are
+  taken with an ideal edge at the clock pin; with the slot's own drive the
+  reference register came about 35 ps later at the slow corner in flat
+  timing, which a top's window must allow for.
+
+=========  ========================================  =========  ===========  =========
+clock      reference register                        slow       typical      fast
+=========  ========================================  =========  ===========  =========
+clk_core   ``u_cost.arm_base[4]`` (base)             2.405 ns   1.507 ns     0.987 ns
+clk_core   ``u_emitter.second_word[11]`` (145 MHz)   2.405 ns   1.507 ns     0.987 ns
+clk_buf    ``u_passthrough.stage2_data[44]``         1.131 ns   0.736 ns     0.502 ns
+=========  ========================================  =========  ===========  =========
+
+The slot feeds its TopMetal2 straps at both ends on its west and east edges,
+as the chip's rails continue there. Sign-off's static drop at the slot, with
+the block drawing its own run's power at its TopMetal1 pins, and the block's
+own worst rail from its run:
+
+=============  ======  ===========  =============  ===========
+slot           rail    slot's drop  block's drop   sum
+=============  ======  ===========  =============  ===========
+base           VDD     0.383%       0.241%         0.62%
+base           VSS     0.201%       0.211%         0.41%
+145 MHz        VDD     0.441%       0.249%         0.69%
+145 MHz        VSS     0.200%   0.219%         0.42%
+=============  ======  ===========  =============  ===========
+
+The slot's worst drop lies in its own ring, at a port buffer of the west
+pins 5 um from a feed point, where the Metal1 rails run to the ring's first
+TopMetal1 strap; its drop at the block's pins is less.
+
+Both sums are well under the 3% that the chip allows from its feed to the
+block's cells, and the slot's limit is 2.75%, the 3% less the block's worst
+rail. The boundary paths, skew and budget use that the slot measured flat
+are in runs/slot.rst.

@@ -67,11 +67,14 @@ full runs of both slots passed every check but ``mutants``, whose keep list
 named the encoder's units, which have no instance at the slot (fixed by
 keeping ``sldc_enc`` alone); the runs after it passed all 30 checks
 (``SIGNOFF PASS sldc_slot: 30 passed; not applicable: frozen, rebuilt,
-faults, record``, the same for ``sldc_slot_eco``). The ``--record`` runs on
-the release layouts then failed ``gatesim`` alone, on a test of the bench
-that opened the clock gates by ``scan_en``, which in the netlist selects the
-scan multiplexers; that test was taken out (doc/verification.rst, The
-slot's bench).
+faults, record``, the same for ``sldc_slot_eco``). A ``--record`` run on the
+release layouts then failed ``gatesim`` alone, on a test of the bench that
+opened the clock gates by ``scan_en``, which in the netlist selects the scan
+multiplexers; that test was taken out (doc/verification.rst, The slot's
+bench), and the ``--record`` runs of both slots on the release layouts gave
+``SIGNOFF PASS sldc_slot: 30 passed; not applicable: frozen, rebuilt,
+faults, record`` and ``SIGNOFF PASS sldc_slot_eco: 30 passed`` with the
+same.
 
 =========================  ======================  ======================
 figure                     ``sldc_slot``           ``sldc_slot_eco``
@@ -79,10 +82,10 @@ figure                     ``sldc_slot``           ``sldc_slot_eco``
 setup (slow), hold (fast)  +0.657 / +0.051 ns      +0.669 / +0.065 ns
 power                      69.53 mW, the encoder's 71.70 mW, the encoder's
                            65.39 included          67.53 included
-static drop                0.383% (4.60 mV)        0.441% (5.29 mV)
+static drop, VDD / VSS      0.383% / 0.201%         0.441% / 0.200%
 placed cells, synthesis    1,493, 656              1,742, 656
 levels                     PASS                    PASS
-mutants                    27 of 30, 18 of 20      27 of 30, 18 of 20
+mutants                    28 of 30, 19 of 20      28 of 30, 19 of 20
 =========================  ======================  ======================
 
 Sign-off models the encoder at the slot by its own run: ``note: each sldc_enc
