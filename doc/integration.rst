@@ -450,8 +450,9 @@ the hand-off views is what any top must do:
   clock pin plus the latency below, by corner, from the hand-off reports
   (``reports/ports_CORNER.rpt``, the first two lines). Those latencies are
   taken with an ideal edge at the clock pin; with the slot's own drive the
-  reference register came about 35 ps later at the slow corner in flat
-  timing, which a top's window must allow for.
+  reference register came 36 to 69 ps later at the slow corner in flat
+  timing, which a top's window must allow for. The slot's registers stood
+  within -126 to +44 ps of it (runs/slot.rst).
 
 =========  ========================================  =========  ===========  =========
 clock      reference register                        slow       typical      fast

@@ -556,9 +556,9 @@ Known weaknesses: the bench asserts both resets before the first clock edge,
 with ``test_mode`` high until then, because the encoder's RTL assertions
 misfire when it starts from random state, so the power-on reset is not a
 random-state reset. The output slice's data register has no reset, so
-``m_axis_tkeep`` is not ``1111`` before the first beat, which holds no
-specification's rule of the slot (tkeep counts only with tvalid) and was not
-seen. The check that ``m_axis_*`` holds while valid is low rests on the
+``m_axis_tkeep`` is not ``1111`` before the first beat; the stream's rules
+count it only with ``m_axis_tvalid``, and neither simulator showed another
+value. The check that ``m_axis_*`` holds while valid is low rests on the
 slice's data registers loading only with a beat.
 
 Project checks
