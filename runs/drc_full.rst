@@ -195,3 +195,27 @@ maximum rule set: 0``, and its four marker databases hold no item. The run
 on the base's ECO layout (the 145 MHz and 150 MHz revisions) had not ended
 when this record was written; it is not counted as passed here. Density was not checked (the block has no fill)
 and the SRAM macros are black boxes.
+
+Release 1.7
+-----------
+
+The run on the layout of the base's two ECO revisions, which had not ended
+in release 1.6, ran to its end on the same GDS (``311e49ae…``, byte for byte
+the record's, rebuilt in this session) with ``make drc-full-eco``, two
+threads, beside this release's runs::
+
+    145 MHz and 150 MHz:  PASS  drc          3 of 3 items passed, 11434 s
+
+The kit's deck, extra rules included, then ran on the GDS of both slots with
+``make drc-full-slot`` and ``make drc-full-slot-eco``, two threads each::
+
+    sldc_slot:      PASS  drc          3 of 3 items passed, 1201 s
+    sldc_slot_eco:  PASS  drc          3 of 3 items passed, 1226 s
+
+Each ran 862 rules, found 0 shapes missing and 0 cells differing between GDS
+and database, and its marker databases hold no item. In the slots' runs the
+block is a black box (``note: black boxes, not checked inside: sldc_enc
+(passed in build/signoff/sldc_enc/report.json)``): the slot's deck checks
+the ring and the spacing and shorts to the block's abstract, and the block's
+own runs check inside it, so the deck on ``sldc_slot_eco`` does not stand for
+the run on the ECO layout above. Density was not checked.
