@@ -166,6 +166,7 @@ drc-full-slot-eco:
 # The ring's utilization and cells by group, on the routed slot
 .PHONY: slot-ring
 slot-ring: $(SLOT_FINAL)/$(SLOT_TOP).def scripts/slot_ring.py
+	@mkdir -p $(SLOT_FINAL)/reports
 	$(PYTHON) scripts/slot_ring.py --def $(SLOT_FINAL)/$(SLOT_TOP).def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    | tee $(SLOT_FINAL)/reports/ring.rpt
 

@@ -93,7 +93,8 @@ define flat_bad_expect
 	@echo "flat timing failed on $(1): $$(grep -F -f $(FLAT_BAD_CASE)/$(1).txt $(2) | head -1)"
 endef
 
-flat-timing-bad: $(FLAT_REPORTS) scripts/flat_timing.py
+flat-timing-bad: $(FLAT_REPORTS) scripts/flat_timing.py $(BUILD)/handoff/$(FLAT_BAD_OTHER.$(FLAT_REVISION))/sldc_enc_slow.spef \
+    $(BUILD)/handoff/$(FLAT_BAD_OTHER.$(FLAT_REVISION))/manifest.txt
 	$(call flat_bad_views,renamed_net)
 	@rm $(FLAT_BAD)/renamed_net/views/sldc_enc_slow.spef
 	@awk '!done && /^\*[0-9]+ / { print $$0 "_renamed"; done = 1; next } { print }' $(FLAT_VIEWS)/sldc_enc_slow.spef \
