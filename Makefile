@@ -229,13 +229,13 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Each slot's sign-off follows its encoder's own run, which it names.
 SIGNOFF_CHECKS.base := signoff-run signoff-slot slot-bench slot-bench-bad slot-scan-sim slot-scan-sim-bad flat-timing \
     flat-timing-bad slot-ring worst-paths-slot abstract-access-bad scan-sim xsim check-floorplan equiv rtl-assertions-bad \
-    gate-check rtl-compare rtl-compare-1.3 rtl-compare-bad power-units power-modes clock-report clock-power macro-access \
+    gate-check rtl-compare rtl-compare-1.3 rtl-compare-bad power-units-base power-modes clock-report clock-power macro-access \
     spares spares-bad spare-drill spare-drill-bad spare-drill-signoff worst-paths-base worst-paths-bad path-breakdown \
     path-breakdown-bad handoff check-views
 SIGNOFF_CHECKS.eco := signoff-eco signoff-slot-eco slot-scan-sim-eco flat-timing-eco worst-paths-slot-eco eco-same \
-    scan-sim-eco xsim-eco power-modes-eco spares-eco worst-paths-eco
+    scan-sim-eco xsim-eco power-modes-eco power-units-eco spares-eco worst-paths-eco
 SIGNOFF_CHECKS.eco150 := signoff-eco150 scan-sim-eco150 xsim-eco150 power-modes-eco150 spares-eco150 handoff-eco150 \
-    check-views-eco150 worst-paths-eco150
+    check-views-eco150 worst-paths-eco150 power-units-eco150
 SIGNOFF_CHECKS.compact := signoff-compact
 SIGNOFF_PARTS ?= base eco eco150 compact
 SIGNOFF_CHECKS := $(foreach part,$(SIGNOFF_PARTS),$(SIGNOFF_CHECKS.$(part)))

@@ -13,15 +13,26 @@ POWER_RUN_BASE ?= $(SIGNOFF_OUT)/$(DESIGN)
 POWER_RUN_ECO ?= $(BUILD)/signoff/$(DESIGN)_eco/run
 POWER_RUN_ECO150 ?= $(BUILD)/signoff/$(DESIGN)_eco150/run
 
+# POWER_UNITS_REVISIONS picks the runs, as a part of make signoff has only
+# its own.
+POWER_UNITS_REVISIONS ?= base eco eco150
+POWER_UNITS_RUN.base = $(POWER_RUN_BASE)
+POWER_UNITS_RUN.eco = $(POWER_RUN_ECO)
+POWER_UNITS_RUN.eco150 = $(POWER_RUN_ECO150)
+POWER_UNITS_TITLE.base := base revision, sign-off workload
+POWER_UNITS_TITLE.eco := 145 MHz ECO revision, sign-off workload
+POWER_UNITS_TITLE.eco150 := 150 MHz ECO revision, sign-off workload
+
 power-units:
 	@mkdir -p $(POWER)/units
-	$(POWER_UNITS) --run $(POWER_RUN_BASE) --title "base revision, sign-off workload" \
-	    --out $(POWER)/units/base.rst --tsv $(POWER)/units/base.tsv
-	$(POWER_UNITS) --run $(POWER_RUN_ECO) --title "145 MHz ECO revision, sign-off workload" \
-	    --out $(POWER)/units/eco.rst --tsv $(POWER)/units/eco.tsv
-	$(POWER_UNITS) --run $(POWER_RUN_ECO150) --title "150 MHz ECO revision, sign-off workload" \
-	    --out $(POWER)/units/eco150.rst --tsv $(POWER)/units/eco150.tsv
-	@cat $(POWER)/units/base.rst $(POWER)/units/eco.rst $(POWER)/units/eco150.rst
+	$(foreach revision,$(POWER_UNITS_REVISIONS),$(POWER_UNITS) --run $(POWER_UNITS_RUN.$(revision)) \
+	    --title "$(POWER_UNITS_TITLE.$(revision))" --out $(POWER)/units/$(revision).rst \
+	    --tsv $(POWER)/units/$(revision).tsv &&) true
+	@cat $(foreach revision,$(POWER_UNITS_REVISIONS),$(POWER)/units/$(revision).rst)
+
+.PHONY: power-units-base power-units-eco power-units-eco150
+power-units-base power-units-eco power-units-eco150:
+	$(MAKE) --no-print-directory power-units POWER_UNITS_REVISIONS=$(patsubst power-units-%,%,$@)
 
 # The instance table of the bad case has one line cut short, which the script
 # must reject by its number. The same case without that line must pass.
