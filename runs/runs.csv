@@ -114,3 +114,6 @@ slot_e_ring60,2026-12-25,394da3b,global_route,,,,743,,,"slot: first global route
 slot_f_ring120,2026-12-25,9ae7e78,route,0.600,0,0.082,0,0,,"slot: ring of 120 um west and east; no overflow; sign-off DRC 3 M2.b and 2 M3.b notches at edge pins"
 slot_g_tracks,2026-12-25,1eb046e,signoff,0.657,,0.051,0,0,,"slot: encoder on the slot's tracks, blockages open at pins only; 22 layout, timing and deck checks pass in both slots"
 slot_h_release,2026-12-25,104c6ec,signoff,0.657,,0.051,0,0,,"slot release layouts: sldc_slot +0.657/+0.051, sldc_slot_eco +0.669/+0.065 ns; flat timing PASS both, skew -126 to +44 ps"
+release_17,2026-12-25,15833c2,signoff,0.657,,0.051,0,0,,"make signoff in three parts from fresh clones, THREADS=4 each: seven SIGNOFF PASS, GDS byte for byte; six make-level check failures fixed by 6efbb4e and passed from its clones"
+ci_17_78267ef,2026-12-25,78267ef,ci,,,,,,,"make ci via .ci/run from a shallow clone, env -i with an empty HOME, THREADS=3: exit 0 in 17 min 49 s beside the release 1.7 parts"
+drc_full_17,2026-12-25,15833c2,signoff,,,,,0,,"kit's full DRC deck: base ECO layout 11,434 s, sldc_slot 1,201 s, sldc_slot_eco 1,226 s, 0 markers"

@@ -14,34 +14,63 @@ a smaller slot at 140 MHz and, by the same ECO, at 145 MHz.
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
-**Status: release 1.6 at 5f44044, all five configurations signed off by
-their `--record` sign-offs (runs/signoff_1.6.rst). The clean rebuild from a
-fresh clone of 5f44044 (runs/release_1.6.rst) gave SIGNOFF PASS for the base
-and both its revisions, and every project check of the base passed; its
-compact part had not ended when these figures were written.** Release 1.6 adds a compact derivative of the block
-for a smaller slot, `sldc_enc_c`, in a 1.2:1 outline filled to 60% (2.0 x
-1.7 mm against the base's 2.5 x 1.6 mm), with its own 145 MHz revision. It
-also fixes two findings on the timing of release 1.5: the reset ports'
-bound now times their wire alone, and the synchronized core reset reaches
-its registers through a planned tree of five cells instead of chains of up
-to 37. The base and its two revisions were laid out again with both fixes.
-All five configurations were signed off with `--record` (SIGNOFF PASS),
-whose figures the tables below give (runs/signoff_1.6.rst).
+The block's first user is its slot in the controller, `sldc_slot`: a parent
+level, built and signed off here as the controller would, that places the
+hardened block from its hand-off views among the neighbours' boundary
+registers and feeds it from the chip's TopMetal2.
+
+**Status: release 1.7 at 6efbb4e. Both slots, `sldc_slot` with the base
+revision and `sldc_slot_eco` with the 145 MHz revision, give SIGNOFF PASS
+with their encoder's own whole runs (`levels` PASS), and flat timing of both
+levels passes in both modes at every corner (runs/slot.rst). The block's
+layouts are release 1.6's, byte for byte; only its LEF abstract changed
+(doc/integration.rst, Change notice, release 1.7). The clean rebuild ran
+`make signoff` in three parts side by side from fresh clones of 15833c2
+(runs/release_1.7.rst): all seven configurations gave SIGNOFF PASS, every
+GDS came out byte for byte its record's, and every project check passed but
+six that failed on faults of the makefiles when the checks run in parts or
+meet the slot's RTL (the three RTL comparisons, the power by unit, the bad
+cases of the flat timing and the ring report); those were fixed by 6efbb4e
+and passed from fresh clones of it.**
+
+<img src="doc/images/slot.png" width="960" alt="routed slot: the encoder as a hard macro, the four boundary register groups by their pins, TopMetal2 straps over all">
+
+The slot, release 1.7 (runs/slot.rst; sign-off figures from the
+`--record` runs of the release layouts, flat figures from `make
+flat-timing`):
+
+| figure | target | `sldc_slot` (base) | `sldc_slot_eco` (145 MHz) |
+|---|---|---|---|
+| outline | the block with a ring for what stands in it | 2750.4 x 1689.06 um: ring 120 um west and east (pass-through fan-out), 60 um north and south | the same |
+| ring utilization | reported | 7.4% of the ring's rows (`make slot-ring`) | 7.1% |
+| cells | ceiling 1,400 | 656 after synthesis, 1,493 placed | 656, 1,742 |
+| timing, model of the block | SIGNOFF PASS | setup +0.657 ns, hold +0.051 ns | +0.669, +0.065 ns |
+| boundary slack, model and flat | within 50 ps | agree within 12 ps; worst setup +3.111 / +3.123 ns (pass-through in), hold +0.188 / +0.182 ns | within 9 ps; +3.331 / +3.340, +0.182 / +0.177 ns |
+| skew to the reference register | at most 150 ps, slow and fast, flat | -126 to +44 ps | -79 to +33 ps |
+| budget use of the slot's side | at most the block's budget of that side | at most 1.410 of 3.214 ns (s_axis_tready) | at most 1.567 of 3.103 ns |
+| flat timing, all paths | met in both modes and every corner | setup +0.182 ns, hold +0.010 ns; hold from `scan_in` +0.174 ns | +0.388, +0.039, +0.187 ns |
+| static IR drop | slot at most 2.75%, sum at most 3% | 0.38% + block 0.24% = 0.62% | 0.44% + 0.25% = 0.69% |
+| power | reported | 69.53 mW (slot 4.14, block 65.39) | 71.70 mW (4.16, 67.53) |
+| TopMetal2 straps | joined to the block's TopMetal1 | 45 straps of 10 um, 1,381 crossings of 5 cuts | the same |
+| function | the block's cases, 1000 bytes per 1000 cycles, 4-cycle pass-through | all passed; 1000 and 4 | the same |
+| DRC, LVS | clean, full deck | clean, extra rules included (block a black box) | clean |
 
 Each release rebuilds from its own commit: `git checkout COMMIT`, link
-`build/` to an empty folder, and run `make signoff`. Release 1.5 is
-aa0f372, release 1.4 79cdc46, release 1.3 abef10a, release 1.2 bd14f07,
-release 1.1 d9ff979 and release 1.0 cf33083; during release 1.5 the layouts
-of 1.4 to 1.1 were rebuilt so, byte for byte those of their records
+`build/` to an empty folder, and run `make signoff`. Release 1.6 is 5f44044,
+release 1.5 aa0f372, release 1.4 79cdc46, release 1.3 abef10a, release 1.2
+bd14f07, release 1.1 d9ff979 and release 1.0 cf33083; during release 1.5 the
+layouts of 1.4 to 1.1 were rebuilt so, byte for byte those of their records
 (runs/release_1.5.rst, Older releases).
 
 <img src="doc/images/layout_compact.png" width="760" alt="routed layout of the compact derivative sldc_enc_c, labelled as the base's">
 
 ## Targets and results
 
-Figures are from the `--record` sign-offs of release 1.6
-(runs/signoff_1.6.rst) and the project's targets run on the same layouts,
-unless a row names another run; release 1.5's figures stand beside them.
+The block's layouts are release 1.6's, byte for byte, so its figures are
+from the `--record` sign-offs of release 1.6 (runs/signoff_1.6.rst) and the
+project's targets run on the same layouts, unless a row names another run;
+release 1.5's figures stand beside them. Its whole runs of release 1.7, on the
+same GDS, gave the same verdicts (runs/signoff_1.7.rst).
 
 | target | specification | base and revisions, release 1.6 | release 1.5 | run |
 |---|---|---|---|---|
@@ -61,7 +90,7 @@ unless a row names another run; release 1.5's figures stand beside them.
 | die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | the same | all sign-offs |
 | static IR drop | 3% per rail | VDD 0.24%, VSS 0.21% (base); worst 0.26% (VDD, 150 MHz) | 0.23% | all sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | clean | all sign-offs |
-| DRC, extra rules | clean | 0 markers of 862 rules on the base, derivative and derivative 145 MHz GDS; base ECO layout not ended | 0 markers | runs/drc_full.rst |
+| DRC, extra rules | clean | 0 markers of 862 rules on the base, derivative and derivative 145 MHz GDS, and on the base's ECO layout (release 1.7, 11,434 s) | 0 markers | runs/drc_full.rst |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines, 99.5% branches; 29 of 30, 18 of 20 | the same | base sign-off |
 | mutant 5 | caught by a test | `make test-mode-mutant` fails the mutant on its gate (CI) | a listed miss | doc/verification.rst |
 
@@ -91,6 +120,80 @@ of the base is now a path inside the input framer
 (`u_framer.queue_read[2]` to `u_framer.look[1][10]`), and that of the
 derivative the emitter's `position` to the comparator's match-table grant,
 a path of 44 cells of logic that the base shares.
+
+## Release 1.7
+
+The block in its slot. `sldc_slot` and `sldc_slot_eco` place the hand-off
+abstract of the base and of the 145 MHz revision at (120.0, 60.06) in an
+outline of 2750.4 x 1689.06 um, with the input stream's register slice by the
+north pins, the output stream's by the south pins, the buffer manager's
+launch register by the west pins and the ECC formatter's capture register by
+the east pins, each port of the slot in line with the block's pin of the
+same name (doc/floorplan.rst, The slot). Each slot has its own synthesis
+(656 cells, the block a cell of its model), layout (`make slot-gds
+[SLOT_NAME=sldc_slot_eco]`), picture, sign-off configuration and limits
+(`signoff/sldc_slot*.toml`; the block's clocks, modes, uncertainties, budgets,
+drivers and loads, the IR limit of 2.75%, TopMetal2 as the top supply layer,
+the outline and a ceiling of 1,400 cells, each tried with `signoff
+validate`).
+
+What the slot found in the views, and what changed: the abstract's
+obstructions reached the edge pins and left a notch that the slot's router
+flagged, so `make handoff` now clears them off the pins (review case 41; the
+GDS and the other views are release 1.6's bytes). The hand-off report's
+latency to the reference register is taken with an ideal clock edge, and
+flat timing puts that register 36 to 69 ps later at the slow corner; this is
+carried by the balance window and left open. The slot's own findings are
+review cases 37 to 40: the balance, corrected on extracted wires after
+routing; the strap join; the pass-through's fan-out, which set the ring to
+120 um; and wires of the slot inside the block's outline, which the
+blockages now prevent.
+
+The five findings of the slot plan's review are cases 31 to 35, each with
+the run that covers it: the slot names its block's whole run as its
+`report` (`levels` PASS in both); shift mode and the block's nine chains are
+judged flat and by `make slot-scan-sim`; budgets and skew are held flat;
+`make signoff SIGNOFF_PARTS=...` runs the release's parts side by side; and
+the supply is fed at the straps' ends with a limit of 3% less the block's
+worst rail. The buffer domain's reset chain of 25 cells stays with repair,
+with +1.975 ns of recovery slack (case 36, doc/floorplan.rst, Reset tree).
+CI runs the slot's early checks: its synthesis against a black box of the
+block's ports and its bench (`make ci-slot`).
+
+Signed off: both slots with SIGNOFF PASS of their whole configurations,
+`--record`, on the release layouts (runs/signoff_1.7.rst), each naming its
+block's own whole run of release 1.7 (SIGNOFF PASS, 31 checks each); flat
+timing of both levels (`make flat-timing`, PASS in both, runs/slot.rst); the
+kit's full DRC deck on both slots' GDS with the block as a black box (0
+markers of 862 rules, 1,201 s and 1,226 s), and on the layout of the base's
+two ECO revisions, which release 1.6 left running (0 markers, 11,434 s;
+runs/drc_full.rst, Release 1.7).
+
+Open at release 1.7:
+
+- The release run is of 15833c2, and six of its checks passed only from
+  clones of 6efbb4e, which changes no layout input (runs/release_1.7.rst).
+  The older releases were not rebuilt in this release; their layout inputs
+  are unchanged, and release 1.6's layouts came out byte for byte.
+- The hand-off report's latency from the block's clock pin to its reference
+  register is taken with an ideal edge at the pin; flat timing puts that
+  register 36 to 69 ps later at the slow corner, so the slots' registers
+  stand up to 126 ps early against a window of 150 ps. A report of the
+  latency with the pin driven as a top drives it was not made.
+- Paths inside the block come out up to 82 ps below its own sign-off in the
+  slots' flat timing (met at +0.182 ns), from the hand-off SPEF, which is the
+  flow's nominal extraction scaled, and the slot's drive of the clock pin.
+- Three mutants survive the slot's bench (28 of 30, 19 of 20), none of which
+  a port can show (doc/verification.rst, The slot's bench); the bench's
+  power-on reset is asserted before the first edge, not from random state.
+- The slots' DRC and LVS take the block as a black box; the block's own runs
+  check inside it.
+- From release 1.6: the clock class at -14% against the 20% aimed at; the
+  derivative's spares at 0.89%; the block's mutants 99 and 102; the drill's
+  full-tree refusal only under a lowered limit; the text of ECMA-321
+  unread, the kit's density rules not run, the block's IR with ideal
+  supplies on its TopMetal1 pins, and the latency of doc/interface.rst exact
+  only for some cases.
 
 ## Release 1.6
 
@@ -626,9 +729,9 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (30 min 13 s with THREADS=3 from a shallow clone of 4d63196 with an otherwise empty environment and an empty HOME, beside four sign-offs and two DRC runs; 10 min 54 s with THREADS=6 from a shallow clone of be57e93 with an otherwise empty environment and an empty HOME, beside three DRC runs; 18 min 15 s with THREADS=3 at 9b42c25 beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, the test-mode bench and its mutants, the early sign-off of the placed design, and the compact derivative through placement with its floorplan and spare checks |
+| `make ci` | the test command (17 min 49 s with THREADS=3 from a shallow clone of 78267ef with an otherwise empty environment and an empty HOME, beside the three parts of the release 1.7 run; 30 min 13 s with THREADS=3 from a shallow clone of 4d63196 with an otherwise empty environment and an empty HOME, beside four sign-offs and two DRC runs; 10 min 54 s with THREADS=6 from a shallow clone of be57e93 with an otherwise empty environment and an empty HOME, beside three DRC runs; 18 min 15 s with THREADS=3 at 9b42c25 beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, the test-mode bench and its mutants, the early sign-off of the placed design, the compact derivative through placement with its floorplan and spare checks, and the slot's early synthesis against a black box of the block's ports with sign-off's lock, design and bench checks of the slot |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
-| `make signoff` | the whole flow from a clean checkout, the whole sign-off of all five configurations (base, 145 MHz, 150 MHz, compact derivative and its 145 MHz revision), the project's own checks, the spare checks and drill, the worst-path tables, the path breakdown, the power tables and the hand-off views |
+| `make signoff` | the whole flow from a clean checkout, the whole sign-off of all seven configurations (base, 145 MHz, 150 MHz, compact derivative and its 145 MHz revision, and both slots), the project's own checks, the slots' flat timing, bench and scan shift, the spare checks and drill, the worst-path tables, the path breakdown, the power tables and the hand-off views |
 | `make eco`, `make signoff-eco`, `make eco150`, `make signoff-eco150`, `make eco-same` | the ECO round of the 145 MHz and the 150 MHz revision on the routed base layout and their sign-offs, and the check that both revisions have the same layout; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
 | `make spares`, `make spares-eco`, `make spares-eco150`, `make spares-bad` | the spare cells of each revision's routed layout: mix, ties, open outputs and the distance bound, and the check's bad cases |
 | `make spare-drill`, `make spare-drill-bad`, `make spare-drill-signoff` | the metal-only fix on the spares of the routed base, its refusal of a fix that the spares cannot make, and its sign-off |
@@ -645,6 +748,11 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two, and the proof of the placed netlist against the synthesized one) |
 | `make drc-full`, `make drc-full-eco`, `make drc-full-eco150` | the kit's whole DRC deck, extra rules included, on each revision's GDS (about three hours each, the extra rules on one core; not part of `make signoff`) |
 | `make layout-image` | the labelled picture above, from the routed DEF |
+| `make slot-gds`, `make signoff-slot`, `make signoff-slot-eco` | the slot's synthesis and layout with the base revision (or `SLOT_NAME=sldc_slot_eco`) from the hand-off views, and the sign-off of each slot after its block's own run |
+| `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad` | both levels of each slot timed flat in OpenSTA against the model, with the boundary, skew and budget tables, and the check's bad inputs |
+| `make slot-bench`, `make slot-bench-bad`, `make slot-scan-sim`, `make slot-scan-sim-bad` | the slot's bench on the RTL of both levels and its planted faults, and the scan shift through all eleven chains of the slot's and the block's netlists |
+| `make slot-ring`, `make slot-layout-image`, `make drc-full-slot`, `make drc-full-slot-eco` | the ring's utilization, the slot's picture, and the kit's whole DRC deck on each slot's GDS |
+| `make signoff SIGNOFF_PARTS=...` | one or more parts of `make signoff` (`base`, `eco`, `eco150`, `compact`), each from its own clone, so that a release runs them side by side |
 
 `build/` is a link to a cache folder and is never committed.
 
@@ -657,8 +765,9 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `power/` | benches and timer script of the power modes, and the macro access counter |
 | `model/` | reference model, decoder, cycle model and case generator |
 | `tests/cases/` | generated cases and bad inputs of the project's checks |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout stages in OpenROAD commands |
+| `constraints/` | SDC of the `func` and `shift` modes, the slot's in `constraints/slot/` |
+| `flow/` | layout stages in OpenROAD commands, the slot's in `flow/slot/` |
+| `designs/` | the slot's design file |
 | `eco/` | the ECO round of both ECO revisions, and the spare drill in `eco/spare_drill/` |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations, limits and open items |
