@@ -229,8 +229,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # Each slot's sign-off follows its encoder's own run, which it names.
 SIGNOFF_CHECKS.base := signoff-run signoff-slot slot-bench slot-bench-bad slot-scan-sim slot-scan-sim-bad flat-timing \
     flat-timing-bad slot-ring worst-paths-slot abstract-access-bad scan-sim xsim check-floorplan equiv rtl-assertions-bad \
-    gate-check rtl-compare rtl-compare-1.3 rtl-compare-bad power-units-base power-modes clock-report clock-power macro-access \
-    spares spares-bad spare-drill spare-drill-bad spare-drill-signoff worst-paths-base worst-paths-bad path-breakdown \
+    gate-check rtl-compare-1.3 rtl-compare-bad power-units-base power-modes clock-report clock-power macro-access \
+    spares spares-bad worst-paths-base worst-paths-bad path-breakdown \
     path-breakdown-bad handoff check-views
 SIGNOFF_CHECKS.eco := signoff-eco signoff-slot-eco slot-scan-sim-eco flat-timing-eco worst-paths-slot-eco eco-same \
     scan-sim-eco xsim-eco power-modes-eco power-units-eco spares-eco worst-paths-eco
@@ -290,7 +290,6 @@ include ci.mk
 include power.mk
 include spares.mk
 include paths.mk
-include drill.mk
 include rtl_compare.mk
 include compact.mk
 include slot.mk

@@ -1,4 +1,7 @@
 # Spare-cell drill: a late RTL fix made by metal alone on the routed base layout
+# Its patches and recipes fit the RTL and base layout of release 1.7, so the
+# Makefile no longer includes this file: run make spare-drill from a checkout
+# of that release (6efbb4e).
 
 include tools/drill.mk
 

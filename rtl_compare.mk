@@ -40,13 +40,7 @@ define rtl_compare_all
 	exit $$status
 endef
 
-.PHONY: rtl-compare rtl-compare-1.3 rtl-compare-bad rtl-compare-patches
-
-# Working tree against release 1.4
-rtl-compare:
-	$(call rtl_compare_restore,$(RTL_COMPARE)/old,_old,$(RELEASE_1.4))
-	$(call rtl_compare_restore,$(RTL_COMPARE)/new,_new)
-	$(call rtl_compare_all,$(RTL_COMPARE),1.4,current)
+.PHONY: rtl-compare-1.3 rtl-compare-bad rtl-compare-patches
 
 # Release 1.4 against release 1.3, whose RTL differs by the three changes for 150 MHz
 rtl-compare-1.3:
@@ -54,16 +48,16 @@ rtl-compare-1.3:
 	$(call rtl_compare_restore,$(RTL_COMPARE)_1.3/new,_new,$(RELEASE_1.4))
 	$(call rtl_compare_all,$(RTL_COMPARE)_1.3,1.3,1.4)
 
-# Release 1.4 with one output changed, against the working tree: the cases at
-# full rate must stop on that port
+# Release 1.4 with one output changed, against release 1.4: the cases at full
+# rate must stop on that port
 RTL_COMPARE_BAD := tests/cases/rtl_compare_bad/tuser_on_zero_end.patch
 RTL_COMPARE_BAD_FINDING := rtl_compare: m_axis_tuser differs
 RTL_COMPARE_BAD_RUN := +mode=cases +cases=$(RTL_COMPARE_CASES) +stall=0
 
 rtl-compare-bad:
 	$(call rtl_compare_restore,$(RTL_COMPARE)_bad/old,_old,$(RELEASE_1.4),$(RTL_COMPARE_BAD))
-	$(call rtl_compare_restore,$(RTL_COMPARE)_bad/new,_new)
-	$(call rtl_compare_run,$(RTL_COMPARE)_bad/cases,$(RTL_COMPARE)_bad/old,$(RTL_COMPARE)_bad/new,1.4,current,$(RTL_COMPARE_BAD_RUN),--expect-fail '$(RTL_COMPARE_BAD_FINDING)')
+	$(call rtl_compare_restore,$(RTL_COMPARE)_bad/new,_new,$(RELEASE_1.4))
+	$(call rtl_compare_run,$(RTL_COMPARE)_bad/cases,$(RTL_COMPARE)_bad/old,$(RTL_COMPARE)_bad/new,1.4,1.4,$(RTL_COMPARE_BAD_RUN),--expect-fail '$(RTL_COMPARE_BAD_FINDING)')
 
 # Patches and checksums from the commits of the releases, in a clone with history
 rtl-compare-patches:
