@@ -262,6 +262,23 @@ block are bounded (3.0 ns in functional mode), and the top level times its own
 reset tree to the block's pin. ``test_mode`` selects the raw reset pins for
 scan, and ``scan_en`` and ``test_mode`` must be low in functional mode.
 
+The assertion of a reset reaches the ports without a clock edge.
+``rst_core_n`` clears ``s_axis_tready`` and ``m_axis_tvalid`` (with
+``m_axis_tlast`` and ``m_axis_tuser``) at once, and ``rst_buf_n`` clears
+``pt_out_valid``. The constraints bound the reset wires only as far as the
+synchronizers, and no path from there through these clears to the ports is
+timed. A neighbour that stays out of reset therefore sees the handshake fall
+at an arbitrary time. For example, if the controller resets the encoder alone
+in the middle of a record while the source holds ``s_axis_tvalid`` high,
+``s_axis_tready`` can fall inside the setup window of the source's handshake
+register, which can then go metastable. The output sink and the ECC
+formatter's capture of ``pt_out_valid`` face the same case. To avoid this,
+the stream source and sink must take ``rst_core_n``, and the formatter's
+capture register of ``pt_out_valid`` must take ``rst_buf_n``, so that their
+resets overlap the block's, as the single ARESETn of an AXI4-Stream interface
+does. The slot (The slot, below) resets its slices from ``rst_core_n`` and
+its launch and capture registers from ``rst_buf_n`` in this way.
+
 Port budgets
 ------------
 
