@@ -100,8 +100,10 @@ test or run that covers it. Test names are runs of the top-level testbench
        rises is kept or lost by synchronizer timing, and a stage gated by its
        own valid repeats its last beat.
      - medium
-     - Valid flops never gated, data gated by the incoming valid, and the
-       specification names edge 3 as the first that carries a beat.
+     - Valid flops clocked only through the unit gate, which stays open
+       while ``pt_in_valid`` or either valid flop is high, so they keep their
+       value. Data gated by the incoming valid, and the specification names
+       edge 3 as the first that carries a beat.
      - bench items ``buf_resets`` and ``both_resets`` (beats at edges 1, 2
        and 3 after the release, valid falling after one beat), and the
        two-cycle latency assertion on every pass-through beat

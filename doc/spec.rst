@@ -339,8 +339,12 @@ Pass-through
 ``clk_buf``. A beat sampled at ``clk_buf`` edge *n* is on ``pt_out_*`` after
 edge *n*\ +1, so the receiver takes it at edge *n*\ +2. Stage one sits at the
 west pins and stage two at the east pins, so the long wire between them gets a
-whole period. ``rst_buf_n`` clears only the two valid flops. The valid flops
-are never clock gated, and each stage's 144 data flops are gated by that
+whole period. ``rst_buf_n`` clears only the two valid flops. Both valid
+flops are clocked through the pass-through's unit clock gate, whose enable is
+``pt_in_valid`` or either valid flop. The gate closes only while all three
+are low, so each valid flop keeps its value and no stage repeats a beat. Note
+that ``pt_in_valid`` therefore drives a clock gate enable as well as a
+register. Each stage's 144 data flops sit below a second gate enabled by that
 stage's incoming valid, so a stage holds its last data while valid is low.
 
 Clocks and resets
@@ -456,8 +460,7 @@ in every cycle in which its output is taken, so the streams keep one byte per
 core cycle through the slot, and each stream is one ``clk_core`` cycle longer
 than at the encoder's own ports. A slice takes no beat while its domain is in
 reset. The slot's two register stages of the pass-through have valid flops
-that are never clock gated and data flops gated by their incoming valid, as
-the encoder's own. A beat sampled at slot edge *n* of ``clk_buf`` is on the
+that are never clock gated and data flops gated by their incoming valid. A beat sampled at slot edge *n* of ``clk_buf`` is on the
 slot's ``pt_out_*`` after edge *n*\ +3, so the pass-through takes exactly four
 ``clk_buf`` cycles from slot port to slot port.
 
