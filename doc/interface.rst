@@ -100,7 +100,8 @@ other     ..      sends an error answer with code 2
 
 A write to a read-only or unused address changes nothing and sends an error
 answer with code 2. A read of an unused address sends an error answer with
-code 2.
+code 2. Fields that an opcode does not use are ignored, so a start may carry
+any address and data, and a read any data.
 
 Answers
 -------
@@ -112,7 +113,8 @@ bits        answer to a read
 23:0        register value
 ==========  ====================================================
 
-An error answer has 0xEE in bits 31:24 and the error code in bits 7:0:
+An error answer has 0xEE in bits 31:24, zero in bits 23:8 and the error
+code in bits 7:0:
 
 =====  ==============================================================
 code   cause
@@ -141,7 +143,8 @@ A read answers with the register as it stands when the command is carried
 out: after all data taken before it, and before any data after it. A read held
 inside a record is carried out after that record, so it counts the whole
 record. A write to CONTROL takes effect from
-the first block after the command.
+the first block after the command. Only bit 0 of its data is used. Bits 15:1
+are ignored and read back as zero.
 
 Ordering rules
 --------------
@@ -248,8 +251,9 @@ Resets
 event                   minimum       what the ports see
 ======================  ============  ===============================================
 ``rst_core_n`` low      2 clk_core    ``s_axis_tready`` and ``m_axis_tvalid`` low at
-                        cycles        once; ``tready`` rises 256 cycles after the
-                                      release; then the reset notice
+                        cycles        once. The reset notice is the first output,
+                                      valid after edge 10, and does not wait for
+                                      ``s_axis_tready``, which rises after edge 258
 ``rst_buf_n`` low       2 clk_buf     ``pt_out_valid`` low at once; a beat sampled at
                         cycles        the third ``clk_buf`` edge after the release is
                                       the first carried
