@@ -267,7 +267,8 @@ The cost unit walks the block backward from its last position. With *n* the
 block length, ``cost(n) = 0`` and for each position *i*::
 
     literal  = 9 + cost(i+1)
-    lengths  = {2, 3, 4, 7, 8, 15, 16, 31, 32 up to L'(i)} and L'(i) itself, if L'(i) >= 2
+    lengths  = the band edges 2, 3, 4, 7, 8, 15, 16, 31 and 32 that do not exceed L'(i),
+               and L'(i) itself, if L'(i) >= 2
     match(l) = bits(l) + cost(i+l)          bits(l) from the copy pointer table
     cost(i)  = the least of literal and every match(l)
 
@@ -277,9 +278,15 @@ Scheme 1 cost is ``cost(0)``, and its Scheme 2 cost is ``8n`` plus its count of
 0xFF bytes. Costs are 12-bit.
 
 The set of lengths is the plan's: band edges and the longest match. It is
-not a full search, so it can miss the true optimum (for a longest match of 5
-where length 5 costs 30 bits, the set picks 4 at 39), and the model and RTL
-follow the same set.
+not a full search, but it still finds the least cost. Whatever the cheapest
+parse from *i* starts with, a parse from *i* + 1 costs no more: it drops a
+leading literal, replaces a leading copy of 2 by a literal, or starts with a
+copy one byte shorter, which inheritance allows. So ``cost(i)`` never rises
+along the block, and within a band the longest allowed length is the
+cheapest. That length is a band edge or ``L'(i)``. For example, with a
+longest match of 6 the set is 2, 3, 4 and 6, and length 5 is never cheaper
+than 6, because both cost 15 bits and ``cost(i+6)`` is at most
+``cost(i+5)``. The model and RTL follow the same set.
 
 In hardware the cost table is a shift register, so every band edge reads a
 fixed entry and only the ``L'(i)`` term needs a multiplexer. The least of the
@@ -381,7 +388,10 @@ after edge 2, and edge 3 is the first at which a flop of the domain can change.
     next record packet starts with Reset 1. Any record that was open on
     either stream is cut. Output that was waiting in the FIFO is lost.
 
-A reset of one domain has no effect on the other.
+A reset of one domain has no effect on the other. Either clock may also stop
+while the other domain runs, since the resets are the only signals that
+enter both domains. A stopped domain holds its state and its ports, and its
+reset still asserts at once, but the release needs its own clock to run.
 
 Throughput
 ----------
@@ -458,11 +468,28 @@ register           clock           what it does
 Each slice is a ``skid_buffer`` with a registered ``tready``. It passes a beat
 in every cycle in which its output is taken, so the streams keep one byte per
 core cycle through the slot, and each stream is one ``clk_core`` cycle longer
-than at the encoder's own ports. A slice takes no beat while its domain is in
+than at the encoder's own ports.
+
+For an unstalled stream into an idle slot, every latency of the interface
+document (Latency) that is counted from a record's first byte, from a
+command or from an empty record's ``tlast`` beat is two cycles longer at the
+slot, one for each slice (29 cycles from a command to its answer). Counted
+from a record's last beat the slot adds eight cycles for a record of four
+beats or more, because the input slice takes beats ahead of the encoder. The
+slot takes the last beat one cycle after the encoder takes the beat two
+before it, which is seven cycles before the encoder takes the last beat, and
+the output slice adds one more. A 30-byte reference record thus gives its
+``m_axis_tlast`` 127 cycles after its last beat at the slot.
+
+A slice takes no beat while its domain is in reset, and when ``rst_core_n`` is asserted both slices drop their tvalid and
+tready at once, as the encoder's ports do. ``m_axis_tkeep`` passes the
+output slice as data, so at the slot's ports it is ``1111`` on every valid
+beat and undefined outside beats, since the slice's data flops have no
 reset. The slot's two register stages of the pass-through have valid flops
-that are never clock gated and data flops gated by their incoming valid. A beat sampled at slot edge *n* of ``clk_buf`` is on the
-slot's ``pt_out_*`` after edge *n*\ +3, so the pass-through takes exactly four
-``clk_buf`` cycles from slot port to slot port.
+that are never clock gated and data flops gated by their incoming valid. A
+beat sampled at slot edge *n* of ``clk_buf`` is on the slot's ``pt_out_*``
+after edge *n*\ +3, so the pass-through takes exactly four ``clk_buf`` cycles
+from slot port to slot port.
 
 ``rst_core_n`` and ``rst_buf_n`` go to the encoder unchanged and to two
 synchronizers of the slot's own (``u_core_reset``, ``u_buf_reset``), which
