@@ -36,7 +36,6 @@ module comparator #(
   output logic        cm_record_last,
   output logic [55:0] cm_token,
   output logic [1:0]  cm_table,
-  output logic [1:0]  cm_slot,
 
   output logic        mt_write,
   output logic [1:0]  mt_write_table,
@@ -47,7 +46,8 @@ module comparator #(
   input  logic        mt_reading,
   input  logic [1:0]  mt_reading_table,
   input  logic        mt_free,
-  input  logic [1:0]  mt_free_table
+  input  logic [1:0]  mt_free_table,
+  input  logic [6:0]  mt_free_count
 );
 
   localparam int ENGINES = 12;
@@ -60,7 +60,7 @@ module comparator #(
   // An engine's runs longer than zero start at least LEAD + 2 positions apart, and those
   // waiting for the output stage start between its item and the compare stage
   localparam int RESULT_DEPTH = (ORDER_DEPTH + 1) / (LEAD + 2) + 2;
-  localparam int TABLE_SLOTS = (256 / BLOCK_BYTES > 4) ? 4 : 256 / BLOCK_BYTES;
+  localparam int TABLE_WORDS = 256;
 
   localparam logic [1:0] KIND_BYTE = 2'd0;
   localparam logic [1:0] KIND_TOKEN = 2'd1;
@@ -93,17 +93,17 @@ module comparator #(
   logic          resolve_valid;
   logic          output_valid;
   logic          out_ready;
-  logic          slots_used;
+  logic          words_used;
   logic          unit_active;
   logic          unit_gate_enable;
   logic          unit_clk;
 
   // Both skid buffers leave reset with ready low and raise it at the first edge, which
-  // also loads the first match table grant. A slot in use can be freed by the emitter
-  // at any time.
+  // also loads the first match table grant. A block in a table can be freed by the
+  // emitter at any time.
   assign unit_active = cd_valid || !in_ready || head_valid || issue_valid || read_valid || compare_valid
                        || window_pending != '0 || order_filled || resolve_valid || output_valid || mt_write
-                       || !out_ready || cm_valid || slots_used;
+                       || !out_ready || cm_valid || words_used;
 
 `ifdef CLOCK_GATE_CHECK
   assign unit_gate_enable = 1'b1;
@@ -889,7 +889,6 @@ module comparator #(
   // Output stage 2: inheritance, length stream and match table word
   logic        output_is_byte;
   logic        output_write;
-  logic        take_slot;
   logic        inherit;
   logic [6:0]  final_length;
   logic [9:0]  final_address;
@@ -897,30 +896,25 @@ module comparator #(
   logic [9:0]  last_address;
   logic        writing_open;
   logic [1:0]  grant_table;
-  logic [1:0]  grant_slot;
+  logic [7:0]  grant_base;
   logic        grant_valid;
   logic [1:0]  block_table;
-  logic [1:0]  block_slot;
   logic [1:0]  item_table;
-  logic [1:0]  item_slot;
 
   assign output_is_byte = output_kind == KIND_BYTE;
   assign output_move = output_valid && out_ready && (!(output_is_byte && output_block_first) || grant_valid);
   assign output_write = output_move && output_is_byte;
-  assign take_slot = output_write && output_block_first;
 
   assign inherit = !output_block_first && last_length > output_length + 7'd1;
   assign final_length = inherit ? last_length - 7'd1 : output_length;
   assign final_address = inherit ? last_address + 10'd1 : output_address;
   assign item_table = output_block_first ? grant_table : block_table;
-  assign item_slot = output_block_first ? grant_slot : block_slot;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_length <= '0;
       last_address <= '0;
       block_table <= '0;
-      block_slot <= '0;
       writing_open <= 1'b0;
       mt_write <= 1'b0;
       mt_writing <= 1'b0;
@@ -931,7 +925,6 @@ module comparator #(
         last_length <= final_length;
         last_address <= final_address;
         block_table <= item_table;
-        block_slot <= item_slot;
         writing_open <= !output_block_last;
       end
     end
@@ -940,27 +933,32 @@ module comparator #(
   always_ff @(posedge unit_clk) begin
     if (output_write) begin
       mt_write_table <= item_table;
-      mt_write_addr <= output_block_first ? 8'(grant_slot) * 8'(BLOCK_BYTES) : mt_write_addr + 8'd1;
+      mt_write_addr <= output_block_first ? grant_base : mt_write_addr + 8'd1;
       mt_write_data <= {7'd0, final_length, final_address, output_byte};
     end
   end
 
   assign mt_writing_table = mt_write_table;
 
-  // Match table slots: each table is a ring of slots that the emitter frees oldest
-  // first. The grant for the next block is formed a cycle ahead, from the counts as they
-  // will stand after this cycle, so that a block's first write does not wait on it.
+  // Match tables: each table is a ring of TABLE_WORDS words with its own write pointer.
+  // A block starts at the pointer and takes as many words as it has positions, the
+  // 8-bit addresses wrapping at 256, and the emitter frees a block's words with its
+  // count, oldest block first. used counts a table's words, one at each write. The
+  // grant for the next block is formed a cycle ahead, from the counts as they will
+  // stand after this cycle, so that a block's first write does not wait on it.
   //
-  // Blocks are freed in the order they are written and a table is entered only when it
-  // is empty, so the tables are entered in turn and the one after the table used last
-  // holds the oldest blocks. While that one is not empty, neither is the one after it,
-  // and the emitter reads there and not in the table used last. We test only the two
+  // Blocks are freed in the order they are written, and a table is entered only when
+  // it is empty or when it is the table used last and has room for a full block, so
+  // the tables are entered in turn and the one after the table used last holds the
+  // oldest blocks. While that one is not empty, neither is the one after it, and the
+  // emitter reads there and not in the table used last. We test only the two
   // clauses of the rule that can decide, and the assertion below checks the others.
-  logic [2:0] used [3];
-  logic [1:0] tail [3];
+  logic       enter_table;
+  logic [8:0] used [3];
+  logic [7:0] tail [3];
   logic [1:0] last_table;
-  logic [2:0] used_next [3];
-  logic [1:0] tail_next [3];
+  logic [8:0] used_next [3];
+  logic [7:0] tail_next [3];
   logic [2:0] used_step;
   logic [2:0] used_free;
   logic [1:0] last_next;
@@ -969,34 +967,33 @@ module comparator #(
   logic [3:0] room_next;
   logic       choice_valid;
   logic [1:0] choice;
-  logic [1:0] choice_slot;
+  logic [7:0] choice_base;
 
   function automatic logic [1:0] next_table(input logic [1:0] t);
     return (t == 2'd2) ? 2'd0 : t + 2'd1;
   endfunction
 
+  assign enter_table = output_write && output_block_first;
+
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      used_step[t] = take_slot && grant_table == 2'(t);
+      used_step[t] = output_write && item_table == 2'(t);
       used_free[t] = mt_free && mt_free_table == 2'(t);
-      used_next[t] = used[t] + 3'(used_step[t]) - 3'(used_free[t]);
-      tail_next[t] = tail[t];
-      if (used_step[t]) begin
-        tail_next[t] = (tail[t] == 2'(TABLE_SLOTS - 1)) ? 2'd0 : tail[t] + 2'd1;
-      end
-      empty_next[t] = used_next[t] == 3'd0;
-      room_next[t] = used_next[t] != 3'(TABLE_SLOTS);
+      used_next[t] = used[t] + 9'(used_step[t]) - (used_free[t] ? 9'(mt_free_count) : 9'd0);
+      tail_next[t] = used_step[t] ? tail[t] + 8'd1 : tail[t];
+      empty_next[t] = used_next[t] == 9'd0;
+      room_next[t] = used_next[t] <= 9'(TABLE_WORDS - BLOCK_BYTES);
     end
     empty_next[3] = 1'b0;
     room_next[3] = 1'b0;
-    last_next = take_slot ? grant_table : last_table;
+    last_next = enter_table ? grant_table : last_table;
     after_last = next_table(last_next);
     choice = empty_next[after_last] ? after_last : last_next;
     choice_valid = empty_next[after_last] || room_next[last_next];
     case (choice)
-      2'd0: choice_slot = tail_next[0];
-      2'd1: choice_slot = tail_next[1];
-      default: choice_slot = tail_next[2];
+      2'd0: choice_base = tail_next[0];
+      2'd1: choice_base = tail_next[1];
+      default: choice_base = tail_next[2];
     endcase
   end
 
@@ -1007,20 +1004,20 @@ module comparator #(
         tail[t] <= '0;
       end
       last_table <= 2'd2;
-      slots_used <= 1'b0;
+      words_used <= 1'b0;
       grant_valid <= 1'b0;
       grant_table <= '0;
-      grant_slot <= '0;
+      grant_base <= '0;
     end else begin
       for (int t = 0; t < 3; t++) begin
         used[t] <= used_next[t];
         tail[t] <= tail_next[t];
       end
       last_table <= last_next;
-      slots_used <= !(empty_next[0] && empty_next[1] && empty_next[2]);
+      words_used <= !(empty_next[0] && empty_next[1] && empty_next[2]);
       grant_valid <= choice_valid;
       grant_table <= choice;
-      grant_slot <= choice_slot;
+      grant_base <= choice_base;
     end
   end
 
@@ -1032,8 +1029,12 @@ module comparator #(
     end
     for (int t = 0; t < 3; t++) begin
       if (used_free[t]) begin
-        assert (used[t] != 3'd0)
-          else $error("comparator: match table %0d freed with no slot in use", t);
+        assert (mt_free_count != 7'd0 && {2'b00, mt_free_count} <= used[t])
+          else $error("comparator: match table %0d freed of %0d words with %0d in use", t, mt_free_count, used[t]);
+      end
+      if (used_step[t]) begin
+        assert (used[t] != 9'(TABLE_WORDS))
+          else $error("comparator: match table %0d written with all its words in use", t);
       end
     end
     if (mt_free) begin
@@ -1043,13 +1044,13 @@ module comparator #(
   end
 
   // Length stream to the cost unit, with tokens from the head of the token FIFO
-  logic [15:0] out_item;
+  logic [13:0] out_item;
 
   assign out_item = {output_kind, final_length, output_byte == 8'hFF, output_block_last, output_record_last,
-                     item_table, item_slot};
+                     item_table};
 
   skid_buffer #(
-    .WIDTH (16)
+    .WIDTH (14)
   ) u_out (
     .clk       (unit_clk),
     .rst_n     (rst_n),
@@ -1060,7 +1061,7 @@ module comparator #(
     .in_data   (out_item),
     .out_valid (cm_valid),
     .out_ready (cm_ready),
-    .out_data  ({cm_kind, cm_length, cm_literal_ff, cm_block_last, cm_record_last, cm_table, cm_slot})
+    .out_data  ({cm_kind, cm_length, cm_literal_ff, cm_block_last, cm_record_last, cm_table})
   );
 
   assign cm_token = tokens[token_read_index];
@@ -1082,14 +1083,14 @@ module comparator #(
 
   unit_gate_holds_output: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
-    !unit_active |=> $stable({last_length, last_address, block_table, block_slot, writing_open, mt_write, mt_writing,
+    !unit_active |=> $stable({last_length, last_address, block_table, writing_open, mt_write, mt_writing,
                               mt_write_table, mt_write_addr, mt_write_data, out_ready, u_out.skid_valid, cm_valid})
   ) else $error("comparator: register changed while the unit gate was closed");
 
   unit_gate_holds_tables: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
-    !unit_active |=> $stable({used[0], used[1], used[2], tail[0], tail[1], tail[2], last_table, slots_used,
-                              grant_valid, grant_table, grant_slot})
+    !unit_active |=> $stable({used[0], used[1], used[2], tail[0], tail[1], tail[2], last_table, words_used,
+                              grant_valid, grant_table, grant_base})
   ) else $error("comparator: register changed while the unit gate was closed");
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine_check

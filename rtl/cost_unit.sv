@@ -4,8 +4,8 @@
 // a cost shift register. The terms of length 3 and more are folded into a
 // partial minimum over the eight cycles before a position's own cycle, so that
 // cycle only compares the literal with the best match. Choices go into a
-// choice ring that the emitter reads by index, and a queue of eight block and
-// token descriptors goes beside each ring.
+// choice ring that the emitter reads by index, and a queue of sixteen block
+// and token descriptors goes beside each ring.
 module cost_unit #(
   parameter int BLOCK_BYTES = 64
 ) (
@@ -21,7 +21,6 @@ module cost_unit #(
   input  logic        cm_block_last,
   input  logic        cm_record_last,
   input  logic [1:0]  cm_table,
-  input  logic [1:0]  cm_slot,
   input  logic [55:0] cm_token,
 
   output logic        cs_valid,
@@ -32,16 +31,18 @@ module cost_unit #(
   output logic [11:0] cs_s1_cost,
   output logic [11:0] cs_s2_cost,
   output logic [1:0]  cs_table,
-  output logic [1:0]  cs_slot,
   output logic [55:0] cs_token,
   input  logic [6:0]  cs_choice_index,
   output logic [6:0]  cs_choice
 );
 
   localparam logic [1:0] KIND_BYTE = 2'd0;
-  localparam int RING = 2 * BLOCK_BYTES;
+  // The choice ring holds the block being walked and what the emitter has still
+  // to pass of blocks walked before it, the length ring the block being filled
+  // and the complete blocks waiting for the walk (see the spec's Cost unit).
+  localparam int RING = 3 * BLOCK_BYTES;
   localparam int ADDRESS_BITS = $clog2(RING);
-  localparam int DESCRIPTORS = 8;
+  localparam int DESCRIPTORS = 16;
 
   // The length term reads cost(i + L') four cycles ahead, and the longest
   // band edge reads entry 24.
@@ -90,7 +91,7 @@ module cost_unit #(
 
   // Descriptor payload, 48 bits
   // A block holds its count in 6:0, record end in 7, Scheme 2 cost in 19:8,
-  // match table in 21:20 and slot in 23:22. On the length side 47:24 holds
+  // match table in 21:20, and 23:22 is zero. On the length side 47:24 holds
   // the lengths of the eight positions before its last, and on the choice
   // side 35:24 holds its Scheme 1 cost. A token holds opcode, address, the
   // low data byte and value; the high data byte is used by no command.
@@ -108,8 +109,8 @@ module cost_unit #(
   logic [6:0]  fill_index;
   logic [6:0]  fill_ff_count;
   logic [3:0]  tail [8];
-  logic [3:0]  fill_pointer;
-  logic [3:0]  length_items;
+  logic [4:0]  fill_pointer;
+  logic [4:0]  length_items;
   used_t       length_used;
 
   logic [6:0]  fill_count;
@@ -118,7 +119,7 @@ module cost_unit #(
   logic [47:0] fill_payload;
   logic [7:0]  unused_token_data;
 
-  assign descriptor_free = (length_items != 4'(DESCRIPTORS));
+  assign descriptor_free = (length_items != 5'(DESCRIPTORS));
   assign ring_free = (length_used != used_t'(RING));
   assign cm_ready = (cm_kind == KIND_BYTE) ? ring_free && (fill_index != 7'd0 || descriptor_free) : descriptor_free;
   assign take = cm_valid && cm_ready;
@@ -134,7 +135,7 @@ module cost_unit #(
 
   always_comb begin
     if (cm_kind == KIND_BYTE) begin
-      fill_payload = {fill_start, cm_slot, cm_table, fill_s2, cm_record_last, fill_count};
+      fill_payload = {fill_start, 2'b00, cm_table, fill_s2, cm_record_last, fill_count};
     end else begin
       fill_payload = {cm_token[55:40], cm_token[31:0]};
     end
@@ -151,7 +152,7 @@ module cost_unit #(
   address_t    walk_address;
   address_t    look_address;
   address_t    arm_base;
-  logic [3:0]  arm_pointer;
+  logic [4:0]  arm_pointer;
 
   logic        step_ok;
   logic        first_step;
@@ -183,9 +184,9 @@ module cost_unit #(
 
   // Choice side
 
-  logic [3:0]  done_pointer;
-  logic [3:0]  read_pointer;
-  logic [3:0]  choice_items;
+  logic [4:0]  done_pointer;
+  logic [4:0]  read_pointer;
+  logic [4:0]  choice_items;
   used_t       choice_used;
   address_t    choice_base;
   logic        release_item;
@@ -199,7 +200,7 @@ module cost_unit #(
   assign release_block = release_item && (cs_kind == KIND_BYTE);
   assign passed = (cs_valid && cs_kind == KIND_BYTE) ? cs_choice_index : 7'd0;
   assign choice_room = ({1'b0, choice_used} + (ADDRESS_BITS + 2)'(item_count)) <= ((ADDRESS_BITS + 2)'(RING) + (ADDRESS_BITS + 2)'(passed));
-  assign step_ok = (choice_items != 4'(DESCRIPTORS)) && (item_kind != KIND_BYTE || choice_room);
+  assign step_ok = (choice_items != 5'(DESCRIPTORS)) && (item_kind != KIND_BYTE || choice_room);
 
   // Unit clock, stopped while the unit has no work
   // The stage values of the partial minimum load in every cycle, valid or
@@ -240,8 +241,8 @@ module cost_unit #(
       fill_address <= '0;
       fill_index <= 7'd0;
       fill_ff_count <= 7'd0;
-      fill_pointer <= 4'd0;
-      length_items <= 4'd0;
+      fill_pointer <= 5'd0;
+      length_items <= 5'd0;
       length_used <= '0;
       for (int k = 0; k < 8; k++) begin
         tail[k] <= 4'd0;
@@ -258,10 +259,10 @@ module cost_unit #(
       end
 
       if (fill_done) begin
-        fill_pointer <= fill_pointer + 4'd1;
+        fill_pointer <= fill_pointer + 5'd1;
       end
 
-      length_items <= length_items + {3'd0, new_item} - {3'd0, finish};
+      length_items <= length_items + {4'd0, new_item} - {4'd0, finish};
       length_used <= length_used + used_t'(take_byte) - (block_finish ? used_t'(item_count) : '0);
     end
   end
@@ -319,7 +320,7 @@ module cost_unit #(
 
     clock_gate u_gate (
       .clk(unit_clk),
-      .enable(fill_done && (fill_pointer[2:0] == 3'(d))),
+      .enable(fill_done && (fill_pointer[3:0] == 4'(d))),
       .test_enable(scan_en),
       .gated_clk(descriptor_clk)
     );
@@ -333,8 +334,8 @@ module cost_unit #(
     assign length_payload[d] = payload;
   end
 
-  assign arm_kind = arm_from_fill ? cm_kind : length_kind[arm_pointer[2:0]];
-  assign arm_payload = arm_from_fill ? fill_payload : length_payload[arm_pointer[2:0]];
+  assign arm_kind = arm_from_fill ? cm_kind : length_kind[arm_pointer[3:0]];
+  assign arm_payload = arm_from_fill ? fill_payload : length_payload[arm_pointer[3:0]];
 
   // Walk state
 
@@ -345,7 +346,7 @@ module cost_unit #(
       item_kind <= KIND_BYTE;
       walk_index <= 7'd0;
       arm_base <= '0;
-      arm_pointer <= 4'd0;
+      arm_pointer <= 5'd0;
     end else begin
       if (arm) begin
         item_armed <= 1'b1;
@@ -358,7 +359,7 @@ module cost_unit #(
       if (arm) begin
         item_kind <= arm_kind;
         walk_index <= arm_count - 7'd1;
-        arm_pointer <= arm_pointer + 4'd1;
+        arm_pointer <= arm_pointer + 5'd1;
         if (arm_kind == KIND_BYTE) begin
           arm_base <= arm_base_next;
         end
@@ -790,25 +791,25 @@ module cost_unit #(
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      choice_items <= 4'd0;
+      done_pointer <= 5'd0;
+      read_pointer <= 5'd0;
+      choice_items <= 5'd0;
       choice_used <= '0;
       choice_base <= '0;
     end else begin
       if (finish) begin
-        done_pointer <= done_pointer + 4'd1;
+        done_pointer <= done_pointer + 5'd1;
       end
 
       if (release_item) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer + 5'd1;
       end
 
       if (release_block) begin
         choice_base <= ring_forward(choice_base, cs_count);
       end
 
-      choice_items <= choice_items + {3'd0, first_step} - {3'd0, release_item};
+      choice_items <= choice_items + {4'd0, first_step} - {4'd0, release_item};
       choice_used <= choice_used + ((first_step && item_kind == KIND_BYTE) ? used_t'(item_count) : '0)
                      - (release_block ? used_t'(cs_count) : '0);
     end
@@ -831,7 +832,7 @@ module cost_unit #(
 
     clock_gate u_gate (
       .clk(unit_clk),
-      .enable(finish && (done_pointer[2:0] == 3'(d))),
+      .enable(finish && (done_pointer[3:0] == 4'(d))),
       .test_enable(scan_en),
       .gated_clk(descriptor_clk)
     );
@@ -849,14 +850,13 @@ module cost_unit #(
 
   logic [47:0] head;
 
-  assign head = choice_payload[read_pointer[2:0]];
+  assign head = choice_payload[read_pointer[3:0]];
   assign cs_valid = (done_pointer != read_pointer);
-  assign cs_kind = choice_kind[read_pointer[2:0]];
+  assign cs_kind = choice_kind[read_pointer[3:0]];
   assign cs_count = head[6:0];
   assign cs_record_last = head[7];
   assign cs_s2_cost = head[19:8];
   assign cs_table = head[21:20];
-  assign cs_slot = head[23:22];
   assign cs_s1_cost = head[35:24];
   assign cs_token = {head[47:32], 8'h00, head[31:0]};
 
@@ -897,7 +897,7 @@ module cost_unit #(
   ring_bounds: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({take_byte, fill_index, length_used, choice_used, length_items, choice_items, cs_valid, cs_kind}))
     (length_used <= used_t'(RING)) && ({1'b0, choice_used} <= (ADDRESS_BITS + 2)'(RING) + (ADDRESS_BITS + 2)'(passed))
-      && (length_items <= 4'(DESCRIPTORS)) && (choice_items <= 4'(DESCRIPTORS))
+      && (length_items <= 5'(DESCRIPTORS)) && (choice_items <= 5'(DESCRIPTORS))
   ) else $error("cost_unit: ring or descriptor count out of range");
 
   choice_passed: assert property (

@@ -21,7 +21,6 @@ module emitter #(
   input  logic [11:0] cs_s1_cost,
   input  logic [11:0] cs_s2_cost,
   input  logic [1:0]  cs_table,
-  input  logic [1:0]  cs_slot,
   input  logic [55:0] cs_token,
   output logic [6:0]  cs_choice_index,
   input  logic [6:0]  cs_choice,
@@ -35,6 +34,7 @@ module emitter #(
   output logic [1:0]  mt_reading_table,
   output logic        mt_free,
   output logic [1:0]  mt_free_table,
+  output logic [6:0]  mt_free_count,
   input  logic        mt_write,
   input  logic [1:0]  mt_write_table,
   // The skip rule needs only the write itself.
@@ -296,16 +296,40 @@ module emitter #(
   // A read is skipped in a cycle where the comparator writes the same table,
   // and the position is tried again in the next cycle.
 
-  logic [7:0] slot_base;
+  // Each table is a ring of blocks over its 256 words. Its blocks are read in the
+  // order they were written, so its read base, advanced by a block's count as the
+  // block is freed, is always the first word of the block being read, and the
+  // addresses wrap at 256 as the comparator's writes do.
+
+  logic [7:0] read_base [3];
+  logic [7:0] block_base;
 
   always_comb begin
-    case (cs_slot)
-      2'd0: slot_base = 8'd0;
-      2'd1: slot_base = 8'(BLOCK_BYTES);
-      2'd2: slot_base = 8'(2 * BLOCK_BYTES);
-      default: slot_base = 8'(3 * BLOCK_BYTES);
+    case (cs_table)
+      2'd0: block_base = read_base[0];
+      2'd1: block_base = read_base[1];
+      default: block_base = read_base[2];
     endcase
   end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int t = 0; t < 3; t++) begin
+        read_base[t] <= 8'd0;
+      end
+    end else if (mt_free) begin
+      for (int t = 0; t < 3; t++) begin
+        if (mt_free_table == 2'(t)) begin
+          read_base[t] <= read_base[t] + {1'b0, mt_free_count};
+        end
+      end
+    end
+  end
+
+  unit_gate_holds_tables: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
+    !unit_active |=> $stable({read_base[0], read_base[1], read_base[2]})
+  ) else $error("emitter: register changed while the unit gate was closed");
 
   assign cs_ready = advance && release_item;
   // The table is fetched whenever a block's position waits, without the
@@ -314,11 +338,12 @@ module emitter #(
   assign mt_fetch = item_block && !write_conflict;
   assign mt_read = advance && read_position;
   assign mt_read_table = cs_table;
-  assign mt_read_addr = slot_base + {1'b0, position_now};
+  assign mt_read_addr = block_base + {1'b0, position_now};
   assign mt_reading = item_block;
   assign mt_reading_table = cs_table;
   assign mt_free = advance && read_position && last_symbol;
   assign mt_free_table = cs_table;
+  assign mt_free_count = cs_count;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -135,7 +135,8 @@ module match_store #(
   // Access checks
   // They wait for the first reset and for known state, since the state before it is arbitrary.
 
-  localparam int TABLE_WORDS = (256 / BLOCK_BYTES) * BLOCK_BYTES;
+  // Each table is a ring of blocks over all its 256 words, so any 8-bit address is
+  // inside a table and only the table number can be out of range.
 
   read_fetched: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({mt_fetch, mt_read}))
@@ -149,12 +150,12 @@ module match_store #(
 
   write_range: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({mt_write, mt_read, mt_write_table, mt_read_table, mt_write_addr, mt_read_addr}))
-    mt_write |-> (mt_write_table != 2'd3) && ({1'b0, mt_write_addr} < 9'(TABLE_WORDS))
+    mt_write |-> (mt_write_table != 2'd3)
   ) else $error("match_store: write outside the tables");
 
   read_range: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({mt_write, mt_read, mt_write_table, mt_read_table, mt_write_addr, mt_read_addr}))
-    mt_read |-> (mt_read_table != 2'd3) && ({1'b0, mt_read_addr} < 9'(TABLE_WORDS))
+    mt_read |-> (mt_read_table != 2'd3)
   ) else $error("match_store: read outside the tables");
 
   // Unit gate checks

@@ -93,7 +93,6 @@ module sldc_enc #(
   logic        cm_block_last;
   logic        cm_record_last;
   logic [1:0]  cm_table;
-  logic [1:0]  cm_slot;
   logic [55:0] cm_token;
 
   // Match tables
@@ -107,6 +106,7 @@ module sldc_enc #(
   logic [1:0]  mt_reading_table;
   logic        mt_free;
   logic [1:0]  mt_free_table;
+  logic [6:0]  mt_free_count;
   logic        mt_fetch;
   logic        mt_read;
   logic [1:0]  mt_read_table;
@@ -122,7 +122,6 @@ module sldc_enc #(
   logic [11:0] cs_s1_cost;
   logic [11:0] cs_s2_cost;
   logic [1:0]  cs_table;
-  logic [1:0]  cs_slot;
   logic [55:0] cs_token;
   logic [6:0]  cs_choice_index;
   logic [6:0]  cs_choice;
@@ -217,7 +216,6 @@ module sldc_enc #(
     .cm_record_last   (cm_record_last),
     .cm_token         (cm_token),
     .cm_table         (cm_table),
-    .cm_slot          (cm_slot),
     .mt_write         (mt_write),
     .mt_write_table   (mt_write_table),
     .mt_write_addr    (mt_write_addr),
@@ -227,7 +225,8 @@ module sldc_enc #(
     .mt_reading       (mt_reading),
     .mt_reading_table (mt_reading_table),
     .mt_free          (mt_free),
-    .mt_free_table    (mt_free_table)
+    .mt_free_table    (mt_free_table),
+    .mt_free_count    (mt_free_count)
   );
 
   match_store #(
@@ -261,7 +260,6 @@ module sldc_enc #(
     .cm_block_last   (cm_block_last),
     .cm_record_last  (cm_record_last),
     .cm_table        (cm_table),
-    .cm_slot         (cm_slot),
     .cm_token        (cm_token),
     .cs_valid        (cs_valid),
     .cs_ready        (cs_ready),
@@ -271,7 +269,6 @@ module sldc_enc #(
     .cs_s1_cost      (cs_s1_cost),
     .cs_s2_cost      (cs_s2_cost),
     .cs_table        (cs_table),
-    .cs_slot         (cs_slot),
     .cs_token        (cs_token),
     .cs_choice_index (cs_choice_index),
     .cs_choice       (cs_choice)
@@ -291,7 +288,6 @@ module sldc_enc #(
     .cs_s1_cost       (cs_s1_cost),
     .cs_s2_cost       (cs_s2_cost),
     .cs_table         (cs_table),
-    .cs_slot          (cs_slot),
     .cs_token         (cs_token),
     .cs_choice_index  (cs_choice_index),
     .cs_choice        (cs_choice),
@@ -304,6 +300,7 @@ module sldc_enc #(
     .mt_reading_table (mt_reading_table),
     .mt_free          (mt_free),
     .mt_free_table    (mt_free_table),
+    .mt_free_count    (mt_free_count),
     .mt_write         (mt_write),
     .mt_write_table   (mt_write_table),
     .mt_writing       (mt_writing),
