@@ -18,10 +18,10 @@ LATENCY_TABLE = os.path.join(ROOT, "doc", "generated", "latency.rst")
 CANDIDATE_DELAY = 5
 RESULT_DELAY = 8
 COST_DELAY = 0
-DESCRIPTORS = 8
+RING_BLOCKS = 3
+DESCRIPTORS = 16
 MATCH_TABLES = 3
 TABLE_WORDS = 256
-TABLE_SLOTS = 4
 ORDER_EXTRA = 2
 ORDER_OUTSIDE = 6
 FIFO_WORDS = 256
@@ -294,7 +294,6 @@ class Core:
         self.plans = plans
         self.block_bytes = block_bytes
         self.output_ready = output_ready
-        self.slots = min(TABLE_SLOTS, TABLE_WORDS // block_bytes)
         self.pipe = collections.deque()
         self.results = collections.deque()
         self.held = 0
@@ -324,7 +323,7 @@ class Core:
         return bool(self.pipe or self.results or self.cost_queue or self.costing or self.emit_queue
                     or self.emitting or self.pending or self.fifo)
 
-    # The slot choice sees a block the emitter takes this cycle, and the emitter reads after the write
+    # The table choice sees a block the emitter takes this cycle, and the emitter reads after the write
     def step(self, cycle):
         self.moved = False
         for release in self.freed:
@@ -413,7 +412,7 @@ class Core:
         if done:
             self.freed.append(lambda: self.choice.free(0, blocks=1))
             if entry.kind == "block":
-                self.freed.append(lambda: self.used.__setitem__(entry.table, self.used[entry.table] - 1))
+                self.freed.append(lambda: self.used.__setitem__(entry.table, self.used[entry.table] - entry.arrived))
             self.emitting = None
 
     # Cost unit, choice ring entries for the whole block at its first step
@@ -436,14 +435,15 @@ class Core:
             self.emit_queue.append(entry)
             self.costing = None
 
-    # Match table slot: an empty table in turn, else the one used last
+    # Match table, counted in words: an empty table in turn, else the one used last where a
+    # full block still fits
     def choose_table(self):
         for step in range(1, MATCH_TABLES + 1):
             table = (self.last_table + step) % MATCH_TABLES
             if self.used[table] == 0:
                 return table
         last = self.last_table
-        if self.used[last] < self.slots and last != self.reading:
+        if self.used[last] + self.block_bytes <= TABLE_WORDS and last != self.reading:
             return last
         return None
 
@@ -465,11 +465,11 @@ class Core:
                 if table is None:
                     return
                 entry.table = self.last_table = table
-                self.used[table] += 1
             length.blocks += 1
             self.cost_queue.append(entry)
         if block:
             length.used += 1
+            self.used[entry.table] += 1
             self.written = entry.table
             self.held -= 1
         if last:
@@ -514,7 +514,7 @@ class Core:
             elif first and self.length.blocks >= self.length.descriptors:
                 waits.append("the comparator waits for a length ring descriptor")
             elif first and entry.kind == "block" and self.choose_table() is None:
-                waits.append("the comparator waits for a match table slot")
+                waits.append("the comparator waits for room in a match table")
         if self.cost_queue and self.costing is None:
             head = self.cost_queue[0]
             if not self.choice.room(head.entries):
@@ -571,7 +571,7 @@ def simulate(beats, block_bytes=model.BLOCK_BYTES, core=Core, input_valid=lambda
     model.Encoder(block_bytes, trace=trace, items=items).feed(beats)
 
     framer = Framer(beats, block_bytes, input_valid)
-    units = core(items, block_plans(trace, items), block_bytes, 2 * block_bytes, DESCRIPTORS, output_ready)
+    units = core(items, block_plans(trace, items), block_bytes, RING_BLOCKS * block_bytes, DESCRIPTORS, output_ready)
     still = 0
     last_moved = 0
     cycle = 0
@@ -660,47 +660,89 @@ def alternating(count=300, seed=14):
     return beats
 
 
+def random_records(sizes, seed=21):
+    """Records of random bytes, as incompressible data, of the given lengths in turn."""
+    source = Source(seed)
+    beats = [START]
+    for size in sizes:
+        beats += model.record_beats(source.noise(size))
+    return beats
+
+
+def random_random_lengths(count=400, seed=13):
+    source = Source(seed)
+    beats = [START]
+    for _ in range(count):
+        beats += model.record_beats(source.noise(source.random.randint(1, 300)))
+    return beats
+
+
+def full_and_short(block_bytes, short, total=11_000):
+    """Records of BLOCK_BYTES + 1 random bytes, a full block and a block of one, each followed
+    by short records of one random byte."""
+    group = [block_bytes + 1] + [1] * short
+    return random_records(group * (total // sum(group)))
+
+
+# Each stream is built for the BLOCK_BYTES of the column.
 STREAMS = [
-    ("records of 4,096 bytes", long_records),
-    ("workload, records of 2 to 6 KB", lambda: workload()[0]),
-    ("records of 1 byte", lambda: short_stream(1)),
-    ("records of 2 bytes", lambda: short_stream(2)),
-    ("records of 3 bytes", lambda: short_stream(3)),
-    ("records of 65 bytes", lambda: short_stream(65)),
-    ("records of 1 to 300 bytes", random_lengths),
-    ("records of 64 and 1 bytes", alternating),
+    ("records of 4,096 bytes", lambda block_bytes: long_records()),
+    ("workload, records of 2 to 6 KB", lambda block_bytes: workload()[0]),
+    ("records of 1 byte", lambda block_bytes: short_stream(1)),
+    ("records of 2 bytes", lambda block_bytes: short_stream(2)),
+    ("records of 3 bytes", lambda block_bytes: short_stream(3)),
+    ("records of 65 bytes", lambda block_bytes: short_stream(65)),
+    ("records of 1 to 300 bytes", lambda block_bytes: random_lengths()),
+    ("records of 64 and 1 bytes", lambda block_bytes: alternating()),
+    ("random, records of 65 bytes", lambda block_bytes: random_records([65] * 170)),
+    ("random, BB + 1 then 5 of 1", lambda block_bytes: full_and_short(block_bytes, 5)),
+    ("random, records of 1 to 300", lambda block_bytes: random_random_lengths()),
+    ("random, records of 100 and 1", lambda block_bytes: random_records([100, 1] * 110)),
+    ("random, BB + 1 then 13 of 1", lambda block_bytes: full_and_short(block_bytes, 13)),
+    ("random, BB + 1 then 14 of 1", lambda block_bytes: full_and_short(block_bytes, 14)),
 ]
+
+# BLOCK_BYTES of the second column, the largest legal value
+WIDE_BLOCK_BYTES = 96
 
 
 def table_text():
-    rows = [(label, rate(stream())) for label, stream in STREAMS]
-    rule = "   " + "  ".join("=" * width for width in (30, 16, 18, 14))
+    rows = []
+    wide = []
+    for label, stream in STREAMS:
+        rows.append((label, rate(stream(model.BLOCK_BYTES))))
+        wide.append(rate(stream(WIDE_BLOCK_BYTES), block_bytes=WIDE_BLOCK_BYTES))
+    rule = "   " + "  ".join("=" * width for width in (30, 14, 14, 12, 14, 12))
     lines = [
         ".. generated by model/cycles.py; do not edit",
         "",
         ".. table:: Throughput from the cycle model, output always ready, input at full rate",
         "",
         rule,
-        "   stream                          bytes per 1000    records per 1000    longest input",
-        "                                   cycles            cycles              gap (cycles)",
+        f"   stream                          bytes per       records per     longest       bytes per       longest",
+        f"                                   1000 cycles     1000 cycles     input gap     1000 cycles     input gap",
+        f"                                   at {model.BLOCK_BYTES:<3d}          at {model.BLOCK_BYTES:<3d}          at {model.BLOCK_BYTES:<3d}"
+        f"        at {WIDE_BLOCK_BYTES:<3d}          at {WIDE_BLOCK_BYTES}",
         rule,
     ]
-    for label, result in rows:
-        lines.append(f"   {label:30s}  {result['bytes_per_1000']:16.0f}  {result['records_per_1000']:18.1f}"
-                     f"  {result['longest_gap']:14d}")
+    for (label, result), result_wide in zip(rows, wide):
+        lines.append(f"   {label:30s}  {result['bytes_per_1000']:14.0f}  {result['records_per_1000']:14.1f}"
+                     f"  {result['longest_gap']:12d}  {result_wide['bytes_per_1000']:14.0f}"
+                     f"  {result_wide['longest_gap']:12d}")
     lines += [
         rule,
         "",
-        f"The figures are from ``python3 model/cycles.py`` with ``BLOCK_BYTES`` of {model.BLOCK_BYTES}, a"
-        f" framer queue of {2 * model.BLOCK_BYTES} entries behind a two-beat skid buffer, length ring and"
-        f" choice ring of {2 * model.BLOCK_BYTES} entries with {DESCRIPTORS} block descriptors each,"
-        f" {min(TABLE_SLOTS, TABLE_WORDS // model.BLOCK_BYTES)} slots in each of the {MATCH_TABLES} match"
-        f" tables, {CANDIDATE_DELAY} cycles from the framer's hand-off to the comparator and"
+        f"The figures are from ``python3 model/cycles.py`` with ``BLOCK_BYTES`` (BB) of {model.BLOCK_BYTES}"
+        f" and of {WIDE_BLOCK_BYTES}, a framer queue of 2 x ``BLOCK_BYTES`` entries behind a two-beat skid"
+        f" buffer, length ring and choice ring of {RING_BLOCKS} x ``BLOCK_BYTES`` entries with"
+        f" {DESCRIPTORS} block descriptors each, {MATCH_TABLES} match tables of {TABLE_WORDS} words"
+        f" counted in words, {CANDIDATE_DELAY} cycles from the framer's hand-off to the comparator and"
         f" {RESULT_DELAY} more to a position's write where no run holds it, and"
         f" {FIFO_LATENCY + 1} cycles from an emitter step to the output beat. Bytes are counted as taken"
         " at the input, away from the first and last 2,048 bytes, and records as packets out, between"
         " the first and last quarter of the run. The records of 1 to 300 bytes have random lengths from"
-        " a fixed seed.",
+        " a fixed seed. The rows marked random carry random bytes, which go out in Scheme 2 at one"
+        " emitter cycle a byte; a record of BB + 1 bytes is a full block and a block of one.",
         "",
         "The framer unpacks one byte a cycle and releases a block once it ends its record or the"
         " record's next two bytes are queued. The comparator writes each position in order, held by"
@@ -712,6 +754,11 @@ def table_text():
         "No stream in the table loses an input cycle to the skipped reads. The emitter takes a copy in"
         " one cycle, so on blocks with copies it runs ahead of the comparator and then waits for the"
         " next block.",
+        "",
+        f"The last two rows show the limit of the {DESCRIPTORS} descriptors of each cost unit queue: each"
+        " block takes one, however short. Behind a full block that the emitter still sends, a record of"
+        " BB + 1 bytes and thirteen one-byte records keep the rate; with fourteen, fifteen one-byte"
+        " blocks fill both queues and the input waits.",
         "",
     ]
     return "\n".join(lines), rows
