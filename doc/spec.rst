@@ -148,18 +148,54 @@ counted in positions, not blocks:
 buffer                 between                        size
 =====================  =============================  =========================
 byte buffer            framer and candidate unit      2 x ``BLOCK_BYTES`` bytes
-length ring            comparator and cost unit       2 x ``BLOCK_BYTES`` entries
-choice ring            cost unit and emitter          2 x ``BLOCK_BYTES`` entries
-match tables           comparator and emitter         3 macros of 256 words
+length ring            comparator and cost unit       3 x ``BLOCK_BYTES`` entries
+choice ring            cost unit and emitter          3 x ``BLOCK_BYTES`` entries
+match tables           comparator and emitter         3 macros of 256 words each
 =====================  =============================  =========================
 
 The comparator takes length ring entries one position at a time as it writes
 them, and the cost unit frees a block's entries when its walk ends. The cost
 unit takes all *n* choice ring entries of a block at its first step, since
 that step writes the block's last entry, and the emitter frees each entry as
-it passes it. A queue of eight block descriptors goes beside each ring, and
-tokens and empty records take a descriptor and no entries. The byte buffer
-frees each byte as the candidate unit takes its position.
+it passes it. The two rings share addresses: a block's choice entries sit at
+its length entries' addresses. A queue of sixteen block descriptors goes
+beside each ring, and tokens and empty records take a descriptor and no
+entries. The byte buffer frees each byte as the candidate unit takes its
+position.
+
+The rings are sized for random data, which goes out in Scheme 2 at one
+emitter cycle a position, as fast as the walk. The choice ring holds the
+block being walked, at most ``BLOCK_BYTES`` entries, and what the emitter has
+still to pass of blocks walked before it. That is at most one block,
+``BLOCK_BYTES``, plus the positions walked during the hand-off cycles from a
+walk's end to the emitter's first read of the block, and the emitter falls
+behind further only by its own extra cycles: a control symbol cycle before a
+block, and a read skipped where the comparator writes the same table. The
+length ring holds the block being filled and the complete blocks waiting for
+the walk, which is more than one block only where a full block follows a
+short one. With 2 x ``BLOCK_BYTES``, a full block behind a short one found the
+choice ring still holding the unpassed part of the full block before and the
+short block, so its walk could not start, the length ring filled and the stop
+reached ``s_axis_tready``. At 3 x ``BLOCK_BYTES`` the largest occupancies
+measured at the RTL's ports on the random streams of the Throughput section
+(about 11,000 bytes each, output always ready) were:
+
+===========  ===========  ==========  ================================
+BLOCK_BYTES  ring         largest     stream
+===========  ===========  ==========  ================================
+48           length       108 of 144  BB + 1, then 13 records of 1
+48           choice       130 of 144  random lengths 1 to 300
+96           length       204 of 288  BB + 1, then 13 records of 1
+96           choice       244 of 288  random lengths 1 to 300
+===========  ===========  ==========  ================================
+
+Choice ring occupancy counts the entries that the emitter has not yet
+passed; the RTL's ``choice_used`` holds a block's entries until the emitter
+leaves the block and reads up to 177 at 48 and 337 at 96. On these streams
+the walk never waited for choice ring room and the length ring was never
+full. On a longer run of random records of 1 to 300 bytes (60,000 bytes) at
+48, the choice ring filled (144) for 60 cycles of walk, which the buffers in
+front absorbed without an input gap over four cycles.
 
 Candidate unit
 --------------
@@ -246,16 +282,24 @@ bits    field
 31:25   zero
 ======  =========================
 
-Each match table has room for ``min(4, floor(256 / BLOCK_BYTES))`` blocks
-(four at 64, two at 96), in slots of ``BLOCK_BYTES`` words, and a block's word for position *a* is
-at its slot's base plus *a*'s index in the block. A single-port table can take
-one access a cycle, so the comparator and the emitter never use one table in
-the same cycle. At each data block's first write the comparator takes a slot:
-in the first empty table in turn after the one it used last, or else in the
-table it used last if that has a free slot and the emitter is not reading a
-block in it, and otherwise it waits. The emitter skips a read in any cycle in
-which the comparator writes the same table, and tries again in the next
-cycle. Slots are freed in order as the emitter finishes each block. This only
+Each match table is a ring of its 256 words with its own write pointer, and
+is counted in words, not blocks: a block starts at the pointer and takes as
+many words as it has positions, so a short block takes few words. A block's
+word for position *a* is at its first word plus *a*'s index in the block,
+with 8-bit addresses that wrap at 256. A single-port table can take one
+access a cycle, so the comparator and the emitter never use one table in the
+same cycle. At each data block's first write the comparator picks a table:
+the first empty table in turn after the one it used last, or else the table
+it used last if that still has room for a full block (words in use plus
+``BLOCK_BYTES`` at most 256), and otherwise it waits. The tables are
+therefore entered in turn, and while the table after the one used last is
+not empty, neither is the one after it, and the emitter reads there and not
+in the table used last; the comparator asserts this. The emitter skips a read
+in any cycle in which the comparator writes the same table, and tries again in
+the next cycle. As it finishes a block the emitter frees the block's words
+with its count, and it keeps a read base of each table that it advances by
+that count. A table's blocks are written and read in the same order, so the
+read base is always the first word of the block being read. This only
 moves timing: the output is the same whatever table a block lands in. The window copies are written one
 word every four positions from the byte stream itself. No window copy is ever
 read and written at the same word in one cycle, and ``sram_2p`` asserts this.
@@ -392,8 +436,37 @@ measures 1000 bytes per 1000 cycles for the workload (run ``test=workload``)
 and for 65-byte records (run ``test=short_records:short_rates:held_output``).
 When no match table is empty, a block goes into the table used last, and the
 emitter then skips a read in any cycle where the comparator writes that table.
-No stream in the table loses an input cycle to those skipped reads. The
-table below is from a run of the cycle model of the block hand-offs (``model/cycles.py``).
+No text stream in the table loses an input cycle to those skipped reads.
+
+Random (incompressible) data goes out in Scheme 2, where the emitter takes one
+cycle a byte, so any stall upstream is lost rate. With full input beats and
+the output always ready, back-to-back records of 65 random bytes, records of
+``BLOCK_BYTES`` + 1 random bytes each followed by five records of one byte,
+records of random lengths 1 to 300, and records of 100 and 1 random bytes in
+turn run at 1000 bytes per 1000 cycles with no input gap over four cycles, at
+``BLOCK_BYTES`` 48 and 96, in the cycle model and measured at the RTL's ports
+over windows of about 7,000 bytes. With rings of 2 x ``BLOCK_BYTES`` entries,
+eight descriptors and match tables in slots of ``BLOCK_BYTES`` words, the
+same RTL streams ran at 883 (65 bytes), 368 (49 then five of 1) and, at 96,
+685 bytes per 1000 cycles (100 and 1).
+
+The descriptor queues still count blocks, and that limit stays open. Behind a
+full block that the emitter still sends, each one-byte record takes a
+descriptor of each queue. A record of ``BLOCK_BYTES`` + 1 random bytes (a full
+block and a block of one) followed by up to 13 one-byte records keeps the
+rate; with 14 or more, the sixteen descriptors of both queues fill and the
+input waits: 656 bytes per 1000 cycles with gaps of 37 cycles at 48, and 578
+with gaps of 85 at 96, in the RTL and in the cycle model alike (a record of
+exactly ``BLOCK_BYTES`` bytes keeps the rate with up to 14 records of one
+after it, and not with 15). Queues that always suffice would need about
+``BLOCK_BYTES`` descriptors of 48 bits each. The margin of the match tables
+is small at 96, where three tables hold eight full blocks: on a run of 60,000
+random bytes in records of 1 to 300, the comparator waited 209 cycles for a
+table behind the emitter, which fell behind by its skipped reads, and the
+input had one gap of 15 cycles (999.7 bytes per 1000 cycles); the 11,000-byte
+run of the table has none.
+
+The table below is from a run of the cycle model of the block hand-offs (``model/cycles.py``).
 
 .. include:: generated/throughput.rst
 
@@ -418,9 +491,7 @@ BLOCK_BYTES    cells   registers
 frozen at commit cb7d68a, and any later change to it needs a reason from a
 report, a review finding or a failing test. At freeze the die was sized for
 50% utilization at 1.6:1 (doc/floorplan.rst): 2510.4 x 1569.0 um, an area of
-3.939 mm2. Each match
-table then holds four blocks, and 65-byte records run slower than at 64 (see
-Throughput), since each one is a full block and a 17-byte tail.
+3.939 mm2.
 
 Floorplan
 ---------

@@ -99,8 +99,8 @@ cm_block_last, cm_record_last   1      as above
 cm_token                        56     token, with CUTS filled in
 ==============================  =====  ======================================
 
-``cm_table`` (2) and ``cm_slot`` (2) give the match table and slot of the
-block, on every position of a data block.
+``cm_table`` (2) gives the match table of the block, on every position of a
+data block.
 
 The comparator also drives the write side of ``match_store``:
 
@@ -109,18 +109,20 @@ signal              width  meaning
 ==================  =====  ==================================================
 mt_write            1      write one word
 mt_write_table      2      table of the block
-mt_write_addr       8      slot base plus position within the block
+mt_write_addr       8      table write pointer, one word a position
 mt_write_data       32     match table word
 mt_writing          1      to the emitter: a block is being written
 mt_writing_table    2      its table
 mt_reading          1      from the emitter: a block is being read
 mt_reading_table    2      its table
-mt_free             1      from the emitter: the oldest slot of a table is free
+mt_free             1      from the emitter: the oldest block of a table is free
 mt_free_table       2      that table
+mt_free_count       7      that block's words
 ==================  =====  ==================================================
 
-The comparator keeps the used slots of each table (none after reset). At each
-data block's first write it takes a slot by the rule in the specification
+The comparator keeps the words in use and a write pointer of each table (none
+and zero after reset). At each data block's first write it picks a table by the
+rule in the specification
 (Comparator array) and stalls there while no table qualifies. ``mt_writing``
 is high from that write until the block's last word is written. The emitter
 sees ``mt_write`` and ``mt_write_table`` in the same cycle and holds its read
@@ -144,7 +146,7 @@ cs_kind                         2      stream kind
 cs_count                        7      block length *n*
 cs_record_last                  1      the block ends its record
 cs_s1_cost, cs_s2_cost          12     Scheme 1 and Scheme 2 costs
-cs_table, cs_slot               2, 2   where the block's match table words are
+cs_table                        2      the block's match table
 cs_token                        56     token
 cs_choice_index                 7      from the emitter, index in the block
 cs_choice                       7      choice at that index, same cycle
@@ -152,7 +154,7 @@ cs_choice                       7      choice at that index, same cycle
 
 ``cs_ready`` is the emitter's release of the block at its end, which frees
 its entries of the choice ring. The length ring and the choice ring each hold
-2 x ``BLOCK_BYTES`` entries, with a queue of eight block descriptors.
+3 x ``BLOCK_BYTES`` entries, with a queue of sixteen block descriptors.
 
 Emitter and match tables
 ------------------------
@@ -165,10 +167,10 @@ position waits, which enables the table's macro at that address, and
 the macro enable waits for neither. Only ``mt_read`` opens the capture
 register, and ``match_store`` asserts that every read has its fetch. A fetch
 that the pipe does not take is made again in the next cycle, at the same
-address. The emitter reads each block from ``cs_table`` at slot
-base ``cs_slot`` x ``BLOCK_BYTES``, holds ``mt_reading`` while it has a block
+address. The emitter reads each block from ``cs_table`` at that
+table's read base, which it advances by ``cs_count`` at each free, holds ``mt_reading`` while it has a block
 of that table in hand, skips a read in a cycle where the comparator writes the
-same table, and pulses ``mt_free`` when it is done with the block. Comparator writes and emitter
+same table, and pulses ``mt_free`` with ``mt_free_count`` when it is done with the block. Comparator writes and emitter
 reads never meet on one table in one cycle, and ``match_store`` asserts this.
 
 Emitter to output FIFO
