@@ -550,8 +550,13 @@ def block_plans(trace, items):
         if record_last:
             symbols[-1][1] += CONTROL_BITS
         steps = [tuple(symbol) for symbol in symbols]
-        if leading + (record_last and len(symbols) == 1) >= 2:
-            steps.insert(0, (False, CONTROL_BITS * leading, 0))
+
+        # At most one control symbol (a reset or a scheme switch) leads a block. It takes a cycle
+        # of its own only where the block is one symbol that ends its record.
+        if leading > 1:
+            raise RuntimeError(f"block led by {leading} control symbols")
+        if leading and record_last and len(symbols) == 1:
+            steps.insert(0, (False, CONTROL_BITS, 0))
         else:
             steps[0] = (True, steps[0][1] + CONTROL_BITS * leading, steps[0][2])
         if sum(step[1] for step in steps) != bits:

@@ -72,30 +72,45 @@ class Decoder:
         self.events.append(("record", self.record(payload)))
 
     # Record packet
+    # Before the first data symbol we are outside the encoded record, where a Reset or Scheme
+    # symbol must be followed at once by a data symbol (or a Flush symbol, which the encoder
+    # never sends).
     def record(self, payload):
         reader = BitReader(payload)
         out = bytearray()
+        started = False
+        waiting = None
         while True:
+            start = reader.offset
             code = self.control_ahead(reader)
             if code is not None:
-                if code == 0b0101:
-                    if out:
-                        raise DecodeError("Reset 1 inside a record")
+                if waiting is not None:
+                    raise DecodeError(f"{waiting} at bit {waiting_bit} is followed by a control symbol"
+                                      " outside the record")
+                if code in (0b0101, 0b0110):
+                    if started:
+                        raise DecodeError(f"Reset {code - 0b0100} inside a record")
                     self.synced = True
                     self.written = 0
                     self.position = 1024
-                    self.scheme = 1
-                elif code == 0b0001:
-                    self.scheme = 1
-                elif code == 0b0010:
-                    self.scheme = 2
+                    self.scheme = code - 0b0100
+                    waiting = f"Reset {self.scheme}"
+                elif code in (0b0001, 0b0010):
+                    self.scheme = code
+                    if not started:
+                        waiting = f"Scheme {code}"
                 elif code == 0b0100:
+                    if not started:
+                        raise DecodeError("End of Record without a data symbol")
                     break
                 else:
                     raise DecodeError(f"control code {code:04b}")
+                waiting_bit = start
                 continue
             if not self.synced:
-                raise DecodeError("data before Reset 1")
+                raise DecodeError("data before Reset 1 or Reset 2")
+            started = True
+            waiting = None
             if self.scheme == 2:
                 value = reader.take(8)
                 if value == 0xFF and reader.take(1) != 0:
@@ -150,12 +165,12 @@ class Decoder:
                 raise DecodeError(f"copy length {length}")
         address = reader.take(10)
 
-        # Range check: the source must lie in the bytes written since Reset 1
+        # Range check: the source must lie in the bytes written since the last reset
         distance = (self.position - address) % 1024
         if not 1 <= distance <= min(1023, self.written):
             raise DecodeError(
                 f"copy at position {self.position:#06x} to address {address} (distance {distance},"
-                f" {self.written} bytes since Reset 1)")
+                f" {self.written} bytes since the last reset)")
         for step in range(length):
             self.put(out, self.history[(address + step) % 1024])
 

@@ -98,7 +98,8 @@ def data_bytes(beats):
 
 
 def written_records(beats):
-    """Records as a host would send them, for the round-trip check."""
+    """Records with data as a host would send them, for the round-trip check. An empty record
+    gives no packet."""
     records = []
     current = bytearray()
     for user, last, keep, data in beats:
@@ -107,7 +108,7 @@ def written_records(beats):
         for lane in range(4):
             if keep >> lane & 1:
                 current.append(data >> (8 * lane) & 0xFF)
-        if last:
+        if last and current:
             records.append(bytes(current))
             current = bytearray()
     return records
@@ -226,9 +227,9 @@ def partial_keep():
 Records sent with sparse tkeep patterns (single lanes, alternating lanes,
 zero-keep beats inside records), with unused lanes filled with junk. Also two
 empty records (a tlast beat with tkeep 0, alone and after a zero-keep beat),
-a zero-keep beat that opens no record followed by a read that is answered at
-once, and a record whose tlast beat has tkeep 0. Reads of BYTES and RECORDS
-check the counts.
+which give no output and are not counted, a zero-keep beat that opens no
+record followed by a read that is answered at once, and a record whose tlast
+beat has tkeep 0. Reads of BYTES and RECORDS check the counts.
 """
 
 

@@ -16,6 +16,7 @@ CODE_SCHEME1 = 0b0001
 CODE_SCHEME2 = 0b0010
 CODE_END_OF_RECORD = 0b0100
 CODE_RESET1 = 0b0101
+CODE_RESET2 = 0b0110
 
 OPCODE_WRITE = 0x01
 OPCODE_READ = 0x02
@@ -176,7 +177,7 @@ class Encoder:
         self.engines = [Engine() for _ in range(ENGINES)]
         self.block_number = 0
         self.scheme = 1
-        self.reset1_due = True
+        self.reset_due = True
         self.control = 1
         self.records = 0
         self.bytes_taken = 0
@@ -260,24 +261,20 @@ class Encoder:
             self.answer(OPCODE_ERROR << 24 | ERROR_BAD_COMMAND)
 
     # Record packet
+    # An empty record gives no packet and is not counted, because a record holds at least one
+    # byte and End of Record must follow a Data Symbol. A reset stays due across it.
     def encode_record(self, data):
+        if not data:
+            self.log_item(("empty", 0, 0))
+            return
         writer = BitWriter()
-        leading = 0
-        if self.reset1_due:
-            writer.control(CODE_RESET1)
-            self.reset1_due = False
-            leading = 1
         for start in range(0, len(data), self.block_bytes):
             end = min(start + self.block_bytes, len(data))
             first_bit = len(writer.bits) if start else 0
-            leading += self.encode_block(data, start, end, writer)
+            leading = self.encode_block(data, start, end, writer)
             if end == len(data):
                 writer.control(CODE_END_OF_RECORD)
             self.log_item(("block", end - start, end == len(data), len(writer.bits) - first_bit, leading))
-            leading = 0
-        if not data:
-            writer.control(CODE_END_OF_RECORD)
-            self.log_item(("empty", len(writer.bits), leading))
 
         # The pad after End of Record belongs to the packet
         writer.pad(32)
@@ -329,11 +326,10 @@ class Encoder:
 
         choices, s1_cost = self.cost(lengths)
         s2_cost = 8 * count + record[start:end].count(0xFF)
-        before = self.scheme
-        self.emit(record[start:end], lengths, addresses, choices, s1_cost, s2_cost, writer)
+        leading = self.emit(record[start:end], lengths, addresses, choices, s1_cost, s2_cost, writer)
         if rows is not None:
             self.trace.append((block_id, rows, choices, s1_cost, s2_cost, self.scheme))
-        return int(self.scheme != before)
+        return leading
 
     # Candidate unit
     def candidates(self, record, record_index, index, position):
@@ -410,16 +406,26 @@ class Encoder:
         return choices, cost[0]
 
     # Emitter
+    # A block starts with at most one control symbol. Where a reset is due, Reset 1 or Reset 2
+    # also sets the block's scheme, so no Scheme symbol follows it. Returns the count of control
+    # symbols before the block's first data symbol.
     def emit(self, data, lengths, addresses, choices, s1_cost, s2_cost, writer):
         enabled = self.control & 1
         before = self.scheme
         if self.scheme == 1 and enabled and s1_cost > s2_cost + SWITCH_BITS:
-            writer.control(CODE_SCHEME2)
             self.scheme = 2
         elif self.scheme == 2 and (not enabled or s2_cost > s1_cost + SWITCH_BITS):
-            writer.control(CODE_SCHEME1)
             self.scheme = 1
         self.block_log.append((len(data), s1_cost, s2_cost, before, self.scheme))
+
+        leading = 0
+        if self.reset_due:
+            writer.control(CODE_RESET2 if self.scheme == 2 else CODE_RESET1)
+            self.reset_due = False
+            leading = 1
+        elif self.scheme != before:
+            writer.control(CODE_SCHEME2 if self.scheme == 2 else CODE_SCHEME1)
+            leading = 1
 
         if self.scheme == 2:
             self.stats.scheme2_blocks += 1
@@ -427,7 +433,7 @@ class Encoder:
                 writer.put(value, 8)
                 if value == 0xFF:
                     writer.put(0, 1)
-            return
+            return leading
 
         offset = 0
         while offset < len(data):
@@ -441,6 +447,7 @@ class Encoder:
                 writer.put(field, field_bits)
                 writer.put(addresses[offset], 10)
                 offset += length
+        return leading
 
 
 def encode(beats, block_bytes=BLOCK_BYTES):

@@ -46,6 +46,8 @@ def bits_to_bytes(text, boundary=32):
 
 # Hand-coded streams
 RESET1 = "111111111 0101"
+RESET2 = "111111111 0110"
+SCHEME2 = "111111111 0010"
 END = "111111111 0100"
 
 
@@ -69,10 +71,35 @@ def copy_of_three():
 
 @test
 def empty_records():
-    _, output, events = run([model.command_beat(3), (0, 1, 0, 0), (0, 1, 0, 0)])
-    assert payload(output) == bits_to_bytes(RESET1 + END) + bits_to_bytes(END)
-    assert output[1][2] == 0xF and output[2] == (0, 1, 0xF, int.from_bytes(bits_to_bytes(END), "little"))
-    assert records_of(events) == [b"", b""]
+    # No packet and no count, and Reset 1 stays due for the next record
+    beats = [model.command_beat(3), (0, 1, 0, 0), (0, 0, 0, 0), (0, 1, 0, 0), model.command_beat(2, 1)]
+    _, output, events = run(beats + model.record_beats(b"a") + [(0, 1, 0, 0), model.command_beat(2, 1)])
+    assert output[1] == (1, 1, 0xF, 0x01000000), output
+    assert payload(output) == bits_to_bytes(RESET1 + literal(ord("a")) + END)
+    assert output[-1] == (1, 1, 0xF, 0x01000001), output
+    assert records_of(events) == [b"a"]
+
+
+@test
+def reset2_starts_scheme2_record():
+    # Noise without candidates costs 9 bits a byte in Scheme 1 and 8 in Scheme 2
+    data = Source(9).noise(model.BLOCK_BYTES)
+    encoder, output, events = run([model.command_beat(3)] + model.record_beats(data))
+    assert encoder.block_log[0][4] == 2
+    body = "".join(format(value, "08b") + ("0" if value == 0xFF else "") for value in data)
+    assert payload(output) == bits_to_bytes(RESET2 + body + END)
+    assert records_of(events) == [data]
+
+
+@test
+def reset_then_one_symbol_record():
+    # A one-byte record in Scheme 2 carries Reset 2, its byte and End of Record
+    encoder = model.Encoder()
+    encoder.scheme = 2
+    writer = model.BitWriter()
+    assert encoder.emit(b"\x41", [0], [0], [0], 9, 8, writer) == 1
+    assert "".join(map(str, writer.bits)) == RESET2.replace(" ", "") + "01000001"
+    assert not encoder.reset_due
 
 
 @test
@@ -87,7 +114,7 @@ def overlapping_run():
 @test
 def scheme2_stuffing():
     encoder = model.Encoder()
-    encoder.scheme = 2
+    encoder.scheme, encoder.reset_due = 2, False
     writer = model.BitWriter()
     encoder.emit(b"\xff\x01", [0, 0], [0, 0], [0, 0], 18, 17, writer)
     assert "".join(map(str, writer.bits)) == "111111110" + "00000001"
@@ -98,8 +125,10 @@ def switch_threshold():
     for scheme, s1_cost, s2_cost, after in [(1, 13 + 100, 100, 1), (1, 14 + 100, 100, 2),
                                             (2, 100, 113, 2), (2, 100, 114, 1)]:
         encoder = model.Encoder()
-        encoder.scheme = scheme
-        encoder.emit(b"", [], [], [], s1_cost, s2_cost, model.BitWriter())
+        encoder.scheme, encoder.reset_due = scheme, False
+        writer = model.BitWriter()
+        assert encoder.emit(b"", [], [], [], s1_cost, s2_cost, writer) == int(after != scheme)
+        assert len(writer.bits) == 13 * (after != scheme)
         assert encoder.scheme == after, (scheme, s1_cost, s2_cost)
     encoder = model.Encoder()
     encoder.scheme, encoder.control = 2, 0
@@ -245,17 +274,17 @@ def throughput_table_current():
 
 # Latency at an idle encoder against the interface document's figures (section Latency)
 ANSWER_CYCLES = 27
-TAIL_FROM_FIRST = {1: 168, 2: 168, 3: 169, 4: 171}
-TAIL_FROM_LAST_SHORT = {1: 29, 2: 29, 3: 30, 4: 32}
-TAIL_FROM_LAST_LONG = {1: 175, 2: 175, 3: 176, 4: 178}
+TAIL_FROM_FIRST = {1: 167, 2: 168, 3: 169, 4: 169}
+TAIL_FROM_LAST_SHORT = {1: 28, 2: 29, 3: 30, 4: 30}
+TAIL_FROM_LAST_LONG = {1: 174, 2: 175, 3: 176, 4: 176}
 
 
 def interface_figures(length, block_bytes=model.BLOCK_BYTES):
     first_block = min(length, block_bytes)
     last_bytes = length % 4 or 4
-    first = 3 * first_block + 25 + min(length - first_block, 2)
+    first = 3 * first_block + 26 + min(length - first_block, 2)
     if length <= block_bytes:
-        return first, 4 * length + 24 + (length % 4 <= 1), 3 * length + TAIL_FROM_LAST_SHORT[last_bytes]
+        return first, 4 * length + 24 - (length % 4 == 0), 3 * length + TAIL_FROM_LAST_SHORT[last_bytes]
     if length >= block_bytes + 2:
         return first, 4 * ((length + 3) // 4) + TAIL_FROM_FIRST[last_bytes], TAIL_FROM_LAST_LONG[last_bytes]
     return first, None, None
@@ -264,6 +293,10 @@ def interface_figures(length, block_bytes=model.BLOCK_BYTES):
 def latency_misses(rows):
     misses = []
     for label, first, last, tail in rows:
+        if label == "empty record":
+            if tail is not None:
+                misses.append(f"{label}: output after {tail} cycles, none in the interface document")
+            continue
         if first is None:
             want = (None, None, ANSWER_CYCLES)
         else:
@@ -312,7 +345,6 @@ def latency_check_sees_late_output():
     finally:
         cycles.FIFO_LATENCY = saved
     assert any(miss.startswith("read command") for miss in misses), misses
-    assert any(miss.startswith("empty record") for miss in misses), misses
     assert any("first beat" in miss for miss in misses), misses
     assert any("tlast from first byte" in miss for miss in misses), misses
 
@@ -386,6 +418,33 @@ def decoder_rejects_copy_before_reset1():
 
 
 @test
+def decoder_takes_reset2():
+    good = RESET2 + format(ord("a"), "08b") + "11111111" + "0" + END
+    assert records_of(decode(stream_of(good))) == [b"a\xff"]
+
+
+@test
+def decoder_rejects_control_before_control():
+    # Reset 1 and Scheme 2 in front of the first data symbol
+    bad = RESET1 + SCHEME2 + format(ord("a"), "08b") + END
+    message = expect_failure(stream_of(bad), "Reset 1 then Scheme 2")
+    assert "Reset 1 at bit 0 is followed by a control symbol" in message, message
+    good = RESET1 + literal(ord("a")) + END
+    message = expect_failure(stream_of(good) + model.packet_beats(bits_to_bytes(SCHEME2 + END), 0),
+                             "Scheme 2 then End of Record")
+    assert "Scheme 2 at bit 0 is followed by a control symbol" in message, message
+
+
+@test
+def decoder_rejects_end_without_data():
+    message = expect_failure(stream_of(RESET1 + END), "Reset 1 then End of Record")
+    assert "followed by a control symbol" in message, message
+    good = RESET1 + literal(ord("a")) + END
+    message = expect_failure(stream_of(good) + model.packet_beats(bits_to_bytes(END), 0), "End of Record alone")
+    assert "End of Record without a data symbol" in message, message
+
+
+@test
 def decoder_rejects_framing():
     good = stream_of(RESET1 + literal(65) + END)
     bad = list(good)
@@ -435,7 +494,8 @@ def with_bit_set(beats, bit):
 @test
 def decoder_takes_padded_record():
     # Reset 1, a literal per byte and End of Record: 26 + 9n bits
-    for data in (b"", b"a", b"ab", b"abc", b"abcd", b"abcde"):
+    assert record_output(b"") == [(1, 1, 0xF, 0xC0000000)]
+    for data in (b"a", b"ab", b"abc", b"abcd", b"abcde"):
         output = record_output(data)
         assert all(keep == 0xF for _, _, keep, _ in output), data
         assert len(output) - 1 == (26 + 9 * len(data) + 31) // 32, (data, output)
