@@ -1,11 +1,11 @@
 // Symbol emitter.
 // The walk stage takes blocks, tokens and empty records from the cost unit,
 // decides each block's scheme, and replays the choices forward one symbol per
-// cycle while it reads the block's match table slot. Two descriptor stages
-// wait for the match table word, the symbol stage builds up to one data and
-// one control symbol, and the bit packer turns them into words for the output
-// FIFO. The whole pipe advances together and stops when the packer has no
-// space.
+// cycle while it reads the block's match table slot. An empty record is taken
+// and dropped. Two descriptor stages wait for the match table word, the symbol
+// stage builds up to one data and one control symbol, and the bit packer turns
+// them into words for the output FIFO. The whole pipe advances together and
+// stops when the packer has no space.
 module emitter #(
   parameter int BLOCK_BYTES = 64
 ) (
@@ -64,6 +64,7 @@ module emitter #(
   localparam logic [3:0] CODE_SCHEME2 = 4'b0010;
   localparam logic [3:0] CODE_END_OF_RECORD = 4'b0100;
   localparam logic [3:0] CODE_RESET1 = 4'b0101;
+  localparam logic [3:0] CODE_RESET2 = 4'b0110;
 
   localparam logic [31:0] RESET_NOTICE = 32'hC000_0000;
 
@@ -77,7 +78,7 @@ module emitter #(
   // Walk state
 
   logic        notice_due;
-  logic        reset1_due;
+  logic        reset_due;
   logic        scheme2;
   logic        control_scheme2;
   logic [23:0] records;
@@ -112,6 +113,7 @@ module emitter #(
   logic        block_scheme2;
   logic        scheme_switch;
   logic [3:0]  scheme_code;
+  logic [3:0]  reset_code;
 
   assign s1_cost = {1'b0, cs_s1_cost};
   assign s2_cost = {1'b0, cs_s2_cost};
@@ -121,6 +123,7 @@ module emitter #(
   assign block_scheme2 = decided ? scheme2 : next_scheme2;
   assign scheme_switch = !decided && (next_scheme2 != scheme2);
   assign scheme_code = next_scheme2 ? CODE_SCHEME2 : CODE_SCHEME1;
+  assign reset_code = next_scheme2 ? CODE_RESET2 : CODE_RESET1;
 
   // Position replay
 
@@ -202,11 +205,11 @@ module emitter #(
   end
 
   // Walk decisions
-  // A block whose first symbol would carry two control symbols (Reset 1, a
-  // scheme switch, End of Record) gets a cycle of control symbols first,
-  // since the packer takes only one control symbol beside a data symbol.
-  // After a core reset the scheme is Scheme 1, so with Reset 1 due a switch
-  // is always to Scheme 2.
+  // A block starts with at most one control symbol. Where a reset is due,
+  // Reset 1 or Reset 2 also sets the block's scheme, so no Scheme symbol
+  // follows it. The packer takes only one control symbol beside a data
+  // symbol, so a one-symbol block that ends its record and starts with a
+  // reset or a switch gets a cycle for that control symbol first.
 
   logic       item_block;
   logic       item_token;
@@ -225,7 +228,6 @@ module emitter #(
   logic       issue_before;
   logic [3:0] issue_before_code;
   logic       issue_after;
-  logic [3:0] issue_after_code;
   logic       issue_pad;
   logic       issue_user;
   logic [31:0] issue_word;
@@ -234,11 +236,11 @@ module emitter #(
   assign item_token = !notice_due && cs_valid && (cs_kind == KIND_TOKEN);
   assign item_empty = !notice_due && cs_valid && (cs_kind != KIND_BYTE) && (cs_kind != KIND_TOKEN);
   assign end_here = last_symbol && cs_record_last;
-  assign prefix = item_block && !decided && ((reset1_due && (next_scheme2 || end_here)) || (scheme_switch && end_here));
+  assign prefix = item_block && !decided && (reset_due || scheme_switch) && end_here;
   assign write_conflict = mt_write && (mt_write_table == cs_table);
   assign read_position = item_block && !prefix && !write_conflict;
   assign release_item = item_token || item_empty || (read_position && last_symbol);
-  assign record_end = item_empty || (read_position && last_symbol && cs_record_last);
+  assign record_end = read_position && last_symbol && cs_record_last;
 
   always_comb begin
     issue = 1'b0;
@@ -248,7 +250,6 @@ module emitter #(
     issue_before = 1'b0;
     issue_before_code = scheme_code;
     issue_after = 1'b0;
-    issue_after_code = CODE_END_OF_RECORD;
     issue_pad = 1'b0;
     issue_user = 1'b0;
     issue_word = answer_word;
@@ -264,18 +265,10 @@ module emitter #(
       issue_type = SYMBOL_WORD;
       issue_pad = 1'b1;
       issue_user = 1'b1;
-    end else if (item_empty) begin
-      issue = 1'b1;
-      issue_type = SYMBOL_CONTROL;
-      issue_code = reset1_due ? CODE_RESET1 : CODE_END_OF_RECORD;
-      issue_after = reset1_due;
-      issue_pad = 1'b1;
     end else if (prefix) begin
       issue = 1'b1;
       issue_type = SYMBOL_CONTROL;
-      issue_code = reset1_due ? CODE_RESET1 : scheme_code;
-      issue_after = reset1_due && next_scheme2;
-      issue_after_code = CODE_SCHEME2;
+      issue_code = reset_due ? reset_code : scheme_code;
     end else if (read_position) begin
       issue = 1'b1;
       if (block_scheme2) begin
@@ -285,8 +278,8 @@ module emitter #(
       end else begin
         issue_type = SYMBOL_COPY;
       end
-      issue_before = reset1_due || scheme_switch;
-      issue_before_code = reset1_due ? CODE_RESET1 : scheme_code;
+      issue_before = reset_due || scheme_switch;
+      issue_before_code = reset_due ? reset_code : scheme_code;
       issue_after = end_here;
       issue_pad = end_here;
     end
@@ -323,7 +316,7 @@ module emitter #(
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       notice_due <= 1'b1;
-      reset1_due <= 1'b1;
+      reset_due <= 1'b1;
       scheme2 <= 1'b0;
       control_scheme2 <= 1'b1;
       records <= 24'd0;
@@ -339,8 +332,8 @@ module emitter #(
         control_scheme2 <= token_code[0];
       end
 
-      if (item_empty || prefix || read_position) begin
-        reset1_due <= 1'b0;
+      if (prefix || read_position) begin
+        reset_due <= 1'b0;
       end
 
       if ((prefix || read_position) && !decided) begin
@@ -375,7 +368,6 @@ module emitter #(
   logic        first_before;
   logic [3:0]  first_before_code;
   logic        first_after;
-  logic [3:0]  first_after_code;
   logic        first_pad;
   logic        first_user;
   logic [31:0] first_word;
@@ -386,7 +378,6 @@ module emitter #(
   logic        second_before;
   logic [3:0]  second_before_code;
   logic        second_after;
-  logic [3:0]  second_after_code;
   logic        second_pad;
   logic        second_user;
   logic [31:0] second_word;
@@ -434,7 +425,6 @@ module emitter #(
     first_before <= issue_before;
     first_before_code <= issue_before_code;
     first_after <= issue_after;
-    first_after_code <= issue_after_code;
     first_pad <= issue_pad;
     first_user <= issue_user;
     first_word <= issue_word;
@@ -447,7 +437,6 @@ module emitter #(
     second_before <= first_before;
     second_before_code <= first_before_code;
     second_after <= first_after;
-    second_after_code <= first_after_code;
     second_pad <= first_pad;
     second_user <= first_user;
     second_word <= first_word;
@@ -524,7 +513,7 @@ module emitter #(
 
   assign front_bits = second_before ? {9'h1FF, second_before_code, body_bits[35:13]} : body_bits;
   assign front_length = second_before ? body_length + 6'd13 : body_length;
-  assign symbol_bits = second_after ? front_bits | ({9'h1FF, second_after_code, 23'd0} >> front_length) : front_bits;
+  assign symbol_bits = second_after ? front_bits | ({9'h1FF, CODE_END_OF_RECORD, 23'd0} >> front_length) : front_bits;
   assign symbol_length = second_after ? front_length + 6'd13 : front_length;
 
   // Symbol stage
@@ -575,6 +564,26 @@ module emitter #(
     (mt_read_data[31:25] == 7'd0) && (mt_read_data[24:18] >= second_length) && (second_length >= 7'd2)
   ) else $error("emitter: copy of %0d beyond the match table length", second_length);
 
+  // Control symbols outside a record
+  // A Reset or Scheme symbol before a record's first data symbol must be
+  // followed by that data symbol (ECMA-321, 8.5), and an empty record gives
+  // no symbol at all.
+
+  one_control_beside_data: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({advance, issue, issue_before, issue_after}))
+    (advance && issue) |-> !(issue_before && issue_after)
+  ) else $error("emitter: data symbol with a control symbol on both sides");
+
+  control_then_data: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({advance, issue, issue_type, item_block, decided, reset_due, issue_before}))
+    (advance && issue && (issue_type == SYMBOL_CONTROL)) |=> item_block && decided && !reset_due && !issue_before
+  ) else $error("emitter: control symbol not followed by its block's data symbol");
+
+  empty_record_silent: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({item_empty, issue, record_end}))
+    item_empty |-> !issue && !record_end
+  ) else $error("emitter: empty record gave a symbol or a count");
+
   bit_packer u_packer (
     .clk(unit_clk),
     .rst_n(rst_n),
@@ -596,7 +605,7 @@ module emitter #(
 
   unit_gate_holds_walk: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
-    !unit_active |=> $stable({notice_due, reset1_due, scheme2, control_scheme2, records, decided, position, remaining})
+    !unit_active |=> $stable({notice_due, reset_due, scheme2, control_scheme2, records, decided, position, remaining})
   ) else $error("emitter: register changed while the unit gate was closed");
 
   unit_gate_holds_pipe: assert property (
