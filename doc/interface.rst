@@ -131,8 +131,10 @@ Registers
 address  name      access  reset    contents
 =======  ========  ======  =======  ============================================
 0x00     CONTROL   RW      0x1      bit 0 enables Scheme 2
-0x01     RECORDS   RO      0        records closed since reset, 24 bits, wraps
-0x02     BYTES     RO      0        data bytes taken since reset, 24 bits, wraps
+0x01     RECORDS   RO      0        records with data taken after Start, 24
+                                    bits, wraps
+0x02     BYTES     RO      0        data bytes taken after Start, 24 bits,
+                                    wraps
 0x03     CUTS      RO      0        candidates cut by a full engine pool since
                                     reset, 24 bits, holds at 0xFFFFFF
 =======  ========  ======  =======  ============================================
@@ -160,7 +162,7 @@ Where two requests meet on one resource, the outcome is fixed as follows.
   changes nothing.
 * A core reset during a record cuts it on both streams. The output then
   carries the reset notice first, and the next record packet begins with
-  Reset 1.
+  Reset 1 or Reset 2.
 
 Latency
 -------
@@ -172,45 +174,46 @@ are for an unstalled stream: the source offers a beat in every cycle and
 earlier packet is out, no command is held in a record, and no beat was taken in
 the 32 cycles before.
 
-A command or an empty record passes the units as a token, so its latency does
-not depend on the data. A write of CONTROL and a start send no answer.
+A command passes the units as a token, so its latency does not depend on the
+data. A write of CONTROL and a start send no answer. An empty record passes
+as a token too, and gives no output.
 
-=========================================================  ======
+=========================================================  ==============
 from                                                       cycles
-=========================================================  ======
+=========================================================  ==============
 a command beat to its answer, or its error answer          27
-the ``tlast`` beat of an empty record to its packet        27
-=========================================================  ======
+the ``tlast`` beat of an empty record                      no output
+=========================================================  ==============
 
-A record takes longer, and how much longer depends on its data. The
-comparator holds a block's results until every match run that starts in it
-has ended, and the emitter takes one cycle per symbol. We therefore give exact
-figures for a reference record. It is the first record after a core reset, so
-the history is empty and Reset 1 is due. It is sent as full beats, holds no
-0xFF byte, and the hashes of all its positions differ, so that it finds no
-candidate at all. From 14 bytes on it is sent in Scheme 2 from its first
-block. For a reference record of *n* bytes, with *m* the length of its first
-block (the lesser of *n* and ``BLOCK_BYTES``) and *k* the bytes of its last
-beat:
+A record takes longer, and how much longer depends on its data. The comparator
+holds a block's results until every match run that starts in it has ended, and
+the emitter takes one cycle per symbol. We therefore give exact figures for a
+reference record. It is the first record after a core reset, so the history is
+empty and a reset is due. It is sent as full beats, holds no 0xFF byte, and
+the hashes of all its positions differ, so that it finds no candidate at all.
+From 14 bytes on it is sent in Scheme 2 from its first block, which then
+starts with Reset 2. For a reference record of *n* bytes, with *m* the length
+of its first block (the lesser of *n* and ``BLOCK_BYTES``) and *k* the bytes
+of its last beat:
 
 =========================================  ===================  ==========================================
 from                                       record               cycles
 =========================================  ===================  ==========================================
-first byte to the first output beat        *n* from 14          3\ *m* + 25 + the lesser of *n* - *m* and 2
-first byte to ``m_axis_tlast``             *n* from 14 to 48    4\ *n* + 24, one more where *n* mod 4 is 0
-                                                                or 1
-first byte to ``m_axis_tlast``             *n* from 50          4 x ceil(*n*/4) + 168, 168, 169 or 171 for
+first byte to the first output beat        *n* from 14          3\ *m* + 26 + the lesser of *n* - *m* and 2
+first byte to ``m_axis_tlast``             *n* from 14 to 48    4\ *n* + 24, one less where *n* is a
+                                                                multiple of 4
+first byte to ``m_axis_tlast``             *n* from 50          4 x ceil(*n*/4) + 167, 168, 169 or 169 for
                                                                 *k* of 1, 2, 3 or 4
-last beat to ``m_axis_tlast``              *n* from 14 to 48    3\ *n* + 29, 29, 30 or 32 for *k* of 1, 2,
+last beat to ``m_axis_tlast``              *n* from 14 to 48    3\ *n* + 28, 29, 30 or 30 for *k* of 1, 2,
                                                                 3 or 4
-last beat to ``m_axis_tlast``              *n* from 50          175, 175, 176 or 178 for *k* of 1, 2, 3
+last beat to ``m_axis_tlast``              *n* from 50          174, 175, 176 or 176 for *k* of 1, 2, 3
                                                                 or 4
 =========================================  ===================  ==========================================
 
 The numbers are for ``BLOCK_BYTES`` of 48. For example, a 30-byte reference
-record gives its first output beat 115 cycles after its first byte and its
+record gives its first output beat 116 cycles after its first byte and its
 ``m_axis_tlast`` 119 cycles after its last beat. A reference record of 50
-bytes or more gives its first beat 171 cycles after its first byte, which is
+bytes or more gives its first beat 172 cycles after its first byte, which is
 three cycles for each byte of the first block plus the two bytes after it
 that the framer waits for before it releases the block. A record of 49
 bytes, whose first block is released by the record's end, has no row for

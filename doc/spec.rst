@@ -62,22 +62,30 @@ Scheme 1       0001
 Scheme 2       0010
 End of Record  0100
 Reset 1        0101
+Reset 2        0110
 =============  ======
 
-The standard's own text was not available where this design was built. The
-format above was then checked against two public decoders of it: *ltoex*, a
-C++ decompressor of LTO-4 tape data written from ECMA-321 and ISO/IEC
+Reset 1 and Reset 2 both clear the history. Reset 1 puts the decoder in
+Scheme 1 and Reset 2 in Scheme 2. ECMA-321 places two rules on control
+symbols (section 8.5). A Reset or Scheme symbol outside an encoded record must
+be followed at once by a Flush symbol or a data symbol, and End of Record
+follows the data symbol that holds the record's last byte. The encoder sends
+no Flush, so every Reset or Scheme symbol it writes is followed by a data
+symbol, and every End of Record follows one.
+
+The format above was also checked against two public decoders of it: *ltoex*,
+a C++ decompressor of LTO-4 tape data written from ECMA-321 and ISO/IEC
 22091:2002 (its SLDC decoder), and the Go package *sldc* (its decompressor).
 Both agree with this section on the control prefix and the codes (Flush 0000,
 Scheme 1 0001, Scheme 2 0010, File Mark 0011, End of Record 0100, Reset 1
-0101, Reset 2 0110, End Marker 1111), on Literal 1, on the match count
-fields, and on the 10-bit history address of the first matched byte, with
-the history written from address 0 after a Reset. *ltoex*, the only one of
-the two that decodes Scheme 2, reads a ``0`` bit after a byte of 0xFF, as we
-write it. They differ from release 1.0 of this design at a record's end,
-which the Records section now follows. Clauses 4.19 and 8.6 of ECMA-321
-("Pad") and its table of control symbols are still unread, and must be read
-before the design goes to tape.
+0101, Reset 2 0110, End Marker 1111), on Literal 1, on the match count fields,
+and on the 10-bit history address of the first matched byte, with the history
+written from address 0 after a Reset. *ltoex*, the only one of the two that
+decodes Scheme 2, reads a ``0`` bit after a byte of 0xFF, as we write it. They
+differ from release 1.0 of this design at a record's end, which the Records
+section now follows. Clauses 4.19 and 8.6 of ECMA-321 ("Pad") and its table of
+control symbols are still unread, and must be read before the design goes to
+tape.
 
 History
 ~~~~~~~
@@ -86,33 +94,38 @@ Every byte that the encoder takes, in Scheme 1 or Scheme 2 and across record
 boundaries, enters a 1,024-byte history. Positions are counted by a 16-bit
 counter that wraps. After a core reset the first byte has position 1024, and
 the history address of position *p* is *p* mod 1024, so the decoder's history
-after Reset 1 lines up with ours. Records do not reset the history. A copy
-pointer may only point at a byte taken since the last core reset.
+after Reset 1 or Reset 2 lines up with ours. Records do not reset the
+history. A copy pointer may only point at a byte taken since the last core
+reset.
 
 Records
 ~~~~~~~
 
-A record is the data between two ``s_axis_tlast`` beats. Its encoded form is
-one output packet: the symbols of its blocks, then End of Record, then the
-pad, ``0`` bits up to the next 32-bit boundary. The pad belongs to the
-encoded record, so every record packet is a whole number of words and every
-beat of it has ``m_axis_tkeep`` of ``1111``. A decoder skips to the next
-32-bit boundary after End of Record (the Go package *sldc* does so after
-Flush too, and reports a truncated input when the data end before that
-boundary), so the next record starts on a word. The first record packet after
-a core reset starts with Reset 1.
+A record is the data between two ``s_axis_tlast`` beats, and it holds at least
+one byte (ECMA-321, section 4.21). Its encoded form is one output packet: the
+symbols of its blocks, then End of Record, then the pad, ``0`` bits up to the
+next 32-bit boundary. The pad belongs to the encoded record, so every record
+packet is a whole number of words and every beat of it has ``m_axis_tkeep`` of
+``1111``. A decoder skips to the next 32-bit boundary after End of Record (the
+Go package *sldc* does so after Flush too, and reports a truncated input when
+the data end before that boundary), so the next record starts on a word. The
+first record packet after a core reset starts with Reset 1 or Reset 2, as the
+Emitter section describes.
 
 Release 1.0 padded to the next byte boundary alone in ``m_axis_tkeep``: the
 last beat marked only the bytes up to it (``0001``, ``0011`` or ``0111``),
 so a formatter that honours ``tkeep`` dropped the rest of the pad, and the
 next record started off the word boundary. A record packet of 6 bytes was
 then refused by the Go decompressor. Release 1.1 corrects this by a
-functional ECO on the layouts of release 1.0. A record with no bytes
-(a ``tlast`` beat with ``tkeep`` of zero and nothing before it) gives a packet
-of End of Record alone, with Reset 1 first where one is due.
+functional ECO on the layouts of release 1.0.
+
+A ``tlast`` beat with ``tkeep`` of zero and no data before it in the record
+closes an empty record. The standard has no empty record, and End of Record
+must follow a data symbol, so an empty record gives no output at all. It is
+not counted in RECORDS, and a reset that is due stays due for the next record.
 
 The scheme in force is state that runs across records. It is Scheme 1 after
-Reset 1.
+Reset 1 and Scheme 2 after Reset 2.
 
 Blocks
 ------
@@ -297,16 +310,30 @@ history address from the match table, then moves on by that length. Before a
 block's first symbol it decides the scheme:
 
 * In Scheme 1 with Scheme 2 enabled, a block whose Scheme 1 cost is more than
-  its Scheme 2 cost plus 13 is preceded by Scheme 2.
+  its Scheme 2 cost plus 13 goes out in Scheme 2, preceded by Scheme 2.
 * In Scheme 2, a block whose Scheme 2 cost is more than its Scheme 1 cost plus
-  13, or any block while Scheme 2 is disabled, is preceded by Scheme 1.
+  13, or any block while Scheme 2 is disabled, goes out in Scheme 1, preceded
+  by Scheme 1.
 
-A block in Scheme 2 sends its bytes in order. Reset 1, when due, comes before
-the scheme symbol. End of Record follows the last symbol of the record's last
-block. The packer takes one data symbol and one control symbol in a cycle. It
-needs an extra cycle only where a block's first symbol would carry two control
-symbols: Reset 1 and a scheme symbol after a core reset, or a scheme symbol
-and End of Record on a block of one symbol.
+A block in Scheme 2 sends its bytes in order. After a core reset a reset is
+due, and the first block of the next record with data starts with it in place
+of any scheme symbol. The reset names the block's scheme: Reset 2 where the
+block goes out in Scheme 2, and Reset 1 where it goes out in Scheme 1. The
+scheme is Scheme 1 after a core reset, so the decision above applies to that
+block unchanged. A block therefore starts with at most one control symbol, and
+that symbol is always followed by the block's first data symbol. End of Record
+follows the last symbol of the record's last block. An empty record passes
+the emitter as a token and gives no symbol.
+
+For example, the first record after a core reset, if its first block goes out
+in Scheme 2, starts with ``1 1111 1111 0110`` (Reset 2) and then the block's
+bytes. A one-byte record in its place gives Reset 1, Literal 1 of the byte and
+End of Record.
+
+The packer takes one data symbol and one control symbol in a cycle. It needs
+an extra cycle only where a block of one symbol ends its record and starts
+with a reset or a scheme symbol, such as the one-byte record above. The
+control symbol then goes out in a cycle of its own.
 
 Full 32-bit words go to the output FIFO. The FIFO macro holds the data, and a
 marker queue of 16 entries in flops, indexed by FIFO word, carries the last
