@@ -40,6 +40,8 @@ EQUIV_VERDICT := Verdict:
 SIM_BENCH := $(SIM) sim -nospecify --threads 1 -f {files} --top {top}
 # The same with the unit clock gates held open, for the RTL's gate assertions
 SIM_BENCH_GATES_OPEN := $(SIM) sim -nospecify --threads 1 -D CLOCK_GATE_CHECK -f {files} --top {top}
+# The same with the encoder built at another BLOCK_BYTES: $(call sim_bench_block,bytes)
+sim_bench_block = $(SIM) sim -nospecify --threads 1 -D SLDC_BLOCK_BYTES=$(1) -f {files} --top {top}
 # poppy starts the line of a failed assertion or $error with this, and goes
 # on to the bench's own verdict, so the runner counts such lines as failures.
 SIM_ERROR_PREFIX := ERROR:
