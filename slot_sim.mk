@@ -84,7 +84,7 @@ slot-bench-bad:
 	$(call slot_sim_bad_run,slice_main_free,+test=latency,input slice took 1 of the offered beats by edge 256)
 	$(SLOT_SIM_RUN_BENCH) --top $(SLOT_SIM_BENCH_TOP) --out $(SLOT_SIM_BAD)/latency_offset \
 	    $(addprefix --plusarg ,+test=latency +latency_offset=1 +period_ns=$(SLOT_SIM_PERIOD)) \
-	    --expect-fail 'latency: answer' --expect-fail 'latency: empty record' \
+	    --expect-fail 'latency: answer' \
 	    --expect-fail 'pass-through latency 4 to 4 clk_buf cycles, expected 5' \
 	    $(MODEL_FILES) $(SLOT_SIM_RTL) $(SLOT_SIM_BENCH_FILES)
 	@echo "slot-bench-bad: every planted fault and the wrong latency figure failed"

@@ -35,6 +35,12 @@ module sldc_slot_tb;
   localparam int STREAM_PT       = 2;
   localparam int STREAM_SCENARIO = 3;
 
+  // Streams of random records for the rate figures, and the bytes after the first record that each must hold
+  localparam int RANDOM65    = 0;
+  localparam int BLOCK_SHORT = 1;
+  localparam int LENGTHS     = 2;
+  localparam int RATE_WINDOW_BYTES = 5000;
+
   typedef struct packed {
     logic        tuser;
     logic        tlast;
@@ -119,6 +125,7 @@ module sldc_slot_tb;
   int     seed;
   int     stall;
   int     latency_offset;
+  int     block_bytes;
   real    core_period;
   real    buf_period;
 
@@ -334,8 +341,9 @@ module sldc_slot_tb;
           data_bytes = (data_bytes + 1) & 24'hFF_FFFF;
         end
       end
-      if (beat.tlast) begin
-        expect_packet(PACKET_RECORD, 0, 0, open_record.size(), idle && open_record.size() == 0);
+      // A record without data gives no packet and leaves RECORDS and a due Reset as they are
+      if (beat.tlast && open_record.size() > 0) begin
+        expect_packet(PACKET_RECORD, 0, 0, open_record.size(), 0);
         foreach (open_record[i])
           expect_bytes.push_back(open_record[i]);
         open_record.delete();
@@ -454,11 +462,9 @@ module sldc_slot_tb;
   endfunction
 
   // Full beats, or sparse lanes with empty beats among them
-  function automatic void queue_record(int count, bit sparse);
-    byte unsigned bytes [$];
+  function automatic void queue_bytes(byte unsigned bytes [$], bit sparse);
     beat_t beat;
     int index;
-    record_text(count, bytes);
     index = 0;
     do begin
       beat.tuser = 1'b0;
@@ -477,6 +483,19 @@ module sldc_slot_tb;
       beat.tlast = index == bytes.size();
       queue_beat(beat);
     end while (index < bytes.size());
+  endfunction
+
+  function automatic void queue_record(int count, bit sparse);
+    byte unsigned bytes [$];
+    record_text(count, bytes);
+    queue_bytes(bytes, sparse);
+  endfunction
+
+  function automatic void queue_random(int count);
+    byte unsigned bytes [$];
+    repeat (count)
+      bytes.push_back(8'(random_word(STREAM_SCENARIO)));
+    queue_bytes(bytes, 0);
   endfunction
 
   // Records and commands between them
@@ -559,8 +578,10 @@ module sldc_slot_tb;
     if (!decoded)
       fail($sformatf("record %0d (%0d bytes): packet of %0d bytes does not decode: %s", want.number, want.length,
                      packet_bytes.size(), decoder.error));
+    else if (decoder.order_fault != "")
+      fail($sformatf("record %0d (%0d bytes): %s", want.number, want.length, decoder.order_fault));
     if (want.reset_due != decoder.saw_reset)
-      fail($sformatf("record %0d: Reset 1 %s", want.number, want.reset_due ? "missing after the core reset" : "where none is due"));
+      fail($sformatf("record %0d: %s", want.number, want.reset_due ? "no Reset after the core reset" : "a Reset where none is due"));
     if (decoded && decoder.record.size() != want.length)
       fail($sformatf("record %0d: decodes to %0d bytes, %0d were sent", want.number, decoder.record.size(), want.length));
     for (int i = 0; i < want.length; i++) begin
@@ -571,8 +592,6 @@ module sldc_slot_tb;
     end
     repeat (want.length)
       void'(expect_bytes.pop_front());
-    if (want.length == 0)
-      check_latency(want, "empty record packet after its tlast beat");
   endfunction
 
   function automatic void packet_done();
@@ -583,6 +602,13 @@ module sldc_slot_tb;
     end else if (expect_q.size() == 0) begin
       fail($sformatf("unexpected %s packet of %0d beats, first word %08h", packet_user ? "answer" : "record",
                      packet_beats, packet_word));
+      if (!packet_user) begin
+        decoder.packet = packet_bytes;
+        if (!decoder.decode())
+          fail($sformatf("unexpected record packet does not decode: %s", decoder.error));
+        else if (decoder.order_fault != "")
+          fail($sformatf("unexpected record packet: %s", decoder.order_fault));
+      end
     end else begin
       want = expect_q.pop_front();
       if (packet_user) begin
@@ -1008,6 +1034,57 @@ module sldc_slot_tb;
     wait_quiet(100);
   endtask
 
+  // Records of random bytes at full input rate, each stream after a fresh start
+  task automatic random_stream(int kind, string figure);
+    int lengths [$];
+    int window;
+    fresh_start();
+    wait_done("start");
+
+    // Bytes after the first record make the window
+    window = 0;
+    while (window < RATE_WINDOW_BYTES) begin
+      case (kind)
+        RANDOM65:
+          lengths.push_back(65);
+        BLOCK_SHORT: begin
+          lengths.push_back(block_bytes + 1);
+          repeat (5)
+            lengths.push_back(1);
+        end
+        default:
+          lengths.push_back(1 + random_below(STREAM_SCENARIO, 300));
+      endcase
+      window = -lengths[0];
+      foreach (lengths[i])
+        window += lengths[i];
+    end
+
+    rate_on = 1;
+    rate_open = 0;
+    rate_bytes = 0;
+    rate_pending = 0;
+    foreach (lengths[i])
+      queue_random(lengths[i]);
+    wait_done($sformatf("%0d records of random bytes", lengths.size()));
+    rate_on = 0;
+    if (stall == 0) begin
+      if (rate_last <= rate_first) begin
+        fail($sformatf("no throughput window for %s", figure));
+      end else begin
+        $display("bench: %s window of %0d bytes over %0d cycles", figure, rate_bytes, rate_last - rate_first);
+        $display("FIGURE %s %0d", figure, (1000 * rate_bytes) / (rate_last - rate_first));
+      end
+    end
+  endtask
+
+  task automatic random_rates();
+    random_stream(RANDOM65, "random65_bytes_per_kcycle");
+    random_stream(BLOCK_SHORT, "block_short_bytes_per_kcycle");
+    random_stream(LENGTHS, "random_lengths_bytes_per_kcycle");
+    wait_quiet(100);
+  endtask
+
   // Core resets in each phase of the traffic; the pass-through must not notice
   task automatic core_resets_item();
     for (int phase = 0; phase < 8; phase++) begin
@@ -1145,6 +1222,8 @@ module sldc_slot_tb;
       both_resets_item();
     else if (name == "open_gates")
       open_gates_item();
+    else if (name == "random_rates")
+      random_rates();
     else
       run_case(name);
   endtask
@@ -1253,6 +1332,10 @@ module sldc_slot_tb;
     // A wrong expected figure, to see the latency checks fail
     if (!$value$plusargs("latency_offset=%d", latency_offset))
       latency_offset = 0;
+
+    // BLOCK_BYTES of the encoder, which the bench cannot see
+    if (!$value$plusargs("block_bytes=%d", block_bytes))
+      block_bytes = 48;
     for (int i = 0; i < 4; i++)
       state[i] = 64'hD6E8_FEB8_6659_FD93 * longint'(4 * seed + i + 1);
     $display("bench: test %s, seed %0d, stall %0d, clk_core %0.3f ns, clk_buf %0.3f ns", test_list, seed, stall,
