@@ -64,6 +64,22 @@ load_ff = 10
 figure = "bench_bytes_per_kcycle"
 min = 1000
 
+# One byte per core cycle on random data too, at full input rate with the
+# output always ready. The streams are back-to-back records of 65 random
+# bytes, records of BLOCK_BYTES + 1 random bytes each followed by five records
+# of one byte, and records of random lengths from 1 to 300 random bytes.
+[[goal]]
+figure = "bench_random65_bytes_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_block_short_bytes_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_random_lengths_bytes_per_kcycle"
+min = 1000
+
 # The pass-through takes exactly four buffer-clock cycles from slot port to slot port.
 [[goal]]
 figure = "bench_passthrough_cycles"
