@@ -171,6 +171,32 @@ latency-bad:
 	    --expect-fail 'latency: first beat of' --expect-fail 'latency: tlast of' \
 	    $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES)
 
+# Rate at the largest BLOCK_BYTES
+# The bench runs the encoder built at BLOCK_BYTES 96 on records of 100 and 1
+# random bytes in turn, then on the three streams of random records that
+# sign-off measures at the base size. Every figure must reach 1000 bytes per
+# 1000 cycles, and no input beat may come more than 4 cycles later than one
+# byte per cycle allows.
+RATE_BLOCK_BYTES := 96
+RATE_MIN := 1000
+RATE_GAP_MAX := 4
+RATE_FIGURES := random100_1 random65 block_short random_lengths
+RATE_OUT := $(CHECKS)/rate_$(RATE_BLOCK_BYTES)
+RUN_BENCH_BLOCK := $(PYTHON) scripts/run_bench.py --command '$(call sim_bench_block,$(RATE_BLOCK_BYTES))' \
+    --error-prefix '$(SIM_ERROR_PREFIX)'
+
+.PHONY: bench-rate-96
+bench-rate-96:
+	@status=0; $(RUN_BENCH_BLOCK) --top sldc_enc_tb --out $(RATE_OUT) --pass 'BENCH PASS' \
+	    --plusarg +test=random_pairs:random_rates --plusarg +rate_min=$(RATE_MIN) --plusarg +gap_max=$(RATE_GAP_MAX) \
+	    $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES) || status=1; \
+	for figure in $(RATE_FIGURES); do \
+	    value=$$(sed -n "s/^FIGURE $${figure}_bytes_per_kcycle \([0-9]*\)$$/\1/p" $(RATE_OUT)/sim.log); \
+	    echo "bench-rate-96: $$figure $${value:-missing}"; \
+	    test -n "$$value" && test "$$value" -ge $(RATE_MIN) || status=1; done; \
+	grep -h "window of" $(RATE_OUT)/sim.log || true; \
+	test $$status = 0 || { echo "bench-rate-96: failed"; exit 1; }
+
 # RTL assertions
 # Each patch breaks, in a copy of the RTL, what one of the RTL's own
 # assertions guards: the engine's read position loaded one too high, and a

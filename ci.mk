@@ -24,9 +24,10 @@ ci-bench:
 # The bench's latency checks fail on figures one cycle high, the RTL's own
 # assertions on the patches that break what they guard, the bench passes with
 # the unit gates held open, the comparison with release 1.4 fails on a
-# changed output, and the unit gates pass the clock in scan shift and test
-# mode and fail on a test enable stuck at either value
-ci-latency: latency-bad rtl-assertions-bad gate-check rtl-compare-bad test-mode-sim test-mode-mutant
+# changed output, the unit gates pass the clock in scan shift and test
+# mode and fail on a test enable stuck at either value, and the encoder at
+# BLOCK_BYTES 96 keeps one byte per cycle on random records
+ci-latency: latency-bad rtl-assertions-bad gate-check rtl-compare-bad test-mode-sim test-mode-mutant bench-rate-96
 
 # The power scripts refuse their bad inputs, and the access count of the
 # workload runs on the RTL

@@ -37,6 +37,11 @@ own decoder (``tb/sldc_decoder_pkg.sv``). Its twelve runs are listed in
 item            what it drives and checks
 ==============  ===============================================================
 short_rates     back-to-back records of 1, 2, 3 and 65 bytes, with their rates
+random_rates    three streams of random bytes, each after a fresh start:
+                records of 65 bytes, records of ``BLOCK_BYTES`` + 1 bytes
+                each followed by five records of 1 byte, and records of 1 to
+                300 bytes, with their rates
+random_pairs    records of 100 and 1 random bytes in turn, with their rate
 held_output     hundreds of 1 to 3 byte records with the output held, then a
                 drain with idle input
 drain           records of 1 to 200 bytes, each followed by a read and idle
@@ -47,10 +52,24 @@ buf_resets      a buffer reset mid-traffic; beats at the first three edges
                 after the release, valid falling after one beat
 both_resets     both resets at their minimum length from a random input state,
                 released at swept phases of the other clock
-latency         an empty record and commands into an idle encoder, two
-                records and a read back to back, then 14 reference records
-                of 14 to 150 bytes, each the first after a core reset
+latency         an empty record, which must give no packet, and commands
+                into an idle encoder, two records and a read back to back,
+                then 14 reference records of 14 to 150 bytes, each the first
+                after a core reset
 ==============  ===============================================================
+
+The decoder holds each packet to the symbol order of ECMA-321 (section 8.5).
+Outside an encoded record, that is ahead of a packet's first Data symbol, a
+Reset or Scheme symbol must be followed at once by a Flush or Data symbol, so
+a record that opens with Reset 1 and then Scheme 2 fails. An End of Record
+with no Data symbol before it in its record fails too. Reset 2 resets the
+history and puts the symbols after it in Scheme 2. Such a fault leaves the
+packet decodable, so the run goes on and its rate figures are still printed.
+A record with no data gives no packet, and the bench counts in RECORDS only
+the records with data taken after Start. The bench sends empty records in the
+``drain`` and ``latency`` items, records that open in Scheme 2 right after a
+core reset in ``latency`` and ``random_rates``, and records that open in
+Scheme 1 right after one in ``drain`` and ``core_resets``.
 
 Every accepted beat of every packet must have ``m_axis_tkeep`` of ``1111``.
 The bench also collects each record's bytes as a formatter that honours
@@ -109,7 +128,7 @@ runs report the two decoder checks in the same runs as above. With
 release 1.0 RTL, the check passed with 3 of 3 items again (110 s, RTL of
 db023c0), quoting the beat comparison above.
 
-Every answer, every empty record and every reference record is checked
+Every answer and every reference record is checked
 against the latency figures of the interface document (Latency). Where the
 packet met an idle encoder, the run has no stall setting and no output beat
 waited on ``m_axis_tready`` while the packet was in flight, the latency must
@@ -123,17 +142,19 @@ could be 0xFF (2 of the 14 records were not recognized). The
 figures of reference records are counted from the first byte, because
 counted from the last beat a paused source can make them shorter (interface
 document, Latency). The bench takes ``BLOCK_BYTES`` as ``+block_bytes``,
-48 unless given.
+which defaults to the define ``SLDC_BLOCK_BYTES`` where it is set and to 48
+otherwise.
 
-Of the twelve runs, ``test=short_records:short_rates:held_output:latency``
-checks 31 packets exactly and 10 as bounds. Its exact checks are the empty
+At commit 33ce512, when an empty record still gave a packet of End of Record
+alone, the run ``test=short_records:short_rates:held_output:latency``
+checked 31 packets exactly and 10 as bounds. Its exact checks were the empty
 record, the answers to two reads and an unknown opcode, and the first beat
 and ``m_axis_tlast`` of the reference records. The run
 ``test=short_records:partial_keep:commands:reset_resend:latency`` with
-``+stall=2`` checks 68 packets as bounds, the latency item's among them. The
+``+stall=2`` checked 68 packets as bounds, the latency item's among them. The
 workload run has no packet that meets an idle encoder, so it checks its
 three answers as bounds only. In all the
-runs together 35 packets are checked exactly and 264 as bounds. Records
+runs together 35 packets were checked exactly and 264 as bounds. Records
 other than reference records are not checked for latency, since their
 latency depends on their data.
 
@@ -155,6 +176,18 @@ Every pass-through beat is checked for a latency of exactly two ``clk_buf``
 cycles. The workload run prints ``FIGURE bytes_per_kcycle`` over a window of
 whole input beats (1000 at one byte per cycle) and ``FIGURE
 passthrough_cycles``, and it is also the power workload.
+
+The rate items use the same window, from the first record's last beat to the
+last record's last beat, and print their figures only in a run with no stall
+setting. Input runs at full rate with ``tkeep`` of ``1111`` and the last beat
+of a record keeping only its bytes, the output is always ready, and every
+window holds at least 5,000 bytes. The bench also reports the longest input
+gap, the most cycles by which a beat came later than one byte per cycle
+allows. ``+rate_min=N`` and ``+gap_max=N`` make every rate figure below N and
+every gap above N a failure. ``make bench-rate-96`` builds the bench with the
+encoder at ``BLOCK_BYTES`` 96 (the define ``SLDC_BLOCK_BYTES``) and runs
+``random_pairs`` and ``random_rates`` with a bound of 1000 on each figure and
+of 4 cycles on the gap.
 
 Sign-off's function checks
 --------------------------
@@ -509,9 +542,11 @@ item            what it drives and checks
 cases           every output beat equal to the case's ``.out.hex``
 traffic         random records and commands, decoded and checked against a
                 model of answers, notices, Reset 1 and register values
-latency         answers and empty records into an idle slot after exactly
-                29 cycles (the encoder's 27 and one cycle a slice), and every
-                pass-through beat after exactly four ``clk_buf`` edges
+latency         answers into an idle slot after exactly 29 cycles (the
+                encoder's 27 and one cycle a slice), empty records with no
+                packet, and every pass-through beat after exactly four
+                ``clk_buf`` edges
+random_rates    the block's three streams of random records, with their rates
 core_resets,    each reset alone and both, in mid-traffic; no transfer at
 buf_resets,     edges 1 to 3 after a release, a beat offered at the first
 both_resets     edge after each release, outputs low at once on assertion
@@ -596,7 +631,10 @@ make target             check
                         ``check-floorplan-bad`` shows it failing on a bad DEF
 ``latency-bad``         the bench's ``latency`` item with every latency figure one
                         cycle high (``+latency_offset=1``), which must fail on
-                        answers, empty records and reference records; run in CI
+                        answers and reference records; run in CI
+``bench-rate-96``       the rate items at ``BLOCK_BYTES`` 96, each figure at least
+                        1000 bytes per 1000 cycles and no input gap over 4
+                        cycles; run in CI
 ``spares``              the spare cells of the routed base: the mix of every
                         cluster, inputs on the cluster's tie nets of at most 8
                         loads, outputs open, none in the corridor, every logic
