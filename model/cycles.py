@@ -361,7 +361,7 @@ class Core:
             entry = self.emitting = queue.popleft()
             entry.step = 0
             if entry.kind != "block":
-                entry.steps = [(False, entry.info[1] if entry.kind == "empty" else 0, 0)]
+                entry.steps = [(False, 0, 0)]
         entry = self.emitting
         self.reading = entry.table if entry is not None and entry.kind == "block" else None
 
@@ -403,9 +403,6 @@ class Core:
                         pending[-1] = (True, entry)
                     self.markers += 1
                     self.packer_bits = 0
-        elif info[0] == "empty" and done:
-            pending.append((True, entry))
-            self.markers += 1
         elif info[0] == "token" and done and info[1]:
             pending.append((True, entry))
             self.markers += 1
@@ -620,7 +617,7 @@ def rate(beats, margin=2048, **options):
             first, first_taken = cycle, taken
         if taken <= total - margin:
             last, last_taken = cycle, taken
-    packets = [cycle for cycle, entry in outputs if entry.kind in ("block", "empty")]
+    packets = [cycle for cycle, entry in outputs if entry.kind == "block"]
     start, end = len(packets) // 4, 3 * len(packets) // 4
     gaps = [later[0] - earlier[0] for earlier, later in zip(data, data[1:])]
     return {
@@ -804,8 +801,7 @@ def idle_latency(body):
 def latency_rows():
     rows = []
     for label, body in [("read command", [model.command_beat(model.OPCODE_READ, 1)]),
-                        ("unknown opcode", [model.command_beat(0x7F)]),
-                        ("empty record", [(0, 1, 0, 0)])]:
+                        ("unknown opcode", [model.command_beat(0x7F)])]:
         _, last_in, _, last_out = idle_latency(body)
         rows.append((label, None, None, last_out - last_in))
     for length in REFERENCE_LENGTHS:
@@ -838,7 +834,7 @@ def latency_text():
         f"The figures are from ``python3 model/cycles.py`` with ``BLOCK_BYTES`` of {model.BLOCK_BYTES}. Each"
         " input follows a start command after a core reset, the source offers its beats in every cycle"
         f" from {2 * IDLE_CYCLES} cycles after the start, and ``m_axis_tready`` stays high. For a"
-        " command or an empty record, the last beat is the command beat or the ``tlast`` beat.",
+        " command, the last beat is the command beat. An empty record gives no output.",
         "",
     ]
     return "\n".join(lines), rows

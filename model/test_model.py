@@ -323,7 +323,7 @@ def latency_reference_records_find_nothing():
 def latency_matches_interface():
     import cycles
     rows = cycles.latency_rows()
-    assert len(rows) == 3 + len(cycles.REFERENCE_LENGTHS)
+    assert len(rows) == 2 + len(cycles.REFERENCE_LENGTHS)
     misses = latency_misses(rows)
     assert not misses, "\n".join(misses)
 
