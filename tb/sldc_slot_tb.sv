@@ -40,6 +40,7 @@ module sldc_slot_tb;
   localparam int BLOCK_SHORT = 1;
   localparam int LENGTHS     = 2;
   localparam int RATE_WINDOW_BYTES = 5000;
+  localparam int RATE_WINDOW_MARGIN = 1500;
 
   typedef struct packed {
     logic        tuser;
@@ -148,6 +149,8 @@ module sldc_slot_tb;
   longint rate_first;
   longint rate_last;
   longint rate_bytes;
+  int     rate_first_edge;
+  int     rate_keep_history;
   longint rate_pending;
 
   // Model of the encoder's input
@@ -367,6 +370,13 @@ module sldc_slot_tb;
     expect_packet(PACKET_NOTICE, 32'hC000_0000, 32'hFFFF_FFFF, 0, 0);
   endfunction
 
+  // Byte counts of this beat and the two data beats before it. The throughput window ends at the last
+  // record end whose three beats keep as many bytes as at its start, since the slice, skid buffer and
+  // framer still hold those bytes when the last beat is taken.
+  function automatic int rate_edge(logic [3:0] keep);
+    return (rate_keep_history << 4 | lanes(keep)) & 12'hFFF;
+  endfunction
+
   // ---------------------------------------------------------------
   // Input driver
 
@@ -381,15 +391,17 @@ module sldc_slot_tb;
       if (rate_on && !offered.tuser) begin
         if (rate_open) begin
           rate_pending += lanes(offered.tkeep);
-          if (offered.tlast) begin
+          if (offered.tlast && rate_edge(offered.tkeep) == rate_first_edge) begin
             rate_bytes = rate_pending;
             rate_last = core_cycle;
           end
         end else if (offered.tlast) begin
           rate_open = 1;
+          rate_first_edge = rate_edge(offered.tkeep);
           rate_first = core_cycle;
           rate_last = core_cycle;
         end
+        rate_keep_history = rate_edge(offered.tkeep);
       end
       if (!exact)
         model_beat(offered);
@@ -959,6 +971,7 @@ module sldc_slot_tb;
     rate_open = 0;
     rate_bytes = 0;
     rate_pending = 0;
+    rate_keep_history = 0;
     #(core_period * (2 + random_below(STREAM_SCENARIO, 3)) - 0.1);
     release_core();
     wait_done($sformatf("case %s", name));
@@ -1041,9 +1054,9 @@ module sldc_slot_tb;
     fresh_start();
     wait_done("start");
 
-    // Bytes after the first record make the window
+    // Bytes after the first record, with room for the window to end at a like record end
     window = 0;
-    while (window < RATE_WINDOW_BYTES) begin
+    while (window < RATE_WINDOW_BYTES + RATE_WINDOW_MARGIN) begin
       case (kind)
         RANDOM65:
           lengths.push_back(65);
@@ -1064,6 +1077,7 @@ module sldc_slot_tb;
     rate_open = 0;
     rate_bytes = 0;
     rate_pending = 0;
+    rate_keep_history = 0;
     foreach (lengths[i])
       queue_random(lengths[i]);
     wait_done($sformatf("%0d records of random bytes", lengths.size()));
@@ -1074,6 +1088,8 @@ module sldc_slot_tb;
       end else begin
         $display("bench: %s window of %0d bytes over %0d cycles", figure, rate_bytes, rate_last - rate_first);
         $display("FIGURE %s %0d", figure, (1000 * rate_bytes) / (rate_last - rate_first));
+        if (rate_bytes < RATE_WINDOW_BYTES)
+          fail($sformatf("%s: window of %0d bytes, fewer than %0d", figure, rate_bytes, RATE_WINDOW_BYTES));
       end
     end
   endtask
@@ -1254,6 +1270,7 @@ module sldc_slot_tb;
     rate_last = 0;
     rate_bytes = 0;
     rate_pending = 0;
+    rate_keep_history = 0;
     discard = 1;
     control = 1;
     reset_due = 1;
