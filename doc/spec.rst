@@ -186,12 +186,10 @@ behind further only by its own extra cycles: a control symbol cycle before a
 block, and a read skipped where the comparator writes the same table. The
 length ring holds the block being filled and the complete blocks waiting for
 the walk, which is more than one block only where a full block follows a
-short one. With 2 x ``BLOCK_BYTES``, a full block behind a short one found the
-choice ring still holding the unpassed part of the full block before and the
-short block, so its walk could not start, the length ring filled and the stop
-reached ``s_axis_tready``. At 3 x ``BLOCK_BYTES`` the largest occupancies
-measured at the RTL's ports on the random streams of the Throughput section
-(about 11,000 bytes each, output always ready) were:
+short one. Three blocks therefore cover both rings with the hand-off cycles to
+spare at every ``BLOCK_BYTES`` from 48 to 96. The largest occupancies seen in
+a probe run of the RTL on random streams of about 11,000 bytes each, output
+always ready, were:
 
 ===========  ===========  ==========  ================================
 BLOCK_BYTES  ring         largest     stream
@@ -456,7 +454,7 @@ after edge 2, and edge 3 is the first at which a flop of the domain can change.
     holds ``s_axis_tready`` and ``m_axis_tvalid`` low. After the release the
     head table is cleared in 256 cycles, and ``s_axis_tready`` rises after
     that. The first output is a reset notice (interface document), and the
-    next record packet starts with Reset 1. Any record that was open on
+    next record packet starts with Reset 1 or Reset 2. Any record that was open on
     either stream is cut. Output that was waiting in the FIFO is lost.
 
 A reset of one domain has no effect on the other. Either clock may also stop
@@ -472,40 +470,52 @@ back to back run at one byte per cycle, and ``s_axis_tready`` takes a beat
 every four cycles without a stop. Back-to-back records of 1, 2 and 3 bytes
 also run at one byte per cycle, which is one record per cycle for records of
 1 byte. Records of random lengths from 1 to 300 bytes, records of 65 bytes,
-and records of 64 and 1 bytes in turn also run at one byte per cycle. The bench
-measures 1000 bytes per 1000 cycles for the workload (run ``test=workload``)
-and for 65-byte records (run ``test=short_records:short_rates:held_output``).
-When no match table is empty, a block goes into the table used last, and the
-emitter then skips a read in any cycle where the comparator writes that table.
-No text stream in the table loses an input cycle to those skipped reads.
+and records of 64 and 1 bytes in turn also run at one byte per cycle. When no
+match table is empty, a block goes into the table used last, and the emitter
+then skips a read in any cycle where the comparator writes that table. No
+text stream in the table loses an input cycle to those skipped reads.
 
-Random (incompressible) data goes out in Scheme 2, where the emitter takes one
-cycle a byte, so any stall upstream is lost rate. With full input beats and
-the output always ready, back-to-back records of 65 random bytes, records of
-``BLOCK_BYTES`` + 1 random bytes each followed by five records of one byte,
-records of random lengths 1 to 300, and records of 100 and 1 random bytes in
-turn run at 1000 bytes per 1000 cycles with no input gap over four cycles, at
-``BLOCK_BYTES`` 48 and 96, in the cycle model and measured at the RTL's ports
-over windows of about 7,000 bytes. With rings of 2 x ``BLOCK_BYTES`` entries,
-eight descriptors and match tables in slots of ``BLOCK_BYTES`` words, the
-same RTL streams ran at 883 (65 bytes), 368 (49 then five of 1) and, at 96,
-685 bytes per 1000 cycles (100 and 1).
+Random data goes out in Scheme 2, where the emitter takes one cycle a byte,
+as fast as the input, so every stall upstream of it costs rate. Back-to-back
+records of 65 random bytes, records of ``BLOCK_BYTES`` + 1 random bytes each
+followed by five records of one byte, records of random lengths from 1 to 300
+bytes, and records of 100 and 1 random bytes in turn run at one byte per cycle
+with no input gap over four cycles, at ``BLOCK_BYTES`` 48 and 96.
 
-The descriptor queues still count blocks, and that limit stays open. Behind a
-full block that the emitter still sends, each one-byte record takes a
-descriptor of each queue. A record of ``BLOCK_BYTES`` + 1 random bytes (a full
-block and a block of one) followed by up to 13 one-byte records keeps the
-rate; with 14 or more, the sixteen descriptors of both queues fill and the
-input waits: 656 bytes per 1000 cycles with gaps of 37 cycles at 48, and 578
-with gaps of 85 at 96, in the RTL and in the cycle model alike (a record of
-exactly ``BLOCK_BYTES`` bytes keeps the rate with up to 14 records of one
-after it, and not with 15). Queues that always suffice would need about
-``BLOCK_BYTES`` descriptors of 48 bits each. The margin of the match tables
-is small at 96, where three tables hold eight full blocks: on a run of 60,000
-random bytes in records of 1 to 300, the comparator waited 209 cycles for a
-table behind the emitter, which fell behind by its skipped reads, and the
-input had one gap of 15 cycles (999.7 bytes per 1000 cycles); the 11,000-byte
-run of the table has none.
+The testbench measures these rates over windows of at least 5,000 bytes:
+
+====================================  ===============================================
+figure                                run
+====================================  ===============================================
+``bytes_per_kcycle``                  ``test=workload``, records of 2 to 6 KB of text
+``short1`` to ``short65``             ``test=short_records:short_rates:...``, text
+``random65``, ``block_short``,        ``test=...:random_rates:...``, random bytes
+``random_lengths``
+``descriptor_limit``                  ``test=...:descriptor_limit:...``, random bytes
+the same but ``descriptor_limit``,    ``make bench-rate-96``, ``BLOCK_BYTES`` 96
+and ``random100_1``
+====================================  ===============================================
+
+A window runs from the last beat of a stream's first record to the last record
+end whose last beat and the two beats before it keep as many bytes as those at
+the start. The skid buffer and framer still hold those bytes when the last
+beat is taken, so they cancel, and a stream at one byte a cycle reads exactly
+1000.
+
+The descriptor queues still count blocks, and that limits the rate on
+streams with many short records. Behind a full block that the emitter still
+sends, each one-byte record takes a descriptor of each queue. A record of
+``BLOCK_BYTES`` + 1 random bytes (a full block and a block of one) followed by
+up to 13 one-byte records keeps the rate. With 14 or more, the sixteen
+descriptors of both queues fill and the input waits, which gives 656 bytes per
+1000 cycles with gaps of 37 cycles at 48 and 578 with gaps of 85 at 96 in the
+cycle model. The testbench's ``descriptor_limit`` figure gives the RTL's rate
+on that stream at 48. Queues that always suffice would need about
+``BLOCK_BYTES`` descriptors of 48 bits each. The match tables leave little
+margin at 96, where three tables hold eight full blocks: in a probe run of
+60,000 random bytes in records of 1 to 300 at 96, the comparator waited 209
+cycles for a table behind the emitter, which had fallen behind by its skipped
+reads, and the input had one gap of 15 cycles (999.7 bytes per 1000 cycles).
 
 The table below is from a run of the cycle model of the block hand-offs (``model/cycles.py``).
 
@@ -569,8 +579,8 @@ core cycle through the slot, and each stream is one ``clk_core`` cycle longer
 than at the encoder's own ports.
 
 For an unstalled stream into an idle slot, every latency of the interface
-document (Latency) that is counted from a record's first byte, from a
-command or from an empty record's ``tlast`` beat is two cycles longer at the
+document (Latency) that is counted from a record's first byte or from a
+command is two cycles longer at the
 slot, one for each slice (29 cycles from a command to its answer). Counted
 from a record's last beat the slot adds eight cycles for a record of four
 beats or more, because the input slice takes beats ahead of the encoder. The
