@@ -490,7 +490,7 @@ slot           rail    slot's drop  block's drop   sum
 base           VDD     0.383%       0.241%         0.62%
 base           VSS     0.201%       0.211%         0.41%
 145 MHz        VDD     0.441%       0.249%         0.69%
-145 MHz        VSS     0.200%   0.219%         0.42%
+145 MHz        VSS     0.200%       0.219%         0.42%
 =============  ======  ===========  =============  ===========
 
 The slot's worst drop lies in its own ring, at a port buffer of the west

@@ -564,14 +564,14 @@ as a parent level around the hardened encoder (instance ``u_enc``). The slot
 has the encoder's ports, with two more scan chains, and adds one register
 stage at each boundary:
 
-=================  ==============  =======================================================
-register           clock           what it does
-=================  ==============  =======================================================
-``u_input_slice``  ``clk_core``    two-entry register slice on the input stream, north
-``u_output_slice`` ``clk_core``    two-entry register slice on the output stream, south
-``u_launch``       ``clk_buf``     the buffer manager's launch register of ``pt_in_*``, west
-``u_capture``      ``clk_buf``     the ECC formatter's capture register of ``pt_out_*``, east
-=================  ==============  =======================================================
+==================  ==============  =======================================================
+register            clock           what it does
+==================  ==============  =======================================================
+``u_input_slice``   ``clk_core``    two-entry register slice on the input stream, north
+``u_output_slice``  ``clk_core``    two-entry register slice on the output stream, south
+``u_launch``        ``clk_buf``     the buffer manager's launch register of ``pt_in_*``, west
+``u_capture``       ``clk_buf``     the ECC formatter's capture register of ``pt_out_*``, east
+==================  ==============  =======================================================
 
 Each slice is a ``skid_buffer`` with a registered ``tready``. It passes a beat
 in every cycle in which its output is taken, so the streams keep one byte per

@@ -33,30 +33,33 @@ with the model's expected stream, and decodes every record packet with its
 own decoder (``tb/sldc_decoder_pkg.sv``). Its twelve runs are listed in
 ``design.json``. Besides the cases, it has its own items:
 
-==============  ===============================================================
-item            what it drives and checks
-==============  ===============================================================
-short_rates     back-to-back records of 1, 2, 3 and 65 bytes, with their rates
-random_rates    three streams of random bytes, each after a fresh start:
-                records of 65 bytes, records of ``BLOCK_BYTES`` + 1 bytes
-                each followed by five records of 1 byte, and records of 1 to
-                300 bytes, with their rates
-random_pairs    records of 100 and 1 random bytes in turn, with their rate
-held_output     hundreds of 1 to 3 byte records with the output held, then a
-                drain with idle input
-drain           records of 1 to 200 bytes, each followed by a read and idle
-                input; the answer must come within 984 cycles
-core_resets     a core reset in each phase of a record, data dropped until
-                Start, the notice first and Reset 1 in the next record
-buf_resets      a buffer reset mid-traffic; beats at the first three edges
-                after the release, valid falling after one beat
-both_resets     both resets at their minimum length from a random input state,
-                released at swept phases of the other clock
-latency         an empty record, which must give no packet, and commands
-                into an idle encoder, two records and a read back to back,
-                then 14 reference records of 14 to 150 bytes, each the first
-                after a core reset
-==============  ===============================================================
+================  ===============================================================
+item              what it drives and checks
+================  ===============================================================
+short_rates       back-to-back records of 1, 2, 3 and 65 bytes, with their rates
+random_rates      three streams of random bytes, each after a fresh start:
+                  records of 65 bytes, records of ``BLOCK_BYTES`` + 1 bytes
+                  each followed by five records of 1 byte, and records of 1 to
+                  300 bytes, with their rates
+random_pairs      records of 100 and 1 random bytes in turn, with their rate
+descriptor_limit  records of ``BLOCK_BYTES`` + 1 random bytes each followed by
+                  fourteen records of 1 byte, with their rate and no bound,
+                  the open limit of the cost unit's descriptor queues
+held_output       hundreds of 1 to 3 byte records with the output held, then a
+                  drain with idle input
+drain             records of 1 to 200 bytes, each followed by a read and idle
+                  input; the answer must come within 984 cycles
+core_resets       a core reset in each phase of a record, data dropped until
+                  Start, the notice first and Reset 1 in the next record
+buf_resets        a buffer reset mid-traffic; beats at the first three edges
+                  after the release, valid falling after one beat
+both_resets       both resets at their minimum length from a random input state,
+                  released at swept phases of the other clock
+latency           an empty record, which must give no packet, and commands
+                  into an idle encoder, two records and a read back to back,
+                  then 14 reference records of 14 to 150 bytes, each the first
+                  after a core reset
+================  ===============================================================
 
 The decoder holds each packet to the symbol order of ECMA-321 (section 8.5).
 Outside an encoded record, that is ahead of a packet's first Data symbol, a
@@ -177,9 +180,12 @@ cycles. The workload run prints ``FIGURE bytes_per_kcycle`` over a window of
 whole input beats (1000 at one byte per cycle) and ``FIGURE
 passthrough_cycles``, and it is also the power workload.
 
-The rate items use the same window, from the first record's last beat to the
-last record's last beat, and print their figures only in a run with no stall
-setting. Input runs at full rate with ``tkeep`` of ``1111`` and the last beat
+Every rate figure uses one window. It runs from the last beat of the first
+record to the last record end whose last beat and the two beats before it keep
+as many bytes as those at the start. The skid buffer and framer still hold
+those bytes when the last beat is taken, so the edges cancel and a stream at
+one byte a cycle reads exactly 1000. The rate items print their figures only
+in a run with no stall setting. Input runs at full rate with ``tkeep`` of ``1111`` and the last beat
 of a record keeping only its bytes, the output is always ready, and every
 window holds at least 5,000 bytes. The bench also reports the longest input
 gap, the most cycles by which a beat came later than one byte per cycle
@@ -599,87 +605,87 @@ slice's data registers loading only with a beat.
 Project checks
 --------------
 
-======================  =========================================================
-make target             check
-======================  =========================================================
-``slot-bench``,         the slot's bench on the RTL of both levels, and its five
-``slot-bench-bad``      planted faults and wrong latency figure, each failing
-``slot-scan-sim``,      scan shift through the slot's eleven chains on both
-``slot-scan-sim-bad``   netlists, and its three bad cases
-``flat-timing``,        both levels timed flat in OpenSTA, in both modes and
-``flat-timing-bad``     at every corner, against the model (runs/slot.rst),
-                        and its three bad inputs
-``abstract-access-bad`` the pin check of the hand-off abstract, failing on
-                        the raw abstract
-``equiv-placed``        the netlist of the placed design proved equal to the
-                        synthesized netlist, register by register, with scan held
-                        off (about a second); run in CI
-``equiv-rtl``           the same netlist against the RTL; run in CI
-``equiv-routed-rtl``    the routed base netlist against the RTL
-``equiv-bad``           both proofs find a copy with one gate changed in the
-                        fan-in of ``m_axis_tvalid`` not equivalent
-``scan-sim``            a 25 MHz shift through all nine chains of the routed base
-                        netlist; ``scan-sim-bad`` swaps the scan inputs of two
-                        registers and must fail on chains 2 and 5 alone
-``xsim``                the RTL, the synthesized netlist and the routed base
-                        netlist in four states from an all-unknown start, both resets at their minimum length,
-                        then 800 ``clk_core`` cycles of idle input with no control
-                        output unknown; ``xsim-bad`` ties off the reset of the flop
-                        behind ``m_axis_tvalid`` and must fail
-``check-floorplan``     utilization, keep-outs, pin sides and layers, macro
-                        orientation, scan chains and their clocks;
-                        ``check-floorplan-bad`` shows it failing on a bad DEF
-``latency-bad``         the bench's ``latency`` item with every latency figure one
-                        cycle high (``+latency_offset=1``), which must fail on
-                        answers and reference records; run in CI
-``bench-rate-96``       the rate items at ``BLOCK_BYTES`` 96, each figure at least
-                        1000 bytes per 1000 cycles and no input gap over 4
-                        cycles; run in CI
-``spares``              the spare cells of the routed base: the mix of every
-                        cluster, inputs on the cluster's tie nets of at most 8
-                        loads, outputs open, none in the corridor, every logic
-                        cell within 250 um of a cluster; ``spares-eco`` on the
-                        ECO revision, ``spares-placed`` on the placed layout in
-                        CI; ``spares-bad`` must fail on a layout without cluster
-                        00 and on one with a spare input moved onto a signal
-``spare-drill``         the drill's netlist proved equal to the patched RTL and
-                        not equal to the RTL (exit 1 at ``m_axis_tuser``); its
-                        stage fails on any cell changed, any new fanout over 8
-                        and any new or worse timing miss, and
-                        ``spare-drill-bad`` must see it refuse a patch that the
-                        spares near the queue cannot make, a ``clock`` line on
-                        a data pin, and a tree with no net that has room under
-                        a lowered fanout limit
-``worst-paths-bad``     the worst-path table refuses a copy of a sign-off run with
-                        one path's slack line cut
-``rtl-assertions-bad``  patched copies of the RTL, one with the engine's read
-                        position loaded one too high, one with a match table
-                        read that no fetch went ahead of, and one for each unit
-                        gate with a term of its enable dropped (run with the
-                        unit gates held open), must each stop the bench's
-                        latency run on their assertion; run in CI
-``gate-check``          the bench's twelve runs with the unit gates held open;
-                        run in CI
-``rtl-compare``,        the RTL against release 1.4, release 1.4 against 1.3,
-``rtl-compare-1.3``,    and release 1.4 with one output changed, which must
-``rtl-compare-bad``     fail; the last runs in CI
-``scan-sim-eco``,       scan shift and the four-state reset on the netlist of
-``xsim-eco``            each ECO revision, and their ``eco150`` twins
-``eco-same``            the 145 MHz and 150 MHz revisions, each from its own run
-                        of the round, have the same DEF and GDS, byte for byte
-``path-breakdown-bad``  the path breakdown refuses its reports with one path's
-                        slack line cut
-``test-mode-sim``,      every clock gate passes the clock with ``scan_en`` high
-``test-mode-mutant``    and with ``test_mode`` high, and stops when idle; the
-                        mutant with one gate's test enable stuck at 0, and a
-                        unit gate's test enable stuck at 1, must each fail on
-                        their gate alone; run in CI
-``compact-*``           any target on the compact derivative, in its own build
-                        folder; ``signoff-compact`` runs its sign-offs, scan
-                        shift, four-state reset, proofs, power, spares, views
-                        and worst paths, and ``ci-compact`` its placement,
-                        floorplan and spare checks in CI
-======================  =========================================================
+=======================  =========================================================
+make target              check
+=======================  =========================================================
+``slot-bench``,          the slot's bench on the RTL of both levels, and its five
+``slot-bench-bad``       planted faults and wrong latency figure, each failing
+``slot-scan-sim``,       scan shift through the slot's eleven chains on both
+``slot-scan-sim-bad``    netlists, and its three bad cases
+``flat-timing``,         both levels timed flat in OpenSTA, in both modes and
+``flat-timing-bad``      at every corner, against the model (runs/slot.rst),
+                         and its three bad inputs
+``abstract-access-bad``  the pin check of the hand-off abstract, failing on
+                         the raw abstract
+``equiv-placed``         the netlist of the placed design proved equal to the
+                         synthesized netlist, register by register, with scan held
+                         off (about a second); run in CI
+``equiv-rtl``            the same netlist against the RTL; run in CI
+``equiv-routed-rtl``     the routed base netlist against the RTL
+``equiv-bad``            both proofs find a copy with one gate changed in the
+                         fan-in of ``m_axis_tvalid`` not equivalent
+``scan-sim``             a 25 MHz shift through all nine chains of the routed base
+                         netlist; ``scan-sim-bad`` swaps the scan inputs of two
+                         registers and must fail on chains 2 and 5 alone
+``xsim``                 the RTL, the synthesized netlist and the routed base
+                         netlist in four states from an all-unknown start, both resets at their minimum length,
+                         then 800 ``clk_core`` cycles of idle input with no control
+                         output unknown; ``xsim-bad`` ties off the reset of the flop
+                         behind ``m_axis_tvalid`` and must fail
+``check-floorplan``      utilization, keep-outs, pin sides and layers, macro
+                         orientation, scan chains and their clocks;
+                         ``check-floorplan-bad`` shows it failing on a bad DEF
+``latency-bad``          the bench's ``latency`` item with every latency figure one
+                         cycle high (``+latency_offset=1``), which must fail on
+                         answers and reference records; run in CI
+``bench-rate-96``        the rate items at ``BLOCK_BYTES`` 96, each figure at least
+                         1000 bytes per 1000 cycles and no input gap over 4
+                         cycles; run in CI
+``spares``               the spare cells of the routed base: the mix of every
+                         cluster, inputs on the cluster's tie nets of at most 8
+                         loads, outputs open, none in the corridor, every logic
+                         cell within 250 um of a cluster; ``spares-eco`` on the
+                         ECO revision, ``spares-placed`` on the placed layout in
+                         CI; ``spares-bad`` must fail on a layout without cluster
+                         00 and on one with a spare input moved onto a signal
+``spare-drill``          the drill's netlist proved equal to the patched RTL and
+                         not equal to the RTL (exit 1 at ``m_axis_tuser``); its
+                         stage fails on any cell changed, any new fanout over 8
+                         and any new or worse timing miss, and
+                         ``spare-drill-bad`` must see it refuse a patch that the
+                         spares near the queue cannot make, a ``clock`` line on
+                         a data pin, and a tree with no net that has room under
+                         a lowered fanout limit
+``worst-paths-bad``      the worst-path table refuses a copy of a sign-off run with
+                         one path's slack line cut
+``rtl-assertions-bad``   patched copies of the RTL, one with the engine's read
+                         position loaded one too high, one with a match table
+                         read that no fetch went ahead of, and one for each unit
+                         gate with a term of its enable dropped (run with the
+                         unit gates held open), must each stop the bench's
+                         latency run on their assertion; run in CI
+``gate-check``           the bench's twelve runs with the unit gates held open;
+                         run in CI
+``rtl-compare``,         the RTL against release 1.4, release 1.4 against 1.3,
+``rtl-compare-1.3``,     and release 1.4 with one output changed, which must
+``rtl-compare-bad``      fail; the last runs in CI
+``scan-sim-eco``,        scan shift and the four-state reset on the netlist of
+``xsim-eco``             each ECO revision, and their ``eco150`` twins
+``eco-same``             the 145 MHz and 150 MHz revisions, each from its own run
+                         of the round, have the same DEF and GDS, byte for byte
+``path-breakdown-bad``   the path breakdown refuses its reports with one path's
+                         slack line cut
+``test-mode-sim``,       every clock gate passes the clock with ``scan_en`` high
+``test-mode-mutant``     and with ``test_mode`` high, and stops when idle; the
+                         mutant with one gate's test enable stuck at 0, and a
+                         unit gate's test enable stuck at 1, must each fail on
+                         their gate alone; run in CI
+``compact-*``            any target on the compact derivative, in its own build
+                         folder; ``signoff-compact`` runs its sign-offs, scan
+                         shift, four-state reset, proofs, power, spares, views
+                         and worst paths, and ``ci-compact`` its placement,
+                         floorplan and spare checks in CI
+=======================  =========================================================
 
 The first run of ``xsim`` found ``m_axis_tlast``, ``m_axis_tuser`` and
 ``m_axis_tkeep`` unknown for 408 cycles after the reset, until the first
