@@ -151,6 +151,7 @@ module sldc_slot_tb;
   longint rate_bytes;
   int     rate_first_edge;
   int     rate_keep_history;
+  int     rate_history_beats;
   longint rate_pending;
 
   // Model of the encoder's input
@@ -370,9 +371,10 @@ module sldc_slot_tb;
     expect_packet(PACKET_NOTICE, 32'hC000_0000, 32'hFFFF_FFFF, 0, 0);
   endfunction
 
-  // Byte counts of this beat and the two data beats before it. The throughput window ends at the last
-  // record end whose three beats keep as many bytes as at its start, since the slice, skid buffer and
-  // framer still hold those bytes when the last beat is taken.
+  // Byte counts of this beat and the two data beats before it. The throughput window starts at the first
+  // record end with two data beats of its stream before it, and ends at the last record end whose three
+  // beats keep as many bytes as at its start, since the slice, skid buffer and framer still hold those
+  // bytes when the last beat is taken.
   function automatic int rate_edge(logic [3:0] keep);
     return (rate_keep_history << 4 | lanes(keep)) & 12'hFFF;
   endfunction
@@ -395,13 +397,15 @@ module sldc_slot_tb;
             rate_bytes = rate_pending;
             rate_last = core_cycle;
           end
-        end else if (offered.tlast) begin
+        end else if (offered.tlast && rate_history_beats >= 2) begin
           rate_open = 1;
           rate_first_edge = rate_edge(offered.tkeep);
           rate_first = core_cycle;
           rate_last = core_cycle;
         end
         rate_keep_history = rate_edge(offered.tkeep);
+        if (rate_history_beats < 2)
+          rate_history_beats++;
       end
       if (!exact)
         model_beat(offered);
@@ -972,6 +976,7 @@ module sldc_slot_tb;
     rate_bytes = 0;
     rate_pending = 0;
     rate_keep_history = 0;
+    rate_history_beats = 0;
     #(core_period * (2 + random_below(STREAM_SCENARIO, 3)) - 0.1);
     release_core();
     wait_done($sformatf("case %s", name));
@@ -1078,6 +1083,7 @@ module sldc_slot_tb;
     rate_bytes = 0;
     rate_pending = 0;
     rate_keep_history = 0;
+    rate_history_beats = 0;
     foreach (lengths[i])
       queue_random(lengths[i]);
     wait_done($sformatf("%0d records of random bytes", lengths.size()));
@@ -1271,6 +1277,7 @@ module sldc_slot_tb;
     rate_bytes = 0;
     rate_pending = 0;
     rate_keep_history = 0;
+    rate_history_beats = 0;
     discard = 1;
     control = 1;
     reset_due = 1;
