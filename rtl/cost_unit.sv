@@ -4,8 +4,9 @@
 // a cost shift register. The terms of length 3 and more are folded into a
 // partial minimum over the eight cycles before a position's own cycle, so that
 // cycle only compares the literal with the best match. Choices go into a
-// choice ring that the emitter reads by index, and a queue of sixteen block
-// and token descriptors goes beside each ring.
+// choice ring that the emitter reads by index. A descriptor queue of
+// BLOCK_BYTES + 4 entries goes beside each ring, one entry per block, token or
+// empty record, and a token's own bits wait in a small FIFO of their own.
 module cost_unit #(
   parameter int BLOCK_BYTES = 64
 ) (
@@ -37,12 +38,22 @@ module cost_unit #(
 );
 
   localparam logic [1:0] KIND_BYTE = 2'd0;
+  localparam logic [1:0] KIND_TOKEN = 2'd1;
   // The choice ring holds the block being walked and what the emitter has still
   // to pass of blocks walked before it, the length ring the block being filled
   // and the complete blocks waiting for the walk (see the spec's Cost unit).
   localparam int RING = 3 * BLOCK_BYTES;
   localparam int ADDRESS_BITS = $clog2(RING);
-  localparam int DESCRIPTORS = 16;
+
+  // Behind a full block that the walk or the emitter spends BLOCK_BYTES cycles
+  // on, blocks of one position can arrive one a cycle. Each queue holds those,
+  // the full block itself, and the blocks of the hand-off cycles on either side
+  // (see the spec's Cost unit).
+  localparam int DESCRIPTORS = BLOCK_BYTES + 4;
+  localparam int INDEX_BITS = $clog2(DESCRIPTORS);
+  localparam int ITEM_BITS = $clog2(DESCRIPTORS + 1);
+  localparam int QUEUE_ROWS = 2 ** INDEX_BITS;
+  localparam int TOKENS = 4;
 
   // The length term reads cost(i + L') four cycles ahead, and the longest
   // band edge reads entry 24.
@@ -50,6 +61,12 @@ module cost_unit #(
 
   typedef logic [ADDRESS_BITS-1:0] address_t;
   typedef logic [ADDRESS_BITS:0] used_t;
+  typedef logic [INDEX_BITS-1:0] index_t;
+  typedef logic [ITEM_BITS-1:0] items_t;
+
+  function automatic index_t index_next(input index_t index);
+    return (index == index_t'(DESCRIPTORS - 1)) ? '0 : index + index_t'(1);
+  endfunction
 
   function automatic address_t ring_forward(input address_t base, input logic [6:0] offset);
     logic [ADDRESS_BITS:0] sum;
@@ -89,12 +106,16 @@ module cost_unit #(
     return a_valid && (!b_valid || a_value <= b_value);
   endfunction
 
-  // Descriptor payload, 48 bits
-  // A block holds its count in 6:0, record end in 7, Scheme 2 cost in 19:8,
-  // match table in 21:20, and 23:22 is zero. On the length side 47:24 holds
-  // the lengths of the eight positions before its last, and on the choice
-  // side 35:24 holds its Scheme 1 cost. A token holds opcode, address, the
-  // low data byte and value; the high data byte is used by no command.
+  // Descriptor payloads
+  // Both sides hold a block's count in 6:0, record end in 7 and match table in
+  // 9:8. The length side adds the block's count of 0xFF literals in 16:10 and
+  // the lengths of the eight positions before its last in 40:17. The choice
+  // side adds the Scheme 2 cost in 21:10 and the Scheme 1 cost in 33:22. A
+  // token or empty record has a zero payload, and a token's opcode, address,
+  // low data byte and value go into the token FIFO. The high data byte is
+  // used by no command.
+  localparam int LENGTH_BITS = 41;
+  localparam int CHOICE_BITS = 34;
 
   // Fill side
 
@@ -103,56 +124,49 @@ module cost_unit #(
   logic        new_item;
   logic        fill_done;
   logic        descriptor_free;
+  logic        token_free;
   logic        ring_free;
 
   address_t    fill_address;
   logic [6:0]  fill_index;
   logic [6:0]  fill_ff_count;
   logic [3:0]  tail [8];
-  logic [4:0]  fill_pointer;
-  logic [4:0]  length_items;
+  index_t      fill_pointer;
+  items_t      length_items;
   used_t       length_used;
 
   logic [6:0]  fill_count;
-  logic [11:0] fill_s2;
+  logic [6:0]  fill_ff_total;
   logic [23:0] fill_start;
-  logic [47:0] fill_payload;
-  logic [7:0]  unused_token_data;
+  logic [LENGTH_BITS-1:0] fill_payload;
 
-  assign descriptor_free = (length_items != 5'(DESCRIPTORS));
+  assign descriptor_free = (length_items != items_t'(DESCRIPTORS));
   assign ring_free = (length_used != used_t'(RING));
-  assign cm_ready = (cm_kind == KIND_BYTE) ? ring_free && (fill_index != 7'd0 || descriptor_free) : descriptor_free;
+  assign cm_ready = (cm_kind == KIND_BYTE) ? ring_free && (fill_index != 7'd0 || descriptor_free)
+                  : descriptor_free && (cm_kind != KIND_TOKEN || token_free);
   assign take = cm_valid && cm_ready;
   assign take_byte = take && (cm_kind == KIND_BYTE);
   assign new_item = take && !(cm_kind == KIND_BYTE && fill_index != 7'd0);
   assign fill_done = take && (cm_block_last || cm_kind != KIND_BYTE);
 
   assign fill_count = fill_index + 7'd1;
-  assign fill_s2 = {2'b00, fill_count, 3'b000} + {5'd0, fill_ff_count} + {11'd0, cm_literal_ff};
+  assign fill_ff_total = fill_ff_count + {6'd0, cm_literal_ff};
   assign fill_start = {tail[7], tail[6], tail[5][2:0], tail[4][2:0], tail[3][2:0], tail[2][2:0], tail[1][1:0], tail[0][1:0]};
-
-  assign unused_token_data = cm_token[39:32];
-
-  always_comb begin
-    if (cm_kind == KIND_BYTE) begin
-      fill_payload = {fill_start, 2'b00, cm_table, fill_s2, cm_record_last, fill_count};
-    end else begin
-      fill_payload = {cm_token[55:40], cm_token[31:0]};
-    end
-  end
+  assign fill_payload = (cm_kind == KIND_BYTE) ? {fill_start, fill_ff_total, cm_table, cm_record_last, fill_count} : '0;
 
   // Walk side
 
   logic        item_armed;
   logic        walk_active;
   logic [1:0]  item_kind;
-  logic [47:0] item_payload;
+  logic [LENGTH_BITS-1:0] item_payload;
   logic [6:0]  item_count;
+  logic [11:0] item_s2_cost;
   logic [6:0]  walk_index;
   address_t    walk_address;
   address_t    look_address;
   address_t    arm_base;
-  logic [4:0]  arm_pointer;
+  index_t      arm_pointer;
 
   logic        step_ok;
   logic        first_step;
@@ -163,11 +177,12 @@ module cost_unit #(
   logic        arm;
   logic        arm_from_fill;
   logic [1:0]  arm_kind;
-  logic [47:0] arm_payload;
+  logic [LENGTH_BITS-1:0] arm_payload;
   logic [6:0]  arm_count;
   address_t    arm_base_next;
 
   assign item_count = item_payload[6:0];
+  assign item_s2_cost = {2'b00, item_count, 3'b000} + {5'd0, item_payload[16:10]};
   assign first_step = item_armed && step_ok;
   assign step = walk_active || first_step;
   assign walking = walk_active || (first_step && item_kind == KIND_BYTE);
@@ -184,9 +199,11 @@ module cost_unit #(
 
   // Choice side
 
-  logic [4:0]  done_pointer;
-  logic [4:0]  read_pointer;
-  logic [4:0]  choice_items;
+  index_t      done_pointer;
+  index_t      read_pointer;
+  items_t      choice_items;
+  items_t      choice_written;
+  items_t      choice_written_next;
   used_t       choice_used;
   address_t    choice_base;
   logic        release_item;
@@ -200,7 +217,7 @@ module cost_unit #(
   assign release_block = release_item && (cs_kind == KIND_BYTE);
   assign passed = (cs_valid && cs_kind == KIND_BYTE) ? cs_choice_index : 7'd0;
   assign choice_room = ({1'b0, choice_used} + (ADDRESS_BITS + 2)'(item_count)) <= ((ADDRESS_BITS + 2)'(RING) + (ADDRESS_BITS + 2)'(passed));
-  assign step_ok = (choice_items != 5'(DESCRIPTORS)) && (item_kind != KIND_BYTE || choice_room);
+  assign step_ok = (choice_items != items_t'(DESCRIPTORS)) && (item_kind != KIND_BYTE || choice_room);
 
   // Unit clock, stopped while the unit has no work
   // The stage values of the partial minimum load in every cycle, valid or
@@ -241,8 +258,8 @@ module cost_unit #(
       fill_address <= '0;
       fill_index <= 7'd0;
       fill_ff_count <= 7'd0;
-      fill_pointer <= 5'd0;
-      length_items <= 5'd0;
+      fill_pointer <= '0;
+      length_items <= '0;
       length_used <= '0;
       for (int k = 0; k < 8; k++) begin
         tail[k] <= 4'd0;
@@ -259,10 +276,10 @@ module cost_unit #(
       end
 
       if (fill_done) begin
-        fill_pointer <= fill_pointer + 5'd1;
+        fill_pointer <= index_next(fill_pointer);
       end
 
-      length_items <= length_items + {4'd0, new_item} - {4'd0, finish};
+      length_items <= length_items + items_t'(new_item) - items_t'(finish);
       length_used <= length_used + used_t'(take_byte) - (block_finish ? used_t'(item_count) : '0);
     end
   end
@@ -301,26 +318,26 @@ module cost_unit #(
 
   // Length descriptors
 
-  logic [1:0]  length_kind [DESCRIPTORS];
-  logic [47:0] length_payload [DESCRIPTORS];
+  logic [1:0]  length_kind [QUEUE_ROWS];
+  logic [LENGTH_BITS-1:0] length_payload [QUEUE_ROWS];
 
   // The descriptors' shared input stays at zero until a block's fill is
   // done, so that the growing payload does not toggle every descriptor's
   // data pins at each byte.
   logic [1:0]  descriptor_kind;
-  logic [47:0] descriptor_payload;
+  logic [LENGTH_BITS-1:0] descriptor_payload;
 
   assign descriptor_kind = fill_done ? cm_kind : 2'd0;
-  assign descriptor_payload = fill_done ? fill_payload : 48'd0;
+  assign descriptor_payload = fill_done ? fill_payload : '0;
 
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_length_descriptor
     logic        descriptor_clk;
     logic [1:0]  kind;
-    logic [47:0] payload;
+    logic [LENGTH_BITS-1:0] payload;
 
     clock_gate u_gate (
       .clk(unit_clk),
-      .enable(fill_done && (fill_pointer[3:0] == 4'(d))),
+      .enable(fill_done && (fill_pointer == index_t'(d))),
       .test_enable(scan_en),
       .gated_clk(descriptor_clk)
     );
@@ -334,8 +351,74 @@ module cost_unit #(
     assign length_payload[d] = payload;
   end
 
-  assign arm_kind = arm_from_fill ? cm_kind : length_kind[arm_pointer[3:0]];
-  assign arm_payload = arm_from_fill ? fill_payload : length_payload[arm_pointer[3:0]];
+  // The pointers stay below DESCRIPTORS, so the rows past it are never read.
+  // They repeat the last rows, as the choice ring's view does below.
+  for (genvar d = DESCRIPTORS; d < QUEUE_ROWS; d++) begin : g_length_repeat
+    assign length_kind[d] = length_kind[d - (QUEUE_ROWS - DESCRIPTORS)];
+    assign length_payload[d] = length_payload[d - (QUEUE_ROWS - DESCRIPTORS)];
+  end
+
+  // Token FIFO
+  // Tokens leave the queues in stream order, so the emitter's token is always
+  // the FIFO's head. Its input is zero between writes, as for the descriptors.
+
+  localparam int TOKEN_BITS = $clog2(TOKENS);
+
+  logic        token_write;
+  logic        token_read;
+  logic [TOKEN_BITS-1:0] token_in_pointer;
+  logic [TOKEN_BITS-1:0] token_out_pointer;
+  logic [TOKEN_BITS:0]   token_items;
+  logic [47:0] token_input;
+  logic [47:0] token_entry [TOKENS];
+  logic [7:0]  unused_token_data;
+
+  assign token_free = (token_items != (TOKEN_BITS + 1)'(TOKENS));
+  assign token_write = fill_done && (cm_kind == KIND_TOKEN);
+  assign token_read = release_item && (cs_kind == KIND_TOKEN);
+  assign token_input = token_write ? {cm_token[55:40], cm_token[31:0]} : 48'd0;
+  assign unused_token_data = cm_token[39:32];
+
+  for (genvar t = 0; t < TOKENS; t++) begin : g_token
+    logic        token_clk;
+    logic [47:0] entry;
+
+    clock_gate u_gate (
+      .clk(unit_clk),
+      .enable(token_write && (token_in_pointer == TOKEN_BITS'(t))),
+      .test_enable(scan_en),
+      .gated_clk(token_clk)
+    );
+
+    always_ff @(posedge token_clk) begin
+      entry <= token_input;
+    end
+
+    assign token_entry[t] = entry;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_in_pointer <= '0;
+      token_out_pointer <= '0;
+      token_items <= '0;
+    end else begin
+      if (token_write) begin
+        token_in_pointer <= token_in_pointer + TOKEN_BITS'(1);
+      end
+
+      if (token_read) begin
+        token_out_pointer <= token_out_pointer + TOKEN_BITS'(1);
+      end
+
+      token_items <= token_items + (TOKEN_BITS + 1)'(token_write) - (TOKEN_BITS + 1)'(token_read);
+    end
+  end
+
+  assign cs_token = {token_entry[token_out_pointer][47:32], 8'h00, token_entry[token_out_pointer][31:0]};
+
+  assign arm_kind = arm_from_fill ? cm_kind : length_kind[arm_pointer];
+  assign arm_payload = arm_from_fill ? fill_payload : length_payload[arm_pointer];
 
   // Walk state
 
@@ -346,7 +429,7 @@ module cost_unit #(
       item_kind <= KIND_BYTE;
       walk_index <= 7'd0;
       arm_base <= '0;
-      arm_pointer <= 5'd0;
+      arm_pointer <= '0;
     end else begin
       if (arm) begin
         item_armed <= 1'b1;
@@ -359,7 +442,7 @@ module cost_unit #(
       if (arm) begin
         item_kind <= arm_kind;
         walk_index <= arm_count - 7'd1;
-        arm_pointer <= arm_pointer + 5'd1;
+        arm_pointer <= index_next(arm_pointer);
         if (arm_kind == KIND_BYTE) begin
           arm_base <= arm_base_next;
         end
@@ -418,16 +501,20 @@ module cost_unit #(
 
   assign look_read = (walk_index >= 7'd9) ? look_entry : 7'd0;
 
+  logic [23:0] arm_tail;
+
+  assign arm_tail = arm_payload[40:17];
+
   always_ff @(posedge unit_clk) begin
     if (arm) begin
-      look[8] <= {3'd0, arm_payload[47:44]};
-      look[7] <= {3'd0, arm_payload[43:40]};
-      look[6] <= {4'd0, arm_payload[39:37]};
-      look[5] <= {4'd0, arm_payload[36:34]};
-      look[4] <= {4'd0, arm_payload[33:31]};
-      look3 <= {arm_payload[30:28] >= 3'd4, arm_payload[30:28] >= 3'd3, arm_payload[30:28] >= 3'd2};
-      look2 <= {arm_payload[27:26] >= 2'd3, arm_payload[27:26] >= 2'd2};
-      look1 <= arm_payload[25:24] >= 2'd2;
+      look[8] <= {3'd0, arm_tail[23:20]};
+      look[7] <= {3'd0, arm_tail[19:16]};
+      look[6] <= {4'd0, arm_tail[15:13]};
+      look[5] <= {4'd0, arm_tail[12:10]};
+      look[4] <= {4'd0, arm_tail[9:7]};
+      look3 <= {arm_tail[6:4] >= 3'd4, arm_tail[6:4] >= 3'd3, arm_tail[6:4] >= 3'd2};
+      look2 <= {arm_tail[3:2] >= 2'd3, arm_tail[3:2] >= 2'd2};
+      look1 <= arm_tail[1:0] >= 2'd2;
     end else if (walking) begin
       look[8] <= look_read;
       for (int m = 4; m < 8; m++) begin
@@ -788,28 +875,37 @@ module cost_unit #(
   end
 
   // Choice state
+  // cs_valid is a register of its own, since the two pointers are equal both
+  // when no descriptor waits and when all of them do.
+
+  assign choice_written_next = choice_written + items_t'(finish) - items_t'(release_item);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_pointer <= 5'd0;
-      read_pointer <= 5'd0;
-      choice_items <= 5'd0;
+      done_pointer <= '0;
+      read_pointer <= '0;
+      choice_items <= '0;
+      choice_written <= '0;
       choice_used <= '0;
       choice_base <= '0;
+      cs_valid <= 1'b0;
     end else begin
       if (finish) begin
-        done_pointer <= done_pointer + 5'd1;
+        done_pointer <= index_next(done_pointer);
       end
 
       if (release_item) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= index_next(read_pointer);
       end
+
+      choice_written <= choice_written_next;
+      cs_valid <= (choice_written_next != '0);
 
       if (release_block) begin
         choice_base <= ring_forward(choice_base, cs_count);
       end
 
-      choice_items <= choice_items + {4'd0, first_step} - {4'd0, release_item};
+      choice_items <= choice_items + items_t'(first_step) - items_t'(release_item);
       choice_used <= choice_used + ((first_step && item_kind == KIND_BYTE) ? used_t'(item_count) : '0)
                      - (release_block ? used_t'(cs_count) : '0);
     end
@@ -817,22 +913,23 @@ module cost_unit #(
 
   // Choice descriptors
 
-  logic [1:0]  choice_kind [DESCRIPTORS];
-  logic [47:0] choice_payload [DESCRIPTORS];
-  logic [47:0] done_payload;
+  logic [1:0]  choice_kind [QUEUE_ROWS];
+  logic [CHOICE_BITS-1:0] choice_payload [QUEUE_ROWS];
+  logic [CHOICE_BITS-1:0] done_payload;
 
-  // Zero between finishes, for the same reason as the length descriptors
-  assign done_payload = !finish ? 48'd0
-                      : (item_kind == KIND_BYTE) ? {12'd0, cost_new, item_payload[23:0]} : item_payload;
+  // Zero between finishes, for the same reason as the length descriptors.
+  // The Scheme 2 cost comes from the registered item, so only the Scheme 1
+  // cost follows the walk's last compare.
+  assign done_payload = block_finish ? {cost_new, item_s2_cost, item_payload[9:0]} : '0;
 
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_choice_descriptor
     logic        descriptor_clk;
     logic [1:0]  kind;
-    logic [47:0] payload;
+    logic [CHOICE_BITS-1:0] payload;
 
     clock_gate u_gate (
       .clk(unit_clk),
-      .enable(finish && (done_pointer[3:0] == 4'(d))),
+      .enable(finish && (done_pointer == index_t'(d))),
       .test_enable(scan_en),
       .gated_clk(descriptor_clk)
     );
@@ -846,19 +943,22 @@ module cost_unit #(
     assign choice_payload[d] = payload;
   end
 
+  for (genvar d = DESCRIPTORS; d < QUEUE_ROWS; d++) begin : g_choice_repeat
+    assign choice_kind[d] = choice_kind[d - (QUEUE_ROWS - DESCRIPTORS)];
+    assign choice_payload[d] = choice_payload[d - (QUEUE_ROWS - DESCRIPTORS)];
+  end
+
   // Emitter side
 
-  logic [47:0] head;
+  logic [CHOICE_BITS-1:0] head;
 
-  assign head = choice_payload[read_pointer[3:0]];
-  assign cs_valid = (done_pointer != read_pointer);
-  assign cs_kind = choice_kind[read_pointer[3:0]];
+  assign head = choice_payload[read_pointer];
+  assign cs_kind = choice_kind[read_pointer];
   assign cs_count = head[6:0];
   assign cs_record_last = head[7];
-  assign cs_s2_cost = head[19:8];
-  assign cs_table = head[21:20];
-  assign cs_s1_cost = head[35:24];
-  assign cs_token = {head[47:32], 8'h00, head[31:0]};
+  assign cs_table = head[9:8];
+  assign cs_s2_cost = head[21:10];
+  assign cs_s1_cost = head[33:22];
 
   // The emitter's index stays inside a block, so the address stays inside the
   // ring and the rows past it are never read. They repeat the last rows rather
@@ -897,8 +997,52 @@ module cost_unit #(
   ring_bounds: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({take_byte, fill_index, length_used, choice_used, length_items, choice_items, cs_valid, cs_kind}))
     (length_used <= used_t'(RING)) && ({1'b0, choice_used} <= (ADDRESS_BITS + 2)'(RING) + (ADDRESS_BITS + 2)'(passed))
-      && (length_items <= 5'(DESCRIPTORS)) && (choice_items <= 5'(DESCRIPTORS))
+      && (length_items <= items_t'(DESCRIPTORS)) && (choice_items <= items_t'(DESCRIPTORS))
+      && (fill_pointer < index_t'(DESCRIPTORS)) && (arm_pointer < index_t'(DESCRIPTORS))
+      && (done_pointer < index_t'(DESCRIPTORS)) && (read_pointer < index_t'(DESCRIPTORS))
   ) else $error("cost_unit: ring or descriptor count out of range");
+
+  // Queue counts against their pointers
+  // A length descriptor counts from its block's first byte to its walk's end,
+  // a choice descriptor from its walk's first step to its release. Equal
+  // length pointers must mean that none waits, since arm_from_fill takes them
+  // so. That holds because an idle walk arms a written descriptor at once.
+
+  logic [INDEX_BITS:0] length_waiting;
+  logic [INDEX_BITS:0] choice_waiting;
+
+  assign length_waiting = (fill_pointer >= arm_pointer) ? {1'b0, fill_pointer} - {1'b0, arm_pointer}
+                        : {1'b0, fill_pointer} + (INDEX_BITS + 1)'(DESCRIPTORS) - {1'b0, arm_pointer};
+  assign choice_waiting = (done_pointer >= read_pointer) ? {1'b0, done_pointer} - {1'b0, read_pointer}
+                        : {1'b0, done_pointer} + (INDEX_BITS + 1)'(DESCRIPTORS) - {1'b0, read_pointer};
+
+  length_queue_count: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({fill_index, fill_pointer, arm_pointer, length_items, item_armed, walk_active}))
+    (INDEX_BITS + 2)'(length_items) == (INDEX_BITS + 2)'(length_waiting) + (INDEX_BITS + 2)'(fill_index != 7'd0)
+                                      + (INDEX_BITS + 2)'(item_armed || walk_active)
+  ) else $error("cost_unit: %0d length descriptors counted, pointers %0d and %0d", length_items, fill_pointer, arm_pointer);
+
+  choice_queue_count: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({done_pointer, read_pointer, choice_items, choice_written, cs_valid, walk_active}))
+    ((INDEX_BITS + 2)'(choice_items) == (INDEX_BITS + 2)'(choice_written) + (INDEX_BITS + 2)'(walk_active))
+      && (cs_valid == (choice_written != '0))
+      && (choice_waiting == ((choice_written == items_t'(DESCRIPTORS)) ? '0 : (INDEX_BITS + 1)'(choice_written)))
+  ) else $error("cost_unit: %0d choice descriptors counted, pointers %0d and %0d", choice_written, done_pointer, read_pointer);
+
+  // Token FIFO checks
+  // Every token descriptor has its token in the FIFO, and the FIFO neither
+  // overflows nor underflows.
+
+  token_bounds: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({token_items, token_write, token_read}))
+    (token_items <= (TOKEN_BITS + 1)'(TOKENS)) && !(token_write && !token_read && token_items == (TOKEN_BITS + 1)'(TOKENS))
+      && !(token_read && token_items == '0)
+  ) else $error("cost_unit: token FIFO of %0d entries written when full or read when empty", token_items);
+
+  token_at_head: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({cs_valid, cs_kind, token_items}))
+    (cs_valid && cs_kind == KIND_TOKEN) |-> (token_items != '0)
+  ) else $error("cost_unit: token descriptor at the head with the token FIFO empty");
 
   choice_passed: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({take_byte, fill_index, length_used, choice_used, length_items, choice_items, cs_valid, cs_kind}))
@@ -912,6 +1056,7 @@ module cost_unit #(
   unit_gate_holds_fill: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
     !unit_active |=> $stable({fill_address, fill_index, fill_ff_count, fill_pointer, length_items, length_used,
+                              token_in_pointer, token_out_pointer, token_items,
                               tail[0], tail[1], tail[2], tail[3], tail[4], tail[5], tail[6], tail[7]})
   ) else $error("cost_unit: register changed while the unit gate was closed");
 
@@ -955,13 +1100,13 @@ module cost_unit #(
 
   unit_gate_holds_choice: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
-    !unit_active |=> $stable({done_pointer, read_pointer, choice_items, choice_used, choice_base})
+    !unit_active |=> $stable({done_pointer, read_pointer, choice_items, choice_written, choice_used, choice_base, cs_valid})
   ) else $error("cost_unit: register changed while the unit gate was closed");
 
   // The ring and descriptor gates open on one of these terms and an address.
   unit_gate_inner: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
-    !unit_active |-> !(|{take_byte, fill_done, arm, walking, finish})
+    !unit_active |-> !(|{take_byte, fill_done, arm, walking, finish, token_write})
   ) else $error("cost_unit: clock gate or macro enabled while the unit gate was closed");
 
 endmodule
