@@ -199,9 +199,11 @@ bench-rate-96:
 
 # RTL assertions
 # Each patch breaks, in a copy of the RTL, what one of the RTL's own
-# assertions guards: the engine's read position loaded one too high, and a
-# match table read that no fetch went ahead of. The bench's latency run must
-# then stop on that assertion.
+# assertions guards: the engine's read position loaded one too high, a match
+# table read that no fetch went ahead of, and in the cost unit a queue count
+# that misses an item, a descriptor pointer that passes the queue's end, and
+# a token FIFO that overflows or loses its tokens. The bench's latency run,
+# or the run named with the patch, must then stop on that assertion.
 RTL_BAD := $(CHECKS)/rtl_assertions_bad
 RTL_BAD_CASE := tests/cases/rtl_assertions_bad
 
@@ -209,12 +211,12 @@ RTL_BAD_CASE := tests/cases/rtl_assertions_bad
 # the unit gates held open must stop on that unit's gate assertion.
 RUN_BENCH_GATES_OPEN := $(PYTHON) scripts/run_bench.py --command '$(SIM_BENCH_GATES_OPEN)' --error-prefix '$(SIM_ERROR_PREFIX)'
 
-# $(call rtl_bad_run,patch,expected message[,runner])
+# $(call rtl_bad_run,patch,expected message[,runner[,bench items]])
 define rtl_bad_run
 	rm -rf $(RTL_BAD)/$(1) && mkdir -p $(RTL_BAD)/$(1)
 	cp --parents $(RTL_SOURCES) $(RTL_BAD)/$(1)/
 	patch -p1 -s -F0 --no-backup-if-mismatch -d $(RTL_BAD)/$(1) < $(RTL_BAD_CASE)/$(1).patch
-	$(or $(3),$(RUN_BENCH)) --top sldc_enc_tb --out $(RTL_BAD)/$(1)/sim --plusarg +test=latency --expect-fail '$(2)' \
+	$(or $(3),$(RUN_BENCH)) --top sldc_enc_tb --out $(RTL_BAD)/$(1)/sim --plusarg +test=$(or $(4),latency) --expect-fail '$(2)' \
 	    $(MODEL_FILES) $(addprefix $(RTL_BAD)/$(1)/,$(RTL_SOURCES)) $(BENCH_FILES)
 endef
 
@@ -224,6 +226,11 @@ GATE_HOLDS := register changed while the unit gate was closed
 rtl-assertions-bad:
 	$(call rtl_bad_run,history_load,compare_engine: read position)
 	$(call rtl_bad_run,fetch_late,match_store: read of table)
+	$(call rtl_bad_run,length_count,cost_unit: 0 length descriptors counted)
+	$(call rtl_bad_run,choice_count,cost_unit: 0 choice descriptors counted)
+	$(call rtl_bad_run,pointer_wrap,cost_unit: ring or descriptor count out of range,,short_rates)
+	$(call rtl_bad_run,token_order,cost_unit: token descriptor at the head)
+	$(call rtl_bad_run,token_overflow,cost_unit: token FIFO of 5 entries written when full,,commands)
 	$(call rtl_bad_run,framer_gate,input_framer: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
 	$(call rtl_bad_run,candidate_gate,candidate_unit: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
 	$(call rtl_bad_run,comparator_gate,comparator: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
