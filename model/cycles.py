@@ -19,7 +19,9 @@ CANDIDATE_DELAY = 5
 RESULT_DELAY = 8
 COST_DELAY = 0
 RING_BLOCKS = 3
-DESCRIPTORS = 16
+# Descriptors per cost unit queue, BLOCK_BYTES + DESCRIPTOR_MARGIN, and the token FIFO beside them
+DESCRIPTOR_MARGIN = 4
+TOKENS = 4
 MATCH_TABLES = 3
 TABLE_WORDS = 256
 ORDER_EXTRA = 2
@@ -61,7 +63,7 @@ class Entry:
 
 
 class Ring:
-    """Entries counted in positions, and the queue of block descriptors beside them."""
+    """Entries counted in positions, and the queue of block, token and empty record descriptors beside them."""
 
     def __init__(self, entries, descriptors):
         self.entries = entries
@@ -301,6 +303,7 @@ class Core:
         self.blocks = 0
         self.length = Ring(ring_entries, descriptors)
         self.choice = Ring(ring_entries, descriptors)
+        self.tokens = 0
         self.cost_queue = collections.deque()
         self.costing = None
         self.emit_queue = collections.deque()
@@ -410,6 +413,8 @@ class Core:
             self.freed.append(lambda: self.choice.free(0, blocks=1))
             if entry.kind == "block":
                 self.freed.append(lambda: self.used.__setitem__(entry.table, self.used[entry.table] - entry.arrived))
+            if entry.kind == "token":
+                self.freed.append(lambda: setattr(self, "tokens", self.tokens - 1))
             self.emitting = None
 
     # Cost unit, choice ring entries for the whole block at its first step
@@ -457,12 +462,15 @@ class Core:
         if first:
             if length.blocks >= length.descriptors:
                 return
+            if entry.kind == "token" and self.tokens >= TOKENS:
+                return
             if block:
                 table = self.choose_table()
                 if table is None:
                     return
                 entry.table = self.last_table = table
             length.blocks += 1
+            self.tokens += entry.kind == "token"
             self.cost_queue.append(entry)
         if block:
             length.used += 1
@@ -510,6 +518,8 @@ class Core:
                              f" ({self.length.used} of {self.length.entries} in use)")
             elif first and self.length.blocks >= self.length.descriptors:
                 waits.append("the comparator waits for a length ring descriptor")
+            elif first and entry.kind == "token" and self.tokens >= TOKENS:
+                waits.append("the comparator waits for room in the token FIFO")
             elif first and entry.kind == "block" and self.choose_table() is None:
                 waits.append("the comparator waits for room in a match table")
         if self.cost_queue and self.costing is None:
@@ -573,7 +583,8 @@ def simulate(beats, block_bytes=model.BLOCK_BYTES, core=Core, input_valid=lambda
     model.Encoder(block_bytes, trace=trace, items=items).feed(beats)
 
     framer = Framer(beats, block_bytes, input_valid)
-    units = core(items, block_plans(trace, items), block_bytes, RING_BLOCKS * block_bytes, DESCRIPTORS, output_ready)
+    units = core(items, block_plans(trace, items), block_bytes, RING_BLOCKS * block_bytes,
+                 block_bytes + DESCRIPTOR_MARGIN, output_ready)
     still = 0
     last_moved = 0
     cycle = 0
@@ -686,6 +697,13 @@ def full_and_short(block_bytes, short, total=11_000):
     return random_records(group * (total // sum(group)))
 
 
+def short_and_full(block_bytes, count=1500, seed=21):
+    """Records of random bytes whose lengths are drawn alike from 1 to 8 and BLOCK_BYTES + 1."""
+    source = Source(seed)
+    lengths = list(range(1, 9)) + [block_bytes + 1]
+    return random_records([source.random.choice(lengths) for _ in range(count)])
+
+
 # Each stream is built for the BLOCK_BYTES of the column.
 STREAMS = [
     ("records of 4,096 bytes", lambda block_bytes: long_records()),
@@ -700,12 +718,13 @@ STREAMS = [
     ("random, BB + 1 then 5 of 1", lambda block_bytes: full_and_short(block_bytes, 5)),
     ("random, records of 1 to 300", lambda block_bytes: random_random_lengths()),
     ("random, records of 100 and 1", lambda block_bytes: random_records([100, 1] * 110)),
-    ("random, BB + 1 then 13 of 1", lambda block_bytes: full_and_short(block_bytes, 13)),
-    ("random, BB + 1 then 14 of 1", lambda block_bytes: full_and_short(block_bytes, 14)),
+    ("random, BB + 1 then 2 x BB of 1", lambda block_bytes: full_and_short(block_bytes, 2 * block_bytes)),
+    ("random, 1 to 8 bytes and full blocks", lambda block_bytes: short_and_full(block_bytes)),
 ]
 
 # BLOCK_BYTES of the second column, the largest legal value
 WIDE_BLOCK_BYTES = 96
+LABEL_WIDTH = 36
 
 
 def table_text():
@@ -714,21 +733,22 @@ def table_text():
     for label, stream in STREAMS:
         rows.append((label, rate(stream(model.BLOCK_BYTES))))
         wide.append(rate(stream(WIDE_BLOCK_BYTES), block_bytes=WIDE_BLOCK_BYTES))
-    rule = "   " + "  ".join("=" * width for width in (30, 14, 14, 12, 14, 12))
+    rule = "   " + "  ".join("=" * width for width in (LABEL_WIDTH, 14, 14, 12, 14, 12))
+    pad = " " * (LABEL_WIDTH + 5)
     lines = [
         ".. generated by model/cycles.py; do not edit",
         "",
         ".. table:: Throughput from the cycle model, output always ready, input at full rate",
         "",
         rule,
-        f"   stream                          bytes per       records per     longest       bytes per       longest",
-        f"                                   1000 cycles     1000 cycles     input gap     1000 cycles     input gap",
-        f"                                   at {model.BLOCK_BYTES:<3d}          at {model.BLOCK_BYTES:<3d}          at {model.BLOCK_BYTES:<3d}"
+        f"   {'stream':{LABEL_WIDTH}s}  bytes per       records per     longest       bytes per       longest",
+        f"{pad}1000 cycles     1000 cycles     input gap     1000 cycles     input gap",
+        f"{pad}at {model.BLOCK_BYTES:<3d}          at {model.BLOCK_BYTES:<3d}          at {model.BLOCK_BYTES:<3d}"
         f"        at {WIDE_BLOCK_BYTES:<3d}          at {WIDE_BLOCK_BYTES}",
         rule,
     ]
     for (label, result), result_wide in zip(rows, wide):
-        lines.append(f"   {label:30s}  {result['bytes_per_1000']:14.0f}  {result['records_per_1000']:14.1f}"
+        lines.append(f"   {label:{LABEL_WIDTH}s}  {result['bytes_per_1000']:14.0f}  {result['records_per_1000']:14.1f}"
                      f"  {result['longest_gap']:12d}  {result_wide['bytes_per_1000']:14.0f}"
                      f"  {result_wide['longest_gap']:12d}")
     lines += [
@@ -737,7 +757,8 @@ def table_text():
         f"The figures are from ``python3 model/cycles.py`` with ``BLOCK_BYTES`` (BB) of {model.BLOCK_BYTES}"
         f" and of {WIDE_BLOCK_BYTES}, a framer queue of 2 x ``BLOCK_BYTES`` entries behind a two-beat skid"
         f" buffer, length ring and choice ring of {RING_BLOCKS} x ``BLOCK_BYTES`` entries with"
-        f" {DESCRIPTORS} block descriptors each, {MATCH_TABLES} match tables of {TABLE_WORDS} words"
+        f" BB + {DESCRIPTOR_MARGIN} descriptors each and a token FIFO of {TOKENS} entries,"
+        f" {MATCH_TABLES} match tables of {TABLE_WORDS} words"
         f" counted in words, {CANDIDATE_DELAY} cycles from the framer's hand-off to the comparator and"
         f" {RESULT_DELAY} more to a position's write where no run holds it, and"
         f" {FIFO_LATENCY + 1} cycles from an emitter step to the output beat. Bytes are counted as taken"
@@ -753,14 +774,18 @@ def table_text():
         " and one more where a block's first symbol would carry two control symbols. It reads the match"
         " table at each symbol and skips a read in a cycle where the comparator writes the same table.",
         "",
-        "No stream in the table loses an input cycle to the skipped reads. The emitter takes a copy in"
+        "Above the last two rows, no stream loses an input cycle to the skipped reads. The emitter takes a copy in"
         " one cycle, so on blocks with copies it runs ahead of the comparator and then waits for the"
         " next block.",
         "",
-        f"The last two rows show the limit of the {DESCRIPTORS} descriptors of each cost unit queue: each"
-        " block takes one, however short. Behind a full block that the emitter still sends, a record of"
-        " BB + 1 bytes and thirteen one-byte records keep the rate; with fourteen, fifteen one-byte"
-        " blocks fill both queues and the input waits.",
+        "The last two rows load the cost unit's descriptor queues, where each block takes one entry"
+        " however short. In the first, one-byte records arrive one a cycle behind each full block, and"
+        " the queues hold them at 48. At 96 the comparator waits for a match table instead: three tables"
+        " hold few full blocks, and the emitter skips a read in each cycle where the comparator writes"
+        " its table. The queues then fill behind the emitter as well, but deeper ones gain nothing. The second row draws each record's length alike from 1 to 8 and BB + 1 over 1,500"
+        " records. It loses rate to the rings at 48, whose 3 x BB entries fill where a run of full blocks"
+        " follows many short ones, and to the match tables at 96. Queues of any depth give the same"
+        " figures on both rows.",
         "",
     ]
     return "\n".join(lines), rows
