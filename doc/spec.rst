@@ -171,10 +171,29 @@ them, and the cost unit frees a block's entries when its walk ends. The cost
 unit takes all *n* choice ring entries of a block at its first step, since
 that step writes the block's last entry, and the emitter frees each entry as
 it passes it. The two rings share addresses: a block's choice entries sit at
-its length entries' addresses. A queue of sixteen block descriptors goes
-beside each ring, and tokens and empty records take a descriptor and no
-entries. The byte buffer frees each byte as the candidate unit takes its
-position.
+its length entries' addresses. A descriptor queue of ``BLOCK_BYTES`` + 4
+entries goes beside each ring, with one descriptor for each block, token or
+empty record. Tokens and empty records take no ring entries. The byte buffer
+frees each byte as the candidate unit takes its position.
+
+The descriptors are narrow, since the queues are deep:
+
+================  ====  ====================================================
+descriptor        bits  contents
+================  ====  ====================================================
+length            43    kind, count, record end, match table, count of 0xFF
+                        literals, lengths of the eight positions before the
+                        block's last (for arming the walk)
+choice            36    kind, count, record end, match table, Scheme 2 and
+                        Scheme 1 costs
+token FIFO entry  48    opcode, address, low data byte and value
+================  ====  ====================================================
+
+A token's descriptors carry only its kind. Its bits wait in a token FIFO of
+four entries, which the emitter reads from its head, because tokens leave the
+queues in stream order. The comparator hands over a token only when the FIFO
+has room. The Scheme 2 cost is formed from the walked block's length
+descriptor when its walk ends.
 
 The rings are sized for random data, which goes out in Scheme 2 at one
 emitter cycle a position, as fast as the walk. The choice ring holds the
@@ -207,6 +226,37 @@ the walk never waited for choice ring room and the length ring was never
 full. On a longer run of random records of 1 to 300 bytes (60,000 bytes) at
 48, the choice ring filled (144) for 60 cycles of walk, which the buffers in
 front absorbed without an input gap over four cycles.
+
+The descriptor queues count items, not positions, and every block takes one
+entry however short. Behind a full block that the walk or the emitter spends
+``BLOCK_BYTES`` cycles on, blocks of one position can arrive one a cycle. The
+choice queue must therefore hold the full block, the ``BLOCK_BYTES`` blocks
+walked while the emitter sends it, and one block for each of three hand-off
+cycles: from a walk's end to the emitter's first read of the block, the
+control symbol cycle before it, and the release, after which the entry is
+free one cycle later. That gives ``BLOCK_BYTES`` + 4. The length queue holds
+the block being walked, the blocks that arrive meanwhile and the block being
+filled, which is two fewer, and both queues are given the same size. A probe
+run of the RTL with queues of 3 x ``BLOCK_BYTES`` entries found these largest
+counts, on streams of random bytes over windows of about 6,500 bytes (three
+seeds for the mixed lengths):
+
+===========  ==================================  ======  ======
+BLOCK_BYTES  stream                              length  choice
+===========  ==================================  ======  ======
+48           BB + 1, then 2 x BB records of 1    48      48
+48           lengths 1 to 8 and BB + 1, mixed    26      26
+48           random lengths 1 to 300             4       4
+96           BB + 1, then 2 x BB records of 1    96      157
+96           lengths 1 to 8 and BB + 1, mixed    26      29
+96           random lengths 1 to 300             4       4
+===========  ==================================  ======  ======
+
+The choice count of 157 at 96 is not a hand-off effect. On that stream the
+match tables limit the rate (Throughput), the emitter falls behind by its
+skipped reads, and blocks gather in the choice queue. With ``BLOCK_BYTES`` + 4
+entries the queue fills and the walk waits, at the same input rate as with
+the deeper queue.
 
 Candidate unit
 --------------
@@ -502,20 +552,32 @@ the start. The skid buffer and framer still hold those bytes when the last
 beat is taken, so they cancel, and a stream at one byte a cycle reads exactly
 1000.
 
-The descriptor queues still count blocks, and that limits the rate on
-streams with many short records. Behind a full block that the emitter still
-sends, each one-byte record takes a descriptor of each queue. A record of
-``BLOCK_BYTES`` + 1 random bytes (a full block and a block of one) followed by
-up to 13 one-byte records keeps the rate. With 14 or more, the sixteen
-descriptors of both queues fill and the input waits, which gives 656 bytes per
-1000 cycles with gaps of 37 cycles at 48 and 578 with gaps of 85 at 96 in the
-cycle model. The testbench's ``descriptor_limit`` figure gives the RTL's rate
-on that stream at 48. Queues that always suffice would need about
-``BLOCK_BYTES`` descriptors of 48 bits each. The match tables leave little
-margin at 96, where three tables hold eight full blocks: in a probe run of
-60,000 random bytes in records of 1 to 300 at 96, the comparator waited 209
-cycles for a table behind the emitter, which had fallen behind by its skipped
-reads, and the input had one gap of 15 cycles (999.7 bytes per 1000 cycles).
+Behind a full block that the emitter still sends, each one-byte record takes
+an entry of each descriptor queue, and the queues of ``BLOCK_BYTES`` + 4
+entries (Blocks) hold as many as can arrive. The testbench's
+``descriptor_limit`` stream, records of ``BLOCK_BYTES`` + 1 random bytes (a
+full block and a block of one) each followed by fourteen one-byte records,
+runs at 1000 bytes per 1000 cycles at 48. Records of ``BLOCK_BYTES`` + 1
+bytes each followed by 2 x ``BLOCK_BYTES`` one-byte records give 1000 in a
+probe run of the RTL and 999 in the cycle model at 48.
+
+The rings and the match tables still limit some mixes of short records and
+full blocks. With record lengths drawn alike from 1 to 8 and
+``BLOCK_BYTES`` + 1, the cycle model gives 942 bytes per 1000 cycles with gaps
+of 48 cycles at 48, where the 3 x ``BLOCK_BYTES`` entries of the rings fill
+when a run of full blocks follows many short records. Probe runs of the RTL
+on such streams gave 960 to 1000 at 48, by seed. At 96 the match tables are
+the limit, because three tables hold only eight full blocks and the emitter
+skips a read in every cycle where the comparator writes the table it reads.
+The same mix gives 948 in the model and 964 to 975 in probe runs of the RTL,
+and records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x
+``BLOCK_BYTES`` one-byte records give 862 in the model and 893 in the RTL,
+with gaps of 56 cycles in the model. Deeper descriptor queues change none of
+these figures. The tables leave little margin at 96 on other streams too: in a
+probe run of 60,000 random bytes in records of 1 to 300 at 96, the comparator
+waited 209 cycles for a table behind the emitter, which had fallen behind by
+its skipped reads, and the input had one gap of 15 cycles (999.7 bytes per
+1000 cycles).
 
 The table below is from a run of the cycle model of the block hand-offs (``model/cycles.py``).
 

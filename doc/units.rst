@@ -154,7 +154,10 @@ cs_choice                       7      choice at that index, same cycle
 
 ``cs_ready`` is the emitter's release of the block at its end, which frees
 its entries of the choice ring. The length ring and the choice ring each hold
-3 x ``BLOCK_BYTES`` entries, with a queue of sixteen block descriptors.
+3 x ``BLOCK_BYTES`` entries, with a queue of ``BLOCK_BYTES`` + 4 descriptors
+beside each. ``cs_token`` comes from the head of a token FIFO of four
+entries, and ``cm_ready`` for a token also needs room in it (specification,
+Blocks).
 
 Emitter and match tables
 ------------------------
