@@ -6,7 +6,8 @@
 // cycle only compares the literal with the best match. Choices go into a
 // choice ring that the emitter reads by index. A descriptor queue of
 // BLOCK_BYTES + 4 entries goes beside each ring, one entry per block, token or
-// empty record, and a token's own bits wait in a small FIFO of their own.
+// empty record, with its head also held in a register, and a token's own bits
+// wait in a small FIFO of their own.
 module cost_unit #(
   parameter int BLOCK_BYTES = 64
 ) (
@@ -417,8 +418,42 @@ module cost_unit #(
 
   assign cs_token = {token_entry[token_out_pointer][47:32], 8'h00, token_entry[token_out_pointer][31:0]};
 
-  assign arm_kind = arm_from_fill ? cm_kind : length_kind[arm_pointer];
-  assign arm_payload = arm_from_fill ? fill_payload : length_payload[arm_pointer];
+  // Length head
+  // As on the choice side, the descriptor at arm_pointer is held in a
+  // register, so arming reads it from flops. It loads a block written while
+  // the queue is empty, and the descriptor behind it, or the block written
+  // in this cycle, when the head is armed.
+
+  logic        length_behind;
+  logic        length_head_load;
+  logic        length_head_clk;
+  index_t      arm_next;
+  logic [1:0]  length_head_kind;
+  logic [LENGTH_BITS-1:0] length_head;
+
+  assign arm_next = index_next(arm_pointer);
+  assign length_behind = (fill_pointer != arm_next);
+  assign length_head_load = arm ? (!arm_from_fill && (length_behind || fill_done)) : (arm_from_fill && fill_done);
+
+  clock_gate u_length_head_gate (
+    .clk(unit_clk),
+    .enable(length_head_load),
+    .test_enable(scan_en),
+    .gated_clk(length_head_clk)
+  );
+
+  always_ff @(posedge length_head_clk) begin
+    if (arm && length_behind) begin
+      length_head_kind <= length_kind[arm_next];
+      length_head <= length_payload[arm_next];
+    end else begin
+      length_head_kind <= descriptor_kind;
+      length_head <= descriptor_payload;
+    end
+  end
+
+  assign arm_kind = arm_from_fill ? cm_kind : length_head_kind;
+  assign arm_payload = arm_from_fill ? fill_payload : length_head;
 
   // Walk state
 
@@ -948,17 +983,50 @@ module cost_unit #(
     assign choice_payload[d] = choice_payload[d - (QUEUE_ROWS - DESCRIPTORS)];
   end
 
+  // Choice head
+  // The descriptor at read_pointer is also held in a register of its own, so
+  // the emitter's decisions start from flops and not from the read
+  // multiplexer. The head loads the finishing descriptor when no other
+  // descriptor waits for it, else the one behind it when the emitter releases
+  // it. The entry behind sits at read_pointer + 1 whenever more than one is
+  // written, so the multiplexer's path ends at the head.
+
+  logic        choice_behind;
+  logic        choice_head_load;
+  logic        choice_head_clk;
+  index_t      read_next;
+  logic [1:0]  choice_head_kind;
+  logic [CHOICE_BITS-1:0] choice_head;
+
+  assign choice_behind = (choice_written > items_t'(1));
+  assign choice_head_load = release_item ? (choice_behind || finish) : (finish && !cs_valid);
+  assign read_next = index_next(read_pointer);
+
+  clock_gate u_choice_head_gate (
+    .clk(unit_clk),
+    .enable(choice_head_load),
+    .test_enable(scan_en),
+    .gated_clk(choice_head_clk)
+  );
+
+  always_ff @(posedge choice_head_clk) begin
+    if (release_item && choice_behind) begin
+      choice_head_kind <= choice_kind[read_next];
+      choice_head <= choice_payload[read_next];
+    end else begin
+      choice_head_kind <= item_kind;
+      choice_head <= done_payload;
+    end
+  end
+
   // Emitter side
 
-  logic [CHOICE_BITS-1:0] head;
-
-  assign head = choice_payload[read_pointer];
-  assign cs_kind = choice_kind[read_pointer];
-  assign cs_count = head[6:0];
-  assign cs_record_last = head[7];
-  assign cs_table = head[9:8];
-  assign cs_s2_cost = head[21:10];
-  assign cs_s1_cost = head[33:22];
+  assign cs_kind = choice_head_kind;
+  assign cs_count = choice_head[6:0];
+  assign cs_record_last = choice_head[7];
+  assign cs_table = choice_head[9:8];
+  assign cs_s2_cost = choice_head[21:10];
+  assign cs_s1_cost = choice_head[33:22];
 
   // The emitter's index stays inside a block, so the address stays inside the
   // ring and the rows past it are never read. They repeat the last rows rather
@@ -1028,6 +1096,18 @@ module cost_unit #(
       && (cs_valid == (choice_written != '0))
       && (choice_waiting == ((choice_written == items_t'(DESCRIPTORS)) ? '0 : (INDEX_BITS + 1)'(choice_written)))
   ) else $error("cost_unit: %0d choice descriptors counted, pointers %0d and %0d", choice_written, done_pointer, read_pointer);
+
+  // Each head against the entry it stands for
+
+  choice_head_entry: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({cs_valid, read_pointer}))
+    cs_valid |-> ({choice_head_kind, choice_head} == {choice_kind[read_pointer], choice_payload[read_pointer]})
+  ) else $error("cost_unit: choice head differs from descriptor %0d", read_pointer);
+
+  length_head_entry: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({fill_pointer, arm_pointer}))
+    (fill_pointer != arm_pointer) |-> ({length_head_kind, length_head} == {length_kind[arm_pointer], length_payload[arm_pointer]})
+  ) else $error("cost_unit: length head differs from descriptor %0d", arm_pointer);
 
   // Token FIFO checks
   // Every token descriptor has its token in the FIFO, and the FIFO neither
@@ -1103,10 +1183,15 @@ module cost_unit #(
     !unit_active |=> $stable({done_pointer, read_pointer, choice_items, choice_written, choice_used, choice_base, cs_valid})
   ) else $error("cost_unit: register changed while the unit gate was closed");
 
+  unit_gate_holds_heads: assert property (
+    @(posedge clk) disable iff (!rst_n || $isunknown({unit_active, choice_head_kind, choice_head, length_head_kind, length_head}))
+    !unit_active |=> $stable({choice_head_kind, choice_head, length_head_kind, length_head})
+  ) else $error("cost_unit: register changed while the unit gate was closed");
+
   // The ring and descriptor gates open on one of these terms and an address.
   unit_gate_inner: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
-    !unit_active |-> !(|{take_byte, fill_done, arm, walking, finish, token_write})
+    !unit_active |-> !(|{take_byte, fill_done, arm, walking, finish, token_write, choice_head_load, length_head_load})
   ) else $error("cost_unit: clock gate or macro enabled while the unit gate was closed");
 
 endmodule
