@@ -195,6 +195,19 @@ queues in stream order. The comparator hands over a token only when the FIFO
 has room. The Scheme 2 cost is formed from the walked block's length
 descriptor when its walk ends.
 
+The head of each queue is also held in a register of its own, because the
+read multiplexer over ``BLOCK_BYTES`` + 4 entries is too slow to sit in front
+of the logic that uses the head in the same cycle. The emitter's decisions on
+a block start from ``cs_kind``, ``cs_count`` and the costs, and arming the
+walk adds the head's count to the ring address. The choice head takes the
+descriptor of a walk that ends while no other descriptor is written, or while
+the only one is released in the same cycle, and otherwise the next entry when
+the emitter releases the head. The length head takes a block written into an
+empty queue, or behind the head when the head is armed, and otherwise the next
+entry when the head is armed. A block that completes in the cycle it is armed
+still goes to the walk straight from the fill side. Neither head adds a cycle,
+and ``cs_valid`` rises in the cycle after the walk's last step.
+
 The rings are sized for random data, which goes out in Scheme 2 at one
 emitter cycle a position, as fast as the walk. The choice ring holds the
 block being walked, at most ``BLOCK_BYTES`` entries, and what the emitter has

@@ -155,7 +155,11 @@ cs_choice                       7      choice at that index, same cycle
 ``cs_ready`` is the emitter's release of the block at its end, which frees
 its entries of the choice ring. The length ring and the choice ring each hold
 3 x ``BLOCK_BYTES`` entries, with a queue of ``BLOCK_BYTES`` + 4 descriptors
-beside each. ``cs_token`` comes from the head of a token FIFO of four
+beside each. Each queue's head is held in a register, and every ``cs_`` output
+but ``cs_valid``, ``cs_token`` and ``cs_choice`` comes from the choice queue's
+head register, so the emitter's paths start at flops and not at the queue's
+read multiplexer. The length queue's head register feeds the walk's arming in
+the same way. ``cs_token`` comes from the head of a token FIFO of four
 entries, and ``cm_ready`` for a token also needs room in it (specification,
 Blocks).
 
