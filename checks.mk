@@ -188,7 +188,7 @@ RUN_BENCH_BLOCK := $(PYTHON) scripts/run_bench.py --command '$(call sim_bench_bl
 .PHONY: bench-rate-96
 bench-rate-96:
 	@status=0; $(RUN_BENCH_BLOCK) --top sldc_enc_tb --out $(RATE_OUT) --pass 'BENCH PASS' \
-	    --plusarg +test=random_pairs:random_rates --plusarg +rate_min=$(RATE_MIN) --plusarg +gap_max=$(RATE_GAP_MAX) \
+	    --plusarg +test=random_pairs:random_rates:short_mixes --plusarg +rate_min=$(RATE_MIN) --plusarg +gap_max=$(RATE_GAP_MAX) \
 	    $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES) || status=1; \
 	for figure in $(RATE_FIGURES); do \
 	    value=$$(sed -n "s/^FIGURE $${figure}_bytes_per_kcycle \([0-9]*\)$$/\1/p" $(RATE_OUT)/sim.log); \

@@ -545,52 +545,49 @@ followed by five records of one byte, records of random lengths from 1 to 300
 bytes, and records of 100 and 1 random bytes in turn run at one byte per cycle
 with no input gap over four cycles, at ``BLOCK_BYTES`` 48 and 96.
 
-The testbench measures these rates over windows of at least 5,000 bytes:
-
-====================================  ===============================================
-figure                                run
-====================================  ===============================================
-``bytes_per_kcycle``                  ``test=workload``, records of 2 to 6 KB of text
-``short1`` to ``short65``             ``test=short_records:short_rates:...``, text
-``random65``, ``block_short``,        ``test=...:random_rates:...``, random bytes
-``random_lengths``
-``descriptor_limit``                  ``test=...:descriptor_limit:...``, random bytes
-the same but ``descriptor_limit``,    ``make bench-rate-96``, ``BLOCK_BYTES`` 96
-and ``random100_1``
-====================================  ===============================================
-
-A window runs from the last beat of a stream's first record to the last record
-end whose last beat and the two beats before it keep as many bytes as those at
-the start. The skid buffer and framer still hold those bytes when the last
-beat is taken, so they cancel, and a stream at one byte a cycle reads exactly
-1000.
-
 Behind a full block that the emitter still sends, each one-byte record takes
 an entry of each descriptor queue, and the queues of ``BLOCK_BYTES`` + 4
-entries (Blocks) hold as many as can arrive. The testbench's
-``descriptor_limit`` stream, records of ``BLOCK_BYTES`` + 1 random bytes (a
-full block and a block of one) each followed by fourteen one-byte records,
-runs at 1000 bytes per 1000 cycles at 48. Records of ``BLOCK_BYTES`` + 1
-bytes each followed by 2 x ``BLOCK_BYTES`` one-byte records give 1000 in a
-probe run of the RTL and 999 in the cycle model at 48.
+entries (Blocks) hold as many as can arrive. Records of ``BLOCK_BYTES`` + 1
+random bytes each followed by 2 x ``BLOCK_BYTES`` one-byte records therefore
+also run at one byte per cycle at 48.
 
-The rings and the match tables still limit some mixes of short records and
-full blocks. With record lengths drawn alike from 1 to 8 and
-``BLOCK_BYTES`` + 1, the cycle model gives 942 bytes per 1000 cycles with gaps
-of 48 cycles at 48, where the 3 x ``BLOCK_BYTES`` entries of the rings fill
-when a run of full blocks follows many short records. Probe runs of the RTL
-on such streams gave 960 to 1000 at 48, by seed. At 96 the match tables are
-the limit, because three tables hold only eight full blocks and the emitter
-skips a read in every cycle where the comparator writes the table it reads.
-The same mix gives 948 in the model and 964 to 975 in probe runs of the RTL,
-and records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x
-``BLOCK_BYTES`` one-byte records give 862 in the model and 893 in the RTL,
-with gaps of 56 cycles in the model. Deeper descriptor queues change none of
-these figures. The tables leave little margin at 96 on other streams too: in a
-probe run of 60,000 random bytes in records of 1 to 300 at 96, the comparator
-waited 209 cycles for a table behind the emitter, which had fallen behind by
-its skipped reads, and the input had one gap of 15 cycles (999.7 bytes per
-1000 cycles).
+The design does not hold the rate on every mix of short records and full
+blocks. The emitter takes exactly one cycle a byte in Scheme 2, so it has no
+cycle to spare, and every cycle it loses for good is input that waits: a read
+that it skips because the comparator writes the same table, or a cycle of
+control symbols before a block. Where a run of full blocks follows many short
+records, that lag fills the 3 x ``BLOCK_BYTES`` entries of the rings at 48.
+At 96 the match tables limit first, since three tables hold only eight full
+blocks and the blocks behind the emitter share the table it reads. Records
+of random lengths from 1 to 8 bytes with one in nine of ``BLOCK_BYTES`` + 1
+bytes run at 980 bytes per 1000 cycles at 48 and 972 at 96, and at 96
+records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x ``BLOCK_BYTES``
+one-byte records run at 893. In a probe run of 60,000 random bytes in records
+of 1 to 300 at 96, the input had one gap of 15 cycles (999.7 bytes per 1000
+cycles). A design that held every mix would need an emitter that can send
+more than one byte in a cycle, or match tables that the comparator and the
+emitter never share.
+
+The testbench measures these rates over windows of at least 5,000 bytes:
+
+====================================  =================================================
+figure                                run
+====================================  =================================================
+``bytes_per_kcycle``                  ``test=workload``, records of 2 to 6 KB of text
+``short1`` to ``short65``             ``test=short_records:short_rates:...``, text
+``random65``, ``block_short``,        ``test=...:random_rates:...``, random bytes, bound
+``random_lengths``                    1000 in the locked limits
+``many_short``, ``short_mix``         ``test=...:short_mixes:...``, random bytes, no
+                                      bound
+all five and ``random100_1``          ``make bench-rate-96``, ``BLOCK_BYTES`` 96, bound
+                                      1000 but on ``many_short`` and ``short_mix``
+====================================  =================================================
+
+A window runs from the first record end with two data beats of its stream
+before it to the last record end whose last beat and the two beats before it
+keep as many bytes as those at the start. The skid buffer and framer still
+hold those bytes when the last beat is taken, so they cancel, and a stream at
+one byte a cycle reads exactly 1000.
 
 The table below is from a run of the cycle model of the block hand-offs (``model/cycles.py``).
 

@@ -42,9 +42,9 @@ random_rates      three streams of random bytes, each after a fresh start:
                   each followed by five records of 1 byte, and records of 1 to
                   300 bytes, with their rates
 random_pairs      records of 100 and 1 random bytes in turn, with their rate
-descriptor_limit  records of ``BLOCK_BYTES`` + 1 random bytes each followed by
-                  fourteen records of 1 byte, with their rate and no bound,
-                  the open limit of the cost unit's descriptor queues
+short_mixes       a full block with 2 x ``BLOCK_BYTES`` one-byte records after it,
+                  and records of 1 to 8 bytes with one in nine a full block,
+                  random bytes, with their rates and no bound
 held_output       hundreds of 1 to 3 byte records with the output held, then a
                   drain with idle input
 drain             records of 1 to 200 bytes, each followed by a read and idle
