@@ -25,7 +25,10 @@ out in the base and the compact derivative of release 1.6. Cases 31 to 35 are
 the five findings of the review of the slot plan, S1 to S5; case 36 answers
 the buffer domain's reset wire in the release 1.6 timing reports; cases 37 to
 40 are the slot's own decisions that can fail, and case 41 the fault that the
-slot found in a hand-off view (release 1.7). The table keeps each failing case, its severity,
+slot found in a hand-off view (release 1.7). Cases 42 to 45 are faults of
+the RTL seen at the ports with legal input after release 1.7: rate on
+incompressible records, and control symbols outside ECMA-321; they are RTL
+changes after freeze, laid out in a new base for release 1.8. The table keeps each failing case, its severity,
 the fix that the specification now carries (or the reason for none), and the
 test or run that covers it. Test names are runs of the top-level testbench
 (``+test=...``) or cases of the reference model (``tests/cases/``).
@@ -488,4 +491,55 @@ test or run that covers it. Test names are runs of the top-level testbench
        are unchanged (doc/integration.rst, Change notice, release 1.7).
      - ``make abstract-access-bad``; the slots' routes with no marker;
        ``make check-views``
-
+   * - 42
+     - Random records go out in Scheme 2 at one emitter cycle a byte, with no
+       cycle to spare, and a full block behind a short one found the choice
+       ring of 2 x ``BLOCK_BYTES`` entries still holding the unpassed part of
+       the block before: the walk waited, the length ring filled, and
+       back-to-back records of 65 random bytes ran at 884 bytes per 1000
+       cycles.
+     - high
+     - Both cost unit rings hold 3 x ``BLOCK_BYTES`` entries, the block being
+       walked and what the emitter has still to pass with the hand-off
+       cycles to spare (specification, Blocks).
+     - ``bench_random65_bytes_per_kcycle`` 1000 in every sign-off of the
+       block; ``make bench-rate-96``
+   * - 43
+     - Each block took a whole match table slot of ``BLOCK_BYTES`` words
+       however short it was, and the cost unit's eight descriptors counted
+       blocks, so short records behind a full block stopped the comparator:
+       records of 49 random bytes and five of one byte ran at 368, and at
+       ``BLOCK_BYTES`` 96 records of 100 and 1 at 690.
+     - high
+     - Match tables counted in words, with a read base of each table in the
+       emitter; descriptor queues of ``BLOCK_BYTES`` + 4 entries with narrow
+       payloads, a token FIFO of four, and a registered head on each queue
+       for the read paths (specification, Blocks and Comparator array). The
+       mixes that still fall short are stated with their cause
+       (specification, Throughput).
+     - ``bench_block_short_bytes_per_kcycle`` and
+       ``bench_random_lengths_bytes_per_kcycle`` 1000; ``make
+       bench-rate-96``; run ``test=...:short_mixes:...`` prints the mixes
+       that fall short
+   * - 44
+     - The first record packet after a core reset opened with Reset 1 and then
+       Scheme 2 where its first block went out in Scheme 2, or with Reset 1
+       and End of Record for an empty record, which section 8.5 of ECMA-321
+       forbids outside an encoded record.
+     - high
+     - A due reset names the block's scheme: Reset 2 for a block in Scheme 2,
+       Reset 1 for Scheme 1, and is always followed by the block's first data
+       symbol (specification, Emitter).
+     - the bench's decoder holds every packet to section 8.5; the regenerated
+       cases; the model's decoder tests
+   * - 45
+     - An empty record gave End of Record alone (``0x0000A0FF``), an EOR
+       symbol with no data symbol before it, and the standard has no empty
+       record.
+     - medium
+     - An empty record gives no packet and is not counted in RECORDS; a due
+       reset stays due across it (interface document, Latency and
+       Registers).
+     - the bench's decoder fails an EOR with no data before it; run
+       ``test=...:latency`` sends an empty record into an idle encoder and
+       reads RECORDS

@@ -45,7 +45,9 @@ whose core they fill to 50% or less. ``make die-size UPDATE=1`` writes the
 width into the settings. The placed cell area moves a little with the die,
 since repair buffers long wires, so the layout is placed again and the
 computation repeated until the width stays. At the RTL freeze the size is
-fixed by the same two steps.
+fixed by the same two steps. The die stays as fixed then. Since release 1.8
+the repaired RTL (Sizes, in the specification) fills it to 59.5%, and the
+floorplan check holds the base to the 60% of the compact derivative.
 
 ==============================  ==============================================
 run                             route_dc91dc3 of the run records: the RTL
