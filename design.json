@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=short_records:short_rates:random_rates:short_mixes:held_output:latency",
+      "+test=short_records:short_rates:random_rates:short_mixes:held_output:latency +rate_min=1000 +gap_max=4",
       "+test=commands:partial_keep:drain",
       "+test=incompressible:scheme_edges:overlap_and_near:window_edges:pool_pressure",
       "+test=position_wrap +stall=1 +seed=2",
