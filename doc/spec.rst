@@ -558,11 +558,13 @@ that it skips because the comparator writes the same table, or a cycle of
 control symbols before a block. Where a run of full blocks follows many short
 records, that lag fills the 3 x ``BLOCK_BYTES`` entries of the rings at 48.
 At 96 the match tables limit first, since three tables hold only eight full
-blocks and the blocks behind the emitter share the table it reads. Records
-of random lengths from 1 to 8 bytes with one in nine of ``BLOCK_BYTES`` + 1
-bytes run at 980 bytes per 1000 cycles at 48 and 972 at 96, and at 96
-records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x ``BLOCK_BYTES``
-one-byte records run at 893. In a probe run of 60,000 random bytes in records
+blocks and the blocks behind the emitter share the table it reads. The
+testbench's item ``short_mixes`` sends random records of 1 to 8 bytes with one
+in nine of ``BLOCK_BYTES`` + 1 bytes: in the simulator of ``make
+bench-rate-96`` they ran at 980 bytes per 1000 cycles at 48 and 972 at 96,
+while sign-off's run of the same item, whose random lengths differ, gave 1000
+at 48. At 96 records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x
+``BLOCK_BYTES`` one-byte records run at 893. In a probe run of 60,000 random bytes in records
 of 1 to 300 at 96, the input had one gap of 15 cycles (999.7 bytes per 1000
 cycles). A design that held every mix would need an emitter that can send
 more than one byte in a cycle, or match tables that the comparator and the

@@ -73,7 +73,10 @@ byte counts of the last beats, by up to three, so that window read 999 or
 like its start, and every stream at one byte a cycle reads exactly 1000.
 
 Two mixes still fall short, and the testbench prints them with no bound
-(run ``test=...:short_mixes:...`` and ``make bench-rate-96``):
+(run ``test=...:short_mixes:...`` and ``make bench-rate-96``). The figures
+below are from the simulator of ``make bench-rate-96``, at 48 with the same
+items and no define; sign-off's Verilator run of the bench draws other random
+lengths for the second stream and gave 1000 at 48:
 
 ==========================================================  ========  ========
 stream (random bytes)                                        48        96
