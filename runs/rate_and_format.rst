@@ -115,3 +115,20 @@ On the release 1.7 RTL the testbench's decoder stopped the packets with:
 
 The last line is the RECORDS read after an empty record. On the repaired RTL
 all sixteen runs of the bench pass.
+
+Mutants
+-------
+
+Sign-off's mutant check on the repaired RTL first left one new survivor in
+control logic: mutant 92, ``u_comparator.empty_next[1]`` stuck at 1, which
+lets a block enter match table 1 while it still holds blocks. The output
+stays right, since a table is a ring of words with its own write pointer,
+but the emitter then skips reads, and in a simulator run with the mutant
+applied by hand the random streams fell to 640 (65 bytes), 526 (49 and five
+of one) and 671 (1 to 300) bytes per 1000 cycles. The bench printed those
+figures but did not fail on them. The bench's run with the rate items now
+bounds each judged figure at 1000 and each input gap at 4 cycles
+(``+rate_min=1000 +gap_max=4``), and the mutant check then caught 29 of 30
+mutants over all modules and 18 of 20 in control logic. The survivors are
+mutant 5 (``test_enable`` of a clock gate, which ``make test-mode-mutant``
+catches) and mutants 98 and 101, the two of earlier releases.
