@@ -11,12 +11,28 @@ file mkdir $views
 dict set corner_views typical {typ_1p20V_25C typ_1p20V_25C}
 
 # Clock arrivals that the port budgets count from, and the slack through
-# each port. The arrivals are the mean over the registers, and the early and
-# late arrival at the register nearest it, which the constraints refer to.
-proc write_block_ports {path} {
+# each port: the mean over the registers, and the early and late arrival at
+# the reference register that the delivered constraints name. That register
+# is chosen in the constraints' own session, whose clock ports are driven, so
+# it is read from the delivered SDC and not chosen again here, where the
+# clock ports are ideal and another register lies nearest the mean.
+proc reference_pins {sdc} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set pins {}
+    foreach {- clock pin} [regexp -all -inline {get_clocks \{(\S+)\}\][^\[]*-reference_pin \[get_pins \{([^\}]+)\}} $text] {
+        if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} { error "views: $sdc names two reference registers of $clock" }
+        dict set pins $clock $pin
+    }
+    return $pins
+}
+proc write_block_ports {path sdc} {
+    set references [reference_pins $sdc]
     set file [open $path w]
     foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        set pin [lindex [at_mean_arrival $clock] end]
+        if {![dict exists $references $clock]} { error "views: $sdc names no reference register of $clock" }
+        set pin [get_pins [dict get $references $clock]]
         set arrivals [lmap side {min max} { format %.4f [get_property $pin arrival_${side}_rise] }]
         puts $file "clock $clock [format %.4f [mean_clock_arrival $clock]] [join $arrivals { }] [get_full_name $pin]"
     }
@@ -47,7 +63,7 @@ if {$view eq "abstract"} {
     if {$view eq "model"} {
         write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
         file mkdir $views/reports
-        write_block_ports $views/reports/ports_$corner.rpt
+        write_block_ports $views/reports/ports_$corner.rpt $views/${design}_func.sdc
     } else {
         write_sdc -digits 4 $views/${design}_$mode.sdc
     }

@@ -14,6 +14,13 @@ set window_columns 2
 set window_stack {R0 160.0 MX 15.12 R0}
 set match_gap_rows 32
 
+# Timing ECO
+# The 145 MHz round repairs at the revision's own period. At 6.666 ns the
+# derivative's worst path, into the middle match table's address, missed by
+# 0.139 ns, and that round added 1,482 buffers and moved cells that it had
+# not touched.
+set eco_round_periods(eco) 6.896
+
 # Power grid
 # Strap columns every 37.8, as in the base. This offset keeps each of them at
 # least 10 from the side edges of the window copies of both columns, so no

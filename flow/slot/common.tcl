@@ -33,8 +33,9 @@ proc block_box {} {
 }
 
 # Clock balance against the encoder's reference register
-# The encoder's hand-off report of each corner gives the latency from its
-# clock pin to the reference register of its port budgets.
+# The encoder's hand-off report of each corner gives the early and late
+# latency from its clock pin to the reference register of its port budgets,
+# the one that its delivered constraints name.
 proc block_latency {clock corner} {
     set path $::block_views/reports/ports_$corner.rpt
     set file [open $path]
@@ -43,7 +44,7 @@ proc block_latency {clock corner} {
     if {![regexp -line "^clock $clock (\\S+) (\\S+) (\\S+) (\\S+)\$" $text -> mean early late pin]} {
         error "balance: no clock line of $clock in $path"
     }
-    list $mean $pin
+    list [expr {($early + $late) / 2.0}] $pin
 }
 proc pin_arrival {pin corner} {
     set options [expr {[llength [sta::scenes]] > 1 ? [list -scene $corner] : {}}]
