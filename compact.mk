@@ -1,13 +1,15 @@
 # Compact derivative sldc_enc_c and its 145 MHz revision sldc_enc_c_eco
 # The same RTL in a 1.2:1 outline filled to 60% (doc/floorplan.rst, Compact
 # derivative). Each compact-TARGET runs the base's TARGET in a build folder of
-# its own, with the derivative's layout settings and sign-off files.
+# its own, with the derivative's layout settings and sign-off files. The
+# derivative's round repairs at its own period and it has no 150 MHz
+# revision, so the base's eco-same does not apply to it.
 
 COMPACT_BUILD := $(BUILD)/compact
 COMPACT_VARIABLES := BUILD=$(COMPACT_BUILD) LAYOUT_SETTINGS=flow/settings_compact.tcl SIGNOFF_NAME=$(DESIGN)_c \
     PATHS_REVISIONS=eco PATHS_TITLE="compact derivative" PATHS_TITLE.eco="compact derivative's 145 MHz revision" \
     LAYOUT_PNG=doc/images/layout_compact.png
-COMPACT_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco eco-same scan-sim-eco xsim-eco \
+COMPACT_CHECKS := signoff-run scan-sim xsim check-floorplan equiv signoff-eco scan-sim-eco xsim-eco \
     power-modes power-modes-eco clock-report spares-placed spares spares-eco worst-paths handoff check-views
 COMPACT_OUT := $(COMPACT_BUILD)/signoff
 
