@@ -243,6 +243,17 @@ $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/reports/ports_%.rpt &: $(2) $(3)
 	@grep -q "^end ports" $(HANDOFF)/$(1)/reports/ports_$$*.rpt \
 	    || { echo "$(HANDOFF)/$(1)/reports/ports_$$*.rpt is cut short"; rm -f $(HANDOFF)/$(1)/$(DESIGN)_$$*.lib; exit 1; }
 
+# Clock arrivals at the reference registers with the clock ports driven, for
+# a top that balances its own registers against them
+$(HANDOFF)/$(1)/reports/clocks_%.rpt: $(2) $(3)/slow.spef $(3)/nominal.spef eco/views.tcl $(FLOW_COMMON) \
+    $(HANDOFF)/$(1)/$(DESIGN)_func.sdc
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	VIEW=clocks MODE=func CORNER=$$* PERIOD=$(5) LAYOUT_DB=$(2) SPEF_DIR=$(3) VIEWS=$(HANDOFF)/$(1) CONSTRAINTS=constraints \
+	    $(PNR_ENV) $(PNR_RUN) eco/views.tcl > $(HANDOFF)/$(1)/logs/clocks_$$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$(1)/logs/clocks_$$*.log; rm -f $$@; exit 1; }
+	$(CHECK_STAGE) --log $(HANDOFF)/$(1)/logs/clocks_$$*.log --reports $(HANDOFF)/$(1) --stage timing || { rm -f $$@; exit 1; }
+	@grep -q "^end clocks" $$@ || { echo "$$@ is cut short"; rm -f $$@; exit 1; }
+
 # Manifest of the views: checksum, size in bytes and name of each file
 $(HANDOFF)/$(1)/manifest.txt: $(call HANDOFF_VIEWS,$(1))
 	@cd $$(@D) && for file in $$(notdir $$^); do \

@@ -17,7 +17,8 @@ SLOT_TOP := sldc_slot
 SLOT_VIEWS := $(HANDOFF)/$(SLOT_REVISION)
 SLOT_BLOCK_LEF := $(SLOT_VIEWS)/$(DESIGN).lef
 SLOT_BLOCK_GDS := $(SLOT_VIEWS)/$(DESIGN).gds
-SLOT_BLOCK_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(SLOT_VIEWS)/$(DESIGN)_$(corner).lib)
+SLOT_BLOCK_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(SLOT_VIEWS)/$(DESIGN)_$(corner).lib \
+    $(SLOT_VIEWS)/reports/clocks_$(corner).rpt)
 SLOT_RTL := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/skid_buffer.sv rtl/pass_register.sv rtl/sldc_slot.sv
 SLOT_SDC := constraints/slot/func.sdc constraints/slot/shift.sdc constraints/slot/common.sdc
 SLOT_FLOW_COMMON := flow/slot/common.tcl flow/slot/settings.tcl flow/common.tcl flow/settings.tcl tools/tools.mk \

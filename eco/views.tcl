@@ -27,15 +27,18 @@ proc reference_pins {sdc} {
     }
     return $pins
 }
-proc write_block_ports {path sdc} {
+proc write_clock_lines {file sdc} {
     set references [reference_pins $sdc]
-    set file [open $path w]
     foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         if {![dict exists $references $clock]} { error "views: $sdc names no reference register of $clock" }
         set pin [get_pins [dict get $references $clock]]
         set arrivals [lmap side {min max} { format %.4f [get_property $pin arrival_${side}_rise] }]
         puts $file "clock $clock [format %.4f [mean_clock_arrival $clock]] [join $arrivals { }] [get_full_name $pin]"
     }
+}
+proc write_block_ports {path sdc} {
+    set file [open $path w]
+    write_clock_lines $file $sdc
     write_port_slacks $file
     close $file
 }
@@ -64,6 +67,15 @@ if {$view eq "abstract"} {
         write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
         file mkdir $views/reports
         write_block_ports $views/reports/ports_$corner.rpt $views/${design}_func.sdc
+    } elseif {$view eq "clocks"} {
+        # The same arrivals with the clock ports driven as the delivered
+        # constraints drive them, which a top's own tree comes nearer to
+        # than the ideal edge of the model's session.
+        file mkdir $views/reports
+        set file [open $views/reports/clocks_$corner.rpt w]
+        write_clock_lines $file $views/${design}_func.sdc
+        puts $file "end clocks"
+        close $file
     } else {
         write_sdc -digits 4 $views/${design}_$mode.sdc
     }

@@ -33,11 +33,11 @@ proc block_box {} {
 }
 
 # Clock balance against the encoder's reference register
-# The encoder's hand-off report of each corner gives the early and late
-# latency from its clock pin to the reference register of its port budgets,
-# the one that its delivered constraints name.
+# The encoder's hand-off clock report of each corner gives the early and late
+# latency from its clock pin, driven as its constraints drive it, to the
+# reference register of its port budgets, the one that they name.
 proc block_latency {clock corner} {
-    set path $::block_views/reports/ports_$corner.rpt
+    set path $::block_views/reports/clocks_$corner.rpt
     set file [open $path]
     set text [read $file]
     close $file
