@@ -115,11 +115,16 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     dict for {clock change} $changes {
         set chain [balance_chain $clock]
         if {$change > 0} {
-            # Ahead of the chain, or of the tree's roots where it has no stage
+            # Ahead of the chain, or of the tree's roots where it has no stage.
+            # A stage ahead of the roots drives all of their load, and with the
+            # settings' cell it came out three times the step, so it takes the
+            # largest cell of the last stage instead.
+            set cell $balance_cell
             if {[llength $chain] > 0} {
                 set first [lindex $chain 0]
                 set loads [list [get_pins [$first getName]/A]]
             } else {
+                set cell [lindex $balance_last_cells end]
                 set loads {}
                 foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
                     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -129,10 +134,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             }
             set box [$first getBBox]
             for {set index 0} {$index < $change} {incr index} {
-                set buffer [insert_buffer -buffer_cell $balance_cell -net [get_nets -of_objects [lindex $loads 0]] \
+                set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] \
                     -load_pins $loads -location [list [um [$box xMin]] [um [$box yMin]]] \
                     -buffer_name ${clock}_balance -net_name ${clock}_balance]
                 set loads [get_pins -of_objects $buffer -filter "direction == input"]
+                set cell $balance_cell
             }
         } elseif {$change < 0} {
             remove_buffers [get_cells [lmap inst [lrange $chain 0 [expr {-$change - 1}]] { $inst getName }]]
