@@ -9,6 +9,36 @@ database. All have the same outline, pins, clock trees and scan chains, so
 the top level can swap one for another without a change of its floorplan or
 constraints, apart from the core period.
 
+Change notice, release 1.8
+--------------------------
+
+Release 1.8 repairs two faults of the RTL that the ports showed with legal
+input (design review cases 42 to 45), so every revision, the compact
+derivative and both slots are laid out anew. Port names, directions, clocks,
+modes and budgets are those of release 1.7. For the top level this means:
+
+- The encoded format follows section 8.5 of ECMA-321. The first record packet
+  after a core reset starts with Reset 2 (``1 1111 1111 0110``) where its
+  first block goes out in Scheme 2, in place of Reset 1 and Scheme 2. A
+  decoder of the formatter's side must take Reset 2. An empty record (``tlast``
+  with no data) gives no packet and is not counted in RECORDS.
+- The input takes one byte a cycle on random records too (specification,
+  Throughput), and the latency figures of the interface document changed by
+  a cycle or two.
+- New GDS, LEF, netlists, SPEF and timing models for every revision. The
+  outline of the base and the pass-through and supply pins are those of
+  release 1.7. The stream and control pins stay in their ranges on the north
+  and south edges, but 223 of them moved along the edge or to the other pin
+  layer, so the top must take their places from the new LEF.
+- The hand-off reports of each revision changed. The clock lines of
+  ``reports/ports_CORNER.rpt`` give the arrival at the reference register
+  that the delivered constraints name, and ``reports/clocks_CORNER.rpt``
+  gives the same arrivals with the clock ports driven as the constraints
+  drive them (The slot, below).
+- The compact derivative's outline grows to 2164.8 x 1804.0 um, since its
+  cells need that at 60% (doc/floorplan.rst, Compact derivative). The base's
+  die is unchanged and now 59.5% full.
+
 Change notice, release 1.7
 --------------------------
 
