@@ -506,48 +506,50 @@ Compact derivative
 
 The compact derivative (``sldc_enc_c``) is the same block, RTL, macros,
 clocks and pin edges in a smaller slot: a 1.2:1 rectangle whose core the
-placed cells and macros fill to 60%, against the base's 1.6:1 at 50%. Its
+placed cells and macros fill to 60%, against the base's 1.6:1 outline fixed
+for 50% at the RTL freeze. Its
 settings (``flow/settings_compact.tcl``) override the base's, and the flow is
 the same; ``make compact-TARGET`` runs any target of the base in the build
 folder ``compact/`` with them.
 
 The die is sized as the base's (``make compact-die-size``, 60% in place of
-50%, widths in steps of 4.8, which at 1.2:1 give heights in steps of 4). The
-cells and macros of the placed base (1.913 mm2) put the first width at
-1987.2. Placed at that width, the derivative has 0.994 mm2 of cells and
-0.919 mm2 of macros in a core of 1963.2 x 1625.4 (3.191 mm2), 59.9%; one step
-narrower is over 60%, so the width stayed at the first placement. The
-outline is 1987.2 x 1656.0 (3,290,803 um2), which the derivative's limits
-hold as its outline goal.
+50%, widths in steps of 4.8, which at 1.2:1 give heights in steps of 4).
+Release 1.8's RTL, placed at release 1.7's width of 2059.2, filled 66.2% and
+put the width at 2164.8. Placed there, the derivative has 1.359 mm2 of cells
+and 0.919 mm2 of macros in a core of 2140.8 x 1776.6 (3.803 mm2), 59.9%. The
+outline is 2164.8 x 1804.0 (3,905,299 um2), which the derivative's limits
+hold as its outline goal. It is now only 0.9% smaller than the base's die,
+though still 1.2:1 against the base's 1.6:1.
 
-A row of three window copies takes 2108.5, more than the core is wide, so
-the six copies stand in two columns of three rows. The pins of a copy run
+A row of three window copies takes 2108.5, which leaves the core's 2140.8
+no room for the engines' channels beside them, so the six copies stand in
+two columns of three rows. The pins of a copy run
 along one long edge, and both of its read ports use the whole edge (data
 from 2 to 700 along it, address and control in the middle), so every row
 must face a channel with that edge:
 
-===============  =================================  ====================
-band             rule                               at a die of 1987.2
-===============  =================================  ====================
-north band       53 rows, head table (R0) in the    1440.18 to 1640.52
+===============  ==================================  ====================
+band             rule                                at a die of 2164.8
+===============  ==================================  ====================
+north band       53 rows, head table (R0) in the     1591.38 to 1791.72
                  middle against the north edge
-corridor         24 rows                            1349.46 to 1440.18
-upper row        ``u_window0``, ``1`` (R0)          1197.37 to 1334.34
-first channel    160, faced by the upper and the    1037.37 to 1197.37
+corridor         24 rows                             1500.66 to 1591.38
+upper row        ``u_window0``, ``1`` (R0)           1348.57 to 1485.54
+first channel    160, faced by the upper and the     1188.57 to 1348.57
                  middle row
-middle row       ``u_window2``, ``3`` (MX)          900.40 to 1037.37
-lower row        ``u_window4``, ``5`` (R0), 4 rows  748.31 to 885.28
+middle row       ``u_window2``, ``3`` (MX)           1051.60 to 1188.57
+lower row        ``u_window4``, ``5`` (R0), 4 rows   899.51 to 1036.48
                  under the middle row, back to back
-second channel   32 rows (121), faced by the lower  627.35 to 748.31
+second channel   32 rows (121), faced by the lower   778.55 to 899.51
                  row
-match band       ``u_match0`` to ``2`` (R0)         508.57 to 627.35
-south band       the rest, output FIFO (MX) in the  15.12 to 508.57
+match band       ``u_match0`` to ``2`` (R0)          659.77 to 778.55
+south band       the rest, output FIFO (MX) in the   15.12 to 659.77
                  middle against the south edge
-===============  =================================  ====================
+===============  ==================================  ====================
 
 The comparator's engines read the copies at their read ports, so they stand
 in the two channels, four copies on the first and two on the second. The
-two columns leave 278.8 across, shared as one gap of 278.8 in the middle and
+two columns leave 735.1 across, shared as one gap of 367.6 in the middle and
 half a gap at each edge, so the engines of the two channels meet in the
 middle gap and along the edges. The middle row and the lower row stand back
 to back, pins away from each other, 15 apart, which only supply straps
@@ -556,40 +558,43 @@ which fill the south band under them; the comparator's order buffer and
 output stage, which write the match tables and the cost unit's length
 stream, stand under the east table. The emitter stands by the output FIFO,
 and ``m_axis_*`` leave the south edge from 12 east of the FIFO. The match
-tables are spread evenly over the core (gaps of 237.6), since two columns
-give no three gaps to line them up with.
+tables are spread evenly over the core (gaps of 297, half that at the
+edges), since two columns give no three gaps to line them up with.
 
 Everything else is the base's rule at the new size: the head table's west
 edge at the core's centre, the north pin range ending 12 west of it, the
 corridor with its 300-long fences at both ends, the soft keep-outs of 85 in
 the middle gap and of 42.5 at both edges over the window field, the halo of
-5, and the power grid. The straps' offset is 36.4, which keeps every strap
-column at least 10.6 from the side edges of both columns of copies, and the
-rails of both channels have no stack from 120 west to 20 east of the middle
-gap, as in the base.
+5, and the power grid. The straps' offset is 36.4, which at release 1.6's
+width of 1987.2 kept every strap column at least 10.6 from the side edges of
+both columns of copies. At 2164.8 the copies' edges fall so that no offset
+keeps more than 4.9 from all of them, and this one keeps 3.1. The rails of
+both channels have no stack from 120 west to 20 east of the middle gap, as in
+the base, and that rule, not the offset, keeps the gap mouths free.
 
-The placed layout was timed at the slow corner with ideal clocks and the
-routed one after extraction (runs/compact_derivative.rst):
+At release 1.6's width the placed layout was timed at the slow corner with
+ideal clocks and the routed one after extraction
+(runs/compact_derivative.rst):
 
-=============================  ==========  ==========  ============  ========
-layout                         placed,     placed,     routed,       hold,
-                               7.142 ns    6.896 ns    7.142 / 6.896 fast
-=============================  ==========  ==========  ============  ========
-plan as above, first strap     +0.568      +0.330      +0.346 /      +0.048
+=============================  ==========  ==========  ==============  ========
+layout                         placed,     placed,     routed,         hold,
+                               7.142 ns    6.896 ns    7.142 / 6.896   fast
+=============================  ==========  ==========  ==============  ========
+plan as above, first strap     +0.568      +0.330      +0.346 /        +0.048
 offset                                                 +0.108
-comparator kept to the window  +0.154      -0.084      not routed    
+comparator kept to the window  +0.154      -0.084      not routed
 field
-straps off the gap mouths      +0.548      +0.310      +0.362 /      +0.060
+straps off the gap mouths      +0.548      +0.310      +0.362 /        +0.060
                                                        +0.124
-the same, reset leaves of 7    +0.567      +0.329      +0.325 /      +0.061
+the same, reset leaves of 7    +0.567      +0.329      +0.325 /        +0.061
 (release 1.6)                                          +0.087
-=============================  ==========  ==========  ============  ========
+=============================  ==========  ==========  ==============  ========
 
-Global routing of the release layout left 1 track over the kept-back
-capacity on 1 gcell edge before its repair, as the base's, and detailed
-routing ended clean. The derivative closes 140 MHz with the flow's margin
-and meets 145 MHz as laid out, so its 145 MHz revision, as the base's, is
-the layout of one round at 6.666 ns (runs/compact_derivative.rst).
+The derivative closes 140 MHz with the flow's margin. Its 145 MHz revision is
+the layout of one round at its own period of 6.896 ns: at 6.666 ns, as the
+base's round, its worst path into the middle match table's address missed by
+0.139 ns, and that round added 1,482 buffers and moved cells that it had not
+touched, which the round refuses.
 
 The slot
 --------
