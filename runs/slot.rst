@@ -186,3 +186,57 @@ The flat timing has no minimum pulse width or period check, and no bad case
 for a boundary group without a path. The slot's scan-shift simulation runs
 on the hand-off netlist of the encoder with no delays. The slot's ring is
 not filled for density, which the decks do not check.
+
+Release 1.8
+-----------
+
+The encoder of release 1.8 has 14,663 registers against 10,411, and a deeper
+clock tree, so the slot was laid out anew on its new views. The first run of
+``make flat-timing`` on it (release run of commit 162bf5f) failed on clock
+skew against the reference register at the slow corner:
+
+==============  ========  ============  ===========  ============
+slice           clock     reference ns  skew low ps  skew high ps
+==============  ========  ============  ===========  ============
+u_input_slice   clk_core  2.611         -116         -76
+u_output_slice  clk_core  2.611         -174         -117
+u_launch        clk_buf   1.414         -159         -43
+u_capture       clk_buf   1.414         -156         -15
+==============  ========  ============  ===========  ============
+
+Two causes were found:
+
+- The balance took its target from the hand-off report's register nearest
+  the mean arrival, chosen again in the model's session with ideal clock
+  ports, while the delivered constraints, whose session drives the clock
+  ports, name another register. That register sat 78 ps (``clk_core``) and
+  66 ps (``clk_buf``) later in flat timing than the target. The hand-off
+  reports now give the arrivals at the register that the constraints name,
+  and a report of each corner with the clock ports driven as the constraints
+  drive them (``reports/clocks_CORNER.rpt``), against which the slot now
+  balances.
+- After routing, the slot's ``clk_buf`` registers were early by up to
+  0.21 ns, and the balance put in one stage ahead of the tree's roots. With
+  the chain's cell that stage drove all of the roots' load and came out at
+  0.37 ns, three times the step the balance expected, so the second round
+  took it out again. Such a stage now takes the largest cell of the last
+  stage (``sg13g2_buf_16``).
+
+With both changes, on the same encoder views (a scratch run in the release
+clone of commit 162bf5f with the two changes applied), flat timing passed
+with no miss:
+
+==============  ========  ============  ===========  ============
+slice           clock     reference ns  skew low ps  skew high ps
+==============  ========  ============  ===========  ============
+u_input_slice   clk_core  2.603         +83          +132
+u_output_slice  clk_core  2.603         +25          +83
+u_launch        clk_buf   1.289         -22          +95
+u_capture       clk_buf   1.289         -21          +125
+==============  ========  ============  ===========  ============
+
+The driven report overshoots as the ideal one fell short: ``clk_core`` now
+sits up to 132 ps late against a limit of 150 ps, since the constraints'
+driver (``sg13g2_buf_4``) gives a slower edge at the pin than the slot's
+port does. A balance on flat timing itself, with the encoder's netlist and
+parasitics, would take the error out and was not built.
