@@ -7,7 +7,7 @@
 set eco_periods(eco) 6.896
 set eco_periods(eco150) 6.666
 # A layout's settings may give the 145 MHz round a period of its own.
-if {![info exists eco_round_periods(eco)]} { set eco_round_periods(eco) 6.666 }
+set eco_round_periods(eco) [expr {[info exists eco145_round_period] ? $eco145_round_period : 6.666}]
 set eco_round_periods(eco150) 6.666
 set eco_revision [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 set eco_period $eco_periods($eco_revision)

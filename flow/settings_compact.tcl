@@ -19,7 +19,7 @@ set match_gap_rows 32
 # derivative's worst path, into the middle match table's address, missed by
 # 0.139 ns, and that round added 1,482 buffers and moved cells that it had
 # not touched.
-set eco_round_periods(eco) 6.896
+set eco145_round_period 6.896
 
 # Power grid
 # Strap columns every 37.8, as in the base. At a width of 1987.2 this offset
