@@ -95,9 +95,14 @@ power-modes-eco:
 	$(MAKE) --no-print-directory power-modes REVISION=eco
 
 # The VCD holds the window alone, so it is written only by a passing run.
-$(POWER_OUT)/%/window.vcd: $(POWER_BENCH) $(POWER_NETLIST) $(POWER_CASE)
+# Shift mode first fills the longest scan chain, as the placed layout's
+# chain report gives it, before the window opens.
+POWER_FILL = $$(awk '$$1 == "chain" && $$6 > longest { longest = $$6 } END { print longest + 16 }' $(CHAIN_REPORT))
+
+$(POWER_OUT)/%/window.vcd: $(POWER_BENCH) $(POWER_NETLIST) $(POWER_CASE) $(CHAIN_REPORT)
 	@mkdir -p $(@D)
 	$(RUN_BENCH) --top mode_power_tb --out $(@D)/sim --pass 'POWER PASS' --plusarg +mode=$* \
+	    --plusarg +fill_cycles=$(POWER_FILL) \
 	    --plusarg +core_period_ns=$(call mode_core_period,$*) --plusarg +buf_period_ns=$(call mode_buf_period,$*) \
 	    --plusarg +case=$(abspath $(POWER_CASE)) --plusarg +vcd=$(abspath $@) \
 	    $(MODEL_FILES) $(POWER_NETLIST) $(POWER_BENCH)
