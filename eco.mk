@@ -229,10 +229,9 @@ $(HANDOFF)/$(1)/$(DESIGN)_%.sdc: $(2) $(3)/slow.spef eco/views.tcl $(FLOW_COMMON
 	$(CHECK_STAGE) --log $$(@D)/logs/constraints_$$*.log --reports $$(@D) --stage timing || { rm -f $$@; exit 1; }
 
 # Each model session also writes the block's own port slacks, which the
-# read-back check compares with the model's, and the clock arrivals at the
-# reference registers that the delivered constraints name.
+# read-back check compares with the model's.
 $(HANDOFF)/$(1)/$(DESIGN)_%.lib $(HANDOFF)/$(1)/reports/ports_%.rpt &: $(2) $(3)/slow.spef $(3)/nominal.spef \
-    $(HANDOFF_CONSTRAINTS)/common.sdc eco/views.tcl handoff/port_slacks.tcl $(FLOW_COMMON) $(HANDOFF)/$(1)/$(DESIGN)_func.sdc
+    $(HANDOFF_CONSTRAINTS)/common.sdc eco/views.tcl handoff/port_slacks.tcl $(FLOW_COMMON)
 	@mkdir -p $$(@D)/logs
 	VIEW=model MODE=func CORNER=$$* PERIOD=$(5) LAYOUT_DB=$(2) SPEF_DIR=$(3) VIEWS=$(HANDOFF)/$(1) \
 	    CONSTRAINTS=$(HANDOFF_CONSTRAINTS) \

@@ -30,11 +30,9 @@ modes and budgets are those of release 1.7. For the top level this means:
   release 1.7. The stream and control pins stay in their ranges on the north
   and south edges, but 223 of them moved along the edge or to the other pin
   layer, so the top must take their places from the new LEF.
-- The hand-off reports of each revision changed. The clock lines of
-  ``reports/ports_CORNER.rpt`` give the arrival at the reference register
-  that the delivered constraints name, and ``reports/clocks_CORNER.rpt``
-  gives the same arrivals with the clock ports driven as the constraints
-  drive them (The slot, below).
+- Each revision's views gain ``reports/clocks_CORNER.rpt``: the arrival at
+  the reference register that the delivered constraints name, with the
+  clock ports driven as the constraints drive them (The slot, below).
 - The compact derivative's outline grows to 2164.8 x 1804.0 um, since its
   cells need that at 60% (doc/floorplan.rst, Compact derivative). The base's
   die is unchanged and now 59.5% full.

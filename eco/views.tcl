@@ -11,11 +11,24 @@ file mkdir $views
 dict set corner_views typical {typ_1p20V_25C typ_1p20V_25C}
 
 # Clock arrivals that the port budgets count from, and the slack through
-# each port: the mean over the registers, and the early and late arrival at
-# the reference register that the delivered constraints name. That register
-# is chosen in the constraints' own session, whose clock ports are driven, so
-# it is read from the delivered SDC and not chosen again here, where the
-# clock ports are ideal and another register lies nearest the mean.
+# each port. The arrivals are the mean over the registers, and the early and
+# late arrival at the register nearest it, which the constraints refer to.
+proc write_block_ports {path} {
+    set file [open $path w]
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set pin [lindex [at_mean_arrival $clock] end]
+        set arrivals [lmap side {min max} { format %.4f [get_property $pin arrival_${side}_rise] }]
+        puts $file "clock $clock [format %.4f [mean_clock_arrival $clock]] [join $arrivals { }] [get_full_name $pin]"
+    }
+    write_port_slacks $file
+    close $file
+}
+
+# Clock arrivals for a top that balances its registers against the block:
+# the mean, and the early and late arrival at the reference register that
+# the delivered constraints name. That register is chosen in the
+# constraints' own session, whose clock ports are driven, so it is read from
+# the delivered SDC; this session reads the same constraints.
 proc reference_pins {sdc} {
     set file [open $sdc]
     set text [read $file]
@@ -27,19 +40,16 @@ proc reference_pins {sdc} {
     }
     return $pins
 }
-proc write_clock_lines {file sdc} {
+proc write_block_clocks {path sdc} {
     set references [reference_pins $sdc]
+    set file [open $path w]
     foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         if {![dict exists $references $clock]} { error "views: $sdc names no reference register of $clock" }
         set pin [get_pins [dict get $references $clock]]
         set arrivals [lmap side {min max} { format %.4f [get_property $pin arrival_${side}_rise] }]
         puts $file "clock $clock [format %.4f [mean_clock_arrival $clock]] [join $arrivals { }] [get_full_name $pin]"
     }
-}
-proc write_block_ports {path sdc} {
-    set file [open $path w]
-    write_clock_lines $file $sdc
-    write_port_slacks $file
+    puts $file "end clocks"
     close $file
 }
 
@@ -66,16 +76,13 @@ if {$view eq "abstract"} {
     if {$view eq "model"} {
         write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
         file mkdir $views/reports
-        write_block_ports $views/reports/ports_$corner.rpt $views/${design}_func.sdc
+        write_block_ports $views/reports/ports_$corner.rpt
     } elseif {$view eq "clocks"} {
         # The same arrivals with the clock ports driven as the delivered
         # constraints drive them, which a top's own tree comes nearer to
         # than the ideal edge of the model's session.
         file mkdir $views/reports
-        set file [open $views/reports/clocks_$corner.rpt w]
-        write_clock_lines $file $views/${design}_func.sdc
-        puts $file "end clocks"
-        close $file
+        write_block_clocks $views/reports/clocks_$corner.rpt $views/${design}_func.sdc
     } else {
         write_sdc -digits 4 $views/${design}_$mode.sdc
     }

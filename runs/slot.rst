@@ -211,10 +211,14 @@ Two causes were found:
   ports, while the delivered constraints, whose session drives the clock
   ports, name another register. That register sat 78 ps (``clk_core``) and
   66 ps (``clk_buf``) later in flat timing than the target. The hand-off
-  reports now give the arrivals at the register that the constraints name,
-  and a report of each corner with the clock ports driven as the constraints
+  views now hold a report of each corner with the arrivals at the register
+  that the constraints name and the clock ports driven as the constraints
   drive them (``reports/clocks_CORNER.rpt``), against which the slot now
-  balances.
+  balances. A first version that put that register into the model's own
+  ports report made the read-back check fail (225 findings, the model up to
+  27 ps optimistic at the typical and fast corners), since the model's port
+  slacks count from the register of its own session, so the ports report
+  stays as it was.
 - After routing, the slot's ``clk_buf`` registers were early by up to
   0.21 ns, and the balance put in one stage ahead of the tree's roots. With
   the chain's cell that stage drove all of the roots' load and came out at
