@@ -265,22 +265,20 @@ Clocks and resets
 own pins on the north edge. Each drives a clock tree inside the block, whose
 mean arrival at the registers the timing models carry as their clock tree
 delay. The top's clocks must be propagated, because an ideal clock takes that
-delay out of every arc of the model. The mean arrivals at the registers, from
-the ``--record`` sign-offs of release 1.6 (runs/signoff_1.6.rst):
+delay out of every arc of the model. The mean arrivals at the registers in
+the model sessions of ``make handoff`` of release 1.8, which drive the clock
+pins with no slew (``reports/ports_CORNER.rpt``):
 
 ==================  =========  ================  ===================  ================
 layout              clock      slow              typical              fast
 ==================  =========  ================  ===================  ================
-base                clk_core   2.468 ns          1.545 ns             1.011 ns
-base                clk_buf    1.235 ns          0.793 ns             0.532 ns
-compact derivative  clk_core   1.976 ns          1.272 ns             0.869 ns
-compact derivative  clk_buf    1.185 ns          0.759 ns             0.503 ns
+base                clk_core   2.365 ns          1.537 ns             1.057 ns
+base                clk_buf    1.120 ns          0.730 ns             0.498 ns
+compact derivative  clk_core   2.142 ns          1.364 ns             0.915 ns
+compact derivative  clk_buf    1.135 ns          0.737 ns             0.500 ns
 ==================  =========  ================  ===================  ================
 
-The ECO revisions keep their layout's tree. Release 1.5 had 2.310, 1.458
-and 0.966 ns for ``clk_core`` in the model sessions of ``make handoff``,
-which drive the clock pins with no slew; the models of release 1.6 carry
-their own figures in the same way.
+The ECO revisions keep their layout's tree.
 
 ``rst_core_n`` and ``rst_buf_n`` are asserted asynchronously and released
 inside the block through a two-flop synchronizer of each domain. The top level
@@ -425,14 +423,14 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.24% (2.89 mV)   0.21% (2.53 mV)   65.4 mW  whole base sign-off, release 1.6
-145 MHz     0.25% (2.98 mV)   0.22% (2.62 mV)   67.5 mW  whole 145 MHz sign-off, release 1.6
-150 MHz     0.26% (3.09 mV)   0.23% (2.71 mV)   69.7 mW  whole 150 MHz sign-off, release 1.6
+base        0.30% (3.60 mV)   0.28% (3.39 mV)   69.5 mW  whole base sign-off, release 1.8
+145 MHz     0.31% (3.73 mV)   0.29% (3.51 mV)   71.8 mW  whole 145 MHz sign-off, release 1.8
+150 MHz     0.32% (3.86 mV)   0.30% (3.63 mV)   74.1 mW  whole 150 MHz sign-off, release 1.8
 ==========  ================  ================  =======  =======================================
 
-The worst drop of any revision of the base is 0.26% (VDD of the 150 MHz
-revision), and of the compact derivative 0.39% (VDD of its 145 MHz
-revision), which leaves 2.61% of the supply (31.3 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+The worst drop of any revision of the base is 0.32% (VDD of the 150 MHz
+revision), and of the compact derivative 0.49% (VSS of its 145 MHz
+revision), which leaves 2.51% of the supply (30.1 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
 the chip's bumps. The top level must add its own drop at those pins to the
 block's share when it checks the 3% limit. Scan shift draws less power than
 the workload, so its drop is below these figures.
@@ -451,24 +449,24 @@ Compact derivative
 
 ``sldc_enc_c`` and its 145 MHz revision ``sldc_enc_c_eco`` have the ports,
 pin edges and layers, clocks, resets, constraints and timing budgets of the
-base, in an outline of 1987.2 x 1656.0 um. The north pins lie from 661.6 to
-981.6 um along the edge, the south pins from 1356.59 to 1596.59 um, and the
-pass-through pins in the corridor from 1349.46 to 1440.18 um up the west and
+base, in an outline of 2164.8 x 1804.0 um. The north pins lie from 750.4 to
+1070.4 um along the edge, the south pins from 1445.39 to 1685.39 um, and the
+pass-through pins in the corridor from 1500.66 to 1591.38 um up the west and
 east edges. The TopMetal1 supply straps keep the base's width and pitch,
 offset to 48.4 um from the die's west edge. ``make compact-handoff`` and
 ``make compact-check-views`` build and read back its views.
 
-From the ``--record`` sign-offs of release 1.6 and ``make
+From the ``--record`` sign-offs of release 1.8 and ``make
 compact-power-modes``, at the typical corner:
 
 =======================  ==============  ==============  ================  ================
 revision                 workload        idle            static IR, VDD    static IR, VSS
 =======================  ==============  ==============  ================  ================
-derivative, 140 MHz      64.9 mW         0.88 mW         0.38% (4.52 mV)   0.27% (3.30 mV)
-derivative, 145 MHz      67.1 mW         not measured    0.39% (4.68 mV)   0.28% (3.41 mV)
+derivative, 140 MHz      69.0 mW         1.05 mW         0.36% (4.37 mV)   0.47% (5.66 mV)
+derivative, 145 MHz      71.3 mW         1.09 mW         0.38% (4.52 mV)   0.49% (5.86 mV)
 =======================  ==============  ==============  ================  ================
 
-Pass-through alone draws 10.2 mW and scan shift 36.7 mW at 140 MHz.
+Pass-through alone draws 10.9 mW and scan shift 50.4 mW at 140 MHz.
 
 The slot
 --------
@@ -492,20 +490,23 @@ the hand-off views is what any top must do:
   all.
 - Balance the top's registers that meet the block's ports against the
   arrival at the block's reference register: the arrival at the block's
-  clock pin plus the latency below, by corner, from the hand-off reports
-  (``reports/ports_CORNER.rpt``, the first two lines). Those latencies are
-  taken with an ideal edge at the clock pin; with the slot's own drive the
-  reference register came 36 to 69 ps later at the slow corner in flat
-  timing, which a top's window must allow for. The slot's registers stood
-  within -126 to +44 ps of it (runs/slot.rst).
+  clock pin plus the latency below, by corner, the midpoint of the early and
+  late arrival in the hand-off clock reports (``reports/clocks_CORNER.rpt``),
+  which drive the clock pin with ``sg13g2_buf_4`` as the delivered
+  constraints do. A stronger driver gives an earlier register: with the
+  slot's own port, flat timing put the slot's registers at -64 to +132 ps
+  from it (base) and -85 to +151 ps (145 MHz), and with the ideal edge of the
+  model's session they had come out up to 174 ps early (runs/slot.rst,
+  Release 1.8). A top's window must allow for that.
 
-=========  ========================================  =========  ===========  =========
-clock      reference register                        slow       typical      fast
-=========  ========================================  =========  ===========  =========
-clk_core   ``u_cost.arm_base[4]`` (base)             2.405 ns   1.507 ns     0.987 ns
-clk_core   ``u_emitter.second_word[11]`` (145 MHz)   2.405 ns   1.507 ns     0.987 ns
-clk_buf    ``u_passthrough.stage2_data[44]``         1.131 ns   0.736 ns     0.502 ns
-=========  ========================================  =========  ===========  =========
+=========  ================================================  =========  ===========  =========
+clock      reference register                                slow       typical      fast
+=========  ================================================  =========  ===========  =========
+clk_core   ``u_cost.g_length_descriptor[15].payload[12]``    2.568 ns   1.670 ns     1.148 ns
+           (base)
+clk_core   ``u_cost.g_choice[18].entry[6]`` (145 MHz)        2.569 ns   1.677 ns     1.159 ns
+clk_buf    ``u_passthrough.stage1_data[74]``                 1.240 ns   0.792 ns     0.527 ns
+=========  ================================================  =========  ===========  =========
 
 The slot feeds its TopMetal2 straps at both ends on its west and east edges,
 as the chip's rails continue there. Sign-off's static drop at the slot, with
@@ -515,10 +516,10 @@ own worst rail from its run:
 =============  ======  ===========  =============  ===========
 slot           rail    slot's drop  block's drop   sum
 =============  ======  ===========  =============  ===========
-base           VDD     0.383%       0.241%         0.62%
-base           VSS     0.201%       0.211%         0.41%
-145 MHz        VDD     0.441%       0.249%         0.69%
-145 MHz        VSS     0.200%       0.219%         0.42%
+base           VDD     0.355%       0.300%         0.66%
+base           VSS     0.185%       0.283%         0.47%
+145 MHz        VDD     0.514%       0.311%         0.83%
+145 MHz        VSS     0.276%       0.293%         0.57%
 =============  ======  ===========  =============  ===========
 
 The slot's worst drop lies in its own ring, at a port buffer of the west

@@ -117,3 +117,9 @@ slot_h_release,2026-12-25,104c6ec,signoff,0.657,,0.051,0,0,,"slot release layout
 release_17,2026-12-25,15833c2,signoff,0.657,,0.051,0,0,,"make signoff in three parts from fresh clones, THREADS=4 each: seven SIGNOFF PASS, GDS byte for byte; six make-level check failures fixed by 6efbb4e and passed from its clones"
 ci_17_78267ef,2026-12-25,78267ef,ci,,,,,,,"make ci via .ci/run from a shallow clone, env -i with an empty HOME, THREADS=3: exit 0 in 17 min 49 s beside the release 1.7 parts"
 drc_full_17,2026-12-25,15833c2,signoff,,,,,0,,"kit's full DRC deck: base ECO layout 11,434 s, sldc_slot 1,201 s, sldc_slot_eco 1,226 s, 0 markers"
+rate_rings_place,2026-12-25,ff9ba64,place,0.478,0,,,,2065749,"rings of 3 x BLOCK_BYTES, tables in words, 16 descriptors: 34,522 cells after synthesis, utilization 54%; +0.240 ns at 6.896"
+desc_queues_place,2026-12-25,312eb8d,place,0.463,0,,,,2290475,"descriptor queues of BLOCK_BYTES + 4: 39,888 cells, 60%; +0.225 at 6.896, +0.002 at 6.666 ns; worst path read_pointer to the comparator's grant"
+queue_heads_place,2026-12-25,d134048,place,0.684,0,,,,2277876,"registered queue heads: +0.446 at 6.896, +0.223 at 6.666 ns; worst path u_emitter.decided to u_comparator.grant_valid"
+trial_16desc,2026-12-25,915bbdb,signoff,0.332,,,,,,"three release parts on the RTL with 16 descriptors, stopped during sign-off once the deep queues were chosen; base flow +0.332 at 7.142, +0.094 at 6.896"
+release_18_first,2026-12-25,162bf5f,signoff,0.409,,0.055,0,0,,"make signoff in three parts: all sign-offs FAIL on record only (figures moved); flat timing of sldc_slot 4 skew misses (-174 ps); compact ECO round at 6.666 ns added 1,482 buffers and moved cells; stopped"
+release_18,2026-12-25,75d03b4,signoff,0.409,,0.055,0,0,,"make signoff SIGNOFF_FLAGS=--record in three parts from fresh clones, THREADS=4: seven SIGNOFF PASS; base +0.409/+0.055, 145 MHz +0.274, 150 MHz +0.051, compact +0.327/+0.084, compact 145 MHz +0.186; make-level misses in runs/release_1.8.rst"
