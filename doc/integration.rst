@@ -390,23 +390,17 @@ periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
 Metal5 straps and the TopMetal1 straps that form the supply pins.
 
 Power at the typical corner, on the bench's workload at full rate and in
-the other modes, release 1.5 (runs/power.rst, which has them by class,
+the other modes, release 1.8 (runs/power.rst has earlier releases by class,
 unit and tree level):
 
 ==============  ===============  ===============  ===============  ==============================================
 mode            base (140 MHz)   145 MHz          150 MHz          run
 ==============  ===============  ===============  ===============  ==============================================
-workload        65.1 mW          67.3 mW          69.4 mW          whole sign-off of each revision
-idle            0.91 mW          0.94 mW          0.97 mW          ``make power-modes``, ``-eco``, ``-eco150``
-pass-through    11.4 mW          11.4 mW          11.5 mW          the same
-scan shift      37.7 mW          37.7 mW          37.7 mW          the same, both clocks at 25 MHz
+workload        69.5 mW          71.8 mW          74.1 mW          whole sign-off of each revision
+idle            0.92 mW          0.95 mW          0.98 mW          ``make power-modes``, ``-eco``, ``-eco150``
+pass-through    11.3 mW          11.3 mW          11.3 mW          the same
+scan shift      49.6 mW          49.6 mW          49.6 mW          the same, both clocks at 25 MHz
 ==============  ===============  ===============  ===============  ==============================================
-
-In release 1.6 the base draws 65.4, 67.5 and 69.7 mW on the workload in its
-three revisions (their ``--record`` sign-offs), and at 140 MHz 0.92 mW idle,
-11.5 mW in pass-through and 38.0 mW in scan shift (``make power-modes`` on
-the record layout); the revisions' other modes come from the release run
-(runs/release_1.6.rst).
 
 Idle is with both clocks running, the input stopped after a record and the
 output drained. Pass-through is that unit carrying a word at every

@@ -618,7 +618,7 @@ report, a review finding or a failing test. At freeze the die was sized for
 50% utilization at 1.6:1 (doc/floorplan.rst): 2510.4 x 1569.0 um, an area of
 3.939 mm2. The die stays fixed. The rate repair of release 1.8 (3 x
 ``BLOCK_BYTES`` ring entries, match tables counted in words, descriptor queues
-of ``BLOCK_BYTES`` + 4 entries) brings the same synthesis to 39,987 cells,
+of ``BLOCK_BYTES`` + 4 entries) brings the same synthesis to 39,976 cells,
 14,663 of them registers, which fill the die to 59.5%.
 
 Floorplan

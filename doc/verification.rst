@@ -198,6 +198,16 @@ of 4 cycles on the gap.
 Sign-off's function checks
 --------------------------
 
+In the release run of release 1.8 (runs/release_1.8.rst) the bench passed
+all its runs on the RTL and on the synthesized and final netlists in every
+sign-off of the block, coverage reached 100% of lines and 99.5% of branches,
+and the mutant check caught 29 of 30 mutants over all modules and 18 of 20
+in control logic. The survivors are mutant 5 (``make test-mode-mutant``
+catches it) and mutants 98 and 101, as before; mutant 92, which only costs
+rate, is caught since the run with the rate items bounds its figures
+(runs/rate_and_format.rst, Mutants). The paragraphs below keep the figures
+of earlier releases.
+
 In the whole run of the base revision (``runs/signoff_base.rst``) the bench
 passed all twelve runs on the RTL, and on the synthesized and the final
 netlist from three random starts and from all ones. Coverage reached 100% of

@@ -80,9 +80,9 @@ same.
 figure                     ``sldc_slot``           ``sldc_slot_eco``
 =========================  ======================  ======================
 setup (slow), hold (fast)  +0.657 / +0.051 ns      +0.669 / +0.065 ns
-power                      69.53 mW, the encoder's 71.70 mW, the encoder's
-                           65.39 included          67.53 included
-static drop, VDD / VSS      0.383% / 0.201%         0.441% / 0.200%
+power                      69.53 mW, with the      71.70 mW, with the
+                           encoder's 65.39         encoder's 67.53
+static drop, VDD / VSS     0.383% / 0.201%         0.441% / 0.200%
 placed cells, synthesis    1,493, 656              1,742, 656
 levels                     PASS                    PASS
 mutants                    28 of 30, 19 of 20      28 of 30, 19 of 20

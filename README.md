@@ -7,10 +7,12 @@ every position, picks the cheapest parse of each 48-byte block by walking it
 backward, and writes Scheme 1 or Scheme 2 symbols to a 32-bit output stream.
 It also carries the buffer manager's 144-bit read bus across the die on its
 own clock in exactly two register stages. It is built in IHP SG13G2 with 11
-SRAM macros and about 31,000 cells, closed at 140 MHz (base revision) and
-moved to 145 MHz and 150 MHz by a timing ECO on the routed database (the two
-ECO revisions). A compact derivative of the same block, `sldc_enc_c`, fits
-a smaller slot at 140 MHz and, by the same ECO, at 145 MHz.
+SRAM macros and 39,976 cells after synthesis (planned at about 31,000; the
+rate repair of release 1.8 added a quarter), closed at 140 MHz (base
+revision) and moved to 145 MHz and 150 MHz by a timing ECO on the routed
+database (the two ECO revisions). A compact derivative of the same block,
+`sldc_enc_c`, has a 1.2:1 outline at 140 MHz and, by the same kind of ECO,
+at 145 MHz.
 
 <img src="doc/images/layout.png" width="960" alt="routed layout of sldc_enc, macros, corridor and pin groups labelled">
 
@@ -19,107 +21,187 @@ level, built and signed off here as the controller would, that places the
 hardened block from its hand-off views among the neighbours' boundary
 registers and feeds it from the chip's TopMetal2.
 
-**Status: release 1.7 at 6efbb4e. Both slots, `sldc_slot` with the base
-revision and `sldc_slot_eco` with the 145 MHz revision, give SIGNOFF PASS
-with their encoder's own whole runs (`levels` PASS), and flat timing of both
-levels passes in both modes at every corner (runs/slot.rst). The block's
-layouts are release 1.6's, byte for byte; only its LEF abstract changed
-(doc/integration.rst, Change notice, release 1.7). The clean rebuild ran
-`make signoff` in three parts side by side from fresh clones of 15833c2
-(runs/release_1.7.rst): all seven configurations gave SIGNOFF PASS, every
-GDS came out byte for byte its record's, and every project check passed but
-six that failed on faults of the makefiles when the checks run in parts or
-meet the slot's RTL (the three RTL comparisons, the power by unit, the bad
-cases of the flat timing and the ring report); those were fixed by 6efbb4e
-and passed from fresh clones of it.**
+**Status: release 1.8 at 9bfb0ea.** The rate repair and the ECMA-321 repair
+(Release 1.8, below) are laid out in every configuration. The release run,
+`make signoff` in three parts side by side from fresh clones of 75d03b4 with
+`SIGNOFF_FLAGS=--record` (runs/release_1.8.rst), gave SIGNOFF PASS for all
+seven configurations: base, 145 MHz, 150 MHz, compact derivative, its
+145 MHz revision, and both slots. Ten runs of project checks
+(the scan shift power of every revision, the clock power that reads it, the
+views' read-back of three revisions, and the compact derivative's floorplan
+check) failed in that run on faults of the makefiles and of the hand-off
+reports. They were fixed by later commits to those checks, to the hand-off
+view script and to the way the compact derivative names its ECO round period,
+none of which changes a layout, and passed when run again on the same builds
+from 9bfb0ea, every GDS unchanged. The flat timing
+of the 145 MHz slot still misses by 1 ps (Open, below). `make ci` passed
+from a shallow clone of 9bfb0ea.
 
 <img src="doc/images/slot.png" width="960" alt="routed slot: the encoder as a hard macro, the four boundary register groups by their pins, TopMetal2 straps over all">
 
-The slot, release 1.7 (runs/slot.rst; sign-off figures from the
-`--record` runs of the release layouts, flat figures from `make
-flat-timing`):
+The slot, release 1.8 (sign-off figures from the release run's `--record`
+runs, flat figures from `make flat-timing` in that run):
 
 | figure | target | `sldc_slot` (base) | `sldc_slot_eco` (145 MHz) |
 |---|---|---|---|
 | outline | the block with a ring for what stands in it | 2750.4 x 1689.06 um: ring 120 um west and east (pass-through fan-out), 60 um north and south | the same |
-| ring utilization | reported | 7.4% of the ring's rows (`make slot-ring`) | 7.1% |
-| cells | ceiling 1,400 | 656 after synthesis, 1,493 placed | 656, 1,742 |
-| timing, model of the block | SIGNOFF PASS | setup +0.657 ns, hold +0.051 ns | +0.669, +0.065 ns |
-| boundary slack, model and flat | within 50 ps | agree within 12 ps; worst setup +3.111 / +3.123 ns (pass-through in), hold +0.188 / +0.182 ns | within 9 ps; +3.331 / +3.340, +0.182 / +0.177 ns |
-| skew to the reference register | at most 150 ps, slow and fast, flat | -126 to +44 ps | -79 to +33 ps |
-| budget use of the slot's side | at most the block's budget of that side | at most 1.410 of 3.214 ns (s_axis_tready) | at most 1.567 of 3.103 ns |
-| flat timing, all paths | met in both modes and every corner | setup +0.182 ns, hold +0.010 ns; hold from `scan_in` +0.174 ns | +0.388, +0.039, +0.187 ns |
-| static IR drop | slot at most 2.75%, sum at most 3% | 0.38% + block 0.24% = 0.62% | 0.44% + 0.25% = 0.69% |
-| power | reported | 69.53 mW (slot 4.14, block 65.39) | 71.70 mW (4.16, 67.53) |
-| TopMetal2 straps | joined to the block's TopMetal1 | 45 straps of 10 um, 1,381 crossings of 5 cuts | the same |
-| function | the block's cases, 1000 bytes per 1000 cycles, 4-cycle pass-through | all passed; 1000 and 4 | the same |
-| DRC, LVS | clean, full deck | clean, extra rules included (block a black box) | clean |
+| cells | ceiling 1,400 | 656 after synthesis, 1,750 placed | 656, 1,737 |
+| timing, model of the block | SIGNOFF PASS | setup +0.797 ns, hold +0.051 ns | +0.742, +0.040 ns |
+| skew to the reference register | at most 150 ps, slow and fast, flat | -64 to +132 ps | -85 to +151 ps (over by 1 ps) |
+| flat timing | PASS in both modes and every corner | PASS, 0 misses | FAIL, 1 miss (`u_capture` 151 ps at slow) |
+| static IR drop | slot at most 2.75%, sum at most 3% | 0.35% + block 0.30% = 0.65% | 0.51% + 0.31% = 0.82% |
+| power | reported | 73.69 mW | 75.91 mW |
+| function | the block's cases, 1000 bytes per 1000 cycles on text and random records, 4-cycle pass-through | all passed; 1000 and 4 | the same |
+| DRC, LVS | clean, sign-off's deck | clean (block a black box) | clean |
 
 Each release rebuilds from its own commit: `git checkout COMMIT`, link
-`build/` to an empty folder, and run `make signoff`. Release 1.6 is 5f44044,
-release 1.5 aa0f372, release 1.4 79cdc46, release 1.3 abef10a, release 1.2
-bd14f07, release 1.1 d9ff979 and release 1.0 cf33083; during release 1.5 the
-layouts of 1.4 to 1.1 were rebuilt so, byte for byte those of their records
-(runs/release_1.5.rst, Older releases).
+`build/` to an empty folder, and run `make signoff`. Release 1.7 is 6efbb4e,
+release 1.6 5f44044, release 1.5 aa0f372, release 1.4 79cdc46, release 1.3
+abef10a, release 1.2 bd14f07, release 1.1 d9ff979 and release 1.0 cf33083.
+Their layouts were not rebuilt in release 1.8.
 
 <img src="doc/images/layout_compact.png" width="760" alt="routed layout of the compact derivative sldc_enc_c, labelled as the base's">
 
 ## Targets and results
 
-The block's layouts are release 1.6's, byte for byte, so its figures are
-from the `--record` sign-offs of release 1.6 (runs/signoff_1.6.rst) and the
-project's targets run on the same layouts, unless a row names another run;
-release 1.5's figures stand beside them. Its whole runs of release 1.7, on the
-same GDS, gave the same verdicts (runs/signoff_1.7.rst).
+Figures of release 1.8 are from the release run's `--record` sign-offs
+(runs/signoff_1.8.rst) and the project's checks on the same layouts, unless a
+row names another run; release 1.7's block figures (those of release 1.6's
+layouts) stand beside them.
 
-| target | specification | base and revisions, release 1.6 | release 1.5 | run |
+| target | specification | base and revisions, release 1.8 | release 1.7 | run |
 |---|---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.241 ns, hold +0.073 ns | +0.176 / +0.056 ns | base sign-off |
-| core clock, 145 MHz revision | 145 MHz (6.896 ns) | setup +0.470 ns, hold +0.073 ns | +0.178 / +0.056 ns | 145 MHz sign-off |
-| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns | setup +0.247 ns, hold +0.073 ns | +0.178 / +0.056 ns | 150 MHz sign-off |
-| ECO cells changed | at most 2% of instances a round | 9 of 43,394 resized (0.02%), none added; touched share 2.1e-4 | 90 of 43,909 | round 1, `frozen` |
-| reset bound from `rst_core_n` | the port's wire | +2.582 ns (port buffer and 0.2 ns of wire) | +0.176 ns (2.4 ns of clock tree) | base sign-off, runs/reset_release.rst |
-| core reset depth, recovery | planned | 5 cells, +4.392 ns | 37 cells, +0.278 ns | base sign-off |
-| power, workload | base at most 72.2 mW, revisions 74.6 / 77.2 | 65.39 / 67.53 / 69.69 mW | 65.15 / 67.30 / 69.44 mW | the three sign-offs |
-| clock class, workload | reported | 12.06 / 12.46 / 12.86 mW | 12.07 / 12.47 / 12.87 mW | the three sign-offs |
-| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.92 / 0.94 / 0.97 mW | 0.91 / 0.94 / 0.97 mW | release run, `make power-modes` and its revisions |
-| pass-through and scan shift | reported | 11.45 / 11.48 / 11.51 and 38.02 mW | 11.40 / 11.43 / 11.46 and 37.74 mW | the same |
-| spare cells | about 1%, every unit, within 250 um | 440 logic spares in 44 clusters (1.01% of 43,368 cells), farthest 243.3 um | 440 in 44, 243.3 um | `make spares` |
-| throughput, pass-through latency | 1000 bytes per 1000 cycles, 2 `clk_buf` cycles | 1000 and 2 in every sign-off | the same | bench `+test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 30,509 after synthesis | 30,509 | base sign-off |
-| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2 | the same | all sign-offs |
-| static IR drop | 3% per rail | VDD 0.24%, VSS 0.21% (base); worst 0.26% (VDD, 150 MHz) | 0.23% | all sign-offs |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.409 ns, hold +0.055 ns | +0.241 / +0.073 ns | base sign-off |
+| core clock, 145 MHz revision | 145 MHz (6.896 ns) | setup +0.274 ns, hold +0.055 ns | +0.470 / +0.073 ns | 145 MHz sign-off |
+| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns | setup +0.051 ns, hold +0.055 ns | +0.247 / +0.073 ns | 150 MHz sign-off |
+| ECO cells changed | at most 2% of instances a round | 107 resized, none added (both ECO revisions share the layout of one round at 6.666 ns) | 9 resized | round 1, `frozen` |
+| throughput, text | 1000 bytes per 1000 cycles | 1000 (workload, records of 1, 2, 3 and 65 bytes) | 1000 | bench |
+| throughput, random records | 1000 bytes per 1000 cycles, locked goals | 1000 for records of 65 bytes, of `BLOCK_BYTES` + 1 then five of 1, of 1 to 300 bytes; `make bench-rate-96`: 1000 for these and records of 100 and 1 at `BLOCK_BYTES` 96 | 900, 377, 1000 (not seen to fail at 48), 711 at 96 | bench, release 1.7 RTL with this bench |
+| throughput, mixes of short records | not held (specification, Throughput) | many one-byte records after a full block 1000 at 48, 893 at 96; records of 1 to 8 bytes with full blocks 1000 in sign-off's run at 48, 980 and 972 in the simulator at 48 and 96 | not measured | bench `short_mixes`, `make bench-rate-96` |
+| pass-through latency | 2 `clk_buf` cycles | 2 in every sign-off | 2 | bench |
+| encoded format | ECMA-321 section 8.5 | Reset 2 opens a record in Scheme 2; no packet for an empty record; the bench's decoder holds every packet to the rule | Reset 1 then Scheme 2; End of Record alone for an empty record | bench, cases |
+| power, workload | base at most 72.2 mW, revisions 74.6 / 77.2 | 69.50 / 71.81 / 74.11 mW | 65.39 / 67.53 / 69.69 mW | the three sign-offs |
+| clock class, workload | reported | 14.54 / 15.03 / 15.52 mW | 12.06 / 12.46 / 12.86 mW | the three sign-offs |
+| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.92 / 0.95 / 0.98 mW | 0.92 / 0.94 / 0.97 mW | `make power-modes` and its revisions |
+| pass-through and scan shift | reported | 11.25 / 11.28 / 11.31 and 49.59 mW | 11.45 / 11.48 / 11.51 and 38.02 mW | the same |
+| spare cells | about 1%, every unit, within 250 um | 450 logic spares in 45 clusters (0.78% of 57,618 cells), farthest 234.9 um | 440 in 44 (1.01%), 243.3 um | `make spares` |
+| cells | about 31,000 (ceiling 62,000) | 39,976 after synthesis | 30,509 | base sign-off |
+| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2, now 59.5% full (50% at the RTL freeze) | the same, 50% | all sign-offs |
+| static IR drop | 3% per rail | 0.30% (base), 0.31% (145 MHz), 0.32% (150 MHz) | 0.24% | all sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | clean | all sign-offs |
-| DRC, extra rules | clean | 0 markers of 862 rules on the base, derivative and derivative 145 MHz GDS, and on the base's ECO layout (release 1.7, 11,434 s) | 0 markers | runs/drc_full.rst |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines, 99.5% branches; 29 of 30, 18 of 20 | the same | base sign-off |
-| mutant 5 | caught by a test | `make test-mode-mutant` fails the mutant on its gate (CI) | a listed miss | doc/verification.rst |
+| DRC, extra rules | clean | not run in release 1.8 | 0 markers of 862 rules | runs/drc_full.rst |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines, 99.5% branches; 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | base sign-off |
+| mutant 5 | caught by a test | `make test-mode-mutant` fails the mutant on its gate (CI) | the same | doc/verification.rst |
 
-The compact derivative beside the base, release 1.6:
+The compact derivative beside the base, release 1.8:
 
 | figure | target | compact derivative `sldc_enc_c` | base `sldc_enc` |
 |---|---|---|---|
-| outline | 1.2:1 at 60% or less, by `make die-size` | 1987.2 x 1656.0 um, 3,290,803 um2 | 2510.4 x 1569.0 um, 3,938,818 um2 |
-| utilization | 60% placed | 59.9% placed, 61.4% routed | 50.0% placed, 51.0% routed |
-| setup and hold, 140 MHz | closed with the flow's margin | +0.415 ns, +0.061 ns (flow +0.325, +0.061) | +0.241, +0.073 ns (flow +0.180, +0.071) |
-| setup and hold, 145 MHz revision | SIGNOFF PASS | +0.460 ns, +0.061 ns | +0.470, +0.073 ns |
-| ECO round at 6.666 ns | at most 2% | 71 of 44,772 resized (0.16%), none added | 9 of 43,394 (0.02%) |
-| power, workload 140 / 145 MHz | at most 65.15 / 67.30 mW | 64.92 / 67.08 mW | 65.39 / 67.53 mW |
-| clock class, workload | reported | 12.00 mW | 12.06 mW |
-| idle, pass-through, scan shift | idle at most 3.0 / 3.1 mW | 0.88, 10.15, 36.70 mW | 0.92, 11.45, 38.02 mW |
-| static IR drop | 3% per rail | VDD 0.38%, VSS 0.27% | VDD 0.24%, VSS 0.21% |
-| cells | | 44,761 placed (30,509 after synthesis) | 43,383 placed |
-| spares | about 1%, within 250 um | 400 logic spares in 40 clusters (0.89%), farthest 235.4 um | 440 in 44 (1.01%), 243.3 um |
-| clock tree, `clk_core` | reported | 2,729 buffers, 549 gates, 432 mm, insertion 1.94 to 2.25 ns slow, 0.84 to 1.04 ns fast | 2,072 buffers, 549 gates, 426 mm, insertion 2.47 to 2.73 ns slow, 1.00 to 1.11 ns fast |
-| wire | | 3.59 m | 3.76 m |
+| outline | 1.2:1 at 60% or less, by `make die-size` | 2164.8 x 1804.0 um, 3,905,299 um2 (1987.2 x 1656.0 until release 1.7) | 2510.4 x 1569.0 um, 3,938,818 um2 |
+| utilization | 60% placed | 59.9% placed | 59.5% placed |
+| setup and hold, 140 MHz | SIGNOFF PASS | +0.327 ns, +0.084 ns | +0.409, +0.055 ns |
+| setup and hold, 145 MHz revision | SIGNOFF PASS | +0.186 ns, +0.084 ns (a round at 6.896 ns, 5 cells resized) | +0.274, +0.055 ns |
+| power, workload 140 / 145 MHz | at most 65.15 / 67.30 mW (release 1.5's base) | 69.00 / 71.28 mW, over that target | 69.50 / 71.81 mW |
+| static IR drop | 3% per rail | 0.47% (140 MHz), 0.49% (145 MHz) | 0.30% |
+| cells | | 58,464 placed (39,976 after synthesis) | 57,633 placed |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
-worst setup and hold path of each group, mode and corner of the five
-sign-offs are in runs/worst_paths_1.6_*.rst (`make worst-paths` and `make
-compact-worst-paths`, from the `--record` sign-offs). The least setup slack
-of the base is now a path inside the input framer
-(`u_framer.queue_read[2]` to `u_framer.look[1][10]`), and that of the
-derivative the emitter's `position` to the comparator's match-table grant,
-a path of 44 cells of logic that the base shares.
+worst setup and hold path of each group, mode and corner of the sign-offs of
+release 1.8 are in runs/worst_paths_1.8_*.rst (`make worst-paths`, `make
+compact-worst-paths` and `make worst-paths-slot`, from the release run).
+
+## Release 1.8
+
+Two faults of the RTL, each shown at the ports with legal input, are
+repaired in one new RTL, and every layout is made anew (runs/rate_and_format.rst,
+design review cases 42 to 45):
+
+- Rate on random records. Random bytes go out in Scheme 2, where the emitter
+  takes one cycle a byte and has none to spare. Limits that counted blocks
+  where they should have counted positions stopped the input behind short
+  records: back-to-back records of 65 random bytes ran at 884 bytes per 1000
+  cycles, records of 49 random bytes and five of one byte at 368, and at
+  `BLOCK_BYTES` 96 records of 100 and 1 at 690. The cost unit's rings now
+  hold 3 x `BLOCK_BYTES` entries, the match tables are counted in words with
+  a read base of each table in the emitter, and the cost unit's descriptor
+  queues hold `BLOCK_BYTES` + 4 entries with narrow payloads, a token FIFO
+  and a registered head each. The three locked rate goals read 1000 in every
+  sign-off of the block and the slots, and `make bench-rate-96` holds the
+  same streams and records of 100 and 1 at `BLOCK_BYTES` 96.
+- Control symbols outside ECMA-321. The first record after a core reset
+  opened with Reset 1 and Scheme 2 where its first block went out in
+  Scheme 2, and an empty record gave End of Record alone. The emitter now
+  sends Reset 2 there, and an empty record gives no packet and no count in
+  RECORDS. The model, its decoder and the expected outputs of the generated
+  cases follow, and the bench's decoder holds every packet to section 8.5.
+
+The repair costs cells: 39,976 after synthesis against 30,509, which fill the
+base's die, fixed at the RTL freeze for 50%, to 59.5%. The floorplan check
+now holds the base to 60%, the compact derivative grows to 2164.8 x 1804.0 um
+for its own 60%, and the derivative's 145 MHz round repairs at its own
+6.896 ns (doc/floorplan.rst, Compact derivative). The slot's outline is
+unchanged. Its balance now counts from the reference register that the
+encoder's constraints name, with the clock ports driven, and a stage ahead of
+the tree's roots takes the largest cell (runs/slot.rst, Release 1.8).
+
+Checks written for this release and seen to fail on a bad input: the rate
+bounds of the bench's run and `make bench-rate-96` (on the release 1.7 RTL:
+900, 377, 711, 364 and 988 bytes per 1000 cycles), the decoder's order rules
+(on the release 1.7 RTL: Reset 1 followed by Scheme 2, End of Record with no
+data), and the new RTL assertions of the cost unit (`make
+rtl-assertions-bad`, 17 patched copies). The mutant that costs only rate
+(92, a match table taken as empty) is caught once the bench bounds its rate
+figures: 29 of 30 mutants and 18 of 20 in control logic.
+
+The spare drill's patch and recipe fit the RTL and base layout of release
+1.7, so `drill.mk` and `eco/spare_drill/` stay in the tree outside the build
+and CI; run them from a checkout of 6efbb4e. The working tree's RTL compare
+with release 1.4 no longer applies, since the RTL now changes function;
+`make rtl-compare-1.3` and its bad case remain.
+
+Open at release 1.8:
+
+- Mixes of many short records with full blocks do not hold one byte a cycle:
+  records of 1 to 8 random bytes with one in nine a full block ran at 980
+  (48) and 972 (96) bytes per 1000 cycles in the simulator, and a full block
+  followed by 2 x `BLOCK_BYTES` one-byte records at 893 at 96. The emitter
+  takes exactly one cycle a byte in Scheme 2 and loses cycles for good to
+  reads it skips and to control-symbol cycles; holding every mix needs an
+  emitter of more than one byte a cycle, or match tables that the comparator
+  and the emitter never share (specification, Throughput). The bench prints
+  both mixes with no bound.
+- The stream of random lengths from 1 to 300 was not seen to fail at 48 on
+  the release 1.7 RTL in the bench (1000 over 6,412 and 21,679 bytes); it
+  failed at 96 (988), and the other two goals failed at 48.
+- Flat timing of the 145 MHz slot misses by 1 ps: `u_capture` stands up to
+  151 ps late against the reference register at the slow corner, where the
+  limit is 150 ps. The slot now balances against the encoder's driven clock
+  report, whose driver (`sg13g2_buf_4`) gives a slower edge than the slot's
+  port, so its registers come out late, as the ideal edge left them early
+  before. A balance on flat timing itself was not built (runs/slot.rst,
+  Release 1.8).
+- The base's die, fixed at the RTL freeze for 50%, is 59.5% full, and the
+  block has 39,976 cells against the plan's 31,000. The spares are 450 in
+  45 clusters, 0.78% of the cells against about 1%, since the clusters
+  follow the area and the cells grew.
+- The compact derivative's outline grew to 2164.8 x 1804.0 um for its 60%,
+  0.9% under the base's die, and its power (69.00 / 71.28 mW) is over its
+  target of release 1.5's base (65.15 / 67.30 mW), though under the base's
+  own. Its straps stand 3.1 um from the window copies' edges, not the 10 um
+  of its plan; no offset gives more than 4.9 at this width.
+- The kit's full DRC deck with its extra rules was not run on the layouts of
+  release 1.8; sign-off's main deck passed on all seven. The layouts of
+  earlier releases were not rebuilt.
+- Mutants 98 and 101 (control logic) survive the block's bench, as in
+  earlier releases, and 13, 17 and 99 the slot's bench. The length queue's
+  head register is loaded from the fill side when the only waiting entry is
+  armed in the cycle a block is written behind it; no bench item was seen to
+  reach that case, which is right by reading the RTL only.
+- From earlier releases: ECMA-321's clauses 4.19 and 8.6 and its table of
+  control symbols unread; the kit's density rules not run; the block's IR
+  with ideal supplies on its TopMetal1 pins; the latency of
+  doc/interface.rst exact only for reference records; the clock class at
+  about -14% against the 20% aimed at.
 
 ## Release 1.7
 
@@ -729,12 +811,12 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (17 min 49 s with THREADS=3 from a shallow clone of 78267ef with an otherwise empty environment and an empty HOME, beside the three parts of the release 1.7 run; 30 min 13 s with THREADS=3 from a shallow clone of 4d63196 with an otherwise empty environment and an empty HOME, beside four sign-offs and two DRC runs; 10 min 54 s with THREADS=6 from a shallow clone of be57e93 with an otherwise empty environment and an empty HOME, beside three DRC runs; 18 min 15 s with THREADS=3 at 9b42c25 beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the power scripts' bad inputs and the macro access count, the spare check of the placed layout, the test-mode bench and its mutants, the early sign-off of the placed design, the compact derivative through placement with its floorplan and spare checks, and the slot's early synthesis against a black box of the block's ports with sign-off's lock, design and bench checks of the slot |
+| `make ci` | the test command (15 min 11 s with THREADS=3 from a shallow clone of 9bfb0ea with an otherwise empty environment and an empty HOME, beside the release 1.8 reruns; 25 min 50 s with THREADS=3 from a shallow clone of 162bf5f beside the three parts of the first release 1.8 run; 17 min 49 s with THREADS=3 from a shallow clone of 78267ef with an otherwise empty environment and an empty HOME, beside the three parts of the release 1.7 run; 30 min 13 s with THREADS=3 from a shallow clone of 4d63196 with an otherwise empty environment and an empty HOME, beside four sign-offs and two DRC runs; 10 min 54 s with THREADS=6 from a shallow clone of be57e93 with an otherwise empty environment and an empty HOME, beside three DRC runs; 18 min 15 s with THREADS=3 at 9b42c25 beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the bench at `BLOCK_BYTES` 96 (`make bench-rate-96`), the power scripts' bad inputs and the macro access count, the spare check of the placed layout, the test-mode bench and its mutants, the early sign-off of the placed design, the compact derivative through placement with its floorplan and spare checks, and the slot's early synthesis against a black box of the block's ports with sign-off's lock, design and bench checks of the slot |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
-| `make signoff` | the whole flow from a clean checkout, the whole sign-off of all seven configurations (base, 145 MHz, 150 MHz, compact derivative and its 145 MHz revision, and both slots), the project's own checks, the slots' flat timing, bench and scan shift, the spare checks and drill, the worst-path tables, the path breakdown, the power tables and the hand-off views |
+| `make signoff` | the whole flow from a clean checkout, the whole sign-off of all seven configurations (base, 145 MHz, 150 MHz, compact derivative and its 145 MHz revision, and both slots), the project's own checks, the slots' flat timing, bench and scan shift, the spare checks, the worst-path tables, the path breakdown, the power tables and the hand-off views; `SIGNOFF_FLAGS=--record` records the figures of every sign-off |
 | `make eco`, `make signoff-eco`, `make eco150`, `make signoff-eco150`, `make eco-same` | the ECO round of the 145 MHz and the 150 MHz revision on the routed base layout and their sign-offs, and the check that both revisions have the same layout; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
 | `make spares`, `make spares-eco`, `make spares-eco150`, `make spares-bad` | the spare cells of each revision's routed layout: mix, ties, open outputs and the distance bound, and the check's bad cases |
-| `make spare-drill`, `make spare-drill-bad`, `make spare-drill-signoff` | the metal-only fix on the spares of the routed base, its refusal of a fix that the spares cannot make, and its sign-off |
+| `make spare-drill`, `make spare-drill-bad`, `make spare-drill-signoff` | the metal-only fix on the spares of the routed base of release 1.7, its refusal of a fix that the spares cannot make, and its sign-off; `drill.mk` is outside the build since release 1.8, so run it from a checkout of 6efbb4e |
 | `make worst-paths` | the worst setup and hold path of each group, mode and corner of the three sign-offs |
 | `make compact-TARGET`, `make signoff-compact` | any target above on the compact derivative, in `build/compact` with `flow/settings_compact.tcl` and the `sldc_enc_c` sign-off files; the derivative's whole sign-off and project checks |
 | `make test-mode-sim`, `make test-mode-mutant` | every clock gate passes the clock with `scan_en` or `test_mode` high; the bench fails on mutant 5 and on a unit gate's test enable stuck at 1 |
@@ -742,7 +824,8 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `make power-units`, `make power-modes`, `make power-modes-eco`, `make power-modes-eco150`, `make macro-access` | power by class, unit and macro group from the sign-offs, power in idle, pass-through and scan shift for each revision, and the macro accesses per input byte |
 | `make clock-report`, `make clock-power` | the clock trees of the routed base (or `REVISION=eco`) by level, gate depth and unit, with wire, arrivals at slow and fast and the unit gates' enable slack; and the power of each tree level in every mode |
 | `make gate-check` | the bench's twelve runs with every unit clock gate held open, where the gates' assertions see a missed enable term |
-| `make rtl-compare`, `make rtl-compare-1.3`, `make rtl-compare-bad` | the RTL beside the release 1.4 RTL, release 1.4 beside release 1.3, compared at every output port and edge, and the comparison's bad case |
+| `make rtl-compare-1.3`, `make rtl-compare-bad` | release 1.4 beside release 1.3, compared at every output port and edge, and the comparison's bad case (release 1.4 against itself with one port changed) |
+| `make bench-rate-96` | the bench with the encoder at `BLOCK_BYTES` 96 on records of 100 and 1 random bytes and the three random streams of the locked goals, each at 1000 bytes per 1000 cycles with input gaps of at most 4 cycles, and the two mixes that fall short, printed with no bound |
 | `make handoff`, `make handoff-eco150` | GDS, LEF, Liberty, netlist, SPEF and SDC of the base and the 145 MHz revision, and of the 150 MHz revision |
 | `make check-views`, `make check-views-eco150` | reads the hand-off views back in a small top and compares pins and port slacks |
 | `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two, and the proof of the placed netlist against the synthesized one) |
@@ -770,7 +853,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `designs/` | the slot's design file |
 | `eco/` | the ECO round of both ECO revisions, and the spare drill in `eco/spare_drill/` |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | sign-off configurations, limits and open items |
+| `signoff/` | sign-off configurations and limits; the open items of sign-off stand in `tb/pending`, a locked list |
 | `scripts/` | floorplan, stage, utilization, simulation and power scripts |
 | `doc/` | specification, interface, units, floorplan, integration, review |
 | `runs/` | table of layout runs and a record of each that decided something |
