@@ -894,6 +894,8 @@ module comparator #(
   logic [9:0]  final_address;
   logic [6:0]  last_length;
   logic [9:0]  last_address;
+  logic [7:0]  last_byte;
+  logic [5:0]  last_length_field;
   logic        writing_open;
   logic [1:0]  grant_table;
   logic [7:0]  grant_base;
@@ -914,6 +916,7 @@ module comparator #(
     if (!rst_n) begin
       last_length <= '0;
       last_address <= '0;
+      last_byte <= '0;
       block_table <= '0;
       writing_open <= 1'b0;
       mt_write <= 1'b0;
@@ -924,17 +927,25 @@ module comparator #(
       if (output_write) begin
         last_length <= final_length;
         last_address <= final_address;
+        last_byte <= output_byte;
         block_table <= item_table;
         writing_open <= !output_block_last;
       end
     end
   end
 
+  // A match table word holds its position's byte and, for the position before
+  // it in the block, the length (held at 63), displacement and byte, so that
+  // one read gives the emitter two bytes or a copy and the byte after it. A
+  // block's first word carries the last position written before it, which the
+  // emitter never uses.
+  assign last_length_field = (last_length > 7'd63) ? 6'd63 : last_length[5:0];
+
   always_ff @(posedge unit_clk) begin
     if (output_write) begin
       mt_write_table <= item_table;
       mt_write_addr <= output_block_first ? grant_base : mt_write_addr + 8'd1;
-      mt_write_data <= {7'd0, final_length, final_address, output_byte};
+      mt_write_data <= {last_length_field, last_address, last_byte, output_byte};
     end
   end
 
@@ -1083,7 +1094,7 @@ module comparator #(
 
   unit_gate_holds_output: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
-    !unit_active |=> $stable({last_length, last_address, block_table, writing_open, mt_write, mt_writing,
+    !unit_active |=> $stable({last_length, last_address, last_byte, block_table, writing_open, mt_write, mt_writing,
                               mt_write_table, mt_write_addr, mt_write_data, out_ready, u_out.skid_valid, cm_valid})
   ) else $error("comparator: register changed while the unit gate was closed");
 

@@ -4,7 +4,8 @@
 // a cost shift register. The terms of length 3 and more are folded into a
 // partial minimum over the eight cycles before a position's own cycle, so that
 // cycle only compares the literal with the best match. Choices go into a
-// choice ring that the emitter reads by index. A descriptor queue of
+// choice ring that the emitter reads by index, with a second view that tells
+// whether the next position is a literal. A descriptor queue of
 // BLOCK_BYTES + 4 entries goes beside each ring, one entry per block, token or
 // empty record, with its head also held in a register, and a token's own bits
 // wait in a small FIFO of their own.
@@ -35,7 +36,8 @@ module cost_unit #(
   output logic [1:0]  cs_table,
   output logic [55:0] cs_token,
   input  logic [6:0]  cs_choice_index,
-  output logic [6:0]  cs_choice
+  output logic [6:0]  cs_choice,
+  output logic        cs_next_literal
 );
 
   localparam logic [1:0] KIND_BYTE = 2'd0;
@@ -1048,6 +1050,20 @@ module cost_unit #(
   end
 
   assign cs_choice = choice_view[choice_address];
+
+  // The next position's literal flag, for the emitter's two-literal step. Where
+  // the index is a block's last position, the flag belongs to the next block or
+  // to a free entry, and the emitter does not use it.
+  address_t choice_address_next;
+  logic     literal_view [CHOICE_ROWS];
+
+  assign choice_address_next = ring_forward(choice_base, cs_choice_index + 7'd1);
+
+  for (genvar e = 0; e < CHOICE_ROWS; e++) begin : g_literal_view
+    assign literal_view[e] = (choice_view[e] == 7'd0);
+  end
+
+  assign cs_next_literal = literal_view[choice_address_next];
 
   // Ring and queue checks
   // They wait for the first reset and for known state, since the state before it is arbitrary.

@@ -1,11 +1,14 @@
 // Symbol emitter.
 // The walk stage takes blocks, tokens and empty records from the cost unit,
-// decides each block's scheme, and replays the choices forward one symbol per
-// cycle while it reads the block's match table slot. An empty record is taken
-// and dropped. Two descriptor stages wait for the match table word, the symbol
-// stage builds up to one data and one control symbol, and the bit packer turns
-// them into words for the output FIFO. The whole pipe advances together and
-// stops when the packer has no space.
+// decides each block's scheme, and replays the choices forward while it reads
+// the block's match table. Each step is one copy, one or two literals, or one or
+// two Scheme 2 bytes: a match table word holds the position before it as well
+// as its own byte, so one read serves two positions, and the steps of two give
+// the spare cycles that make up reads skipped for the comparator's writes. An
+// empty record is taken and dropped. Two descriptor stages wait for the match
+// table word, the symbol stage builds the data symbols of a step and up to one
+// control symbol, and the bit packer turns them into words for the output FIFO.
+// The whole pipe advances together and stops when the packer has no space.
 module emitter #(
   parameter int BLOCK_BYTES = 64
 ) (
@@ -24,6 +27,7 @@ module emitter #(
   input  logic [55:0] cs_token,
   output logic [6:0]  cs_choice_index,
   input  logic [6:0]  cs_choice,
+  input  logic        cs_next_literal,
 
   output logic        mt_fetch,
   output logic        mt_read,
@@ -59,6 +63,8 @@ module emitter #(
   localparam logic [2:0] SYMBOL_BYTE = 3'd3;
   localparam logic [2:0] SYMBOL_CONTROL = 3'd4;
   localparam logic [2:0] SYMBOL_WORD = 3'd5;
+  localparam logic [2:0] SYMBOL_LITERAL_PAIR = 3'd6;
+  localparam logic [2:0] SYMBOL_BYTE_PAIR = 3'd7;
 
   localparam logic [3:0] CODE_SCHEME1 = 4'b0001;
   localparam logic [3:0] CODE_SCHEME2 = 4'b0010;
@@ -126,12 +132,19 @@ module emitter #(
   assign reset_code = next_scheme2 ? CODE_RESET2 : CODE_RESET1;
 
   // Position replay
+  // A step takes two positions where both are one-position symbols of the same
+  // kind: two Scheme 2 bytes, or two literals in Scheme 1. It does not where
+  // the block's first step carries a control symbol and the two would end the
+  // record, since the packer takes only one control symbol beside data.
 
   logic [6:0] position_now;
   logic [6:0] remaining_now;
   logic       literal_here;
   logic       last_literal;
   logic       last_copy;
+  logic       pair_end;
+  logic       pair_kind;
+  logic       pair;
   logic       last_symbol;
   logic [6:0] position_next;
   logic [6:0] remaining_next;
@@ -142,9 +155,16 @@ module emitter #(
   assign literal_here = (cs_choice == 7'd0);
   assign last_literal = (remaining_now == 7'd1);
   assign last_copy = (remaining_now == cs_choice);
+  assign pair_end = (remaining_now == 7'd2);
+  assign pair_kind = !last_literal && (block_scheme2 || (literal_here && cs_next_literal));
+  assign pair = pair_kind && !(!decided && (reset_due || scheme_switch) && pair_end && cs_record_last);
 
   always_comb begin
-    if (block_scheme2 || literal_here) begin
+    if (pair) begin
+      last_symbol = pair_end;
+      position_next = position_now + 7'd2;
+      remaining_next = remaining_now - 7'd2;
+    end else if (block_scheme2 || literal_here) begin
       last_symbol = last_literal;
       position_next = position_now + 7'd1;
       remaining_next = remaining_now - 7'd1;
@@ -223,6 +243,7 @@ module emitter #(
 
   logic       issue;
   logic [2:0] issue_type;
+  logic       issue_own;
   logic [6:0] issue_length;
   logic [3:0] issue_code;
   logic       issue_before;
@@ -245,6 +266,7 @@ module emitter #(
   always_comb begin
     issue = 1'b0;
     issue_type = SYMBOL_NONE;
+    issue_own = last_literal;
     issue_length = cs_choice;
     issue_code = CODE_END_OF_RECORD;
     issue_before = 1'b0;
@@ -271,7 +293,9 @@ module emitter #(
       issue_code = reset_due ? reset_code : scheme_code;
     end else if (read_position) begin
       issue = 1'b1;
-      if (block_scheme2) begin
+      if (pair) begin
+        issue_type = block_scheme2 ? SYMBOL_BYTE_PAIR : SYMBOL_LITERAL_PAIR;
+      end else if (block_scheme2) begin
         issue_type = SYMBOL_BYTE;
       end else if (literal_here) begin
         issue_type = SYMBOL_LITERAL;
@@ -287,7 +311,9 @@ module emitter #(
 
   // Match table access
   // A read is skipped in a cycle where the comparator writes the same table,
-  // and the position is tried again in the next cycle.
+  // and the position is tried again in the next cycle. A step reads the word
+  // after its position, which holds that position too, except at the block's
+  // last position, which is never a copy and reads its own word.
 
   // Each table is a ring of blocks over its 256 words. Its blocks are read in the
   // order they were written, so its read base, advanced by a block's count as the
@@ -331,7 +357,7 @@ module emitter #(
   assign mt_fetch = item_block && !write_conflict;
   assign mt_read = advance && read_position;
   assign mt_read_table = cs_table;
-  assign mt_read_addr = block_base + {1'b0, position_now};
+  assign mt_read_addr = block_base + {1'b0, position_now} + {7'd0, !last_literal};
   assign mt_reading = item_block;
   assign mt_reading_table = cs_table;
   assign mt_free = advance && read_position && last_symbol;
@@ -388,6 +414,7 @@ module emitter #(
   // there, we keep the word, because the next read replaces it a cycle later.
 
   logic [2:0]  first_type;
+  logic        first_own;
   logic [6:0]  first_length;
   logic [3:0]  first_code;
   logic        first_before;
@@ -398,6 +425,7 @@ module emitter #(
   logic [31:0] first_word;
 
   logic [2:0]  second_type;
+  logic        second_own;
   logic [6:0]  second_length;
   logic [3:0]  second_code;
   logic        second_before;
@@ -408,8 +436,8 @@ module emitter #(
   logic [31:0] second_word;
 
   logic        match_held;
-  logic [17:0] match_hold;
-  logic [17:0] match_word;
+  logic [25:0] match_hold;
+  logic [25:0] match_word;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -445,6 +473,7 @@ module emitter #(
 
   always_ff @(posedge first_clk) begin
     first_type <= issue_type;
+    first_own <= issue_own;
     first_length <= issue_length;
     first_code <= issue_code;
     first_before <= issue_before;
@@ -457,6 +486,7 @@ module emitter #(
 
   always_ff @(posedge second_clk) begin
     second_type <= first_type;
+    second_own <= first_own;
     second_length <= first_length;
     second_code <= first_code;
     second_before <= first_before;
@@ -469,15 +499,18 @@ module emitter #(
 
   always_ff @(posedge unit_clk) begin
     if (!match_held) begin
-      match_hold <= mt_read_data[17:0];
+      match_hold <= mt_read_data[25:0];
     end
   end
 
-  assign match_word = match_held ? match_hold : mt_read_data[17:0];
+  assign match_word = match_held ? match_hold : mt_read_data[25:0];
 
   // Symbol assembly, left aligned in 36 bits
+  // The word read holds the step's position as its earlier half, or as its own
+  // byte at a block's last position; a step of two takes the own byte second.
 
   logic [7:0]  literal_byte;
+  logic [7:0]  second_byte;
   logic [9:0]  history_address;
   logic [6:0]  copy_length;
   logic [35:0] body_bits;
@@ -487,8 +520,9 @@ module emitter #(
   logic [35:0] symbol_bits;
   logic [5:0]  symbol_length;
 
-  assign literal_byte = match_word[7:0];
-  assign history_address = match_word[17:8];
+  assign literal_byte = second_own ? match_word[7:0] : match_word[15:8];
+  assign second_byte = match_word[7:0];
+  assign history_address = match_word[25:16];
   assign copy_length = second_length;
 
   always_comb begin
@@ -520,6 +554,20 @@ module emitter #(
       SYMBOL_BYTE: begin
         body_bits = {literal_byte, 28'd0};
         body_length = (literal_byte == 8'hFF) ? 6'd9 : 6'd8;
+      end
+      SYMBOL_LITERAL_PAIR: begin
+        body_bits = {1'b0, literal_byte, 1'b0, second_byte, 18'd0};
+        body_length = 6'd18;
+      end
+      SYMBOL_BYTE_PAIR: begin
+        // A byte of 0xFF is followed by a 0 bit in Scheme 2.
+        if (literal_byte == 8'hFF) begin
+          body_bits = {literal_byte, 1'b0, second_byte, 19'd0};
+          body_length = (second_byte == 8'hFF) ? 6'd18 : 6'd17;
+        end else begin
+          body_bits = {literal_byte, second_byte, 20'd0};
+          body_length = (second_byte == 8'hFF) ? 6'd17 : 6'd16;
+        end
       end
       SYMBOL_CONTROL: begin
         body_bits = {9'h1FF, second_code, 23'd0};
@@ -586,7 +634,7 @@ module emitter #(
   copy_within_match: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown({item_block, second_valid, second_type, match_held}))
     (second_valid && (second_type == SYMBOL_COPY) && !match_held) |->
-    (mt_read_data[31:25] == 7'd0) && (mt_read_data[24:18] >= second_length) && (second_length >= 7'd2)
+    ((mt_read_data[31:26] == 6'd63) || ({1'b0, mt_read_data[31:26]} >= second_length)) && (second_length >= 7'd2)
   ) else $error("emitter: copy of %0d beyond the match table length", second_length);
 
   // Control symbols outside a record

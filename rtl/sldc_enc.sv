@@ -125,6 +125,7 @@ module sldc_enc #(
   logic [55:0] cs_token;
   logic [6:0]  cs_choice_index;
   logic [6:0]  cs_choice;
+  logic        cs_next_literal;
 
   // Emitter to output FIFO
   logic        of_write;
@@ -271,7 +272,8 @@ module sldc_enc #(
     .cs_table        (cs_table),
     .cs_token        (cs_token),
     .cs_choice_index (cs_choice_index),
-    .cs_choice       (cs_choice)
+    .cs_choice       (cs_choice),
+    .cs_next_literal (cs_next_literal)
   );
 
   emitter #(
@@ -291,6 +293,7 @@ module sldc_enc #(
     .cs_token         (cs_token),
     .cs_choice_index  (cs_choice_index),
     .cs_choice        (cs_choice),
+    .cs_next_literal  (cs_next_literal),
     .mt_fetch         (mt_fetch),
     .mt_read          (mt_read),
     .mt_read_table    (mt_read_table),
