@@ -194,7 +194,8 @@ the ``tlast`` beat of an empty record                      no output
 
 A record takes longer, and how much longer depends on its data. The comparator
 holds a block's results until every match run that starts in it has ended, and
-the emitter takes one cycle per symbol. We therefore give exact figures for a
+the emitter takes one step per copy and one step for each two bytes or two
+literals. We therefore give exact figures for a
 reference record. It is the first record after a core reset, so the history is
 empty and a reset is due. It is sent as full beats, holds no 0xFF byte, and
 the hashes of all its positions differ, so that it finds no candidate at all.
@@ -206,29 +207,27 @@ of its last beat:
 =========================================  ===================  ==========================================
 from                                       record               cycles
 =========================================  ===================  ==========================================
-first byte to the first output beat        *n* from 14          3\ *m* + 26 + the lesser of *n* - *m* and 2
-first byte to ``m_axis_tlast``             *n* from 14 to 48    4\ *n* + 24, one less where *n* is a
-                                                                multiple of 4
-first byte to ``m_axis_tlast``             *n* from 50          4 x ceil(*n*/4) + 167, 168, 169 or 169 for
-                                                                *k* of 1, 2, 3 or 4
-last beat to ``m_axis_tlast``              *n* from 14 to 48    3\ *n* + 28, 29, 30 or 30 for *k* of 1, 2,
-                                                                3 or 4
-last beat to ``m_axis_tlast``              *n* from 50          174, 175, 176 or 176 for *k* of 1, 2, 3
-                                                                or 4
+first byte to the first output beat        *n* from 14          3\ *m* + 25 + the lesser of *n* - *m* and 2
+first byte to ``m_axis_tlast``             *n* from 14 to 48    ceil(7\ *n*/2) + 24
+last beat to ``m_axis_tlast``              *n* from 14 to 48    ceil(7\ *n*/2) + 31 - 4 x ceil(*n*/4)
 =========================================  ===================  ==========================================
 
 The numbers are for ``BLOCK_BYTES`` of 48. For example, a 30-byte reference
-record gives its first output beat 116 cycles after its first byte and its
-``m_axis_tlast`` 119 cycles after its last beat. A reference record of 50
-bytes or more gives its first beat 172 cycles after its first byte, which is
+record gives its first output beat 115 cycles after its first byte and its
+``m_axis_tlast`` 104 cycles after its last beat. A reference record of 50
+bytes or more gives its first beat 171 cycles after its first byte, which is
 three cycles for each byte of the first block plus the two bytes after it
-that the framer waits for before it releases the block. A record of 49
-bytes, whose first block is released by the record's end, has no row for
-``m_axis_tlast``.
+that the framer waits for before it releases the block. Its ``m_axis_tlast``
+depends on the length of its last block as well, since the emitter takes
+that block at two bytes a step once the block before it is out, so the table
+below gives it for each length. A record of 49 bytes, whose first block is
+released by the record's end, has no figure for ``m_axis_tlast`` in the
+testbench.
 
 The figures of both tables come from the cycle model of the block hand-offs,
 and the testbench checks the same figures against the RTL in its ``latency``
-item. The model gives them for the record lengths that the testbench sends:
+item, those of records from 50 bytes from the table below. The model gives
+them for the record lengths that the testbench sends:
 
 .. include:: generated/latency.rst
 
@@ -239,8 +238,7 @@ include that.
 
 For other records the figures are not fixed. Candidates and matches hold the
 comparator longer, the symbols differ in number and length, and work already
-in the encoder adds its own time. In run ``test=workload``, for example, the
-first output beat of the first record came 175 cycles after its first byte.
+in the encoder adds its own time.
 The table is not a lower bound for such records, and the testbench does not
 check them against it.
 
@@ -248,8 +246,7 @@ A stalled source or sink only adds to every figure that is counted from the
 first byte of a record or from a command, and the stalled runs of the
 testbench check that. Counted from the last beat, a source that pauses can
 see the packet sooner than the table says, because the skid buffer then
-holds no earlier beat when the last one is taken. In run ``test=latency
-+stall=1 +seed=3`` it came up to three cycles sooner.
+holds no earlier beat when the last one is taken.
 
 Resets
 ------

@@ -554,14 +554,29 @@ def block_plans(trace, items):
                 else:
                     symbols.append([True, 9, 1])
                 index += max(1, length)
+        if leading > 1:
+            raise RuntimeError(f"block led by {leading} control symbols")
+
+        # Two one-position symbols in a row, bytes or literals, share a step, since one match table
+        # word holds both. Not where the block's first step carries a control symbol and the two
+        # would end the record: the packer takes only one control symbol beside data.
+        steps = []
+        index = 0
+        while index < len(symbols):
+            symbol = symbols[index]
+            if index + 1 < len(symbols) and symbol[2] == 1 and symbols[index + 1][2] == 1:
+                if not (index == 0 and leading and record_last and index + 2 == len(symbols)):
+                    steps.append([True, symbol[1] + symbols[index + 1][1], 2])
+                    index += 2
+                    continue
+            steps.append(list(symbol))
+            index += 1
         if record_last:
-            symbols[-1][1] += CONTROL_BITS
-        steps = [tuple(symbol) for symbol in symbols]
+            steps[-1][1] += CONTROL_BITS
+        steps = [tuple(step) for step in steps]
 
         # At most one control symbol (a reset or a scheme switch) leads a block. It takes a cycle
         # of its own only where the block is one symbol that ends its record.
-        if leading > 1:
-            raise RuntimeError(f"block led by {leading} control symbols")
         if leading and record_last and len(symbols) == 1:
             steps.insert(0, (False, CONTROL_BITS, 0))
         else:
@@ -697,11 +712,15 @@ def full_and_short(block_bytes, short, total=11_000):
     return random_records(group * (total // sum(group)))
 
 
-def short_and_full(block_bytes, count=1500, seed=21):
-    """Records of random bytes whose lengths are drawn alike from 1 to 8 and BLOCK_BYTES + 1."""
+def short_and_full(block_bytes, count=1500, seed=21, scheme2=True):
+    """Records of random bytes whose lengths are drawn alike from 1 to 8 and BLOCK_BYTES + 1,
+    optionally behind a CONTROL write that turns Scheme 2 off."""
     source = Source(seed)
     lengths = list(range(1, 9)) + [block_bytes + 1]
-    return random_records([source.random.choice(lengths) for _ in range(count)])
+    beats = random_records([source.random.choice(lengths) for _ in range(count)])
+    if not scheme2:
+        beats.insert(1, model.command_beat(model.OPCODE_WRITE, model.ADDRESS_CONTROL, 0))
+    return beats
 
 
 # Each stream is built for the BLOCK_BYTES of the column.
@@ -720,6 +739,7 @@ STREAMS = [
     ("random, records of 100 and 1", lambda block_bytes: random_records([100, 1] * 110)),
     ("random, BB + 1 then 2 x BB of 1", lambda block_bytes: full_and_short(block_bytes, 2 * block_bytes)),
     ("random, 1 to 8 bytes and full blocks", lambda block_bytes: short_and_full(block_bytes)),
+    ("the same, Scheme 2 off", lambda block_bytes: short_and_full(block_bytes, scheme2=False)),
 ]
 
 # BLOCK_BYTES of the second column, the largest legal value
