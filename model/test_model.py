@@ -274,19 +274,15 @@ def throughput_table_current():
 
 # Latency at an idle encoder against the interface document's figures (section Latency)
 ANSWER_CYCLES = 27
-TAIL_FROM_FIRST = {1: 167, 2: 168, 3: 169, 4: 169}
-TAIL_FROM_LAST_SHORT = {1: 28, 2: 29, 3: 30, 4: 30}
-TAIL_FROM_LAST_LONG = {1: 174, 2: 175, 3: 176, 4: 176}
 
 
+# Records from BLOCK_BYTES + 2 bytes have a first-beat rule only; their tlast is in the table alone.
 def interface_figures(length, block_bytes=model.BLOCK_BYTES):
     first_block = min(length, block_bytes)
-    last_bytes = length % 4 or 4
-    first = 3 * first_block + 26 + min(length - first_block, 2)
+    first = 3 * first_block + 25 + min(length - first_block, 2)
     if length <= block_bytes:
-        return first, 4 * length + 24 - (length % 4 == 0), 3 * length + TAIL_FROM_LAST_SHORT[last_bytes]
-    if length >= block_bytes + 2:
-        return first, 4 * ((length + 3) // 4) + TAIL_FROM_FIRST[last_bytes], TAIL_FROM_LAST_LONG[last_bytes]
+        tlast = (7 * length + 1) // 2 + 24
+        return first, tlast, tlast + 31 - 24 - 4 * ((length + 3) // 4)
     return first, None, None
 
 
