@@ -40,6 +40,22 @@ proc reference_pins {sdc} {
     }
     return $pins
 }
+# The constraints' driving cell puts its own delay into every arrival above.
+# A top's arrival at the clock pin already holds its own driver's delay, so
+# the report also gives the driving cell's share: the earliest arrival at a
+# load of the clock port's net, which is the driver's delay and the shortest
+# wire into the block.
+proc port_drive_delay {clock} {
+    set sources [get_property [get_clocks $clock] sources]
+    if {[llength $sources] != 1} { error "views: clock $clock has [llength $sources] sources" }
+    set loads [get_pins -quiet -of_objects [get_nets [get_full_name [lindex $sources 0]]]]
+    if {[llength $loads] == 0} { error "views: no load on the port of clock $clock" }
+    set arrivals [lmap pin $loads {
+        expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+    }]
+    tcl::mathfunc::min {*}$arrivals
+}
+
 proc write_block_clocks {path sdc} {
     set references [reference_pins $sdc]
     set file [open $path w]
@@ -48,6 +64,7 @@ proc write_block_clocks {path sdc} {
         set pin [get_pins [dict get $references $clock]]
         set arrivals [lmap side {min max} { format %.4f [get_property $pin arrival_${side}_rise] }]
         puts $file "clock $clock [format %.4f [mean_clock_arrival $clock]] [join $arrivals { }] [get_full_name $pin]"
+        puts $file "drive $clock [format %.4f [port_drive_delay $clock]]"
     }
     puts $file "end clocks"
     close $file

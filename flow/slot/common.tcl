@@ -35,7 +35,9 @@ proc block_box {} {
 # Clock balance against the encoder's reference register
 # The encoder's hand-off clock report of each corner gives the early and late
 # latency from its clock pin, driven as its constraints drive it, to the
-# reference register of its port budgets, the one that they name.
+# reference register of its port budgets, the one that they name. The
+# driving cell's own delay is taken out, since the arrival at the encoder's
+# pin in the slot holds the slot's own driver.
 proc block_latency {clock corner} {
     set path $::block_views/reports/clocks_$corner.rpt
     set file [open $path]
@@ -44,7 +46,10 @@ proc block_latency {clock corner} {
     if {![regexp -line "^clock $clock (\\S+) (\\S+) (\\S+) (\\S+)\$" $text -> mean early late pin]} {
         error "balance: no clock line of $clock in $path"
     }
-    list [expr {($early + $late) / 2.0}] $pin
+    if {![regexp -line "^drive $clock (\\S+)\$" $text -> drive]} {
+        error "balance: no drive line of $clock in $path"
+    }
+    list [expr {($early + $late) / 2.0 - $drive}] $pin
 }
 proc pin_arrival {pin corner} {
     set options [expr {[llength [sta::scenes]] > 1 ? [list -scene $corner] : {}}]
