@@ -4,7 +4,7 @@
 # A 1.2:1 outline filled to 60%. Three window copies no longer fit side by
 # side, so they stand in two columns of three rows (doc/floorplan.rst,
 # Compact derivative).
-set die_width 2164.8
+set die_width 2174.4
 set die_aspect 1.2
 set max_utilization 0.60
 

@@ -89,8 +89,8 @@ figure = "bench_passthrough_cycles"
 min = 2
 max = 2
 
-# Outline fixed before closure: 2164.8 x 1804.0 um, 1.2:1, for 60% utilization.
+# Outline fixed before closure: 2174.4 x 1812.0 um, 1.2:1, for 60% utilization.
 [[goal]]
 figure = "die_area_um2"
-min = 3904700
-max = 3906300
+min = 3939400
+max = 3941000
