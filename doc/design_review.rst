@@ -543,3 +543,18 @@ test or run that covers it. Test names are runs of the top-level testbench
      - the bench's decoder fails an EOR with no data before it; run
        ``test=...:latency`` sends an empty record into an idle encoder and
        reads RECORDS
+   * - 46
+     - Random records of 1 to 8 bytes mixed with one in nine of
+       ``BLOCK_BYTES`` + 1 bytes ran at 917 to 982 bytes per 1000 cycles at
+       48 and 929 to 995 at 96, and a full block followed by 2 x
+       ``BLOCK_BYTES`` one-byte records at 860 at 96. The emitter took one
+       cycle a byte in Scheme 2 and lost for good every read it skipped
+       because the comparator wrote the same table.
+     - high
+     - Each match table word also holds the position before it, and the
+       emitter sends two bytes or two literals in one step, so it has spare
+       cycles for the skipped reads (specification, Comparator array,
+       Emitter and Throughput).
+     - ``bench_short_mix_bytes_per_kcycle`` and
+       ``bench_many_short_bytes_per_kcycle`` 1000, at 96 in ``make
+       bench-rate-96``, with Scheme 2 on and off

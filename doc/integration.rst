@@ -9,6 +9,33 @@ database. All have the same outline, pins, clock trees and scan chains, so
 the top level can swap one for another without a change of its floorplan or
 constraints, apart from the core period.
 
+Change notice, release 1.9
+--------------------------
+
+Release 1.9 repairs the input rate on mixes of short records and full blocks
+(design review case 46), so every revision, the compact derivative and both
+slots are laid out anew. Port names, directions, clocks, modes, budgets and
+the encoded output are those of release 1.8. For the top level this means:
+
+- The input takes one byte a cycle on every record mix the specification
+  lists (Throughput), including random records of 1 to 8 bytes mixed with
+  full blocks and full blocks each followed by 2 x ``BLOCK_BYTES`` one-byte
+  records.
+- Records come out sooner: the first beat one cycle sooner, and
+  ``m_axis_tlast`` of a reference record of up to 48 bytes at ceil(7\ *n*/2)
+  + 24 cycles from its first byte in place of 4\ *n* + 24 (interface
+  document, Latency).
+- New GDS, LEF, netlists, SPEF and timing models for every revision, on the
+  outline, supply and pass-through pins of release 1.8. The top must take
+  the stream and control pins' places from the new LEF.
+- ``reports/clocks_CORNER.rpt`` gains a ``drive`` line for each clock: the
+  share of the constraints' driving cell in every arrival of the report,
+  which a top that balances against the block takes out, since its own
+  arrival at the clock pin holds its own driver (The slot, below).
+- The compact derivative's outline grows to 2174.4 x 1812.0 um for its 60%
+  (doc/floorplan.rst, Compact derivative). The base's die is unchanged and
+  now 59.8% full.
+
 Change notice, release 1.8
 --------------------------
 

@@ -208,8 +208,9 @@ entry when the head is armed. A block that completes in the cycle it is armed
 still goes to the walk straight from the fill side. Neither head adds a cycle,
 and ``cs_valid`` rises in the cycle after the walk's last step.
 
-The rings are sized for random data, which goes out in Scheme 2 at one
-emitter cycle a position, as fast as the walk. The choice ring holds the
+The rings are sized for an emitter that takes one cycle a position, as fast
+as the walk; with steps of two positions (Emitter) it is faster. The choice
+ring holds the
 block being walked, at most ``BLOCK_BYTES`` entries, and what the emitter has
 still to pass of blocks walked before it. That is at most one block,
 ``BLOCK_BYTES``, plus the positions walked during the hand-off cycles from a
@@ -220,8 +221,8 @@ length ring holds the block being filled and the complete blocks waiting for
 the walk, which is more than one block only where a full block follows a
 short one. Three blocks therefore cover both rings with the hand-off cycles to
 spare at every ``BLOCK_BYTES`` from 48 to 96. The largest occupancies seen in
-a probe run of the RTL on random streams of about 11,000 bytes each, output
-always ready, were:
+a probe run of the release 1.8 RTL, whose emitter took one position a step,
+on random streams of about 11,000 bytes each, output always ready, were:
 
 ===========  ===========  ==========  ================================
 BLOCK_BYTES  ring         largest     stream
@@ -250,7 +251,7 @@ control symbol cycle before it, and the release, after which the entry is
 free one cycle later. That gives ``BLOCK_BYTES`` + 4. The length queue holds
 the block being walked, the blocks that arrive meanwhile and the block being
 filled, which is two fewer, and both queues are given the same size. A probe
-run of the RTL with queues of 3 x ``BLOCK_BYTES`` entries found these largest
+run of the release 1.8 RTL with queues of 3 x ``BLOCK_BYTES`` entries found these largest
 counts, on streams of random bytes over windows of about 6,500 bytes (three
 seeds for the mixed lengths):
 
@@ -266,10 +267,10 @@ BLOCK_BYTES  stream                              length  choice
 ===========  ==================================  ======  ======
 
 The choice count of 157 at 96 is not a hand-off effect. On that stream the
-match tables limit the rate (Throughput), the emitter falls behind by its
-skipped reads, and blocks gather in the choice queue. With ``BLOCK_BYTES`` + 4
-entries the queue fills and the walk waits, at the same input rate as with
-the deeper queue.
+emitter of one position a step fell behind by the reads it skipped, and blocks
+gathered in the choice queue. With steps of two the emitter makes those
+cycles up, and the stream runs at one byte per cycle with queues of
+``BLOCK_BYTES`` + 4 entries (Throughput).
 
 Candidate unit
 --------------
@@ -345,16 +346,23 @@ covered it was still matching at *a*, and nothing otherwise. ``L'(a)`` of 0 or
 1 means no match.
 
 The comparator writes ``L'`` into the cost unit's length table and one match
-table word per position, in position order after a fixed delay:
+table word per position, in position order after a fixed delay. The word of
+position *a* also holds the fields of the position before it, so that one
+read gives the emitter two bytes, or a copy and the byte after it:
 
-======  =========================
+======  ==================================================
 bits    field
-======  =========================
+======  ==================================================
 7:0     literal ``b[a]``
-17:8    history address ``A'(a)``
-24:18   length ``L'(a)``
-31:25   zero
-======  =========================
+15:8    literal ``b[a-1]``
+25:16   history address ``A'(a-1)``
+31:26   length ``L'(a-1)``, held at 63
+======  ==================================================
+
+At a block's first position the fields of ``a - 1`` belong to the last
+position written before the block, and the emitter does not use them. The
+length field serves only the emitter's assertion that a copy stays within its
+match, which a held 63 always passes.
 
 Each match table is a ring of its 256 words with its own write pointer, and
 is counted in words, not blocks: a block starts at the pointer and takes as
@@ -370,7 +378,9 @@ therefore entered in turn, and while the table after the one used last is
 not empty, neither is the one after it, and the emitter reads there and not
 in the table used last; the comparator asserts this. The emitter skips a read
 in any cycle in which the comparator writes the same table, and tries again in
-the next cycle. As it finishes a block the emitter frees the block's words
+the next cycle. It reads the word after the position it is at, which holds
+that position as its earlier half, except at a block's last position, which is
+never a copy and reads its own word. As it finishes a block the emitter frees the block's words
 with its count, and it keeps a read base of each table that it advances by
 that count. A table's blocks are written and read in the same order, so the
 read base is always the first word of the block being read. This only
@@ -418,8 +428,12 @@ Emitter
 
 The emitter replays each block forward: at position *i* it sends a literal if
 the choice is 0, and otherwise a copy pointer of the chosen length with the
-history address from the match table, then moves on by that length. Before a
-block's first symbol it decides the scheme:
+history address from the match table, then moves on by that length. Where two
+one-position symbols follow each other, two literals in Scheme 1 or two bytes
+in Scheme 2, it sends both in one step, from the one match table word that
+holds them, and moves on by two. The cost unit gives it the choice at *i* and
+whether the choice at *i* + 1 is a literal. Before a block's first symbol it
+decides the scheme:
 
 * In Scheme 1 with Scheme 2 enabled, a block whose Scheme 1 cost is more than
   its Scheme 2 cost plus 13 goes out in Scheme 2, preceded by Scheme 2.
@@ -442,10 +456,14 @@ in Scheme 2, starts with ``1 1111 1111 0110`` (Reset 2) and then the block's
 bytes. A one-byte record in its place gives Reset 1, Literal 1 of the byte and
 End of Record.
 
-The packer takes one data symbol and one control symbol in a cycle. It needs
-an extra cycle only where a block of one symbol ends its record and starts
-with a reset or a scheme symbol, such as the one-byte record above. The
-control symbol then goes out in a cycle of its own.
+The packer takes the data symbols of one step and one control symbol in a
+cycle, at most 36 bits: two literals take 18, two bytes 16 to 18, and a
+control symbol 13. A step therefore never carries a control symbol on both
+sides. Where a block's first step carries a reset or a scheme symbol and its
+two positions would end the record, the step takes one position only. A block
+of one symbol that ends its record and starts with a reset or a scheme symbol,
+such as the one-byte record above, sends the control symbol in a cycle of its
+own.
 
 Full 32-bit words go to the output FIFO. The FIFO macro holds the data, and a
 marker queue of 16 entries in flops, indexed by FIFO word, carries the last
@@ -538,37 +556,25 @@ match table is empty, a block goes into the table used last, and the emitter
 then skips a read in any cycle where the comparator writes that table. No
 text stream in the table loses an input cycle to those skipped reads.
 
-Random data goes out in Scheme 2, where the emitter takes one cycle a byte,
-as fast as the input, so every stall upstream of it costs rate. Back-to-back
-records of 65 random bytes, records of ``BLOCK_BYTES`` + 1 random bytes each
-followed by five records of one byte, records of random lengths from 1 to 300
-bytes, and records of 100 and 1 random bytes in turn run at one byte per cycle
-with no input gap over four cycles, at ``BLOCK_BYTES`` 48 and 96.
+Random data goes out in Scheme 2 and a block of text without matches in
+Scheme 1 as literals. The emitter takes two such symbols in one step, so it
+needs a step for every two positions of a block, plus one for an odd
+position, a control symbol cycle where a one-symbol block needs one, and the
+reads it skips because the comparator writes the same table. A block of *n*
+such positions leaves it *n* div 2 spare cycles, a copy leaves one less than
+its length, and only a block of one position leaves none. The spare cycles
+make up for the skipped reads and control cycles on every stream that the
+cycle model and the testbench run.
 
-Behind a full block that the emitter still sends, each one-byte record takes
-an entry of each descriptor queue, and the queues of ``BLOCK_BYTES`` + 4
-entries (Blocks) hold as many as can arrive. Records of ``BLOCK_BYTES`` + 1
-random bytes each followed by 2 x ``BLOCK_BYTES`` one-byte records therefore
-also run at one byte per cycle at 48.
-
-The design does not hold the rate on every mix of short records and full
-blocks. The emitter takes exactly one cycle a byte in Scheme 2, so it has no
-cycle to spare, and every cycle it loses for good is input that waits: a read
-that it skips because the comparator writes the same table, or a cycle of
-control symbols before a block. Where a run of full blocks follows many short
-records, that lag fills the 3 x ``BLOCK_BYTES`` entries of the rings at 48.
-At 96 the match tables limit first, since three tables hold only eight full
-blocks and the blocks behind the emitter share the table it reads. The
-testbench's item ``short_mixes`` sends random records of 1 to 8 bytes with one
-in nine of ``BLOCK_BYTES`` + 1 bytes: in the simulator of ``make
-bench-rate-96`` they ran at 980 bytes per 1000 cycles at 48 and 972 at 96,
-while sign-off's run of the same item, whose random lengths differ, gave 1000
-at 48. At 96 records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x
-``BLOCK_BYTES`` one-byte records run at 893. In a probe run of 60,000 random bytes in records
-of 1 to 300 at 96, the input had one gap of 15 cycles (999.7 bytes per 1000
-cycles). A design that held every mix would need an emitter that can send
-more than one byte in a cycle, or match tables that the comparator and the
-emitter never share.
+Every stream of the table below therefore runs at one byte per cycle at
+``BLOCK_BYTES`` 48 and 96, with no input gap over four cycles: records of 65
+random bytes, records of ``BLOCK_BYTES`` + 1 random bytes each followed by five
+records of one byte or by 2 x ``BLOCK_BYTES`` of them, random records of 1 to
+300 bytes, records of 100 and 1 random bytes in turn, and random records of 1
+to 8 bytes mixed with one in nine of ``BLOCK_BYTES`` + 1 bytes, with Scheme 2
+on and with it off. Behind a full block that the emitter still sends, each
+one-byte record takes an entry of each descriptor queue, and the queues of
+``BLOCK_BYTES`` + 4 entries (Blocks) hold as many as can arrive.
 
 The testbench measures these rates over windows of at least 5,000 bytes:
 

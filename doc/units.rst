@@ -110,7 +110,9 @@ signal              width  meaning
 mt_write            1      write one word
 mt_write_table      2      table of the block
 mt_write_addr       8      table write pointer, one word a position
-mt_write_data       32     match table word
+mt_write_data       32     match table word: its position's byte and the byte,
+                           address and length of the position before it
+                           (specification, Comparator array)
 mt_writing          1      to the emitter: a block is being written
 mt_writing_table    2      its table
 mt_reading          1      from the emitter: a block is being read
@@ -150,13 +152,14 @@ cs_table                        2      the block's match table
 cs_token                        56     token
 cs_choice_index                 7      from the emitter, index in the block
 cs_choice                       7      choice at that index, same cycle
+cs_next_literal                 1      the choice at the next index is a literal
 ==============================  =====  ======================================
 
 ``cs_ready`` is the emitter's release of the block at its end, which frees
 its entries of the choice ring. The length ring and the choice ring each hold
 3 x ``BLOCK_BYTES`` entries, with a queue of ``BLOCK_BYTES`` + 4 descriptors
 beside each. Each queue's head is held in a register, and every ``cs_`` output
-but ``cs_valid``, ``cs_token`` and ``cs_choice`` comes from the choice queue's
+but ``cs_valid``, ``cs_token``, ``cs_choice`` and ``cs_next_literal`` comes from the choice queue's
 head register, so the emitter's paths start at flops and not at the queue's
 read multiplexer. The length queue's head register feeds the walk's arming in
 the same way. ``cs_token`` comes from the head of a token FIFO of four
@@ -174,7 +177,9 @@ position waits, which enables the table's macro at that address, and
 the macro enable waits for neither. Only ``mt_read`` opens the capture
 register, and ``match_store`` asserts that every read has its fetch. A fetch
 that the pipe does not take is made again in the next cycle, at the same
-address. The emitter reads each block from ``cs_table`` at that
+address. The address is the word after the emitter's position, which holds
+that position too, or the position's own word at a block's last position, so
+one read serves a step of two positions. The emitter reads each block from ``cs_table`` at that
 table's read base, which it advances by ``cs_count`` at each free, holds ``mt_reading`` while it has a block
 of that table in hand, skips a read in a cycle where the comparator writes the
 same table, and pulses ``mt_free`` with ``mt_free_count`` when it is done with the block. Comparator writes and emitter
