@@ -173,14 +173,15 @@ latency-bad:
 
 # Rate at the largest BLOCK_BYTES
 # The bench runs the encoder built at BLOCK_BYTES 96 on records of 100 and 1
-# random bytes in turn, then on the three streams of random records that
-# sign-off measures at the base size. Every figure must reach 1000 bytes per
-# 1000 cycles, and no input beat may come more than 4 cycles later than one
-# byte per cycle allows.
+# random bytes in turn, on the three streams of random records that sign-off
+# measures at the base size, and on the two mixes of short records and full
+# blocks, with Scheme 2 allowed and with it off. Every figure must reach 1000
+# bytes per 1000 cycles, and no input beat may come more than 4 cycles later
+# than one byte per cycle allows.
 RATE_BLOCK_BYTES := 96
 RATE_MIN := 1000
 RATE_GAP_MAX := 4
-RATE_FIGURES := random100_1 random65 block_short random_lengths
+RATE_FIGURES := random100_1 random65 block_short random_lengths many_short short_mix many_short_scheme1 short_mix_scheme1
 RATE_OUT := $(CHECKS)/rate_$(RATE_BLOCK_BYTES)
 RUN_BENCH_BLOCK := $(PYTHON) scripts/run_bench.py --command '$(call sim_bench_block,$(RATE_BLOCK_BYTES))' \
     --error-prefix '$(SIM_ERROR_PREFIX)'
