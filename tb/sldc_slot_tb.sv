@@ -39,8 +39,17 @@ module sldc_slot_tb;
   localparam int RANDOM65    = 0;
   localparam int BLOCK_SHORT = 1;
   localparam int LENGTHS     = 2;
+  localparam int MANY_SHORT  = 3;
+  localparam int SHORT_MIX   = 4;
   localparam int RATE_WINDOW_BYTES = 5000;
   localparam int RATE_WINDOW_MARGIN = 1500;
+  localparam int MIX_RECORDS = 1500;
+  localparam int MIX_WINDOW_BYTES = 10000;
+
+  // Seeds of the short mixes, so that every run draws the same lengths and bytes whatever ran before.
+  // These draws fall short of one byte per cycle on the release 1.8 RTL; check that again before changing them.
+  localparam longint MANY_SHORT_SEED = 1;
+  localparam longint SHORT_MIX_SEED  = 3;
 
   typedef struct packed {
     logic        tuser;
@@ -1052,16 +1061,22 @@ module sldc_slot_tb;
     wait_quiet(100);
   endtask
 
-  // Records of random bytes at full input rate, each stream after a fresh start
-  task automatic random_stream(int kind, string figure);
+  // Records of random bytes at full input rate, each stream after a fresh start. A stream given a seed
+  // draws its lengths and bytes from that seed alone.
+  task automatic random_stream(int kind, string figure, longint draw_seed = 0);
     int lengths [$];
+    int length;
     int window;
+    int window_min;
     fresh_start();
     wait_done("start");
+    if (draw_seed != 0)
+      state[STREAM_SCENARIO] = 64'hD6E8_FEB8_6659_FD93 * draw_seed;
 
     // Bytes after the first record, with room for the window to end at a like record end
     window = 0;
-    while (window < RATE_WINDOW_BYTES + RATE_WINDOW_MARGIN) begin
+    window_min = kind == SHORT_MIX ? MIX_WINDOW_BYTES : RATE_WINDOW_BYTES;
+    while (kind == SHORT_MIX ? lengths.size() < MIX_RECORDS : window < RATE_WINDOW_BYTES + RATE_WINDOW_MARGIN) begin
       case (kind)
         RANDOM65:
           lengths.push_back(65);
@@ -1069,6 +1084,15 @@ module sldc_slot_tb;
           lengths.push_back(block_bytes + 1);
           repeat (5)
             lengths.push_back(1);
+        end
+        MANY_SHORT: begin
+          lengths.push_back(block_bytes + 1);
+          repeat (2 * block_bytes)
+            lengths.push_back(1);
+        end
+        SHORT_MIX: begin
+          length = 1 + random_below(STREAM_SCENARIO, 9);
+          lengths.push_back(length == 9 ? block_bytes + 1 : length);
         end
         default:
           lengths.push_back(1 + random_below(STREAM_SCENARIO, 300));
@@ -1094,8 +1118,8 @@ module sldc_slot_tb;
       end else begin
         $display("bench: %s window of %0d bytes over %0d cycles", figure, rate_bytes, rate_last - rate_first);
         $display("FIGURE %s %0d", figure, (1000 * rate_bytes) / (rate_last - rate_first));
-        if (rate_bytes < RATE_WINDOW_BYTES)
-          fail($sformatf("%s: window of %0d bytes, fewer than %0d", figure, rate_bytes, RATE_WINDOW_BYTES));
+        if (rate_bytes < window_min)
+          fail($sformatf("%s: window of %0d bytes, fewer than %0d", figure, rate_bytes, window_min));
       end
     end
   endtask
@@ -1104,6 +1128,13 @@ module sldc_slot_tb;
     random_stream(RANDOM65, "random65_bytes_per_kcycle");
     random_stream(BLOCK_SHORT, "block_short_bytes_per_kcycle");
     random_stream(LENGTHS, "random_lengths_bytes_per_kcycle");
+    wait_quiet(100);
+  endtask
+
+  // Many short records among full blocks
+  task automatic short_mixes();
+    random_stream(MANY_SHORT, "many_short_bytes_per_kcycle", MANY_SHORT_SEED);
+    random_stream(SHORT_MIX, "short_mix_bytes_per_kcycle", SHORT_MIX_SEED);
     wait_quiet(100);
   endtask
 
@@ -1246,6 +1277,8 @@ module sldc_slot_tb;
       open_gates_item();
     else if (name == "random_rates")
       random_rates();
+    else if (name == "short_mixes")
+      short_mixes();
     else
       run_case(name);
   endtask
