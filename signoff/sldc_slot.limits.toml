@@ -80,6 +80,19 @@ min = 1000
 figure = "bench_random_lengths_bytes_per_kcycle"
 min = 1000
 
+# Mixes of many short records with full blocks, of random bytes, through the
+# slot at full input rate with the output always ready: records of
+# BLOCK_BYTES + 1 bytes, each followed by 2 x BLOCK_BYTES records of one byte;
+# and records whose lengths are drawn alike from 1 to 8 and BLOCK_BYTES + 1,
+# over a window of at least 10,000 bytes.
+[[goal]]
+figure = "bench_many_short_bytes_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_short_mix_bytes_per_kcycle"
+min = 1000
+
 # The pass-through takes exactly four buffer-clock cycles from slot port to slot port.
 [[goal]]
 figure = "bench_passthrough_cycles"
