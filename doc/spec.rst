@@ -570,7 +570,8 @@ cycles). A design that held every mix would need an emitter that can send
 more than one byte in a cycle, or match tables that the comparator and the
 emitter never share.
 
-The testbench measures these rates over windows of at least 5,000 bytes:
+The testbench measures these rates over windows of at least 5,000 bytes
+(10,000 for ``short_mix`` and ``short_mix_scheme1``):
 
 ====================================  =================================================
 figure                                run
@@ -579,10 +580,12 @@ figure                                run
 ``short1`` to ``short65``             ``test=short_records:short_rates:...``, text
 ``random65``, ``block_short``,        ``test=...:random_rates:...``, random bytes, bound
 ``random_lengths``                    1000 in the locked limits
-``many_short``, ``short_mix``         ``test=...:short_mixes:...``, random bytes, no
-                                      bound
-all five and ``random100_1``          ``make bench-rate-96``, ``BLOCK_BYTES`` 96, bound
-                                      1000 but on ``many_short`` and ``short_mix``
+``many_short``, ``short_mix``         ``test=...:short_mixes:...``, random bytes, bound
+                                      1000 in the locked limits and in the bench's run
+``many_short_scheme1``,               the same with Scheme 2 off, bound 1000 in the
+``short_mix_scheme1``                 bench's run
+the seven on random bytes and         ``make bench-rate-96``, ``BLOCK_BYTES`` 96, bound
+``random100_1``                       1000
 ====================================  =================================================
 
 A window runs from the first record end with two data beats of its stream

@@ -42,9 +42,11 @@ random_rates      three streams of random bytes, each after a fresh start:
                   each followed by five records of 1 byte, and records of 1 to
                   300 bytes, with their rates
 random_pairs      records of 100 and 1 random bytes in turn, with their rate
-short_mixes       a full block with 2 x ``BLOCK_BYTES`` one-byte records after it,
-                  and records of 1 to 8 bytes with one in nine a full block,
-                  random bytes, with their rates and no bound
+short_mixes       records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x
+                  ``BLOCK_BYTES`` one-byte records, and 1,500 records whose
+                  lengths are drawn alike from 1 to 8 and ``BLOCK_BYTES`` + 1,
+                  random bytes, once with Scheme 2 allowed and once after a
+                  write of 0 to CONTROL, with their rates
 held_output       hundreds of 1 to 3 byte records with the output held, then a
                   drain with idle input
 drain             records of 1 to 200 bytes, each followed by a read and idle
@@ -187,13 +189,37 @@ those bytes when the last beat is taken, so the edges cancel and a stream at
 one byte a cycle reads exactly 1000. The rate items print their figures only
 in a run with no stall setting. Input runs at full rate with ``tkeep`` of ``1111`` and the last beat
 of a record keeping only its bytes, the output is always ready, and every
-window holds at least 5,000 bytes. The bench also reports the longest input
+window holds at least 5,000 bytes (10,000 for the short mix, or the item
+fails). The bench also reports the longest input
 gap, the most cycles by which a beat came later than one byte per cycle
 allows. ``+rate_min=N`` and ``+gap_max=N`` make every rate figure below N and
 every gap above N a failure. ``make bench-rate-96`` builds the bench with the
 encoder at ``BLOCK_BYTES`` 96 (the define ``SLDC_BLOCK_BYTES``) and runs
-``random_pairs`` and ``random_rates`` with a bound of 1000 on each figure and
-of 4 cycles on the gap.
+``random_pairs``, ``random_rates`` and ``short_mixes`` with a bound of 1000 on
+each figure and of 4 cycles on the gap.
+
+The short mixes draw their lengths and bytes from fixed seeds of their own,
+so every run that has the item sends the same records. The seeds were chosen
+so that the bounds fail on the RTL of release 1.8 (9bfb0ea):
+
+=======================================  ==============  ==============
+figure                                   release 1.8,    release 1.8,
+                                         48              96
+=======================================  ==============  ==============
+``many_short_bytes_per_kcycle``          1000            893
+``short_mix_bytes_per_kcycle``           955             946
+``many_short_scheme1_bytes_per_kcycle``  1000            893
+``short_mix_scheme1_bytes_per_kcycle``   963             959
+=======================================  ==============  ==============
+
+The current RTL gives 1000 for all four at both sizes, with no input gap
+over 3 cycles. At 48 the many-short stream reads 1000 on both, so only its
+bound at 96 separates them.
+
+The slot's bench has the same two mixes with Scheme 2 allowed, drawn from
+the same seeds, in its item ``short_mixes``. Its figures carry no bound in
+the bench, and the slot's limits hold both at 1000. On the release 1.8 RTL
+the slot gives 1000 and 973.
 
 Sign-off's function checks
 --------------------------
@@ -648,9 +674,9 @@ make target              check
 ``latency-bad``          the bench's ``latency`` item with every latency figure one
                          cycle high (``+latency_offset=1``), which must fail on
                          answers and reference records; run in CI
-``bench-rate-96``        the rate items at ``BLOCK_BYTES`` 96, each figure at least
-                         1000 bytes per 1000 cycles and no input gap over 4
-                         cycles; run in CI
+``bench-rate-96``        the rate items and the short mixes at ``BLOCK_BYTES`` 96,
+                         each figure at least 1000 bytes per 1000 cycles and no
+                         input gap over 4 cycles; run in CI
 ``spares``               the spare cells of the routed base: the mix of every
                          cluster, inputs on the cluster's tie nets of at most 8
                          loads, outputs open, none in the corridor, every logic

@@ -825,7 +825,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 | `make clock-report`, `make clock-power` | the clock trees of the routed base (or `REVISION=eco`) by level, gate depth and unit, with wire, arrivals at slow and fast and the unit gates' enable slack; and the power of each tree level in every mode |
 | `make gate-check` | the bench's twelve runs with every unit clock gate held open, where the gates' assertions see a missed enable term |
 | `make rtl-compare-1.3`, `make rtl-compare-bad` | release 1.4 beside release 1.3, compared at every output port and edge, and the comparison's bad case (release 1.4 against itself with one port changed) |
-| `make bench-rate-96` | the bench with the encoder at `BLOCK_BYTES` 96 on records of 100 and 1 random bytes and the three random streams of the locked goals, each at 1000 bytes per 1000 cycles with input gaps of at most 4 cycles, and the two mixes that fall short, printed with no bound |
+| `make bench-rate-96` | the bench with the encoder at `BLOCK_BYTES` 96 on records of 100 and 1 random bytes, the three random streams of the locked goals, and the two mixes of short records and full blocks with Scheme 2 allowed and off, each at 1000 bytes per 1000 cycles with input gaps of at most 4 cycles |
 | `make handoff`, `make handoff-eco150` | GDS, LEF, Liberty, netlist, SPEF and SDC of the base and the 145 MHz revision, and of the 150 MHz revision |
 | `make check-views`, `make check-views-eco150` | reads the hand-off views back in a small top and compares pins and port slacks |
 | `make equiv-rtl`, `make equiv-routed-rtl`, `make eco-equiv-rtl` | proofs of the placed, the routed and the ECO netlist against the RTL (`make equiv` runs the first two, and the proof of the placed netlist against the synthesized one) |
