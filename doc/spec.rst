@@ -576,7 +576,8 @@ on and with it off. Behind a full block that the emitter still sends, each
 one-byte record takes an entry of each descriptor queue, and the queues of
 ``BLOCK_BYTES`` + 4 entries (Blocks) hold as many as can arrive.
 
-The testbench measures these rates over windows of at least 5,000 bytes:
+The testbench measures these rates over windows of at least 5,000 bytes
+(10,000 for ``short_mix`` and ``short_mix_scheme1``):
 
 ====================================  =================================================
 figure                                run
@@ -585,10 +586,12 @@ figure                                run
 ``short1`` to ``short65``             ``test=short_records:short_rates:...``, text
 ``random65``, ``block_short``,        ``test=...:random_rates:...``, random bytes, bound
 ``random_lengths``                    1000 in the locked limits
-``many_short``, ``short_mix``         ``test=...:short_mixes:...``, random bytes, no
-                                      bound
-all five and ``random100_1``          ``make bench-rate-96``, ``BLOCK_BYTES`` 96, bound
-                                      1000 but on ``many_short`` and ``short_mix``
+``many_short``, ``short_mix``         ``test=...:short_mixes:...``, random bytes, bound
+                                      1000 in the locked limits and in the bench's run
+``many_short_scheme1``,               the same with Scheme 2 off, bound 1000 in the
+``short_mix_scheme1``                 bench's run
+the seven on random bytes and         ``make bench-rate-96``, ``BLOCK_BYTES`` 96, bound
+``random100_1``                       1000
 ====================================  =================================================
 
 A window runs from the first record end with two data beats of its stream
