@@ -233,7 +233,7 @@ rtl-assertions-bad:
 	$(call rtl_bad_run,pointer_wrap,cost_unit: ring or descriptor count out of range,,short_rates)
 	$(call rtl_bad_run,token_order,cost_unit: token descriptor at the head)
 	$(call rtl_bad_run,token_overflow,cost_unit: token FIFO of 5 entries written when full,,commands)
-	$(call rtl_bad_run,choice_head,cost_unit: choice head differs from descriptor)
+	$(call rtl_bad_run,choice_head,cost_unit: choice head differs from descriptor,,short_rates)
 	$(call rtl_bad_run,length_head,cost_unit: length head differs from descriptor)
 	$(call rtl_bad_run,framer_gate,input_framer: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
 	$(call rtl_bad_run,candidate_gate,candidate_unit: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
