@@ -61,7 +61,7 @@
       "+test=commands:partial_keep:drain",
       "+test=incompressible:scheme_edges:overlap_and_near:window_edges:pool_pressure",
       "+test=position_wrap +stall=1 +seed=2",
-      "+test=reset_resend:core_resets +seed=3",
+      "+test=reset_resend:core_resets:control_pairs +seed=3",
       "+test=core_resets:drain +stall=1 +seed=4",
       "+test=buf_resets +seed=5",
       "+test=both_resets +stall=1 +seed=6",
