@@ -48,11 +48,16 @@ short_mixes       records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x
                   random bytes, once with Scheme 2 allowed and once after a
                   write of 0 to CONTROL, with their rates
 held_output       hundreds of 1 to 3 byte records with the output held, then a
-                  drain with idle input
+                  drain with idle input; then six text records of 900 bytes
+                  with the output held until the input stops, which fill the
+                  output FIFO and then the choice ring
 drain             records of 1 to 200 bytes, each followed by a read and idle
                   input; the answer must come within 984 cycles
 core_resets       a core reset in each phase of a record, data dropped until
                   Start, the notice first and Reset 1 in the next record
+control_pairs     records of 1, 2 and 3 bytes, each the first after a core
+                  reset, and 2-byte records after Scheme 2 is switched off
+                  behind a block in Scheme 2 and after it is switched on again
 buf_resets        a buffer reset mid-traffic; beats at the first three edges
                   after the release, valid falling after one beat
 both_resets       both resets at their minimum length from a random input state,
@@ -75,6 +80,12 @@ the records with data taken after Start. The bench sends empty records in the
 ``drain`` and ``latency`` items, records that open in Scheme 2 right after a
 core reset in ``latency`` and ``random_rates``, and records that open in
 Scheme 1 right after one in ``drain`` and ``core_resets``.
+
+A record packet may not run past the words that its bytes can take: 9 bits
+a byte in either scheme, one control symbol before each block, End of
+Record and the pad. The bench stops the run at the first beat past that
+bound, since a packet without ``tlast`` would otherwise only end at the
+watchdog.
 
 Every accepted beat of every packet must have ``m_axis_tkeep`` of ``1111``.
 The bench also collects each record's bytes as a formatter that honours
@@ -223,6 +234,53 @@ the slot gives 1000 and 973.
 
 Sign-off's function checks
 --------------------------
+
+On the current RTL and bench, ``--only lock,design,bench,coverage,mutants,faults``
+passes every check. The mutant check catches 29 of 30 mutants over all
+modules and 17 of 20 in control logic, and the survivors are 5, 98, 101 and
+102. Mutant 29, the choice ring's room check stuck at 1, is caught by the
+long records of ``held_output``. With the output held, the emitter stops on
+a full output FIFO in the middle of a block, and the walk would then write
+later blocks' choices over the entries that the emitter has still to read.
+The packets decode to the wrong bytes, and in a run of ``held_output`` alone
+the emitter runs past the record's end, which the packet bound stops::
+
+    BENCH FAIL 121760.4 ns [held_output] record 3153 (900 bytes): packet passes 262 beats without tlast, more than its bytes can take
+
+Mutants 101 and 102 were applied to copies of the RTL with the assertions
+left out, as sign-off builds its mutants. In all twelve runs every output
+beat was taken in the same cycle and with the same value as on the RTL.
+Neither changes the encoded stream, so no test at the ports catches them.
+
+===========================================  ==================================
+survivor                                     why no port test catches it
+===========================================  ==================================
+101: ``pair`` ignores the exception for a    The block's first step then ends
+block's first step                           the record, which makes it a
+                                             prefix step, so the control symbol
+                                             goes alone and the two positions
+                                             follow with End of Record. The
+                                             bits are the same in the same two
+                                             cycles. The prefix step reads no
+                                             match table, so the record can end
+                                             one cycle sooner only where the
+                                             comparator writes the block's
+                                             table in that cycle. After a core
+                                             reset the tables are empty and the
+                                             next block takes another table, so
+                                             only a switch to Scheme 1 behind a
+                                             busy comparator can show it, as a
+                                             one-cycle shift of the output.
+102: engine 8 keeps ``run_ahead`` at 1       Its extra reads land unused, and
+when its run ends                            they delay the window write of copy
+                                             4 by at most three cycles in four,
+                                             as in the argument for mutant 100
+                                             below.
+===========================================  ==================================
+
+``control_pairs`` checks the stream of mutant 101's case, the 2-byte records
+after a core reset and after Scheme 2 is switched off, but it does not
+catch the mutant.
 
 In the release run of release 1.8 (runs/release_1.8.rst) the bench passed
 all its runs on the RTL and on the synthesized and final netlists in every
