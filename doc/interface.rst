@@ -48,10 +48,9 @@ skipping lanes whose ``tkeep`` bit is low. Any pattern of ``tkeep`` is allowed.
 A beat with ``tkeep`` of zero carries no data, and with ``tlast`` it still ends
 the record. The encoder takes one byte per cycle, so in a steady stream
 ``s_axis_tready`` is high for one cycle in four. It holds that rate on every
-stream of the specification's Throughput section, text or random, but not on
-every mix of many short records with full blocks, where the input waits at
-times (980 bytes per 1000 cycles on one stream of random records of 1 to 8
-bytes with one in nine of ``BLOCK_BYTES`` + 1 bytes).
+stream of the specification's Throughput section, text or random, with
+Scheme 2 on or off, including mixes of many short records with full blocks,
+with no input gap over four cycles.
 
 Output stream
 -------------
