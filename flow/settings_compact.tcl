@@ -22,8 +22,8 @@ set match_gap_rows 32
 set eco145_round_period 6.896
 
 # Power grid
-# Strap columns every 37.8, as in the base. At a width of 1987.2 this offset
-# kept each of them at least 10 from the side edges of the window copies of
-# both columns; at 2164.8 no offset keeps more than 4.9, and this one 3.1, so
-# the channel rule of flow/pdn.tcl alone keeps the gap mouths free of stacks.
-set top_strap_offset 36.4
+# Strap columns every 37.8, as in the base. At 2174.4 no offset keeps them
+# 10 from the side edges of the window copies of both columns; this one keeps
+# 6.6, the most, and the channel rule of flow/pdn.tcl keeps the gap mouths
+# free of stacks.
+set top_strap_offset 26.9
