@@ -46,8 +46,9 @@ width into the settings. The placed cell area moves a little with the die,
 since repair buffers long wires, so the layout is placed again and the
 computation repeated until the width stays. At the RTL freeze the size is
 fixed by the same two steps. The die stays as fixed then. Since release 1.8
-the repaired RTL (Sizes, in the specification) fills it to 59.5%, and the
-floorplan check holds the base to the 60% of the compact derivative.
+the repaired RTL (Sizes, in the specification) fills it, to 59.8% in release
+1.9, and the floorplan check holds the base to the 60% of the compact
+derivative.
 
 ==============================  ==============================================
 run                             route_dc91dc3 of the run records: the RTL
@@ -514,14 +515,15 @@ folder ``compact/`` with them.
 
 The die is sized as the base's (``make compact-die-size``, 60% in place of
 50%, widths in steps of 4.8, which at 1.2:1 give heights in steps of 4).
-Release 1.8's RTL, placed at release 1.7's width of 2059.2, filled 66.2% and
-put the width at 2164.8. Placed there, the derivative has 1.359 mm2 of cells
-and 0.919 mm2 of macros in a core of 2140.8 x 1776.6 (3.803 mm2), 59.9%. The
-outline is 2164.8 x 1804.0 (3,905,299 um2), which the derivative's limits
-hold as its outline goal. It is now only 0.9% smaller than the base's die,
-though still 1.2:1 against the base's 1.6:1.
+Release 1.9's RTL filled 60.1% at release 1.8's width of 2164.8 and 60.0%
+at 2169.6, and two rounds put the width at 2174.4. Placed there, the
+derivative has 1.374 mm2 of cells and 0.919 mm2 of macros in a core of
+2150.4 x 1784.2 (3.837 mm2), 59.7%. The outline is 2174.4 x 1812.0
+(3,940,013 um2), which the derivative's limits hold as its outline goal. With
+both dies near 60% it is now the base's area to within 0.03%, though 1.2:1
+against the base's 1.6:1.
 
-A row of three window copies takes 2108.5, which leaves the core's 2140.8
+A row of three window copies takes 2108.5, which leaves the core's 2150.4
 no room for the engines' channels beside them, so the six copies stand in
 two columns of three rows. The pins of a copy run
 along one long edge, and both of its read ports use the whole edge (data
@@ -529,27 +531,27 @@ from 2 to 700 along it, address and control in the middle), so every row
 must face a channel with that edge:
 
 ===============  ==================================  ====================
-band             rule                                at a die of 2164.8
+band             rule                                at a die of 2174.4
 ===============  ==================================  ====================
-north band       53 rows, head table (R0) in the     1591.38 to 1791.72
+north band       53 rows, head table (R0) in the     1598.94 to 1799.28
                  middle against the north edge
-corridor         24 rows                             1500.66 to 1591.38
-upper row        ``u_window0``, ``1`` (R0)           1348.57 to 1485.54
-first channel    160, faced by the upper and the     1188.57 to 1348.57
+corridor         24 rows                             1508.22 to 1598.94
+upper row        ``u_window0``, ``1`` (R0)           1356.13 to 1493.10
+first channel    160, faced by the upper and the     1196.13 to 1356.13
                  middle row
-middle row       ``u_window2``, ``3`` (MX)           1051.60 to 1188.57
-lower row        ``u_window4``, ``5`` (R0), 4 rows   899.51 to 1036.48
+middle row       ``u_window2``, ``3`` (MX)           1059.16 to 1196.13
+lower row        ``u_window4``, ``5`` (R0), 4 rows   907.07 to 1044.04
                  under the middle row, back to back
-second channel   32 rows (121), faced by the lower   778.55 to 899.51
+second channel   32 rows (121), faced by the lower   786.11 to 907.07
                  row
-match band       ``u_match0`` to ``2`` (R0)          659.77 to 778.55
-south band       the rest, output FIFO (MX) in the   15.12 to 659.77
+match band       ``u_match0`` to ``2`` (R0)          667.33 to 786.11
+south band       the rest, output FIFO (MX) in the   15.12 to 667.33
                  middle against the south edge
 ===============  ==================================  ====================
 
 The comparator's engines read the copies at their read ports, so they stand
 in the two channels, four copies on the first and two on the second. The
-two columns leave 735.1 across, shared as one gap of 367.6 in the middle and
+two columns leave 744.8 across, shared as one gap of 372.4 in the middle and
 half a gap at each edge, so the engines of the two channels meet in the
 middle gap and along the edges. The middle row and the lower row stand back
 to back, pins away from each other, 15 apart, which only supply straps
@@ -558,17 +560,18 @@ which fill the south band under them; the comparator's order buffer and
 output stage, which write the match tables and the cost unit's length
 stream, stand under the east table. The emitter stands by the output FIFO,
 and ``m_axis_*`` leave the south edge from 12 east of the FIFO. The match
-tables are spread evenly over the core (gaps of 297, half that at the
+tables are spread evenly over the core (gaps of 300, half that at the
 edges), since two columns give no three gaps to line them up with.
 
 Everything else is the base's rule at the new size: the head table's west
 edge at the core's centre, the north pin range ending 12 west of it, the
 corridor with its 300-long fences at both ends, the soft keep-outs of 85 in
 the middle gap and of 42.5 at both edges over the window field, the halo of
-5, and the power grid. The straps' offset is 36.4, which at release 1.6's
-width of 1987.2 kept every strap column at least 10.6 from the side edges of
-both columns of copies. At 2164.8 the copies' edges fall so that no offset
-keeps more than 4.9 from all of them, and this one keeps 3.1. The rails of
+5, and the power grid. At release 1.6's width of 1987.2 the straps' offset
+kept every strap column at least 10.6 from the side edges of both columns of
+copies. At 2174.4 the copies' edges fall so that no offset keeps 10 from all
+of them; the offset of 26.9 keeps 6.6, the most that any gives (release 1.8's
+36.4 would put one strap 0.7 from an edge and another across one). The rails of
 both channels have no stack from 120 west to 20 east of the middle gap, as in
 the base, and that rule, not the offset, keeps the gap mouths free.
 
