@@ -123,3 +123,10 @@ queue_heads_place,2026-12-25,d134048,place,0.684,0,,,,2277876,"registered queue 
 trial_16desc,2026-12-25,915bbdb,signoff,0.332,,,,,,"three release parts on the RTL with 16 descriptors, stopped during sign-off once the deep queues were chosen; base flow +0.332 at 7.142, +0.094 at 6.896"
 release_18_first,2026-12-25,162bf5f,signoff,0.409,,0.055,0,0,,"make signoff in three parts: all sign-offs FAIL on record only (figures moved); flat timing of sldc_slot 4 skew misses (-174 ps); compact ECO round at 6.666 ns added 1,482 buffers and moved cells; stopped"
 release_18,2026-12-25,75d03b4,signoff,0.409,,0.055,0,0,,"make signoff SIGNOFF_FLAGS=--record in three parts from fresh clones, THREADS=4: seven SIGNOFF PASS; base +0.409/+0.055, 145 MHz +0.274, 150 MHz +0.051, compact +0.327/+0.084, compact 145 MHz +0.186; make-level misses in runs/release_1.8.rst"
+pairs_place,2026-12-25,4bda93e,place,0.624,0,,,,2287028,"two-position emitter steps: 40,949 cells after synthesis, base die 59.8%; +0.386 at 6.896 ns; worst path the reset tree's recovery"
+pairs_route,2026-12-25,4bda93e,route,0.381,0,0.047,0,0,,"base routed, development build; +0.143 at 6.896 ns; 145 MHz round 76 resized, +0.407 at 6.896 ns"
+pairs_compact_2164,2026-12-25,4bda93e,place,,,,,,,"compact at release 1.8's 2164.8 um: 60.1%, over the floorplan check's 60%"
+pairs_compact_2169,2026-12-25,10da248,place,,,,,,,"compact at 2169.6 um: 60.0%, still over; make compact-die-size gave 2174.4"
+pairs_compact_2174,2026-12-25,10da248,route,0.412,0,0.060,0,0,,"compact at 2174.4 x 1812.0 um, 59.7% placed, strap offset 36.4 (one strap 0.7 um from a window copy's edge, one across); +0.174 at 6.896 ns; round 3 resized"
+pairs_compact_strap,2026-12-25,032ea6c,route,0.236,0,0.059,0,0,,"compact with strap offset 26.9 (6.6 um from the copies' edges): -0.002 at 6.896 ns, 145 MHz round 56 resized, +0.138"
+slot_drive,2026-12-25,be076c2,flat,,,,,,,"slot balance less the hand-off driver's delay: flat skew -96 to +114 ps (sldc_slot), -74 to +60 ps (sldc_slot_eco), both flat timings PASS; release 1.8 -64 to +132 and -85 to +151"
