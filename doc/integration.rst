@@ -417,16 +417,16 @@ periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
 Metal5 straps and the TopMetal1 straps that form the supply pins.
 
 Power at the typical corner, on the bench's workload at full rate and in
-the other modes, release 1.8 (runs/power.rst has earlier releases by class,
+the other modes, release 1.9 (runs/power.rst has earlier releases by class,
 unit and tree level):
 
 ==============  ===============  ===============  ===============  ==============================================
 mode            base (140 MHz)   145 MHz          150 MHz          run
 ==============  ===============  ===============  ===============  ==============================================
-workload        69.5 mW          71.8 mW          74.1 mW          whole sign-off of each revision
-idle            0.92 mW          0.95 mW          0.98 mW          ``make power-modes``, ``-eco``, ``-eco150``
-pass-through    11.3 mW          11.3 mW          11.3 mW          the same
-scan shift      49.6 mW          49.6 mW          49.6 mW          the same, both clocks at 25 MHz
+workload        67.6 mW          69.9 mW          72.1 mW          whole sign-off of each revision
+idle            0.89 mW          0.91 mW          0.94 mW          ``make power-modes``, ``-eco``, ``-eco150``
+pass-through    11.0 mW          11.0 mW          11.0 mW          the same
+scan shift      49.5 mW          49.5 mW          49.5 mW          the same, both clocks at 25 MHz
 ==============  ===============  ===============  ===============  ==============================================
 
 Idle is with both clocks running, the input stopped after a record and the
@@ -444,14 +444,14 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.30% (3.60 mV)   0.28% (3.39 mV)   69.5 mW  whole base sign-off, release 1.8
-145 MHz     0.31% (3.73 mV)   0.29% (3.51 mV)   71.8 mW  whole 145 MHz sign-off, release 1.8
-150 MHz     0.32% (3.86 mV)   0.30% (3.63 mV)   74.1 mW  whole 150 MHz sign-off, release 1.8
+base        0.38% (4.52 mV)   0.24% (2.92 mV)   67.6 mW  whole base sign-off, release 1.9
+145 MHz     0.39% (4.68 mV)   0.25% (3.04 mV)   69.9 mW  whole 145 MHz sign-off, release 1.9
+150 MHz     0.40% (4.84 mV)   0.26% (3.14 mV)   72.1 mW  whole 150 MHz sign-off, release 1.9
 ==========  ================  ================  =======  =======================================
 
-The worst drop of any revision of the base is 0.32% (VDD of the 150 MHz
-revision), and of the compact derivative 0.49% (VSS of its 145 MHz
-revision), which leaves 2.51% of the supply (30.1 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+The worst drop of any revision of the base is 0.40% (VDD of the 150 MHz
+revision), and of the compact derivative 0.46% (VSS of its 145 MHz
+revision), which leaves 2.54% of the supply (30.5 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
 the chip's bumps. The top level must add its own drop at those pins to the
 block's share when it checks the 3% limit. Scan shift draws less power than
 the workload, so its drop is below these figures.
@@ -470,24 +470,24 @@ Compact derivative
 
 ``sldc_enc_c`` and its 145 MHz revision ``sldc_enc_c_eco`` have the ports,
 pin edges and layers, clocks, resets, constraints and timing budgets of the
-base, in an outline of 2164.8 x 1804.0 um. The north pins lie from 750.4 to
-1070.4 um along the edge, the south pins from 1445.39 to 1685.39 um, and the
-pass-through pins in the corridor from 1500.66 to 1591.38 um up the west and
+base, in an outline of 2174.4 x 1812.0 um. The north pins lie from 755.52 to
+1075.2 um along the edge, the south pins from 1450.56 to 1556.16 um, and the
+pass-through pins in the corridor from 1508.22 to 1598.94 um up the west and
 east edges. The TopMetal1 supply straps keep the base's width and pitch,
-offset to 48.4 um from the die's west edge. ``make compact-handoff`` and
+offset to 38.9 um from the die's west edge. ``make compact-handoff`` and
 ``make compact-check-views`` build and read back its views.
 
-From the ``--record`` sign-offs of release 1.8 and ``make
+From the ``--record`` sign-offs of release 1.9 and ``make
 compact-power-modes``, at the typical corner:
 
 =======================  ==============  ==============  ================  ================
 revision                 workload        idle            static IR, VDD    static IR, VSS
 =======================  ==============  ==============  ================  ================
-derivative, 140 MHz      69.0 mW         1.05 mW         0.36% (4.37 mV)   0.47% (5.66 mV)
-derivative, 145 MHz      71.3 mW         1.09 mW         0.38% (4.52 mV)   0.49% (5.86 mV)
+derivative, 140 MHz      66.9 mW         0.91 mW         0.43% (5.14 mV)   0.44% (5.32 mV)
+derivative, 145 MHz      69.1 mW         0.94 mW         0.45% (5.43 mV)   0.46% (5.51 mV)
 =======================  ==============  ==============  ================  ================
 
-Pass-through alone draws 10.9 mW and scan shift 50.4 mW at 140 MHz.
+Pass-through alone draws 10.8 mW and scan shift 49.4 mW at 140 MHz.
 
 The slot
 --------
@@ -511,23 +511,26 @@ the hand-off views is what any top must do:
   all.
 - Balance the top's registers that meet the block's ports against the
   arrival at the block's reference register: the arrival at the block's
-  clock pin plus the latency below, by corner, the midpoint of the early and
-  late arrival in the hand-off clock reports (``reports/clocks_CORNER.rpt``),
-  which drive the clock pin with ``sg13g2_buf_4`` as the delivered
-  constraints do. A stronger driver gives an earlier register: with the
-  slot's own port, flat timing put the slot's registers at -64 to +132 ps
-  from it (base) and -85 to +151 ps (145 MHz), and with the ideal edge of the
-  model's session they had come out up to 174 ps early (runs/slot.rst,
-  Release 1.8). A top's window must allow for that.
+  clock pin plus the latency below, by corner. The latency is the midpoint
+  of the early and late arrival in the hand-off clock reports
+  (``reports/clocks_CORNER.rpt``), which drive the clock pin with
+  ``sg13g2_buf_4`` as the delivered constraints do, less that cell's share
+  on the report's ``drive`` line, since the top's own arrival at the pin
+  holds its own driver. Balanced so, flat timing put the slot's registers at
+  -96 to +114 ps from the reference register (base) and -74 to +60 ps
+  (145 MHz), against a limit of 150 ps (runs/short_mixes.rst, Slot clock
+  balance).
 
-=========  ================================================  =========  ===========  =========
-clock      reference register                                slow       typical      fast
-=========  ================================================  =========  ===========  =========
-clk_core   ``u_cost.g_length_descriptor[15].payload[12]``    2.568 ns   1.670 ns     1.148 ns
-           (base)
-clk_core   ``u_cost.g_choice[18].entry[6]`` (145 MHz)        2.569 ns   1.677 ns     1.159 ns
-clk_buf    ``u_passthrough.stage1_data[74]``                 1.240 ns   0.792 ns     0.527 ns
-=========  ================================================  =========  ===========  =========
+=========  ================================================  ===================  ===================  ===================
+clock      reference register                                slow                 typical              fast
+=========  ================================================  ===================  ===================  ===================
+clk_core   ``u_cost.g_choice[58].entry[1]`` (base)           2.202, drive 0.042   1.427, drive 0.028   0.982, drive 0.020
+clk_core   ``u_cost.g_length_descriptor[28].payload[22]``    2.202, drive 0.042   1.408, drive 0.028   0.960, drive 0.020
+           (145 MHz)
+clk_buf    ``u_passthrough.stage1_data[131]``                1.224, drive 0.088   0.780, drive 0.053   0.516, drive 0.033
+=========  ================================================  ===================  ===================  ===================
+
+The figures are in ns, from the release run's hand-off views.
 
 The slot feeds its TopMetal2 straps at both ends on its west and east edges,
 as the chip's rails continue there. Sign-off's static drop at the slot, with
@@ -537,15 +540,15 @@ own worst rail from its run:
 =============  ======  ===========  =============  ===========
 slot           rail    slot's drop  block's drop   sum
 =============  ======  ===========  =============  ===========
-base           VDD     0.355%       0.300%         0.66%
-base           VSS     0.185%       0.283%         0.47%
-145 MHz        VDD     0.514%       0.311%         0.83%
-145 MHz        VSS     0.276%       0.293%         0.57%
+base           VDD     0.430%       0.376%         0.81%
+base           VSS     0.206%       0.243%         0.45%
+145 MHz        VDD     0.486%       0.390%         0.88%
+145 MHz        VSS     0.248%       0.253%         0.50%
 =============  ======  ===========  =============  ===========
 
-The slot's worst drop lies in its own ring, at a port buffer of the west
-pins 5 um from a feed point, where the Metal1 rails run to the ring's first
-TopMetal1 strap; its drop at the block's pins is less.
+The slot's worst drop lies in its own ring, at a hold buffer by the west
+pins (90.7, 1345.5 in the base slot), where the Metal1 rails run to the
+ring's first TopMetal1 strap; its drop at the block's pins is less.
 
 Both sums are well under the 3% that the chip allows from its feed to the
 block's cells, and the slot's limit is 2.75%, the 3% less the block's worst

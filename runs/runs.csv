@@ -130,3 +130,4 @@ pairs_compact_2169,2026-12-25,10da248,place,,,,,,,"compact at 2169.6 um: 60.0%, 
 pairs_compact_2174,2026-12-25,10da248,route,0.412,0,0.060,0,0,,"compact at 2174.4 x 1812.0 um, 59.7% placed, strap offset 36.4 (one strap 0.7 um from a window copy's edge, one across); +0.174 at 6.896 ns; round 3 resized"
 pairs_compact_strap,2026-12-25,032ea6c,route,0.236,0,0.059,0,0,,"compact with strap offset 26.9 (6.6 um from the copies' edges): -0.002 at 6.896 ns, 145 MHz round 56 resized, +0.138"
 slot_drive,2026-12-25,be076c2,flat,,,,,,,"slot balance less the hand-off driver's delay: flat skew -96 to +114 ps (sldc_slot), -74 to +60 ps (sldc_slot_eco), both flat timings PASS; release 1.8 -64 to +132 and -85 to +151"
+release_19,2026-12-25,032ea6c,signoff,0.448,,0.049,0,0,,"make signoff SIGNOFF_FLAGS=--record in three parts from fresh clones, THREADS=4: seven SIGNOFF PASS and every project check passed; base +0.448/+0.049, 145 MHz +0.421, 150 MHz +0.231, compact +0.287/+0.059, compact 145 MHz +0.222; slots' flat timing PASS"

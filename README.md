@@ -7,8 +7,8 @@ every position, picks the cheapest parse of each 48-byte block by walking it
 backward, and writes Scheme 1 or Scheme 2 symbols to a 32-bit output stream.
 It also carries the buffer manager's 144-bit read bus across the die on its
 own clock in exactly two register stages. It is built in IHP SG13G2 with 11
-SRAM macros and 39,976 cells after synthesis (planned at about 31,000; the
-rate repair of release 1.8 added a quarter), closed at 140 MHz (base
+SRAM macros and 40,938 cells after synthesis (planned at about 31,000; the
+rate repairs of releases 1.8 and 1.9 added a third), closed at 140 MHz (base
 revision) and moved to 145 MHz and 150 MHz by a timing ECO on the routed
 database (the two ECO revisions). A compact derivative of the same block,
 `sldc_enc_c`, has a 1.2:1 outline at 140 MHz and, by the same kind of ECO,
@@ -21,94 +21,175 @@ level, built and signed off here as the controller would, that places the
 hardened block from its hand-off views among the neighbours' boundary
 registers and feeds it from the chip's TopMetal2.
 
-**Status: release 1.8 at 9bfb0ea.** The rate repair and the ECMA-321 repair
-(Release 1.8, below) are laid out in every configuration. The release run,
-`make signoff` in three parts side by side from fresh clones of 75d03b4 with
-`SIGNOFF_FLAGS=--record` (runs/release_1.8.rst), gave SIGNOFF PASS for all
+**Status: release 1.9 at 032ea6c.** The input now holds one byte per cycle
+on mixes of many short records with full blocks of random data too (Release
+1.9, below), and every configuration is laid out anew. The release run,
+`make signoff` in three parts side by side from fresh clones of 032ea6c with
+`SIGNOFF_FLAGS=--record` (runs/release_1.9.rst), gave SIGNOFF PASS for all
 seven configurations: base, 145 MHz, 150 MHz, compact derivative, its
-145 MHz revision, and both slots. Ten runs of project checks
-(the scan shift power of every revision, the clock power that reads it, the
-views' read-back of three revisions, and the compact derivative's floorplan
-check) failed in that run on faults of the makefiles and of the hand-off
-reports. They were fixed by later commits to those checks, to the hand-off
-view script and to the way the compact derivative names its ECO round period,
-none of which changes a layout, and passed when run again on the same builds
-from 9bfb0ea, every GDS unchanged. The flat timing
-of the 145 MHz slot still misses by 1 ps (Open, below). `make ci` passed
-from a shallow clone of 9bfb0ea.
+145 MHz revision, and both slots. Every project check of the three parts
+passed as well, among them the flat timing of both slots (the 145 MHz
+slot's missed by 1 ps in release 1.8), their bench and scan shift, the spare
+checks, the proofs, the power modes, the hand-off views' read-back and the
+planted faults. `make ci` passed from a shallow clone of 9c0b6b7, whose later
+commits change only documents and records.
 
 <img src="doc/images/slot.png" width="960" alt="routed slot: the encoder as a hard macro, the four boundary register groups by their pins, TopMetal2 straps over all">
 
-The slot, release 1.8 (sign-off figures from the release run's `--record`
+The slot, release 1.9 (sign-off figures from the release run's `--record`
 runs, flat figures from `make flat-timing` in that run):
 
 | figure | target | `sldc_slot` (base) | `sldc_slot_eco` (145 MHz) |
 |---|---|---|---|
 | outline | the block with a ring for what stands in it | 2750.4 x 1689.06 um: ring 120 um west and east (pass-through fan-out), 60 um north and south | the same |
-| cells | ceiling 1,400 | 656 after synthesis, 1,750 placed | 656, 1,737 |
-| timing, model of the block | SIGNOFF PASS | setup +0.797 ns, hold +0.051 ns | +0.742, +0.040 ns |
-| skew to the reference register | at most 150 ps, slow and fast, flat | -64 to +132 ps | -85 to +151 ps (over by 1 ps) |
-| flat timing | PASS in both modes and every corner | PASS, 0 misses | FAIL, 1 miss (`u_capture` 151 ps at slow) |
-| static IR drop | slot at most 2.75%, sum at most 3% | 0.35% + block 0.30% = 0.65% | 0.51% + 0.31% = 0.82% |
-| power | reported | 73.69 mW | 75.91 mW |
-| function | the block's cases, 1000 bytes per 1000 cycles on text and random records, 4-cycle pass-through | all passed; 1000 and 4 | the same |
+| cells | ceiling 1,400 | 658 after synthesis, 1,645 placed | 658, 1,900 |
+| timing, model of the block | SIGNOFF PASS | setup +0.751 ns, hold +0.052 ns | +0.693, +0.070 ns |
+| skew to the reference register | at most 150 ps, slow and fast, flat | -96 to +114 ps | -74 to +60 ps |
+| flat timing | PASS in both modes and every corner | PASS, 0 misses | PASS, 0 misses |
+| static IR drop | slot at most 2.75%, sum at most 3% | 0.43% + block 0.38% = 0.81% | 0.49% + 0.39% = 0.88% |
+| power | reported | 71.72 mW | 74.08 mW |
+| function | the block's cases, 1000 bytes per 1000 cycles on text, random records and the short mixes, 4-cycle pass-through | all passed; 1000 and 4 | the same |
 | DRC, LVS | clean, sign-off's deck | clean (block a black box) | clean |
 
 Each release rebuilds from its own commit: `git checkout COMMIT`, link
-`build/` to an empty folder, and run `make signoff`. Release 1.7 is 6efbb4e,
+`build/` to an empty folder, and run `make signoff`. Release 1.8 is 9bfb0ea, release 1.7 6efbb4e,
 release 1.6 5f44044, release 1.5 aa0f372, release 1.4 79cdc46, release 1.3
 abef10a, release 1.2 bd14f07, release 1.1 d9ff979 and release 1.0 cf33083.
-Their layouts were not rebuilt in release 1.8.
+Their layouts were not rebuilt in release 1.9.
 
 <img src="doc/images/layout_compact.png" width="760" alt="routed layout of the compact derivative sldc_enc_c, labelled as the base's">
 
 ## Targets and results
 
-Figures of release 1.8 are from the release run's `--record` sign-offs
-(runs/signoff_1.8.rst) and the project's checks on the same layouts, unless a
-row names another run; release 1.7's block figures (those of release 1.6's
-layouts) stand beside them.
+Figures of release 1.9 are from the release run's `--record` sign-offs
+(runs/signoff_1.9.rst) and the project's checks on the same layouts, unless a
+row names another run; release 1.8's figures stand beside them.
 
-| target | specification | base and revisions, release 1.8 | release 1.7 | run |
+| target | specification | base and revisions, release 1.9 | release 1.8 | run |
 |---|---|---|---|---|
-| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.409 ns, hold +0.055 ns | +0.241 / +0.073 ns | base sign-off |
-| core clock, 145 MHz revision | 145 MHz (6.896 ns) | setup +0.274 ns, hold +0.055 ns | +0.470 / +0.073 ns | 145 MHz sign-off |
-| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns | setup +0.051 ns, hold +0.055 ns | +0.247 / +0.073 ns | 150 MHz sign-off |
-| ECO cells changed | at most 2% of instances a round | 107 resized, none added (both ECO revisions share the layout of one round at 6.666 ns) | 9 resized | round 1, `frozen` |
+| core clock, base | 140 MHz (7.142 ns), slow and fast, both modes | setup +0.448 ns, hold +0.049 ns | +0.409 / +0.055 ns | base sign-off |
+| core clock, 145 MHz revision | 145 MHz (6.896 ns) | setup +0.421 ns, hold +0.049 ns | +0.274 / +0.055 ns | 145 MHz sign-off |
+| core clock, 150 MHz revision | 150 MHz (6.666 ns), setup uncertainty 0.200 ns | setup +0.231 ns, hold +0.049 ns | +0.051 / +0.055 ns | 150 MHz sign-off |
+| ECO cells changed | at most 2% of instances a round | 76 resized, none added (both ECO revisions share the layout of one round at 6.666 ns) | 107 resized | round 1, `frozen` |
 | throughput, text | 1000 bytes per 1000 cycles | 1000 (workload, records of 1, 2, 3 and 65 bytes) | 1000 | bench |
-| throughput, random records | 1000 bytes per 1000 cycles, locked goals | 1000 for records of 65 bytes, of `BLOCK_BYTES` + 1 then five of 1, of 1 to 300 bytes; `make bench-rate-96`: 1000 for these and records of 100 and 1 at `BLOCK_BYTES` 96 | 900, 377, 1000 (not seen to fail at 48), 711 at 96 | bench, release 1.7 RTL with this bench |
-| throughput, mixes of short records | not held (specification, Throughput) | many one-byte records after a full block 1000 at 48, 893 at 96; records of 1 to 8 bytes with full blocks 1000 in sign-off's run at 48, 980 and 972 in the simulator at 48 and 96 | not measured | bench `short_mixes`, `make bench-rate-96` |
+| throughput, random records | 1000 bytes per 1000 cycles, locked goals | 1000 for records of 65 bytes, of `BLOCK_BYTES` + 1 then five of 1, of 1 to 300 bytes; `make bench-rate-96`: 1000 for these and records of 100 and 1 at `BLOCK_BYTES` 96 | the same | bench |
+| throughput, mixes of short records | 1000 bytes per 1000 cycles, locked goals | 1000 for a full block then 2 x `BLOCK_BYTES` records of 1, and for records of 1 to 8 bytes with one in nine a full block (window of 10,000 bytes or more), with Scheme 2 on and off; the same at `BLOCK_BYTES` 96 in `make bench-rate-96` | 1000 and 955 at 48, 893 and 946 at 96 (bench of this release on the release 1.8 RTL) | bench, `make bench-rate-96` |
 | pass-through latency | 2 `clk_buf` cycles | 2 in every sign-off | 2 | bench |
-| encoded format | ECMA-321 section 8.5 | Reset 2 opens a record in Scheme 2; no packet for an empty record; the bench's decoder holds every packet to the rule | Reset 1 then Scheme 2; End of Record alone for an empty record | bench, cases |
-| power, workload | base at most 72.2 mW, revisions 74.6 / 77.2 | 69.50 / 71.81 / 74.11 mW | 65.39 / 67.53 / 69.69 mW | the three sign-offs |
-| clock class, workload | reported | 14.54 / 15.03 / 15.52 mW | 12.06 / 12.46 / 12.86 mW | the three sign-offs |
-| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.92 / 0.95 / 0.98 mW | 0.92 / 0.94 / 0.97 mW | `make power-modes` and its revisions |
-| pass-through and scan shift | reported | 11.25 / 11.28 / 11.31 and 49.59 mW | 11.45 / 11.48 / 11.51 and 38.02 mW | the same |
-| spare cells | about 1%, every unit, within 250 um | 450 logic spares in 45 clusters (0.78% of 57,618 cells), farthest 234.9 um | 440 in 44 (1.01%), 243.3 um | `make spares` |
-| cells | about 31,000 (ceiling 62,000) | 39,976 after synthesis | 30,509 | base sign-off |
-| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2, now 59.5% full (50% at the RTL freeze) | the same, 50% | all sign-offs |
-| static IR drop | 3% per rail | 0.30% (base), 0.31% (145 MHz), 0.32% (150 MHz) | 0.24% | all sign-offs |
+| encoded format | ECMA-321 section 8.5 | Reset 2 opens a record in Scheme 2; no packet for an empty record; the bench's decoder holds every packet to the rule | the same | bench, cases |
+| power, workload | base at most 72.2 mW, revisions 74.6 / 77.2 | 67.65 / 69.89 / 72.13 mW | 69.50 / 71.81 / 74.11 mW | the three sign-offs |
+| clock class, workload | reported | 13.82 / 14.29 / 14.76 mW | 14.54 / 15.03 / 15.52 mW | the three sign-offs |
+| idle power | at most 3.0 / 3.1 / 3.2 mW | 0.89 / 0.91 / 0.94 mW | 0.92 / 0.95 / 0.98 mW | `make power-modes` and its revisions |
+| pass-through and scan shift | reported | 10.95 / 10.98 / 11.01 and 49.47 mW | 11.25 / 11.28 / 11.31 and 49.59 mW | the same |
+| spare cells | about 1%, every unit, within 250 um | 440 logic spares in 44 clusters (0.75% of 58,522 cells), farthest 234.9 um | 450 in 45 (0.78%), 234.9 um | `make spares` |
+| cells | about 31,000 (ceiling 62,000) | 40,938 after synthesis, 58,542 placed | 39,976, 57,633 | base sign-off |
+| die | 2510.4 x 1569.0 um, goal 3,938,000 to 3,939,700 um2 | 3,938,818 um2, now 59.8% full (50% at the RTL freeze) | the same, 59.5% | all sign-offs |
+| static IR drop | 3% per rail | 0.38% (base), 0.39% (145 MHz), 0.40% (150 MHz) | 0.30%, 0.31%, 0.32% | all sign-offs |
 | DRC, LVS, routing, antennas | clean | clean (kit's main deck) | clean | all sign-offs |
-| DRC, extra rules | clean | not run in release 1.8 | 0 markers of 862 rules | runs/drc_full.rst |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines, 99.5% branches; 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | base sign-off |
+| DRC, extra rules | clean | not run in release 1.9 | not run | runs/drc_full.rst |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 control | 100% lines, 99.3% branches; 29 of 30, 17 of 20 | 100%, 99.5%; 29 of 30, 18 of 20 | base sign-off |
 | mutant 5 | caught by a test | `make test-mode-mutant` fails the mutant on its gate (CI) | the same | doc/verification.rst |
 
-The compact derivative beside the base, release 1.8:
+The compact derivative beside the base, release 1.9:
 
 | figure | target | compact derivative `sldc_enc_c` | base `sldc_enc` |
 |---|---|---|---|
-| outline | 1.2:1 at 60% or less, by `make die-size` | 2164.8 x 1804.0 um, 3,905,299 um2 (1987.2 x 1656.0 until release 1.7) | 2510.4 x 1569.0 um, 3,938,818 um2 |
-| utilization | 60% placed | 59.9% placed | 59.5% placed |
-| setup and hold, 140 MHz | SIGNOFF PASS | +0.327 ns, +0.084 ns | +0.409, +0.055 ns |
-| setup and hold, 145 MHz revision | SIGNOFF PASS | +0.186 ns, +0.084 ns (a round at 6.896 ns, 5 cells resized) | +0.274, +0.055 ns |
-| power, workload 140 / 145 MHz | at most 65.15 / 67.30 mW (release 1.5's base) | 69.00 / 71.28 mW, over that target | 69.50 / 71.81 mW |
-| static IR drop | 3% per rail | 0.47% (140 MHz), 0.49% (145 MHz) | 0.30% |
-| cells | | 58,464 placed (39,976 after synthesis) | 57,633 placed |
+| outline | 1.2:1 at 60% or less, by `make die-size` | 2174.4 x 1812.0 um, 3,940,013 um2 (2164.8 x 1804.0 in release 1.8) | 2510.4 x 1569.0 um, 3,938,818 um2 |
+| utilization | 60% placed | 59.7% placed | 59.8% placed |
+| setup and hold, 140 MHz | SIGNOFF PASS | +0.287 ns, +0.059 ns | +0.448, +0.049 ns |
+| setup and hold, 145 MHz revision | SIGNOFF PASS | +0.222 ns, +0.059 ns (a round at 6.896 ns, 56 cells resized) | +0.421, +0.049 ns |
+| power, workload 140 / 145 MHz | at most 65.15 / 67.30 mW (release 1.5's base) | 66.89 / 69.09 mW, over that target | 67.65 / 69.89 mW |
+| static IR drop | 3% per rail | 0.44% (140 MHz), 0.46% (145 MHz) | 0.38% |
+| cells | | 58,428 placed (40,938 after synthesis) | 58,542 placed |
 
 Timing is flat: the design is one level, so sign-off times it whole. The
 worst setup and hold path of each group, mode and corner of the sign-offs of
-release 1.8 are in runs/worst_paths_1.8_*.rst (`make worst-paths`, `make
+release 1.9 are in runs/worst_paths_1.9_*.rst (`make worst-paths`, `make
 compact-worst-paths` and `make worst-paths-slot`, from the release run).
+
+## Release 1.9
+
+The input rate on mixes of short records and full blocks
+(runs/short_mixes.rst, design review case 46). Release 1.8 held one byte per
+cycle on the random streams that its limits named, but records of 1 to 8
+random bytes mixed with one in nine of `BLOCK_BYTES` + 1 bytes ran at 955
+bytes per 1000 cycles at 48 and 946 at 96 in this release's bench, and a
+full block followed by 2 x `BLOCK_BYTES` one-byte records at 893 at 96. In
+Scheme 2, and for literals, the emitter took one cycle a byte and lost for
+good every read that it skipped because the comparator wrote the same match
+table. Each match table word now also holds the byte, history address and
+length (held at 63) of the position before it, and the emitter sends two
+bytes or two literals in one step from one read, with the next position's
+literal flag from the cost unit. Every block of two positions or more then
+leaves it spare cycles for the skipped reads. The four mixes, with Scheme 2
+on and off, read 1000 at 48 in every sign-off of the block and at 96 in
+`make bench-rate-96`; the two locked goals of the mixes read 1000 in every
+sign-off of the block, the compact derivative and both slots, and the
+pending row of the short mix is gone. The encoded output is unchanged,
+records leave sooner (interface document, Latency), and the cycle model's
+throughput table reads 1000 on every stream at 48 and 96.
+
+The repair costs 962 cells after synthesis (40,938), which fill the base's
+fixed die to 59.8%. The compact derivative placed at 60.1% at its release 1.8
+outline, so `make compact-die-size` grew it to 2174.4 x 1812.0 um, where its
+strap offset of 26.9 keeps the TopMetal1 straps 6.6 um from the window
+copies' edges, the most any offset gives at that width (doc/floorplan.rst,
+Compact derivative).
+
+The slots' clock balance now takes the constraints' driving cell out of the
+encoder's latency: the hand-off clock report gives that cell's share of each
+clock (the `drive` line), which the slot's arrival at the encoder's pin
+already holds as its own driver: 0.04 to 0.09 ns at the slow corner on this
+release's views, and 0.10 to 0.13 ns on release 1.8's, where it had put the
+slot's registers that much late. Flat timing of the 145 MHz slot, which missed by 1 ps in release 1.8,
+now passes with the slot's registers at -74 to +60 ps from the reference
+register, and the base slot's at -96 to +114 ps (doc/integration.rst, The
+slot).
+
+Checks written or changed for this release and seen to fail on a bad input:
+the four bounded mixes of the bench and of `make bench-rate-96` (on the
+release 1.8 RTL: 955 and 963 at 48, 893, 946, 893 and 959 at 96); the
+bench's bound on a record packet's length and its long held records, which
+catch mutant 29 (the choice ring's room check stuck at 1) in 122 us; and the
+planted faults that the new RTL moved (`fetch_late` regenerated,
+`choice_head` run on the short-record rates, the release 1.4 restore patch
+regenerated). Mutants: 29 of 30 and 17 of 20 in control logic.
+
+The spare drill's patch and recipe still fit only the RTL and base layout of
+release 1.7, so `drill.mk` and `eco/spare_drill/` stay outside the build and
+CI; run them from a checkout of 6efbb4e.
+
+Open at release 1.9:
+
+- One byte per cycle on every mix rests on the streams that the testbench
+  and the cycle model run (the spare cycles of steps of two against the
+  skipped reads), not on a proof. The occupancy probes of the specification's
+  Blocks section were not run again on the new RTL.
+- Mutants 98, 101 and 102 (control logic) survive the block's bench, and
+  13, 17 and 99 the slot's. With 101 or 102 applied, every output beat of all
+  twelve runs kept its value and cycle; 101's case is covered by the
+  emitter's control-symbol cycle, 102 only delays a window copy's write
+  (doc/verification.rst). 98 is a block counter's high bit that
+  `BLOCK_BYTES` 48 never reaches.
+- The base's die, fixed at the RTL freeze for 50%, is 59.8% full, and the
+  block has 40,938 cells against the plan's 31,000. The spares are 440 in 44
+  clusters, 0.75% of the cells against about 1%.
+- The compact derivative's outline, 2174.4 x 1812.0 um for its 60%, is now
+  0.03% larger in area than the base's die, since both are near 60%; it is
+  1.2:1 against 1.6:1. Its power (66.89 / 69.09 mW) is over its target of
+  release 1.5's base (65.15 / 67.30 mW), and its straps stand 6.6 um, not
+  the planned 10 um, from the window copies' edges.
+- The balance's driver share is the earliest arrival at a load of the clock
+  port's net, so it also holds the shortest wire into the block; the slots
+  sit inside the 150 ps window with 36 ps to spare at the least.
+- The kit's full DRC deck with its extra rules was not run on the layouts of
+  release 1.9; sign-off's main deck passed on all seven. The layouts of
+  earlier releases were not rebuilt.
+- From earlier releases: ECMA-321's clauses 4.19 and 8.6 and its table of
+  control symbols unread; the kit's density rules not run; the block's IR
+  with ideal supplies on its TopMetal1 pins; the latency of
+  doc/interface.rst exact only for reference records; the clock class at
+  about -14% against the 20% aimed at; the length queue's head case of
+  release 1.8 reached by no bench item.
 
 ## Release 1.8
 
@@ -811,7 +892,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (15 min 11 s with THREADS=3 from a shallow clone of 9bfb0ea with an otherwise empty environment and an empty HOME, beside the release 1.8 reruns; 25 min 50 s with THREADS=3 from a shallow clone of 162bf5f beside the three parts of the first release 1.8 run; 17 min 49 s with THREADS=3 from a shallow clone of 78267ef with an otherwise empty environment and an empty HOME, beside the three parts of the release 1.7 run; 30 min 13 s with THREADS=3 from a shallow clone of 4d63196 with an otherwise empty environment and an empty HOME, beside four sign-offs and two DRC runs; 10 min 54 s with THREADS=6 from a shallow clone of be57e93 with an otherwise empty environment and an empty HOME, beside three DRC runs; 18 min 15 s with THREADS=3 at 9b42c25 beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the bench at `BLOCK_BYTES` 96 (`make bench-rate-96`), the power scripts' bad inputs and the macro access count, the spare check of the placed layout, the test-mode bench and its mutants, the early sign-off of the placed design, the compact derivative through placement with its floorplan and spare checks, and the slot's early synthesis against a black box of the block's ports with sign-off's lock, design and bench checks of the slot |
+| `make ci` | the test command (18 min 3 s with THREADS=3 from a shallow clone of 9c0b6b7 with an otherwise empty environment and an empty HOME, beside the three parts of the release 1.9 run; 15 min 11 s with THREADS=3 from a shallow clone of 9bfb0ea with an otherwise empty environment and an empty HOME, beside the release 1.8 reruns; 25 min 50 s with THREADS=3 from a shallow clone of 162bf5f beside the three parts of the first release 1.8 run; 17 min 49 s with THREADS=3 from a shallow clone of 78267ef with an otherwise empty environment and an empty HOME, beside the three parts of the release 1.7 run; 30 min 13 s with THREADS=3 from a shallow clone of 4d63196 with an otherwise empty environment and an empty HOME, beside four sign-offs and two DRC runs; 10 min 54 s with THREADS=6 from a shallow clone of be57e93 with an otherwise empty environment and an empty HOME, beside three DRC runs; 18 min 15 s with THREADS=3 at 9b42c25 beside the three release 1.5 sign-offs on 12 threads; 7 min 12 s at 79cdc46 beside the release 1.4 run and three DRC runs): model self-checks, sign-off's lock, design, bench, coverage, mutants and the planted faults `keep_not_whole`, `pad_one_bit` and `word_after_pad`, the flow through placement with its floorplan and stage checks, the proofs of the placed netlist against the synthesized netlist and the RTL with their bad-input runs, the latency checks' and the RTL assertions' bad-input runs, the bench at `BLOCK_BYTES` 96 (`make bench-rate-96`), the power scripts' bad inputs and the macro access count, the spare check of the placed layout, the test-mode bench and its mutants, the early sign-off of the placed design, the compact derivative through placement with its floorplan and spare checks, and the slot's early synthesis against a black box of the block's ports with sign-off's lock, design and bench checks of the slot |
 | `make place`, `make route`, `make gds` | the base layout from the RTL of `rtl/` up to each stage, in `build/final` at the end |
 | `make signoff` | the whole flow from a clean checkout, the whole sign-off of all seven configurations (base, 145 MHz, 150 MHz, compact derivative and its 145 MHz revision, and both slots), the project's own checks, the slots' flat timing, bench and scan shift, the spare checks, the worst-path tables, the path breakdown, the power tables and the hand-off views; `SIGNOFF_FLAGS=--record` records the figures of every sign-off |
 | `make eco`, `make signoff-eco`, `make eco150`, `make signoff-eco150`, `make eco-same` | the ECO round of the 145 MHz and the 150 MHz revision on the routed base layout and their sign-offs, and the check that both revisions have the same layout; `make eco-unchanged` compares an untouched ECO layout with the base, for a round that changes nothing |
