@@ -115,8 +115,6 @@ mt_write_data       32     match table word: its position's byte and the byte,
                            (specification, Comparator array)
 mt_writing          1      to the emitter: a block is being written
 mt_writing_table    2      its table
-mt_reading          1      from the emitter: a block is being read
-mt_reading_table    2      its table
 mt_free             1      from the emitter: the oldest block of a table is free
 mt_free_table       2      that table
 mt_free_count       7      that block's words
@@ -180,8 +178,7 @@ that the pipe does not take is made again in the next cycle, at the same
 address. The address is the word after the emitter's position, which holds
 that position too, or the position's own word at a block's last position, so
 one read serves a step of two positions. The emitter reads each block from ``cs_table`` at that
-table's read base, which it advances by ``cs_count`` at each free, holds ``mt_reading`` while it has a block
-of that table in hand, skips a read in a cycle where the comparator writes the
+table's read base, which it advances by ``cs_count`` at each free, skips a read in a cycle where the comparator writes the
 same table, and pulses ``mt_free`` with ``mt_free_count`` when it is done with the block. Comparator writes and emitter
 reads never meet on one table in one cycle, and ``match_store`` asserts this.
 

@@ -437,15 +437,23 @@ class Core:
             self.emit_queue.append(entry)
             self.costing = None
 
-    # Match table, counted in words: an empty table in turn, else the one used last where a
-    # full block still fits
-    def choose_table(self):
-        for step in range(1, MATCH_TABLES + 1):
-            table = (self.last_table + step) % MATCH_TABLES
-            if self.used[table] == 0:
-                return table
+    # Match table, counted in words. A table's unread blocks outside the table used last are all
+    # older than those in it, since a table is entered only when empty. A block stays in the table
+    # used last while the other two tables hold words that the emitter must read first: at least
+    # one for a block of one position, at least 2 x BLOCK_BYTES for a longer block, since at two
+    # positions a cycle the emitter then needs as many cycles to get to it as the block takes to
+    # write. Otherwise it goes to an empty table, or a longer block stays where none is empty.
+    def choose_table(self, single):
         last = self.last_table
-        if self.used[last] + self.block_bytes <= TABLE_WORDS and last != self.reading:
+        after = [(last + step) % MATCH_TABLES for step in (1, 2)]
+        room = self.used[last] + self.block_bytes <= TABLE_WORDS
+        others = sum(self.used[table] for table in after)
+        empty = [table for table in after if self.used[table] == 0]
+        if room and others >= (1 if single else 2 * self.block_bytes):
+            return last
+        if empty:
+            return empty[0]
+        if room and not single:
             return last
         return None
 
@@ -465,7 +473,7 @@ class Core:
             if entry.kind == "token" and self.tokens >= TOKENS:
                 return
             if block:
-                table = self.choose_table()
+                table = self.choose_table(single=last)
                 if table is None:
                     return
                 entry.table = self.last_table = table
@@ -512,7 +520,7 @@ class Core:
         if self.skipped is not None:
             waits.append(f"the emitter waits to read match table {self.skipped.table}")
         if self.results:
-            _, entry, first, _ = self.results[0]
+            _, entry, first, last = self.results[0]
             if entry.kind == "block" and not self.length.room():
                 waits.append(f"the comparator waits for a length ring entry"
                              f" ({self.length.used} of {self.length.entries} in use)")
@@ -520,7 +528,7 @@ class Core:
                 waits.append("the comparator waits for a length ring descriptor")
             elif first and entry.kind == "token" and self.tokens >= TOKENS:
                 waits.append("the comparator waits for room in the token FIFO")
-            elif first and entry.kind == "block" and self.choose_table() is None:
+            elif first and entry.kind == "block" and self.choose_table(single=last) is None:
                 waits.append("the comparator waits for room in a match table")
         if self.cost_queue and self.costing is None:
             head = self.cost_queue[0]
@@ -637,12 +645,14 @@ def rate(beats, margin=2048, **options):
     margin = min(margin, total // 4)
     taken = 0
     first = last = None
+    # Bytes of the beats from the first beat of the window up to, not including, its last beat,
+    # so that beats of different sizes at the two ends do not bias the rate
     for cycle, size in data:
-        taken += size
         if first is None and taken >= margin:
             first, first_taken = cycle, taken
         if taken <= total - margin:
             last, last_taken = cycle, taken
+        taken += size
     packets = [cycle for cycle, entry in outputs if entry.kind == "block"]
     start, end = len(packets) // 4, 3 * len(packets) // 4
     gaps = [later[0] - earlier[0] for earlier, later in zip(data, data[1:])]
@@ -712,6 +722,12 @@ def full_and_short(block_bytes, short, total=11_000):
     return random_records(group * (total // sum(group)))
 
 
+def ones_after_block(block_bytes):
+    """The nine streams of one-byte records behind full blocks, k from 2 x BLOCK_BYTES to
+    4 x BLOCK_BYTES in steps of BLOCK_BYTES / 4."""
+    return [full_and_short(block_bytes, 2 * block_bytes + step * block_bytes // 4, total=14_000) for step in range(9)]
+
+
 def short_and_full(block_bytes, count=1500, seed=21, scheme2=True):
     """Records of random bytes whose lengths are drawn alike from 1 to 8 and BLOCK_BYTES + 1,
     optionally behind a CONTROL write that turns Scheme 2 off."""
@@ -738,6 +754,7 @@ STREAMS = [
     ("random, records of 1 to 300", lambda block_bytes: random_random_lengths()),
     ("random, records of 100 and 1", lambda block_bytes: random_records([100, 1] * 110)),
     ("random, BB + 1 then 2 x BB of 1", lambda block_bytes: full_and_short(block_bytes, 2 * block_bytes)),
+    ("random, BB + 1 then k of 1, least", ones_after_block),
     ("random, 1 to 8 bytes and full blocks", lambda block_bytes: short_and_full(block_bytes)),
     ("the same, Scheme 2 off", lambda block_bytes: short_and_full(block_bytes, scheme2=False)),
 ]
@@ -747,12 +764,22 @@ WIDE_BLOCK_BYTES = 96
 LABEL_WIDTH = 36
 
 
+def least_rate(beats, block_bytes):
+    """Rate of one stream, or of the slowest of a list of streams with the longest gap of all."""
+    if beats and isinstance(beats[0], list):
+        results = [rate(each, block_bytes=block_bytes) for each in beats]
+        least = dict(min(results, key=lambda result: result["bytes_per_1000"]))
+        least["longest_gap"] = max(result["longest_gap"] for result in results)
+        return least
+    return rate(beats, block_bytes=block_bytes)
+
+
 def table_text():
     rows = []
     wide = []
     for label, stream in STREAMS:
-        rows.append((label, rate(stream(model.BLOCK_BYTES))))
-        wide.append(rate(stream(WIDE_BLOCK_BYTES), block_bytes=WIDE_BLOCK_BYTES))
+        rows.append((label, least_rate(stream(model.BLOCK_BYTES), model.BLOCK_BYTES)))
+        wide.append(least_rate(stream(WIDE_BLOCK_BYTES), WIDE_BLOCK_BYTES))
     rule = "   " + "  ".join("=" * width for width in (LABEL_WIDTH, 14, 14, 12, 14, 12))
     pad = " " * (LABEL_WIDTH + 5)
     lines = [
@@ -791,21 +818,21 @@ def table_text():
         " record's next two bytes are queued. The comparator writes each position in order, held by"
         " the runs that start at it, and the cost unit walks a block in as many cycles as it has"
         " positions once its last position is written. The emitter takes one cycle for each symbol,"
-        " and one more where a block's first symbol would carry two control symbols. It reads the match"
-        " table at each symbol and skips a read in a cycle where the comparator writes the same table.",
+        " or for two bytes or literals in a row, and one more where a block's first symbol would carry"
+        " two control symbols. It reads the match table at each step and skips a read in a cycle where"
+        " the comparator writes the same table.",
         "",
-        "Above the last two rows, no stream loses an input cycle to the skipped reads. The emitter takes a copy in"
-        " one cycle, so on blocks with copies it runs ahead of the comparator and then waits for the"
-        " next block.",
-        "",
-        "The last two rows load the cost unit's descriptor queues, where each block takes one entry"
-        " however short. In the first, one-byte records arrive one a cycle behind each full block, and"
-        " the queues hold them at 48. At 96 the comparator waits for a match table instead: three tables"
-        " hold few full blocks, and the emitter skips a read in each cycle where the comparator writes"
-        " its table. The queues then fill behind the emitter as well, but deeper ones gain nothing. The second row draws each record's length alike from 1 to 8 and BB + 1 over 1,500"
-        " records. It loses rate to the rings at 48, whose 3 x BB entries fill where a run of full blocks"
-        " follows many short ones, and to the match tables at 96. Queues of any depth give the same"
-        " figures on both rows.",
+        "No stream of the table loses an input cycle. A block of n bytes or literals leaves the"
+        " emitter n div 2 spare cycles, and a copy takes one cycle, so on blocks with copies the"
+        " emitter runs ahead of the comparator and then waits for the next block. A block of one"
+        " position leaves no spare cycle, so the rows of one-byte records behind full blocks rest on"
+        " the comparator's choice of table: a block of one position stays in the table used last"
+        " unless the emitter read there in the cycle before, and a longer block stays only while the"
+        " other two tables hold at least 2 x BB words, else each goes to an empty table. The emitter"
+        " then skips reads only where it has caught up or has spare cycles. The row marked least is"
+        " the slowest of nine streams, each full block followed by k one-byte records for k from"
+        " 2 x BB to 4 x BB in steps of BB / 4, with the longest gap of all nine. The row of 1 to 8"
+        " bytes draws each record's length alike from 1 to 8 and BB + 1 over 1,500 records.",
         "",
     ]
     return "\n".join(lines), rows
@@ -885,7 +912,32 @@ def latency_text():
     return "\n".join(lines), rows
 
 
+def sweep_one(arguments):
+    block_bytes, short = arguments
+    result = rate(full_and_short(block_bytes, short, total=14_000), block_bytes=block_bytes)
+    return block_bytes, short, result["bytes_per_1000"], result["longest_gap"], result["cycles"] - result["bytes"]
+
+
+def sweep(processes=8):
+    """Every k from 1 to 4 x BLOCK_BYTES behind each full block, at BLOCK_BYTES 48, 72 and 96. A stream
+    that runs at one byte a cycle takes its bytes plus a fixed fill and drain time."""
+    import multiprocessing
+    jobs = [(block_bytes, short) for block_bytes in (48, 72, 96) for short in range(1, 4 * block_bytes + 1)]
+    with multiprocessing.Pool(processes) as pool:
+        results = pool.map(sweep_one, jobs)
+    for block_bytes in (48, 72, 96):
+        mine = [result for result in results if result[0] == block_bytes]
+        least = min(mine, key=lambda result: result[2])
+        extra = [result[4] for result in mine]
+        print(f"BLOCK_BYTES {block_bytes}: k = 1 to {4 * block_bytes}, least {least[2]:.1f} bytes per 1000 cycles"
+              f" at k = {least[1]}, longest input gap {max(result[3] for result in mine)}, cycles of a whole"
+              f" stream less its bytes {min(extra)} to {max(extra)}")
+
+
 def main():
+    if sys.argv[1:] == ["--sweep"]:
+        sweep()
+        return
     text, rows = table_text()
     os.makedirs(os.path.dirname(TABLE), exist_ok=True)
     with open(TABLE, "w") as handle:

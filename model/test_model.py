@@ -355,7 +355,7 @@ def cycle_model_sees_table_collision():
             return True
 
     try:
-        cycles.simulate(cycles.alternating(), core=NoWait)
+        cycles.simulate(cycles.short_and_full(cycles.model.BLOCK_BYTES), core=NoWait)
     except RuntimeError as error:
         assert "read and written" in str(error), error
     else:

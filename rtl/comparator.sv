@@ -43,8 +43,6 @@ module comparator #(
   output logic [31:0] mt_write_data,
   output logic        mt_writing,
   output logic [1:0]  mt_writing_table,
-  input  logic        mt_reading,
-  input  logic [1:0]  mt_reading_table,
   input  logic        mt_free,
   input  logic [1:0]  mt_free_table,
   input  logic [6:0]  mt_free_count
@@ -900,10 +898,19 @@ module comparator #(
   logic [1:0]  grant_table;
   logic [7:0]  grant_base;
   logic        grant_valid;
+  logic        single_valid;
+  logic [1:0]  single_table;
+  logic [7:0]  single_base;
+  logic        long_valid;
+  logic [1:0]  long_table;
+  logic [7:0]  long_base;
   logic [1:0]  block_table;
   logic [1:0]  item_table;
 
   assign output_is_byte = output_kind == KIND_BYTE;
+  assign grant_valid = output_block_last ? single_valid : long_valid;
+  assign grant_table = output_block_last ? single_table : long_table;
+  assign grant_base = output_block_last ? single_base : long_base;
   assign output_move = output_valid && out_ready && (!(output_is_byte && output_block_first) || grant_valid);
   assign output_write = output_move && output_is_byte;
 
@@ -955,15 +962,18 @@ module comparator #(
   // A block starts at the pointer and takes as many words as it has positions, the
   // 8-bit addresses wrapping at 256, and the emitter frees a block's words with its
   // count, oldest block first. used counts a table's words, one at each write. The
-  // grant for the next block is formed a cycle ahead, from the counts as they will
-  // stand after this cycle, so that a block's first write does not wait on it.
+  // grants for the next block are formed a cycle ahead, from the counts as they will
+  // stand after this cycle, so that a block's first write does not wait on them.
   //
-  // Blocks are freed in the order they are written, and a table is entered only when
-  // it is empty or when it is the table used last and has room for a full block, so
-  // the tables are entered in turn and the one after the table used last holds the
-  // oldest blocks. While that one is not empty, neither is the one after it, and the
-  // emitter reads there and not in the table used last. We test only the two
-  // clauses of the rule that can decide, and the assertion below checks the others.
+  // A table takes one access a cycle and the emitter's read loses to our write, so we
+  // keep writing where the emitter will not read. A table is entered only when it is
+  // empty, so the words in the other two tables belong to older blocks, which the
+  // emitter reads first. A block of one position stays in the table used last while
+  // they hold any word. A longer block stays only while they hold 2 x BLOCK_BYTES
+  // words or more: at two positions a cycle the emitter then needs as long to get
+  // here as the block takes to write. Otherwise a block takes an empty table, or a
+  // longer block stays where none is empty. The block's first position picks one of
+  // the two grants by its block_last flag.
   logic       enter_table;
   logic [8:0] used [3];
   logic [7:0] tail [3];
@@ -973,15 +983,31 @@ module comparator #(
   logic [2:0] used_step;
   logic [2:0] used_free;
   logic [1:0] last_next;
-  logic [1:0] after_last;
+  logic [1:0] after_one;
+  logic [1:0] after_two;
   logic [3:0] empty_next;
   logic [3:0] room_next;
-  logic       choice_valid;
-  logic [1:0] choice;
-  logic [7:0] choice_base;
+  logic [9:0] others_next;
+  logic       stay_single;
+  logic       stay_long;
+  logic       empty_valid;
+  logic [1:0] empty_table;
+  logic       single_valid_next;
+  logic [1:0] single_next;
+  logic       long_valid_next;
+  logic [1:0] long_next;
 
   function automatic logic [1:0] next_table(input logic [1:0] t);
     return (t == 2'd2) ? 2'd0 : t + 2'd1;
+  endfunction
+
+  function automatic logic [7:0] tail_of(input logic [1:0] t, input logic [7:0] t0, input logic [7:0] t1,
+                                         input logic [7:0] t2);
+    case (t)
+      2'd0: return t0;
+      2'd1: return t1;
+      default: return t2;
+    endcase
   endfunction
 
   assign enter_table = output_write && output_block_first;
@@ -997,15 +1023,25 @@ module comparator #(
     end
     empty_next[3] = 1'b0;
     room_next[3] = 1'b0;
-    last_next = enter_table ? grant_table : last_table;
-    after_last = next_table(last_next);
-    choice = empty_next[after_last] ? after_last : last_next;
-    choice_valid = empty_next[after_last] || room_next[last_next];
-    case (choice)
-      2'd0: choice_base = tail_next[0];
-      2'd1: choice_base = tail_next[1];
-      default: choice_base = tail_next[2];
+    last_next = enter_table ? item_table : last_table;
+    after_one = next_table(last_next);
+    after_two = next_table(after_one);
+
+    // Words in the two other tables
+    case (last_next)
+      2'd0: others_next = {1'b0, used_next[1]} + {1'b0, used_next[2]};
+      2'd1: others_next = {1'b0, used_next[0]} + {1'b0, used_next[2]};
+      default: others_next = {1'b0, used_next[0]} + {1'b0, used_next[1]};
     endcase
+    empty_valid = empty_next[after_one] || empty_next[after_two];
+    empty_table = empty_next[after_one] ? after_one : after_two;
+    stay_single = room_next[last_next] && others_next != 10'd0;
+    stay_long = room_next[last_next] && (others_next >= 10'(2 * BLOCK_BYTES) || !empty_valid);
+
+    single_valid_next = stay_single || empty_valid;
+    single_next = stay_single ? last_next : empty_table;
+    long_valid_next = room_next[last_next] || empty_valid;
+    long_next = stay_long ? last_next : empty_table;
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -1016,9 +1052,12 @@ module comparator #(
       end
       last_table <= 2'd2;
       words_used <= 1'b0;
-      grant_valid <= 1'b0;
-      grant_table <= '0;
-      grant_base <= '0;
+      single_valid <= 1'b0;
+      single_table <= '0;
+      single_base <= '0;
+      long_valid <= 1'b0;
+      long_table <= '0;
+      long_base <= '0;
     end else begin
       for (int t = 0; t < 3; t++) begin
         used[t] <= used_next[t];
@@ -1026,17 +1065,20 @@ module comparator #(
       end
       last_table <= last_next;
       words_used <= !(empty_next[0] && empty_next[1] && empty_next[2]);
-      grant_valid <= choice_valid;
-      grant_table <= choice;
-      grant_base <= choice_base;
+      single_valid <= single_valid_next;
+      single_table <= single_next;
+      single_base <= tail_of(single_next, tail_next[0], tail_next[1], tail_next[2]);
+      long_valid <= long_valid_next;
+      long_table <= long_next;
+      long_base <= tail_of(long_next, tail_next[0], tail_next[1], tail_next[2]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!empty_next[after_last]) begin
-      assert (!empty_next[next_table(after_last)]
-              && !(mt_reading && mt_reading_table == last_next && room_next[last_next]))
-        else $error("comparator: tables not entered in turn");
+    if (enter_table) begin
+      assert (item_table != 2'd3 && (item_table == last_table ? used[item_table] <= 9'(TABLE_WORDS - BLOCK_BYTES)
+                                                              : used[item_table] == 9'd0))
+        else $error("comparator: block entered match table %0d, neither empty nor the table used last with room", item_table);
     end
     for (int t = 0; t < 3; t++) begin
       if (used_free[t]) begin
@@ -1101,7 +1143,7 @@ module comparator #(
   unit_gate_holds_tables: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
     !unit_active |=> $stable({used[0], used[1], used[2], tail[0], tail[1], tail[2], last_table, words_used,
-                              grant_valid, grant_table, grant_base})
+                              single_valid, single_table, single_base, long_valid, long_table, long_base})
   ) else $error("comparator: register changed while the unit gate was closed");
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine_check

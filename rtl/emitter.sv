@@ -34,8 +34,6 @@ module emitter #(
   output logic [1:0]  mt_read_table,
   output logic [7:0]  mt_read_addr,
   input  logic [31:0] mt_read_data,
-  output logic        mt_reading,
-  output logic [1:0]  mt_reading_table,
   output logic        mt_free,
   output logic [1:0]  mt_free_table,
   output logic [6:0]  mt_free_count,
@@ -358,8 +356,6 @@ module emitter #(
   assign mt_read = advance && read_position;
   assign mt_read_table = cs_table;
   assign mt_read_addr = block_base + {1'b0, position_now} + {7'd0, !last_literal};
-  assign mt_reading = item_block;
-  assign mt_reading_table = cs_table;
   assign mt_free = advance && read_position && last_symbol;
   assign mt_free_table = cs_table;
   assign mt_free_count = cs_count;

@@ -102,8 +102,6 @@ module sldc_enc #(
   logic [31:0] mt_write_data;
   logic        mt_writing;
   logic [1:0]  mt_writing_table;
-  logic        mt_reading;
-  logic [1:0]  mt_reading_table;
   logic        mt_free;
   logic [1:0]  mt_free_table;
   logic [6:0]  mt_free_count;
@@ -223,8 +221,6 @@ module sldc_enc #(
     .mt_write_data    (mt_write_data),
     .mt_writing       (mt_writing),
     .mt_writing_table (mt_writing_table),
-    .mt_reading       (mt_reading),
-    .mt_reading_table (mt_reading_table),
     .mt_free          (mt_free),
     .mt_free_table    (mt_free_table),
     .mt_free_count    (mt_free_count)
@@ -299,8 +295,6 @@ module sldc_enc #(
     .mt_read_table    (mt_read_table),
     .mt_read_addr     (mt_read_addr),
     .mt_read_data     (mt_read_data),
-    .mt_reading       (mt_reading),
-    .mt_reading_table (mt_reading_table),
     .mt_free          (mt_free),
     .mt_free_table    (mt_free_table),
     .mt_free_count    (mt_free_count),
