@@ -900,17 +900,14 @@ module comparator #(
   logic        grant_valid;
   logic        single_valid;
   logic [1:0]  single_table;
-  logic [7:0]  single_base;
   logic        long_valid;
   logic [1:0]  long_table;
-  logic [7:0]  long_base;
   logic [1:0]  block_table;
   logic [1:0]  item_table;
 
   assign output_is_byte = output_kind == KIND_BYTE;
   assign grant_valid = output_block_last ? single_valid : long_valid;
   assign grant_table = output_block_last ? single_table : long_table;
-  assign grant_base = output_block_last ? single_base : long_base;
   assign output_move = output_valid && out_ready && (!(output_is_byte && output_block_first) || grant_valid);
   assign output_write = output_move && output_is_byte;
 
@@ -1011,6 +1008,7 @@ module comparator #(
   endfunction
 
   assign enter_table = output_write && output_block_first;
+  assign grant_base = tail_of(grant_table, tail[0], tail[1], tail[2]);
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
@@ -1035,7 +1033,7 @@ module comparator #(
     endcase
     empty_valid = empty_next[after_one] || empty_next[after_two];
     empty_table = empty_next[after_one] ? after_one : after_two;
-    stay_single = room_next[last_next] && others_next != 10'd0;
+    stay_single = room_next[last_next] && !(empty_next[after_one] && empty_next[after_two]);
     stay_long = room_next[last_next] && (others_next >= 10'(2 * BLOCK_BYTES) || !empty_valid);
 
     single_valid_next = stay_single || empty_valid;
@@ -1054,10 +1052,8 @@ module comparator #(
       words_used <= 1'b0;
       single_valid <= 1'b0;
       single_table <= '0;
-      single_base <= '0;
       long_valid <= 1'b0;
       long_table <= '0;
-      long_base <= '0;
     end else begin
       for (int t = 0; t < 3; t++) begin
         used[t] <= used_next[t];
@@ -1067,10 +1063,8 @@ module comparator #(
       words_used <= !(empty_next[0] && empty_next[1] && empty_next[2]);
       single_valid <= single_valid_next;
       single_table <= single_next;
-      single_base <= tail_of(single_next, tail_next[0], tail_next[1], tail_next[2]);
       long_valid <= long_valid_next;
       long_table <= long_next;
-      long_base <= tail_of(long_next, tail_next[0], tail_next[1], tail_next[2]);
     end
   end
 
@@ -1143,7 +1137,7 @@ module comparator #(
   unit_gate_holds_tables: assert property (
     @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
     !unit_active |=> $stable({used[0], used[1], used[2], tail[0], tail[1], tail[2], last_table, words_used,
-                              single_valid, single_table, single_base, long_valid, long_table, long_base})
+                              single_valid, single_table, long_valid, long_table})
   ) else $error("comparator: register changed while the unit gate was closed");
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine_check
