@@ -370,13 +370,21 @@ many words as it has positions, so a short block takes few words. A block's
 word for position *a* is at its first word plus *a*'s index in the block,
 with 8-bit addresses that wrap at 256. A single-port table can take one
 access a cycle, so the comparator and the emitter never use one table in the
-same cycle. At each data block's first write the comparator picks a table:
-the first empty table in turn after the one it used last, or else the table
-it used last if that still has room for a full block (words in use plus
-``BLOCK_BYTES`` at most 256), and otherwise it waits. The tables are
-therefore entered in turn, and while the table after the one used last is
-not empty, neither is the one after it, and the emitter reads there and not
-in the table used last; the comparator asserts this. The emitter skips a read
+same cycle, so the comparator places each block where the emitter will not
+be reading while the block is written. A table is entered only when it is
+empty or is the table used last, so the words in the two other tables belong
+to older blocks, which the emitter reads first. A block of one position stays
+in the table used last while the two other tables hold any word. A longer
+block stays there only while they hold at least 2 x ``BLOCK_BYTES`` words,
+because the emitter, at up to two positions a cycle, then needs at least as
+many cycles to reach the table as the block takes to write. Otherwise a block
+goes to the first empty table after the one used last, and a longer block
+stays in the table used last where no table is empty. The table used last
+qualifies only with room for a full block (words in use plus ``BLOCK_BYTES``
+at most 256), and the comparator waits while no table qualifies. Both choices
+are formed a cycle ahead, and a block's first position picks one by its
+block-last flag. The comparator asserts that every block enters its table by
+this rule. The emitter skips a read
 in any cycle in which the comparator writes the same table, and tries again in
 the next cycle. It reads the word after the position it is at, which holds
 that position as its earlier half, except at a block's last position, which is
@@ -551,10 +559,11 @@ back to back run at one byte per cycle, and ``s_axis_tready`` takes a beat
 every four cycles without a stop. Back-to-back records of 1, 2 and 3 bytes
 also run at one byte per cycle, which is one record per cycle for records of
 1 byte. Records of random lengths from 1 to 300 bytes, records of 65 bytes,
-and records of 64 and 1 bytes in turn also run at one byte per cycle. When no
-match table is empty, a block goes into the table used last, and the emitter
-then skips a read in any cycle where the comparator writes that table. No
-text stream in the table loses an input cycle to those skipped reads.
+and records of 64 and 1 bytes in turn also run at one byte per cycle. The
+emitter skips a read in any cycle in which the comparator writes the
+table it reads, but the comparator's choice of table (Comparator array) leaves
+such cycles only where the emitter has caught up or has spare cycles, so no
+stream loses an input cycle to them.
 
 Random data goes out in Scheme 2 and a block of text without matches in
 Scheme 1 as literals. The emitter takes two such symbols in one step, so it
@@ -562,14 +571,21 @@ needs a step for every two positions of a block, plus one for an odd
 position, a control symbol cycle where a one-symbol block needs one, and the
 reads it skips because the comparator writes the same table. A block of *n*
 such positions leaves it *n* div 2 spare cycles, a copy leaves one less than
-its length, and only a block of one position leaves none. The spare cycles
-make up for the skipped reads and control cycles on every stream that the
-cycle model and the testbench run.
+its length, and only a block of one position leaves none. One-byte records
+behind a full block therefore hold the rate only because the comparator writes
+them where the emitter is not reading and moves the next full block to an
+empty table whenever the emitter could reach its table during the write. The
+cycle model runs every count from 1 to 4 x ``BLOCK_BYTES`` of one-byte records
+behind each full block at ``BLOCK_BYTES`` 48, 72 and 96
+(``python3 model/cycles.py --sweep``), and each of these streams takes exactly
+its bytes plus a fixed fill time of 146, 206 and 266 cycles.
 
 Every stream of the table below therefore runs at one byte per cycle at
 ``BLOCK_BYTES`` 48 and 96, with no input gap over four cycles: records of 65
 random bytes, records of ``BLOCK_BYTES`` + 1 random bytes each followed by five
-records of one byte or by 2 x ``BLOCK_BYTES`` of them, random records of 1 to
+records of one byte, by 2 x ``BLOCK_BYTES`` of them or by *k* of them for
+every *k* from 2 x ``BLOCK_BYTES`` to 4 x ``BLOCK_BYTES`` in steps of
+``BLOCK_BYTES`` / 4, random records of 1 to
 300 bytes, records of 100 and 1 random bytes in turn, and random records of 1
 to 8 bytes mixed with one in nine of ``BLOCK_BYTES`` + 1 bytes, with Scheme 2
 on and with it off. Behind a full block that the emitter still sends, each
@@ -590,7 +606,11 @@ figure                                run
                                       1000 in the locked limits and in the bench's run
 ``many_short_scheme1``,               the same with Scheme 2 off, bound 1000 in the
 ``short_mix_scheme1``                 bench's run
-the seven on random bytes and         ``make bench-rate-96``, ``BLOCK_BYTES`` 96, bound
+``ones_after_block``                  ``test=ones_after_block``, random bytes, the least
+                                      of the nine streams with *k* one-byte records,
+                                      bound 1000 in the locked limits and in the bench's
+                                      run
+the eight on random bytes and         ``make bench-rate-96``, ``BLOCK_BYTES`` 96, bound
 ``random100_1``                       1000
 ====================================  =================================================
 

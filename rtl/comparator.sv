@@ -975,20 +975,14 @@ module comparator #(
   logic [8:0] used [3];
   logic [7:0] tail [3];
   logic [1:0] last_table;
+  logic [8:0] used_kept [3];
+  logic [8:0] used_freed [3];
   logic [8:0] used_next [3];
   logic [7:0] tail_next [3];
   logic [2:0] used_step;
-  logic [2:0] used_free;
   logic [1:0] last_next;
-  logic [1:0] after_one;
-  logic [1:0] after_two;
-  logic [3:0] empty_next;
-  logic [3:0] room_next;
-  logic [9:0] others_next;
-  logic       stay_single;
-  logic       stay_long;
-  logic       empty_valid;
-  logic [1:0] empty_table;
+  logic [5:0] grants_kept;
+  logic [5:0] grants_freed;
   logic       single_valid_next;
   logic [1:0] single_next;
   logic       long_valid_next;
@@ -1007,39 +1001,52 @@ module comparator #(
     endcase
   endfunction
 
+  // Both grants from the words of each table: {single valid, single table, long valid, long table}
+  function automatic logic [5:0] grants(input logic [8:0] u0, input logic [8:0] u1, input logic [8:0] u2,
+                                        input logic [1:0] last);
+    logic [8:0] words [3];
+    logic [1:0] one;
+    logic [1:0] two;
+    logic [9:0] others;
+    logic       room;
+    logic       empty_one;
+    logic       empty_two;
+    logic       stay_single;
+    logic       stay_long;
+    logic [1:0] empty_table;
+    words[0] = u0;
+    words[1] = u1;
+    words[2] = u2;
+    one = next_table(last);
+    two = next_table(one);
+    others = {1'b0, words[one]} + {1'b0, words[two]};
+    room = words[last] <= 9'(TABLE_WORDS - BLOCK_BYTES);
+    empty_one = words[one] == 9'd0;
+    empty_two = words[two] == 9'd0;
+    empty_table = empty_one ? one : two;
+    stay_single = room && !(empty_one && empty_two);
+    stay_long = room && (others >= 10'(2 * BLOCK_BYTES) || !(empty_one || empty_two));
+    return {stay_single || empty_one || empty_two, stay_single ? last : empty_table,
+            room || empty_one || empty_two, stay_long ? last : empty_table};
+  endfunction
+
   assign enter_table = output_write && output_block_first;
   assign grant_base = tail_of(grant_table, tail[0], tail[1], tail[2]);
 
+  // The emitter's free arrives late in the cycle, so the grants are formed with and
+  // without it and the free only selects.
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       used_step[t] = output_write && item_table == 2'(t);
-      used_free[t] = mt_free && mt_free_table == 2'(t);
-      used_next[t] = used[t] + 9'(used_step[t]) - (used_free[t] ? 9'(mt_free_count) : 9'd0);
+      used_kept[t] = used[t] + 9'(used_step[t]);
+      used_freed[t] = used_kept[t] - (mt_free_table == 2'(t) ? 9'(mt_free_count) : 9'd0);
+      used_next[t] = mt_free ? used_freed[t] : used_kept[t];
       tail_next[t] = used_step[t] ? tail[t] + 8'd1 : tail[t];
-      empty_next[t] = used_next[t] == 9'd0;
-      room_next[t] = used_next[t] <= 9'(TABLE_WORDS - BLOCK_BYTES);
     end
-    empty_next[3] = 1'b0;
-    room_next[3] = 1'b0;
     last_next = enter_table ? item_table : last_table;
-    after_one = next_table(last_next);
-    after_two = next_table(after_one);
-
-    // Words in the two other tables
-    case (last_next)
-      2'd0: others_next = {1'b0, used_next[1]} + {1'b0, used_next[2]};
-      2'd1: others_next = {1'b0, used_next[0]} + {1'b0, used_next[2]};
-      default: others_next = {1'b0, used_next[0]} + {1'b0, used_next[1]};
-    endcase
-    empty_valid = empty_next[after_one] || empty_next[after_two];
-    empty_table = empty_next[after_one] ? after_one : after_two;
-    stay_single = room_next[last_next] && !(empty_next[after_one] && empty_next[after_two]);
-    stay_long = room_next[last_next] && (others_next >= 10'(2 * BLOCK_BYTES) || !empty_valid);
-
-    single_valid_next = stay_single || empty_valid;
-    single_next = stay_single ? last_next : empty_table;
-    long_valid_next = room_next[last_next] || empty_valid;
-    long_next = stay_long ? last_next : empty_table;
+    grants_kept = grants(used_kept[0], used_kept[1], used_kept[2], last_next);
+    grants_freed = grants(used_freed[0], used_freed[1], used_freed[2], last_next);
+    {single_valid_next, single_next, long_valid_next, long_next} = mt_free ? grants_freed : grants_kept;
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -1060,7 +1067,7 @@ module comparator #(
         tail[t] <= tail_next[t];
       end
       last_table <= last_next;
-      words_used <= !(empty_next[0] && empty_next[1] && empty_next[2]);
+      words_used <= used_next[0] != 9'd0 || used_next[1] != 9'd0 || used_next[2] != 9'd0;
       single_valid <= single_valid_next;
       single_table <= single_next;
       long_valid <= long_valid_next;
@@ -1075,7 +1082,7 @@ module comparator #(
         else $error("comparator: block entered match table %0d, neither empty nor the table used last with room", item_table);
     end
     for (int t = 0; t < 3; t++) begin
-      if (used_free[t]) begin
+      if (mt_free && mt_free_table == 2'(t)) begin
         assert (mt_free_count != 7'd0 && {2'b00, mt_free_count} <= used[t])
           else $error("comparator: match table %0d freed of %0d words with %0d in use", t, mt_free_count, used[t]);
       end
