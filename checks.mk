@@ -175,13 +175,15 @@ latency-bad:
 # The bench runs the encoder built at BLOCK_BYTES 96 on records of 100 and 1
 # random bytes in turn, on the three streams of random records that sign-off
 # measures at the base size, and on the two mixes of short records and full
-# blocks, with Scheme 2 allowed and with it off. Every figure must reach 1000
-# bytes per 1000 cycles, and no input beat may come more than 4 cycles later
-# than one byte per cycle allows.
+# blocks, with Scheme 2 allowed and with it off, and on the nine streams of
+# one-byte records behind full blocks. Every figure must reach 1000 bytes per
+# 1000 cycles, and no input beat may come more than 4 cycles later than one
+# byte per cycle allows.
 RATE_BLOCK_BYTES := 96
 RATE_MIN := 1000
 RATE_GAP_MAX := 4
-RATE_FIGURES := random100_1 random65 block_short random_lengths many_short short_mix many_short_scheme1 short_mix_scheme1
+RATE_FIGURES := random100_1 random65 block_short random_lengths many_short short_mix many_short_scheme1 short_mix_scheme1 \
+    ones_after_block
 RATE_OUT := $(CHECKS)/rate_$(RATE_BLOCK_BYTES)
 RUN_BENCH_BLOCK := $(PYTHON) scripts/run_bench.py --command '$(call sim_bench_block,$(RATE_BLOCK_BYTES))' \
     --error-prefix '$(SIM_ERROR_PREFIX)'
@@ -189,7 +191,7 @@ RUN_BENCH_BLOCK := $(PYTHON) scripts/run_bench.py --command '$(call sim_bench_bl
 .PHONY: bench-rate-96
 bench-rate-96:
 	@status=0; $(RUN_BENCH_BLOCK) --top sldc_enc_tb --out $(RATE_OUT) --pass 'BENCH PASS' \
-	    --plusarg +test=random_pairs:random_rates:short_mixes --plusarg +rate_min=$(RATE_MIN) --plusarg +gap_max=$(RATE_GAP_MAX) \
+	    --plusarg +test=random_pairs:random_rates:short_mixes:ones_after_block --plusarg +rate_min=$(RATE_MIN) --plusarg +gap_max=$(RATE_GAP_MAX) \
 	    $(MODEL_FILES) $(RTL_SOURCES) $(BENCH_FILES) || status=1; \
 	for figure in $(RATE_FIGURES); do \
 	    value=$$(sed -n "s/^FIGURE $${figure}_bytes_per_kcycle \([0-9]*\)$$/\1/p" $(RATE_OUT)/sim.log); \

@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=short_records:short_rates:random_rates:short_mixes:held_output:latency +rate_min=1000 +gap_max=4",
-      "+test=commands:partial_keep:drain",
+      "+test=commands:partial_keep:drain:ones_after_block +rate_min=1000 +gap_max=4",
       "+test=incompressible:scheme_edges:overlap_and_near:window_edges:pool_pressure",
       "+test=position_wrap +stall=1 +seed=2",
       "+test=reset_resend:core_resets:control_pairs +seed=3",
