@@ -59,7 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=commands:partial_keep:short_records:random_rates:short_mixes:latency",
+      "+test=commands:partial_keep:short_records:random_rates:short_mixes:ones_after_block:latency",
       "+test=incompressible:scheme_edges:overlap_and_near:window_edges:pool_pressure",
       "+test=position_wrap +stall=1 +seed=2",
       "+test=reset_resend:core_resets +seed=3",

@@ -93,6 +93,15 @@ min = 1000
 figure = "bench_short_mix_bytes_per_kcycle"
 min = 1000
 
+# One-byte records behind full blocks, of random bytes, at full input rate
+# with the output always ready: records of BLOCK_BYTES + 1 bytes, each
+# followed by k records of one byte, for every k from 2 x BLOCK_BYTES to
+# 4 x BLOCK_BYTES in steps of BLOCK_BYTES / 4. The figure is the least rate
+# of these nine streams, each over a window of at least 5,000 bytes.
+[[goal]]
+figure = "bench_ones_after_block_bytes_per_kcycle"
+min = 1000
+
 # The pass-through takes exactly four buffer-clock cycles from slot port to slot port.
 [[goal]]
 figure = "bench_passthrough_cycles"

@@ -41,6 +41,7 @@ module sldc_slot_tb;
   localparam int LENGTHS     = 2;
   localparam int MANY_SHORT  = 3;
   localparam int SHORT_MIX   = 4;
+  localparam int ONES_AFTER_BLOCK = 5;
   localparam int RATE_WINDOW_BYTES = 5000;
   localparam int RATE_WINDOW_MARGIN = 1500;
   localparam int MIX_RECORDS = 1500;
@@ -50,6 +51,7 @@ module sldc_slot_tb;
   // These draws fall short of one byte per cycle on the release 1.8 RTL; check that again before changing them.
   localparam longint MANY_SHORT_SEED = 1;
   localparam longint SHORT_MIX_SEED  = 3;
+  localparam longint ONES_AFTER_BLOCK_SEED = 4;
 
   typedef struct packed {
     logic        tuser;
@@ -162,6 +164,10 @@ module sldc_slot_tb;
   int     rate_keep_history;
   int     rate_history_beats;
   longint rate_pending;
+  longint rate_previous;
+  int     rate_previous_bytes;
+  longint rate_gap;
+  int     rate_value;
 
   // Model of the encoder's input
   bit           discard;
@@ -402,6 +408,8 @@ module sldc_slot_tb;
       if (rate_on && !offered.tuser) begin
         if (rate_open) begin
           rate_pending += lanes(offered.tkeep);
+          if (core_cycle - rate_previous - rate_previous_bytes > rate_gap)
+            rate_gap = core_cycle - rate_previous - rate_previous_bytes;
           if (offered.tlast && rate_edge(offered.tkeep) == rate_first_edge) begin
             rate_bytes = rate_pending;
             rate_last = core_cycle;
@@ -412,6 +420,8 @@ module sldc_slot_tb;
           rate_first = core_cycle;
           rate_last = core_cycle;
         end
+        rate_previous = core_cycle;
+        rate_previous_bytes = lanes(offered.tkeep);
         rate_keep_history = rate_edge(offered.tkeep);
         if (rate_history_beats < 2)
           rate_history_beats++;
@@ -1062,8 +1072,9 @@ module sldc_slot_tb;
   endtask
 
   // Records of random bytes at full input rate, each stream after a fresh start. A stream given a seed
-  // draws its lengths and bytes from that seed alone.
-  task automatic random_stream(int kind, string figure, longint draw_seed = 0);
+  // draws its lengths and bytes from that seed alone. ones is the count of one-byte records behind each
+  // block of ONES_AFTER_BLOCK, whose rate goes on a plain line and into rate_value, -1 without a window.
+  task automatic random_stream(int kind, string figure, longint draw_seed = 0, int ones = 0);
     int lengths [$];
     int length;
     int window;
@@ -1094,6 +1105,11 @@ module sldc_slot_tb;
           length = 1 + random_below(STREAM_SCENARIO, 9);
           lengths.push_back(length == 9 ? block_bytes + 1 : length);
         end
+        ONES_AFTER_BLOCK: begin
+          lengths.push_back(block_bytes + 1);
+          repeat (ones)
+            lengths.push_back(1);
+        end
         default:
           lengths.push_back(1 + random_below(STREAM_SCENARIO, 300));
       endcase
@@ -1108,6 +1124,8 @@ module sldc_slot_tb;
     rate_pending = 0;
     rate_keep_history = 0;
     rate_history_beats = 0;
+    rate_gap = 0;
+    rate_value = -1;
     foreach (lengths[i])
       queue_random(lengths[i]);
     wait_done($sformatf("%0d records of random bytes", lengths.size()));
@@ -1116,8 +1134,14 @@ module sldc_slot_tb;
       if (rate_last <= rate_first) begin
         fail($sformatf("no throughput window for %s", figure));
       end else begin
-        $display("bench: %s window of %0d bytes over %0d cycles", figure, rate_bytes, rate_last - rate_first);
-        $display("FIGURE %s %0d", figure, (1000 * rate_bytes) / (rate_last - rate_first));
+        rate_value = int'((1000 * rate_bytes) / (rate_last - rate_first));
+        if (kind == ONES_AFTER_BLOCK) begin
+          $display("bench: %s: %0d bytes per 1000 cycles, window of %0d bytes over %0d cycles, longest input gap %0d cycles",
+                   figure, rate_value, rate_bytes, rate_last - rate_first, rate_gap);
+        end else begin
+          $display("bench: %s window of %0d bytes over %0d cycles", figure, rate_bytes, rate_last - rate_first);
+          $display("FIGURE %s %0d", figure, rate_value);
+        end
         if (rate_bytes < window_min)
           fail($sformatf("%s: window of %0d bytes, fewer than %0d", figure, rate_bytes, window_min));
       end
@@ -1128,6 +1152,27 @@ module sldc_slot_tb;
     random_stream(RANDOM65, "random65_bytes_per_kcycle");
     random_stream(BLOCK_SHORT, "block_short_bytes_per_kcycle");
     random_stream(LENGTHS, "random_lengths_bytes_per_kcycle");
+    wait_quiet(100);
+  endtask
+
+  // One-byte records behind full blocks: nine streams with 2 x BLOCK_BYTES to 4 x BLOCK_BYTES ones behind
+  // each block, in steps of a quarter block. The figure is the least of their rates.
+  task automatic ones_after_block();
+    int ones;
+    int least;
+    bit complete;
+    least = 1 << 30;
+    complete = 1;
+    for (int step = 0; step <= 8; step++) begin
+      ones = 2 * block_bytes + step * block_bytes / 4;
+      random_stream(ONES_AFTER_BLOCK, $sformatf("ones_after_block k=%0d", ones), ONES_AFTER_BLOCK_SEED, ones);
+      if (rate_value < 0)
+        complete = 0;
+      else if (rate_value < least)
+        least = rate_value;
+    end
+    if (stall == 0 && complete)
+      $display("FIGURE ones_after_block_bytes_per_kcycle %0d", least);
     wait_quiet(100);
   endtask
 
@@ -1279,6 +1324,8 @@ module sldc_slot_tb;
       random_rates();
     else if (name == "short_mixes")
       short_mixes();
+    else if (name == "ones_after_block")
+      ones_after_block();
     else
       run_case(name);
   endtask
@@ -1305,6 +1352,10 @@ module sldc_slot_tb;
     last_input_cycle = 0;
     rate_on = 0;
     rate_open = 0;
+    rate_previous = 0;
+    rate_previous_bytes = 0;
+    rate_gap = 0;
+    rate_value = -1;
     rate_first = 0;
     rate_last = 0;
     rate_bytes = 0;
