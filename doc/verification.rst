@@ -47,6 +47,11 @@ short_mixes       records of ``BLOCK_BYTES`` + 1 bytes each followed by 2 x
                   lengths are drawn alike from 1 to 8 and ``BLOCK_BYTES`` + 1,
                   random bytes, once with Scheme 2 allowed and once after a
                   write of 0 to CONTROL, with their rates
+ones_after_block  nine streams of records of ``BLOCK_BYTES`` + 1 random bytes,
+                  each followed by *k* one-byte records, for *k* from 2 x
+                  ``BLOCK_BYTES`` to 4 x ``BLOCK_BYTES`` in steps of a quarter
+                  block, each after a fresh start; a line for each stream and
+                  the least rate as the figure
 held_output       hundreds of 1 to 3 byte records with the output held, then a
                   drain with idle input; then six text records of 900 bytes
                   with the output held until the input stops, which fill the
@@ -204,10 +209,12 @@ window holds at least 5,000 bytes (10,000 for the short mix, or the item
 fails). The bench also reports the longest input
 gap, the most cycles by which a beat came later than one byte per cycle
 allows. ``+rate_min=N`` and ``+gap_max=N`` make every rate figure below N and
-every gap above N a failure. ``make bench-rate-96`` builds the bench with the
-encoder at ``BLOCK_BYTES`` 96 (the define ``SLDC_BLOCK_BYTES``) and runs
-``random_pairs``, ``random_rates`` and ``short_mixes`` with a bound of 1000 on
-each figure and of 4 cycles on the gap.
+every gap above N a failure, and in ``ones_after_block`` they apply to each of
+the nine streams. In ``design.json`` the rate run and the run that ends with
+``ones_after_block`` carry a bound of 1000 and of 4 cycles. ``make
+bench-rate-96`` builds the bench with the encoder at ``BLOCK_BYTES`` 96 (the
+define ``SLDC_BLOCK_BYTES``) and runs ``random_pairs``, ``random_rates``,
+``short_mixes`` and ``ones_after_block`` with the same bounds.
 
 The short mixes draw their lengths and bytes from fixed seeds of their own,
 so every run that has the item sends the same records. The seeds were chosen
@@ -227,10 +234,35 @@ The current RTL gives 1000 for all four at both sizes, with no input gap
 over 3 cycles. At 48 the many-short stream reads 1000 on both, so only its
 bound at 96 separates them.
 
+The one-byte streams behind full blocks draw their bytes from a fixed seed
+of their own too. Each window holds 6,253 to 6,573 bytes. The current RTL
+(release 1.9) falls short of the bound at both sizes, so the bench's third
+run and ``make bench-rate-96`` fail, and the goal stands on the bench's
+pending list. Rates are in bytes per 1000 cycles, with the longest input
+gap in cycles in parentheses:
+
+===================  ============  ============
+*k*                  48            96
+===================  ============  ============
+2 x ``BLOCK_BYTES``  1000 (3)      1000 (3)
+2.25 x               1000 (3)      1000 (3)
+2.5 x                1000 (3)      1000 (3)
+2.75 x               1000 (3)      1000 (3)
+3 x                  961 (11)      950 (35)
+3.25 x               921 (23)      1000 (3)
+3.5 x                992 (21)      1000 (3)
+3.75 x               1000 (3)      1000 (3)
+4 x                  1000 (3)      1000 (3)
+figure               921           950
+===================  ============  ============
+
 The slot's bench has the same two mixes with Scheme 2 allowed, drawn from
-the same seeds, in its item ``short_mixes``. Its figures carry no bound in
-the bench, and the slot's limits hold both at 1000. On the release 1.8 RTL
-the slot gives 1000 and 973.
+the same seeds, in its item ``short_mixes``, and the nine one-byte streams
+in its item ``ones_after_block``. Its figures carry no bound in the bench,
+and the slot's limits hold all three at 1000. On the release 1.8 RTL the
+slot gives 1000 and 973 for the mixes. On the current RTL its
+``ones_after_block`` streams read as the block's at 48, with a figure of
+921.
 
 Sign-off's function checks
 --------------------------
@@ -644,29 +676,32 @@ the block's bench (``tests/cases/``) through the slot and compares each output
 beat with the case's expected stream, decodes generated traffic with
 ``tb/sldc_decoder_pkg.sv``, and holds the slot to its own figures:
 
-==============  ===============================================================
-item            what it drives and checks
-==============  ===============================================================
-cases           every output beat equal to the case's ``.out.hex``
-traffic         random records and commands, decoded and checked against a
-                model of answers, notices, Reset 1 and register values
-latency         answers into an idle slot after exactly 29 cycles (the
-                encoder's 27 and one cycle a slice), empty records with no
-                packet, and every pass-through beat after exactly four
-                ``clk_buf`` edges
-random_rates    the block's three streams of random records, with their rates
-core_resets,    each reset alone and both, in mid-traffic; no transfer at
-buf_resets,     edges 1 to 3 after a release, a beat offered at the first
-both_resets     edge after each release, outputs low at once on assertion
-open_gates      ``test_mode`` high with the core held in reset: every clock
-                gate of the slot open, so each pass-through stage loads on
-                every edge, valid or not, which ``pt_out_data`` shows
-every run       the input slice takes exactly two beats while the encoder
-                clears its head table after a core reset, and never more
-==============  ===============================================================
+================  ===============================================================
+item              what it drives and checks
+================  ===============================================================
+cases             every output beat equal to the case's ``.out.hex``
+traffic           random records and commands, decoded and checked against a
+                  model of answers, notices, Reset 1 and register values
+latency           answers into an idle slot after exactly 29 cycles (the
+                  encoder's 27 and one cycle a slice), empty records with no
+                  packet, and every pass-through beat after exactly four
+                  ``clk_buf`` edges
+random_rates      the block's three streams of random records, with their rates
+ones_after_block  the block's nine streams of one-byte records behind full
+                  blocks, with the least rate as the figure
+core_resets,      each reset alone and both, in mid-traffic; no transfer at
+buf_resets,       edges 1 to 3 after a release, a beat offered at the first
+both_resets       edge after each release, outputs low at once on assertion
+open_gates        ``test_mode`` high with the core held in reset: every clock
+                  gate of the slot open, so each pass-through stage loads on
+                  every edge, valid or not, which ``pt_out_data`` shows
+every run         the input slice takes exactly two beats while the encoder
+                  clears its head table after a core reset, and never more
+================  ===============================================================
 
-Its eleven runs are in ``designs/sldc_slot.json``; in Verilator they take
-29 s of the 40 s that sign-off allows. The workload run gives 1000 bytes per
+Its eleven runs are in ``designs/sldc_slot.json``. In sign-off's Verilator
+runs they take about 39 s together of the 40 s that sign-off allows, and
+the rate run, which has ``ones_after_block``, takes 12 s of that. The workload run gives 1000 bytes per
 1000 cycles and a pass-through of four cycles. ``make slot-bench`` runs them
 in the simulator and ``make slot-bench-bad`` plants five faults in a copy of
 the slot's RTL (a gated valid flop in the launch register, a late ready, the
@@ -740,9 +775,10 @@ make target              check
 ``latency-bad``          the bench's ``latency`` item with every latency figure one
                          cycle high (``+latency_offset=1``), which must fail on
                          answers and reference records; run in CI
-``bench-rate-96``        the rate items and the short mixes at ``BLOCK_BYTES`` 96,
-                         each figure at least 1000 bytes per 1000 cycles and no
-                         input gap over 4 cycles; run in CI
+``bench-rate-96``        the rate items, the short mixes and the one-byte streams
+                         behind full blocks at ``BLOCK_BYTES`` 96, each figure at
+                         least 1000 bytes per 1000 cycles and no input gap over
+                         4 cycles; run in CI, and failing on the current RTL
 ``spares``               the spare cells of the routed base: the mix of every
                          cluster, inputs on the cluster's tie nets of at most 8
                          loads, outputs open, none in the corridor, every logic
