@@ -975,14 +975,13 @@ module comparator #(
   logic [8:0] used [3];
   logic [7:0] tail [3];
   logic [1:0] last_table;
-  logic [8:0] used_kept [3];
-  logic [8:0] used_freed [3];
   logic [8:0] used_next [3];
+  logic [8:0] used_case [4][3];
   logic [7:0] tail_next [3];
   logic [2:0] used_step;
   logic [1:0] last_next;
-  logic [5:0] grants_kept;
-  logic [5:0] grants_freed;
+  logic [5:0] grants_case [4];
+  logic [3:0] words_case;
   logic       single_valid_next;
   logic [1:0] single_next;
   logic       long_valid_next;
@@ -1033,20 +1032,27 @@ module comparator #(
   assign enter_table = output_write && output_block_first;
   assign grant_base = tail_of(grant_table, tail[0], tail[1], tail[2]);
 
-  // The emitter's free arrives late in the cycle, so the grants are formed with and
-  // without it and the free only selects.
+  // Our write and the emitter's free both arrive late in the cycle, so the grants are
+  // formed for each of the four cases and the two only select. Case bit 1 is the
+  // write, bit 0 the free.
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       used_step[t] = output_write && item_table == 2'(t);
-      used_kept[t] = used[t] + 9'(used_step[t]);
-      used_freed[t] = used_kept[t] - (mt_free_table == 2'(t) ? 9'(mt_free_count) : 9'd0);
-      used_next[t] = mt_free ? used_freed[t] : used_kept[t];
+      used_next[t] = used[t] + 9'(used_step[t]) - (mt_free && mt_free_table == 2'(t) ? 9'(mt_free_count) : 9'd0);
       tail_next[t] = used_step[t] ? tail[t] + 8'd1 : tail[t];
     end
     last_next = enter_table ? item_table : last_table;
-    grants_kept = grants(used_kept[0], used_kept[1], used_kept[2], last_next);
-    grants_freed = grants(used_freed[0], used_freed[1], used_freed[2], last_next);
-    {single_valid_next, single_next, long_valid_next, long_next} = mt_free ? grants_freed : grants_kept;
+
+    for (int c = 0; c < 4; c++) begin
+      for (int t = 0; t < 3; t++) begin
+        used_case[c][t] = used[t] + 9'(c[1] && item_table == 2'(t))
+                          - (c[0] && mt_free_table == 2'(t) ? 9'(mt_free_count) : 9'd0);
+      end
+      grants_case[c] = grants(used_case[c][0], used_case[c][1], used_case[c][2],
+                              c[1] && output_block_first ? item_table : last_table);
+      words_case[c] = used_case[c][0] != 9'd0 || used_case[c][1] != 9'd0 || used_case[c][2] != 9'd0;
+    end
+    {single_valid_next, single_next, long_valid_next, long_next} = grants_case[{output_write, mt_free}];
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -1067,7 +1073,7 @@ module comparator #(
         tail[t] <= tail_next[t];
       end
       last_table <= last_next;
-      words_used <= used_next[0] != 9'd0 || used_next[1] != 9'd0 || used_next[2] != 9'd0;
+      words_used <= words_case[{output_write, mt_free}];
       single_valid <= single_valid_next;
       single_table <= single_next;
       long_valid <= long_valid_next;
