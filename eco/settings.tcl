@@ -22,8 +22,10 @@ set eco_round_period $eco_round_periods($eco_revision)
 set eco_setup_margin 0.2
 set eco_hold_margin 0.05
 
-# Setup repair may only size cells and add buffers
-set eco_setup_moves {size buffer}
+# Setup repair may only size cells. Given buffers as well, it went on past
+# sizing after the last hundredths of its aim, with over a thousand buffers,
+# and the buffers it took back left untouched cells moved.
+set eco_setup_moves {size}
 
 # Share of the placed cells that one round may touch (resized or added)
 set eco_touched_share 0.02
