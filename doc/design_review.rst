@@ -558,3 +558,21 @@ test or run that covers it. Test names are runs of the top-level testbench
      - ``bench_short_mix_bytes_per_kcycle`` and
        ``bench_many_short_bytes_per_kcycle`` 1000, at 96 in ``make
        bench-rate-96``, with Scheme 2 on and off
+   * - 47
+     - Full blocks of random bytes each followed by 2 x ``BLOCK_BYTES`` to
+       4 x ``BLOCK_BYTES`` one-byte records ran at 921 to 992 bytes per 1000
+       cycles at 48 and at 950 at 96 for three of the nine counts the bench
+       runs, and in the cycle model down to 843 for other counts. The comparator entered the next match table
+       whenever it was empty, so one-byte blocks spread over all three, and
+       the next full block went into the table that the emitter was still
+       reading. Blocks of one position leave the emitter no spare cycle to
+       win the skipped reads back.
+     - high
+     - A table is entered only when empty, a one-position block stays in the
+       table used last while older words remain elsewhere, and a longer block
+       only while they hold 2 x ``BLOCK_BYTES`` words, so the comparator
+       writes where the emitter does not read (specification, Comparator
+       array and Throughput).
+     - ``bench_ones_after_block_bytes_per_kcycle`` 1000, at 96 in ``make
+       bench-rate-96``; ``python3 model/cycles.py --sweep`` for every count
+       from 1 to 4 x ``BLOCK_BYTES`` at 48, 72 and 96

@@ -49,8 +49,9 @@ A beat with ``tkeep`` of zero carries no data, and with ``tlast`` it still ends
 the record. The encoder takes one byte per cycle, so in a steady stream
 ``s_axis_tready`` is high for one cycle in four. It holds that rate on every
 stream of the specification's Throughput section, text or random, with
-Scheme 2 on or off, including mixes of many short records with full blocks,
-with no input gap over four cycles.
+Scheme 2 on or off, with no input gap over four cycles. These include mixes
+of many short records with full blocks, and full blocks each followed by any
+count of one-byte records from 1 to 4 x ``BLOCK_BYTES``.
 
 Output stream
 -------------
