@@ -46,9 +46,10 @@ width into the settings. The placed cell area moves a little with the die,
 since repair buffers long wires, so the layout is placed again and the
 computation repeated until the width stays. At the RTL freeze the size is
 fixed by the same two steps. The die stays as fixed then. Since release 1.8
-the repaired RTL (Sizes, in the specification) fills it, to 59.8% in release
-1.9, and the floorplan check holds the base to the 60% of the compact
-derivative.
+the repaired RTL (Sizes, in the specification) fills it, to 60.0% in release
+1.10. Placements of that RTL spread by 0.3% in their repair buffers, so the
+floorplan check holds the base to 61%, one point over the 60% that the
+compact derivative is sized for.
 
 ==============================  ==============================================
 run                             route_dc91dc3 of the run records: the RTL

@@ -9,6 +9,25 @@ database. All have the same outline, pins, clock trees and scan chains, so
 the top level can swap one for another without a change of its floorplan or
 constraints, apart from the core period.
 
+Change notice, release 1.10
+---------------------------
+
+Release 1.10 repairs the input rate where one-byte records follow full
+blocks of random data (design review case 47), so every revision, the compact
+derivative and both slots are laid out anew. Port names, directions, clocks,
+modes, budgets, the encoded output and the latency rules are those of
+release 1.9. For the top level this means:
+
+- The input takes one byte a cycle with full blocks each followed by any
+  count of one-byte records up to 4 x ``BLOCK_BYTES`` (specification,
+  Throughput), on top of the mixes of release 1.9.
+- New GDS, LEF, netlists, SPEF and timing models for every revision, on the
+  outline, supply and pass-through pins of release 1.9. The flow places the
+  stream and control pins along their edges, so the top must take their
+  places from the new LEF.
+- The base's die is unchanged and now 60.0% full. The compact derivative
+  keeps its release 1.9 outline of 2174.4 x 1812.0 um.
+
 Change notice, release 1.9
 --------------------------
 

@@ -645,10 +645,11 @@ BLOCK_BYTES    cells   registers
 frozen at commit cb7d68a, and any later change to it needs a reason from a
 report, a review finding or a failing test. At freeze the die was sized for
 50% utilization at 1.6:1 (doc/floorplan.rst): 2510.4 x 1569.0 um, an area of
-3.939 mm2. The die stays fixed. The rate repair of release 1.8 (3 x
-``BLOCK_BYTES`` ring entries, match tables counted in words, descriptor queues
-of ``BLOCK_BYTES`` + 4 entries) brings the same synthesis to 39,976 cells,
-14,663 of them registers, which fill the die to 59.5%.
+3.939 mm2. The die stays fixed. The rate repairs since (3 x ``BLOCK_BYTES``
+ring entries, match tables counted in words, descriptor queues of
+``BLOCK_BYTES`` + 4 entries, match table words that hold two positions, and
+the comparator's table choice) bring the same synthesis to 41,760 cells,
+14,700 of them registers, which fill the die to 60.0% once placed.
 
 Floorplan
 ---------

@@ -235,14 +235,14 @@ over 3 cycles. At 48 the many-short stream reads 1000 on both, so only its
 bound at 96 separates them.
 
 The one-byte streams behind full blocks draw their bytes from a fixed seed
-of their own too. Each window holds 6,253 to 6,573 bytes. The current RTL
-(release 1.9) falls short of the bound at both sizes, so the bench's third
-run and ``make bench-rate-96`` fail, and the goal stands on the bench's
-pending list. Rates are in bytes per 1000 cycles, with the longest input
-gap in cycles in parentheses:
+of their own too. Each window holds 6,253 to 6,573 bytes. On the RTL of
+release 1.9 (commit 032ea6c) the item fails at both sizes, with the rates
+below in bytes per 1000 cycles and the longest input gap in cycles in
+parentheses. The current RTL gives 1000 for all nine at both sizes, with no
+gap over 3 cycles.
 
 ===================  ============  ============
-*k*                  48            96
+*k*, release 1.9     48            96
 ===================  ============  ============
 2 x ``BLOCK_BYTES``  1000 (3)      1000 (3)
 2.25 x               1000 (3)      1000 (3)
@@ -260,9 +260,9 @@ The slot's bench has the same two mixes with Scheme 2 allowed, drawn from
 the same seeds, in its item ``short_mixes``, and the nine one-byte streams
 in its item ``ones_after_block``. Its figures carry no bound in the bench,
 and the slot's limits hold all three at 1000. On the release 1.8 RTL the
-slot gives 1000 and 973 for the mixes. On the current RTL its
-``ones_after_block`` streams read as the block's at 48, with a figure of
-921.
+slot gives 1000 and 973 for the mixes. Its ``ones_after_block`` streams
+read as the block's at 48, with a figure of 921 on the RTL of release 1.9
+and 1000 now.
 
 Sign-off's function checks
 --------------------------

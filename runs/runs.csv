@@ -131,3 +131,8 @@ pairs_compact_2174,2026-12-25,10da248,route,0.412,0,0.060,0,0,,"compact at 2174.
 pairs_compact_strap,2026-12-25,032ea6c,route,0.236,0,0.059,0,0,,"compact with strap offset 26.9 (6.6 um from the copies' edges): -0.002 at 6.896 ns, 145 MHz round 56 resized, +0.138"
 slot_drive,2026-12-25,be076c2,flat,,,,,,,"slot balance less the hand-off driver's delay: flat skew -96 to +114 ps (sldc_slot), -74 to +60 ps (sldc_slot_eco), both flat timings PASS; release 1.8 -64 to +132 and -85 to +151"
 release_19,2026-12-25,032ea6c,signoff,0.448,,0.049,0,0,,"make signoff SIGNOFF_FLAGS=--record in three parts from fresh clones, THREADS=4: seven SIGNOFF PASS and every project check passed; base +0.448/+0.049, 145 MHz +0.421, 150 MHz +0.231, compact +0.287/+0.059, compact 145 MHz +0.222; slots' flat timing PASS"
+ones_one_grant,2026-12-26,4429c8e,place,0.027,0,,,,,"one grant of the new table choice at the end of the slowest path (emitter's free to long_table): +0.027 at 6.896 ns placed, +0.265 at 7.142; not routed"
+ones_free_split,2026-12-26,f20afc6,route,0.184,0,0.059,,,,"grants formed with and without the emitter's free: -0.054 at 6.896 ns routed; 150 MHz round (sizes and buffers) -0.277 to -0.172, 44 resized"
+ones_words_split,2026-12-26,f20afc6,route,0.370,0,0.053,,,,"not committed: free split plus the words flag split: +0.132 at 6.896 ns; placed 60.1%, over the floorplan check's 60%; 150 MHz round (sizes and buffers) reached -0.017 and failed, 2 untouched cells moved"
+ones_four_cases,2026-12-26,37c6c5c,route,0.203,0,0.065,,,,"grants for the four cases of write and free: placed +0.422 at 6.896 ns, 60.0% (check at 60% failed), routed -0.035 at 6.896; 150 MHz round with buffers added 1,223 and failed (78 cells moved), sizes only -0.258 to +0.167 with 90 resized; compact placed 59.9%"
+ones_flag_cases,2026-12-26,37c6c5c,route,0.155,0,0.070,,,,"not committed: four cases from per-table flags, cycle for cycle the same as 37c6c5c in the compare bench: placed +0.017 at 6.896 ns, 60.3%; routed -0.083 at 6.896; 150 MHz round sized nothing (-0.306, engine result to output_address); dropped"
