@@ -205,8 +205,9 @@ bench-rate-96:
 # assertions guards: the engine's read position loaded one too high, a match
 # table read that no fetch went ahead of, and in the cost unit a queue count
 # that misses an item, a descriptor pointer that passes the queue's end, a
-# token FIFO that overflows or loses its tokens, and a queue head register
-# that misses a load. The bench's latency run,
+# token FIFO that overflows or loses its tokens, a queue head register
+# that misses a load, and in the comparator a words flag stuck at one and a
+# grant formed with the wrong table used last. The bench's latency run,
 # or the run named with the patch, must then stop on that assertion.
 RTL_BAD := $(CHECKS)/rtl_assertions_bad
 RTL_BAD_CASE := tests/cases/rtl_assertions_bad
@@ -237,6 +238,8 @@ rtl-assertions-bad:
 	$(call rtl_bad_run,token_overflow,cost_unit: token FIFO of 5 entries written when full,,commands)
 	$(call rtl_bad_run,choice_head,cost_unit: choice head differs from descriptor,,short_rates)
 	$(call rtl_bad_run,length_head,cost_unit: length head differs from descriptor)
+	$(call rtl_bad_run,grant_words,comparator: match table grant or words flag differs from the counts)
+	$(call rtl_bad_run,grant_last,comparator: match table grant or words flag differs from the counts)
 	$(call rtl_bad_run,framer_gate,input_framer: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
 	$(call rtl_bad_run,candidate_gate,candidate_unit: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))
 	$(call rtl_bad_run,comparator_gate,comparator: $(GATE_HOLDS),$(RUN_BENCH_GATES_OPEN))

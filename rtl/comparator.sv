@@ -1081,6 +1081,16 @@ module comparator #(
     end
   end
 
+  // The registered grants and words flag against the counts and the table used
+  // last that were registered with them, after any cycle whose unit clock edge
+  // loaded them
+  grant_from_counts: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && $past(unit_gate_enable)
+      |-> {single_valid, single_table, long_valid, long_table} == grants(used[0], used[1], used[2], last_table)
+          && words_used == (used[0] != 9'd0 || used[1] != 9'd0 || used[2] != 9'd0)
+  ) else $error("comparator: match table grant or words flag differs from the counts");
+
   always_ff @(posedge clk) begin
     if (enter_table) begin
       assert (item_table != 2'd3 && (item_table == last_table ? used[item_table] <= 9'(TABLE_WORDS - BLOCK_BYTES)
