@@ -384,7 +384,8 @@ qualifies only with room for a full block (words in use plus ``BLOCK_BYTES``
 at most 256), and the comparator waits while no table qualifies. Both choices
 are formed a cycle ahead, and a block's first position picks one by its
 block-last flag. The comparator asserts that every block enters its table by
-this rule. The emitter skips a read
+this rule, and that after each cycle the registered choices are those of the
+registered word counts. The emitter skips a read
 in any cycle in which the comparator writes the same table, and tries again in
 the next cycle. It reads the word after the position it is at, which holds
 that position as its earlier half, except at a block's last position, which is

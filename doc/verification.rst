@@ -798,10 +798,14 @@ make target              check
                          one path's slack line cut
 ``rtl-assertions-bad``   patched copies of the RTL, one with the engine's read
                          position loaded one too high, one with a match table
-                         read that no fetch went ahead of, and one for each unit
-                         gate with a term of its enable dropped (run with the
-                         unit gates held open), must each stop the bench's
-                         latency run on their assertion; run in CI
+                         read that no fetch went ahead of, the cost unit's
+                         queue faults, two in the comparator's match table
+                         grant (the words flag's table 1 term stuck at one,
+                         a grant formed with the wrong table used last), and
+                         one for each unit gate with a term of its enable
+                         dropped (run with the unit gates held open), must each
+                         stop the bench's latency run, or the run named with
+                         the patch, on their assertion; run in CI
 ``gate-check``           the bench's twelve runs with the unit gates held open;
                          run in CI
 ``rtl-compare``,         the RTL against release 1.4, release 1.4 against 1.3,
