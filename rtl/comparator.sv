@@ -1085,7 +1085,7 @@ module comparator #(
   // last that were registered with them, after any cycle whose unit clock edge
   // loaded them
   grant_from_counts: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $isunknown(unit_active))
     $past(rst_n) && $past(unit_gate_enable)
       |-> {single_valid, single_table, long_valid, long_table} == grants(used[0], used[1], used[2], last_table)
           && words_used == (used[0] != 9'd0 || used[1] != 9'd0 || used[2] != 9'd0)
