@@ -268,26 +268,37 @@ Sign-off's function checks
 --------------------------
 
 On the current RTL and bench, ``--only lock,design,bench,coverage,mutants,faults``
-passes every check. The mutant check catches 29 of 30 mutants over all
-modules and 17 of 20 in control logic, and the survivors are 5, 98, 101 and
-102. Mutant 29, the choice ring's room check stuck at 1, is caught by the
-long records of ``held_output``. With the output held, the emitter stops on
-a full output FIFO in the middle of a block, and the walk would then write
-later blocks' choices over the entries that the emitter has still to read.
-The packets decode to the wrong bytes, and in a run of ``held_output`` alone
-the emitter runs past the record's end, which the packet bound stops::
+passes every check. The mutant check catches 28 of 30 mutants over all
+modules and 17 of 20 in control logic, and the survivors are 5, 24, 97, 100
+and 101. Sign-off draws its mutants afresh from each RTL, so the numbers
+move: 97, 100 and 101 are release 1.9's 98, 101 and 102, and mutant 5 is
+caught by ``make test-mode-mutant``. Mutant 24 holds a term of the
+comparator's words flag at one, so the comparator's unit clock is never
+gated off once it has run. The encoded stream and its timing stay the same,
+and only the idle power rises, so no test at the ports catches it. The
+comparator's grant assertion catches exactly this change in the RTL
+simulator (``make rtl-assertions-bad``, patch ``grant_words``), but sign-off
+builds its mutants from the netlist, without the assertions.
+
+The choice ring's room check stuck at 1 (release 1.9's mutant 29) is caught
+by the long records of ``held_output``. With the output held, the emitter
+stops on a full output FIFO in the middle of a block, and the walk would then
+write later blocks' choices over the entries that the emitter has still to
+read. The packets decode to the wrong bytes, and in a run of ``held_output``
+alone the emitter runs past the record's end, which the packet bound stops::
 
     BENCH FAIL 121760.4 ns [held_output] record 3153 (900 bytes): packet passes 262 beats without tlast, more than its bytes can take
 
-Mutants 101 and 102 were applied to copies of the RTL with the assertions
-left out, as sign-off builds its mutants. In all twelve runs every output
+Mutants 100 and 101 (release 1.9's 101 and 102) were applied to copies of
+the RTL with the assertions left out, as sign-off builds its mutants. In all
+twelve runs of release 1.9's bench every output
 beat was taken in the same cycle and with the same value as on the RTL.
 Neither changes the encoded stream, so no test at the ports catches them.
 
 ===========================================  ==================================
 survivor                                     why no port test catches it
 ===========================================  ==================================
-101: ``pair`` ignores the exception for a    The block's first step then ends
+100: ``pair`` ignores the exception for a    The block's first step then ends
 block's first step                           the record, which makes it a
                                              prefix step, so the control symbol
                                              goes alone and the two positions
@@ -303,14 +314,14 @@ block's first step                           the record, which makes it a
                                              only a switch to Scheme 1 behind a
                                              busy comparator can show it, as a
                                              one-cycle shift of the output.
-102: engine 8 keeps ``run_ahead`` at 1       Its extra reads land unused, and
+101: engine 8 keeps ``run_ahead`` at 1       Its extra reads land unused, and
 when its run ends                            they delay the window write of copy
                                              4 by at most three cycles in four,
                                              as in the argument for mutant 100
                                              below.
 ===========================================  ==================================
 
-``control_pairs`` checks the stream of mutant 101's case, the 2-byte records
+``control_pairs`` checks the stream of mutant 100's case, the 2-byte records
 after a core reset and after Scheme 2 is switched off, but it does not
 catch the mutant.
 
