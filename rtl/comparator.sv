@@ -1003,7 +1003,7 @@ module comparator #(
   // Both grants from the words of each table: {single valid, single table, long valid, long table}
   function automatic logic [5:0] grants(input logic [8:0] u0, input logic [8:0] u1, input logic [8:0] u2,
                                         input logic [1:0] last);
-    logic [8:0] words [3];
+    logic [8:0] words [4];
     logic [1:0] one;
     logic [1:0] two;
     logic [9:0] others;
@@ -1016,6 +1016,8 @@ module comparator #(
     words[0] = u0;
     words[1] = u1;
     words[2] = u2;
+    // No table is number 3; the entry only gives that index a defined value
+    words[3] = u1;
     one = next_table(last);
     two = next_table(one);
     others = {1'b0, words[one]} + {1'b0, words[two]};
