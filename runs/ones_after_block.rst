@@ -168,6 +168,33 @@ locked die to 60.0% to 60.3% in these layouts, over the floorplan check's
 compact derivative stays sized for 60% and placed at 59.9% in its release 1.9
 outline.
 
+Faults found on the way to the release
+--------------------------------------
+
+Three checks failed in CI and in a first release run (commit ea96ed1), and
+each was mended before the release run of 8acfa8a:
+
+- Sign-off's coverage build stopped in Verilator's compile
+  (``'__Vfork_2__sync' was not declared``): with the new bench item the long
+  initial block was split between the fork of the first resets and its join.
+  The first resets now run without fork and join.
+- ``gate-check`` failed its first run on the comparator's new grant
+  assertion, which with the unit gates held open checked the registers before
+  the first reset, still unknown. The assertion now skips such cycles.
+- ``equiv-rtl`` ended inconclusive at its 300 s budget. The reference reader
+  reported ``this read of words can pass the end of [0:2]``: the grant read the
+  count of the table used last with an index that the RTL left unknown at 3,
+  and the proof holds the netlist to every value of an unknown. Two repairs
+  were synthesized. A lookup by case that gives table 2's count at index 3 gave
+  a new netlist (41,751 cells) whose layout placed at +0.033 ns at 6.896 ns,
+  routed at -0.012 ns, and after the 150 MHz round stood at -0.179 ns with 26
+  cells resized. A fourth entry that gives table 1's count gave the netlist of
+  37c6c5c byte for byte, the one whose layout the runs above judged; the
+  synthesis had read table 1 there. That one was kept, and the proof now
+  passes.
+- The release 1.4 restore patch of ``rtl-compare`` is regenerated at each
+  change of the RTL (``make rtl-compare-patches``).
+
 Not run or open
 ---------------
 
