@@ -518,8 +518,8 @@ The die is sized as the base's (``make compact-die-size``, 60% in place of
 50%, widths in steps of 4.8, which at 1.2:1 give heights in steps of 4).
 Release 1.9's RTL filled 60.1% at release 1.8's width of 2164.8 and 60.0%
 at 2169.6, and two rounds put the width at 2174.4. Placed there, the
-derivative has 1.374 mm2 of cells and 0.919 mm2 of macros in a core of
-2150.4 x 1784.2 (3.837 mm2), 59.7%. The outline is 2174.4 x 1812.0
+derivative of release 1.10 has 1.381 mm2 of cells and 0.919 mm2 of macros
+in a core of 2150.4 x 1784.2 (3.837 mm2), 59.9%. The outline is 2174.4 x 1812.0
 (3,940,013 um2), which the derivative's limits hold as its outline goal. With
 both dies near 60% it is now the base's area to within 0.03%, though 1.2:1
 against the base's 1.6:1.

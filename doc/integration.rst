@@ -312,16 +312,16 @@ own pins on the north edge. Each drives a clock tree inside the block, whose
 mean arrival at the registers the timing models carry as their clock tree
 delay. The top's clocks must be propagated, because an ideal clock takes that
 delay out of every arc of the model. The mean arrivals at the registers in
-the model sessions of ``make handoff`` of release 1.8, which drive the clock
-pins with no slew (``reports/ports_CORNER.rpt``):
+the model sessions of ``make handoff``, which drive the clock pins with no
+slew (``reports/ports_CORNER.rpt``), of release 1.10:
 
 ==================  =========  ================  ===================  ================
 layout              clock      slow              typical              fast
 ==================  =========  ================  ===================  ================
-base                clk_core   2.365 ns          1.537 ns             1.057 ns
-base                clk_buf    1.120 ns          0.730 ns             0.498 ns
-compact derivative  clk_core   2.142 ns          1.364 ns             0.915 ns
-compact derivative  clk_buf    1.135 ns          0.737 ns             0.500 ns
+base                clk_core   2.271 ns          1.432 ns             0.957 ns
+base                clk_buf    1.096 ns          0.724 ns             0.500 ns
+compact derivative  clk_core   2.134 ns          1.355 ns             0.906 ns
+compact derivative  clk_buf    1.108 ns          0.723 ns             0.493 ns
 ==================  =========  ================  ===================  ================
 
 The ECO revisions keep their layout's tree.
@@ -436,16 +436,16 @@ periphery, with the macros' ``VDDARRAY!`` joined to ``VDD``. The grid uses
 Metal5 straps and the TopMetal1 straps that form the supply pins.
 
 Power at the typical corner, on the bench's workload at full rate and in
-the other modes, release 1.9 (runs/power.rst has earlier releases by class,
+the other modes, release 1.10 (runs/power.rst has earlier releases by class,
 unit and tree level):
 
 ==============  ===============  ===============  ===============  ==============================================
 mode            base (140 MHz)   145 MHz          150 MHz          run
 ==============  ===============  ===============  ===============  ==============================================
-workload        67.6 mW          69.9 mW          72.1 mW          whole sign-off of each revision
-idle            0.89 mW          0.91 mW          0.94 mW          ``make power-modes``, ``-eco``, ``-eco150``
-pass-through    11.0 mW          11.0 mW          11.0 mW          the same
-scan shift      49.5 mW          49.5 mW          49.5 mW          the same, both clocks at 25 MHz
+workload        68.3 mW          70.6 mW          72.8 mW          whole sign-off of each revision
+idle            0.88 mW          0.91 mW          0.93 mW          ``make power-modes``, ``-eco``, ``-eco150``
+pass-through    11.3 mW          11.3 mW          11.3 mW          the same
+scan shift      50.1 mW          50.1 mW          50.1 mW          the same, both clocks at 25 MHz
 ==============  ===============  ===============  ===============  ==============================================
 
 Idle is with both clocks running, the input stopped after a record and the
@@ -463,14 +463,14 @@ alone:
 ==========  ================  ================  =======  =======================================
 revision    VDD               VSS               power    run
 ==========  ================  ================  =======  =======================================
-base        0.38% (4.52 mV)   0.24% (2.92 mV)   67.6 mW  whole base sign-off, release 1.9
-145 MHz     0.39% (4.68 mV)   0.25% (3.04 mV)   69.9 mW  whole 145 MHz sign-off, release 1.9
-150 MHz     0.40% (4.84 mV)   0.26% (3.14 mV)   72.1 mW  whole 150 MHz sign-off, release 1.9
+base        0.28% (3.41 mV)   0.23% (2.75 mV)   68.3 mW  whole base sign-off, release 1.10
+145 MHz     0.29% (3.53 mV)   0.24% (2.85 mV)   70.6 mW  whole 145 MHz sign-off, release 1.10
+150 MHz     0.30% (3.66 mV)   0.25% (2.95 mV)   72.8 mW  whole 150 MHz sign-off, release 1.10
 ==========  ================  ================  =======  =======================================
 
-The worst drop of any revision of the base is 0.40% (VDD of the 150 MHz
-revision), and of the compact derivative 0.46% (VSS of its 145 MHz
-revision), which leaves 2.54% of the supply (30.5 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
+The worst drop of any revision of the base is 0.30% (VDD of the 150 MHz
+revision), and of the compact derivative 0.58% (VSS of its 145 MHz
+revision), which leaves 2.42% of the supply (29.0 mV at 1.20 V) per rail to the levels above, from the block's TopMetal1 pins to
 the chip's bumps. The top level must add its own drop at those pins to the
 block's share when it checks the 3% limit. Scan shift draws less power than
 the workload, so its drop is below these figures.
@@ -496,17 +496,17 @@ east edges. The TopMetal1 supply straps keep the base's width and pitch,
 offset to 38.9 um from the die's west edge. ``make compact-handoff`` and
 ``make compact-check-views`` build and read back its views.
 
-From the ``--record`` sign-offs of release 1.9 and ``make
+From the ``--record`` sign-offs of release 1.10 and ``make
 compact-power-modes``, at the typical corner:
 
 =======================  ==============  ==============  ================  ================
 revision                 workload        idle            static IR, VDD    static IR, VSS
 =======================  ==============  ==============  ================  ================
-derivative, 140 MHz      66.9 mW         0.91 mW         0.43% (5.14 mV)   0.44% (5.32 mV)
-derivative, 145 MHz      69.1 mW         0.94 mW         0.45% (5.43 mV)   0.46% (5.51 mV)
+derivative, 140 MHz      68.2 mW         0.84 mW         0.50% (6.02 mV)   0.56% (6.75 mV)
+derivative, 145 MHz      70.4 mW         0.87 mW         0.52% (6.24 mV)   0.58% (6.99 mV)
 =======================  ==============  ==============  ================  ================
 
-Pass-through alone draws 10.8 mW and scan shift 49.4 mW at 140 MHz.
+Pass-through alone draws 11.2 mW and scan shift 49.5 mW at 140 MHz.
 
 The slot
 --------
@@ -536,17 +536,17 @@ the hand-off views is what any top must do:
   ``sg13g2_buf_4`` as the delivered constraints do, less that cell's share
   on the report's ``drive`` line, since the top's own arrival at the pin
   holds its own driver. Balanced so, flat timing put the slot's registers at
-  -96 to +114 ps from the reference register (base) and -74 to +60 ps
-  (145 MHz), against a limit of 150 ps (runs/short_mixes.rst, Slot clock
-  balance).
+  -109 to +19 ps from the reference register (base) and -82 to +113 ps
+  (145 MHz), against a limit of 150 ps (runs/release_1.10.rst).
 
 =========  ================================================  ===================  ===================  ===================
 clock      reference register                                slow                 typical              fast
 =========  ================================================  ===================  ===================  ===================
-clk_core   ``u_cost.g_choice[58].entry[1]`` (base)           2.202, drive 0.042   1.427, drive 0.028   0.982, drive 0.020
-clk_core   ``u_cost.g_length_descriptor[28].payload[22]``    2.202, drive 0.042   1.408, drive 0.028   0.960, drive 0.020
+clk_core   ``u_cost.g_choice_descriptor[24].payload[10]``    2.370, drive 0.050   1.491, drive 0.033   0.991, drive 0.023
+           (base)
+clk_core   ``u_cost.g_choice_descriptor[42].payload[16]``    2.370, drive 0.050   1.491, drive 0.033   0.991, drive 0.023
            (145 MHz)
-clk_buf    ``u_passthrough.stage1_data[131]``                1.224, drive 0.088   0.780, drive 0.053   0.516, drive 0.033
+clk_buf    ``u_passthrough.stage1_data[14]``                 1.214, drive 0.082   0.791, drive 0.052   0.536, drive 0.034
 =========  ================================================  ===================  ===================  ===================
 
 The figures are in ns, from the release run's hand-off views.
@@ -559,14 +559,15 @@ own worst rail from its run:
 =============  ======  ===========  =============  ===========
 slot           rail    slot's drop  block's drop   sum
 =============  ======  ===========  =============  ===========
-base           VDD     0.430%       0.376%         0.81%
-base           VSS     0.206%       0.243%         0.45%
-145 MHz        VDD     0.486%       0.390%         0.88%
-145 MHz        VSS     0.248%       0.253%         0.50%
+base           VDD     0.385%       0.284%         0.67%
+base           VSS     0.182%       0.229%         0.41%
+145 MHz        VDD     0.605%       0.295%         0.90%
+145 MHz        VSS     0.267%       0.238%         0.51%
 =============  ======  ===========  =============  ===========
 
-The slot's worst drop lies in its own ring, at a hold buffer by the west
-pins (90.7, 1345.5 in the base slot), where the Metal1 rails run to the
+The slot's worst drop lies in its own ring by the west pins, at an input
+buffer (4.3, 1398.8) in the base slot and at a ``clk_buf`` tree buffer
+(93.6, 1352.8) in the 145 MHz slot, where the Metal1 rails run to the
 ring's first TopMetal1 strap; its drop at the block's pins is less.
 
 Both sums are well under the 3% that the chip allows from its feed to the

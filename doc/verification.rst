@@ -325,6 +325,15 @@ when its run ends                            they delay the window write of copy
 after a core reset and after Scheme 2 is switched off, but it does not
 catch the mutant.
 
+In the release run of release 1.10 (runs/release_1.10.rst) the bench passed
+all its runs on the RTL and on the synthesized and final netlists in every
+sign-off of the block, with all nine rate figures at 1000; coverage reached
+100% of lines (1,337) and 99.3% of branches (604 of 608), and the mutant
+check caught 28 of 30 mutants over all modules and 17 of 20 in control logic
+(survivors 5, 24, 97, 100 and 101, above). The slot's bench caught 28 of 30
+and 19 of 20 (survivors 13, 17 and 99, as before), with 100% of lines and
+99.5% of branches.
+
 In the release run of release 1.9 (runs/release_1.9.rst) the bench passed
 all its runs on the RTL and on the synthesized and final netlists in every
 sign-off of the block, with all eight rate figures at 1000; coverage reached

@@ -137,3 +137,4 @@ ones_words_split,2026-12-26,f20afc6,route,0.370,0,0.053,,,,"not committed: free 
 ones_four_cases,2026-12-26,37c6c5c,route,0.203,0,0.065,,,,"grants for the four cases of write and free: placed +0.422 at 6.896 ns, 60.0% (check at 60% failed), routed -0.035 at 6.896; 150 MHz round with buffers added 1,223 and failed (78 cells moved), sizes only -0.258 to +0.167 with 90 resized; compact placed 59.9%"
 ones_flag_cases,2026-12-26,37c6c5c,route,0.155,0,0.070,,,,"not committed: four cases from per-table flags, cycle for cycle the same as 37c6c5c in the compare bench: placed +0.017 at 6.896 ns, 60.3%; routed -0.083 at 6.896; 150 MHz round sized nothing (-0.306, engine result to output_address); dropped"
 ones_case_lookup,2026-12-26,bc0708b,route,0.226,0,0.069,,,,"not committed: the grant's count lookup by case, table 2's count at index 3: 41,751 cells, placed +0.033 at 6.896 ns and 60.4%; routed -0.012 at 6.896; 150 MHz round -0.235 to -0.179 (26 resized) and refused (one untouched cell moved); dropped for a fourth entry with table 1's count, which synthesizes to 37c6c5c's netlist"
+release_110,2026-12-26,8acfa8a,signoff,0.240,,0.065,0,0,,"make signoff SIGNOFF_FLAGS=--record in three parts from fresh clones, THREADS=4: seven SIGNOFF PASS and every project check passed (32 + 21 + 17); base +0.240/+0.065, 145 MHz +0.447, 150 MHz +0.224 (90 resized), compact +0.415/+0.065, compact 145 MHz +0.294 (5 resized); slots' flat timing PASS"
