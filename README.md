@@ -171,11 +171,13 @@ Open at release 1.10:
   (68.19 / 70.44 mW) is over its target of release 1.5's base (65.15 /
   67.30 mW), and its straps stand 6.6 um, not the planned 10 um, from the
   window copies' edges.
-- At 150 MHz the slowest paths after the round are the comparator's engine
-  results into `output_address` and the candidate unit's outputs, with the
-  launching registers' clock up to 0.2 to 0.4 ns later than the capturing
-  ones'; the layouts of this RTL family met 150 MHz or missed it by up to
-  0.18 ns after the round with the same flow (runs/ones_after_block.rst).
+- The 150 MHz margin depends on the layout's draw. The release layout's
+  worst path at 6.666 ns is the comparator's order buffer into
+  `resolve_item` (+0.224 ns). In development layouts of this RTL family the
+  paths left after the round were the engine results into `output_address`
+  and the candidate unit's outputs, whose launching clock came 0.2 to
+  0.4 ns after the capturing one, and the layout of one variant missed by
+  0.18 ns after its round (runs/ones_after_block.rst).
 - The sign-off bench's runs take 42 to 53 s together, over the 40 s at which
   sign-off notes that gate-level simulation and mutants slow down.
 - The balance's driver share is the earliest arrival at a load of the clock
